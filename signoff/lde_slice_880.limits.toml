@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 24000
 
 [limits]
 ir_drop_pct = 0.8
@@ -22,3 +22,7 @@ top_layer = "M5"
 
 [power]
 macro_mw.fakeram_256x128 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 19150

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 16000
 
 [limits]
 ir_drop_pct = 1.2
@@ -85,3 +85,7 @@ max = 12
 [[goal]]
 figure = "bench_rescan_cycles"
 max = 8192
+
+[[goal]]
+figure = "die_area_um2"
+max = 140300

@@ -52,7 +52,7 @@ Figures from the runs named, on the layouts of commits cfbec9c (slice) and
 | Acknowledgments | 1 every 4 cycles | 250 per 1,000 cycles | | same |
 | Rescan of each connection | 8,192 cycles at most | 8,192 | | lde_top_r4 bench, rescan run |
 | Ack to advance | 12 cycles at most | 10 | | lde_top_r4 bench, latency run |
-| Cells at synthesis | about 112,000 in all | 4 x 23,522 | 17,650 | lde_slice_r3, lde_top_r4 |
+| Cells at synthesis, against the planned count (1.5 times at most) | 24,000 a slice, 16,000 in the top's own logic | 23,522 (0.98 of planned) | 17,650 (1.10 of planned) | lde_slice_r3, lde_top_r4 |
 | Outline | slice near 1.4:1 | 164.16 x 116.64 um (1.41:1) | 338.256 x 414.72 um | lde_slice_r3, lde_top_r4 |
 | Utilisation | slice 52% | 52.0% at placement, 53.6% routed (28,944 cells) | | slice floorplan check, lde_slice_r3 |
 | Channels between slices | 10 um at most | | 9.936 um | top floorplan check |

@@ -8,8 +8,9 @@ include flow/slice/slice.mk
 include flow/top/top.mk
 include flow/common/own_checks.mk
 include tools/eco.mk
+include tools/views.mk
 
-.PHONY: check model signoff views reference-model lock-bench-slice lock-bench-top mutants-slice mutants-top clean
+.PHONY: check model signoff views views-cases reference-model lock-bench-slice lock-bench-top mutants-slice mutants-top clean
 
 # the checks that every landing must pass
 check:
@@ -46,17 +47,52 @@ signoff: slice-layout top-final eco
 	$(SIGNOFF) run signoff/lde_top_880.toml -j $(SIGNOFF_JOBS) --out build/signoff/lde_top_880
 	$(MAKE) own-checks own-checks-cases eco-cases
 
-# hand-off views of each level
+# hand-off views of both revisions, a folder each named by its core clock in MHz, with one folder a level;
+# the extraction has one rule set, so every corner's parasitics are the same file
 HANDOFF = build/handoff
+HANDOFF_REVISIONS = 850 880
+HANDOFF_CORNERS = slow fast typical
 
-views: slice-layout top-final
+# revision, slice layout, slice views, constraints, top layout, top views
+handoff_copy = \
+  mkdir -p $(HANDOFF)/$(1)/lde_slice $(HANDOFF)/$(1)/lde_top && \
+  cp $(2)/lde_slice.gds $(2)/lde_slice.v $(2)/lde_slice.def $(3)/lde_slice.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(3)/lde_slice_$(corner).lib) \
+    $(4)/lde_slice_func.sdc $(4)/lde_slice_shift.sdc $(HANDOFF)/$(1)/lde_slice/ && \
+  $(foreach corner,$(HANDOFF_CORNERS),cp $(2)/lde_slice.spef $(HANDOFF)/$(1)/lde_slice/lde_slice_$(corner).spef &&) \
+  cp $(5).gds $(5).v $(5).def $(6)/lde_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(6)/lde_top_$(corner).lib) \
+    $(4)/lde_top_func.sdc $(4)/lde_top_shift.sdc $(HANDOFF)/$(1)/lde_top/ && \
+  $(foreach corner,$(HANDOFF_CORNERS),cp $(5).spef $(HANDOFF)/$(1)/lde_top/lde_top_$(corner).spef &&) true
+
+views: slice-layout top-final eco top-views
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/lde_slice $(HANDOFF)/lde_top
-	cp $(SLICE_FINAL)/lde_slice.gds $(SLICE_FINAL)/lde_slice.v $(SLICE_FINAL)/lde_slice.def $(HANDOFF)/lde_slice/
-	cp $(SLICE_ABSTRACT)/lde_slice.lef $(SLICE_ABSTRACT)/lde_slice_*.lib $(HANDOFF)/lde_slice/
-	cp $(SLICE_FINAL)/*.spef constraints/lde_slice_*.sdc $(HANDOFF)/lde_slice/
-	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).def $(TOP_FINAL)*.spef constraints/lde_top_*.sdc $(HANDOFF)/lde_top/
-	ls $(HANDOFF)/*
+	$(call handoff_copy,850,$(SLICE_FINAL),$(SLICE_ABSTRACT),constraints,$(TOP_FINAL),$(VIEWS_BUILD)/850/top)
+	$(call handoff_copy,880,$(ECO_SLICE_FINAL),$(ECO_SLICE_ABSTRACT),$(ECO_CONSTRAINTS),$(ECO_TOP_FINAL)/lde_top,$(VIEWS_BUILD)/880/top)
+	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) $(foreach revision,$(HANDOFF_REVISIONS),--revision $(revision))
+
+# the check must fail on a copy of the folder with one view removed, one emptied and the 880 MHz constraints unpatched,
+# and the read-back on a flat report with one figure 12 ps off and one missing
+HANDOFF_CASE = build/handoff_case
+
+views-cases:
+	rm -rf $(HANDOFF_CASE)
+	cp -rl $(HANDOFF) $(HANDOFF_CASE)
+	rm $(HANDOFF_CASE)/850/lde_top/lde_top_fast.lib
+	rm $(HANDOFF_CASE)/880/lde_slice/lde_slice.lef && touch $(HANDOFF_CASE)/880/lde_slice/lde_slice.lef
+	rm $(HANDOFF_CASE)/880/lde_top/lde_top_func.sdc && cp constraints/lde_top_func.sdc $(HANDOFF_CASE)/880/lde_top/
+	if $(PYTHON) scripts/check_views.py --handoff $(HANDOFF_CASE) $(foreach revision,$(HANDOFF_REVISIONS),--revision $(revision)) \
+	  > $(HANDOFF_CASE).log; then echo "views-cases: the damaged folder passed"; exit 1; fi
+	@for fault in "lde_top_fast.lib: missing" "lde_slice.lef: empty" "lde_top_func.sdc: core period 1176 ps"; do \
+	  grep -q "$$fault" $(HANDOFF_CASE).log || { echo "views-cases: no '$$fault' in $(HANDOFF_CASE).log"; exit 1; }; \
+	done
+	grep FAIL $(HANDOFF_CASE).log
+	if $(PYTHON) scripts/view_timing.py --revision case --corner slow --view tests/cases/views/view.txt \
+	  --flat tests/cases/views/flat_apart.txt > $(HANDOFF_CASE)_timing.log; then \
+	  echo "views-cases: the read-back passed a figure 12 ps off"; exit 1; fi
+	@for fault in "rtx_data latest .* FAIL over" "ahb_hrdata earliest only in the view"; do \
+	  grep -q "$$fault" $(HANDOFF_CASE)_timing.log || { echo "views-cases: no '$$fault' in $(HANDOFF_CASE)_timing.log"; exit 1; }; \
+	done
+	grep FAIL $(HANDOFF_CASE)_timing.log
 
 # protocol models, outside the landing checks
 model:

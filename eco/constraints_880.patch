@@ -1,3 +1,6 @@
+Core clock period of both levels for the 880 MHz revision, 1,136 ps in place of 1,176 ps. make eco applies it to
+copies of the constraints, so the frozen files and the 850 MHz database stay as they are.
+
 --- a/constraints/lde_slice_func.sdc
 +++ b/constraints/lde_slice_func.sdc
 @@ -1,4 +1,4 @@

@@ -4,8 +4,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 proc eco_load {database sdc spef} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $database
+
+  # the constraints count port budgets from the tree's mean arrival only once the tree is marked as built
   set ::clock_tree_built 1
   read_sdc $sdc
+
+  # wire estimates for the nets that a repair changes
   if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
     source $::env(LAYER_PARASITICS_FILE)
   } else {

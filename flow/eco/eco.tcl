@@ -60,6 +60,8 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# old cells get their status back, new ones stay placed
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -139,6 +141,7 @@ if {![design_is_routed]} {
   utl::error FLW 932 "the round left nets unrouted"
 }
 
+# the final report starts from the fill stage's database, and the views read the constraints as 6_final.sdc
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc

@@ -55,7 +55,7 @@ $(VIEWS_BUILD)/%/top/lde_top.lef: $$(views_top_gds_$$*) $$(views_slice_abstract_
 	rm -rf $(VIEWS_BUILD)/$*/top
 	mkdir -p $(VIEWS_BUILD)/$*/top
 	grep -v '^set_driving_cell' $(views_top_results_$*)/6_final.sdc > $(VIEWS_BUILD)/$*/top/lde_top_views.sdc
-	$(foreach corner,typical fast slow,VIEWS_CORNER=$(corner) \
+	@$(foreach corner,typical fast slow,echo "top view $*, $(corner) corner"; VIEWS_CORNER=$(corner) \
 	  VIEWS_LIBS="$(VIEWS_CELL_LIBS_$(corner)) $(CONTEXT_RAM_LIB) $(views_slice_abstract_$*)/lde_slice_$(corner).lib" \
 	  VIEWS_DB=$(views_top_results_$*)/6_final.odb VIEWS_SDC=$(VIEWS_BUILD)/$*/top/lde_top_views.sdc \
 	  VIEWS_SPEF=$(views_top_results_$*)/6_final.spef VIEWS_LIB=$(VIEWS_BUILD)/$*/top/lde_top_$(corner).lib \
@@ -69,7 +69,8 @@ $(VIEWS_BUILD)/%/readback.txt: $(VIEWS_BUILD)/%/top/lde_top.lef $$(views_slice_f
   flow/top/view_timing.tcl scripts/view_timing.py tools/views.mk
 	rm -rf $@ $(VIEWS_BUILD)/$*/readback
 	mkdir -p $(VIEWS_BUILD)/$*/readback
-	$(foreach corner,$(VIEWS_CORNERS),$(foreach source,view flat,VIEW_SOURCE=$(source) \
+	@$(foreach corner,$(VIEWS_CORNERS),$(foreach source,view flat,echo "read-back $*, $(corner) corner, $(source)"; \
+	  VIEW_SOURCE=$(source) \
 	  VIEW_LIBS="$(if $(filter view,$(source)),$(VIEWS_BUILD)/$*/top/lde_top_$(corner).lib,$(VIEWS_CELL_LIBS_$(corner)) $(VIEWS_MACRO_LIBS))" \
 	  VIEW_TOP_NETLIST=$(views_top_netlist_$*) VIEW_SLICE_NETLIST=$(views_slice_netlist_$*) \
 	  VIEW_TOP_SPEF=$(views_top_spef_$*) VIEW_SLICE_SPEF=$(views_slice_spef_$*) \

@@ -24,6 +24,60 @@ on the frozen layout and after.txt on the new extraction), and sign-off figures
 are from the runs named below. Every figure rests on the SRAMs' typical-only
 views, so all are estimates.
 
+Rounds
+------
+
+Each level took one round that was kept. The limit is 3% of the level's cells
+as the round counts them (fill, tap and other physical cells left out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells
+     - Resized
+     - Added
+     - Share
+     - Limit
+     - Equivalence
+     - Sign-off after
+   * - slice, ``make slice-eco`` (build/eco/slice)
+     - 28,948
+     - 53
+     - 0
+     - 0.18%
+     - 868
+     - proved (build/eco/slice/equiv)
+     - lde_slice_880_r2, SIGNOFF PASS
+   * - top, ``make top-eco`` (build/eco/top)
+     - 34,970
+     - 1
+     - 0
+     - under 0.01%
+     - 1,049
+     - proved (build/eco/top/equiv)
+     - lde_top_880, pending (see below)
+   * - slice, first try, hold margin 12 ps
+     - 28,948
+     - 239
+     - 740
+     - 3.39%
+     - 868
+     - not run, the round stopped
+     - none
+   * - slice, second try, clock nets free
+     - 28,948
+     - 46
+     - 0
+     - 0.16%
+     - 868
+     - not judged, the round was not kept
+     - none
+
+The two failed tries are described under *Failures and what was left out*.
+Their work folders were not kept, so their figures are those that the rounds
+printed then.
+
 Slice
 -----
 
@@ -39,12 +93,29 @@ the retransmit queue's entries through its output multiplexer
   Endpoint: drop_pending[1]$_DFFE_PP_
                                     4.03   slack (MET)
 
-The round resized 53 of the 28,948 cells (0.18%) and added none. Of these, 34
-kept their size and changed threshold voltage (33 from RVT to LVT), and 19
-changed size, 5 of them with a new threshold voltage too. Two resized cells no
-longer fit their sites and were moved by legalisation. The router rewired the
-nets of the resized cells with no violation left and no antenna fault. No SLVT
-cell is used.
+The round resized 53 of the 28,948 cells (0.18%, against a limit of 868
+cells) and added none. Of these, 34 kept their size and changed threshold
+voltage (33 from RVT to LVT), and 19 changed size, 5 of them with a new
+threshold voltage too. No SLVT cell is used. The repair's own table, from
+build/eco/slice/round/round.log (rows and columns abridged):
+
+.. code-block:: text
+
+      Iter | Resized | Inserted |  WNS   |  TNS   | Viol Endpts
+         0 |       0 |        0 |  4.030 | -278.6 |          58
+        1c |      51 |        0 | 16.061 |  -20.0 |          11
+     final |      53 |        0 | 16.061 |    0.0 |           0
+   cells 28948 resized 53 added 0 removed 0 moved 0 touched 0.18% nets_rerouted 193
+
+Its WNS and TNS count against the 20 ps margin, so the 58 ends before it
+missed the margin, not the period. The round's count of moved cells takes in
+only cells that kept their size. Two resized cells stand on new sites, one row
+(0.54 um) from where they were: ``_26057_`` (AND3x2 to AND3x4) and
+``remap6654`` (NOR2x1 to NOR2x2), found by comparing the components of the
+frozen and the round's DEF. Sign-off counts them as moved (``cells_moved`` 2),
+so the slice's configuration holds no placement. The router rewired the
+touched nets with no violation left (44 after the first pass, 0 after the
+last) and no antenna fault.
 
 The worst ends afterwards are the retransmit queue's output registers, whose
 paths end in the queue's multiplexer and which the round may not resize. The
@@ -85,7 +156,17 @@ build/signoff/slice_880_before.
 
 The round's netlist was proved equal to the frozen netlist register by
 register, with ``scan_en`` held at 0 (``make slice-eco-equiv``,
-build/eco/slice/equiv).
+build/eco/slice/equiv.log)::
+
+  Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, assuming inputs held at constants: scan_en=0; boxes, compared at their pins alone: 4
+
+Sign-off of the frozen layout at 1.136 ns, ``--only slack`` in
+build/signoff/slice_880_before::
+
+  PASS  slack        36 of 36 items passed, 388 s
+  figures: period_ns=1.136 setup_slack_ns=0.012953 hold_slack_ns=0.010315
+  SIGNOFF PARTIAL lde_slice_880 (not signed off): 1 passed
+
 The slice's slow, fast and typical timing views were written at 1.136 ns, one
 corner a session, and its LEF is identical to the frozen one.
 
@@ -132,9 +213,17 @@ context controller's words (``u_ctx_ctrl.g_entry[*].word[57]`` and
 ``u_ctx_ctrl.r_word[45]``), at the end of the RTT update's adder chain,
 which starts at the result register ``u_ctx_ctrl.r_res``.
 
-The round changed one of the 34,970 cells (under 0.01%): a full adder in that
-chain went from RVT to LVT at the same size, so no cell moved, and five nets
-were routed again.
+The round changed one of the 34,970 cells (under 0.01%, against a limit of
+1,049 cells). A full adder in that chain (``_21490_``) went from RVT to LVT at
+the same size, so no cell moved, and five nets were routed again. From
+build/eco/top/round/round.log (columns abridged):
+
+.. code-block:: text
+
+      Iter | Resized | Inserted |  WNS   |  TNS   | Viol Endpts
+         0 |       0 |        0 | 18.531 |   -5.3 |           5
+     final |       1 |        0 | 20.134 |    0.0 |           0
+   cells 34970 resized 1 added 0 removed 0 moved 0 touched 0.00% nets_rerouted 5
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +264,19 @@ before and after. The frozen layout's sign-off figures come from
 
 The round's netlist was proved equal to the frozen netlist register by
 register with ``scan_en`` held at 0, the slices and context macros compared at
-their pins (``make top-eco-equiv``, build/eco/top/equiv). With two clocks the
-proof leaves out glitches on clocks and resets, which both netlists share.
+their pins (``make top-eco-equiv``, build/eco/top/equiv.log). With two clocks
+the proof leaves out glitches on clocks and resets, which both netlists
+share::
+
+  Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, assuming inputs held at constants: scan_en=0; control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 6
+
+Sign-off of the frozen layout at 1.136 ns with the slice's 880 MHz views,
+``--only slack`` in build/signoff/top_880_before::
+
+  PASS  slack        36 of 36 items passed, 412 s
+  figures: period_ns=1.136 setup_slack_ns=0.031872 hold_slack_ns=0.012816
+  SIGNOFF PARTIAL lde_top_880 (not signed off): 1 passed
+
 
 Sign-off, ``--only slack,electrical,clocks,frozen`` in
 build/signoff/top_880_slack::
@@ -215,7 +315,10 @@ netlist with one AND gate made an OR is not proved equal, and a slice round held
 to 0.05% of the cells stops.
 
 A second ``make eco`` gave the same DEF, LEF and Liberty files byte for byte;
-the layout streams differ only where the writer stamps the date.
+the layout streams differ only where the writer stamps the date. After the
+round script and the constraints patch gained their comments, ``make eco`` ran
+again and gave the same DEF, netlists, parasitics and slice views byte for
+byte, and both proofs passed.
 
 Whole slice run with the record
 -------------------------------
@@ -261,6 +364,16 @@ both levels with the patched top constraints (build/own/flat_880), gives:
    PASS slow setup on clk: WNS 16.1 ps, TNS 0.0 ps, 0 of 49603 endpoints failing, worst at u_slice3/u_queue.out_req[5]$_DFFE_PP_/D
    PASS fast hold on clk: WNS 11.3 ps, TNS 0.0 ps, 0 of 49580 endpoints failing, worst at u_slice3/g_bank[1].u_bank.u_stamp_pipe.g_entry[1].u_entry.q[102]$_DFF_P_/SI
 
-Not run: the whole sign-off of the top at 880 MHz with its IR drop and the
-levels check, which needs the slice's run above, and the project's own scan
-shift, skew and targets scripts on the new layouts.
+Whole top run at 880 MHz
+------------------------
+
+.. note::
+
+   Pending. The whole sign-off of the top at 1.136 ns, ``signoff run
+   signoff/lde_top_880.toml`` with ``--record`` (build/signoff/lde_top_880),
+   had not ended when this record was written. Its verdict, setup and hold
+   slack, IR drop, power and the levels check against lde_slice_880_r2 go
+   here, with the sign-off lines.
+
+Not run: the project's own scan shift, skew and targets scripts on the new
+layouts.

@@ -11,6 +11,42 @@ ports and registers is specified in *Tanigawa-LDE interface*, and the design
 in *Tanigawa-LDE specification*.
 
 
+Revisions
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Revision
+     - Database
+     - Built by
+     - Sign-off
+   * - 850 MHz
+     - routed slice and top of the committed scripts, with the slice's views
+       in the top
+     - ``make slice-layout top-final``
+     - SIGNOFF PASS, lde_slice_r3 and lde_top_r4
+   * - 880 MHz
+     - one timing ECO round a level on the 850 MHz databases, at a core
+       period of 1.136 ns
+     - ``make eco``
+     - slice SIGNOFF PASS in lde_slice_880_r2, the top's whole run
+       (lde_top_880) pending
+
+The ECO rounds keep the netlist's function, the floorplan, the macros, the
+power grid, the clock tree, the pins and the outline of the 850 MHz database.
+A round may only resize cells, swap them between LVT and RVT, and add
+buffers, on at most 3% of the level's cells. The slice round resized 53 of
+28,948 cells, and the top round swapped one of 34,970 cells to LVT. Neither
+added a cell. Each round's netlist is proved equal to the frozen netlist
+register by register with ``scan_en`` at 0 (``make slice-eco-equiv``,
+``make top-eco-equiv``). The rounds, their paths and their sign-off figures are
+recorded in the run record *880 MHz timing ECO*, section Rounds. Only the functional constraints
+differ between the revisions, in the core period. The shift-mode constraints
+are the same file in both.
+
+
 Clocks
 ======
 
@@ -30,10 +66,137 @@ Clocks
      - fabric clock of the AHB-Lite port, asynchronous to ``clk``
 
 Both clock pins are at the middle of the north edge. The block's Liberty view
-contains the insertion delay of its own trees, and the port budgets are
-counted from the mean arrival of the clock at the block's port registers. The
-two clocks need no phase relation, and every crossing between them is inside
-the block.
+contains the insertion delay of its own trees as clock tree path arcs, and the
+port budgets are counted from the mean arrival of the clock at the block's
+port registers. The two clocks need no phase relation, and every crossing
+between them is inside the block.
+
+.. list-table:: Insertion delay from the clock pin, top views at the
+   smallest input slew (``make top-views``)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+     - Typical corner
+   * - ``clk``
+     - 381.5 to 458.6 ps
+     - 231.6 to 272.1 ps
+     - 286.9 to 338.5 ps
+   * - ``hclk``
+     - 118.3 to 123.7 ps
+     - 73.8 to 77.6 ps
+     - 90.4 to 94.8 ps
+
+The chip's clock tree must reach the block's clock pins early by about this
+much. The figures are the same in both revisions, since the ECO rounds keep
+the tree.
+
+
+Port timing
+===========
+
+The constraints give every port a share of its clock's period outside the
+block, counted from the mean clock arrival at the block's port registers. The
+block meets these budgets in both revisions at sign-off (lde_top_r4 at
+1.176 ns, top_880_slack at 1.136 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 12 16 16
+
+   * - Interface
+     - Ports
+     - Share
+     - 850 MHz
+     - 880 MHz
+   * - acknowledgments
+     - ``ack_valid``, ``ack_data``, ``ack_ready``
+     - 40%
+     - 470.4 ps
+     - 454.4 ps
+   * - send events
+     - ``send_valid``, ``send_data``, ``send_ready``
+     - 45%
+     - 529.2 ps
+     - 511.2 ps
+   * - retransmit requests
+     - ``rtx_valid``, ``rtx_data``, ``rtx_ready``
+     - 50%
+     - 588.0 ps
+     - 568.0 ps
+   * - window advances
+     - ``adv_valid``, ``adv_data``, ``adv_ready``
+     - 50%
+     - 588.0 ps
+     - 568.0 ps
+   * - MAC bus
+     - ``mac_in_*``, ``mac_out_*``
+     - 50%
+     - 588.0 ps
+     - 568.0 ps
+   * - AHB-Lite
+     - ``ahb_*``
+     - 45% of ``hclk``
+     - 1,125 ps
+     - 1,125 ps
+
+Seen from the clock pins, the port timing below comes from the Liberty views
+read back against the routed netlists of the top and all four slices
+(``make top-views``, run record *Top timing views and their read-back*,
+section Read-back figures). A setup
+requirement is the time before the clock edge at the pin by which an input
+must be stable, a hold requirement the time after the edge until which it
+must stay, and the output figures are the latest and earliest arrival after
+the edge. They include the 5% derates, no uncertainty, zero external delay
+and 4 fF on each output. Each is the worst bit of its bus, and view and
+netlists agree within 0.6 ps. The paths pass no SRAM and are the same in both
+revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure (ps)
+     - Slow corner
+     - Fast corner
+     - Typical corner
+   * - ``ack_data`` setup, ``clk``
+     - 38.5
+     - -18.7
+     - 1.4
+   * - ``ack_data`` hold, ``clk``
+     - 363.1
+     - 211.7
+     - 267.2
+   * - ``ahb_haddr`` setup, ``hclk``
+     - 242.1
+     - 117.7
+     - 163.3
+   * - ``ahb_haddr`` hold, ``hclk``
+     - 36.7
+     - 21.3
+     - 27.8
+   * - ``rtx_data`` latest, ``clk``
+     - 777.1
+     - 417.1
+     - 547.7
+   * - ``rtx_data`` earliest, ``clk``
+     - 606.4
+     - 335.1
+     - 434.2
+   * - ``ahb_hrdata`` latest, ``hclk``
+     - 481.6
+     - 255.5
+     - 337.3
+   * - ``ahb_hrdata`` earliest, ``hclk``
+     - 337.7
+     - 189.6
+     - 244.0
+
+The slow views give a minimum ``clk`` period of 1,117.5 ps for 850 MHz and
+1,115.9 ps for 880 MHz, including the 35 ps setup uncertainty.
 
 
 Resets
@@ -207,36 +370,109 @@ uses 2.0 mW for each of the sixteen 256x128 macros and 2.5 mW for each of the
 two 2048x39 macros, with the standard cells' power from the testbench's
 workload run.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Limit
+     - 850 MHz
+     - 880 MHz
+   * - Slice, static IR drop
+     - 0.8%
+     - 0.17% (lde_slice_r3)
+     - 0.17% (lde_slice_880_r2)
+   * - Top, static IR drop
+     - 1.2%
+     - 0.86%, VDD at a slice's load node (lde_top_r4)
+     - pending (lde_top_880)
+   * - Slice, power at the workload
+     -
+     - 24.38 mW (lde_slice_r3)
+     - 24.94 mW (lde_slice_880_r2)
+   * - Top, power at the workload
+     -
+     - 122.3 mW with the slices (lde_top_r4)
+     - pending (lde_top_880)
+
+Power includes the macros' allowances above, so it is an estimate.
+
 
 Hand-off views
 ==============
 
+``make views`` builds the views of both revisions from a clean checkout into
+build/handoff/850 and build/handoff/880, one folder a level (``lde_slice``,
+``lde_top``), and checks that every file is present, not empty and of its
+kind, and that each revision's functional constraints give its period
+(``scripts/check_views.py``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 22 50 28
 
    * - View
      - Content
-     - Levels
+     - Files of a level
    * - GDS
-     - layout with the slices and macros merged in
-     - ``lde_top``, ``lde_slice``
+     - layout, the top with the slices' layouts merged in, and the SRAM
+       macros as empty cells, since they ship no layout
+     - ``NAME.gds``
+   * - DEF
+     - the routed database
+     - ``NAME.def``
    * - LEF
-     - abstract with pins, obstructions and supply straps
-     - ``lde_top``, ``lde_slice``
+     - abstract with pins, supply pins and obstructions
+     - ``NAME.lef``
    * - Liberty
-     - timing view at the slow and fast corners
-     - ``lde_top``, ``lde_slice``
+     - timing view at the slow, fast and typical corners
+     - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
    * - netlist
      - routed Verilog netlist with the scan chains stitched
-     - ``lde_top``, ``lde_slice``
+     - ``NAME.v``
    * - SPEF
-     - extracted parasitics at the slow and fast corners
-     - ``lde_top``, ``lde_slice``
+     - extracted parasitics named for each corner
+     - ``NAME_slow.spef``, ``NAME_fast.spef``, ``NAME_typical.spef``
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes
-     - ``lde_top``, ``lde_slice``
+     - constraints of the ``func`` and ``shift`` modes
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
 
-The Makefile builds every view of both revisions from a clean checkout. The
-SRAM macros have typical-only timing views, so every timing arc of the Liberty
-view that passes through a macro is an estimate.
+.. list-table:: Corners
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Standard cells
+     - Voltage and temperature
+   * - slow
+     - SS
+     - 0.63 V, 100 C
+   * - fast
+     - FF
+     - 0.77 V, 0 C
+   * - typical
+     - TT
+     - 0.70 V, 25 C
+
+Each Liberty view was written in a session with its corner alone, from the
+layout's final constraints without their driving cells. The slices' views come
+from the slice's own flow and the top's from ``make top-views``, which reads
+the slices' views of the same revision and corner. The views' setup and hold
+checks at the ports already contain the constraints' 5% derates, and their
+delay arcs are at the corner's nominal value. Chip timing therefore derates
+the block's arcs as it derates any cell, and does not derate its checks
+again.
+
+The kit's extraction rules hold one model, so the parasitics of the three
+corners are one extraction of the routed layout, under three names.
+
+The SRAM macros have typical-only timing views, which stand in at every corner
+with a derate of 10%. Every arc of a Liberty view whose path passes a macro is
+therefore an estimate, and so is every slack, latency and power figure above
+that rests on them.
+
+The constraints count the port budgets from the mean clock arrival at the
+block's port registers, through the procedure ``at_mean_arrival``, which they
+load from the sign-off installation (``/opt/signoff/sdc.tcl``). A chip
+analysis that reads them needs that procedure, or the budgets above written
+against the clock.

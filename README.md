@@ -92,7 +92,7 @@ skew here) are estimates.
 | `make check` | the landing checks (CI runs it through `.ci/run`) |
 | `make signoff` | both levels from RTL to GDS, the 880 MHz rounds, the whole sign-off of each level in both revisions, the project's own checks |
 | `make eco` | the 880 MHz ECO round of each level on the frozen layouts, with its equivalence proof |
-| `make views` | hand-off views of each level: GDS, LEF, Liberty, netlist, DEF, SPEF, SDC |
+| `make views` | hand-off views of both revisions in `build/handoff/850` and `build/handoff/880`, for each level: GDS, DEF, LEF, netlist, Liberty and SPEF at the slow, fast and typical corners, SDC of both modes; the top's views are read back against the routed netlists and the folder is checked (`make views-cases` shows both checks failing on bad inputs) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make -f tools/sim.mk tb-verilator` | the testbench's twelve runs in Verilator |
 

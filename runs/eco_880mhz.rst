@@ -96,19 +96,34 @@ the retransmit queue's entries through its output multiplexer
 The round resized 53 of the 28,948 cells (0.18%, against a limit of 868
 cells) and added none. Of these, 34 kept their size and changed threshold
 voltage (33 from RVT to LVT), and 19 changed size, 5 of them with a new
-threshold voltage too. No SLVT cell is used. The repair's own table, from
-build/eco/slice/round/round.log (rows and columns abridged):
+threshold voltage too. No SLVT cell is used. The repair's progress, from
+build/eco/slice/round/round.log:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-      Iter | Resized | Inserted |  WNS   |  TNS   | Viol Endpts
-         0 |       0 |        0 |  4.030 | -278.6 |          58
-        1c |      51 |        0 | 16.061 |  -20.0 |          11
-     final |      53 |        0 | 16.061 |    0.0 |           0
-   cells 28948 resized 53 added 0 removed 0 moved 0 touched 0.18% nets_rerouted 193
+   * - Step
+     - Cells resized
+     - Worst slack
+     - Ends under the 20 ps margin
+   * - before
+     - 0
+     - +4.0 ps
+     - 58
+   * - first pass
+     - 51
+     - +16.1 ps
+     - 11
+   * - end of the repair
+     - 53
+     - +16.1 ps
+     - 0 counted by the repair
 
-Its WNS and TNS count against the 20 ps margin, so the 58 ends before it
-missed the margin, not the period. The round's count of moved cells takes in
+The round's summary line::
+
+  cells 28948 resized 53 added 0 removed 0 moved 0 touched 0.18% nets_rerouted 193
+
+The 58 ends before the round missed the margin, not the period. The round's count of moved cells takes in
 only cells that kept their size. Two resized cells stand on new sites, one row
 (0.54 um) from where they were: ``_26057_`` (AND3x2 to AND3x4) and
 ``remap6654`` (NOR2x1 to NOR2x2), found by comparing the components of the
@@ -156,9 +171,8 @@ build/signoff/slice_880_before.
 
 The round's netlist was proved equal to the frozen netlist register by
 register, with ``scan_en`` held at 0 (``make slice-eco-equiv``,
-build/eco/slice/equiv.log)::
-
-  Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, assuming inputs held at constants: scan_en=0; boxes, compared at their pins alone: 4
+build/eco/slice/equiv.log). The proof ended equivalent with exit code 0, with
+every register paired by name and the four bank macros compared at their pins.
 
 Sign-off of the frozen layout at 1.136 ns, ``--only slack`` in
 build/signoff/slice_880_before::
@@ -215,15 +229,11 @@ which starts at the result register ``u_ctx_ctrl.r_res``.
 
 The round changed one of the 34,970 cells (under 0.01%, against a limit of
 1,049 cells). A full adder in that chain (``_21490_``) went from RVT to LVT at
-the same size, so no cell moved, and five nets were routed again. From
-build/eco/top/round/round.log (columns abridged):
+the same size, so no cell moved, and five nets were routed again. The worst
+slack went from +18.5 ps to +20.1 ps, and the five ends under the margin to
+none. The round's summary line, from build/eco/top/round/round.log::
 
-.. code-block:: text
-
-      Iter | Resized | Inserted |  WNS   |  TNS   | Viol Endpts
-         0 |       0 |        0 | 18.531 |   -5.3 |           5
-     final |       1 |        0 | 20.134 |    0.0 |           0
-   cells 34970 resized 1 added 0 removed 0 moved 0 touched 0.00% nets_rerouted 5
+  cells 34970 resized 1 added 0 removed 0 moved 0 touched 0.00% nets_rerouted 5
 
 .. list-table::
    :header-rows: 1
@@ -264,11 +274,10 @@ before and after. The frozen layout's sign-off figures come from
 
 The round's netlist was proved equal to the frozen netlist register by
 register with ``scan_en`` held at 0, the slices and context macros compared at
-their pins (``make top-eco-equiv``, build/eco/top/equiv.log). With two clocks
-the proof leaves out glitches on clocks and resets, which both netlists
-share::
-
-  Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, assuming inputs held at constants: scan_en=0; control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 6
+their pins (``make top-eco-equiv``, build/eco/top/equiv.log). It ended
+equivalent with exit code 0, the four slices and two context macros compared
+at their pins. With two clocks the proof leaves out glitches on clocks and
+resets, which both netlists share.
 
 Sign-off of the frozen layout at 1.136 ns with the slice's 880 MHz views,
 ``--only slack`` in build/signoff/top_880_before::

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed block and its flow settings to the floorplan and scan targets.
+"""Hold a placed or routed block and its flow settings to the floorplan and scan targets.
 
 Exit 0 only when every check passes. A missing file, a line that is not
 understood or a check that cannot be made is a failure.
@@ -15,6 +15,7 @@ UTILISATION_TOLERANCE = 3.0
 TARGET_ASPECT = 1.4
 ASPECT_TOLERANCE = 0.05
 CLOCK_OFFSET_UM = 1.0
+FILL = re.compile(r"^(FILLER|DECAP)")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # bank macro, orientation in DEF terms (MY is FN); every macro's pins face the middle
@@ -335,9 +336,10 @@ def main():
                      f"{aspect:.3f}, target {TARGET_ASPECT} +- {ASPECT_TOLERANCE}")
 
         # utilisation: cells, taps and macros over the core
+        # filler and decap cells of a routed layout fill every free site, so they are left out
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         area = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1]
-                   for item in design["components"].values())
+                   for item in design["components"].values() if not FILL.match(item["master"]))
         utilisation = 100.0 * area / core_area
         report.check("utilisation", abs(utilisation - TARGET_UTILISATION) <= UTILISATION_TOLERANCE,
                      f"{utilisation:.1f}%, target {TARGET_UTILISATION}% +- {UTILISATION_TOLERANCE}")

@@ -11,8 +11,8 @@ import subprocess
 import sys
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
-FIELDS = {"corner": str, "check": str, "clock": str, "parasitics": int, "unannotated": int, "partial": int,
-          "endpoints": int, "wns_ps": float, "tns_ps": float, "failing": int, "worst_endpoint": str}
+FIELDS = {"corner": str, "check": str, "clock": str, "period_ps": float, "parasitics": int, "unannotated": int,
+          "partial": int, "endpoints": int, "wns_ps": float, "tns_ps": float, "failing": int, "worst_endpoint": str}
 
 
 def read_report(path):
@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="instance of a hardened block")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--period", type=float, required=True, help="clock period in ps that the constraints must set")
     parser.add_argument("--lib", action="append", required=True, help="CORNER=FILE")
     parser.add_argument("--spef", action="append", default=[], help="CORNER=FILE for the top, CORNER:INSTANCE=FILE")
     parser.add_argument("--no-parasitics", action="store_true", help="placed netlists only, wires untimed")
@@ -86,6 +87,7 @@ def main():
         environment = dict(os.environ, FLAT_CORNER=corner, FLAT_LIBS=" ".join(libs[corner]),
                            FLAT_NETLISTS=" ".join(os.path.abspath(path) for path in args.netlist),
                            FLAT_TOP=args.top, FLAT_SDC=os.path.abspath(args.sdc), FLAT_CLOCK=args.clock,
+                           FLAT_PERIOD=f"{args.period:g}",
                            FLAT_REPORT=os.path.abspath(report), FLAT_SPEF=" ".join(pairs))
         try:
             with open(log, "w") as output:
@@ -123,8 +125,9 @@ def main():
             print(f"note: {corner}: {figures['partial']} drivers have parasitics on part of their net")
         passed = figures["wns_ps"] >= 0
         note = "" if figures["parasitics"] else ", no parasitics"
-        print(f"{'PASS' if passed else 'FAIL'} {corner} {check} on {figures['clock']}: WNS {figures['wns_ps']:.1f} ps, "
-              f"TNS {figures['tns_ps']:.1f} ps, {figures['failing']} of {figures['endpoints']} endpoints failing, "
+        print(f"{'PASS' if passed else 'FAIL'} {corner} {check} on {figures['clock']} at {figures['period_ps']:g} ps: "
+              f"WNS {figures['wns_ps']:.1f} ps, TNS {figures['tns_ps']:.1f} ps, "
+              f"{figures['failing']} of {figures['endpoints']} endpoints failing, "
               f"worst at {figures['worst_endpoint']}{note}")
         failed += 0 if passed else 1
 

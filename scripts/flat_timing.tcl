@@ -5,7 +5,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {FLAT_CORNER FLAT_LIBS FLAT_NETLISTS FLAT_TOP FLAT_SDC FLAT_CLOCK FLAT_REPORT FLAT_SPEF} {
+foreach name {FLAT_CORNER FLAT_LIBS FLAT_NETLISTS FLAT_TOP FLAT_SDC FLAT_CLOCK FLAT_PERIOD FLAT_REPORT FLAT_SPEF} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -61,6 +61,13 @@ set_propagated_clock [all_clocks]
 if {[get_clocks -quiet $clock] eq ""} {
   fail "no clock $clock"
 }
+
+# the revision's period, so that constraints of the other revision cannot pass
+set period [get_property [get_clocks $clock] period]
+if {abs($period - $::env(FLAT_PERIOD)) > 0.01} {
+  fail "clock $clock has a period of [format %g $period] ps in $::env(FLAT_SDC), not $::env(FLAT_PERIOD) ps"
+}
+
 # a driver without parasitics would be timed as if it had no wire; one whose net has no load is left aside
 set unannotated 0
 set unloaded 0
@@ -141,6 +148,7 @@ set report [open $::env(FLAT_REPORT) w]
 puts $report "corner $corner"
 puts $report "check $check"
 puts $report "clock $clock"
+puts $report "period_ps [format %.1f $period]"
 puts $report "parasitics $spef_count"
 puts $report "unannotated $unannotated"
 puts $report "partial $partial"

@@ -9,7 +9,7 @@ include flow/top/top.mk
 include flow/common/own_checks.mk
 include tools/eco.mk
 
-.PHONY: check model signoff views reference-model lock-bench-slice lock-bench-top mutants-slice mutants-top clean
+.PHONY: check model signoff release views reference-model lock-bench-slice lock-bench-top mutants-slice mutants-top clean
 
 # the checks that every landing must pass
 check:
@@ -36,15 +36,40 @@ mutants-top:
 	$(SIGNOFF) run signoff/lde_top.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/check_top_mutants
 
 # every level from RTL to GDS, the 880 MHz rounds, the whole sign-off of each level in both revisions, then the
-# project's own checks; each slice run ends before its top's starts, since the top's run looks for it
-SIGNOFF_JOBS = 4
-
+# project's own checks of both revisions and the cases of the own checks and the rounds
 signoff: slice-layout top-final eco
-	$(SIGNOFF) run signoff/lde_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/lde_slice
-	$(SIGNOFF) run signoff/lde_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/lde_top
-	$(SIGNOFF) run signoff/lde_slice_880.toml -j $(SIGNOFF_JOBS) --out build/signoff/lde_slice_880
-	$(SIGNOFF) run signoff/lde_top_880.toml -j $(SIGNOFF_JOBS) --out build/signoff/lde_top_880
-	$(MAKE) own-checks own-checks-cases eco-cases
+	runs=0; $(MAKE) -k -j 2 signoff-runs || runs=1; \
+	checks=0; $(MAKE) -k own-checks own-checks-cases eco-cases || checks=1; \
+	test $$runs = 0 -a $$checks = 0
+
+# the same with the release bars, then the hand-off views
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) views
+
+# the slice runs of both revisions side by side, then the top runs; a top's run starts once its own slice's run
+# has passed, since the top's levels check and its IR drop read that run. Each run logs to build/signoff/NAME.log
+# beside its folder, which the run empties, and prints its failures and verdict
+SIGNOFF_JOBS = 7
+SIGNOFF_FLAGS =
+SIGNOFF_RUNS = lde_slice lde_slice_880 lde_top lde_top_880
+SIGNOFF_RUN_TARGETS = $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+
+.PHONY: signoff-runs $(SIGNOFF_RUN_TARGETS)
+
+signoff-runs: $(SIGNOFF_RUN_TARGETS)
+
+signoff-run-lde_top: signoff-run-lde_slice
+
+signoff-run-lde_top_880: signoff-run-lde_slice_880
+
+$(SIGNOFF_RUN_TARGETS): signoff-run-%:
+	@mkdir -p build/signoff
+	@echo "$*: sign-off run started $$(date +%H:%M), log build/signoff/$*.log"
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* \
+	  > build/signoff/$*.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|OPEN|ERROR|SIGNOFF)' build/signoff/$*.log | sed 's/^/$*: /'; \
+	  echo "$*: ended $$(date +%H:%M), exit $$status"; exit $$status
 
 # hand-off views of each level
 HANDOFF = build/handoff

@@ -90,7 +90,8 @@ skew here) are estimates.
 | Command | What it does |
 |---|---|
 | `make check` | the landing checks (CI runs it through `.ci/run`) |
-| `make signoff` | both levels from RTL to GDS, the 880 MHz rounds, the whole sign-off of each level in both revisions, the project's own checks |
+| `make signoff` | both levels from RTL to GDS, the 880 MHz rounds, the whole sign-off of each level in both revisions (slice runs side by side, each top's run once its own slice's run has passed, logs in `build/signoff/NAME.log`), then the own checks of both revisions and the bad-input cases; open items are listed without failing, and `SIGNOFF_FLAGS=--record` records the figures |
+| `make release` | the same with the release bars, under which an open item fails, then `make views` |
 | `make eco` | the 880 MHz ECO round of each level on the frozen layouts, with its equivalence proof |
 | `make views` | hand-off views of each level: GDS, LEF, Liberty, netlist, DEF, SPEF, SDC |
 | `make model` | the Murphi protocol models (outside CI) |

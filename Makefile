@@ -47,9 +47,9 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) views
 
-# the slice runs of both revisions side by side, then the top runs; a top's run starts once its own slice's run
-# has passed, since the top's levels check and its IR drop read that run. Each run logs to build/signoff/NAME.log
-# beside its folder, which the run empties, and prints its failures and verdict
+# slice runs of both revisions side by side, then the top runs
+# A top's run starts only once its own slice's run has passed, because the top's levels check and its IR drop read
+# that run. Each run logs beside its folder, since a run empties its folder first.
 SIGNOFF_JOBS = 7
 SIGNOFF_FLAGS =
 SIGNOFF_RUNS = lde_slice lde_slice_880 lde_top lde_top_880

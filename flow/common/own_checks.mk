@@ -1,5 +1,5 @@
-# the project's own checks beside sign-off, on the layouts of each revision: scan shift, flat timing, port register
-# skew, the remaining targets and the floorplan checks; the four-state reset check runs once on the RTL
+# the project's own checks beside sign-off on the layouts of each revision (scan shift, flat timing, port register
+# skew, the remaining targets and the floorplan checks), and the four-state reset check once on the RTL
 # make own-checks | own-checks-850 | own-checks-880 | own-checks-cases
 # make own-scan-slice-850 | own-scan-top-880 | own-flat-timing-880 | own-targets-slice-850 | own-floorplan-top-880 ...
 
@@ -26,8 +26,8 @@ OWN_SLICE_VIEWS_880 = $(ECO_SLICE_ABSTRACT)
 OWN_CONSTRAINTS_880 = $(ECO_CONSTRAINTS)
 OWN_PERIOD_880 = 1136
 
-# parasitics of a revision's level at a corner: the flow's single extraction unless OWN_SLICE_SPEF_880_slow and the
-# like name another, such as sign-off's own for that corner
+# parasitics of a revision's level at a corner, the flow's single extraction unless OWN_SLICE_SPEF_880_slow or the
+# like names another, such as sign-off's own for that corner
 own_slice_spef = $(or $(OWN_SLICE_SPEF_$(1)_$(2)),$(OWN_SLICE_FINAL_$(1))/lde_slice.spef)
 own_top_spef = $(or $(OWN_TOP_SPEF_$(1)_$(2)),$(OWN_TOP_FINAL_$(1))/lde_top.spef)
 

@@ -90,7 +90,8 @@ skew here) are estimates.
 | Command | What it does |
 |---|---|
 | `make check` | the landing checks (CI runs it through `.ci/run`) |
-| `make signoff` | both levels from RTL to GDS, the 880 MHz rounds, the whole sign-off of each level in both revisions, the project's own checks |
+| `make signoff` | both levels from RTL to GDS, the 880 MHz rounds, the whole sign-off of each level in both revisions (slice runs side by side, each top's run once its own slice's run has passed, logs in `build/signoff/NAME.log`), then the own checks of both revisions and the bad-input cases; open items are listed without failing, and `SIGNOFF_FLAGS=--record` records the figures |
+| `make release` | the same with the release bars, under which an open item fails, then `make views` |
 | `make eco` | the 880 MHz ECO round of each level on the frozen layouts, with its equivalence proof |
 | `make views` | hand-off views of both revisions in `build/handoff/850` and `build/handoff/880`, for each level: GDS, DEF, LEF, netlist, Liberty and SPEF at the slow, fast and typical corners, SDC of both modes; the top's views are read back against the routed netlists and the folder is checked (`make views-cases` shows both checks failing on bad inputs) |
 | `make model` | the Murphi protocol models (outside CI) |

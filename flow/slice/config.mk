@@ -22,7 +22,7 @@ export BANK_RAM
 export SYNTH_NETLIST_FILES = $(SLICE_ROOT)/build/slice/synth/lde_slice.v
 export SDC_FILE = $(SLICE_FLOW)/layout.sdc
 export SLICE_SDC_FUNC = $(SLICE_ROOT)/constraints/lde_slice_func.sdc
-export POST_SYNTH_TCL = $(SLICE_FLOW)/check_constraints.tcl
+export POST_SYNTH_TCL = $(SLICE_ROOT)/flow/common/check_constraints.tcl
 
 # floorplan
 export DIE_AREA = 0 0 164.16 116.64
@@ -39,14 +39,14 @@ export BANK_CHANNEL = 12
 export BANK_HALO = 2
 export MACRO_PLACE_HALO = $(BANK_HALO) $(BANK_HALO)
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(SLICE_FLOW)/check_macros.tcl
+export POST_MACRO_PLACE_TCL = $(SLICE_ROOT)/flow/common/check_macros.tcl
 
 # taps and supply
 export TAP_DISTANCE = 20
 export TAP_ROW_MIN_WIDTH = 14
 export TAPCELL_TCL = $(SLICE_FLOW)/taps.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(SLICE_FLOW)/check_supply.tcl
+export POST_PDN_TCL = $(SLICE_ROOT)/flow/common/check_supply.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -1,4 +1,4 @@
-source $::env(SLICE_FLOW)/clock_report.tcl
+source $::env(SLICE_ROOT)/flow/common/clock_report.tcl
 
 # the stock step reads the extracted parasitics for one corner only
 foreach scene [sta::scenes] {

@@ -1,3 +1,3 @@
-source $::env(SLICE_FLOW)/clock_report.tcl
+source $::env(SLICE_ROOT)/flow/common/clock_report.tcl
 
 report_stage 5_1_grt

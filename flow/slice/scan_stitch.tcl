@@ -1,17 +1,13 @@
 # eight chains stitched by location after global placement; the kit's scan flip-flop has only QN, so each chain inverts
 
 source $::env(SLICE_ROOT)/flow/common/checks.tcl
+source $::env(SLICE_ROOT)/flow/common/scan_stitch.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set buffer [$db findMaster $::env(SCAN_PORT_BUFFER)]
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -61,80 +57,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set ::scan_chain($chain) $insts
 }
 
-# a kept register that nothing reads has no net on QN yet
-proc flop_output {inst} {
-  set pin [$inst findITerm QN]
-  if {[$pin getNet] eq "NULL"} {
-    $pin connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
-  }
-  return [$pin getNet]
-}
-
-proc port_buffer {name master location} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-# drop the tie cells and buffers that drove a scan output in the RTL
-proc remove_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set inputs {}
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-        lappend inputs [$pin getNet]
-      }
-    }
-    odb::dbInst_destroy $inst
-    foreach input $inputs {
-      if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
-        remove_driver $input
-      }
-    }
-  }
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
-}
-
+set row [[$block getCoreArea] yMin]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set insts $::scan_chain($chain)
-
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  set pin [lindex [$port getBPins] 0]
-  set box [$pin getBBox]
-  set location [list [$box xMin] [expr {[[$block getCoreArea] yMin]}]]
-  set input [port_buffer scan_in_buffer_$chain $buffer $location]
-  [$input findITerm A] connect [$port getNet]
-  set net [odb::dbNet_create $block scan_chain_${chain}_0]
-  [$input findITerm Y] connect $net
-  [[lindex $insts 0] findITerm SI] connect $net
-
-  for {set index 1} {$index < [llength $insts]} {incr index} {
-    set previous [lindex $insts [expr {$index - 1}]]
-    [[lindex $insts $index] findITerm SI] connect [flop_output $previous]
-  }
-
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set out_net [$port getNet]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm disconnect
-      set orphan [odb::dbNet_create $block scan_out_tie_$chain]
-      $iterm connect $orphan
-      remove_driver $orphan
-    }
-  }
-  set box [[lindex [$port getBPins] 0] getBBox]
-  set location [list [$box xMin] [expr {[[$block getCoreArea] yMin]}]]
-  set output [port_buffer scan_out_buffer_$chain $buffer $location]
-  [$output findITerm A] connect [flop_output [lindex $insts end]]
-  [$output findITerm Y] connect $out_net
-
+  stitch_chain $chain $insts $buffer $row scan_chain_${chain}_0
   puts "scan chain $chain: [llength $insts] flip-flops, [[lindex $insts 0] getName] to [[lindex $insts end] getName]"
 }
 

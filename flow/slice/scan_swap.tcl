@@ -1,5 +1,7 @@
 # plain flip-flops become mux-d scan flip-flops of the same drive, with the scan enable on SE
 
+source $::env(SLICE_ROOT)/flow/common/scan_swap.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set enable [[$block findBTerm scan_en] getNet]
@@ -19,26 +21,9 @@ foreach inst [$block getInsts] {
     lappend plain "[$inst getName] ($master)"
     continue
   }
-
-  # the kit's scan flip-flop has more pins, so the instance is made anew under its own name
-  set name [$inst getName]
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block $scan $name]
-  dict for {pin net} $nets {
-    [$inst findITerm $pin] connect $net
-  }
-  [$inst findITerm SE] connect $enable
+  swap_to_scan $inst $scan $enable
   incr swapped
 }
 
-if {[llength $plain]} {
-  puts [join [lrange $plain 0 19] "\n"]
-  utl::error FLW 902 "[llength $plain] registers have no scan twin"
-}
+check_scan_twins $plain
 puts "scan: $swapped flip-flops swapped to scan flip-flops"

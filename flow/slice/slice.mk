@@ -57,8 +57,9 @@ $(SLICE_NETLIST): $(SLICE_BUILD)/synth/inputs.sha256
 	  $(SYNTH_BLOCK) > $(SLICE_BUILD)/synth/synth.log 2>&1 || (tail -30 $(SLICE_BUILD)/synth/synth.log; exit 1)
 
 # floorplan, scan, global and detailed placement
-SLICE_PLACE_SCRIPTS = $(addprefix flow/slice/,check_constraints.tcl check_macros.tcl check_placed.tcl check_supply.tcl \
-  congestion.tcl macros.tcl pdn.tcl pins.tcl repair_placed.tcl scan_stitch.tcl scan_swap.tcl taps.tcl)
+SLICE_PLACE_SCRIPTS = $(addprefix flow/slice/,check_placed.tcl congestion.tcl macros.tcl pdn.tcl pins.tcl repair_placed.tcl \
+  scan_stitch.tcl scan_swap.tcl taps.tcl) \
+  $(addprefix flow/common/,check_constraints.tcl check_macros.tcl check_supply.tcl scan_stitch.tcl scan_swap.tcl)
 
 slice-place: $(SLICE_PLACED)
 
@@ -151,8 +152,8 @@ SLICE_CTS = $(SLICE_BUILD)/cts/done
 
 slice-cts: $(SLICE_CTS)
 
-$(SLICE_CTS): $(SLICE_PLACED) $(SLICE_ROUTE_CONFIG) flow/slice/cts_setup.tcl flow/slice/cts_repair.tcl \
-  flow/slice/clock_report.tcl tools/tools.mk
+$(SLICE_CTS): $(SLICE_PLACED) $(SLICE_ROUTE_CONFIG) flow/common/cts_setup.tcl flow/slice/cts_repair.tcl \
+  flow/common/cts_repair.tcl flow/common/clock_report.tcl tools/tools.mk
 	mkdir -p $(dir $@)
 	rm -f $@ $(SLICE_RESULTS)/4_* $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
 	$(SLICE_ORFS_STEP) do-cts > $(dir $@)flow.log 2>&1 || (tail -40 $(dir $@)flow.log; exit 1)
@@ -251,9 +252,10 @@ $(SLICE_ABSTRACT)/lde_slice.lef: $(SLICE_FINAL)/lde_slice.gds
 # picture of the routed slice; the GUI renders without a display
 slice-picture: $(SLICE_FINAL)/lde_slice.png
 
-$(SLICE_FINAL)/lde_slice.png: $(SLICE_FINAL)/lde_slice.def flow/slice/picture.tcl
-	SLICE_PICTURE_LEFS="$(SLICE_LEFS)" SLICE_PICTURE_DEF=$(SLICE_FINAL)/lde_slice.def SLICE_PICTURE=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -exit flow/slice/picture.tcl > $(SLICE_FINAL)/picture.log 2>&1 \
+$(SLICE_FINAL)/lde_slice.png: $(SLICE_FINAL)/lde_slice.def flow/common/picture.tcl
+	PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$(SLICE_FINAL)/lde_slice.def PICTURE_OUT=$@ PICTURE_WIDTH=560 \
+	  PICTURE_CONGESTION=0 PICTURE_HIDDEN="Layers/M1 Layers/V1 Layers/M2" PICTURE_VIEWER=0 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(SLICE_FINAL)/picture.log 2>&1 \
 	  || (tail -20 $(SLICE_FINAL)/picture.log; exit 1)
 
 # the routed slice and its views

@@ -25,7 +25,7 @@ export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
 export SYNTH_NETLIST_FILES = $(TOP_ROOT)/build/top/synth/lde_top.v
 export SDC_FILE = $(TOP_FLOW)/layout.sdc
 export TOP_SDC_FUNC = $(TOP_ROOT)/constraints/lde_top_func.sdc
-export POST_SYNTH_TCL = $(TOP_FLOW)/check_constraints.tcl
+export POST_SYNTH_TCL = $(TOP_ROOT)/flow/common/check_constraints.tcl
 
 # floorplan
 # two slice widths and a channel of 9.936 um across, on the site and M5 grids,; two slice heights and a spine of 181.44 um up,
@@ -37,7 +37,7 @@ export TOP_SLICE_CHANNEL = 10
 export TOP_CONTEXT_CHANNEL = 30
 export TOP_MAC_PIN_PITCH = 0.192
 export MACRO_PLACE_HALO = 2 2
-export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/check_macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_ROOT)/flow/common/check_macros.tcl
 
 # taps and supply
 # rows shorter than the minimum width get no taps, which removes those in the channels between slices
@@ -47,7 +47,7 @@ export TAP_DISTANCE = 25
 export TAP_ROW_MIN_WIDTH = 14
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW)/check_supply.tcl
+export POST_PDN_TCL = $(TOP_ROOT)/flow/common/check_supply.tcl
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 
 # scan
@@ -74,11 +74,17 @@ export MAX_ROUTING_LAYER = M7
 # clock tree
 # the tree comes from the north clock pin down the channel between the north slices, so its first cells stand at the
 # channel's mouth in the spine; the slices count with the insertion delay that their timing views give
-export PRE_CTS_TCL = $(TOP_FLOW)/cts_setup.tcl
+export PRE_CTS_TCL = $(TOP_ROOT)/flow/common/cts_setup.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(TOP_CTS_TOOL_ARGS)
-export TOP_PORT_SKEW_LIMIT = 30
+export CTS_HELD_MACRO_MASTER = $(CONTEXT_RAM)
+export CTS_HELD_MACRO_COUNT = 2
+
+# port registers against the mean arrival of their clock; test, reset and time base ports are static or asynchronous
+export PORT_SKEW_CLOCKS = clk hclk
+export PORT_SKEW_LIMIT = 30
+export PORT_SKEW_STATIC = ^(scan_|test_mode$$|rst_n$$|hresetn$$|time_gray)
 
 # repair after the tree
 # port budgets follow the tree, so timing is repaired only once the constraints have been read against it

@@ -1,70 +1,25 @@
 source $::env(TOP_ROOT)/flow/common/checks.tcl
-source $::env(TOP_FLOW)/clock_report.tcl
+source $::env(TOP_ROOT)/flow/common/clock_report.tcl
+source $::env(TOP_ROOT)/flow/common/cts_repair.tcl
 
 set block [ord::get_db_block]
-
-# the clock port behind a net through buffers alone, or nothing where a clock gate or an inverter stands in between
-proc ungated_source {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach port [$net getBTerms] {
-      if {[$port getIoType] eq "INPUT"} {
-        return [$port getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
-
-proc centre_of {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 # context macros onto the register tree, each through a buffer of its own beside its clock pin, driven from the net
 # that feeds the leaf buffer of the nearest ungated register; the macro pin's 25 fF on the leaf net itself pushed that
 # leaf's slew past the limit at its registers
 set index 0
-foreach entry $::context_clock_pins {
+foreach entry $::held_clock_pins {
   lassign $entry name clock_port
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
   lassign [centre_of [$pin getBBox]] x y
-  set best ""
-  set best_distance inf
-  foreach flop [$block getInsts] {
-    if {![string match SDF* [[$flop getMaster] getName]]} continue
-    set net [[$flop findITerm CLK] getNet]
-    if {$net eq "NULL"} continue
-    lassign [centre_of [$flop getBBox]] flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$distance >= $best_distance} continue
-    if {[ungated_source $net] ne $clock_port} continue
-    set best $net
-    set best_distance $distance
-  }
-  if {$best eq ""} {
+  set leaf [nearest_leaf $x $y $clock_port]
+  if {$leaf eq ""} {
     utl::error FLW 922 "no ungated register of $clock_port found for $name"
   }
-  set leaf_buffer ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_buffer [$iterm getInst]
-    }
-  }
+  set leaf_buffer [net_driver $leaf]
   if {$leaf_buffer eq ""} {
-    utl::error FLW 923 "leaf net [$best getName] has no buffer to copy for $name"
+    utl::error FLW 923 "leaf net [$leaf getName] has no buffer to copy for $name"
   }
   set feed [[$leaf_buffer findITerm A] getNet]
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_context_$index"]
@@ -85,15 +40,7 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(TOP_SDC_LAYOUT)
 
-estimate_parasitics -placement
-report_port_register_skew $::env(REPORTS_DIR)/4_cts_port_skew_before_repair.txt
-
-repair_timing_helper
-detailed_placement
-estimate_parasitics -placement
-
-check_legal
-check_supply 0
+repair_after_tree
 
 # once the ports count from the tree, the timer lists inputs that drive nothing as unconstrained endpoints; the
 # inputs that the design leaves unread are let through, every other gap stops the flow

@@ -1,15 +1,11 @@
 # chains stitched by location after global placement; the kit's scan flop has only QN, so each chain inverts
 
 source $::env(TOP_ROOT)/flow/common/checks.tcl
+source $::env(TOP_ROOT)/flow/common/scan_stitch.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer [$db findMaster $::env(SCAN_PORT_BUFFER)]
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 # the clock port behind a clock pin, through clock gates, buffers and inverters
 proc clock_source {net} {
@@ -58,45 +54,6 @@ proc chain_order {flops x y} {
     set left [lreplace $left $best $best]
   }
   return $order
-}
-
-# a kept register that nothing reads has no net on QN yet
-proc flop_output {inst} {
-  set pin [$inst findITerm QN]
-  if {[$pin getNet] eq "NULL"} {
-    $pin connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
-  }
-  return [$pin getNet]
-}
-
-proc port_buffer {name master x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-# drop the tie cells and buffers that drove a scan output in the RTL
-proc remove_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set inputs {}
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-        lappend inputs [$pin getNet]
-      }
-    }
-    odb::dbInst_destroy $inst
-    foreach input $inputs {
-      if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
-        remove_driver $input
-      }
-    }
-  }
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
 }
 
 # scan flops by clock port
@@ -148,34 +105,9 @@ dict for {clock indexes} $chains {
     set last [expr {($band + 1) * $total / $bands - 1}]
     incr band
 
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    set pin_box [[lindex [$port getBPins] 0] getBBox]
-    set input [port_buffer scan_in_buffer_$chain $buffer [$pin_box xMin] $buffer_row]
-    [$input findITerm A] connect [$port getNet]
-    set net [odb::dbNet_create $block scan_chain_${chain}_in]
-    [$input findITerm Y] connect $net
-
+    set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
     set insts [chain_order [lmap flop [lrange $flops $first $last] { lindex $flop 0 }] [$pin_box xMin] $buffer_row]
-    [[lindex $insts 0] findITerm SI] connect $net
-    for {set index 1} {$index < [llength $insts]} {incr index} {
-      [[lindex $insts $index] findITerm SI] connect [flop_output [lindex $insts [expr {$index - 1}]]]
-    }
-
-    # the scan output was tied low in the RTL; it now follows the last flop through a port buffer
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set out_net [$port getNet]
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm disconnect
-        set orphan [odb::dbNet_create $block scan_out_tie_$chain]
-        $iterm connect $orphan
-        remove_driver $orphan
-      }
-    }
-    set pin_box [[lindex [$port getBPins] 0] getBBox]
-    set output [port_buffer scan_out_buffer_$chain $buffer [$pin_box xMin] $buffer_row]
-    [$output findITerm A] connect [flop_output [lindex $insts end]]
-    [$output findITerm Y] connect $out_net
+    stitch_chain $chain $insts $buffer $buffer_row scan_chain_${chain}_in
 
     puts "scan chain $chain on $clock: [llength $insts] flops, [[lindex $insts 0] getName] to [[lindex $insts end] getName]"
   }

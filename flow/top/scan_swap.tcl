@@ -1,5 +1,7 @@
 # plain flops become mux-d scan flops of the same drive, with the scan enable on SE
 
+source $::env(TOP_ROOT)/flow/common/scan_swap.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -14,7 +16,6 @@ proc excluded_from_scan {name} {
   return 0
 }
 
-# the kit's scan flop has more pins, so the instance is made anew under its own name
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -27,20 +28,7 @@ foreach inst [$block getInsts] {
     lappend kept $name
     continue
   }
-  set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_$flavour"]
-  set connections {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      lappend connections [[$iterm getMTerm] getName] $net
-    }
-  }
-  odb::dbInst_destroy $inst
-  set flop [odb::dbInst_create $block $scan_master $name]
-  foreach {pin net} $connections {
-    [$flop findITerm $pin] connect $net
-  }
-  [$flop findITerm SE] connect $scan_enable
+  swap_to_scan $inst [$db findMaster "SDFHx${drive}_ASAP7_75t_$flavour"] $scan_enable
   incr swapped
 }
 puts "scan: swapped $swapped flops, kept [llength $kept] synchroniser stages"
@@ -56,7 +44,4 @@ foreach inst [$block getInsts] {
     lappend plain "[$inst getName] ($master_name)"
   }
 }
-if {[llength $plain]} {
-  puts [join [lrange $plain 0 19] "\n"]
-  utl::error FLW 910 "[llength $plain] registers have no scan twin"
-}
+check_scan_twins $plain

@@ -54,14 +54,16 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth/inputs.sha256
 	@head -5 $(TOP_BUILD)/synth/reports/results.txt
 
 # floorplan, scan, global and detailed placement
-TOP_LATE_SCRIPTS = flow/top/cts_setup.tcl flow/top/cts_repair.tcl flow/top/clock_report.tcl flow/top/picture.tcl
+TOP_LATE_SCRIPTS = flow/top/cts_repair.tcl
+TOP_COMMON_PLACE_SCRIPTS = $(addprefix flow/common/,check_constraints.tcl check_macros.tcl check_supply.tcl scan_stitch.tcl \
+  scan_swap.tcl)
 
 top-place: $(TOP_PLACED)
 
 $(TOP_BUILD)/place/inputs.sha256: $(TOP_NETLIST) top-force
 	@test -n "$(TOP_HAVE_SLICE)" || (echo "top-place: no slice abstract at $(TOP_SLICE_LEF)"; exit 1)
 	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_CONFIG) $(filter-out $(TOP_LATE_SCRIPTS),$(wildcard flow/top/*.tcl)) flow/top/layout.sdc \
-	  flow/common/checks.tcl flow/common/asap7.mk constraints/lde_top_func.sdc \
+	  $(TOP_COMMON_PLACE_SCRIPTS) flow/common/checks.tcl flow/common/asap7.mk constraints/lde_top_func.sdc \
 	  $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST) \
 	  -- $(OPENROAD_EXE) $(TOP_JOBS) $(TOP_FLOW_DONT_USE)
 
@@ -102,7 +104,8 @@ TOP_ORFS_STEP = $(TOP_ORFS_MAKE) WORK_HOME=$(abspath $(TOP_ORFS)) \
 top-cts: $(TOP_CTS)
 
 $(TOP_BUILD)/cts/inputs.sha256: $(TOP_PLACED) top-force
-	@$(STAMP) $@ $(TOP_PLACED) $(TOP_CONFIG) flow/top/cts_setup.tcl flow/top/cts_repair.tcl flow/top/clock_report.tcl \
+	@$(STAMP) $@ $(TOP_PLACED) $(TOP_CONFIG) flow/common/cts_setup.tcl flow/top/cts_repair.tcl flow/common/cts_repair.tcl \
+	  flow/common/clock_report.tcl flow/common/checks.tcl \
 	  flow/top/layer_rc.tcl flow/top/layout.sdc constraints/lde_top_func.sdc tools/top_layout.mk \
 	  -- $(OPENROAD_EXE) $(TOP_JOBS) $(TOP_FLOW_DONT_USE)
 
@@ -163,7 +166,7 @@ TOP_PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 
 top-picture:
 	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(TOP_PICTURE_DEF) PICTURE_OUT=$(abspath $(TOP_PICTURE)) \
-	  PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) PICTURE_CONGESTION=$(TOP_PICTURE_CONGESTION) PLATFORM_DIR=$(ASAP7_DIR) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOP_JOBS) -exit flow/top/picture.tcl \
+	  PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) PICTURE_CONGESTION=$(TOP_PICTURE_CONGESTION) PICTURE_HIDDEN= PICTURE_VIEWER=1 \
+	  PLATFORM_DIR=$(ASAP7_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOP_JOBS) -exit flow/common/picture.tcl \
 	  > $(TOP_BUILD)/picture.log 2>&1 || (tail -20 $(TOP_BUILD)/picture.log; exit 1)
 	ls -l $(TOP_PICTURE)

@@ -7,7 +7,7 @@ proc rise_arrival {pin clock scene} {
   return ""
 }
 
-proc register_of {pin} {
+proc register_name {pin} {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_macro]} {
     return ""
@@ -15,39 +15,35 @@ proc register_of {pin} {
   return [get_full_name $cell]
 }
 
-# functional ports with a budget; test, reset and time base ports are static or asynchronous
+# ports with a budget; the static, test and asynchronous ports that PORT_SKEW_STATIC matches are left out
 proc budget_ports {ports} {
   lmap port $ports {
-    if {[regexp {^(scan_|test_mode$|rst_n$|hresetn$|time_gray)} [get_full_name $port]]} continue
+    if {[regexp $::env(PORT_SKEW_STATIC) [get_full_name $port]]} continue
     set port
   }
 }
 
 # the registers that ports reach or come from, against the mean arrival of their clock's registers
 proc report_port_register_skew {file} {
-  set limit $::env(TOP_PORT_SKEW_LIMIT)
+  set limit $::env(PORT_SKEW_LIMIT)
   set handle [open $file w]
-  foreach clock {clk hclk} {
+  foreach clock $::env(PORT_SKEW_CLOCKS) {
     set clock_pins {}
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-      set name [register_of $pin]
+      set name [register_name $pin]
       if {$name ne ""} {
         dict set clock_pins $name $pin
       }
     }
     set port_registers {}
-    foreach pin [get_fanout -from [budget_ports [all_inputs -no_clocks]] -endpoints_only -flat] {
-      set name [register_of $pin]
+    foreach pin [concat [get_fanout -from [budget_ports [all_inputs -no_clocks]] -endpoints_only -flat] \
+        [get_fanin -to [budget_ports [all_outputs]] -startpoints_only -flat]] {
+      set name [register_name $pin]
       if {$name ne "" && [dict exists $clock_pins $name]} {
         dict set port_registers $name 1
       }
     }
-    foreach pin [get_fanin -to [budget_ports [all_outputs]] -startpoints_only -flat] {
-      set name [register_of $pin]
-      if {$name ne "" && [dict exists $clock_pins $name]} {
-        dict set port_registers $name 1
-      }
-    }
+
     foreach scene [sta::scenes] {
       set scene_name [$scene name]
       set arrivals {}
@@ -84,4 +80,28 @@ proc report_port_register_skew {file} {
   }
   close $handle
   puts [exec cat $file]
+}
+
+# timing, limits and clock figures of a stage, into REPORTS_DIR with the stage's prefix
+proc report_stage {stage} {
+  set reports $::env(REPORTS_DIR)
+  report_worst_slack -max -digits 3 > $reports/${stage}_wns.txt
+  report_tns -max -digits 3 > $reports/${stage}_tns.txt
+  report_tns -min -digits 3 > $reports/${stage}_hold_tns.txt
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    report_checks -path_delay max -scenes $name -format slack_only -digits 3 > $reports/${stage}_setup_$name.txt
+    report_checks -path_delay min -scenes $name -format slack_only -digits 3 > $reports/${stage}_hold_$name.txt
+  }
+  report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/${stage}_setup_paths.txt
+  report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/${stage}_hold_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/${stage}_limits.txt
+  report_clock_skew -digits 3 > $reports/${stage}_skew.txt
+  report_port_register_skew $reports/${stage}_port_skew.txt
+  report_design_area > $reports/${stage}_area.txt
+  foreach file [list wns tns setup_slow hold_fast] {
+    if {[file exists $reports/${stage}_$file.txt]} {
+      puts "$stage $file: [string trim [exec cat $reports/${stage}_$file.txt]]"
+    }
+  }
 }

@@ -1,4 +1,0 @@
-source $::env(TOP_ROOT)/flow/common/checks.tcl
-
-check_constraints_match $::env(RESULTS_DIR)/1_2_yosys.sdc
-check_constraints_complete

@@ -1,3 +1,0 @@
-source $::env(TOP_ROOT)/flow/common/checks.tcl
-
-check_supply

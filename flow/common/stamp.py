@@ -3,7 +3,9 @@
 
 Usage: stamp.py STAMP FILE... [-- WORD...]
 The words after -- are settings that count as inputs too. A missing input
-file is an error, so that a rule never runs on a half-made tree.
+file is an error, so that a rule never runs on a half-made tree. Files are
+named by their path in the tree and no setting may hold the tree's own path,
+so that a build folder carried to a checkout elsewhere keeps its stamps.
 """
 import hashlib
 import os
@@ -16,6 +18,13 @@ def main():
     stamp = sys.argv[1]
     rest = sys.argv[2:]
     files, words = (rest[:rest.index("--")], rest[rest.index("--") + 1:]) if "--" in rest else (rest, [])
+    root = os.getcwd()
+    for path in files:
+        if os.path.isabs(path):
+            sys.exit(f"stamp: {path} is an absolute path, name it from the tree")
+    for word in words:
+        if root in word:
+            sys.exit(f"stamp: setting {word} holds the tree's own path {root}")
     lines = []
     for path in files:
         if not os.path.isfile(path):

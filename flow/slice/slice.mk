@@ -19,6 +19,11 @@ SLICE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(BANK_RAM_LEF)
 STAMP = $(PYTHON) flow/common/stamp.py
 
+# inputs of every layout stage; a stage runs again when the content of its stamp's files or settings changes, or
+# when the stage before it ran again, whose results it takes from the flow's work folder
+SLICE_LAYOUT_SETTINGS = $(OPENROAD_EXE) $(SLICE_FLOW_DONT_USE) $(SLICE_FLOW_ARGS) $(SLICE_JOBS)
+SLICE_LAYOUT_CONFIG = $(SLICE_CONFIG) $(SLICE_ROUTE_CONFIG) flow/common/asap7.mk
+
 # the flow's own make, apart from any caller's flags; its stages run on dates, so each run starts clean
 SLICE_ORFS_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(SLICE_JOBS) OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(SLICE_FLOW_DONT_USE)" $(SLICE_FLOW_ARGS)
@@ -45,7 +50,7 @@ slice-synth: $(SLICE_NETLIST)
 $(SLICE_BUILD)/synth/inputs.sha256: slice-force
 	@test -n "$(SLICE_RTL)"
 	@$(STAMP) $@ designs/lde_slice.json $(SLICE_RTL) constraints/lde_slice_func.sdc tools/synth.tcl \
-	  -- $(SYNTH_EXE) $(ASAP7_SLOW_LIBS) $(BANK_RAM_LIB) $(SLICE_SYNTH_DONT_USE)
+	  -- $(SYNTH_EXE) $(ASAP7_SLOW_LIBS) $(BANK_RAM_LIB) $(SLICE_SYNTH_DONT_USE) $(SLICE_JOBS)
 
 # the RTL is copied first, so that the proof after layout compares the text that was built
 $(SLICE_NETLIST): $(SLICE_BUILD)/synth/inputs.sha256
@@ -59,14 +64,14 @@ $(SLICE_NETLIST): $(SLICE_BUILD)/synth/inputs.sha256
 # floorplan, scan, global and detailed placement
 SLICE_PLACE_SCRIPTS = $(addprefix flow/slice/,check_placed.tcl congestion.tcl macros.tcl pdn.tcl pins.tcl repair_placed.tcl \
   scan_stitch.tcl scan_swap.tcl taps.tcl) \
-  $(addprefix flow/common/,check_constraints.tcl check_macros.tcl check_supply.tcl scan_stitch.tcl scan_swap.tcl)
+  $(addprefix flow/common/,checks.tcl check_constraints.tcl check_macros.tcl check_supply.tcl scan_stitch.tcl scan_swap.tcl)
 
 slice-place: $(SLICE_PLACED)
 
 $(SLICE_BUILD)/place/inputs.sha256: $(SLICE_NETLIST) slice-force
 	@$(STAMP) $@ $(SLICE_NETLIST) $(SLICE_CONFIG) $(SLICE_PLACE_SCRIPTS) flow/slice/layout.sdc \
-	  flow/common/checks.tcl flow/common/asap7.mk constraints/lde_slice_func.sdc \
-	  -- $(OPENROAD_EXE) $(SLICE_FLOW_DONT_USE) $(SLICE_FLOW_ARGS)
+	  flow/common/asap7.mk constraints/lde_slice_func.sdc \
+	  -- $(SLICE_LAYOUT_SETTINGS)
 
 $(SLICE_PLACED): $(SLICE_BUILD)/place/inputs.sha256
 	rm -rf $(SLICE_ORFS) $(SLICE_PLACED) $(SLICE_PLACED_NETLIST)
@@ -152,8 +157,12 @@ SLICE_CTS = $(SLICE_BUILD)/cts/done
 
 slice-cts: $(SLICE_CTS)
 
-$(SLICE_CTS): $(SLICE_PLACED) $(SLICE_ROUTE_CONFIG) flow/common/cts_setup.tcl flow/slice/cts_repair.tcl \
-  flow/common/cts_repair.tcl flow/common/clock_report.tcl tools/tools.mk
+$(SLICE_BUILD)/cts/inputs.sha256: $(SLICE_PLACED) slice-force
+	@$(STAMP) $@ $(SLICE_LAYOUT_CONFIG) flow/slice/layout.sdc constraints/lde_slice_func.sdc flow/common/cts_setup.tcl \
+	  flow/slice/cts_repair.tcl flow/common/cts_repair.tcl flow/common/clock_report.tcl flow/common/checks.tcl \
+	  -- $(SLICE_LAYOUT_SETTINGS) $(SLICE_CTS_TOOL_ARGS)
+
+$(SLICE_CTS): $(SLICE_BUILD)/cts/inputs.sha256 $(SLICE_PLACED)
 	mkdir -p $(dir $@)
 	rm -f $@ $(SLICE_RESULTS)/4_* $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
 	$(SLICE_ORFS_STEP) do-cts > $(dir $@)flow.log 2>&1 || (tail -40 $(dir $@)flow.log; exit 1)
@@ -165,7 +174,10 @@ SLICE_GRT = $(SLICE_BUILD)/grt/done
 
 slice-grt: $(SLICE_GRT)
 
-$(SLICE_GRT): $(SLICE_CTS) flow/slice/grt_report.tcl
+$(SLICE_BUILD)/grt/inputs.sha256: $(SLICE_CTS) slice-force
+	@$(STAMP) $@ $(SLICE_LAYOUT_CONFIG) flow/slice/grt_report.tcl flow/common/clock_report.tcl -- $(SLICE_LAYOUT_SETTINGS)
+
+$(SLICE_GRT): $(SLICE_BUILD)/grt/inputs.sha256 $(SLICE_CTS)
 	mkdir -p $(dir $@)
 	rm -f $@ $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
 	$(SLICE_ORFS_STEP) do-5_1_grt > $(dir $@)flow.log 2>&1 || (tail -40 $(dir $@)flow.log; exit 1)
@@ -177,7 +189,10 @@ SLICE_ROUTE = $(SLICE_BUILD)/route/done
 
 slice-route: $(SLICE_ROUTE)
 
-$(SLICE_ROUTE): $(SLICE_GRT)
+$(SLICE_BUILD)/route/inputs.sha256: $(SLICE_GRT) slice-force
+	@$(STAMP) $@ $(SLICE_LAYOUT_CONFIG) -- $(SLICE_LAYOUT_SETTINGS)
+
+$(SLICE_ROUTE): $(SLICE_BUILD)/route/inputs.sha256 $(SLICE_GRT)
 	mkdir -p $(dir $@)
 	rm -f $@ $(SLICE_RESULTS)/5_2_* $(SLICE_RESULTS)/5_3_* $(SLICE_RESULTS)/5_route* $(SLICE_RESULTS)/6_*
 	$(SLICE_ORFS_STEP) do-5_2_route > $(dir $@)flow.log 2>&1 || (tail -40 $(dir $@)flow.log; exit 1)
@@ -189,7 +204,10 @@ SLICE_FILL = $(SLICE_BUILD)/fill/done
 
 slice-fill: $(SLICE_FILL)
 
-$(SLICE_FILL): $(SLICE_ROUTE)
+$(SLICE_BUILD)/fill/inputs.sha256: $(SLICE_ROUTE) slice-force
+	@$(STAMP) $@ $(SLICE_LAYOUT_CONFIG) -- $(SLICE_LAYOUT_SETTINGS)
+
+$(SLICE_FILL): $(SLICE_BUILD)/fill/inputs.sha256 $(SLICE_ROUTE)
 	mkdir -p $(dir $@)
 	rm -f $@ $(SLICE_RESULTS)/5_3_* $(SLICE_RESULTS)/5_route* $(SLICE_RESULTS)/6_*
 	$(SLICE_ORFS_STEP) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
@@ -199,7 +217,10 @@ $(SLICE_FILL): $(SLICE_ROUTE)
 # extraction and the final timing at each corner; DEF, netlist and parasitics at the paths that sign-off reads
 slice-final: $(SLICE_FINAL)/lde_slice.def
 
-$(SLICE_FINAL)/lde_slice.def: $(SLICE_FILL) flow/slice/final_report.tcl
+$(SLICE_FINAL)/inputs.sha256: $(SLICE_FILL) slice-force
+	@$(STAMP) $@ $(SLICE_LAYOUT_CONFIG) flow/slice/final_report.tcl flow/common/clock_report.tcl -- $(SLICE_LAYOUT_SETTINGS)
+
+$(SLICE_FINAL)/lde_slice.def: $(SLICE_FINAL)/inputs.sha256 $(SLICE_FILL)
 	mkdir -p $(SLICE_FINAL)
 	rm -f $(SLICE_FINAL)/lde_slice.*
 	$(SLICE_ORFS_STEP) do-6_final.sdc do-6_report > $(SLICE_FINAL)/flow.log 2>&1 || (tail -40 $(SLICE_FINAL)/flow.log; exit 1)
@@ -212,7 +233,10 @@ $(SLICE_FINAL)/lde_slice.def: $(SLICE_FILL) flow/slice/final_report.tcl
 # layout stream, the cells' layouts merged in; the bank macros have no layout in the platform and stay empty
 slice-gds: $(SLICE_FINAL)/lde_slice.gds
 
-$(SLICE_FINAL)/lde_slice.gds: $(SLICE_FINAL)/lde_slice.def
+$(SLICE_FINAL)/gds_inputs.sha256: $(SLICE_FINAL)/lde_slice.def slice-force
+	@$(STAMP) $@ $(SLICE_LAYOUT_CONFIG) -- $(SLICE_LAYOUT_SETTINGS)
+
+$(SLICE_FINAL)/lde_slice.gds: $(SLICE_FINAL)/gds_inputs.sha256 $(SLICE_FINAL)/lde_slice.def
 	rm -f $@
 	$(SLICE_ORFS_STEP) do-gds > $(SLICE_FINAL)/gds.log 2>&1 || (tail -40 $(SLICE_FINAL)/gds.log; exit 1)
 	cp $(SLICE_RESULTS)/6_final.gds $@
@@ -222,7 +246,10 @@ $(SLICE_FINAL)/lde_slice.gds: $(SLICE_FINAL)/lde_slice.def
 # and moved in whole, the LEF last, since the top takes the LEF as the sign that the views are complete
 slice-abstract: $(SLICE_ABSTRACT)/lde_slice.lef
 
-$(SLICE_ABSTRACT)/lde_slice.lef: $(SLICE_FINAL)/lde_slice.gds
+$(SLICE_BUILD)/abstract_inputs.sha256: $(SLICE_FINAL)/lde_slice.gds slice-force
+	@$(STAMP) $@ $(SLICE_LAYOUT_CONFIG) -- $(SLICE_LAYOUT_SETTINGS)
+
+$(SLICE_ABSTRACT)/lde_slice.lef: $(SLICE_BUILD)/abstract_inputs.sha256 $(SLICE_FINAL)/lde_slice.gds
 	rm -rf $(SLICE_VIEWS)
 	for corner in slow fast typical; do \
 	  work=$(SLICE_VIEWS)/work_$$corner; \
@@ -252,9 +279,14 @@ $(SLICE_ABSTRACT)/lde_slice.lef: $(SLICE_FINAL)/lde_slice.gds
 # picture of the routed slice; the GUI renders without a display
 slice-picture: $(SLICE_FINAL)/lde_slice.png
 
-$(SLICE_FINAL)/lde_slice.png: $(SLICE_FINAL)/lde_slice.def flow/common/picture.tcl
-	PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$(SLICE_FINAL)/lde_slice.def PICTURE_OUT=$@ PICTURE_WIDTH=560 \
-	  PICTURE_CONGESTION=0 PICTURE_HIDDEN="Layers/M1 Layers/V1 Layers/M2" PICTURE_VIEWER=0 \
+SLICE_PICTURE_SETTINGS = PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_WIDTH=560 PICTURE_CONGESTION=0 \
+  PICTURE_HIDDEN="Layers/M1 Layers/V1 Layers/M2" PICTURE_VIEWER=0
+
+$(SLICE_FINAL)/picture_inputs.sha256: $(SLICE_FINAL)/lde_slice.def slice-force
+	@$(STAMP) $@ flow/common/picture.tcl -- $(SLICE_PICTURE_SETTINGS)
+
+$(SLICE_FINAL)/lde_slice.png: $(SLICE_FINAL)/picture_inputs.sha256 $(SLICE_FINAL)/lde_slice.def
+	$(SLICE_PICTURE_SETTINGS) PICTURE_DEF=$(SLICE_FINAL)/lde_slice.def PICTURE_OUT=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(SLICE_FINAL)/picture.log 2>&1 \
 	  || (tail -20 $(SLICE_FINAL)/picture.log; exit 1)
 

@@ -18,8 +18,14 @@ CONTEXT_RAM_LIB = $(ASAP7_LIB_DIR)/$(CONTEXT_RAM).lib
 CONTEXT_RAM_LEF = $(ASAP7_DIR)/lef/$(CONTEXT_RAM).lef
 STAMP = $(PYTHON) flow/common/stamp.py
 
-# slice abstract, one Liberty view a corner
+# inputs of every layout stage; a stage runs again when the content of its stamp's files or settings changes, or
+# when the stage before it ran again, whose results it takes from the flow's work folder
+TOP_LAYOUT_SETTINGS = $(OPENROAD_EXE) $(TOP_JOBS) $(TOP_FLOW_DONT_USE)
+TOP_LAYOUT_CONFIG = $(TOP_CONFIG) flow/common/asap7.mk flow/top/layer_rc.tcl $(TOP_SLICE_VIEWS)
+
+# slice abstract, one Liberty view a corner; the stamps name the views by their path in the tree
 SLICE_ABSTRACT ?= build/slice/abstract
+TOP_SLICE_VIEWS = $(addprefix $(SLICE_ABSTRACT)/,lde_slice.lef lde_slice_slow.lib lde_slice_fast.lib)
 export TOP_SLICE_LEF = $(abspath $(SLICE_ABSTRACT)/lde_slice.lef)
 export TOP_SLICE_LIB_SLOW = $(abspath $(SLICE_ABSTRACT)/lde_slice_slow.lib)
 export TOP_SLICE_LIB_FAST = $(abspath $(SLICE_ABSTRACT)/lde_slice_fast.lib)
@@ -41,7 +47,7 @@ top-synth: $(TOP_NETLIST)
 $(TOP_BUILD)/synth/inputs.sha256: top-force
 	@test -n "$(TOP_RTL)"
 	@$(STAMP) $@ design.json $(TOP_RTL) constraints/lde_top_func.sdc tools/synth_top.tcl \
-	  $(if $(TOP_HAVE_SLICE),$(TOP_SLICE_LIB_SLOW)) \
+	  $(if $(TOP_HAVE_SLICE),$(SLICE_ABSTRACT)/lde_slice_slow.lib) \
 	  -- $(SYNTH_EXE) $(ASAP7_SLOW_LIBS) $(CONTEXT_RAM_LIB) $(TOP_SYNTH_DONT_USE) $(TOP_JOBS)
 
 $(TOP_NETLIST): $(TOP_BUILD)/synth/inputs.sha256
@@ -54,18 +60,15 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth/inputs.sha256
 	@head -5 $(TOP_BUILD)/synth/reports/results.txt
 
 # floorplan, scan, global and detailed placement
-TOP_LATE_SCRIPTS = flow/top/cts_repair.tcl
-TOP_COMMON_PLACE_SCRIPTS = $(addprefix flow/common/,check_constraints.tcl check_macros.tcl check_supply.tcl scan_stitch.tcl \
-  scan_swap.tcl)
+TOP_PLACE_SCRIPTS = $(addprefix flow/top/,floorplan.tcl pdn.tcl placed.tcl regions.tcl scan_stitch.tcl scan_swap.tcl tapcell.tcl) \
+  $(addprefix flow/common/,checks.tcl check_constraints.tcl check_macros.tcl check_supply.tcl scan_stitch.tcl scan_swap.tcl)
 
 top-place: $(TOP_PLACED)
 
 $(TOP_BUILD)/place/inputs.sha256: $(TOP_NETLIST) top-force
 	@test -n "$(TOP_HAVE_SLICE)" || (echo "top-place: no slice abstract at $(TOP_SLICE_LEF)"; exit 1)
-	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_CONFIG) $(filter-out $(TOP_LATE_SCRIPTS),$(wildcard flow/top/*.tcl)) flow/top/layout.sdc \
-	  $(TOP_COMMON_PLACE_SCRIPTS) flow/common/checks.tcl flow/common/asap7.mk constraints/lde_top_func.sdc \
-	  $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST) \
-	  -- $(OPENROAD_EXE) $(TOP_JOBS) $(TOP_FLOW_DONT_USE)
+	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_LAYOUT_CONFIG) $(TOP_PLACE_SCRIPTS) flow/top/layout.sdc constraints/lde_top_func.sdc \
+	  -- $(TOP_LAYOUT_SETTINGS)
 
 $(TOP_PLACED): $(TOP_BUILD)/place/inputs.sha256
 	rm -rf $(TOP_ORFS) $(TOP_PLACED) $(TOP_PLACED_NETLIST)
@@ -104,12 +107,11 @@ TOP_ORFS_STEP = $(TOP_ORFS_MAKE) WORK_HOME=$(abspath $(TOP_ORFS)) \
 top-cts: $(TOP_CTS)
 
 $(TOP_BUILD)/cts/inputs.sha256: $(TOP_PLACED) top-force
-	@$(STAMP) $@ $(TOP_PLACED) $(TOP_CONFIG) flow/common/cts_setup.tcl flow/top/cts_repair.tcl flow/common/cts_repair.tcl \
-	  flow/common/clock_report.tcl flow/common/checks.tcl \
-	  flow/top/layer_rc.tcl flow/top/layout.sdc constraints/lde_top_func.sdc tools/top_layout.mk \
-	  -- $(OPENROAD_EXE) $(TOP_JOBS) $(TOP_FLOW_DONT_USE)
+	@$(STAMP) $@ $(TOP_LAYOUT_CONFIG) flow/common/cts_setup.tcl flow/top/cts_repair.tcl flow/common/cts_repair.tcl \
+	  flow/common/clock_report.tcl flow/common/checks.tcl flow/top/layout.sdc constraints/lde_top_func.sdc \
+	  -- $(TOP_LAYOUT_SETTINGS) $(TOP_CTS_TOOL_ARGS)
 
-$(TOP_CTS): $(TOP_BUILD)/cts/inputs.sha256
+$(TOP_CTS): $(TOP_BUILD)/cts/inputs.sha256 $(TOP_PLACED)
 	rm -f $@ $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_ORFS_STEP) do-cts > $(TOP_BUILD)/cts/flow.log 2>&1 || (tail -40 $(TOP_BUILD)/cts/flow.log; exit 1)
 	cat $(TOP_ORFS)/reports/asap7/lde_top/base/4_cts_port_skew.txt
@@ -120,7 +122,10 @@ TOP_GRT = $(TOP_BUILD)/grt/done
 
 top-grt: $(TOP_GRT)
 
-$(TOP_GRT): $(TOP_CTS)
+$(TOP_BUILD)/grt/inputs.sha256: $(TOP_CTS) top-force
+	@$(STAMP) $@ $(TOP_LAYOUT_CONFIG) -- $(TOP_LAYOUT_SETTINGS)
+
+$(TOP_GRT): $(TOP_BUILD)/grt/inputs.sha256 $(TOP_CTS)
 	mkdir -p $(TOP_BUILD)/grt
 	rm -f $@ $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_ORFS_STEP) do-5_1_grt > $(TOP_BUILD)/grt/flow.log 2>&1 || (tail -40 $(TOP_BUILD)/grt/flow.log; exit 1)
@@ -132,7 +137,10 @@ TOP_ROUTED = $(TOP_BUILD)/route/lde_top.def
 
 top-route: $(TOP_ROUTED)
 
-$(TOP_ROUTED): $(TOP_GRT)
+$(TOP_BUILD)/route/inputs.sha256: $(TOP_GRT) top-force
+	@$(STAMP) $@ $(TOP_LAYOUT_CONFIG) -- $(TOP_LAYOUT_SETTINGS)
+
+$(TOP_ROUTED): $(TOP_BUILD)/route/inputs.sha256 $(TOP_GRT)
 	mkdir -p $(TOP_BUILD)/route
 	rm -f $@ $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
 	$(TOP_ORFS_STEP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/route/flow.log 2>&1 || \
@@ -145,8 +153,11 @@ TOP_FINAL = $(TOP_BUILD)/final/lde_top
 
 top-final: $(TOP_FINAL).gds
 
-$(TOP_FINAL).gds: $(TOP_ROUTED)
+$(TOP_BUILD)/final/inputs.sha256: $(TOP_ROUTED) top-force
 	@test -n "$(TOP_SLICE_GDS)" || (echo "top-final: no slice layout at $(SLICE_ABSTRACT)/lde_slice.gds"; exit 1)
+	@$(STAMP) $@ $(TOP_LAYOUT_CONFIG) $(SLICE_ABSTRACT)/lde_slice.gds -- $(TOP_LAYOUT_SETTINGS)
+
+$(TOP_FINAL).gds: $(TOP_BUILD)/final/inputs.sha256 $(TOP_ROUTED)
 	mkdir -p $(TOP_BUILD)/final
 	rm -f $(TOP_FINAL).* $(TOP_RESULTS)/6_*
 	$(TOP_ORFS_STEP) do-finish do-gds > $(TOP_BUILD)/final/flow.log 2>&1 || (tail -40 $(TOP_BUILD)/final/flow.log; exit 1)

@@ -50,6 +50,7 @@ ECO_SLICE_REPORTS = $(ECO_SLICE)/reports
 ECO_SLICE_FINAL = $(ECO_SLICE)/final
 ECO_SLICE_VIEWS = $(ECO_SLICE)/views
 ECO_SLICE_ABSTRACT = $(ECO_SLICE)/abstract
+ECO_SLICE_SETTINGS = $(OPENROAD_EXE) $(SLICE_FLOW_DONT_USE) $(ECO_SETUP_TOOL_ARGS) $(ECO_HOLD_TOOL_ARGS) $(ECO_JOBS)
 ECO_SLICE_RUN = $(ECO_ORFS_RUN) DESIGN_CONFIG=$(abspath $(SLICE_ROUTE_CONFIG)) DONT_USE_CELLS="$(SLICE_FLOW_DONT_USE)" \
   SLICE_SDC_FUNC=$(abspath $(ECO_CONSTRAINTS))/lde_slice_func.sdc ECO_REPORTS=$(abspath $(ECO_SLICE_REPORTS))
 
@@ -57,8 +58,8 @@ slice-eco-round: $(ECO_SLICE)/round/done
 
 $(ECO_SLICE)/round/inputs.sha256: $(SLICE_FINAL)/lde_slice.def $(ECO_CONSTRAINTS)/done eco-force
 	@$(ECO_STAMP) $@ $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(ECO_CONSTRAINTS)/lde_slice_func.sdc \
-	  flow/eco/eco.tcl flow/eco/common.tcl flow/eco/after.tcl flow/eco/settings.mk flow/slice/layout.sdc $(SLICE_ROUTE_CONFIG) $(SLICE_CONFIG) \
-	  -- $(OPENROAD_EXE) $(SLICE_FLOW_DONT_USE) $(ECO_SETUP_TOOL_ARGS) $(ECO_HOLD_TOOL_ARGS) $(ECO_JOBS)
+	  flow/eco/eco.tcl flow/eco/common.tcl flow/eco/settings.mk flow/slice/layout.sdc $(SLICE_LAYOUT_CONFIG) \
+	  -- $(ECO_SLICE_SETTINGS)
 
 $(ECO_SLICE)/round/done: $(ECO_SLICE)/round/inputs.sha256
 	rm -rf $@ $(ECO_SLICE_ORFS) $(ECO_SLICE_REPORTS)
@@ -71,12 +72,17 @@ $(ECO_SLICE)/round/done: $(ECO_SLICE)/round/inputs.sha256
 	head -1 $(ECO_SLICE_REPORTS)/changes.txt
 	touch $@
 
-# extraction, final timing at each corner, and the layout stream
+# extraction, final timing at each corner, and the layout stream; a step after the round runs again when the round
+# did or when the content of its own stamp changes
 slice-eco-final: $(ECO_SLICE_FINAL)/lde_slice.gds
 
-$(ECO_SLICE_FINAL)/lde_slice.gds: $(ECO_SLICE)/round/done
-	rm -rf $(ECO_SLICE_FINAL)
+$(ECO_SLICE_FINAL)/inputs.sha256: $(ECO_SLICE)/round/done eco-force
+	@$(ECO_STAMP) $@ $(ECO_CONSTRAINTS)/lde_slice_func.sdc flow/eco/after.tcl flow/eco/common.tcl flow/eco/settings.mk \
+	  flow/slice/final_report.tcl flow/common/clock_report.tcl $(SLICE_LAYOUT_CONFIG) -- $(ECO_SLICE_SETTINGS)
+
+$(ECO_SLICE_FINAL)/lde_slice.gds: $(ECO_SLICE_FINAL)/inputs.sha256 $(ECO_SLICE)/round/done
 	mkdir -p $(ECO_SLICE_FINAL)
+	rm -f $(ECO_SLICE_FINAL)/lde_slice.*
 	$(ECO_SLICE_RUN) WORK_HOME=$(abspath $(ECO_SLICE_ORFS)) do-6_report > $(ECO_SLICE_FINAL)/flow.log 2>&1 \
 	  || (tail -30 $(ECO_SLICE_FINAL)/flow.log; exit 1)
 	$(ECO_SLICE_RUN) WORK_HOME=$(abspath $(ECO_SLICE_ORFS)) run RUN_SCRIPT=$(abspath flow/eco/after.tcl) \
@@ -90,7 +96,10 @@ $(ECO_SLICE_FINAL)/lde_slice.gds: $(ECO_SLICE)/round/done
 # timing and physical views for the top, one corner a session, as the frozen slice's
 slice-eco-abstract: $(ECO_SLICE_ABSTRACT)/lde_slice.lef
 
-$(ECO_SLICE_ABSTRACT)/lde_slice.lef: $(ECO_SLICE_FINAL)/lde_slice.gds
+$(ECO_SLICE)/abstract_inputs.sha256: $(ECO_SLICE_FINAL)/lde_slice.gds eco-force
+	@$(ECO_STAMP) $@ $(ECO_CONSTRAINTS)/lde_slice_func.sdc $(SLICE_LAYOUT_CONFIG) -- $(ECO_SLICE_SETTINGS)
+
+$(ECO_SLICE_ABSTRACT)/lde_slice.lef: $(ECO_SLICE)/abstract_inputs.sha256 $(ECO_SLICE_FINAL)/lde_slice.gds
 	rm -rf $(ECO_SLICE_VIEWS) $(ECO_SLICE_ABSTRACT)
 	for corner in slow fast typical; do \
 	  work=$(ECO_SLICE_VIEWS)/work_$$corner; \
@@ -113,7 +122,11 @@ $(ECO_SLICE_ABSTRACT)/lde_slice.lef: $(ECO_SLICE_FINAL)/lde_slice.gds
 # the round's netlist against the frozen one
 slice-eco-equiv: $(ECO_SLICE)/equiv/passed
 
-$(ECO_SLICE)/equiv/passed: $(ECO_SLICE_FINAL)/lde_slice.gds tools/eco_equiv.py tools/eco_equiv_job.yaml
+$(ECO_SLICE)/equiv/inputs.sha256: $(ECO_SLICE_FINAL)/lde_slice.gds eco-force
+	@$(ECO_STAMP) $@ $(SLICE_FINAL)/lde_slice.v $(ECO_SLICE_FINAL)/lde_slice.v tools/eco_equiv.py tools/eco_equiv_job.yaml \
+	  -- $(EQUIV_EXE) $(ASAP7_SLOW_LIBS) $(BANK_RAM_LIB) $(ECO_JOBS)
+
+$(ECO_SLICE)/equiv/passed: $(ECO_SLICE)/equiv/inputs.sha256
 	rm -f $@
 	$(ECO_EQUIV) --top lde_slice --work $(ECO_SLICE)/equiv --golden $(SLICE_FINAL)/lde_slice.v \
 	  --candidate $(ECO_SLICE_FINAL)/lde_slice.v --clock clk --constant scan_en=0 \
@@ -130,6 +143,8 @@ ECO_TOP_ORFS = $(ECO_TOP)/orfs
 ECO_TOP_RESULTS = $(ECO_TOP_ORFS)/results/asap7/lde_top/base
 ECO_TOP_REPORTS = $(ECO_TOP)/reports
 ECO_TOP_FINAL = $(ECO_TOP)/final
+ECO_TOP_SETTINGS = $(OPENROAD_EXE) $(TOP_FLOW_DONT_USE) $(ECO_SETUP_TOOL_ARGS) $(ECO_HOLD_TOOL_ARGS) $(ECO_JOBS)
+ECO_TOP_SLICE_VIEWS = $(addprefix $(ECO_SLICE_ABSTRACT)/,lde_slice.lef lde_slice_slow.lib lde_slice_fast.lib)
 ECO_TOP_RUN = $(ECO_ORFS_RUN) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" \
   TOP_SDC_FUNC=$(abspath $(ECO_CONSTRAINTS))/lde_top_func.sdc ECO_REPORTS=$(abspath $(ECO_TOP_REPORTS)) \
   TOP_SLICE_LEF=$(abspath $(ECO_SLICE_ABSTRACT))/lde_slice.lef TOP_SLICE_GDS=$(abspath $(ECO_SLICE_ABSTRACT))/lde_slice.gds \
@@ -140,9 +155,9 @@ top-eco-round: $(ECO_TOP)/round/done
 
 $(ECO_TOP)/round/inputs.sha256: $(TOP_FINAL).gds $(ECO_SLICE_ABSTRACT)/lde_slice.lef $(ECO_CONSTRAINTS)/done eco-force
 	@$(ECO_STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(ECO_CONSTRAINTS)/lde_top_func.sdc \
-	  $(addprefix $(ECO_SLICE_ABSTRACT)/,lde_slice.lef lde_slice_slow.lib lde_slice_fast.lib) \
-	  flow/eco/eco.tcl flow/eco/common.tcl flow/eco/after.tcl flow/eco/settings.mk flow/top/layout.sdc flow/top/layer_rc.tcl $(TOP_CONFIG) \
-	  -- $(OPENROAD_EXE) $(TOP_FLOW_DONT_USE) $(ECO_SETUP_TOOL_ARGS) $(ECO_HOLD_TOOL_ARGS) $(ECO_JOBS)
+	  $(ECO_TOP_SLICE_VIEWS) flow/eco/eco.tcl flow/eco/common.tcl flow/eco/settings.mk flow/top/layout.sdc flow/top/layer_rc.tcl \
+	  $(TOP_CONFIG) flow/common/asap7.mk \
+	  -- $(ECO_TOP_SETTINGS)
 
 $(ECO_TOP)/round/done: $(ECO_TOP)/round/inputs.sha256
 	rm -rf $@ $(ECO_TOP_ORFS) $(ECO_TOP_REPORTS)
@@ -158,9 +173,14 @@ $(ECO_TOP)/round/done: $(ECO_TOP)/round/inputs.sha256
 # extraction, final timing at each corner, and the layout stream with the slice's merged in
 top-eco-final: $(ECO_TOP_FINAL)/lde_top.gds
 
-$(ECO_TOP_FINAL)/lde_top.gds: $(ECO_TOP)/round/done
-	rm -rf $(ECO_TOP_FINAL)
+$(ECO_TOP_FINAL)/inputs.sha256: $(ECO_TOP)/round/done eco-force
+	@$(ECO_STAMP) $@ $(ECO_CONSTRAINTS)/lde_top_func.sdc $(ECO_TOP_SLICE_VIEWS) $(ECO_SLICE_ABSTRACT)/lde_slice.gds \
+	  flow/eco/after.tcl flow/eco/common.tcl flow/eco/settings.mk flow/top/layout.sdc flow/top/layer_rc.tcl $(TOP_CONFIG) \
+	  flow/common/asap7.mk -- $(ECO_TOP_SETTINGS)
+
+$(ECO_TOP_FINAL)/lde_top.gds: $(ECO_TOP_FINAL)/inputs.sha256 $(ECO_TOP)/round/done
 	mkdir -p $(ECO_TOP_FINAL)
+	rm -f $(ECO_TOP_FINAL)/lde_top.*
 	$(ECO_TOP_RUN) WORK_HOME=$(abspath $(ECO_TOP_ORFS)) do-6_report > $(ECO_TOP_FINAL)/flow.log 2>&1 \
 	  || (tail -30 $(ECO_TOP_FINAL)/flow.log; exit 1)
 	$(ECO_TOP_RUN) WORK_HOME=$(abspath $(ECO_TOP_ORFS)) run RUN_SCRIPT=$(abspath flow/eco/after.tcl) \
@@ -174,7 +194,11 @@ $(ECO_TOP_FINAL)/lde_top.gds: $(ECO_TOP)/round/done
 # the round's netlist against the frozen one
 top-eco-equiv: $(ECO_TOP)/equiv/passed
 
-$(ECO_TOP)/equiv/passed: $(ECO_TOP_FINAL)/lde_top.gds tools/eco_equiv.py tools/eco_equiv_job.yaml
+$(ECO_TOP)/equiv/inputs.sha256: $(ECO_TOP_FINAL)/lde_top.gds eco-force
+	@$(ECO_STAMP) $@ $(TOP_FINAL).v $(ECO_TOP_FINAL)/lde_top.v $(ECO_SLICE_ABSTRACT)/lde_slice_slow.lib tools/eco_equiv.py \
+	  tools/eco_equiv_job.yaml -- $(EQUIV_EXE) $(ASAP7_SLOW_LIBS) $(CONTEXT_RAM_LIB) $(ECO_JOBS)
+
+$(ECO_TOP)/equiv/passed: $(ECO_TOP)/equiv/inputs.sha256
 	rm -f $@
 	$(ECO_EQUIV) --top lde_top --work $(ECO_TOP)/equiv --golden $(TOP_FINAL).v \
 	  --candidate $(ECO_TOP_FINAL)/lde_top.v --clock clk --clock hclk --constant scan_en=0 \

@@ -20,4 +20,7 @@ export SLICE_CTS_TOOL_ARGS
 # layout netlist against the RTL: reference, job and proof in one call
 EQUIV_BLOCK = $(PYTHON) tools/equiv.py --synth $(SYNTH_EXE) --equiv $(EQUIV_EXE)
 
+# commands that come with the machine and from no package
+MACHINE_TOOLS = gatesyn laypnr eqcheck poppy
+
 endif

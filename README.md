@@ -81,9 +81,8 @@ skew here) are estimates.
 - The testbench's network model can present an acknowledgment fewer than 16
   cycles after a retransmission of its PSN, which the interface lets the
   design drop; no run is known to fail on it.
-- The slice flow's stages after placement rerun on file dates rather than
-  content, and the top's stamps hold the slice views' absolute paths.
-- The slice and top flows repeat some Tcl (clock report, scan stitching).
+- A GDS stream holds its write time, so a slice GDS written again runs the
+  top's final stage again although the layout is the same.
 
 ## Using the repository
 
@@ -106,7 +105,16 @@ project's sign-off and is not wrapped or copied here, OpenROAD-flow-scripts
 (`$FLOW_HOME`) with the ASAP7 platform, Verilator, Yosys, Python 3 with pytest,
 KLayout, and Rumur for `make model`. The tools that synthesise, place and
 route, simulate and prove equivalence, with their versions and which step each
-runs, are described in `tools/README.rst`.
+runs, are described in `tools/README.rst`. `.ci/run` installs Make, Python 3
+with pip, Verilator, Yosys and KLayout from Debian's packages where their
+commands are missing, and pytest with pip. It stops with a message where the
+sign-off command, those tools or the flow are missing, since no package
+provides them.
+
+Each layout stage runs again only when the content of its inputs (files and
+settings) changes or the stage before it ran again, never on dates alone. The
+stamps name files from the tree, so a build folder can be carried to a
+checkout at another path (`runs/flow_stamps.rst`).
 
 ## Layout of the repository
 

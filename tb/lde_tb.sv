@@ -2397,6 +2397,84 @@ module lde_tb;
     wait_idle(40);
   endtask
 
+  // Bank 1 of slice 0 takes an open and a new acknowledgment in every frame. Each open's stamp eviction and each
+  // acknowledgment's bitmap write cost the bank a cycle, so its op queue keeps one op waiting. Connections x and
+  // x + 8 are acknowledged in the frame of their own scans, and each scan waits a cycle behind its connection's
+  // acknowledgment, which moves the queue's timing by a cycle. In the frame of the scan of x + 15, in bank 0, the
+  // last acknowledgment of x then leaves bank 1 in the cycle of an acknowledgment of bank 0, and the result of
+  // that scan reaches the slice's result merge while the merge still holds bank 1's result. Every acknowledgment
+  // must give its advance, and the scan's result must free its connection, so that an open of x + 15 completes.
+  function automatic bit never_opened(input int c);
+    return !conn_open[c] && !conn_closed[c];
+  endfunction
+
+  task automatic hazard_merge_backlog();
+    int x;
+    int pred;
+    int since;
+    int opens[$];
+    x = -1;
+    for (int k = 0; k + 2 < CONNS / 8; k++) begin
+      int c;
+      int t;
+      c = 8 * k + 1;
+      if (!never_opened(c) || !never_opened(c + 7) || !never_opened(c + 8) || !never_opened(c + 15))
+        continue;
+      t = next_scan(c, cyc + 150);
+      if (x < 0 || t < pred) begin
+        x = c;
+        pred = t;
+      end
+    end
+    if (x < 0) begin
+      fail("no unused connections left for the result merge test");
+      return;
+    end
+    for (int k = 0; k < CONNS / 8 && opens.size() < 20; k++)
+      if (8 * k + 1 != x && 8 * k + 1 != x + 8 && never_opened(8 * k + 1))
+        opens.push_back(8 * k + 1);
+    open_conn(x, 24'd0);
+    send_new(x, 15);
+    open_conn(x + 7, 24'd0);
+    open_conn(x + 8, 24'd0);
+    open_conn(x + 15, 24'd0);
+    wait_sends();
+    since = cyc;
+
+    // The offsets count back from the first request edge of a scan of x. The opens may start some frames
+    // earlier or later, but the first acknowledgment must reach the slice in the frame of that scan.
+    wait_until(pred - 32);
+    foreach (opens[i])
+      open_conn(opens[i], 24'd0);
+    wait_until(pred - 16);
+    for (int k = 0; k < 8; k++)
+      ack_psn(x, 24'(k));
+    ack_psn(x + 8, 24'd0);
+    for (int k = 8; k < 14; k++)
+      ack_psn(x, 24'(k));
+    ack_psn(x + 7, 24'd0);
+    wait_idle(40);
+
+    // tidy up, then open x + 15 again
+    ack_psn(x, 24'd14);
+    ack_psn(x, 24'd15);
+    ack_psn(x + 15, 24'd0);
+    foreach (opens[i])
+      ack_psn(opens[i], 24'd0);
+    wait_idle(40);
+    n_adv_check(x, since, 16);
+    n_adv_check(x + 7, since, 1);
+    n_adv_check(x + 8, since, 1);
+    n_adv_check(x + 15, since, 1);
+    open_conn(x + 15, 24'h000100);
+    wait_sends();
+    since = cyc;
+    ack_psn(x + 15, 24'h000100);
+    wait_cycles(100);
+    n_adv_check(x + 15, since, 1);
+    wait_idle(40);
+  endtask
+
   task automatic run_hazards();
     int y;
     int v;
@@ -2482,6 +2560,7 @@ module lde_tb;
         hazard_quiet_banks(600);
       end
     join
+    hazard_merge_backlog();
     check_bases("hazards");
     check_counters(1'b1);
   endtask

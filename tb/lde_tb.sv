@@ -285,8 +285,14 @@ module lde_tb;
     return d - tolerance;
   endfunction
 
+  // A scan judges its groups against the deadline of its context read, and an ack accepted after that read can
+  // raise the deadline before the scan's requests are seen. A group that is due just before a sample therefore
+  // stays due for the requests that follow.
   function automatic void rtt_sample(input int c, input int sample);
     int err;
+    for (int g = 0; g < 16; g++)
+      if (tick - grp_stamp[c][g] > deadline_low(c))
+        grp_due[c][g] = cyc;
     dl_prev[c] = deadline_now(c);
     if (!rtt_valid[c]) begin
       srtt8[c] = sample << 3;
@@ -1440,6 +1446,46 @@ module lde_tb;
     check_counters(1'b1);
   endtask
 
+  // Two acks of a connection are taken between its scan's context read and the scan's request for an older
+  // lost PSN of their group. Their RTT samples raise the deadline past that group's age, and the request must
+  // still be taken as legal, because the scan judged the group against the deadline of its read. The first
+  // sample of 40 ticks puts the deadline at the scan well above the scoreboard's tolerance.
+  task automatic deadline_rise_behind_scan(input int c);
+    int scan;
+    int seen;
+    open_conn(c, 24'd0);
+    wait_sends();
+    wait_cycles(160);
+    ack_psn(c, 24'd0);
+    wait_acks();
+    scan = next_scan(c, cyc + 2200);
+    wait_until(scan - 2000);
+    send_new(c, 3);
+    wait_sends();
+
+    // the context read comes 14 cycles ahead of the request
+    wait_until(scan - 14);
+    ack_psn(c, 24'd2);
+    ack_psn(c, 24'd3);
+    wait_until(scan + 60);
+    seen = NEVER;
+    foreach (req_log[i])
+      if (int'(req_log[i].conn) == c && req_log[i].psn == 24'd1 && req_log[i].edge_seen > scan - 100) begin
+        seen = req_log[i].edge_seen;
+        break;
+      end
+    if (seen == NEVER)
+      fail($sformatf("conn %0d: lost psn 1 not requested at its scan", c));
+    else if (ack_edge[c][2] <= seen - 14 || ack_edge[c][3] >= seen)
+      fail($sformatf("conn %0d: acks at %0d and %0d do not fall between the scan and its request at %0d", c,
+                     ack_edge[c][2], ack_edge[c][3], seen));
+    send_retx(c, 24'd1);
+    wait_sends();
+    wait_cycles(20);
+    ack_psn(c, 24'd1);
+    wait_acks();
+  endtask
+
   // interval between requests for one PSN that stays lost
   task automatic run_rescan();
     int a_conn;
@@ -1470,13 +1516,22 @@ module lde_tb;
     wait_idle(20);
     note($sformatf("deadlines: conn %0d %0d ticks, conn %0d %0d ticks", a_conn, deadline_now(a_conn), b_conn, deadline_now(b_conn)));
 
-    n = 0;
-    while (n < 52000) begin
-      @(posedge clk);
-      n++;
-      if (count_requests(a_conn, 24'd1003, t0) >= 4 && count_requests(b_conn, 24'd5003, t0) >= 2)
-        break;
-    end
+    // a deadline raised behind a scan, in the passes that the requests take
+    fork
+      begin
+        n = 0;
+        while (n < 52000) begin
+          @(posedge clk);
+          n++;
+          if (count_requests(a_conn, 24'd1003, t0) >= 4 && count_requests(b_conn, 24'd5003, t0) >= 2)
+            break;
+        end
+      end
+      begin
+        learn_scan_phase(a_conn, 24'd1003, t0);
+        deadline_rise_behind_scan(1262);
+      end
+    join
     foreach (req_log[i]) begin
       if (int'(req_log[i].conn) == a_conn && req_log[i].psn == 24'd1003) begin
         edges_a.push_back(req_log[i].edge_seen);

@@ -98,7 +98,8 @@ surrounding logic must keep them.
        four ``clk`` cycles
    * - ack after send
      - an ack is not presented within 16 ``clk`` cycles of the acceptance of
-       its PSN's send, or it may be dropped as never sent
+       its PSN's first send, or it may be dropped as never sent. A
+       retransmission does not count, and an ack that follows one is taken
    * - reopen
      - a connection is not reopened while acks of its old incarnation can
        still arrive, because such an ack is taken as the new incarnation's when

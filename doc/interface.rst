@@ -420,8 +420,18 @@ Without contention the advance is presented (``adv_valid`` rising with it, or
 following a taken advance) at most 12 cycles after the acceptance edge of the
 ack that caused it.
 
-An ack accepted fewer than 16 cycles after the send of its PSN may be dropped
-as never sent (case 4). The surrounding logic must not present such an ack.
+An ack accepted fewer than 16 cycles after the first send of its PSN may be
+dropped as never sent (case 4), because the frontier that case 4 compares
+against moves only when that send reaches its stamp bank. The surrounding logic
+must not present such an ack.
+
+A retransmission changes only the stamp of its PSN's group and leaves the
+frontier and the bitmap as they are. The late ack of a PSN's first send is
+therefore handled by the cases above however soon it follows a retransmission
+of that PSN, 15 and 16 cycles included, and is taken (case 6) when the bit is
+clear. When the PSN was the base, the base moves to the next unacknowledged
+PSN and no further. Queued requests of the PSN are withdrawn, and it is not
+requested again. The RTT sample comes from the echo that the ack carries.
 
 In the opening state, an ack of that connection waits in the input register
 behind the open, with ``ack_ready`` low, and is then handled for the new
@@ -807,8 +817,11 @@ resource at the ports. Where no order is given, it is free.
        it queues for an acked PSN is withdrawn within the ack's bound
    * - ack and a presented request of its PSN
      - the request stays until taken
-   * - ack fewer than 16 cycles after its PSN's send
+   * - ack fewer than 16 cycles after its PSN's first send
      - may be dropped as never sent
+   * - ack fewer than 16 cycles after a retransmission of its PSN
+     - taken as any other ack, since a retransmission does not move the
+       frontier
    * - send into a group and that group's request refresh
      - the send's stamp is kept
    * - sends of two connections alternating in one bank

@@ -188,6 +188,7 @@ module lde_tb;
   int reset_edge [CONNS][HIST];
   bit reset_by_retx [CONNS][HIST];
   int send_tick [CONNS][HIST];
+  int first_send_edge [CONNS][HIST];
   int grp_stamp [CONNS][16];
   int grp_due [CONNS][16];
   int srtt8 [CONNS];
@@ -440,6 +441,7 @@ module lde_tb;
       retx_wanted[c][slot] = 1'b0;
       reset_edge[c][slot] = cyc;
       reset_by_retx[c][slot] = 1'b0;
+      first_send_edge[c][slot] = cyc;
       send_tick[c][slot] = tick;
       stamp_group(c, p);
       exp_send++;
@@ -510,6 +512,10 @@ module lde_tb;
         exp_drop_ack++;
       return;
     end
+    // the design may drop this ack as never sent, while an ack after a retransmission must be taken
+    if (p != open_psn[c] && cyc - first_send_edge[c][slot] < 16)
+      fail($sformatf("stimulus acknowledges conn %0d psn %0h %0d cycles after its first send", c, p,
+                     cyc - first_send_edge[c][slot]));
     if (acked[c][slot]) begin
       amb_drop_ack++;
       return;
@@ -1446,6 +1452,62 @@ module lde_tb;
     check_counters(1'b1);
   endtask
 
+  // The late ack of a PSN's first send is taken exactly gap cycles after a retransmission of that PSN. Acks are
+  // taken once a frame, so the retransmission is placed from a cycle with ack_ready high.
+  task automatic ack_after_retx(input int c, input logic [23:0] p, input int gap);
+    logic [14:0] echo;
+    int accept;
+    int n;
+    echo = echo_of(c, p);
+    @(negedge clk);
+    while (ack_ready !== 1'b1)
+      @(negedge clk);
+    accept = cyc + 1 + 4 * ((gap + 4) / 4);
+    while (cyc < accept - gap - 2)
+      @(negedge clk);
+    send_retx(c, p);
+    while (cyc < accept - 2)
+      @(negedge clk);
+    ack_q.push_back(ack_word(c, p, echo));
+    wait_acks();
+    if (reset_edge[c][p[7:0]] != accept - gap || ack_edge[c][p[7:0]] != accept)
+      fail($sformatf("stimulus: conn %0d psn %0h retransmitted at %0d and acknowledged at %0d, wanted a gap of %0d",
+                     c, p, reset_edge[c][p[7:0]], ack_edge[c][p[7:0]], gap));
+    n = 0;
+    while (n < 60 && adv_due[c].size() > 0) begin
+      @(posedge clk);
+      n++;
+    end
+    if (adv_due[c].size() > 0)
+      fail($sformatf("conn %0d: ack of psn %0h %0d cycles after its retransmission gave no advance to %0h", c, p, gap,
+                     adv_due[c][0]));
+  endtask
+
+  // Two PSNs of each connection are retransmitted while their first sends' acks are late, and those acks come 15
+  // and 16 cycles after the retransmissions. A retransmission leaves the frontier alone, so every ack must be
+  // taken, the first advance must stop at the second PSN and the last one must reach the frontier.
+  task automatic acks_near_retx(input int conns[$]);
+    logic [23:0] p;
+    foreach (conns[i]) begin
+      p = 24'(conns[i]) << 8;
+      open_conn(conns[i], p);
+      send_new(conns[i], 3);
+    end
+    wait_sends();
+    wait_cycles(20);
+    foreach (conns[i]) begin
+      ack_psn(conns[i], 24'(conns[i]) << 8);
+      ack_psn(conns[i], (24'(conns[i]) << 8) + 24'd3);
+    end
+    wait_acks();
+    wait_cycles(20);
+    foreach (conns[i]) begin
+      p = 24'(conns[i]) << 8;
+      ack_after_retx(conns[i], p + 24'd1, i % 2 == 0 ? 15 : 16);
+      ack_after_retx(conns[i], p + 24'd2, i % 2 == 0 ? 16 : 15);
+    end
+  endtask
+
   // Two acks of a connection are taken between its scan's context read and the scan's request for an older
   // lost PSN of their group. Their RTT samples raise the deadline past that group's age, and the request must
   // still be taken as legal, because the scan judged the group against the deadline of its read. The first
@@ -1516,7 +1578,7 @@ module lde_tb;
     wait_idle(20);
     note($sformatf("deadlines: conn %0d %0d ticks, conn %0d %0d ticks", a_conn, deadline_now(a_conn), b_conn, deadline_now(b_conn)));
 
-    // a deadline raised behind a scan, in the passes that the requests take
+    // acks near retransmissions and a deadline raised behind a scan, in the passes that the requests take
     fork
       begin
         n = 0;
@@ -1529,6 +1591,8 @@ module lde_tb;
       end
       begin
         learn_scan_phase(a_conn, 24'd1003, t0);
+        wait_until(next_scan(407, cyc) + 20);
+        acks_near_retx('{400, 401, 402, 403, 406, 407});
         deadline_rise_behind_scan(1262);
       end
     join

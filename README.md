@@ -62,7 +62,7 @@ Figures from the runs named, on the layouts of commits cfbec9c (slice) and
 | Register clock slew, typical corner | 60 ps at most | 26.2 ps | 32.0 ps | same |
 | Scan chains | 8 a slice, 6 at the top | 8 of 607 or 608 flops | 6 of 933 and 69 flops | own scan shift check |
 | Coverage, lines and branches | 90% | 100%, 99.6% | 100%, 99.8% | lde_slice_r3, lde_top_r4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27, 20 | 29, 17 | landing checks at c2b986d, after the new tests |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27, 20 | 29, 17 | mutants-slice and mutants-top at 152cced |
 | DRC | no error beyond a stock block's | none beyond stock (two draws of 41 windows) | none beyond stock (286 windows) | lde_slice_r3, slice_drc_seed2, lde_top_r4 |
 | LVS | clean | pass | pass | lde_slice_r3, lde_top_r4 |
 | 880 MHz by ECO | both levels signed off | SIGNOFF PASS, 53 cells resized (0.18%), setup +26.5 ps at 1.136 ns | round built, 1 cell swapped, setup +31.9 ps at 1.136 ns; whole run not made | lde_slice_880_r2, top_880_slack |
@@ -78,9 +78,10 @@ skew here) are estimates.
 
 - Hold slack at the fast corner is 10.3 ps in the slice and 12.8 ps at the top.
 - One branch of the slice is not reached by the testbench (99.6% of branches).
-- The testbench's network model can present an acknowledgment fewer than 16
-  cycles after a retransmission of its PSN, which the interface lets the
-  design drop; no run is known to fail on it.
+- The testbench's deadline check does not follow a write of `RTO_MIN` or
+  `RTO_MAX` that raises the deadline while a scan is in flight, and it accepts
+  every request of a connection with RTT samples whose deadline is below about
+  21 ticks (`runs/pair_deadline_trace.rst`).
 - The slice flow's stages after placement rerun on file dates rather than
   content, and the top's stamps hold the slice views' absolute paths.
 - The slice and top flows repeat some Tcl (clock report, scan stitching).

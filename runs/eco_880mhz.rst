@@ -56,7 +56,7 @@ as the round counts them (fill, tap and other physical cells left out).
      - under 0.01%
      - 1,049
      - proved (build/eco/top/equiv)
-     - lde_top_880, pending (see below)
+     - lde_top_880_e1, SIGNOFF PASS
    * - slice, first try, hold margin 12 ps
      - 28,948
      - 239
@@ -376,13 +376,50 @@ both levels with the patched top constraints (build/own/flat_880), gives:
 Whole top run at 880 MHz
 ------------------------
 
-.. note::
+``signoff run signoff/lde_top_880.toml -j 6 --record`` (run lde_top_880_e1, at
+commit ff212fd, on the round's layout and the slice run lde_slice_880_r2)
+gives SIGNOFF PASS with 30 checks passed. The excerpt is in
+runs/excerpts/top_880_signoff.txt.
 
-   Pending. The whole sign-off of the top at 1.136 ns, ``signoff run
-   signoff/lde_top_880.toml`` with ``--record`` (build/signoff/lde_top_880),
-   had not ended when this record was written. Its verdict, setup and hold
-   slack, IR drop, power and the levels check against lde_slice_880_r2 go
-   here, with the sign-off lines.
+.. code-block:: text
 
-Not run: the project's own scan shift, skew and targets scripts on the new
-layouts.
+   PASS  slack        36 of 36 items passed, 473 s
+   PASS  ir           2 of 2 items passed, 2345 s
+   PASS  drc          3 of 3 items passed, 5923 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS lde_top_880: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lde_top_r4 (1.176 ns)
+     - lde_top_880_e1 (1.136 ns)
+   * - setup, slow / typical / fast
+     - +71.9 / +203.3 / +275.4 ps
+     - +31.9 / +183.3 / +255.4 ps
+   * - hold, slow / typical / fast
+     - +36.5 / +22.3 / +12.8 ps
+     - +36.5 / +22.3 / +12.8 ps
+   * - IR drop, VDD / VSS
+     - 0.86% / 0.47%
+     - 0.88% / 0.48%
+   * - power
+     - 122.3 mW
+     - 125.2 mW
+   * - port-register skew, clock slew
+     - 12.7 ps, 32.0 ps
+     - 12.7 ps, 32.0 ps
+
+Every figure that touches the SRAMs rests on their typical-only views and is
+an estimate.
+
+Own checks on the 880 MHz layouts
+---------------------------------
+
+``make own-checks-880`` (build/own/880) passes on the round's layouts of both
+levels. Scan shift passes through all 38 chains (8 of 607 or 608 flops in each
+slice, five of 933 and one of 69 at the top). The SLVT share is 0 at both
+levels, and the port registers lie within 18.2 ps of the mean arrival at the
+slow corner. Flat timing at 1.136 ns gives setup +16.1 ps at the slow corner
+and hold +11.3 ps at the fast one.

@@ -491,6 +491,15 @@ Top
      - n/a
      - 0 beyond the stock markers (286 windows)
      - SIGNOFF PASS; IR 0.86% at a slice's load node
+   * - 880 MHz ECO round on that layout (eco_880mhz.rst), 1 cell to LVT, whole sign-off at 1.136 ns with --record (lde_top_880_e1)
+     - ff212fd / 0765954
+     - sign-off at 1.136 ns
+     - +31.9
+     - 0
+     - +12.8
+     - n/a
+     - 0 beyond the stock markers (286 windows)
+     - SIGNOFF PASS; IR 0.88% at a slice's load node, on the slice run lde_slice_880_r2
 
 The top's own cells exclude the slices, the context macros, taps and fill.
 A whole top run takes about 85 minutes at eight jobs, most of it in drc.

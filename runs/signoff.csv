@@ -60,3 +60,24 @@ lde_top,setup_slack_ns,0.071872
 lde_top,synth_cells,17650
 lde_top,timed_endpoints,21976
 lde_top,wire_length_um,610021
+lde_top_880,bench_ack_per_kcycle,250
+lde_top_880,bench_adv_latency,10
+lde_top_880,bench_open_wait_cycles,13
+lde_top_880,bench_reg_wait_cycles,5
+lde_top_880,bench_rescan_cycles,8192
+lde_top_880,bench_send_pair_per_kcycle,1000
+lde_top_880,bench_send_per_kcycle,1000
+lde_top_880,bench_send_triple_per_kcycle,501
+lde_top_880,cell_area_um2,4459.44
+lde_top_880,core_area_um2,59911.9
+lde_top_880,die_area_um2,140282
+lde_top_880,excepted_endpoints,1602
+lde_top_880,exceptions,24
+lde_top_880,hold_slack_ns,0.012816
+lde_top_880,max_delays_ns,9.812
+lde_top_880,period_ns,1.136
+lde_top_880,power_mw,125.186
+lde_top_880,setup_slack_ns,0.031872
+lde_top_880,synth_cells,17650
+lde_top_880,timed_endpoints,21976
+lde_top_880,wire_length_um,610022

@@ -26,13 +26,14 @@ Revisions
      - routed slice and top of the committed scripts, with the slice's views
        in the top
      - ``make slice-layout top-final``
-     - SIGNOFF PASS, lde_slice_r3 and lde_top_r4
+     - SIGNOFF PASS under the release bars, lde_slice and lde_top of
+       release 1.0 (commit f63e30a), as lde_slice_r3 and lde_top_r4 before
    * - 880 MHz
      - one timing ECO round a level on the 850 MHz databases, at a core
        period of 1.136 ns
      - ``make eco``
-     - slice SIGNOFF PASS in lde_slice_880_r2, the top's whole run
-       (lde_top_880) pending
+     - SIGNOFF PASS under the release bars, lde_slice_880 and lde_top_880
+       of release 1.0 (commit f63e30a)
 
 The ECO rounds keep the netlist's function, the floorplan, the macros, the
 power grid, the clock tree, the pins and the outline of the 850 MHz database.
@@ -386,7 +387,7 @@ workload run.
    * - Top, static IR drop
      - 1.2%
      - 0.86%, VDD at a slice's load node (lde_top_r4)
-     - pending (lde_top_880)
+     - 0.88%, VDD at a slice's load node (lde_top_880_e1)
    * - Slice, power at the workload
      -
      - 24.38 mW (lde_slice_r3)
@@ -394,7 +395,7 @@ workload run.
    * - Top, power at the workload
      -
      - 122.3 mW with the slices (lde_top_r4)
-     - pending (lde_top_880)
+     - 125.2 mW with the slices (lde_top_880_e1)
 
 Power includes the macros' allowances above, so it is an estimate.
 

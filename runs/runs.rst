@@ -231,6 +231,24 @@ Slice
      - n/a
      - 0 beyond the stock markers
      - SIGNOFF PASS; IR 0.17%
+   * - release 1.0, make release on a clean clone (lde_slice)
+     - f63e30a
+     - sign-off, --release
+     - +53.0
+     - 0
+     - +10.3
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF PASS under the release bars; IR 0.17%; layout byte for byte that of lde_slice_r3
+   * - release 1.0, 880 MHz round (lde_slice_880)
+     - f63e30a
+     - sign-off at 1.136 ns, --release
+     - +26.5
+     - 0
+     - +10.4
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF PASS under the release bars; IR 0.17%
 
 Top
 ---
@@ -500,6 +518,24 @@ Top
      - n/a
      - 0 beyond the stock markers (286 windows)
      - SIGNOFF PASS; IR 0.88% at a slice's load node, on the slice run lde_slice_880_r2
+   * - release 1.0, make release on a clean clone (lde_top)
+     - f63e30a
+     - sign-off, --release
+     - +71.9
+     - 0
+     - +12.8
+     - n/a
+     - 0 beyond the stock markers (286 windows)
+     - SIGNOFF PASS under the release bars; IR 0.86%, levels on the release's lde_slice
+   * - release 1.0, 880 MHz round (lde_top_880)
+     - f63e30a
+     - sign-off at 1.136 ns, --release
+     - +31.9
+     - 0
+     - +12.8
+     - n/a
+     - 0 beyond the stock markers (286 windows)
+     - SIGNOFF PASS under the release bars; IR 0.88%, levels on the release's lde_slice_880
 
 The top's own cells exclude the slices, the context macros, taps and fill.
 A whole top run takes about 85 minutes at eight jobs, most of it in drc.

@@ -13,16 +13,12 @@ the AHB-Lite register port and the two-stage MAC bus pipeline.
 
 <img src="runs/top_layout.png" width="280" alt="lde_top, routed">
 
-**Status:** the 850 MHz revision is signed off at both levels: SIGNOFF PASS
-for `lde_slice` in `lde_slice_r3` and for `lde_top` in `lde_top_r4`, on the
-layouts of commits cfbec9c and 73f56cf, and the project's own checks pass on
-the same layouts. The 880 MHz revision is built by one ECO round a level
-(`make eco`, `runs/eco_880mhz.rst`) and proved equivalent to the frozen
-netlists. Its slice is signed off (SIGNOFF PASS in `lde_slice_880_r2`); the
-top's whole run at 880 MHz is not made yet (see `signoff/pending`).
-The testbench gained tests for surviving mutants after those runs, and a fix
-of a race in its pair run that the 880 MHz slice run's gate-level simulation
-showed; the landing checks ran them, and the whole runs did not.
+**Status:** release 1.0 is signed off. Both revisions, 850 MHz and 880 MHz,
+give SIGNOFF PASS under the release bars at both levels in one `make release`
+from a clean checkout of commit f63e30a, the project's own checks pass on both
+revisions' layouts, and `make views` has built the hand-off views of both.
+Nothing stands in `signoff/pending`. The known weaknesses below are the open
+points that no check fails on.
 
 The RTL was frozen at commit 0f4fe45. Three later changes each name their
 reason. Commit 5cc2a6b lets the RTL assertions
@@ -37,42 +33,52 @@ cell, since the crossings check found the reset port reaching the clock-gate
 enables through the multiplexer that synthesis had built
 (`runs/top_reset_bypass.rst`). Both levels were laid out again with them.
 
+## Releases
+
+| Release | Commit | Sign-off runs (`make release`, `--release`) | Own checks | Views |
+|---|---|---|---|---|
+| 1.0 | f63e30a | lde_slice, lde_top, lde_slice_880, lde_top_880: SIGNOFF PASS | pass, both revisions | `build/handoff/850`, `build/handoff/880` |
+
 ## Targets and results
 
-Figures from the runs named, on the layouts of commits cfbec9c (slice) and
-73f56cf (top). Slack and skew are at 1.176 ns, setup at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV, hold at the worst corner.
+Figures from the release run of 1.0 (commit f63e30a; runs lde_slice, lde_top,
+lde_slice_880 and lde_top_880). The 880 MHz revision is the 850 MHz database
+after one timing ECO round a level (`runs/eco_880mhz.rst`). Setup is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold at the worst corner, each at
+the revision's period (1.176 ns and 1.136 ns).
 
-| Target | Specification | `lde_slice` | `lde_top` | Run |
-|---|---|---|---|---|
-| Setup slack, `clk` | 0 or more | +53.0 ps | +71.9 ps | lde_slice_r3, lde_top_r4 |
-| Hold slack, `clk` | 0 or more | +10.3 ps | +12.8 ps | same |
-| Flat timing across the levels | 0 or more | | setup +44.0 ps (slow), hold +11.1 ps (fast) | own flat timing check |
-| Sends | 1 a cycle | 1,000 per 1,000 cycles | | lde_top_r4 bench, workload run |
-| Acknowledgments | 1 every 4 cycles | 250 per 1,000 cycles | | same |
-| Rescan of each connection | 8,192 cycles at most | 8,192 | | lde_top_r4 bench, rescan run |
-| Ack to advance | 12 cycles at most | 10 | | lde_top_r4 bench, latency run |
-| Cells at synthesis, against the planned count (1.5 times at most) | 24,000 a slice, 16,000 in the top's own logic | 23,522 (0.98 of planned) | 17,650 (1.10 of planned) | lde_slice_r3, lde_top_r4 |
-| Outline | slice near 1.4:1 | 164.16 x 116.64 um (1.41:1) | 338.256 x 414.72 um | lde_slice_r3, lde_top_r4 |
-| Utilisation | slice 52% | 52.0% at placement, 53.6% routed (28,944 cells) | | slice floorplan check, lde_slice_r3 |
-| Channels between slices | 10 um at most | | 9.936 um | top floorplan check |
-| SLVT share | 25% at most | 0% | 0% | own targets check |
-| Static IR drop | 0.8% slice, 1.2% top | 0.17% | 0.86% (VDD, at a slice's load node) | lde_slice_r3, lde_top_r4 |
-| Port registers from the mean clock arrival | 30 ps at most | 15.7 ps | 12.7 ps | lde_slice_r3, lde_top_r4 |
-| Register clock slew, typical corner | 60 ps at most | 26.2 ps | 32.0 ps | same |
-| Scan chains | 8 a slice, 6 at the top | 8 of 607 or 608 flops | 6 of 933 and 69 flops | own scan shift check |
-| Coverage, lines and branches | 90% | 100%, 99.6% | 100%, 99.8% | lde_slice_r3, lde_top_r4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27, 20 | 29, 17 | mutants-slice and mutants-top at 152cced |
-| DRC | no error beyond a stock block's | none beyond stock (two draws of 41 windows) | none beyond stock (286 windows) | lde_slice_r3, slice_drc_seed2, lde_top_r4 |
-| LVS | clean | pass | pass | lde_slice_r3, lde_top_r4 |
-| 880 MHz by ECO | both levels signed off | SIGNOFF PASS, 53 cells resized (0.18%), setup +26.5 ps at 1.136 ns | round built, 1 cell swapped, setup +31.9 ps at 1.136 ns; whole run not made | lde_slice_880_r2, top_880_slack |
+| Target | Specification | `lde_slice` 850 | `lde_top` 850 | `lde_slice` 880 | `lde_top` 880 |
+|---|---|---|---|---|---|
+| Setup slack, `clk` | 0 or more | +53.0 ps | +71.9 ps | +26.5 ps | +31.9 ps |
+| Hold slack, `clk` | 0 or more | +10.3 ps | +12.8 ps | +10.4 ps | +12.8 ps |
+| Flat timing across the levels (own check) | 0 or more | | setup +44.0 ps slow, hold +11.1 ps fast | | setup +16.1 ps slow, hold +11.3 ps fast |
+| Sends | 1 a cycle | 1,000 per 1,000 cycles | same | same | same |
+| Acknowledgments | 1 every 4 cycles | 250 per 1,000 cycles | same | same | same |
+| Rescan of each connection | 8,192 cycles at most | 8,192 | same | same | same |
+| Ack to advance | 12 cycles at most | 10 | same | same | same |
+| Cells at synthesis, against the planned count (1.5 times at most) | 24,000 a slice, 16,000 in the top's own logic | 23,522 | 17,650 | 23,522 | 17,650 |
+| Die area | 19,150 um2 slice, 140,300 um2 top | 19,148 um2 (164.16 x 116.64 um) | 140,281 um2 (338.256 x 414.72 um) | same | same |
+| Utilisation | slice 52% | 53.6% routed (28,944 cells) | | 53.6% | |
+| Channels between slices | 10 um at most | | 9.936 um | | 9.936 um |
+| SLVT share | 25% at most | 0% | 0% | 0% | 0% |
+| Static IR drop | 0.8% slice, 1.2% top | 0.17% | 0.86% | 0.17% | 0.88% |
+| Port registers from the mean clock arrival | 30 ps at most | 15.7 ps | 12.7 ps | 15.7 ps | 12.7 ps |
+| Register clock slew, typical corner | 60 ps at most | 26.2 ps | 32.0 ps | 26.2 ps | 32.0 ps |
+| Scan chains (own check) | 8 a slice, 6 at the top | 8 of 607 or 608 flops | 6 of 933 and 69 flops | same | same |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27, 20 | 29, 17 | 27, 20 | 29, 17 |
+| ECO cells changed | 3% at most | | | 53 (0.18%) | 1 (under 0.01%) |
+| DRC | no error beyond a stock block's | none beyond stock | none beyond stock (286 windows) | none beyond stock | none beyond stock (286 windows) |
+| LVS | clean | pass | pass | pass | pass |
 
 Run folders are under `build/signoff/`, and `runs/runs.rst` lists every run
-with its commit. The own checks (scan shift, flat timing, targets and the
-floorplan checks) ran on the same layouts.
+with its commit. The own checks ran in the same `make release`
+(`build/own/850`, `build/own/880`). The hand-off views and their read-back
+against the routed layouts are described in `doc/integration.rst` and
+`runs/top_views.rst`.
 
-Figures that rest on the SRAMs' typical-only timing views (every slack and
-skew here) are estimates.
+Figures that rest on the SRAMs' typical-only timing views (every slack,
+skew, power and IR figure here) are estimates.
 
 ## Known weaknesses
 
@@ -83,6 +89,20 @@ skew here) are estimates.
   21 ticks (`runs/pair_deadline_trace.rst`).
 - A GDS stream holds its write time, so a slice GDS written again runs the
   top's final stage again although the layout is the same.
+- The release run ran in a clean clone with no locked limits beside it, so
+  sign-off's lock check had nothing to compare there. `signoff lock` in the
+  working checkout at the same commit passes.
+- The hand-off constraints source the sign-off command's helper for the mean
+  clock arrival, so they do not stand alone (`doc/integration.rst`).
+- The slice's Liberty views carry the 5% derate and the top applies it again
+  to the slices' arcs, which is pessimistic.
+- The step that reaches the slice's result-merge branch depends on exact
+  timing, and the bench cannot see from the ports that it did. Coverage must
+  be read again after any change to the hazards run.
+- Mutants that survive the release run: top 9, 94, 96 and 108, and slice 8,
+  21 and 29 (`build/signoff/NAME/mutants/mutants.csv`). No test catches them
+  yet. Top 96 sits in the slice's result merge, beside the branch that the
+  hazards run now reaches.
 
 ## Using the repository
 

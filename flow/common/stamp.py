@@ -9,7 +9,40 @@ so that a build folder carried to a checkout elsewhere keeps its stamps.
 """
 import hashlib
 import os
+import struct
 import sys
+
+# GDS records that carry the time of writing: BGNLIB and BGNSTR
+GDS_TIMED_RECORDS = (0x0102, 0x0502)
+
+
+# a layout written again keeps its digest, since its write times are left out
+def gds_digest(data):
+    digest = hashlib.sha256()
+    kept = 0
+    at = 0
+    while at + 4 <= len(data):
+        length, kind = struct.unpack_from(">HH", data, at)
+        if length < 4 or at + length > len(data):
+            sys.exit(f"stamp: GDS record at byte {at} runs past the end of the stream")
+        if kind in GDS_TIMED_RECORDS:
+            digest.update(data[kept:at + 4])
+            kept = at + length
+        at += length
+        if kind == 0x0400:
+            break
+    else:
+        sys.exit("stamp: GDS stream ends without ENDLIB")
+    digest.update(data[kept:at])
+    return digest.hexdigest()
+
+
+def file_digest(path):
+    with open(path, "rb") as source:
+        data = source.read()
+    if path.endswith(".gds"):
+        return gds_digest(data)
+    return hashlib.sha256(data).hexdigest()
 
 
 def main():
@@ -29,9 +62,7 @@ def main():
     for path in files:
         if not os.path.isfile(path):
             sys.exit(f"stamp: missing input {path}")
-        with open(path, "rb") as source:
-            file_digest = hashlib.sha256(source.read()).hexdigest()
-        lines.append(f"{file_digest}  {path}")
+        lines.append(f"{file_digest(path)}  {path}")
     lines.append("settings " + hashlib.sha256(" ".join(words).encode()).hexdigest())
     text = "\n".join(lines) + "\n"
     if os.path.isfile(stamp):

@@ -1548,6 +1548,26 @@ module lde_tb;
     wait_acks();
   endtask
 
+  // Connection d shares the stamp bank of c, and its stamp word address differs from that of c in one bit. Its
+  // sends into the slot of the lost PSN's group are presented lead cycles ahead of the request of c, so that they
+  // land in the bank from seven cycles before to seven cycles after the scan of c is in the merge stage. Only a
+  // stamp of c's own word may keep the group fresh, so the scan must request the PSN in this pass as in every other.
+  task automatic rescan_beside_sends(input int c, input logic [23:0] p, input int d, input int lead);
+    int scan;
+    logic [23:0] first;
+    scan = next_scan(c, cyc + 200);
+    wait_until(scan - lead);
+    first = plan_psn[d];
+    send_new(d, 15);
+    wait_sends();
+    wait_until(scan + 40);
+    if (count_requests(c, p, scan - 40) == 0)
+      fail($sformatf("conn %0d psn %0h not requested at its scan beside the sends of conn %0d", c, p, d));
+    for (int k = 0; k < 15; k++)
+      ack_psn(d, first + 24'(k));
+    wait_acks();
+  endtask
+
   // interval between requests for one PSN that stays lost
   task automatic run_rescan();
     int a_conn;
@@ -1564,6 +1584,7 @@ module lde_tb;
     b_conn = 130;
     open_conn(a_conn, 24'd1000);
     open_conn(b_conn, 24'd5000);
+    open_conn(a_conn + 256, 24'h000060);
     send_new(a_conn, 5);
     send_new(b_conn, 5);
     wait_sends();
@@ -1575,6 +1596,7 @@ module lde_tb;
       ack_psn(a_conn, 24'd1000 + 24'(k));
       ack_q.push_back(ack_word(b_conn, 24'd5000 + 24'(k), echo_of(b_conn, 24'd5000 + 24'(k)) - 15'd1700));
     end
+    ack_psn(a_conn + 256, 24'h000060);
     wait_idle(20);
     note($sformatf("deadlines: conn %0d %0d ticks, conn %0d %0d ticks", a_conn, deadline_now(a_conn), b_conn, deadline_now(b_conn)));
 
@@ -1594,6 +1616,7 @@ module lde_tb;
         wait_until(next_scan(407, cyc) + 20);
         acks_near_retx('{400, 401, 402, 403, 406, 407});
         deadline_rise_behind_scan(1262);
+        rescan_beside_sends(a_conn, 24'd1003, a_conn + 256, 20);
       end
     join
     foreach (req_log[i]) begin
@@ -1612,6 +1635,8 @@ module lde_tb;
         if (edges_a[i] - edges_a[i - 1] > worst)
           worst = edges_a[i] - edges_a[i - 1];
       $display("FIGURE rescan_cycles %0d", worst);
+      if (worst > PASS)
+        fail($sformatf("conn %0d psn 1003 requested again after %0d cycles, more than a scan pass", a_conn, worst));
       foreach (retries_a[i])
         if (retries_a[i] != i)
           fail($sformatf("request %0d of the lost base carries retry %0d", i, retries_a[i]));

@@ -2619,6 +2619,111 @@ module lde_tb;
     wait_idle(40);
   endtask
 
+  // One stamp bank takes an open of a new connection and a new acknowledgment in every frame for 40 frames. In each
+  // of four scan frames of the bank the acknowledgment is of the scanned connection, so that the scan waits a cycle
+  // behind it, and each such frame leaves one more op in the bank's op queue. After the fourth the queue is full
+  // while ops keep arriving and leaving. The other acknowledgments go to three connections in turn, and each
+  // connection's PSNs are acknowledged in pairs out of order, so that every second acknowledgment leaves a hole at
+  // the base. The queue delays the results, so such an acknowledgment reaches the slice with a base that the slice
+  // must still forward from its table, behind the base moves of the other two. Every open must complete, every
+  // base move must give its advance, and no other acknowledgment may give one.
+  localparam int PAIRED_ORDER [16] = '{0, 2, 1, 4, 3, 6, 5, 8, 7, 10, 9, 12, 11, 14, 13, 15};
+
+  task automatic hazard_queue_full(input int residue);
+    int x;
+    int pred;
+    int since;
+    int scanned[$];
+    int fillers[$];
+    int opens[$];
+    int filler_step;
+    int turn;
+    x = -1;
+    for (int k = 0; k + 5 < CONNS / 8; k++) begin
+      int c;
+      int t;
+      bit unused;
+      c = 8 * k + residue;
+      unused = 1'b1;
+      for (int j = 0; j < 6; j++)
+        unused &= never_opened(c + 8 * j);
+      if (!unused)
+        continue;
+      t = next_scan(c, cyc + 800);
+      if (x < 0 || t < pred) begin
+        x = c;
+        pred = t;
+      end
+    end
+    for (int k = 0; k < CONNS / 8 && x >= 0 && opens.size() < 40; k++) begin
+      int c;
+      c = 8 * k + residue;
+      if (c >= x && c < x + 48)
+        continue;
+      if (!never_opened(c))
+        continue;
+      if (fillers.size() < 3)
+        fillers.push_back(c);
+      else
+        opens.push_back(c);
+    end
+    if (opens.size() < 40) begin
+      fail("no unused connections left for the full op queue test");
+      return;
+    end
+    for (int j = 0; j < 4; j++)
+      scanned.push_back(x + 8 * j);
+
+    wait_until(pred - 600);
+    foreach (scanned[i]) begin
+      open_conn(scanned[i], 24'd0);
+      send_new(scanned[i], 3);
+    end
+    foreach (fillers[i]) begin
+      open_conn(fillers[i], 24'd0);
+      send_new(fillers[i], 15);
+    end
+    wait_sends();
+    since = cyc;
+
+    // as in the result merge test, the first acknowledgment reaches the bank in the frame of the scan of x
+    wait_until(pred - 32);
+    foreach (opens[i])
+      open_conn(opens[i], 24'd0);
+    wait_until(pred - 16);
+    turn = 0;
+    filler_step = 0;
+    foreach (scanned[j]) begin
+      ack_psn(scanned[j], 24'd0);
+      for (int k = 0; k < 7; k++) begin
+        ack_psn(fillers[turn], 24'(PAIRED_ORDER[filler_step]));
+        turn++;
+        if (turn == 3) begin
+          turn = 0;
+          filler_step++;
+        end
+      end
+    end
+    wait_idle(40);
+
+    // tidy up
+    foreach (opens[i])
+      ack_psn(opens[i], 24'd0);
+    foreach (scanned[j])
+      for (int k = 1; k < 4; k++)
+        ack_psn(scanned[j], 24'(k));
+    foreach (fillers[i])
+      for (int k = (i < turn ? filler_step + 1 : filler_step); k < 16; k++)
+        ack_psn(fillers[i], 24'(PAIRED_ORDER[k]));
+    wait_idle(40);
+    foreach (opens[i])
+      n_adv_check(opens[i], since, 1);
+    foreach (scanned[j])
+      n_adv_check(scanned[j], since, 4);
+    foreach (fillers[i])
+      n_adv_check(fillers[i], since, 9);
+  endtask
+
   task automatic run_hazards();
     int y;
     int v;
@@ -2705,6 +2810,8 @@ module lde_tb;
       end
     join
     hazard_merge_backlog();
+    hazard_queue_full(3);
+    hazard_queue_full(2);
     check_bases("hazards");
     check_counters(1'b1);
   endtask

@@ -2619,17 +2619,17 @@ module lde_tb;
     wait_idle(40);
   endtask
 
-  // One stamp bank takes an open of a new connection and a new acknowledgment in every frame for 40 frames. In each
-  // of four scan frames of the bank the acknowledgment is of the scanned connection, so that the scan waits a cycle
-  // behind it, and each such frame leaves one more op in the bank's op queue. After the fourth the queue is full
-  // while ops keep arriving and leaving. The other acknowledgments go to three connections in turn, and each
+  // One stamp bank takes an open of a new connection and a new acknowledgment in every frame. In each of its next
+  // scan frames the acknowledgment is of the scanned connection, so that the scan waits a cycle behind it, and each
+  // such frame leaves one more op in the bank's op queue. After four the queue is full while ops keep arriving and
+  // leaving, and the opens go on for eight frames more. The other acknowledgments go to three connections in turn, and each
   // connection's PSNs are acknowledged in pairs out of order, so that every second acknowledgment leaves a hole at
   // the base. The queue delays the results, so such an acknowledgment reaches the slice with a base that the slice
   // must still forward from its table, behind the base moves of the other two. Every open must complete, every
   // base move must give its advance, and no other acknowledgment may give one.
   localparam int PAIRED_ORDER [16] = '{0, 2, 1, 4, 3, 6, 5, 8, 7, 10, 9, 12, 11, 14, 13, 15};
 
-  task automatic hazard_queue_full(input int residue);
+  task automatic hazard_queue_full(input int residue, input int frames);
     int x;
     int pred;
     int since;
@@ -2645,7 +2645,7 @@ module lde_tb;
       bit unused;
       c = 8 * k + residue;
       unused = 1'b1;
-      for (int j = 0; j < 6; j++)
+      for (int j = 0; j < frames + 2; j++)
         unused &= never_opened(c + 8 * j);
       if (!unused)
         continue;
@@ -2655,10 +2655,10 @@ module lde_tb;
         pred = t;
       end
     end
-    for (int k = 0; k < CONNS / 8 && x >= 0 && opens.size() < 40; k++) begin
+    for (int k = 0; k < CONNS / 8 && x >= 0 && opens.size() < 8 * frames + 8; k++) begin
       int c;
       c = 8 * k + residue;
-      if (c >= x && c < x + 48)
+      if (c >= x && c < x + 8 * (frames + 2))
         continue;
       if (!never_opened(c))
         continue;
@@ -2667,11 +2667,11 @@ module lde_tb;
       else
         opens.push_back(c);
     end
-    if (opens.size() < 40) begin
+    if (opens.size() < 8 * frames + 8) begin
       fail("no unused connections left for the full op queue test");
       return;
     end
-    for (int j = 0; j < 4; j++)
+    for (int j = 0; j < frames; j++)
       scanned.push_back(x + 8 * j);
 
     wait_until(pred - 600);
@@ -2725,6 +2725,7 @@ module lde_tb;
   endtask
 
   task automatic run_hazards();
+    int queue_frames = 4;
     int y;
     int v;
     int t;
@@ -2810,8 +2811,11 @@ module lde_tb;
       end
     join
     hazard_merge_backlog();
-    hazard_queue_full(3);
-    hazard_queue_full(2);
+    // With five scan frames (+queue_scan_frames=5) the queue overflows, which the design does not prevent, so the
+    // run keeps four.
+    void'($value$plusargs("queue_scan_frames=%d", queue_frames));
+    hazard_queue_full(3, queue_frames);
+    hazard_queue_full(2, queue_frames);
     check_bases("hazards");
     check_counters(1'b1);
   endtask

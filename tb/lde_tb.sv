@@ -2724,6 +2724,133 @@ module lde_tb;
       n_adv_check(fillers[i], since, 9);
   endtask
 
+  // Both banks of slice 2 give results in consecutive cycles while the slice's result merge holds one. Bank 0 takes
+  // an open of a new connection and a new acknowledgment in every frame, with the acknowledgment of its scanned
+  // connection in two of its scan frames, so that its op queue holds two ops. In its third scan frame the
+  // acknowledgment is of another connection, and in the frame after it bank 1 takes an acknowledgment and the scan
+  // of another connection, with no open. The queued reads of bank 0 then leave in the cycles of bank 1's two reads.
+  // The offsets count frames from the scan of x, and the opens must end in bank 0's third scan frame. Every open
+  // must complete and every acknowledgment must give its advance.
+  function automatic bit merge_both_unused(input int x);
+    return never_opened(x) && never_opened(x + 8) && never_opened(x + 16) && never_opened(x + 7) &&
+           never_opened(x + 15) && never_opened(x + 23) && never_opened(x + 24);
+  endfunction
+
+  task automatic hazard_merge_both();
+    int x;
+    int pred;
+    int since;
+    int fillers[$];
+    int opens[$];
+    int late;
+    int turn;
+    int step;
+    x = -1;
+    for (int k = 0; k + 4 < CONNS / 8; k++) begin
+      int t;
+      if (!merge_both_unused(8 * k + 5))
+        continue;
+      t = next_scan(8 * k + 5, cyc + 800);
+      if (x < 0 || t < pred) begin
+        x = 8 * k + 5;
+        pred = t;
+      end
+    end
+    if (x < 0) begin
+      fail("no unused connections left for the two-bank result merge test");
+      return;
+    end
+    late = -1;
+    for (int k = 0; k < CONNS / 8; k++) begin
+      int c;
+      c = 8 * k + 4;
+      if ((c >= x - 1 && c < x + 32) || !never_opened(c))
+        continue;
+      if (fillers.size() < 3)
+        fillers.push_back(c);
+      else if (opens.size() < 16)
+        opens.push_back(c);
+    end
+    for (int k = CONNS / 8 - 1; k >= 0 && late < 0; k--)
+      if ((8 * k + 5 < x || 8 * k + 5 >= x + 32) && never_opened(8 * k + 5))
+        late = 8 * k + 5;
+    if (opens.size() < 16 || late < 0) begin
+      fail("no unused connections left for the two-bank result merge test");
+      return;
+    end
+
+    wait_until(pred - 600);
+    foreach (fillers[i]) begin
+      open_conn(fillers[i], 24'd0);
+      send_new(fillers[i], 15);
+    end
+    open_conn(late, 24'd0);
+    send_new(late, 3);
+    for (int j = 7; j <= 24; j += 8) begin
+      open_conn(x + j, 24'd0);
+      send_new(x + j, 3);
+    end
+    open_conn(x + 24, 24'd0);
+    send_new(x + 24, 3);
+    wait_sends();
+    since = cyc;
+
+    // the opens reach bank 0 from the frame after its first scan frame, the acknowledgments from that frame on
+    wait_until(pred + 12);
+    foreach (opens[i])
+      open_conn(opens[i], 24'd0);
+    ack_psn(x + 7, 24'd0);
+    turn = 0;
+    step = 0;
+    for (int f = 8; f <= 23; f++) begin
+      if (f == 15) begin
+        ack_psn(x + 15, 24'd0);
+      end else begin
+        ack_psn(fillers[turn], 24'(step));
+        turn++;
+        if (turn == 3) begin
+          turn = 0;
+          step++;
+        end
+      end
+    end
+    ack_psn(late, 24'd0);
+    wait_idle(40);
+
+    // tidy up
+    foreach (opens[i])
+      ack_psn(opens[i], 24'd0);
+    ack_psn(x + 23, 24'd0);
+    ack_psn(x + 24, 24'd0);
+    for (int k = 1; k < 4; k++) begin
+      ack_psn(late, 24'(k));
+      for (int j = 7; j <= 24; j += 8)
+        ack_psn(x + j, 24'(k));
+      ack_psn(x + 24, 24'(k));
+    end
+    foreach (fillers[i])
+      for (int k = (i < turn ? step + 1 : step); k < 16; k++)
+        ack_psn(fillers[i], 24'(k));
+    wait_idle(40);
+    foreach (opens[i])
+      n_adv_check(opens[i], since, 1);
+    foreach (fillers[i])
+      n_adv_check(fillers[i], since, 16);
+    for (int j = 7; j <= 24; j += 8)
+      n_adv_check(x + j, since, 4);
+    n_adv_check(x + 24, since, 4);
+    n_adv_check(late, since, 4);
+
+    // the scan of x + 24 must have finished, so that an open of it completes
+    open_conn(x + 24, 24'h000100);
+    wait_sends();
+    since = cyc;
+    ack_psn(x + 24, 24'h000100);
+    wait_cycles(100);
+    n_adv_check(x + 24, since, 1);
+    wait_idle(40);
+  endtask
+
   task automatic run_hazards();
     int queue_frames = 4;
     int y;
@@ -2816,6 +2943,7 @@ module lde_tb;
     void'($value$plusargs("queue_scan_frames=%d", queue_frames));
     hazard_queue_full(3, queue_frames);
     hazard_queue_full(2, queue_frames);
+    hazard_merge_both();
     check_bases("hazards");
     check_counters(1'b1);
   endtask

@@ -2622,11 +2622,11 @@ module lde_tb;
   // One stamp bank takes an open of a new connection and a new acknowledgment in every frame. In each of its next
   // scan frames the acknowledgment is of the scanned connection, so that the scan waits a cycle behind it, and each
   // such frame leaves one more op in the bank's op queue. After four the queue is full while ops keep arriving and
-  // leaving, and the opens go on for eight frames more. The other acknowledgments go to three connections in turn, and each
-  // connection's PSNs are acknowledged in pairs out of order, so that every second acknowledgment leaves a hole at
-  // the base. The queue delays the results, so such an acknowledgment reaches the slice with a base that the slice
-  // must still forward from its table, behind the base moves of the other two. Every open must complete, every
-  // base move must give its advance, and no other acknowledgment may give one.
+  // leaving, and the opens go on for eight frames more. The other acknowledgments go to three connections in turn,
+  // and each connection's PSNs are acknowledged in pairs out of order, so that every second acknowledgment leaves a
+  // hole at the base. The queue delays the results, so such an acknowledgment reaches the slice with a base that
+  // the slice must still forward from its table, behind the base moves of the other two. Every open must complete,
+  // every base move must give its advance, and no other acknowledgment may give one.
   localparam int PAIRED_ORDER [16] = '{0, 2, 1, 4, 3, 6, 5, 8, 7, 10, 9, 12, 11, 14, 13, 15};
 
   task automatic hazard_queue_full(input int residue, input int frames);
@@ -2730,7 +2730,8 @@ module lde_tb;
   // acknowledgment is of another connection, and in the frame after it bank 1 takes an acknowledgment and the scan
   // of another connection, with no open. The queued reads of bank 0 then leave in the cycles of bank 1's two reads.
   // The offsets count frames from the scan of x, and the opens must end in bank 0's third scan frame. Every open
-  // must complete and every acknowledgment must give its advance.
+  // must complete, every acknowledgment must give its advance, and the connection that bank 1 scanned must open
+  // again.
   function automatic bit merge_both_unused(input int x);
     return never_opened(x) && never_opened(x + 8) && never_opened(x + 16) && never_opened(x + 7) &&
            never_opened(x + 15) && never_opened(x + 23) && never_opened(x + 24);

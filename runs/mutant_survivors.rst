@@ -1,0 +1,205 @@
+Surviving mutants
+=================
+
+The mutant checks of the release run left seven survivors: ``lde_slice``
+mutants 8, 21 and 29 and ``lde_top`` mutants 9, 94, 96 and 108, all of the
+default draw. The checks were run again at commit f161f74 with
+``signoff run signoff/NAME.toml --only mutants -j 3``, one level after the
+other, and gave the same survivors:
+
+.. code-block:: text
+
+   note: survivor 8 (all): rtl/lib/lde_icg.sv:8: ...clk inverted at pin CLK of g_bank[1].u_bank.g_fifo[1].u_entry.u_icg.u_cell
+   note: survivor 21 (all): rtl/slice/lde_slice_bank.sv:170: init_busy stuck at 0 in '!init_busy', in the logic of g_bank[1].u_bank.issue_read
+   note: survivor 29 (all): rtl/slice/lde_slice_bank.sv:572: g_bank[1].u_bank.touch_q_addr[5] inverted (Yosys's $dff, pin Q, bit 5 of 8)
+   note: survivor 9 (all): rtl/lib/lde_icg.sv:8: ...clk inverted at pin CLK of u_slice2.u_queue.g_entry[6].u_entry.u_icg.u_cell
+   note: survivor 94 (control): rtl/slice/lde_slice_bank.sv:682: u_slice1.g_bank[0].u_bank.table_next[1] stuck at 1 in 'table_next <= table_next + 2'd1;' ...
+   note: survivor 96 (control): rtl/slice/lde_slice.sv:368: 'second_push && res_wr + 2'd1 == 2'(i)' stuck at 0, in the logic of u_slice2.res_write
+   note: survivor 108 (control): rtl/slice/lde_rtx_pick.sv:238: u_slice0.u_pick.kill_all_q stuck at 0 in '!kill_all_q', in the logic of u_slice0.u_pick.refresh_q_valid
+
+Each mutant was read in the RTL and its effect at the ports worked out. Four
+got directed steps, each derived from the interface and shown to fail on the
+mutant, through the mutant's own netlist and the sign-off's command line with
+the new testbench, and to pass on the real design. The RTL was not changed.
+
+Caught by new steps
+-------------------
+
+Slice mutant 29 compares the stamp pipeline's touched address with bit 5
+inverted, so a send of another connection in the same stamp bank, whose
+stamp word address differs in that bit, keeps the scanned connection's group
+from being marked. The ``rescan`` run now ends with step
+``rescan_beside_sends``: connection 333 (connection 77 with connection bit 8
+set) sends 15 PSNs into the slot of the lost PSN's group, landing from seven
+cycles before to seven after the scan of 77 is in the bank's merge stage. The
+interface requests such a PSN again at most 8,192 cycles after its previous
+request, and the run now fails above that bound instead of only printing it:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 10624: conn 77 psn 3eb not requested at its scan beside the sends of conn 333
+   FIGURE rescan_cycles 16384
+   BENCH FAIL cycle 35372: conn 77 psn 1003 requested again after 16384 cycles, more than a scan pass
+
+Slice mutant 8 writes entry 1 of bank 1's op queue at the falling edge, so an
+op written while the same entry is read takes the place of the op that
+leaves, which is lost. That happens only when the
+four-entry queue is full and an op arrives as one leaves. The bank can issue
+an open, an acknowledgment's bitmap write, an open's stamp eviction and an
+acknowledgment read in one frame, so opens of new connections and new
+acknowledgments in every frame keep it busy, and a scan whose connection was
+acknowledged in the same frame waits a cycle and leaves one more op behind.
+Step ``hazard_queue_full`` of the ``hazards`` run does this in bank 1 and then
+bank 0 of slice 1 for four scan frames, after which the queue holds four ops
+while ops keep arriving and leaving. Every open must complete and every base
+move give its advance. The mutant loses an acknowledgment of connection 3:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 108070: advance of conn 3 to 8, the acks move its base to 9
+   BENCH FAIL cycle 108435: conn 3: 5 advances, expected one per base move (9)
+   BENCH FAIL cycle 111121: hazards: conn 3 never presented its advance to b
+
+Top mutant 94 holds bit 1 of the slice's forwarding table pointer at 1 in
+every cycle without a base move, so base moves take entries 2 and 3 in turn
+and the table keeps two bases instead of four. A base must be forwarded when
+an op was read from the top's context before an earlier op's result reached
+it, and the full queue delays the results enough for that. In the same step
+the other acknowledgments go to three connections in turn, with their PSNs in
+pairs out of order (0, 2, 1, 4, 3 and so on), so that every second
+acknowledgment leaves the base where it is and arrives behind the base moves
+of the other two. Without its forwarded base the slice takes it for a base
+move and gives the previous advance again:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 109390: advance out of order or past the frontier: conn 2 base 9 previous 9 frontier 10
+
+Top mutant 96 does not write the second of two results that slice 2's result
+merge takes in one cycle, and the merge then gives an old entry in its place.
+That needs results of both banks in consecutive cycles while the merge holds
+one, and at most one acknowledgment and one scan reach a slice in a frame.
+Step ``hazard_merge_both`` loads bank 0 of slice 2 with opens and
+acknowledgments for two of its scan frames, which leaves two ops in its queue,
+acknowledges another connection in its third scan frame, and in the frame
+after it sends bank 1 an acknowledgment and the scan of connection x + 24
+(517 in this run) with no open. Bank 0's queued reads then leave in the cycles of bank 1's two reads.
+The lost result is the scan's, the top's context entry of x + 24 keeps an op
+in flight, and the open of x + 24 that follows never completes:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 111081: conn 517: 0 advances, expected one per base move (1)
+   BENCH FAIL cycle 111164: CNT_SEND 3199, expected 3200 to 3200
+
+The offsets of both hazards steps were found with a cycle model of a bank's
+issue rules and a scratch copy of the testbench that printed the queue
+counts, and they rest on exact timing, like the result-merge step before them.
+
+Left
+----
+
+Slice mutant 21 lets bank 1 issue a read while ``init_busy`` is high. No port
+sequence reaches it. A read needs an op in the bank's queue or input register,
+and both are cleared by the slice's reset register, which follows the top's
+synchronised core reset by one cycle. The top issues no op to a slice until
+its own context clearing has ended, 2,048 cycles after that reset, and the
+slice's clearing of 256 cycles ends long before. The slice-level proof cannot
+show this, because it leaves the slice's op inputs free.
+
+Top mutant 9 writes entry 6 of slice 2's retransmit queue at the falling edge.
+The entry is read at the next rising edge only for the output register or for
+the withdrawal of the head, and only when it is the head with the queue not
+empty, which with the write pointer on the same entry means a full queue. The
+pick pushes only with room (one entry free, or two while a push is pending),
+so the queue holds at most seven requests when one is written, and nothing
+reads the new entry before the edge that writes it in the real design.
+
+Top mutant 108 lets slice 0's pick send one stamp refresh in the cycle after
+its connection is withdrawn entirely, by an open or a close. The refresh
+writes only when the slot still holds the stamp that the scan read. After a
+close the connection's stamps are read by no scan until an open writes the
+whole word, and an open that has not yet been installed overwrites the
+refreshed slot. Only an open installed before the refresh can keep it, and
+only if its ``now`` equals the old stamp modulo 2^15, which needs the refresh
+to have waited since the scan for about 2^15 ticks less the deadline with an
+op waiting in the bank in every cycle. No test reaches that, and it is not
+shown impossible.
+
+Design fault found
+------------------
+
+The four-entry op queue of a stamp bank has no back-pressure, and the
+interface allows stimulus that overflows it. With ``+queue_scan_frames=5``
+the ``hazards`` run loads bank 1 of slice 1 for five scan frames, and the
+bank's own assertion fails:
+
+.. code-block:: text
+
+   %Error: lde_slice_bank.sv:640: Assertion failed in lde_tb.dut.u_slice1.g_bank[1].u_bank: 'assert' failed.
+
+Built without assertions, as synthesis sees the RTL, the run loses ops:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 108092: advance of conn 3 to a, the acks move its base to b
+   BENCH FAIL cycle 108483: conn 315: 0 advances, expected one per base move (1)
+   BENCH FAIL cycle 109882: CNT_ACK 2104, expected 2110 to 2110
+
+The RTL is left as it is. The sign-off runs keep four scan frames, at which the
+queue fills and holds.
+
+Results
+-------
+
+Mutant checks with the default draw, run one level after the other at three
+jobs (folders under ``build/signoff/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit, folder
+     - Caught, all
+     - Caught, control
+     - Survivors
+   * - ``lde_slice``
+     - f161f74, ``mut_slice``
+     - 27 of 30
+     - 20 of 20
+     - 8, 21, 29
+   * - ``lde_slice``
+     - 876e293, ``mut_slice_final``
+     - 29 of 30
+     - 20 of 20
+     - 21
+   * - ``lde_top``
+     - f161f74, ``mut_top``
+     - 29 of 30
+     - 17 of 20
+     - 9, 94, 96, 108
+   * - ``lde_top``
+     - 876e293, ``mut_top_final``
+     - 29 of 30
+     - 19 of 20
+     - 9, 108
+
+Both top runs replaced one control mutant that a proof showed to change no
+output. Commits after 876e293 change comments and documents only.
+
+Runs ``cov_slice`` and ``cov_top`` (``--only bench,coverage``) at 876e293
+pass every run, with 100% of lines and branches at both levels (slice 645
+lines and 225 branches, top 1,370 and 550, with the three exclusions of
+before). The ``hazards`` run's result-merge step still reaches the merge's
+queued bank-0 branch in slice 0 (cycle 106814, inside the step, in a scratch
+copy with a monitor). The new steps lengthen the ``hazards`` run from 126 to
+131 us of simulated time and leave the ``rescan`` run at 42 us. Run one after
+the other on the shared machine (load about 23), the twelve runs took 29 to
+31 s before and 30 to 34 s after, under the 40 s that sign-off allows.
+
+The function group of the landing checks (``scripts/run_checks.py
+function``: reference model, ``lock,design,bench,coverage`` of both levels,
+the four-state check and its cases) passed at 1cd3e66, and ``tb-faults``
+caught all six faults. The layout, equivalence and early sign-off groups and
+the gate-level runs were not run for this change, which touches only the
+testbench and documents.

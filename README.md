@@ -18,7 +18,8 @@ give SIGNOFF PASS under the release bars at both levels in one `make release`
 from a clean checkout of commit f63e30a, the project's own checks pass on both
 revisions' layouts, and `make views` has built the hand-off views of both.
 Nothing stands in `signoff/pending`. The known weaknesses below are the open
-points that no check fails on.
+points that no check fails on. One of them is a fault of the design found
+after the release: a stamp bank's op queue can overflow.
 
 The RTL was frozen at commit 0f4fe45. Three later changes each name their
 reason. Commit 5cc2a6b lets the RTL assertions
@@ -96,13 +97,27 @@ skew, power and IR figure here) are estimates.
   clock arrival, so they do not stand alone (`doc/integration.rst`).
 - The slice's Liberty views carry the 5% derate and the top applies it again
   to the slices' arcs, which is pessimistic.
-- The step that reaches the slice's result-merge branch depends on exact
-  timing, and the bench cannot see from the ports that it did. Coverage must
-  be read again after any change to the hazards run.
-- Mutants that survive the release run: top 9, 94, 96 and 108, and slice 8,
-  21 and 29 (`build/signoff/NAME/mutants/mutants.csv`). No test catches them
-  yet. Top 96 sits in the slice's result merge, beside the branch that the
-  hazards run now reaches.
+- The hazards run's steps that reach the slices' result-merge branches and
+  fill a stamp bank's op queue depend on exact timing, and the bench cannot
+  see from the ports that they did. Coverage and the mutant checks must be
+  read again after any change to the hazards run.
+- A stamp bank's op queue of four entries has no back-pressure, and stimulus
+  that the interface allows overflows it: opens of new connections and new
+  acknowledgments in every frame into one bank, with the scanned connection
+  acknowledged in each of five scan frames of the bank. The hazards run shows
+  it with `+queue_scan_frames=5`, where the bank's assertion fails, and
+  without assertions acknowledgments are lost. The RTL is unchanged, and the
+  sign-off runs use four scan frames, at which the queue fills and holds
+  (`runs/mutant_survivors.rst`).
+- Mutants that survive the default draw at commit 876e293 (runs
+  `mut_slice_final` and `mut_top_final`, which catch 29 of 30 and 20 of 20
+  in the slice and 29 of 30 and 19 of 20 at the top): slice 21 and top 9 and
+  108. Slice 21 and top 9 change nothing that a port sequence can show,
+  because no op reaches a bank during its initialisation and no
+  retransmit-queue entry is read in the cycle in which it is written. Top 108
+  sends one stamp refresh after its connection is withdrawn, which can only
+  show when an open's stamp equals the expired stamp modulo 2^15, and no
+  test reaches that (`runs/mutant_survivors.rst`).
 
 ## Using the repository
 

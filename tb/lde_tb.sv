@@ -1548,6 +1548,26 @@ module lde_tb;
     wait_acks();
   endtask
 
+  // Connection d shares the stamp bank of c, and its stamp word address differs from that of c in one bit. Its
+  // sends into the slot of the lost PSN's group are presented lead cycles ahead of the request of c, so that they
+  // land in the bank from seven cycles before to seven cycles after the scan of c is in the merge stage. Only a
+  // stamp of c's own word may keep the group fresh, so the scan must request the PSN in this pass as in every other.
+  task automatic rescan_beside_sends(input int c, input logic [23:0] p, input int d, input int lead);
+    int scan;
+    logic [23:0] first;
+    scan = next_scan(c, cyc + 200);
+    wait_until(scan - lead);
+    first = plan_psn[d];
+    send_new(d, 15);
+    wait_sends();
+    wait_until(scan + 40);
+    if (count_requests(c, p, scan - 40) == 0)
+      fail($sformatf("conn %0d psn %0h not requested at its scan beside the sends of conn %0d", c, p, d));
+    for (int k = 0; k < 15; k++)
+      ack_psn(d, first + 24'(k));
+    wait_acks();
+  endtask
+
   // interval between requests for one PSN that stays lost
   task automatic run_rescan();
     int a_conn;
@@ -1564,6 +1584,7 @@ module lde_tb;
     b_conn = 130;
     open_conn(a_conn, 24'd1000);
     open_conn(b_conn, 24'd5000);
+    open_conn(a_conn + 256, 24'h000060);
     send_new(a_conn, 5);
     send_new(b_conn, 5);
     wait_sends();
@@ -1575,6 +1596,7 @@ module lde_tb;
       ack_psn(a_conn, 24'd1000 + 24'(k));
       ack_q.push_back(ack_word(b_conn, 24'd5000 + 24'(k), echo_of(b_conn, 24'd5000 + 24'(k)) - 15'd1700));
     end
+    ack_psn(a_conn + 256, 24'h000060);
     wait_idle(20);
     note($sformatf("deadlines: conn %0d %0d ticks, conn %0d %0d ticks", a_conn, deadline_now(a_conn), b_conn, deadline_now(b_conn)));
 
@@ -1594,6 +1616,7 @@ module lde_tb;
         wait_until(next_scan(407, cyc) + 20);
         acks_near_retx('{400, 401, 402, 403, 406, 407});
         deadline_rise_behind_scan(1262);
+        rescan_beside_sends(a_conn, 24'd1003, a_conn + 256, 20);
       end
     join
     foreach (req_log[i]) begin
@@ -1612,6 +1635,8 @@ module lde_tb;
         if (edges_a[i] - edges_a[i - 1] > worst)
           worst = edges_a[i] - edges_a[i - 1];
       $display("FIGURE rescan_cycles %0d", worst);
+      if (worst > PASS)
+        fail($sformatf("conn %0d psn 1003 requested again after %0d cycles, more than a scan pass", a_conn, worst));
       foreach (retries_a[i])
         if (retries_a[i] != i)
           fail($sformatf("request %0d of the lost base carries retry %0d", i, retries_a[i]));
@@ -2594,7 +2619,241 @@ module lde_tb;
     wait_idle(40);
   endtask
 
+  // One stamp bank takes an open of a new connection and a new acknowledgment in every frame. In each of its next
+  // scan frames the acknowledgment is of the scanned connection, so that the scan waits a cycle behind it, and each
+  // such frame leaves one more op in the bank's op queue. After four the queue is full while ops keep arriving and
+  // leaving, and the opens go on for eight frames more. The other acknowledgments go to three connections in turn,
+  // and each connection's PSNs are acknowledged in pairs out of order, so that every second acknowledgment leaves a
+  // hole at the base. The queue delays the results, so such an acknowledgment reaches the slice with a base that
+  // the slice must still forward from its table, behind the base moves of the other two. Every open must complete,
+  // every base move must give its advance, and no other acknowledgment may give one.
+  localparam int PAIRED_ORDER [16] = '{0, 2, 1, 4, 3, 6, 5, 8, 7, 10, 9, 12, 11, 14, 13, 15};
+
+  task automatic hazard_queue_full(input int residue, input int frames);
+    int x;
+    int pred;
+    int since;
+    int scanned[$];
+    int fillers[$];
+    int opens[$];
+    int filler_step;
+    int turn;
+    x = -1;
+    for (int k = 0; k + 5 < CONNS / 8; k++) begin
+      int c;
+      int t;
+      bit unused;
+      c = 8 * k + residue;
+      unused = 1'b1;
+      for (int j = 0; j < frames + 2; j++)
+        unused &= never_opened(c + 8 * j);
+      if (!unused)
+        continue;
+      t = next_scan(c, cyc + 800);
+      if (x < 0 || t < pred) begin
+        x = c;
+        pred = t;
+      end
+    end
+    for (int k = 0; k < CONNS / 8 && x >= 0 && opens.size() < 8 * frames + 8; k++) begin
+      int c;
+      c = 8 * k + residue;
+      if (c >= x && c < x + 8 * (frames + 2))
+        continue;
+      if (!never_opened(c))
+        continue;
+      if (fillers.size() < 3)
+        fillers.push_back(c);
+      else
+        opens.push_back(c);
+    end
+    if (opens.size() < 8 * frames + 8) begin
+      fail("no unused connections left for the full op queue test");
+      return;
+    end
+    for (int j = 0; j < frames; j++)
+      scanned.push_back(x + 8 * j);
+
+    wait_until(pred - 600);
+    foreach (scanned[i]) begin
+      open_conn(scanned[i], 24'd0);
+      send_new(scanned[i], 3);
+    end
+    foreach (fillers[i]) begin
+      open_conn(fillers[i], 24'd0);
+      send_new(fillers[i], 15);
+    end
+    wait_sends();
+    since = cyc;
+
+    // as in the result merge test, the first acknowledgment reaches the bank in the frame of the scan of x
+    wait_until(pred - 32);
+    foreach (opens[i])
+      open_conn(opens[i], 24'd0);
+    wait_until(pred - 16);
+    turn = 0;
+    filler_step = 0;
+    foreach (scanned[j]) begin
+      ack_psn(scanned[j], 24'd0);
+      for (int k = 0; k < 7; k++) begin
+        ack_psn(fillers[turn], 24'(PAIRED_ORDER[filler_step]));
+        turn++;
+        if (turn == 3) begin
+          turn = 0;
+          filler_step++;
+        end
+      end
+    end
+    wait_idle(40);
+
+    // tidy up
+    foreach (opens[i])
+      ack_psn(opens[i], 24'd0);
+    foreach (scanned[j])
+      for (int k = 1; k < 4; k++)
+        ack_psn(scanned[j], 24'(k));
+    foreach (fillers[i])
+      for (int k = (i < turn ? filler_step + 1 : filler_step); k < 16; k++)
+        ack_psn(fillers[i], 24'(PAIRED_ORDER[k]));
+    wait_idle(40);
+    foreach (opens[i])
+      n_adv_check(opens[i], since, 1);
+    foreach (scanned[j])
+      n_adv_check(scanned[j], since, 4);
+    foreach (fillers[i])
+      n_adv_check(fillers[i], since, 9);
+  endtask
+
+  // Both banks of slice 2 give results in consecutive cycles while the slice's result merge holds one. Bank 0 takes
+  // an open of a new connection and a new acknowledgment in every frame, with the acknowledgment of its scanned
+  // connection in two of its scan frames, so that its op queue holds two ops. In its third scan frame the
+  // acknowledgment is of another connection, and in the frame after it bank 1 takes an acknowledgment and the scan
+  // of another connection, with no open. The queued reads of bank 0 then leave in the cycles of bank 1's two reads.
+  // The offsets count frames from the scan of x, and the opens must end in bank 0's third scan frame. Every open
+  // must complete, every acknowledgment must give its advance, and the connection that bank 1 scanned must open
+  // again.
+  function automatic bit merge_both_unused(input int x);
+    return never_opened(x) && never_opened(x + 8) && never_opened(x + 16) && never_opened(x + 7) &&
+           never_opened(x + 15) && never_opened(x + 23) && never_opened(x + 24);
+  endfunction
+
+  task automatic hazard_merge_both();
+    int x;
+    int pred;
+    int since;
+    int fillers[$];
+    int opens[$];
+    int late;
+    int turn;
+    int step;
+    x = -1;
+    for (int k = 0; k + 4 < CONNS / 8; k++) begin
+      int t;
+      if (!merge_both_unused(8 * k + 5))
+        continue;
+      t = next_scan(8 * k + 5, cyc + 800);
+      if (x < 0 || t < pred) begin
+        x = 8 * k + 5;
+        pred = t;
+      end
+    end
+    if (x < 0) begin
+      fail("no unused connections left for the two-bank result merge test");
+      return;
+    end
+    late = -1;
+    for (int k = 0; k < CONNS / 8; k++) begin
+      int c;
+      c = 8 * k + 4;
+      if ((c >= x - 1 && c < x + 32) || !never_opened(c))
+        continue;
+      if (fillers.size() < 3)
+        fillers.push_back(c);
+      else if (opens.size() < 16)
+        opens.push_back(c);
+    end
+    for (int k = CONNS / 8 - 1; k >= 0 && late < 0; k--)
+      if ((8 * k + 5 < x || 8 * k + 5 >= x + 32) && never_opened(8 * k + 5))
+        late = 8 * k + 5;
+    if (opens.size() < 16 || late < 0) begin
+      fail("no unused connections left for the two-bank result merge test");
+      return;
+    end
+
+    wait_until(pred - 600);
+    foreach (fillers[i]) begin
+      open_conn(fillers[i], 24'd0);
+      send_new(fillers[i], 15);
+    end
+    open_conn(late, 24'd0);
+    send_new(late, 3);
+    for (int j = 7; j <= 24; j += 8) begin
+      open_conn(x + j, 24'd0);
+      send_new(x + j, 3);
+    end
+    open_conn(x + 24, 24'd0);
+    send_new(x + 24, 3);
+    wait_sends();
+    since = cyc;
+
+    // the opens reach bank 0 from the frame after its first scan frame, the acknowledgments from that frame on
+    wait_until(pred + 12);
+    foreach (opens[i])
+      open_conn(opens[i], 24'd0);
+    ack_psn(x + 7, 24'd0);
+    turn = 0;
+    step = 0;
+    for (int f = 8; f <= 23; f++) begin
+      if (f == 15) begin
+        ack_psn(x + 15, 24'd0);
+      end else begin
+        ack_psn(fillers[turn], 24'(step));
+        turn++;
+        if (turn == 3) begin
+          turn = 0;
+          step++;
+        end
+      end
+    end
+    ack_psn(late, 24'd0);
+    wait_idle(40);
+
+    // tidy up
+    foreach (opens[i])
+      ack_psn(opens[i], 24'd0);
+    ack_psn(x + 23, 24'd0);
+    ack_psn(x + 24, 24'd0);
+    for (int k = 1; k < 4; k++) begin
+      ack_psn(late, 24'(k));
+      for (int j = 7; j <= 24; j += 8)
+        ack_psn(x + j, 24'(k));
+      ack_psn(x + 24, 24'(k));
+    end
+    foreach (fillers[i])
+      for (int k = (i < turn ? step + 1 : step); k < 16; k++)
+        ack_psn(fillers[i], 24'(k));
+    wait_idle(40);
+    foreach (opens[i])
+      n_adv_check(opens[i], since, 1);
+    foreach (fillers[i])
+      n_adv_check(fillers[i], since, 16);
+    for (int j = 7; j <= 24; j += 8)
+      n_adv_check(x + j, since, 4);
+    n_adv_check(x + 24, since, 4);
+    n_adv_check(late, since, 4);
+
+    // the scan of x + 24 must have finished, so that an open of it completes
+    open_conn(x + 24, 24'h000100);
+    wait_sends();
+    since = cyc;
+    ack_psn(x + 24, 24'h000100);
+    wait_cycles(100);
+    n_adv_check(x + 24, since, 1);
+    wait_idle(40);
+  endtask
+
   task automatic run_hazards();
+    int queue_frames = 4;
     int y;
     int v;
     int t;
@@ -2680,6 +2939,12 @@ module lde_tb;
       end
     join
     hazard_merge_backlog();
+    // With five scan frames (+queue_scan_frames=5) the queue overflows, which the design does not prevent, so the
+    // run keeps four.
+    void'($value$plusargs("queue_scan_frames=%d", queue_frames));
+    hazard_queue_full(3, queue_frames);
+    hazard_queue_full(2, queue_frames);
+    hazard_merge_both();
     check_bases("hazards");
     check_counters(1'b1);
   endtask

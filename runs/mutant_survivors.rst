@@ -130,9 +130,10 @@ Design fault found
 ------------------
 
 The four-entry op queue of a stamp bank has no back-pressure, and the
-interface allows stimulus that overflows it. With ``+queue_scan_frames=5``
-the ``hazards`` run loads bank 1 of slice 1 for five scan frames, and the
-bank's own assertion fails:
+interface allows stimulus that overflows it. With five scan frames in the
+full op queue step (the testbench run ``queue_overflow``), the ``hazards``
+run loads bank 1 of slice 1 for five scan frames, and the bank's own
+assertion fails:
 
 .. code-block:: text
 

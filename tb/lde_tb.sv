@@ -2852,8 +2852,7 @@ module lde_tb;
     wait_idle(40);
   endtask
 
-  task automatic run_hazards();
-    int queue_frames = 4;
+  task automatic run_hazards(input int queue_frames);
     int y;
     int v;
     int t;
@@ -2939,9 +2938,6 @@ module lde_tb;
       end
     join
     hazard_merge_backlog();
-    // With five scan frames (+queue_scan_frames=5) the queue overflows, which the design does not prevent, so the
-    // run keeps four.
-    void'($value$plusargs("queue_scan_frames=%d", queue_frames));
     hazard_queue_full(3, queue_frames);
     hazard_queue_full(2, queue_frames);
     hazard_merge_both();
@@ -3674,7 +3670,9 @@ module lde_tb;
       "rescan": run_rescan();
       "loss": run_loss();
       "backpressure": run_backpressure();
-      "hazards": run_hazards();
+      "hazards": run_hazards(4);
+      // five scan frames overflow the op queue, a known design miss, so this run is kept out of the sign-off runs
+      "queue_overflow": run_hazards(5);
       "mixed": run_mixed();
       "resets": run_resets();
       "registers": run_registers();

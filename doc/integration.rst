@@ -280,6 +280,16 @@ The window is 96 PSNs (``WINDOW`` = 96). An overrun of the transmit window by
 fewer than 160 PSNs is found at the connection's next scan and closes it with a
 fail advance. A larger overrun is not detected.
 
+Both revisions have one known design miss. A stamp bank's op queue of four
+entries can overflow, and an op is then lost, when the bank receives an open
+of a new connection and an acknowledgment in every frame (four ``clk``
+cycles) while five of its scans meet an acknowledgment of the scanned
+connection in the same frame. Opens into one bank in consecutive frames are
+opens of connections whose numbers agree in bits [2:0]. Surrounding logic
+that opens many connections at once should therefore spread them over the
+eight banks. The specification describes the limit (section Bank pipeline),
+and the testbench run ``queue_overflow`` shows it.
+
 
 Test
 ====

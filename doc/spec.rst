@@ -291,9 +291,21 @@ only place where a base moves. The block accepts at most one ack every four
 cycles, so the four entries hold every base move of the bank in the last 16
 cycles, which covers the time until the top's copy of the base is updated. The two banks share the result merge, so a
 result can be one cycle later when the other bank finishes in the same cycle.
-Each bank's op queue holds four ops and is never back-pressured, which the op
-rate of one ack and one scan per frame and the opens in the service cycles
-keep far from full.
+Each bank's op queue holds four ops and is never back-pressured. An ack
+takes two of the bank's cycles (its read and its bitmap write) and so does
+an open (its issue and its stamp install), so a bank that receives an open
+of a new connection and an ack in every frame has no free cycle. An op that
+waits in the queue then stays there until the opens stop, and each frame in
+which the ack is of the connection that the bank scans in that frame makes
+the scan wait a cycle and leaves one more op behind. The fifth such frame
+overflows the queue and an op is lost. This is a known design miss, shown by
+the testbench run ``queue_overflow``. An open in every frame of one bank
+needs opens of connections with equal low three bits in consecutive frames.
+With at most one open to a bank in two frames, the count above leaves the
+bank a free cycle in every two frames, against one scan of the bank in eight,
+but no test bounds the queue for that traffic or for sends mixed in. A fix
+needs the top to space opens to one bank, or the bank to hold back the top's
+ops, and is made in neither revision.
 
 A send driven on the slice port in cycle s enters its bank's send queue in
 cycle s + 1. It then updates the merge buffer in cycle s + 2 on a hit, or

@@ -102,13 +102,15 @@ skew, power and IR figure here) are estimates.
   see from the ports that they did. Coverage and the mutant checks must be
   read again after any change to the hazards run.
 - A stamp bank's op queue of four entries has no back-pressure, and stimulus
-  that the interface allows overflows it: opens of new connections and new
-  acknowledgments in every frame into one bank, with the scanned connection
-  acknowledged in each of five scan frames of the bank. The hazards run shows
-  it with `+queue_scan_frames=5`, where the bank's assertion fails, and
-  without assertions acknowledgments are lost. The RTL is unchanged, and the
-  sign-off runs use four scan frames, at which the queue fills and holds
-  (`runs/mutant_survivors.rst`).
+  that the interface allows overflows it, so that an op is lost: opens of new
+  connections and new acknowledgments in every frame into one bank, with the
+  scanned connection acknowledged in each of five scan frames of the bank.
+  The testbench run `queue_overflow` shows it and fails. It is kept out of
+  the sign-off runs, whose `hazards` run takes the same step with four scan
+  frames, at which the queue fills and holds. The RTL is unchanged in both
+  revisions. The specification (section Bank pipeline) and the integration
+  notes (section Interface rules) give the limit, and
+  `runs/mutant_survivors.rst` the failure.
 - Mutants that survive the default draw at commit 876e293 (runs
   `mut_slice_final` and `mut_top_final`, which catch 29 of 30 and 20 of 20
   in the slice and 29 of 30 and 19 of 20 at the top): slice 21 and top 9 and

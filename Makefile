@@ -9,6 +9,7 @@ include flow/top/top.mk
 include flow/common/own_checks.mk
 include tools/eco.mk
 include tools/views.mk
+include flow/common/handoff.mk
 
 .PHONY: check model signoff release views views-cases reference-model lock-bench-slice lock-bench-top mutants-slice mutants-top clean
 
@@ -78,7 +79,7 @@ HANDOFF = build/handoff
 HANDOFF_REVISIONS = 850 880
 HANDOFF_CORNERS = slow fast typical
 
-# revision, slice layout, slice views, constraints, top layout, top views
+# revision, slice layout, slice views, stand-alone constraints, top layout, top views
 handoff_copy = \
   mkdir -p $(HANDOFF)/$(1)/lde_slice $(HANDOFF)/$(1)/lde_top && \
   cp $(2)/lde_slice.gds $(2)/lde_slice.v $(2)/lde_slice.def $(3)/lde_slice.lef \
@@ -89,10 +90,10 @@ handoff_copy = \
     $(4)/lde_top_func.sdc $(4)/lde_top_shift.sdc $(HANDOFF)/$(1)/lde_top/ && \
   $(foreach corner,$(HANDOFF_CORNERS),cp $(5).spef $(HANDOFF)/$(1)/lde_top/lde_top_$(corner).spef &&) true
 
-views: slice-layout top-final eco top-views
+views: slice-layout top-final eco top-views handoff-sdc
 	rm -rf $(HANDOFF)
-	$(call handoff_copy,850,$(SLICE_FINAL),$(SLICE_ABSTRACT),constraints,$(TOP_FINAL),$(VIEWS_BUILD)/850/top)
-	$(call handoff_copy,880,$(ECO_SLICE_FINAL),$(ECO_SLICE_ABSTRACT),$(ECO_CONSTRAINTS),$(ECO_TOP_FINAL)/lde_top,$(VIEWS_BUILD)/880/top)
+	$(call handoff_copy,850,$(SLICE_FINAL),$(SLICE_ABSTRACT),$(HANDOFF_SDC_BUILD)/850/sdc,$(TOP_FINAL),$(VIEWS_BUILD)/850/top)
+	$(call handoff_copy,880,$(ECO_SLICE_FINAL),$(ECO_SLICE_ABSTRACT),$(HANDOFF_SDC_BUILD)/880/sdc,$(ECO_TOP_FINAL)/lde_top,$(VIEWS_BUILD)/880/top)
 	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) $(foreach revision,$(HANDOFF_REVISIONS),--revision $(revision))
 
 # the check must fail on a copy of the folder with one view removed, one emptied and the 880 MHz constraints unpatched,

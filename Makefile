@@ -97,18 +97,22 @@ views: slice-layout top-final eco top-views handoff-sdc
 	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) $(foreach revision,$(HANDOFF_REVISIONS),--revision $(revision))
 
 # the check must fail on a copy of the folder with one view removed, one emptied and the 880 MHz constraints unpatched,
-# and the read-back on a flat report with one figure 12 ps off and one missing
+# the read-back on a flat report with one figure 12 ps off and one missing, the comparison of the hand-off constraints
+# on another reference pin, their writer on a budget inside another command, and their session alone on constraints
+# that still source the helper
 HANDOFF_CASE = build/handoff_case
+HANDOFF_SDC_CASE = $(HANDOFF_CASE)_sdc
 
 views-cases:
-	rm -rf $(HANDOFF_CASE)
+	rm -rf $(HANDOFF_CASE) $(HANDOFF_SDC_CASE)
 	cp -rl $(HANDOFF) $(HANDOFF_CASE)
 	rm $(HANDOFF_CASE)/850/lde_top/lde_top_fast.lib
 	rm $(HANDOFF_CASE)/880/lde_slice/lde_slice.lef && touch $(HANDOFF_CASE)/880/lde_slice/lde_slice.lef
 	rm $(HANDOFF_CASE)/880/lde_top/lde_top_func.sdc && cp constraints/lde_top_func.sdc $(HANDOFF_CASE)/880/lde_top/
 	if $(PYTHON) scripts/check_views.py --handoff $(HANDOFF_CASE) $(foreach revision,$(HANDOFF_REVISIONS),--revision $(revision)) \
 	  > $(HANDOFF_CASE).log; then echo "views-cases: the damaged folder passed"; exit 1; fi
-	@for fault in "lde_top_fast.lib: missing" "lde_slice.lef: empty" "lde_top_func.sdc: core period 1176 ps"; do \
+	@for fault in "lde_top_fast.lib: missing" "lde_slice.lef: empty" "lde_top_func.sdc: core period 1176 ps" \
+	  "lde_top_func.sdc: sources /opt/signoff" "lde_top_func.sdc: calls at_mean_arrival"; do \
 	  grep -q "$$fault" $(HANDOFF_CASE).log || { echo "views-cases: no '$$fault' in $(HANDOFF_CASE).log"; exit 1; }; \
 	done
 	grep FAIL $(HANDOFF_CASE).log
@@ -119,6 +123,29 @@ views-cases:
 	  grep -q "$$fault" $(HANDOFF_CASE)_timing.log || { echo "views-cases: no '$$fault' in $(HANDOFF_CASE)_timing.log"; exit 1; }; \
 	done
 	grep FAIL $(HANDOFF_CASE)_timing.log
+	mkdir -p $(HANDOFF_SDC_CASE)
+	sed -f tests/cases/views/other_reference_pin.sed $(HANDOFF_SDC_BUILD)/850/sdc/lde_slice_func.sdc \
+	  > $(HANDOFF_SDC_CASE)/lde_slice_func.sdc
+	@if cmp -s $(HANDOFF_SDC_BUILD)/850/sdc/lde_slice_func.sdc $(HANDOFF_SDC_CASE)/lde_slice_func.sdc; then \
+	  echo "views-cases: tests/cases/views/other_reference_pin.sed changed nothing"; exit 1; fi
+	@$(call handoff_session,850,lde_slice) HANDOFF_SDC=$(HANDOFF_SDC_CASE)/lde_slice_func.sdc \
+	  HANDOFF_REPORT=$(HANDOFF_SDC_CASE)/lde_slice_func_handoff.txt $(HANDOFF_SDC_RUN) \
+	  > $(HANDOFF_SDC_CASE)/lde_slice_func_handoff.log 2>&1 || (tail -20 $(HANDOFF_SDC_CASE)/lde_slice_func_handoff.log; exit 1)
+	if $(PYTHON) scripts/compare_handoff_sdc.py --name "case 850 lde_slice func" \
+	  --helper $(HANDOFF_SDC_BUILD)/850/sdc/lde_slice_func_helper.txt --alone $(HANDOFF_SDC_CASE)/lde_slice_func_handoff.txt \
+	  $(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(corner)) > $(HANDOFF_SDC_CASE)/compare.txt; then \
+	  echo "views-cases: constraints with another reference pin passed"; exit 1; fi
+	grep -q "port paths differ" $(HANDOFF_SDC_CASE)/compare.txt || (cat $(HANDOFF_SDC_CASE)/compare.txt; exit 1)
+	grep "FAIL" $(HANDOFF_SDC_CASE)/compare.txt | tail -4
+	@if $(call handoff_session,850,lde_slice) HANDOFF_SDC=tests/cases/views/inline_budget.sdc \
+	  HANDOFF_OUT=$(HANDOFF_SDC_CASE)/inline_budget.sdc HANDOFF_REPORT=$(HANDOFF_SDC_CASE)/inline_budget.txt \
+	  $(HANDOFF_SDC_RUN) > $(HANDOFF_SDC_CASE)/inline_budget.log 2>&1; then \
+	  echo "views-cases: a budget inside another command was written"; exit 1; fi
+	grep "HANDOFF FAIL .*cannot be written without the helper" $(HANDOFF_SDC_CASE)/inline_budget.log
+	@if $(call handoff_session,850,lde_slice) HANDOFF_SDC=constraints/lde_slice_func.sdc \
+	  HANDOFF_REPORT=$(HANDOFF_SDC_CASE)/helper_left.txt $(HANDOFF_SDC_RUN) > $(HANDOFF_SDC_CASE)/helper_left.log 2>&1; then \
+	  echo "views-cases: constraints that source the helper passed as hand-off constraints"; exit 1; fi
+	grep "HANDOFF FAIL .*needs the helper" $(HANDOFF_SDC_CASE)/helper_left.log
 
 # protocol models, outside the landing checks
 model:

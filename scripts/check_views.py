@@ -2,7 +2,9 @@
 """Check the hand-off folder: every view of each level in each revision, present, not empty and of its kind.
 
 A revision's folder is named by its core clock in MHz, and its functional
-constraints must give that clock's period in whole picoseconds.
+constraints must give that clock's period in whole picoseconds. The
+constraints must stand alone: none may source the sign-off installation's
+helper or call it for a port budget.
 """
 import argparse
 import os
@@ -28,12 +30,12 @@ def text_of(path):
         return source.read()
 
 
-def content_fault(path, level, period):
-    """What is wrong with the file's content, or None."""
+def content_faults(path, level, period):
+    """What is wrong with the file's content."""
     name = os.path.basename(path)
     if name.endswith(".gds"):
         with open(path, "rb") as source:
-            return None if source.read(4) == GDS_HEADER else "not a GDS stream"
+            return [] if source.read(4) == GDS_HEADER else ["not a GDS stream"]
     text = text_of(path)
     patterns = {
         ".lef": rf"^MACRO {level}\s*$",
@@ -45,14 +47,21 @@ def content_fault(path, level, period):
     }
     pattern = patterns[os.path.splitext(name)[1]]
     if not re.search(pattern, text, re.MULTILINE):
-        return f"no line matching {pattern}"
+        return [f"no line matching {pattern}"]
+    faults = []
+    if name.endswith(".sdc"):
+        if re.search(r"^\s*source\s+\S*/opt/signoff", text, re.MULTILINE):
+            faults.append("sources /opt/signoff")
+        call = re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", text)
+        if call:
+            faults.append(f"calls {call.group(1)}")
     if name.endswith("_func.sdc"):
         match = re.search(r"^set (?:clk_)?period (\d+)\s*$", text, re.MULTILINE)
         if not match:
-            return "no core clock period"
-        if int(match.group(1)) != period:
-            return f"core period {match.group(1)} ps, not {period} ps"
-    return None
+            faults.append("no core clock period")
+        elif int(match.group(1)) != period:
+            faults.append(f"core period {match.group(1)} ps, not {period} ps")
+    return faults
 
 
 def main():
@@ -70,15 +79,15 @@ def main():
             for name in expected_files(level):
                 path = os.path.join(folder, name)
                 if not os.path.isfile(path):
-                    fault = "missing"
+                    found = ["missing"]
                 elif os.path.getsize(path) == 0:
-                    fault = "empty"
+                    found = ["empty"]
                 else:
-                    fault = content_fault(path, level, period)
+                    found = content_faults(path, level, period)
                 checked += 1
-                if fault:
+                for fault in found:
                     print(f"FAIL {path}: {fault}")
-                    faults += 1
+                faults += len(found)
             libraries = [os.path.join(folder, f"{level}_{corner}.lib") for corner in CORNERS]
             if all(os.path.isfile(path) for path in libraries):
                 texts = [text_of(path) for path in libraries]

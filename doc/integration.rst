@@ -406,7 +406,8 @@ Hand-off views
 ``make views`` builds the views of both revisions from a clean checkout into
 build/handoff/850 and build/handoff/880, one folder a level (``lde_slice``,
 ``lde_top``), and checks that every file is present, not empty and of its
-kind, and that each revision's functional constraints give its period
+kind, that each revision's functional constraints give its period, and that
+no constraints source the sign-off installation or call its procedures
 (``scripts/check_views.py``).
 
 .. list-table::
@@ -436,7 +437,8 @@ kind, and that each revision's functional constraints give its period
      - extracted parasitics named for each corner
      - ``NAME_slow.spef``, ``NAME_fast.spef``, ``NAME_typical.spef``
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - constraints of the ``func`` and ``shift`` modes, with the port
+       budgets' reference pins written out
      - ``NAME_func.sdc``, ``NAME_shift.sdc``
 
 .. list-table:: Corners
@@ -473,8 +475,33 @@ with a derate of 10%. Every arc of a Liberty view whose path passes a macro is
 therefore an estimate, and so is every slack, latency and power figure above
 that rests on them.
 
-The constraints count the port budgets from the mean clock arrival at the
-block's port registers, through the procedure ``at_mean_arrival``, which they
-load from the sign-off installation (``/opt/signoff/sdc.tcl``). A chip
-analysis that reads them needs that procedure, or the budgets above written
-against the clock.
+The project's constraints count the port budgets from the mean clock arrival
+at the block's port registers, through the procedure ``at_mean_arrival`` of
+the sign-off installation. Once the clock tree is built, it returns the clock
+and, as ``-reference_pin``, the clock pin of the register whose arrival is
+nearest the mean at every corner of the session. The hand-off constraints
+stand alone. ``make views`` reads each level's routed netlist and parasitics
+at the slow, fast and typical corners in one session, reads the project's
+constraints after the tree, and writes them again without the procedure, each
+budget as the list that it resolved to:
+
+.. code-block:: tcl
+
+   set core {-clock clk -reference_pin {u_adv_queue.g_slot[5].entry[9]$_DFF_P_/CLK}}
+
+The comments and the reasons of the exceptions stay as they are. A second
+session reads the written constraints alone, and the worst path to every
+endpoint from the inputs and to every output must have exactly the same slack
+at all three corners, or ``make views`` fails (run record *Top timing views
+and their read-back*, section Stand-alone constraints). The reference pins are
+registers inside the block, so the constraints apply to its netlist and not to
+its Liberty view. They leave the clocks ideal, and the analysis that reads
+them propagates the clocks, as for any routed block.
+
+The reference pin is chosen over the three corners together. The sign-off
+runs read the project's constraints one corner a session, and a session of
+one corner picks the register nearest the mean at that corner. For ``clk``
+that is another register at each corner, so the port slacks under the
+hand-off constraints differ from those of the sign-off runs, by up to 1.3 ps
+at the top and 0.4 ps in the slice in the 850 MHz ``func`` constraints (same
+run record and section).

@@ -223,28 +223,228 @@ update's adder chain from ``u_ctx_ctrl.r_res`` to
 ``u_ctx_ctrl.g_entry[4].word[57]``, the chain that the top's ECO round
 repaired.
 
+Stand-alone constraints
+-----------------------
+
+The project's constraints set the port budgets against the mean clock arrival
+at the port registers, through the procedure ``at_mean_arrival``, which they
+source from the sign-off installation. Copied into the hand-off folder as
+they were, they could not be read without that installation. ``make views``
+now writes the hand-off constraints of each revision, level and mode from the
+routed layout (``flow/common/handoff.mk``, ``flow/common/handoff_sdc.tcl``).
+One openroad session of the slow, fast and typical corners reads the level's
+final netlist and parasitics, the cell and macro views that the timing views
+use (the slice's Liberty views at the top), sets ``clock_tree_built`` as the
+flow does after the tree, and reads the project's constraints. A trace keeps
+what each call of the procedure returned. The constraints are written again
+with the ``source`` line removed and each ``set NAME [at_mean_arrival CLOCK]``
+line replaced by the list that it returned. A second session reads the
+written constraints alone. Each session lists the worst path to every
+endpoint from the inputs and to every output, with its slack to 0.1 fs, at
+each corner, and ``scripts/compare_handoff_sdc.py`` requires the two lists to
+be the same.
+
+Reference pins resolved by ``make views`` at commit 7d050f1, on the layouts of
+the release run of commit f161f74:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraints
+     - ``clk``
+     - ``hclk``
+   * - 850 ``lde_slice`` func
+     - ``g_bank[1].u_bank.res[24]$_DFF_P_/CLK``
+     -
+   * - 850 ``lde_slice`` shift
+     - ``g_bank[1].u_bank.table_addr[27]$_DFFE_PP_/CLK``
+     -
+   * - 880 ``lde_slice`` func
+     - ``g_bank[1].u_bank.h_stamps[94]$_DFF_P_/CLK``
+     -
+   * - 880 ``lde_slice`` shift
+     - ``retx_event_q[31]$_DFF_P_/CLK``
+     -
+   * - ``lde_top`` func, both revisions
+     - ``u_adv_queue.g_slot[5].entry[9]$_DFF_P_/CLK``
+     - ``u_ahb_slave.bridge_wdata[12]$_DFFE_PP_/CLK``
+   * - ``lde_top`` shift, both revisions
+     - ``u_reg_file.wdata[6]$_DFFE_PP_/CLK``
+     - ``u_ahb_slave.bridge_wdata[12]$_DFFE_PP_/CLK``
+
+The 880 MHz slice, whose ECO round resized 53 cells, resolves to other
+registers than the 850 MHz one. Every list agreed exactly at all three corners:
+2,004 port paths of the slice in ``func`` and 1,992 in ``shift``, 9,261 of the
+top in ``func`` and 9,918 in ``shift``, in each revision
+(build/views/REVISION/sdc/LEVEL_MODE_compare.txt). The sixteen sessions took
+34 minutes, two at a time at two threads each. The worst port slacks in
+``func`` mode, the same under both constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - 850 slow
+     - 850 fast
+     - 880 slow
+     - 880 fast
+   * - ``lde_slice`` input setup, ``clk``
+     - 99.2185
+     - 318.4082
+     - 78.4764
+     - 298.3776
+   * - ``lde_slice`` input hold, ``clk``
+     - 58.3933
+     - 21.0745
+     - 58.4545
+     - 20.6502
+   * - ``lde_slice`` output setup, ``clk``
+     - 145.8477
+     - 360.3027
+     - 126.3229
+     - 340.1964
+   * - ``lde_slice`` output hold, ``clk``
+     - 126.7798
+     - 56.3380
+     - 126.8023
+     - 56.7582
+   * - ``lde_top`` input setup, ``clk``
+     - 80.1363
+     - 294.2690
+     - 60.1290
+     - 274.2666
+   * - ``lde_top`` input hold, ``clk``
+     - 47.9173
+     - 17.6839
+     - 47.9173
+     - 17.6839
+   * - ``lde_top`` output setup, ``clk``
+     - 107.9502
+     - 303.4601
+     - 87.9502
+     - 283.4702
+   * - ``lde_top`` output hold, ``clk``
+     - 117.6773
+     - 57.1679
+     - 117.6773
+     - 57.1679
+   * - ``lde_top`` input setup, ``hclk``
+     - 877.3654
+     - 1038.2816
+     - 877.3654
+     - 1038.2816
+   * - ``lde_top`` input hold, ``hclk``
+     - 95.7987
+     - 49.2437
+     - 95.7987
+     - 49.2437
+   * - ``lde_top`` output setup, ``hclk``
+     - 726.3403
+     - 966.6910
+     - 726.3403
+     - 966.6910
+   * - ``lde_top`` output hold, ``hclk``
+     - 216.9667
+     - 110.8651
+     - 216.9667
+     - 110.8651
+
+These are the block's own port paths under its constraints, with the 35 ps
+setup and 8 ps hold uncertainty, and not the read-back figures above.
+
+Two things were found on the way. First, a session of three corners that
+read the parasitics once, without ``-corner``, timed the fast corner with
+other wire loads than a session of the fast corner alone: on the slice, a net
+of the clock tree carried 25.3 fF against 29.5 fF, and the clock arrivals
+came about 4 ps early. The sessions now read the parasitics once for each
+corner, after which a fast-corner path reported in full matched the session
+of that corner alone stage by stage. Second, the procedure picks one register for all the corners of
+its session, the one whose largest distance from the mean over those corners
+is least. The sign-off runs read the constraints one corner a session, where
+it picks the register nearest that corner's mean. The project's ``func``
+constraints of the 850 MHz levels were read once more in a session of the
+slow corner alone and one of the fast corner alone (by hand, with
+``flow/common/handoff_sdc.tcl`` and one corner in ``HANDOFF_CORNERS``), and
+their port paths compared one by one with those of the stand-alone
+constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 850 MHz, ``func``
+     - Picked at the slow corner alone
+     - Picked at the fast corner alone
+     - Paths a corner
+     - Largest difference
+   * - ``lde_slice``, ``clk``
+     - ``u_queue.g_entry[3].u_entry.q[27]$_DFF_P_/CLK``
+     - ``g_bank[1].u_bank.h_stamps[97]$_DFF_P_/CLK``
+     - 668
+     - 0.21 ps slow, 0.36 ps fast
+   * - ``lde_top``, ``clk``
+     - ``u_ctx_ctrl.op_close_ok$_DFFE_PP_/CLK``
+     - ``u_mac_pipe.mac_stage2_data[445]$_DFF_P_/CLK``
+     - 3,087
+     - 1.29 ps slow (``adv_data[6]``), 0.95 ps fast (``scan_out[3]``)
+   * - ``lde_top``, ``hclk``
+     - the same register as over three corners
+     - the same register
+     -
+     - none
+
+The top's worst ``clk`` port slacks move both ways: input hold at the slow
+corner is 47.92 ps under the stand-alone constraints and 49.21 ps in the
+session of the slow corner alone, output setup 107.95 ps and 106.81 ps. The
+stand-alone constraints therefore give what a session of all three corners
+gives with the project's constraints, which is not exactly what the sign-off
+runs see. The 880 MHz levels and the ``shift`` mode were not read one corner
+a session.
+
+
 Checks and what was not checked
 -------------------------------
 
 ``scripts/check_views.py`` holds the hand-off folder to its list of 48 files:
 each present, not empty and of its kind, the three Liberty views of a level
-different from each other, and each revision's functional constraints at the
-period of its folder's clock. ``make views-cases`` shows it failing on a copy
+different from each other, each revision's functional constraints at the
+period of its folder's clock, and no constraints that source ``/opt/signoff``
+or call ``at_mean_arrival``. ``make views-cases`` shows it failing on a copy
 of the folder with the top's fast view removed, the 880 MHz slice LEF emptied
-and the 880 MHz top constraints replaced by the unpatched ones, and the
-read-back failing on a flat report with one figure 12.5 ps off and one
+and the 880 MHz top constraints replaced by the unpatched project ones, and
+the read-back failing on a flat report with one figure 12.5 ps off and one
 missing:
 
 .. code-block:: text
 
    FAIL build/handoff_case/850/lde_top/lde_top_fast.lib: missing
    FAIL build/handoff_case/880/lde_slice/lde_slice.lef: empty
+   FAIL build/handoff_case/880/lde_top/lde_top_func.sdc: sources /opt/signoff
+   FAIL build/handoff_case/880/lde_top/lde_top_func.sdc: calls at_mean_arrival
    FAIL build/handoff_case/880/lde_top/lde_top_func.sdc: core period 1176 ps, not 1136 ps
    FAIL slow: ahb_hrdata earliest only in the view report
      rtx_data latest            777.1     764.6        12.5  FAIL over 5 ps
 
-Not compared: the other ports, the scan ports and the shift mode, and the
-slices' own views, which the slice flow writes and the top's sign-off reads.
+It also shows the comparison of the stand-alone constraints failing on the
+850 MHz slice's ``func`` constraints with the reference pin that a session of
+the slow corner alone picks (``tests/cases/views/other_reference_pin.sed``),
+the writer failing on a budget inside another command
+(``tests/cases/views/inline_budget.sdc``), and the session for stand-alone
+constraints failing on the project's constraints:
+
+.. code-block:: text
+
+     fast     clk    input hold       21.0745    17.9293  FAIL
+   FAIL case 850 lde_slice func: 2004 of 2004 port paths differ
+   HANDOFF FAIL tests/cases/views/inline_budget.sdc: 'set_input_delay {*}[at_mean_arrival clk] -max 588 [get_ports snd_valid]' cannot be written without the helper
+   HANDOFF FAIL constraints/lde_slice_func.sdc: 'set outside [at_mean_arrival clk]' needs the helper
+
+Not compared in the read-back: the other ports, the scan ports and the shift
+mode, and the slices' own views, which the slice flow writes and the top's
+sign-off reads. The stand-alone constraints were compared with the project's
+on the netlists only, not through the Liberty views, which take no input or
+output delays, and were read by OpenROAD only. Whether another timer takes the
+reference pins' names as written, with brackets that are not bus indices, was
+not tried.
 The timing model leaves out path exceptions that name only a ``-through`` or
 ``-to``. These are the register bridge's bounds and its hold exceptions, which
 lie inside the block. The LEF is checked for its macro line only, not pin by

@@ -92,8 +92,14 @@ skew, power and IR figure here) are estimates.
 - The release run ran in a clean clone with no locked limits beside it, so
   sign-off's lock check had nothing to compare there. `signoff lock` in the
   working checkout at the same commit passes.
-- The hand-off constraints source the sign-off command's helper for the mean
-  clock arrival, so they do not stand alone (`doc/integration.rst`).
+- The hand-off constraints give each port budget the reference pin that the
+  mean-arrival helper picks over the slow, fast and typical corners together.
+  The sign-off runs read the project's constraints one corner a session, where
+  the helper picks another register for `clk` at each corner, so their port
+  slacks differ from the hand-off constraints' by up to 1.3 ps at the top
+  (850 MHz `func`; `runs/top_views.rst`). In a session of all three corners,
+  the project's constraints and the hand-off ones give exactly the same port
+  slacks.
 - The slice's Liberty views carry the 5% derate and the top applies it again
   to the slices' arcs, which is pessimistic.
 - The step that reaches the slice's result-merge branch depends on exact
@@ -112,7 +118,7 @@ skew, power and IR figure here) are estimates.
 | `make signoff` | both levels from RTL to GDS, the 880 MHz rounds, the whole sign-off of each level in both revisions (slice runs side by side, each top's run once its own slice's run has passed, logs in `build/signoff/NAME.log`), then the own checks of both revisions and the bad-input cases; open items are listed without failing, and `SIGNOFF_FLAGS=--record` records the figures |
 | `make release` | the same with the release bars, under which an open item fails, then `make views` |
 | `make eco` | the 880 MHz ECO round of each level on the frozen layouts, with its equivalence proof |
-| `make views` | hand-off views of both revisions in `build/handoff/850` and `build/handoff/880`, for each level: GDS, DEF, LEF, netlist, Liberty and SPEF at the slow, fast and typical corners, SDC of both modes; the top's views are read back against the routed netlists and the folder is checked (`make views-cases` shows both checks failing on bad inputs) |
+| `make views` | hand-off views of both revisions in `build/handoff/850` and `build/handoff/880`, for each level: GDS, DEF, LEF, netlist, Liberty and SPEF at the slow, fast and typical corners, SDC of both modes with the port budgets' reference pins written out, so that they stand alone; the stand-alone constraints must time every port path exactly as the project's in a session of the three corners, the top's views are read back against the routed netlists and the folder is checked (`make views-cases` shows the checks failing on bad inputs) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make -f tools/sim.mk tb-verilator` | the testbench's twelve runs in Verilator |
 

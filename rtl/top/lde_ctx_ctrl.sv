@@ -275,15 +275,44 @@ module lde_ctx_ctrl
   assign incoming_busy_next = |(incoming_match & ent_busy_next)
                             | (scan_go && scan_ptr == open_incoming_conn) | (ack_read && ack_q_conn == open_incoming_conn);
 
+  // An open also waits while an open to its stamp bank left in this frame, so a bank receives at most one open in
+  // two frames. With an ack in every frame, opens in consecutive frames to one bank leave it no free cycle, and an
+  // op that the bank's scan holds back then stays in its op queue, which has no back-pressure.
+  logic spaced_valid;
+  logic [2:0] spaced_bank;
+  logic spaced_valid_next;
+  logic [2:0] spaced_bank_next;
+
+  always_comb begin
+    spaced_valid_next = spaced_valid & (frame != 2'd3);
+    spaced_bank_next = spaced_bank;
+    if (open_issue) begin
+      spaced_valid_next = 1'b1;
+      spaced_bank_next = open_conn[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spaced_valid <= 1'b0;
+    end else begin
+      spaced_valid <= spaced_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spaced_bank <= spaced_bank_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_busy_q <= 1'b1;
     end else if (open_next_second) begin
-      open_busy_q <= second_busy_next;
+      open_busy_q <= second_busy_next | (spaced_valid_next & spaced_bank_next == open_second_conn[2:0]);
     end else if (open_next_incoming) begin
-      open_busy_q <= incoming_busy_next;
+      open_busy_q <= incoming_busy_next | (spaced_valid_next & spaced_bank_next == open_incoming_conn[2:0]);
     end else begin
-      open_busy_q <= head_busy_next;
+      open_busy_q <= head_busy_next | (spaced_valid_next & spaced_bank_next == open_conn[2:0]);
     end
   end
 
@@ -491,6 +520,46 @@ module lde_ctx_ctrl
 
   // open operation leaves in cycle 0 or 1, after its context write
   assign open_issue = (frame == 2'd0 || frame == 2'd1) & open_written;
+
+  // checked only once a reset has reached this state, because the reset synchroniser can power up released
+  logic reset_seen = 1'b0;
+  logic frame_open_valid;
+  logic [2:0] frame_open_bank;
+  logic last_frame_open_valid;
+  logic [2:0] last_frame_open_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the open that left in this frame and the one that left in the frame before
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_open_valid <= 1'b0;
+      last_frame_open_valid <= 1'b0;
+    end else begin
+      if (open_issue) begin
+        frame_open_valid <= 1'b1;
+        frame_open_bank <= open_conn[2:0];
+      end else if (frame == 2'd3) begin
+        frame_open_valid <= 1'b0;
+      end
+      if (frame == 2'd3) begin
+        last_frame_open_valid <= frame_open_valid;
+        last_frame_open_bank <= frame_open_bank;
+      end
+    end
+  end
+
+  // a stamp bank never takes opens in two consecutive frames
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(open_issue && frame_open_valid && frame_open_bank == open_conn[2:0]));
+      assert (!(open_issue && last_frame_open_valid && last_frame_open_bank == open_conn[2:0]));
+    end
+  end
 
   // operation register
   always_ff @(posedge clk) begin

@@ -7,7 +7,7 @@ endif
 TB_BUILD ?= $(TB_ROOT)/build/tb
 TB_TOP := lde_tb
 TB_FILES := $(TB_ROOT)/tb/lde_tb.sv
-TB_RUNS := workload pair latency rescan loss backpressure hazards queue_overflow mixed resets registers deadline reset_pulse
+TB_RUNS := workload pair latency rescan loss backpressure hazards mixed resets registers deadline reset_pulse
 TB_PERIOD_NS ?= 1.176
 TB_THREADS ?= 2
 

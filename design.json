@@ -13,7 +13,7 @@
     "files": ["tb/lde_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=pair", "+test=latency", "+test=rescan", "+test=loss", "+test=backpressure", "+test=hazards", "+test=queue_overflow", "+test=mixed", "+test=resets", "+test=deadline", "+test=registers", "+test=reset_pulse"]
+    "plusargs": ["+test=workload", "+test=pair", "+test=latency", "+test=rescan", "+test=loss", "+test=backpressure", "+test=hazards", "+test=mixed", "+test=resets", "+test=deadline", "+test=registers", "+test=reset_pulse"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ref/lde_ref.py",

@@ -9,7 +9,7 @@
     "files": ["rtl/top/*.sv", "tb/lde_tb.sv"],
     "inc": [],
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload", "+test=pair", "+test=latency", "+test=rescan", "+test=loss", "+test=backpressure", "+test=hazards", "+test=queue_overflow", "+test=mixed", "+test=resets", "+test=registers", "+test=deadline", "+test=reset_pulse"]
+    "plusargs": ["+test=workload", "+test=pair", "+test=latency", "+test=rescan", "+test=loss", "+test=backpressure", "+test=hazards", "+test=mixed", "+test=resets", "+test=registers", "+test=deadline", "+test=reset_pulse"]
   },
   "spec": "doc/spec.rst",
   "model": null,

@@ -2619,10 +2619,11 @@ module lde_tb;
     wait_idle(40);
   endtask
 
-  // One stamp bank takes an open of a new connection and a new acknowledgment in every frame. In each of its next
-  // scan frames the acknowledgment is of the scanned connection, so that the scan waits a cycle behind it, and each
-  // such frame leaves one more op in the bank's op queue. After four the queue is full while ops keep arriving and
-  // leaving, and the opens go on for eight frames more. The other acknowledgments go to three connections in turn,
+  // One stamp bank is offered an open of a new connection and a new acknowledgment in every frame. In each of its
+  // next scan frames the acknowledgment is of the scanned connection, so that the scan waits a cycle behind it.
+  // Without the top's spacing of opens to one bank, each such frame left one more op in the bank's op queue, four
+  // filled it and a fifth overflowed it; the top now holds every second open back a frame. The opens go on for
+  // eight frames after the last such scan frame. The other acknowledgments go to three connections in turn,
   // and each connection's PSNs are acknowledged in pairs out of order, so that every second acknowledgment leaves a
   // hole at the base. The queue delays the results, so such an acknowledgment reaches the slice with a base that
   // the slice must still forward from its table, behind the base moves of the other two. Every open must complete,
@@ -3670,9 +3671,8 @@ module lde_tb;
       "rescan": run_rescan();
       "loss": run_loss();
       "backpressure": run_backpressure();
-      "hazards": run_hazards(4);
-      // five scan frames overflow the op queue, a known design miss, so this run is kept out of the sign-off runs
-      "queue_overflow": run_hazards(5);
+      // five scan frames in the full op queue step, which overflowed a bank's op queue before the top spaced opens
+      "hazards": run_hazards(5);
       "mixed": run_mixed();
       "resets": run_resets();
       "registers": run_registers();

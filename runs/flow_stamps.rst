@@ -74,10 +74,42 @@ Reruns
      - nothing
 
 After the last case the 144 results were still equal to main's. The top's
-final stage ran because its stamp holds the slice's GDS, which carries its
-write time, so a slice GDS written again counts as new although its layout is
-the same. The ECO rounds did not run, since the frozen databases they stamp
+final stage ran because its stamp then held the slice's GDS with its write
+time, so a slice GDS written again counted as new although its layout was the
+same (section GDS write times gives the change). The ECO rounds did not run, since the frozen databases they stamp
 came out the same.
+
+GDS write times
+---------------
+
+Since commit 50ef266 the content stamp of a GDS stream leaves out the write
+times in its library and cell headers (``flow/common/stamp.py``); a stream
+with only its times changed gives the same digest, one with a shape added a
+different one, and a cut stream stops the stamp with an error. A clone of
+commit 55eecd2 was built from an empty folder with ``make slice-layout
+top-final eco`` on the replacement machine, and the reruns were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Time
+     - What ran
+   * - ``make slice-layout top-final eco`` on the finished build
+     - 26 s
+     - nothing
+   * - a comment added to ``flow/slice/grt_report.tcl``
+     - 2 min 52 s
+     - slice global and detailed routing, fill, final, GDS, views and
+       picture; the slice GDS was written again (another MD5 sum), the top's
+       final stage and the ECO rounds did not run, and the top GDS kept its
+       MD5 sum
+   * - the comment removed again
+     - 2 min 35 s
+     - the same slice stages, nothing of the top or the rounds
+   * - the same again
+     - 21 s
+     - nothing
 
 Not checked
 -----------

@@ -88,8 +88,6 @@ skew, power and IR figure here) are estimates.
   `RTO_MAX` that raises the deadline while a scan is in flight, and it accepts
   every request of a connection with RTT samples whose deadline is below about
   21 ticks (`runs/pair_deadline_trace.rst`).
-- A GDS stream holds its write time, so a slice GDS written again runs the
-  top's final stage again although the layout is the same.
 - The release run ran in a clean clone with no locked limits beside it, so
   sign-off's lock check had nothing to compare there. `signoff lock` in the
   working checkout at the same commit passes.

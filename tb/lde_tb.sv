@@ -2623,14 +2623,16 @@ module lde_tb;
   // next scan frames the acknowledgment is of the scanned connection, so that the scan waits a cycle behind it.
   // Without the top's spacing of opens to one bank, each such frame left one more op in the bank's op queue, four
   // filled it and a fifth overflowed it; the top now holds every second open back a frame. The opens go on for
-  // eight frames after the last such scan frame. The other acknowledgments go to three connections in turn,
-  // and each connection's PSNs are acknowledged in pairs out of order, so that every second acknowledgment leaves a
-  // hole at the base. The queue delays the results, so such an acknowledgment reaches the slice with a base that
+  // eight frames after the last such scan frame. Three sends to the bank follow each open, one to each of three
+  // other connections, so that the bank's stamp pipeline misses between the ops and delays them. The other
+  // acknowledgments go to those three connections in turn, and each connection's PSNs up to 15 are acknowledged in
+  // pairs out of order, so that every second acknowledgment leaves a hole at the base; the PSNs sent above 15 stay
+  // unacknowledged and are requested again at later scans. The queue delays the results, so such an acknowledgment reaches the slice with a base that
   // the slice must still forward from its table, behind the base moves of the other two. Every open must complete,
   // every base move must give its advance, and no other acknowledgment may give one.
   localparam int PAIRED_ORDER [16] = '{0, 2, 1, 4, 3, 6, 5, 8, 7, 10, 9, 12, 11, 14, 13, 15};
 
-  task automatic hazard_queue_full(input int residue, input int frames);
+  task automatic hazard_queue_full(input int residue, input int frames, input int sends_per_open);
     int x;
     int pred;
     int since;
@@ -2689,8 +2691,11 @@ module lde_tb;
 
     // as in the result merge test, the first acknowledgment reaches the bank in the frame of the scan of x
     wait_until(pred - 32);
-    foreach (opens[i])
+    foreach (opens[i]) begin
       open_conn(opens[i], 24'd0);
+      for (int k = 0; k < sends_per_open; k++)
+        send_new(fillers[(sends_per_open * i + k) % 3], 1);
+    end
     wait_until(pred - 16);
     turn = 0;
     filler_step = 0;
@@ -2939,8 +2944,8 @@ module lde_tb;
       end
     join
     hazard_merge_backlog();
-    hazard_queue_full(3, queue_frames);
-    hazard_queue_full(2, queue_frames);
+    hazard_queue_full(3, queue_frames, 3);
+    hazard_queue_full(2, queue_frames, 3);
     hazard_merge_both();
     check_bases("hazards");
     check_counters(1'b1);

@@ -3395,6 +3395,62 @@ module lde_tb;
     tick_div = 4;
   endtask
 
+  // Every stamp bank has a lost PSN in each of its eight stamp slots, with RTO_MIN and RTO_MAX at 3,000 ticks, sent
+  // while time-base bit 11 is set. A scan pass is 2,048 ticks, so each PSN must be first requested at the first
+  // scan of its connection after its age passes 3,000 ticks; a stamp compare that dropped a stamp bit worth 2,048
+  // ticks or more would request it a pass early, before its deadline.
+  task automatic deadline_high_stamp_bits();
+    int conns[$];
+    int age;
+    int age_low;
+    int age_high;
+    int t0;
+    reg_write(A_RTO_MIN, 32'd3000);
+    reg_write(A_RTO_MAX, 32'd3000);
+    for (int k = 0; k < 8; k++)
+      for (int b = 0; b < 8; b++) begin
+        int c;
+        c = -1;
+        for (int j = 0; j < CONNS / 8 && c < 0; j++)
+          if (never_opened(8 * j + b) && !((8 * j + b) inside {conns}))
+            c = 8 * j + b;
+        if (c < 0) begin
+          fail("no unused connections left for the stamp bit test");
+          return;
+        end
+        conns.push_back(c);
+      end
+    watchdog_cycles = cyc + 60000;
+    while (((tick >> 11) & 1) == 0 || (tick & 2047) >= 1024)
+      @(posedge clk);
+    foreach (conns[i]) begin
+      open_conn(conns[i], 24'(16 * (i / 8)));
+      send_new(conns[i], 1);
+    end
+    wait_sends();
+    wait_cycles(30);
+    foreach (conns[i])
+      ack_psn(conns[i], 24'(16 * (i / 8)));
+    wait_idle(10);
+    t0 = cyc;
+    age_low = 1 << 30;
+    age_high = -1;
+    foreach (conns[i]) begin
+      first_request_age(conns[i], 24'(16 * (i / 8) + 1), t0, 3 * PASS, age);
+      if (age <= 3000 || age > 3000 + 2048 + 8)
+        fail($sformatf("conn %0d psn %0h in stamp slot %0d first requested at age %0d ticks, deadline 3000",
+                       conns[i], 16 * (i / 8) + 1, i / 8, age));
+      if (age < age_low)
+        age_low = age;
+      if (age > age_high)
+        age_high = age;
+    end
+    note($sformatf("stamps with bit 11 set: first requests at ages %0d to %0d ticks", age_low, age_high));
+    foreach (conns[i])
+      ack_psn(conns[i], 24'(16 * (i / 8) + 1));
+    wait_idle(40);
+  endtask
+
   task automatic run_deadline();
     int cap_conn;
     int none_conn;
@@ -3448,6 +3504,7 @@ module lde_tb;
     first_request_age(max_conn, 24'd92, t0, 3 * PASS, age);
     if (age <= 300 - 3 || age > 300 + 2048 + 8)
       fail($sformatf("conn %0d with a long sample first requested at age %0d ticks, deadline 300", max_conn, age));
+    deadline_high_stamp_bits();
     check_counters(1'b1);
   endtask
 

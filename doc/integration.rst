@@ -280,15 +280,15 @@ The window is 96 PSNs (``WINDOW`` = 96). An overrun of the transmit window by
 fewer than 160 PSNs is found at the connection's next scan and closes it with a
 fail advance. A larger overrun is not detected.
 
-Both revisions have one known design miss. A stamp bank's op queue of four
-entries can overflow, and an op is then lost, when the bank receives an open
-of a new connection and an acknowledgment in every frame (four ``clk``
-cycles) while five of its scans meet an acknowledgment of the scanned
-connection in the same frame. Opens into one bank in consecutive frames are
-opens of connections whose numbers agree in bits [2:0]. Surrounding logic
-that opens many connections at once should therefore spread them over the
-eight banks. The specification describes the limit (section Bank pipeline),
-and the testbench run ``queue_overflow`` shows it.
+Opens of connections whose numbers agree in bits [2:0] go to one stamp bank,
+and the top sends a stamp bank at most one open in two frames (eight ``clk``
+cycles), so a burst of such opens leaves at one in eight cycles, and once
+the two-entry open buffer is full it holds the send stream back. Opens to
+different banks leave at one a frame. Surrounding logic that opens many
+connections at once keeps the send stream moving by spreading the opens over
+the eight banks. The specification gives the reason (section Bank pipeline):
+opens and acks into one bank in every frame would overflow the bank's op
+queue.
 
 
 Test

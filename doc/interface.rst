@@ -369,6 +369,12 @@ below p in p's group and clears the rest, sets every stamp slot to ``now`` and
 the frontier to p + 1, and withdraws every queued request of c. The open
 therefore also records the send of PSN p. No advance is issued for an open.
 
+Opens are applied in acceptance order, at most one in each frame of four
+cycles, and opens of connections that agree in bits [2:0], which share a
+stamp bank, at most one in two frames. Two accepted opens can wait; while
+they do, a third open waits in the send dispatch and holds the send stream
+behind it.
+
 
 Acknowledgments
 ===============

@@ -293,19 +293,23 @@ cycles, which covers the time until the top's copy of the base is updated. The t
 result can be one cycle later when the other bank finishes in the same cycle.
 Each bank's op queue holds four ops and is never back-pressured. An ack
 takes two of the bank's cycles (its read and its bitmap write) and so does
-an open (its issue and its stamp install), so a bank that receives an open
-of a new connection and an ack in every frame has no free cycle. An op that
-waits in the queue then stays there until the opens stop, and each frame in
-which the ack is of the connection that the bank scans in that frame makes
-the scan wait a cycle and leaves one more op behind. The fifth such frame
-overflows the queue and an op is lost. This is a known design miss, shown by
-the testbench run ``queue_overflow``. An open in every frame of one bank
-needs opens of connections with equal low three bits in consecutive frames.
-With at most one open to a bank in two frames, the count above leaves the
-bank a free cycle in every two frames, against one scan of the bank in eight,
-but no test bounds the queue for that traffic or for sends mixed in. A fix
-needs the top to space opens to one bank, or the bank to hold back the top's
-ops, and is made in neither revision.
+an open (its issue and its stamp install), so a bank that received an open
+of a new connection and an ack in every frame would have no free cycle. An
+op that waits in the queue would then stay there while the opens go on, and
+each frame in which the ack is of the connection that the bank scans in that
+frame makes the scan wait a cycle and leaves one more op behind, so the fifth
+such frame would overflow the queue. The top therefore sends a stamp bank at
+most one open in two frames (section Opens). Over two frames a bank then
+takes at most two acks and one open, six of its eight cycles. A scan of the
+bank adds an op in one frame of eight and can wait a cycle behind an op of
+its connection, and a send miss, which starts only while no op waits, delays
+an op that arrives during it by a cycle. This count is not a proof that the
+queue never fills. An assertion in the top fails if two opens leave for one
+bank in consecutive frames, and one in each bank fails if a full op queue is
+pushed. The testbench's ``hazards`` run offers one bank an open and an ack in
+every frame for 40 frames, with five scans that meet an ack of their
+connection and three sends to the bank after each open; before the top spaced
+the opens, the fifth such scan overflowed the queue even without the sends.
 
 A send driven on the slice port in cycle s enters its bank's send queue in
 cycle s + 1. It then updates the merge buffer in cycle s + 2 on a hit, or
@@ -580,7 +584,8 @@ Opens
 An open is a send event with the open flag. It leaves the send skid for the
 two-entry open buffer, and the sends behind it go on. It is written to the
 context when every send of its bank that was dispatched before it has returned
-its credit, no ack or scan of its connection is in flight, and it wins a
+its credit, no ack or scan of its connection is in flight, no open left for
+its stamp bank (connection bits [2:0]) in the current frame, and it wins a
 service cycle. Its op then leaves in the next open slot of the frame and
 writes the bitmap and stamp words of the new incarnation, and the slice
 withdraws every request of the connection. The slice holds the bank's sends
@@ -651,6 +656,11 @@ section Meetings on one connection.
    * - two opens of one connection
      - open buffer in order
      - applied in acceptance order, the later one wins
+   * - opens of two connections of one stamp bank
+     - the later open waits until the frame after the one in which the
+       earlier one's op left
+     - both applied in acceptance order, at most one open into the bank in
+       two frames (section Bank pipeline)
    * - close and later ack results
      - close recorded in the newest-copy table
      - ack results for a closed connection change nothing and give no advance
@@ -825,7 +835,10 @@ and the sends behind them, for at most 40 cycles. It waits up to 16
 cycles for the sends of its bank ahead of it (eight credits of two cycles
 each), during which the ack and scan ops of its connection also complete, up to
 four frames (16 cycles) for a service cycle, up to four cycles for its op slot,
-and two cycles more before the held sends follow.
+and two cycles more before the held sends follow. The wait for the end of a
+frame in which an open left for its stamp bank adds nothing: that open left
+before this one was accepted, so this wait ends within three cycles of the
+acceptance, inside the 16 cycles allowed above for the sends ahead.
 
 An ack uses one ack read per frame, which gives 250 per 1,000 cycles. The
 rescan interval is the scan pass of 8,192 cycles, because a request refresh

@@ -101,29 +101,26 @@ skew, power and IR figure here) are estimates.
   slacks.
 - The slice's Liberty views carry the 5% derate and the top applies it again
   to the slices' arcs, which is pessimistic.
-- The hazards run's steps that reach the slices' result-merge branches and
-  fill a stamp bank's op queue depend on exact timing, and the bench cannot
-  see from the ports that they did. Coverage and the mutant checks must be
-  read again after any change to the hazards run.
-- A stamp bank's op queue of four entries has no back-pressure, and stimulus
-  that the interface allows overflows it, so that an op is lost: opens of new
-  connections and new acknowledgments in every frame into one bank, with the
-  scanned connection acknowledged in each of five scan frames of the bank.
-  The testbench run `queue_overflow` shows it and fails. It is kept out of
-  the sign-off runs, whose `hazards` run takes the same step with four scan
-  frames, at which the queue fills and holds. The RTL is unchanged in both
-  revisions. The specification (section Bank pipeline) and the integration
-  notes (section Interface rules) give the limit, and
-  `runs/mutant_survivors.rst` the failure.
-- Mutants that survive the default draw at commit 876e293 (runs
-  `mut_slice_final` and `mut_top_final`, which catch 29 of 30 and 20 of 20
-  in the slice and 29 of 30 and 19 of 20 at the top): slice 21 and top 9 and
-  108. Slice 21 and top 9 change nothing that a port sequence can show,
-  because no op reaches a bank during its initialisation and no
-  retransmit-queue entry is read in the cycle in which it is written. Top 108
-  sends one stamp refresh after its connection is withdrawn, which can only
-  show when an open's stamp equals the expired stamp modulo 2^15, and no
-  test reaches that (`runs/mutant_survivors.rst`).
+- A stamp bank's op queue of four entries has no back-pressure. Since
+  commit 3d04b81 the top sends a bank at most one open in two frames, which
+  removes the overflow that opens and acknowledgments in every frame caused
+  before. That the queue never fills rests on a count of the
+  bank's cycles and on the testbench, where it held at most two ops; it is
+  not proven (`runs/op_queue_spacing.rst`).
+- With that spacing the hazards run's result-merge steps no longer give a
+  result of bank 0 while the slice's result merge holds one: branch
+  `lde_slice.sv` line 359 is uncovered, and 87 scratch variants of the
+  steps did not reach it. Slice mutant 8 (which needs a full op queue) and
+  top mutants 94 and 96 (the base forwarding table and the result merge's
+  second push, which the old backlog reached) survive again. These steps rest
+  on exact timing that the ports do not show, so coverage and the mutant
+  checks must be read again after any change to the hazards run.
+- Other surviving mutants: slice 21 and top 9 change nothing that a port
+  sequence can show, because no op reaches a bank during its initialisation
+  and no retransmit-queue entry is read in the cycle in which it is written;
+  top 108 sends one stamp refresh after its connection is withdrawn, which
+  can only show when an open's stamp equals the expired stamp modulo 2^15,
+  and no test reaches that (`runs/mutant_survivors.rst`).
 
 ## Using the repository
 

@@ -147,8 +147,9 @@ Built without assertions, as synthesis sees the RTL, the run loses ops:
    BENCH FAIL cycle 108483: conn 315: 0 advances, expected one per base move (1)
    BENCH FAIL cycle 109882: CNT_ACK 2104, expected 2110 to 2110
 
-The RTL is left as it is. The sign-off runs keep four scan frames, at which the
-queue fills and holds.
+At 876e293 the RTL was left as it was and the sign-off runs kept four scan
+frames, at which the queue filled and held; section After the open spacing
+gives the fix that followed.
 
 Results
 -------
@@ -204,3 +205,65 @@ the four-state check and its cases) passed at 1cd3e66, and ``tb-faults``
 caught all six faults. The layout, equivalence and early sign-off groups and
 the gate-level runs were not run for this change, which touches only the
 testbench and documents.
+
+After the open spacing
+----------------------
+
+Commit 3d04b81 makes the top send a stamp bank at most one open in two frames
+(``runs/op_queue_spacing.rst``), which fixes the fault above and takes away
+the op backlog that three of the new steps used. The checks were run again
+with ``signoff run signoff/NAME.toml --only mutants -j 4`` in clean clones,
+the two levels side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Caught, all
+     - Caught, control
+     - Survivors
+   * - ``lde_slice``
+     - 089f014 (spacing, five scan frames in ``hazards``)
+     - 28 of 30
+     - 20 of 20
+     - 8, 21
+   * - ``lde_slice``
+     - 203741e (sends between the step's ops)
+     - 28 of 30
+     - 20 of 20
+     - 8, 21
+   * - ``lde_top``
+     - 089f014
+     - 28 of 30
+     - 17 of 20
+     - 9, 16, 94, 96, 108
+   * - ``lde_top``
+     - 203741e
+     - 28 of 30
+     - 17 of 20
+     - 9, 16, 94, 96, 108
+   * - ``lde_top``
+     - 48d1eb8 (step ``deadline_high_stamp_bits``)
+     - 29 of 30
+     - 17 of 20
+     - 9, 94, 96, 108
+
+Slice mutant 8 loses an op only when the op queue is full and an op arrives
+as one leaves; with the spacing no test fills the queue (two ops at most with
+sends between the ops). Top mutants 94 and 96 need the result delays and the
+merge state that the backlog gave; 87 scratch variants of the steps did not
+bring back the merge state (``runs/op_queue_spacing.rst``), and no reason was
+found why no port sequence can. They stay as survivors. Top mutant 16 drops
+stamp bit 11 from slot 7's expiry compare in bank 1 of slice 1, which
+requests a PSN whose stamp has that bit set a scan pass early. It had been
+caught by the runs before the spacing and survived after it. Step
+``deadline_high_stamp_bits`` of the ``deadline`` run puts a lost PSN stamped
+with bit 11 set into every slot of every bank with the deadline at 3,000
+ticks, and catches it (``mutants.csv`` of that run: ``16,all,caught,
+test=deadline``); on a scratch copy with the fault in slot 7 of every bank the
+run fails with
+
+.. code-block:: text
+
+   BENCH FAIL cycle 157956: request before the deadline: conn 56 psn 71 age 2325 deadline 3000

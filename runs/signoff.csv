@@ -1,7 +1,7 @@
 name,figure,value
 lde_slice,bench_ack_per_kcycle,250
 lde_slice,bench_adv_latency,10
-lde_slice,bench_open_wait_cycles,13
+lde_slice,bench_open_wait_cycles,10
 lde_slice,bench_reg_wait_cycles,5
 lde_slice,bench_rescan_cycles,8192
 lde_slice,bench_send_pair_per_kcycle,1000
@@ -21,7 +21,7 @@ lde_slice,timed_endpoints,20598
 lde_slice,wire_length_um,287840
 lde_slice_880,bench_ack_per_kcycle,250
 lde_slice_880,bench_adv_latency,10
-lde_slice_880,bench_open_wait_cycles,13
+lde_slice_880,bench_open_wait_cycles,10
 lde_slice_880,bench_reg_wait_cycles,5
 lde_slice_880,bench_rescan_cycles,8192
 lde_slice_880,bench_send_pair_per_kcycle,1000
@@ -41,43 +41,43 @@ lde_slice_880,timed_endpoints,20598
 lde_slice_880,wire_length_um,287862
 lde_top,bench_ack_per_kcycle,250
 lde_top,bench_adv_latency,10
-lde_top,bench_open_wait_cycles,13
+lde_top,bench_open_wait_cycles,10
 lde_top,bench_reg_wait_cycles,5
 lde_top,bench_rescan_cycles,8192
 lde_top,bench_send_pair_per_kcycle,1000
 lde_top,bench_send_per_kcycle,1000
 lde_top,bench_send_triple_per_kcycle,501
-lde_top,cell_area_um2,4459.44
+lde_top,cell_area_um2,4560.76
 lde_top,core_area_um2,59911.9
 lde_top,die_area_um2,140282
-lde_top,excepted_endpoints,1602
+lde_top,excepted_endpoints,1604
 lde_top,exceptions,24
-lde_top,hold_slack_ns,0.012816
+lde_top,hold_slack_ns,0.010414
 lde_top,max_delays_ns,8.676
 lde_top,period_ns,1.176
-lde_top,power_mw,122.265
-lde_top,setup_slack_ns,0.071872
-lde_top,synth_cells,17650
-lde_top,timed_endpoints,21976
-lde_top,wire_length_um,610021
+lde_top,power_mw,122.642
+lde_top,setup_slack_ns,0.060903
+lde_top,synth_cells,17599
+lde_top,timed_endpoints,21992
+lde_top,wire_length_um,622679
 lde_top_880,bench_ack_per_kcycle,250
 lde_top_880,bench_adv_latency,10
-lde_top_880,bench_open_wait_cycles,13
+lde_top_880,bench_open_wait_cycles,10
 lde_top_880,bench_reg_wait_cycles,5
 lde_top_880,bench_rescan_cycles,8192
 lde_top_880,bench_send_pair_per_kcycle,1000
 lde_top_880,bench_send_per_kcycle,1000
 lde_top_880,bench_send_triple_per_kcycle,501
-lde_top_880,cell_area_um2,4459.44
+lde_top_880,cell_area_um2,4560.8
 lde_top_880,core_area_um2,59911.9
 lde_top_880,die_area_um2,140282
-lde_top_880,excepted_endpoints,1602
+lde_top_880,excepted_endpoints,1604
 lde_top_880,exceptions,24
-lde_top_880,hold_slack_ns,0.012816
+lde_top_880,hold_slack_ns,0.010415
 lde_top_880,max_delays_ns,9.812
 lde_top_880,period_ns,1.136
-lde_top_880,power_mw,125.186
-lde_top_880,setup_slack_ns,0.031872
-lde_top_880,synth_cells,17650
-lde_top_880,timed_endpoints,21976
-lde_top_880,wire_length_um,610022
+lde_top_880,power_mw,125.576
+lde_top_880,setup_slack_ns,0.032482
+lde_top_880,synth_cells,17599
+lde_top_880,timed_endpoints,21992
+lde_top_880,wire_length_um,622681

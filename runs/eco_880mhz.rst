@@ -423,3 +423,54 @@ slice, five of 933 and one of 69 at the top). The SLVT share is 0 at both
 levels, and the port registers lie within 18.2 ps of the mean arrival at the
 slow corner. Flat timing at 1.136 ns gives setup +16.1 ps at the slow corner
 and hold +11.3 ps at the fast one.
+
+Top round after the open spacing
+--------------------------------
+
+Commit 3d04b81 changed the top's RTL (``runs/op_queue_spacing.rst``), so the
+frozen 850 MHz top was laid out again from the same scripts and the round ran
+again on it; the slice and its round are unchanged (53 cells resized, +4.0 ps
+to +16.1 ps, as above). Figures are from the round's reports in the release
+run of 1.1 (commit e263b0d, build/eco/top/reports), which repeated those of an
+earlier build of the same RTL at 2e9b3fd exactly.
+
+Before the round, two ends stood under the 20 ps margin at the slow corner,
+bits 16 and 17 of the context controller's read word ``u_ctx_ctrl.r_word``,
+both from the read pointer of a result FIFO
+(``u_ctx_ctrl.g_result[3].u_fifo.read_ptr``), at +17.9 and +18.8 ps. The round
+resized three of the 36,040 cells (0.01%, against a limit of 1,081) and added
+none; 13 nets were routed again, and hold repair found no end to mend:
+
+.. code-block:: text
+
+   cells 36040 resized 3 added 0 removed 0 moved 0 touched 0.01% nets_rerouted 13
+   resized _25900_ AO21x1_ASAP7_75t_L AO21x2_ASAP7_75t_L
+   resized _26037_ OA332x1_ASAP7_75t_R OA332x1_ASAP7_75t_L
+   resized rebuffer6270 BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow)
+     - Before the round
+     - After the round
+   * - Setup slack, slow corner
+     - +17.9 ps
+     - +21.2 ps
+   * - Hold slack, slow corner
+     - +31.8 ps
+     - +31.8 ps
+   * - Setup slack, fast corner
+     - +268.3 ps
+     - +268.3 ps
+   * - Hold slack, fast corner
+     - +11.1 ps
+     - +11.1 ps
+
+The worst end after the round is ``u_ctx_ctrl.r_res[52]``. The round's
+netlist was proved equal to the frozen one as before (eqcheck verdict
+EQUIVALENT, exit 0). The new frozen top counts 36,040 cells in the round
+against 34,970 before. The spacing adds a few registers and gates; where the
+other cells come from was not traced, since placement and repair ran anew on
+the changed netlist. Its sign-off figures are those of the release run of 1.1
+(``runs/runs.rst``).

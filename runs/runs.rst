@@ -249,6 +249,42 @@ Slice
      - n/a
      - 0 beyond the stock markers
      - SIGNOFF PASS under the release bars; IR 0.17%
+   * - release 1.1, first try: make release in a clone of 2e9b3fd, after the top's open spacing (lde_slice and lde_slice_880)
+     - 2e9b3fd
+     - sign-off, --release
+     - +53.0 and +26.5
+     - 0
+     - +10.3 and +10.4
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF FAIL on record alone: the bench's open wait was 10 cycles against 13 recorded; the top runs did not start
+   * - figures recorded again on that build, --only bench --record (rec_lde_slice, rec_lde_slice_880)
+     - 2e9b3fd
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PARTIAL as asked; 8 figures written to runs/signoff.csv each (commit e263b0d)
+   * - release 1.1, make release on a clean clone beside the locked limits (lde_slice)
+     - e263b0d
+     - sign-off, --release
+     - +53.0
+     - 0
+     - +10.3
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF PASS under the release bars, lock compared; IR 0.17%; branches 99.56% (lde_slice.sv line 359); mutants 28 of 30, 20 of 20
+   * - release 1.1, 880 MHz round (lde_slice_880)
+     - e263b0d
+     - sign-off at 1.136 ns, --release
+     - +26.5
+     - 0
+     - +10.4
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF PASS under the release bars, lock compared; IR 0.17%
 
 Top
 ---
@@ -536,6 +572,42 @@ Top
      - n/a
      - 0 beyond the stock markers (286 windows)
      - SIGNOFF PASS under the release bars; IR 0.88%, levels on the release's lde_slice_880
+   * - release 1.1, first try at 2e9b3fd, with the open spacing (lde_top and lde_top_880)
+     - 2e9b3fd
+     - not run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not started, since the slice runs failed on the record check; the layout's own round gave +17.9 to +21.2 ps at 1.136 ns (eco_880mhz.rst)
+   * - figures recorded again on that build, --only bench,size,placement,routing,power,slack,exceptions,constrained,sdc --record (rec_lde_top, rec_lde_top_880)
+     - 2e9b3fd
+     - sign-off checks named, at 1.176 and 1.136 ns
+     - +60.9 and +32.5
+     - 0
+     - +10.4 and +10.4
+     - n/a
+     - n/a
+     - PARTIAL as asked, 9 checks passed each; 21 figures written to runs/signoff.csv each (commit e263b0d)
+   * - release 1.1, make release on a clean clone beside the locked limits (lde_top)
+     - e263b0d
+     - sign-off, --release
+     - +60.9
+     - 0
+     - +10.4
+     - n/a
+     - 0 beyond the stock markers (286 windows)
+     - SIGNOFF PASS under the release bars, 30 checks, lock compared; IR 0.86%; branches 99.82%; mutants 29 of 30, 17 of 20
+   * - release 1.1, 880 MHz round (lde_top_880)
+     - e263b0d
+     - sign-off at 1.136 ns, --release
+     - +32.5
+     - 0
+     - +10.4
+     - n/a
+     - 0 beyond the stock markers (286 windows)
+     - SIGNOFF PASS under the release bars, 31 checks, lock compared; IR 0.88%, levels on the release's lde_slice_880
 
 The top's own cells exclude the slices, the context macros, taps and fill.
 A whole top run takes about 85 minutes at eight jobs, most of it in drc.

@@ -27,19 +27,19 @@ Revisions
        in the top
      - ``make slice-layout top-final``
      - SIGNOFF PASS under the release bars, lde_slice and lde_top of
-       release 1.0 (commit f63e30a), as lde_slice_r3 and lde_top_r4 before
+       release 1.1 (commit e263b0d)
    * - 880 MHz
      - one timing ECO round a level on the 850 MHz databases, at a core
        period of 1.136 ns
      - ``make eco``
      - SIGNOFF PASS under the release bars, lde_slice_880 and lde_top_880
-       of release 1.0 (commit f63e30a)
+       of release 1.1 (commit e263b0d)
 
 The ECO rounds keep the netlist's function, the floorplan, the macros, the
 power grid, the clock tree, the pins and the outline of the 850 MHz database.
 A round may only resize cells, swap them between LVT and RVT, and add
 buffers, on at most 3% of the level's cells. The slice round resized 53 of
-28,948 cells, and the top round swapped one of 34,970 cells to LVT. Neither
+28,948 cells, and the top round resized three of 36,040 cells. Neither
 added a cell. Each round's netlist is proved equal to the frozen netlist
 register by register with ``scan_en`` at 0 (``make slice-eco-equiv``,
 ``make top-eco-equiv``). The rounds, their paths and their sign-off figures are
@@ -72,7 +72,7 @@ port budgets are counted from the mean arrival of the clock at the block's
 port registers. The two clocks need no phase relation, and every crossing
 between them is inside the block.
 
-.. list-table:: Insertion delay from the clock pin, top views at the
+.. list-table:: Insertion delay of the rising edge from the clock pin, top views at the
    smallest input slew (``make top-views``)
    :header-rows: 1
    :widths: 16 28 28 28
@@ -82,13 +82,13 @@ between them is inside the block.
      - Fast corner
      - Typical corner
    * - ``clk``
-     - 381.5 to 458.6 ps
-     - 231.6 to 272.1 ps
-     - 286.9 to 338.5 ps
+     - 369.1 to 442.0 ps
+     - 226.3 to 266.4 ps
+     - 279.3 to 328.5 ps
    * - ``hclk``
-     - 118.3 to 123.7 ps
-     - 73.8 to 77.6 ps
-     - 90.4 to 94.8 ps
+     - 114.7 to 119.2 ps
+     - 71.7 to 74.9 ps
+     - 87.9 to 91.5 ps
 
 The chip's clock tree must reach the block's clock pins early by about this
 much. The figures are the same in both revisions, since the ECO rounds keep
@@ -100,8 +100,8 @@ Port timing
 
 The constraints give every port a share of its clock's period outside the
 block, counted from the mean clock arrival at the block's port registers. The
-block meets these budgets in both revisions at sign-off (lde_top_r4 at
-1.176 ns, top_880_slack at 1.136 ns).
+block meets these budgets in both revisions at sign-off (lde_top and
+lde_top_880 of release 1.1, at 1.176 ns and 1.136 ns).
 
 .. list-table::
    :header-rows: 1
@@ -164,40 +164,42 @@ revisions.
      - Fast corner
      - Typical corner
    * - ``ack_data`` setup, ``clk``
-     - 38.5
-     - -18.7
-     - 1.4
+     - 67.9
+     - -3.5
+     - 19.8
    * - ``ack_data`` hold, ``clk``
-     - 363.1
-     - 211.7
-     - 267.2
+     - 282.8
+     - 187.9
+     - 224.1
    * - ``ahb_haddr`` setup, ``hclk``
-     - 242.1
-     - 117.7
-     - 163.3
+     - 237.2
+     - 116.6
+     - 158.3
    * - ``ahb_haddr`` hold, ``hclk``
-     - 36.7
-     - 21.3
-     - 27.8
+     - 42.8
+     - 28.0
+     - 34.7
    * - ``rtx_data`` latest, ``clk``
-     - 777.1
-     - 417.1
-     - 547.7
+     - 750.9
+     - 397.6
+     - 525.9
    * - ``rtx_data`` earliest, ``clk``
-     - 606.4
-     - 335.1
-     - 434.2
+     - 584.0
+     - 323.0
+     - 418.9
    * - ``ahb_hrdata`` latest, ``hclk``
-     - 481.6
-     - 255.5
-     - 337.3
+     - 469.2
+     - 250.0
+     - 326.0
    * - ``ahb_hrdata`` earliest, ``hclk``
-     - 337.7
-     - 189.6
-     - 244.0
+     - 331.5
+     - 183.7
+     - 237.5
 
-The slow views give a minimum ``clk`` period of 1,117.5 ps for 850 MHz and
-1,115.9 ps for 880 MHz, including the 35 ps setup uncertainty.
+The slow views give a minimum ``clk`` period of 1,118.1 ps for 850 MHz and
+1,114.8 ps for 880 MHz, including the 35 ps setup uncertainty. All figures of
+this section and the clock insertion delays above are from the views of
+release 1.1 (commit e263b0d).
 
 
 Resets
@@ -392,20 +394,20 @@ workload run.
      - 880 MHz
    * - Slice, static IR drop
      - 0.8%
-     - 0.17% (lde_slice_r3)
-     - 0.17% (lde_slice_880_r2)
+     - 0.17% (lde_slice, release 1.1)
+     - 0.17% (lde_slice_880, release 1.1)
    * - Top, static IR drop
      - 1.2%
-     - 0.86%, VDD at a slice's load node (lde_top_r4)
-     - 0.88%, VDD at a slice's load node (lde_top_880_e1)
+     - 0.86%, VDD at a slice's load node (lde_top, release 1.1)
+     - 0.88%, VDD at a slice's load node (lde_top_880, release 1.1)
    * - Slice, power at the workload
      -
-     - 24.38 mW (lde_slice_r3)
-     - 24.94 mW (lde_slice_880_r2)
+     - 24.36 mW (lde_slice, release 1.1)
+     - 24.92 mW (lde_slice_880, release 1.1)
    * - Top, power at the workload
      -
-     - 122.3 mW with the slices (lde_top_r4)
-     - 125.2 mW with the slices (lde_top_880_e1)
+     - 122.6 mW with the slices (lde_top, release 1.1)
+     - 125.6 mW with the slices (lde_top_880, release 1.1)
 
 Power includes the macros' allowances above, so it is an estimate.
 

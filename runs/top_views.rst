@@ -450,3 +450,51 @@ The timing model leaves out path exceptions that name only a ``-through`` or
 lie inside the block. The LEF is checked for its macro line only, not pin by
 pin against the layout. The parasitics of the three corners are one
 extraction, since the kit's extraction rules hold one model.
+
+Release 1.1
+-----------
+
+The top was laid out again after the open spacing (commit 3d04b81), so its
+views changed. ``make views`` in the release run of 1.1 (commit e263b0d)
+read every view back within the 5 ps bound, and both revisions give the same
+figures, since the top's ECO round resized three cells on none of these
+paths. From build/views/850/readback.txt:
+
+.. code-block:: text
+
+   revision 850, slow corner
+     figure                   view ps   flat ps  difference
+     ack_data setup              67.9      67.9         0.0
+     ack_data hold              282.8     282.8         0.0
+     ahb_haddr setup            237.2     237.2         0.0
+     ahb_haddr hold              42.8      42.8         0.0
+     rtx_data latest            750.9     750.3         0.6
+     rtx_data earliest          584.0     584.2        -0.2
+     ahb_hrdata latest          469.2     468.9         0.3
+     ahb_hrdata earliest        331.5     332.0        -0.5
+   revision 850, fast corner
+     figure                   view ps   flat ps  difference
+     ack_data setup              -3.5      -3.5         0.0
+     ack_data hold              187.9     187.9         0.0
+     ahb_haddr setup            116.6     116.6         0.0
+     ahb_haddr hold              28.0      28.0         0.0
+     rtx_data latest            397.6     397.4         0.2
+     rtx_data earliest          323.0     323.1        -0.1
+     ahb_hrdata latest          250.0     250.0         0.0
+     ahb_hrdata earliest        183.7     183.9        -0.2
+   revision 850, typical corner
+     figure                   view ps   flat ps  difference
+     ack_data setup              19.8      19.8         0.0
+     ack_data hold              224.1     224.0         0.1
+     ahb_haddr setup            158.3     158.3         0.0
+     ahb_haddr hold              34.7      34.7         0.0
+     rtx_data latest            525.9     525.6         0.3
+     rtx_data earliest          418.9     419.0        -0.1
+     ahb_hrdata latest          326.0     325.7         0.3
+     ahb_hrdata earliest        237.5     237.8        -0.3
+   PASS revision 850: every figure within 5 ps
+
+From the slow views, the minimum ``clk`` period is 1,118.1 ps (850 MHz) and
+1,114.8 ps (880 MHz), and the rising edge's insertion delay from the ``clk``
+pin at the smallest input slew is 369.1 to 442.0 ps. The integration notes
+give these figures.

@@ -498,3 +498,12 @@ From the slow views, the minimum ``clk`` period is 1,118.1 ps (850 MHz) and
 1,114.8 ps (880 MHz), and the rising edge's insertion delay from the ``clk``
 pin at the smallest input slew is 369.1 to 442.0 ps. The integration notes
 give these figures.
+
+The stand-alone constraints of both revisions, levels and modes were written
+again in the same run, and every port path agreed exactly with the project's
+constraints at all three corners: 2,004 paths of the slice in ``func`` and
+1,992 in ``shift``, 9,261 of the top in ``func`` and 9,921 in ``shift``
+(build/views/REVISION/sdc/LEVEL_MODE_compare.txt). The top's reference pins
+are ``u_ctx_ctrl.g_result[0].u_fifo.g_slot[1].entry[11]$_DFF_P_/CLK`` for
+``clk`` in ``func`` and ``u_ahb_slave.bridge_index[0]$_DFFE_PP_/CLK`` for
+``hclk``. The folder check passed on 48 files in the two revisions.

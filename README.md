@@ -13,15 +13,18 @@ the AHB-Lite register port and the two-stage MAC bus pipeline.
 
 <img src="runs/top_layout.png" width="280" alt="lde_top, routed">
 
-**Status:** release 1.0 is signed off. Both revisions, 850 MHz and 880 MHz,
+**Status:** release 1.1 is signed off. Both revisions, 850 MHz and 880 MHz,
 give SIGNOFF PASS under the release bars at both levels in one `make release`
-from a clean checkout of commit f63e30a, the project's own checks pass on both
-revisions' layouts, and `make views` has built the hand-off views of both.
-Nothing stands in `signoff/pending`. The known weaknesses below are the open
-points that no check fails on. One of them is a fault of the design found
-after the release: a stamp bank's op queue can overflow.
+from a clean checkout of commit e263b0d, beside the locked limits, the
+project's own checks pass on both revisions' layouts, and `make views` has
+built the hand-off views of both. Nothing stands in `signoff/pending`.
+Release 1.1 fixes a fault of the design found after release 1.0: opens and
+acknowledgments into one stamp bank in every frame overflowed that bank's op
+queue and lost an op; the top now spaces opens to one bank
+(`runs/op_queue_spacing.rst`). The known weaknesses below are the open
+points that no sign-off check fails on.
 
-The RTL was frozen at commit 0f4fe45. Three later changes each name their
+The RTL was frozen at commit 0f4fe45. Four later changes each name their
 reason. Commit 5cc2a6b lets the RTL assertions
 judge only states that reset has set up, since gate-level simulation from all
 ones failed on them before the reset synchroniser had acted; synthesis drops
@@ -32,43 +35,51 @@ limit while the pick holds its request), each shown by a testbench test.
 Commit 0765954 makes the reset synchronisers' test bypass the kit's AND-OR
 cell, since the crossings check found the reset port reaching the clock-gate
 enables through the multiplexer that synthesis had built
-(`runs/top_reset_bypass.rst`). Both levels were laid out again with them.
+(`runs/top_reset_bypass.rst`). Commit 3d04b81 makes the top hold an open back
+while an open to its stamp bank left in the current frame, since the
+testbench had overflowed a bank's op queue; it changes the top only, and
+the slice's sign-off figures in release 1.1 are those of release 1.0 except
+for the testbench's. Both levels were laid out again with each change.
 
 ## Releases
 
 | Release | Commit | Sign-off runs (`make release`, `--release`) | Own checks | Views |
 |---|---|---|---|---|
 | 1.0 | f63e30a | lde_slice, lde_top, lde_slice_880, lde_top_880: SIGNOFF PASS | pass, both revisions | `build/handoff/850`, `build/handoff/880` |
+| 1.1 | e263b0d | lde_slice, lde_top, lde_slice_880, lde_top_880: SIGNOFF PASS, lock compared | pass, both revisions | `build/handoff/850`, `build/handoff/880` |
+
+Release 1.0 has the op-queue fault above; release 1.1 replaces it.
 
 ## Targets and results
 
-Figures from the release run of 1.0 (commit f63e30a; runs lde_slice, lde_top,
-lde_slice_880 and lde_top_880). The 880 MHz revision is the 850 MHz database
-after one timing ECO round a level (`runs/eco_880mhz.rst`). Setup is at the
-slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold at the worst corner, each at
-the revision's period (1.176 ns and 1.136 ns).
+Figures from the release run of 1.1 (commit e263b0d; runs lde_slice, lde_top,
+lde_slice_880 and lde_top_880, `runs/excerpts/release_1.1.txt`). The 880 MHz
+revision is the 850 MHz database after one timing ECO round a level
+(`runs/eco_880mhz.rst`). Setup is at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV, hold at the worst corner, each at the revision's period (1.176 ns and
+1.136 ns).
 
 | Target | Specification | `lde_slice` 850 | `lde_top` 850 | `lde_slice` 880 | `lde_top` 880 |
 |---|---|---|---|---|---|
-| Setup slack, `clk` | 0 or more | +53.0 ps | +71.9 ps | +26.5 ps | +31.9 ps |
-| Hold slack, `clk` | 0 or more | +10.3 ps | +12.8 ps | +10.4 ps | +12.8 ps |
-| Flat timing across the levels (own check) | 0 or more | | setup +44.0 ps slow, hold +11.1 ps fast | | setup +16.1 ps slow, hold +11.3 ps fast |
+| Setup slack, `clk` | 0 or more | +53.0 ps | +60.9 ps | +26.5 ps | +32.5 ps |
+| Hold slack, `clk` | 0 or more | +10.3 ps | +10.4 ps | +10.4 ps | +10.4 ps |
+| Flat timing across the levels (own check) | 0 or more | | setup +44.0 ps slow, hold +11.1 ps fast | | setup +16.1 ps slow, hold +11.1 ps fast |
 | Sends | 1 a cycle | 1,000 per 1,000 cycles | same | same | same |
 | Acknowledgments | 1 every 4 cycles | 250 per 1,000 cycles | same | same | same |
 | Rescan of each connection | 8,192 cycles at most | 8,192 | same | same | same |
 | Ack to advance | 12 cycles at most | 10 | same | same | same |
-| Cells at synthesis, against the planned count (1.5 times at most) | 24,000 a slice, 16,000 in the top's own logic | 23,522 | 17,650 | 23,522 | 17,650 |
+| Cells at synthesis, against the planned count (1.5 times at most) | 24,000 a slice, 16,000 in the top's own logic | 23,522 | 17,599 | 23,522 | 17,599 |
 | Die area | 19,150 um2 slice, 140,300 um2 top | 19,148 um2 (164.16 x 116.64 um) | 140,281 um2 (338.256 x 414.72 um) | same | same |
 | Utilisation | slice 52% | 53.6% routed (28,944 cells) | | 53.6% | |
 | Channels between slices | 10 um at most | | 9.936 um | | 9.936 um |
 | SLVT share | 25% at most | 0% | 0% | 0% | 0% |
 | Static IR drop | 0.8% slice, 1.2% top | 0.17% | 0.86% | 0.17% | 0.88% |
-| Port registers from the mean clock arrival | 30 ps at most | 15.7 ps | 12.7 ps | 15.7 ps | 12.7 ps |
-| Register clock slew, typical corner | 60 ps at most | 26.2 ps | 32.0 ps | 26.2 ps | 32.0 ps |
-| Scan chains (own check) | 8 a slice, 6 at the top | 8 of 607 or 608 flops | 6 of 933 and 69 flops | same | same |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27, 20 | 29, 17 | 27, 20 | 29, 17 |
-| ECO cells changed | 3% at most | | | 53 (0.18%) | 1 (under 0.01%) |
+| Port registers from the mean clock arrival | 30 ps at most | 15.7 ps | 13.6 ps | 15.7 ps | 13.6 ps |
+| Register clock slew, typical corner | 60 ps at most | 26.2 ps | 32.7 ps | 26.2 ps | 32.7 ps |
+| Scan chains (own check) | 8 a slice, 6 at the top | 8 of 607 or 608 flops | 6 of 933 or 934 and 69 flops | same | same |
+| Coverage, lines and branches | 90% | 100%, 99.6% | 100%, 99.8% | 100%, 99.6% | 100%, 99.8% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28, 20 | 29, 17 | 28, 20 | 29, 17 |
+| ECO cells changed | 3% at most | | | 53 (0.18%) | 3 (0.01%) |
 | DRC | no error beyond a stock block's | none beyond stock | none beyond stock (286 windows) | none beyond stock | none beyond stock (286 windows) |
 | LVS | clean | pass | pass | pass | pass |
 
@@ -76,21 +87,22 @@ Run folders are under `build/signoff/`, and `runs/runs.rst` lists every run
 with its commit. The own checks ran in the same `make release`
 (`build/own/850`, `build/own/880`). The hand-off views and their read-back
 against the routed layouts are described in `doc/integration.rst` and
-`runs/top_views.rst`.
+`runs/top_views.rst`. The slice's branch coverage misses one branch, which
+the weaknesses below describe.
 
 Figures that rest on the SRAMs' typical-only timing views (every slack,
 skew, power and IR figure here) are estimates.
 
 ## Known weaknesses
 
-- Hold slack at the fast corner is 10.3 ps in the slice and 12.8 ps at the top.
+- Hold slack at the fast corner is 10.3 ps in the slice and 10.4 ps at the top.
 - The testbench's deadline check does not follow a write of `RTO_MIN` or
   `RTO_MAX` that raises the deadline while a scan is in flight, and it accepts
   every request of a connection with RTT samples whose deadline is below about
   21 ticks (`runs/pair_deadline_trace.rst`).
-- The release run ran in a clean clone with no locked limits beside it, so
-  sign-off's lock check had nothing to compare there. `signoff lock` in the
-  working checkout at the same commit passes.
+- The release run of 1.0 ran in a clean clone with no locked limits beside
+  it, so sign-off's lock check had nothing to compare there; the release run
+  of 1.1 ran in a clone beside them, and its lock check passed.
 - The hand-off constraints give each port budget the reference pin that the
   mean-arrival helper picks over the slow, fast and typical corners together.
   The sign-off runs read the project's constraints one corner a session, where

@@ -515,5 +515,6 @@ runs read the project's constraints one corner a session, and a session of
 one corner picks the register nearest the mean at that corner. For ``clk``
 that is another register at each corner, so the port slacks under the
 hand-off constraints differ from those of the sign-off runs, by up to 1.3 ps
-at the top and 0.4 ps in the slice in the 850 MHz ``func`` constraints (same
-run record and section).
+at the top and 0.4 ps in the slice in the 850 MHz ``func`` constraints on the
+layout of release 1.0 (same run record and section); the sessions of one
+corner were not run again on the top of release 1.1.

@@ -108,7 +108,8 @@ skew, power and IR figure here) are estimates.
   The sign-off runs read the project's constraints one corner a session, where
   the helper picks another register for `clk` at each corner, so their port
   slacks differ from the hand-off constraints' by up to 1.3 ps at the top
-  (850 MHz `func`; `runs/top_views.rst`). In a session of all three corners,
+  (850 MHz `func` on the layout of release 1.0, `runs/top_views.rst`; not
+  measured again on release 1.1's top). In a session of all three corners,
   the project's constraints and the hand-off ones give exactly the same port
   slacks.
 - The slice's Liberty views carry the 5% derate and the top applies it again

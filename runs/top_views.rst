@@ -456,9 +456,10 @@ Release 1.1
 
 The top was laid out again after the open spacing (commit 3d04b81), so its
 views changed. ``make views`` in the release run of 1.1 (commit e263b0d)
-read every view back within the 5 ps bound, and both revisions give the same
-figures, since the top's ECO round resized three cells on none of these
-paths. From build/views/850/readback.txt:
+read every view back within the 5 ps bound. The two revisions' read-back
+files differ only in their revision labels, so the top's ECO round, which
+resized three cells, moved none of these figures. From
+build/views/850/readback.txt:
 
 .. code-block:: text
 

@@ -17,7 +17,9 @@ the AHB-Lite register port and the two-stage MAC bus pipeline.
 give SIGNOFF PASS under the release bars at both levels in one `make release`
 from a clean checkout of commit e263b0d, beside the locked limits, the
 project's own checks pass on both revisions' layouts, and `make views` has
-built the hand-off views of both. Nothing stands in `signoff/pending`.
+built the hand-off views of both. `signoff/pending` holds no row of a
+sign-off check, only the project's own rows (keys `own:`) for the open points
+below, each with its figure.
 Release 1.1 fixes a fault of the design found after release 1.0: opens and
 acknowledgments into one stamp bank in every frame overflowed that bank's op
 queue and lost an op; the top now spaces opens to one bank
@@ -95,7 +97,8 @@ skew, power and IR figure here) are estimates.
 
 ## Known weaknesses
 
-- Hold slack at the fast corner is 10.3 ps in the slice and 10.4 ps at the top.
+- Hold slack at the fast corner is 10.3 ps in the slice and 10.4 ps at the top
+  (release 1.1 runs lde_slice and lde_top, e263b0d).
 - The testbench's deadline check does not follow a write of `RTO_MIN` or
   `RTO_MAX` that raises the deadline while a scan is in flight, and it accepts
   every request of a connection with RTT samples whose deadline is below about

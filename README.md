@@ -11,7 +11,9 @@ timing ECO. Four hardened slices (`lde_slice`, 512 connections and four
 holds the two 2048x39 context SRAMs, the dispatch, RTT, scan and merge logic,
 the AHB-Lite register port and the two-stage MAC bus pipeline.
 
-<img src="runs/top_layout.png" width="280" alt="lde_top, routed">
+<img src="runs/top_layout.png" width="280" alt="lde_top, routed, release 1.1 (e263b0d)">
+
+*lde_top as routed in the release run of 1.1 (commit e263b0d), drawn by `make top-picture`.*
 
 **Status:** release 1.1 is signed off. Both revisions, 850 MHz and 880 MHz,
 give SIGNOFF PASS under the release bars at both levels in one `make release`

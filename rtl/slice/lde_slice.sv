@@ -500,4 +500,16 @@ module lde_slice
     end
   end
 
+  // the op and send sequences that the banks are built for
+  lde_op_contract u_contract (
+    .clk(clk),
+    .rst_n(rst_n),
+    .op_valid(op_valid),
+    .op_kind(op_kind),
+    .op_bank(op_bank),
+    .snd_valid(snd_valid),
+    .snd_bank(snd_bank),
+    .snd_credit(snd_credit)
+  );
+
 endmodule

@@ -468,8 +468,8 @@ none; 13 nets were routed again, and hold repair found no end to mend:
      - +11.1 ps
 
 The worst end after the round is ``u_ctx_ctrl.r_res[52]``. The round's
-netlist was proved equal to the frozen one as before (eqcheck verdict
-EQUIVALENT, exit 0). The new frozen top counts 36,040 cells in the round
+netlist was proved equal to the frozen one as before (the equivalence
+checker's verdict EQUIVALENT, exit 0). The new frozen top counts 36,040 cells in the round
 against 34,970 before. The spacing adds a few registers and gates; where the
 other cells come from was not traced, since placement and repair ran anew on
 the changed netlist. Its sign-off figures are those of the release run of 1.1

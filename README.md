@@ -20,7 +20,7 @@ give SIGNOFF PASS under the release bars at both levels in one `make release`
 from a clean checkout of commit e263b0d, beside the locked limits, the
 project's own checks pass on both revisions' layouts, and `make views` has
 built the hand-off views of both. `signoff/pending` holds no row of a
-sign-off check, only the project's own rows (keys `own:`) for the open points
+sign-off check, only the project's own rows (keys without a colon) for the open points
 below, each with its figure.
 Release 1.1 fixes a fault of the design found after release 1.0: opens and
 acknowledgments into one stamp bank in every frame overflowed that bank's op

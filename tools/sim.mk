@@ -1,5 +1,5 @@
 # testbench runs in Verilator and in Poppy
-# make -f tools/sim.mk tb-verilator | tb-poppy | tb-faults | tb-verilator-RUN | tb-poppy-RUN | xsim | xsim-cases
+# make -f tools/sim.mk tb-verilator | tb-poppy | tb-faults | tb-contract-case | tb-verilator-RUN | tb-poppy-RUN | xsim | xsim-cases
 
 ifndef TB_ROOT
 TB_ROOT := $(patsubst %/tools/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -106,6 +106,32 @@ tb-faults: $(TB_FAULT_BIN)
 	  elif [ "$$last" = "BENCH PASS" ]; then echo "MISSED $$fault in $$run"; missed=$$((missed+1)); \
 	  else echo "CAUGHT $$fault in $$run: $$(grep -m1 'BENCH FAIL' $$log)"; fi; \
 	done; test $$missed -eq 0
+
+# the slice's contract assertions must stop the hazards run on a copy of the top without the open spacing
+TB_CONTRACT_DIR := $(TB_BUILD)/contract_case
+TB_CONTRACT_BIN := $(TB_CONTRACT_DIR)/V$(TB_TOP)
+
+$(TB_CONTRACT_DIR)/lde_ctx_ctrl.sv: $(TB_ROOT)/rtl/top/lde_ctx_ctrl.sv $(TB_ROOT)/tests/cases/remove_open_spacing.py
+	mkdir -p $(TB_CONTRACT_DIR)
+	cp $< $@.part
+	python3 $(TB_ROOT)/tests/cases/remove_open_spacing.py $@.part
+	mv $@.part $@
+
+$(TB_CONTRACT_BIN): $(TB_RTL) $(TB_CELLS) $(TB_FILES) $(TB_CONTRACT_DIR)/lde_ctx_ctrl.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_THREADS) \
+	  --top-module $(TB_TOP) -Mdir $(TB_CONTRACT_DIR) \
+	  $(filter-out %/rtl/top/lde_ctx_ctrl.sv,$(TB_RTL)) $(TB_CONTRACT_DIR)/lde_ctx_ctrl.sv \
+	  $(TB_CELLS) $(TB_FILES) > $(TB_BUILD)/contract_build.log 2>&1 \
+	  || (tail -30 $(TB_BUILD)/contract_build.log; exit 1)
+
+.PHONY: tb-contract-case
+
+tb-contract-case: $(TB_CONTRACT_BIN)
+	@mkdir -p $(TB_BUILD)/logs; log=$(TB_BUILD)/logs/contract_hazards.log; \
+	  (cd $(TB_ROOT) && $(TB_CONTRACT_BIN) +test=hazards +period_ns=$(TB_PERIOD_NS) > $$log 2>&1); \
+	  if grep -m1 'lde_op_contract.sv:[0-9]*: Assertion failed' $$log; then \
+	    echo "CAUGHT open spacing removed: $$(grep -m1 -o 'lde_op_contract.sv:[0-9]*' $$log)"; \
+	  else echo "MISSED open spacing removed: $$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1)"; exit 1; fi
 
 # four-state reset check in poppy: no valid, ready, hreadyout or hresp output unknown once the resets
 # are released, with unknown data on every idle input

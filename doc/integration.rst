@@ -513,8 +513,31 @@ them propagates the clocks, as for any routed block.
 The reference pin is chosen over the three corners together. The sign-off
 runs read the project's constraints one corner a session, and a session of
 one corner picks the register nearest the mean at that corner. For ``clk``
-that is another register at each corner, so the port slacks under the
-hand-off constraints differ from those of the sign-off runs, by up to 1.3 ps
-at the top and 0.4 ps in the slice in the 850 MHz ``func`` constraints on the
-layout of release 1.0 (same run record and section); the sessions of one
-corner were not run again on the top of release 1.1.
+that is another register at each corner, and at the top of release 1.1 for
+``hclk`` as well, so the port slacks under the hand-off constraints differ
+from those of the sign-off runs. In the ``func`` constraints the largest
+differences are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``lde_slice``
+     - ``lde_top``
+   * - Release 1.0, 850 MHz
+     - 0.36 ps
+     - 1.29 ps
+   * - Release 1.1, 850 MHz
+     - 0.36 ps
+     - 0.74 ps
+   * - Release 1.1, 880 MHz
+     - 0.16 ps
+     - 1.07 ps
+
+The figures of release 1.0 are from the layouts of the release run of commit
+f161f74 (run record *Top timing views and their read-back*, section
+Stand-alone constraints), and those of release 1.1 from the build of its
+release run at commit e263b0d (same run record, section Release 1.1, sessions
+of one corner). Each is the largest over the slow and fast corners, read one
+corner a session. The ``shift`` constraints were not read one corner a
+session.

@@ -361,9 +361,10 @@ corner, after which a fast-corner path reported in full matched the session
 of that corner alone stage by stage. Second, the procedure picks one register for all the corners of
 its session, the one whose largest distance from the mean over those corners
 is least. The sign-off runs read the constraints one corner a session, where
-it picks the register nearest that corner's mean. The project's ``func``
-constraints of the 850 MHz levels were read once more in a session of the
-slow corner alone and one of the fast corner alone (by hand, with
+it picks the register nearest that corner's mean. On the layouts of
+release 1.0, the project's ``func`` constraints of the 850 MHz levels were
+read once more in a session of the slow corner alone and one of the fast
+corner alone (by hand, with
 ``flow/common/handoff_sdc.tcl`` and one corner in ``HANDOFF_CORNERS``), and
 their port paths compared one by one with those of the stand-alone
 constraints:
@@ -397,8 +398,9 @@ corner is 47.92 ps under the stand-alone constraints and 49.21 ps in the
 session of the slow corner alone, output setup 107.95 ps and 106.81 ps. The
 stand-alone constraints therefore give what a session of all three corners
 gives with the project's constraints, which is not exactly what the sign-off
-runs see. The 880 MHz levels and the ``shift`` mode were not read one corner
-a session.
+runs see. On those layouts the 880 MHz levels and the ``shift`` mode were
+not read one corner a session. The figures of release 1.1's layouts are given
+under Release 1.1, sessions of one corner.
 
 
 Checks and what was not checked
@@ -508,3 +510,115 @@ constraints at all three corners: 2,004 paths of the slice in ``func`` and
 are ``u_ctx_ctrl.g_result[0].u_fifo.g_slot[1].entry[11]$_DFF_P_/CLK`` for
 ``clk`` in ``func`` and ``u_ahb_slave.bridge_index[0]$_DFFE_PP_/CLK`` for
 ``hclk``. The folder check passed on 48 files in the two revisions.
+
+Release 1.1, sessions of one corner
+-----------------------------------
+
+The sessions of one corner were run again on the layouts of release 1.1 (the
+release run's build of commit e263b0d), for the ``func`` constraints of both
+levels at 850 MHz and 880 MHz. Each is the session of
+``flow/common/handoff.mk`` with one corner in ``HANDOFF_CORNERS``, run in a
+checkout of e263b0d over that build. ``HANDOFF_OUT`` makes the session log
+the registers that the procedure picked:
+
+.. code-block:: sh
+
+   make --eval 'one-corner: ; $(call handoff_session,$(REVISION),$(LEVEL)) \
+     HANDOFF_SDC=$(handoff_constraints_$(REVISION))/$(LEVEL)_func.sdc HANDOFF_OUT=$(OUT).sdc \
+     HANDOFF_REPORT=$(OUT).txt $(HANDOFF_SDC_RUN) > $(OUT).log' \
+     one-corner REVISION=880 LEVEL=lde_slice HANDOFF_SDC_CORNERS=slow OUT=880_lde_slice_slow
+   python3 scripts/compare_corner_session.py --name "880 lde_slice func" --corner slow \
+     --alone build/views/880/sdc/lde_slice_func_handoff.txt --session 880_lde_slice_slow.txt
+
+The comparison script is newer than that commit and was run from a later
+checkout on the same reports. ``scripts/compare_corner_session.py`` matches
+every port path of the corner in the session's report with the same path in
+the report of the stand-alone constraints from the release run, and gives the
+slack differences by clock and check. It fails when a path is in one report only, a line is not
+understood, the corner has no paths or a report is missing. Each of these was
+seen to fail on a copy of a session's report with the two ``ack_data[10]``
+paths removed, with one line cut short, with the corner set to one that the
+report lacks, and with no report:
+
+.. code-block:: text
+
+   FAIL 850 lde_top func: only in the stand-alone report: fast max input clk ack_data[10] u_ctx_ctrl.ack_q_conn[10]$_DFF_P_/D
+   FAIL 850 lde_top func: only in the stand-alone report: fast min input clk ack_data[10] u_ctx_ctrl.ack_q_conn[10]$_DFF_P_/D
+   FAIL 850 lde_top func: 2 paths are not in both reports
+
+The stand-alone constraints were also read in sessions of one corner, and
+every path agreed exactly with their three-corner report, so each difference
+below comes from the picked register alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func``
+     - Picked at the slow corner alone
+     - Picked at the fast corner alone
+     - Paths a corner
+     - Largest difference
+   * - 850 ``lde_slice``, ``clk``
+     - ``u_queue.g_entry[3].u_entry.q[27]$_DFF_P_/CLK``
+     - ``g_bank[1].u_bank.h_stamps[97]$_DFF_P_/CLK``
+     - 668
+     - 0.21 ps slow (input hold, ``now[0]``), 0.36 ps fast (input hold, ``op_base[14]``)
+   * - 850 ``lde_top``, ``clk``
+     - ``u_ctx_ctrl.g_result[0].u_fifo.g_slot[1].entry[4]$_DFF_P_/CLK``
+     - ``u_mac_pipe.mac_stage2_data[364]$_DFF_P_/CLK``
+     - 2,958
+     - 0.68 ps slow (input setup, ``mac_in_data[269]``), 0.74 ps fast (input hold, ``ack_data[10]``)
+   * - 850 ``lde_top``, ``hclk``
+     - ``u_ahb_slave.u_busy_sync.q$_DFF_P_/CLK``
+     - ``u_ahb_slave.bridge_wdata[10]$_DFFE_PP_/CLK``
+     - 127
+     - 0.07 ps slow (input hold, ``ahb_haddr[7]``), 0.10 ps fast (output setup, ``ahb_hrdata[12]``)
+   * - 880 ``lde_slice``, ``clk``
+     - ``g_bank[1].u_bank.h_stamps[53]$_DFF_P_/CLK``
+     - ``u_pick.kill_q[47]$_DFF_P_/CLK``
+     - 668
+     - 0.13 ps slow (input setup, ``op_echo[13]``), 0.16 ps fast (input hold, ``now[12]``)
+   * - 880 ``lde_top``, ``clk``
+     - ``u_ctx_ctrl.g_entry[9].word[59]$_DFF_P_/CLK``
+     - ``u_mac_pipe.mac_stage2_data[364]$_DFF_P_/CLK``
+     - 2,958
+     - 1.07 ps slow (input hold, ``ack_data[33]``), 0.74 ps fast (input hold, ``ack_data[0]``)
+   * - 880 ``lde_top``, ``hclk``
+     - ``u_ahb_slave.u_busy_sync.q$_DFF_P_/CLK``
+     - ``u_ahb_slave.bridge_wdata[10]$_DFFE_PP_/CLK``
+     - 127
+     - 0.07 ps slow (input hold, ``ahb_haddr[7]``), 0.10 ps fast (output setup, ``ahb_hrdata[12]``)
+
+The top's 3,087 paths a corner are 2,958 of ``clk``, 127 of ``hclk`` and two
+of the resets with no clock, which did not move. The slice's figures and
+registers are those measured on release 1.0's layouts. At the top, ``hclk``
+now also resolves to another register at each corner. Every path of one
+clock and check moves by the same amount to within 0.5 fs, so the port
+named is only the first that the script lists at the largest figure. Only 16
+input setup paths of ``clk`` (``rst_n`` and ``time_gray``) and one of
+``hclk`` (``hresetn``) did not move. The worst port slacks of the top that moved
+most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst port slack (ps)
+     - Stand-alone
+     - Slow corner alone
+   * - 850 ``lde_top`` input setup, ``clk``
+     - 71.8058
+     - 72.4826
+   * - 850 ``lde_top`` output setup, ``clk``
+     - 131.9937
+     - 131.3170
+   * - 880 ``lde_top`` input hold, ``clk``
+     - 58.6873
+     - 57.6184
+   * - 880 ``lde_top`` output hold, ``clk``
+     - 125.3148
+     - 126.3837
+
+The largest difference on release 1.1's layouts is 1.07 ps at the 880 MHz
+top, against 1.29 ps on release 1.0's 850 MHz top. The sixteen sessions took
+11 minutes, two at a time at two threads each. The ``shift`` mode and the
+typical corner were not read one corner a session.

@@ -112,9 +112,10 @@ skew, power and IR figure here) are estimates.
   mean-arrival helper picks over the slow, fast and typical corners together.
   The sign-off runs read the project's constraints one corner a session, where
   the helper picks another register for `clk` at each corner, so their port
-  slacks differ from the hand-off constraints' by up to 1.3 ps at the top
-  (850 MHz `func` on the layout of release 1.0, `runs/top_views.rst`; not
-  measured again on release 1.1's top). In a session of all three corners,
+  slacks differ from the hand-off constraints' by up to 1.07 ps at the top
+  and 0.36 ps in the slice (`func` on release 1.1's layouts, largest at the
+  880 MHz top, `runs/top_views.rst`, section Release 1.1, sessions of one
+  corner). In a session of all three corners,
   the project's constraints and the hand-off ones give exactly the same port
   slacks.
 - The slice's Liberty views carry the 5% derate and the top applies it again

@@ -1,0 +1,103 @@
+// context macro with free read data
+module fakeram7_2048x39 (
+  output logic [38:0] rd_out,
+  input  logic [10:0] addr_in,
+  input  logic we_in,
+  input  logic [38:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  (* anyseq *) logic [38:0] data;
+
+  assign rd_out = data;
+
+endmodule
+
+// slice with free outputs, its input contract watching the ports
+module lde_slice
+  import lde_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic scan_en,
+  input  logic [7:0] scan_in,
+  output logic [7:0] scan_out,
+  input  logic [14:0] now,
+
+  input  logic snd_valid,
+  input  logic snd_bank,
+  input  logic [7:0] snd_addr,
+  input  logic [23:0] snd_psn,
+  input  logic snd_retx,
+  output logic [1:0] snd_credit,
+
+  input  logic op_valid,
+  input  logic [1:0] op_kind,
+  input  logic op_bank,
+  input  logic [7:0] op_addr,
+  input  logic [23:0] op_psn,
+  input  logic [23:0] op_base,
+  input  logic [14:0] op_echo,
+  input  logic [14:0] op_deadline,
+  input  logic [4:0] op_retry,
+  input  logic op_at_limit,
+  input  logic op_close_ok,
+
+  output logic res_valid,
+  output logic res_kind,
+  output logic res_bank,
+  output logic [7:0] res_addr,
+  output logic [23:0] res_base,
+  output logic res_moved,
+  output logic res_drop,
+  output logic res_newly,
+  output logic [14:0] res_sample,
+  output logic res_queued_base,
+  output logic res_close,
+
+  output logic snd_drop,
+  output logic snd_done,
+
+  output logic rq_valid,
+  output logic [4:0] rq_retry,
+  output logic [23:0] rq_psn,
+  output logic rq_bank,
+  output logic [7:0] rq_addr,
+  input  logic rq_ready
+);
+
+  (* anyseq *) logic [7:0] free_scan_out;
+  (* anyseq *) logic [1:0] free_credit;
+  (* anyseq *) logic [7:0] free_result;
+  (* anyseq *) logic [7:0] free_result_addr;
+  (* anyseq *) logic [23:0] free_result_base;
+  (* anyseq *) logic [14:0] free_result_sample;
+  (* anyseq *) logic [1:0] free_send;
+  (* anyseq *) logic [38:0] free_request;
+
+  assign scan_out = free_scan_out;
+
+  // a credit comes back only for a send that the slice holds
+  assign snd_credit = free_credit & {u_contract.outstanding[1] != 4'd0, u_contract.outstanding[0] != 4'd0};
+
+  assign {res_valid, res_kind, res_bank, res_moved, res_drop, res_newly, res_queued_base, res_close} = free_result;
+  assign res_addr = free_result_addr;
+  assign res_base = free_result_base;
+  assign res_sample = free_result_sample;
+  assign {snd_drop, snd_done} = free_send;
+  assign {rq_valid, rq_retry, rq_psn, rq_bank, rq_addr} = free_request;
+
+  lde_op_contract u_contract (
+    .clk(clk),
+    .rst_n(rst_n),
+    .op_valid(op_valid),
+    .op_kind(op_kind),
+    .op_bank(op_bank),
+    .snd_valid(snd_valid),
+    .snd_bank(snd_bank),
+    .snd_credit(snd_credit)
+  );
+
+endmodule

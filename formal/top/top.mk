@@ -1,0 +1,45 @@
+# unbounded proof that the top issues ops to every slice only within the slice's input contract, and the same
+# harness on a copy of the top without the open spacing, which must fail on the contract's open spacing
+# make formal-top | formal-top-proof | formal-top-nospace
+
+FORMAL_BUILD ?= build/formal
+FORMAL_TOP_DIR = $(FORMAL_BUILD)/top
+FORMAL_TOP_SBY = formal/top/top.sby
+FORMAL_TOP_FILES = $(FORMAL_TOP_SBY) $(wildcard formal/top/*.sv) rtl/lde_pkg.sv $(wildcard rtl/lib/*.sv) \
+                   rtl/slice/lde_op_contract.sv $(wildcard rtl/top/*.sv)
+
+# sby stops the proof after an hour and the failing job after ten minutes, and timeout stops a job that hangs
+# past that. One solver process a job.
+FORMAL_TOP_RUN = LDE_ROOT=$(CURDIR) timeout 4000 sby -f -j 1 -d $(FORMAL_TOP_DIR)/$(1) $(FORMAL_TOP_SBY) $(1) \
+                 > $(FORMAL_TOP_DIR)/$(1).log 2>&1; echo "sby exit $$?" >> $(FORMAL_TOP_DIR)/$(1).log
+
+.PHONY: formal-top formal-top-proof formal-top-nospace
+
+formal-top: formal-top-proof formal-top-nospace
+
+formal-top-proof: $(FORMAL_TOP_FILES)
+	mkdir -p $(FORMAL_TOP_DIR)
+	$(call FORMAL_TOP_RUN,proof)
+	grep -E 'summary: Elapsed clock time|DONE|sby exit' $(FORMAL_TOP_DIR)/proof.log
+	grep -qx 'sby exit 0' $(FORMAL_TOP_DIR)/proof.log
+	grep -q '^PASS' $(FORMAL_TOP_DIR)/proof/status
+
+# copy of the context controller with spaced_valid_next held at 0 and its own spacing assertions removed
+FORMAL_TOP_NOSPACE = $(FORMAL_TOP_DIR)/nospace_src/lde_ctx_ctrl.sv
+
+$(FORMAL_TOP_NOSPACE): rtl/top/lde_ctx_ctrl.sv formal/top/nospace.sed
+	mkdir -p $(@D)
+	sed -f formal/top/nospace.sed $< > $@.tmp
+	test $$(grep -c "spaced_valid_next = 1'b0;" $@.tmp) -eq 2
+	! grep -q 'assert' $@.tmp
+	mv $@.tmp $@
+
+# expected to fail, and on the contract's open spacing
+formal-top-nospace: $(FORMAL_TOP_FILES) $(FORMAL_TOP_NOSPACE)
+	mkdir -p $(FORMAL_TOP_DIR)
+	export LDE_NOSPACE=$(abspath $(dir $(FORMAL_TOP_NOSPACE))); $(call FORMAL_TOP_RUN,nospace)
+	grep -E 'summary: Elapsed clock time|failed assertion|DONE|sby exit' $(FORMAL_TOP_DIR)/nospace.log
+	grep -qx 'sby exit 0' $(FORMAL_TOP_DIR)/nospace.log
+	grep -q '^FAIL' $(FORMAL_TOP_DIR)/nospace/status
+	line=$$(grep -n 'last_open_bank == op_bank' rtl/slice/lde_op_contract.sv | cut -d: -f1); \
+	  grep -q "failed assertion .* at lde_op_contract.sv:$$line\." $(FORMAL_TOP_DIR)/nospace.log

@@ -1,6 +1,7 @@
 # unbounded proof that the top issues ops to every slice only within the slice's input contract, and the same
 # harness on a copy of the top without the open spacing, which must fail on the contract's open spacing
-# make formal-top | formal-top-proof | formal-top-nospace
+# make formal-top | formal-top-proof | formal-top-proof_count | formal-top-proof_scan | formal-top-proof_open |
+# formal-top-nospace
 
 FORMAL_BUILD ?= build/formal
 FORMAL_TOP_DIR = $(FORMAL_BUILD)/top
@@ -13,16 +14,21 @@ FORMAL_TOP_FILES = $(FORMAL_TOP_SBY) $(wildcard formal/top/*.sv) rtl/lde_pkg.sv 
 FORMAL_TOP_RUN = LDE_ROOT=$(CURDIR) timeout 4000 sby -f -j 1 -d $(FORMAL_TOP_DIR)/$(1) $(FORMAL_TOP_SBY) $(1) \
                  > $(FORMAL_TOP_DIR)/$(1).log 2>&1; echo "sby exit $$?" >> $(FORMAL_TOP_DIR)/$(1).log
 
-.PHONY: formal-top formal-top-proof formal-top-nospace
+# the contract's assertions in three groups, each with the links that make it inductive
+FORMAL_TOP_PROOFS = proof_count proof_scan proof_open
+
+.PHONY: formal-top formal-top-proof formal-top-nospace $(FORMAL_TOP_PROOFS:%=formal-top-%)
 
 formal-top: formal-top-proof formal-top-nospace
 
-formal-top-proof: $(FORMAL_TOP_FILES)
+formal-top-proof: $(FORMAL_TOP_PROOFS:%=formal-top-%)
+
+$(FORMAL_TOP_PROOFS:%=formal-top-%): formal-top-%: $(FORMAL_TOP_FILES)
 	mkdir -p $(FORMAL_TOP_DIR)
-	$(call FORMAL_TOP_RUN,proof)
-	grep -E 'summary: Elapsed clock time|DONE|sby exit' $(FORMAL_TOP_DIR)/proof.log
-	grep -qx 'sby exit 0' $(FORMAL_TOP_DIR)/proof.log
-	grep -q '^PASS' $(FORMAL_TOP_DIR)/proof/status
+	$(call FORMAL_TOP_RUN,$*)
+	grep -E 'summary: Elapsed clock time|DONE|sby exit' $(FORMAL_TOP_DIR)/$*.log
+	grep -qx 'sby exit 0' $(FORMAL_TOP_DIR)/$*.log
+	grep -q '^PASS' $(FORMAL_TOP_DIR)/$*/status
 
 # copy of the context controller with spaced_valid_next held at 0 and its own spacing assertions removed
 FORMAL_TOP_NOSPACE = $(FORMAL_TOP_DIR)/nospace_src/lde_ctx_ctrl.sv

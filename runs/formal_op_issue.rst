@@ -150,8 +150,10 @@ The failing input
 -----------------
 
 ``make formal-top-nospace`` writes a copy of ``lde_ctx_ctrl.sv`` in the build
-folder whose ``spaced_valid_next`` is held at 0 and whose own spacing
-assertions are removed, and runs the same harness on it without the links.
+folder with ``tests/cases/remove_open_spacing.py``, which holds
+``spaced_valid_next`` at 0 and removes the controller's own spacing
+assertions (the same copy that the testbench case ``tb-contract-case``
+uses), and runs the same harness on it without the links.
 Its counterexample must pass the 2,048 cycles of the context clearing, which
 pdr would have to unroll, so the job searches for it by ABC's random
 simulation (``sim3``) and replays it in Yosys' simulator. The make rule passes

@@ -1,5 +1,4 @@
-# unbounded proof that the top issues ops to every slice only within the slice's input contract, and the same
-# harness on a copy of the top without the open spacing, which must fail on the contract's open spacing
+# top against the slice's input contract
 # make formal-top | formal-top-proof | formal-top-proof_count | formal-top-proof_scan | formal-top-proof_open |
 # formal-top-nospace
 
@@ -30,13 +29,13 @@ $(FORMAL_TOP_PROOFS:%=formal-top-%): formal-top-%: $(FORMAL_TOP_FILES)
 	grep -qx 'sby exit 0' $(FORMAL_TOP_DIR)/$*.log
 	grep -q '^PASS' $(FORMAL_TOP_DIR)/$*/status
 
-# copy of the context controller with spaced_valid_next held at 0 and its own spacing assertions removed
+# copy of the context controller without the open spacing and its own spacing assertions
 FORMAL_TOP_NOSPACE = $(FORMAL_TOP_DIR)/nospace_src/lde_ctx_ctrl.sv
 
-$(FORMAL_TOP_NOSPACE): rtl/top/lde_ctx_ctrl.sv formal/top/nospace.sed
+$(FORMAL_TOP_NOSPACE): rtl/top/lde_ctx_ctrl.sv tests/cases/remove_open_spacing.py
 	mkdir -p $(@D)
-	sed -f formal/top/nospace.sed $< > $@.tmp
-	test $$(grep -c "spaced_valid_next = 1'b0;" $@.tmp) -eq 2
+	cp $< $@.tmp
+	python3 tests/cases/remove_open_spacing.py $@.tmp
 	! grep -q 'assert' $@.tmp
 	mv $@.tmp $@
 

@@ -1,5 +1,5 @@
 # testbench runs in Verilator and in Poppy
-# make -f tools/sim.mk tb-verilator | tb-poppy | tb-faults | tb-contract-case | tb-verilator-RUN | tb-poppy-RUN | xsim | xsim-cases
+# make -f tools/sim.mk tb-verilator | tb-poppy | tb-faults | tb-contract-case | tb-links | tb-verilator-RUN | tb-poppy-RUN | xsim | xsim-cases
 
 ifndef TB_ROOT
 TB_ROOT := $(patsubst %/tools/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -132,6 +132,30 @@ tb-contract-case: $(TB_CONTRACT_BIN)
 	  if grep -m1 'lde_op_contract.sv:[0-9]*: Assertion failed' $$log; then \
 	    echo "CAUGHT open spacing removed: $$(grep -m1 -o 'lde_op_contract.sv:[0-9]*' $$log)"; \
 	  else echo "MISSED open spacing removed: $$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1)"; exit 1; fi
+
+# every run again with the proofs' link assertions bound into the design, which tie registers of the top to
+# those of the slices' contract monitors and so cannot stand in one RTL module
+TB_LINK_FILES := $(wildcard $(TB_ROOT)/formal/top/links_*.sv)
+TB_LINK_DIR := $(TB_BUILD)/links
+TB_LINK_BIN := $(TB_LINK_DIR)/V$(TB_TOP)
+
+$(TB_LINK_BIN): $(TB_RTL) $(TB_CELLS) $(TB_FILES) $(TB_LINK_FILES)
+	test -n "$(TB_LINK_FILES)"
+	mkdir -p $(TB_LINK_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_THREADS) \
+	  --top-module $(TB_TOP) -Mdir $(TB_LINK_DIR) $(TB_RTL) $(TB_CELLS) $(TB_LINK_FILES) $(TB_FILES) \
+	  > $(TB_BUILD)/links_build.log 2>&1 || (tail -30 $(TB_BUILD)/links_build.log; exit 1)
+
+.PHONY: tb-links
+
+tb-links: $(TB_LINK_BIN)
+	@mkdir -p $(TB_BUILD)/logs; fails=0; for run in $(TB_RUNS); do \
+	  log=$(TB_BUILD)/logs/links_$$run.log; \
+	  (cd $(TB_ROOT) && $(TB_LINK_BIN) +test=$$run +period_ns=$(TB_PERIOD_NS) > $$log 2>&1); \
+	  last=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "PASS $$run with the link assertions"; \
+	  else echo "FAIL $$run with the link assertions: $$last"; fails=$$((fails+1)); fi; \
+	done; test $$fails -eq 0
 
 # four-state reset check in poppy: no valid, ready, hreadyout or hresp output unknown once the resets
 # are released, with unknown data on every idle input

@@ -181,5 +181,8 @@ Not covered
 
 The slice side (the op queue bound under this contract) is not part of this
 run. Later resets, the AHB clock at its own rate and test mode were not
-explored. The links were checked by these proofs only, since they are not RTL
-assertions the testbench does not run them.
+explored. The links are not RTL assertions, because each ties registers of
+the top to those of a slice's contract monitor, and the sign-off's
+testbench runs may not reach inside the design. ``make -f tools/sim.mk
+tb-links`` builds the testbench with the three link files bound into the
+design and runs all twelve runs, which pass (commit 773ae04).

@@ -5,13 +5,14 @@
 FORMAL_BUILD ?= build/formal
 FORMAL_SLICE_DIR = $(FORMAL_BUILD)/slice
 FORMAL_SLICE_SBY = formal/slice/slice.sby
-FORMAL_SLICE_TIMEOUT ?= 3600
+FORMAL_SLICE_TIMEOUT ?= 3900
 FORMAL_SLICE_FILES = $(FORMAL_SLICE_SBY) $(wildcard formal/slice/*.sv) $(wildcard formal/stubs/*) rtl/lde_pkg.sv \
                      $(wildcard rtl/slice/*.sv)
 
-# sby -j 1 runs one solver process, and abc pdr and yices are single-threaded
-FORMAL_SLICE_RUN = LDE_ROOT=$(CURDIR) LDE_SLICE_BUILD=$(abspath $(FORMAL_SLICE_DIR)) timeout $$(( $(FORMAL_SLICE_TIMEOUT) + 300 )) \
-                   sby -f -j 1 --timeout $(FORMAL_SLICE_TIMEOUT) -d $(FORMAL_SLICE_DIR)/$(1) $(FORMAL_SLICE_SBY) $(1) \
+# sby -j 1 runs one solver process, and abc pdr and yices are single-threaded. The job file limits each job to
+# 3,600 s, and the outer limit stops a process that hangs.
+FORMAL_SLICE_RUN = LDE_ROOT=$(CURDIR) LDE_SLICE_BUILD=$(abspath $(FORMAL_SLICE_DIR)) timeout $(FORMAL_SLICE_TIMEOUT) \
+                   sby -f -j 1 -d $(FORMAL_SLICE_DIR)/$(1) $(FORMAL_SLICE_SBY) $(1) \
                    > $(FORMAL_SLICE_DIR)/$(1).log 2>&1; echo "sby exit $$?" >> $(FORMAL_SLICE_DIR)/$(1).log
 
 FORMAL_SLICE_PROOFS = lemma queue

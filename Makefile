@@ -10,7 +10,9 @@ include flow/common/own_checks.mk
 include tools/eco.mk
 include tools/views.mk
 include flow/common/handoff.mk
+include formal/formal.mk
 
+# the proofs of the op issue and the op queues are in formal/formal.mk (make formal)
 .PHONY: check model signoff release views views-cases reference-model lock-bench-slice lock-bench-top mutants-slice mutants-top clean
 
 # the checks that every landing must pass

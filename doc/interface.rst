@@ -850,3 +850,47 @@ resource at the ports. Where no order is given, it is free.
      - the read returns the newest copy at its service cycle, order free
    * - two register accesses
      - served in AHB order, one at a time
+
+
+Slice op port
+=============
+
+The slices are hardened blocks, and a chip that places them under another top
+must drive their op and send ports as ``lde_top`` does. A stamp bank (one of
+the slice's two, ``op_bank`` and ``snd_bank``) has an op queue of four entries
+without back-pressure and a send queue of eight entries returned by credits,
+so the slice accepts only the sequences below.
+
+The top drives ops on a frame of four ``clk`` cycles, counted from the first
+cycle after the core reset, and registers them, so an op reaches the slice
+port one cycle after the frame cycle in which it left. The phase in the table
+is that frame cycle. Every slice takes the core reset on ``rst_n`` in the same
+cycle as the top's frame counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Phase
+     - ``op_kind``
+     - Rule
+   * - 0 or 1
+     - open
+     - At most one open in a frame into the slice. A bank that took an open
+       takes none in the next frame, so at most one open in two frames.
+   * - 2
+     - ack
+     - At most one in a frame, by the phase.
+   * - 3
+     - scan
+     - A bank takes at most one scan in eight frames, because the top scans
+       one connection a frame in connection order.
+   * - any
+     - none (sends)
+     - At most eight sends of a bank without a credit back on
+       ``snd_credit`` for that bank. A send may come in any cycle.
+
+No op comes in the first 2,048 cycles after the core reset, while the top
+clears its context memories. The slice clears its own in 256 cycles. It
+checks these rules at its ports with assertions that the testbench runs and
+synthesis leaves out (module ``lde_op_contract``).

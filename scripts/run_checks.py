@@ -33,6 +33,10 @@ GROUPS = {
     "top mutants": [
         ("top mutants", ["make", "mutants-top"]),
     ],
+    "contract": [
+        ("slice contract case", ["make", "tb-contract-case"]),
+        ("top proof of the slice contract", ["make", "formal-top"]),
+    ],
 }
 
 

@@ -7,10 +7,15 @@ module lde_op_contract
   input  logic op_valid,
   input  logic [1:0] op_kind,
   input  logic op_bank,
+  input  logic [ADDR_W-1:0] op_addr,
 
   input  logic snd_valid,
   input  logic snd_bank,
-  input  logic [1:0] snd_credit
+  input  logic [1:0] snd_credit,
+
+  input  logic res_valid,
+  input  logic res_bank,
+  input  logic [ADDR_W-1:0] res_addr
 );
 
   // Only assertions read these registers, so synthesis removes them. The phase is the top's frame cycle in which
@@ -88,6 +93,80 @@ module lde_op_contract
       assert (!(op_valid && op_kind == OP_OPEN && last_open_valid && last_open_bank == op_bank));
       assert (!((op_to & {scan_age[1] != 4'd8, scan_age[0] != 4'd8}) != 2'b00 && op_kind == OP_SCAN));
       assert (!((snd_to & {outstanding[1] == 4'(SEND_DEPTH), outstanding[0] == 4'(SEND_DEPTH)}) != 2'b00));
+    end
+  end
+
+  // Acks and scans of each bank whose result has not left the slice, oldest first. The top opens a connection only
+  // once the results of its acks and scans are back, so an open never meets an op of its own connection in a bank.
+  localparam int PENDING = 16;
+
+  logic [1:0][4:0] pending_count;
+  logic [1:0][PENDING-1:0][ADDR_W-1:0] pending_addr;
+  logic [1:0] result_to;
+  logic [1:0] open_meets;
+
+  assign result_to = res_valid ? (res_bank ? 2'b10 : 2'b01) : 2'b00;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      open_meets[b] = 1'b0;
+      for (int i = 0; i < PENDING; i++) begin
+        if (5'(i) < pending_count[b] && pending_addr[b][i] == op_addr) begin
+          open_meets[b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // a full list drops the new op, which only weakens the check
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_count <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        logic pop;
+        logic push;
+        logic [4:0] kept;
+        pop = result_to[b] && pending_count[b] != 5'd0;
+        kept = pending_count[b] - 5'(pop);
+        push = op_to[b] && op_kind != OP_OPEN && kept != 5'(PENDING);
+        for (int i = 0; i < PENDING; i++) begin
+          if (push && 5'(i) == kept) begin
+            pending_addr[b][i] <= op_addr;
+          end else if (pop && i < PENDING - 1) begin
+            pending_addr[b][i] <= pending_addr[b][i + 1];
+          end
+        end
+        pending_count[b] <= kept + 5'(push);
+      end
+    end
+  end
+
+  // The top scans one connection a frame in connection order, so a slice takes the scans of a bank-0 and a bank-1
+  // connection of one address in consecutive frames and then none for six frames.
+  logic [3:0] scan_gap;
+  logic last_scan_bank;
+  logic [ADDR_W-1:0] last_scan_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_gap <= 4'd8;
+    end else if (phase == 2'd3) begin
+      if (op_valid && op_kind == OP_SCAN) begin
+        scan_gap <= 4'd1;
+        last_scan_bank <= op_bank;
+        last_scan_addr <= op_addr;
+      end else if (scan_gap != 4'd8) begin
+        scan_gap <= scan_gap + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(op_valid && op_kind == OP_OPEN && open_meets[op_bank]));
+      assert (!(op_valid && op_kind == OP_SCAN && scan_gap < 4'd7
+                && !(scan_gap == 4'd1 && !last_scan_bank && op_bank && last_scan_addr == op_addr)));
     end
   end
 

@@ -507,9 +507,13 @@ module lde_slice
     .op_valid(op_valid),
     .op_kind(op_kind),
     .op_bank(op_bank),
+    .op_addr(op_addr),
     .snd_valid(snd_valid),
     .snd_bank(snd_bank),
-    .snd_credit(snd_credit)
+    .snd_credit(snd_credit),
+    .res_valid(res_valid),
+    .res_bank(res_bank),
+    .res_addr(res_addr)
   );
 
 endmodule

@@ -877,14 +877,18 @@ cycle as the top's frame counter.
    * - 0 or 1
      - open
      - At most one open in a frame into the slice. A bank that took an open
-       takes none in the next frame, so at most one open in two frames.
+       takes none in the next frame, so at most one open in two frames. An
+       open of a connection comes only after the slice has returned the
+       result of every earlier ack and scan of that connection.
    * - 2
      - ack
      - At most one in a frame, by the phase.
    * - 3
      - scan
-     - A bank takes at most one scan in eight frames, because the top scans
-       one connection a frame in connection order.
+     - The top scans one connection a frame in connection order. A slice
+       therefore takes scans in two consecutive frames only as a bank-0 and
+       then a bank-1 scan of one address, and otherwise at least seven frames
+       apart, and a bank at most one scan in eight frames.
    * - any
      - none (sends)
      - At most eight sends of a bank without a credit back on

@@ -71,7 +71,6 @@ module lde_slice
   (* anyseq *) logic [7:0] free_scan_out;
   (* anyseq *) logic [1:0] free_credit;
   (* anyseq *) logic [7:0] free_result;
-  (* anyseq *) logic [7:0] free_result_addr;
   (* anyseq *) logic [23:0] free_result_base;
   (* anyseq *) logic [14:0] free_result_sample;
   (* anyseq *) logic [1:0] free_send;
@@ -82,8 +81,15 @@ module lde_slice
   // a credit comes back only for a send that the slice holds
   assign snd_credit = free_credit & {u_contract.outstanding[1] != 4'd0, u_contract.outstanding[0] != 4'd0};
 
-  assign {res_valid, res_kind, res_bank, res_moved, res_drop, res_newly, res_queued_base, res_close} = free_result;
-  assign res_addr = free_result_addr;
+  // A result of a bank comes only while the monitor holds an ack or scan of that bank, and carries the address of
+  // the oldest, since a bank returns its results in op order. It can come in any later cycle.
+  logic result_bank;
+
+  assign result_bank = free_result[5];
+  assign res_valid = free_result[7] && u_contract.pending_count[result_bank] != 5'd0;
+  assign res_bank = result_bank;
+  assign res_addr = u_contract.pending_addr[result_bank][0];
+  assign {res_kind, res_moved, res_drop, res_newly, res_queued_base, res_close} = {free_result[6], free_result[4:0]};
   assign res_base = free_result_base;
   assign res_sample = free_result_sample;
   assign {snd_drop, snd_done} = free_send;
@@ -95,9 +101,13 @@ module lde_slice
     .op_valid(op_valid),
     .op_kind(op_kind),
     .op_bank(op_bank),
+    .op_addr(op_addr),
     .snd_valid(snd_valid),
     .snd_bank(snd_bank),
-    .snd_credit(snd_credit)
+    .snd_credit(snd_credit),
+    .res_valid(res_valid),
+    .res_bank(res_bank),
+    .res_addr(res_addr)
   );
 
 endmodule

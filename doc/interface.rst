@@ -885,10 +885,10 @@ cycle as the top's frame counter.
      - At most one in a frame, by the phase.
    * - 3
      - scan
-     - The top scans one connection a frame in connection order. A slice
-       therefore takes scans in two consecutive frames only as a bank-0 and
-       then a bank-1 scan of one address, and otherwise at least seven frames
-       apart, and a bank at most one scan in eight frames.
+     - The top scans one connection a frame in connection order while
+       scanning is enabled. Two scans into a slice less than seven frames
+       apart are therefore a bank-0 and then a bank-1 scan of one address,
+       and a bank takes at most one scan in eight frames.
    * - any
      - none (sends)
      - At most eight sends of a bank without a credit back on

@@ -142,8 +142,8 @@ module lde_op_contract
     end
   end
 
-  // The top scans one connection a frame in connection order, so a slice takes the scans of a bank-0 and a bank-1
-  // connection of one address in consecutive frames and then none for six frames.
+  // The top's scan pointer steps one connection a frame in connection order while scanning is enabled, so two scans
+  // into a slice less than seven frames apart are a bank-0 and then a bank-1 scan of one address.
   logic [3:0] scan_gap;
   logic last_scan_bank;
   logic [ADDR_W-1:0] last_scan_addr;
@@ -166,7 +166,7 @@ module lde_op_contract
     if (rst_n && reset_seen) begin
       assert (!(op_valid && op_kind == OP_OPEN && open_meets[op_bank]));
       assert (!(op_valid && op_kind == OP_SCAN && scan_gap < 4'd7
-                && !(scan_gap == 4'd1 && !last_scan_bank && op_bank && last_scan_addr == op_addr)));
+                && !(!last_scan_bank && op_bank && last_scan_addr == op_addr)));
     end
   end
 

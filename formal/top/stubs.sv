@@ -82,11 +82,76 @@ module lde_slice
   assign snd_credit = free_credit & {u_contract.outstanding[1] != 4'd0, u_contract.outstanding[0] != 4'd0};
 
   // A result of a bank comes only while the monitor holds an ack or scan of that bank, and carries the address of
-  // the oldest, since a bank returns its results in op order. It can come in any later cycle.
+  // the oldest, since a bank returns its results in op order. It can come in any later cycle up to LATENCY cycles
+  // after the op reached the port, where it is forced. The slice must return its results within this bound, which
+  // its own proof does not yet show.
+  localparam int LATENCY = 16;
+
+  logic [4:0] cycle;
+  logic [1:0][15:0][4:0] arrival;
+  logic [1:0] due;
   logic result_bank;
 
-  assign result_bank = free_result[5];
-  assign res_valid = free_result[7] && u_contract.pending_count[result_bank] != 5'd0;
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 5'd1;
+  end
+
+  // arrival cycle of each op in the monitor's lists
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      logic pop;
+      logic push;
+      logic [4:0] kept;
+      pop = res_valid && res_bank == 1'(b) && u_contract.pending_count[b] != 5'd0;
+      kept = u_contract.pending_count[b] - 5'(pop);
+      push = op_valid && op_bank == 1'(b) && op_kind != OP_OPEN && kept != 5'd16;
+      for (int i = 0; i < 16; i++) begin
+        if (push && 5'(i) == kept) begin
+          arrival[b][i] <= cycle;
+        end else if (pop && i < 15) begin
+          arrival[b][i] <= arrival[b][i + 1];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      due[b] = u_contract.pending_count[b] != 5'd0 && cycle - arrival[b][0] >= 5'(LATENCY);
+    end
+  end
+
+  // Each held op has waited 1 to LATENCY cycles, the oldest longest, and reached the port in the frame cycle of
+  // an ack or a scan, so a bank holds at most two ops for every frame of the bound.
+  logic [1:0][15:0][4:0] age;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        age[b][i] = cycle - arrival[b][i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && u_contract.reset_seen) begin
+      for (int b = 0; b < 2; b++) begin
+        assert (u_contract.pending_count[b] <= 5'(2 * ((LATENCY + 3) / 4)));
+        for (int i = 0; i < 16; i++) begin
+          if (5'(i) < u_contract.pending_count[b]) begin
+            assert (age[b][i] != 5'd0 && age[b][i] <= 5'(LATENCY));
+            assert (u_contract.phase - 2'(age[b][i]) == 2'd2 || u_contract.phase - 2'(age[b][i]) == 2'd3);
+          end
+        end
+        for (int i = 1; i < 16; i++) begin
+          assert (5'(i) >= u_contract.pending_count[b] || age[b][i] < age[b][i - 1]);
+        end
+      end
+    end
+  end
+
+  assign result_bank = due[0] ? 1'b0 : due[1] ? 1'b1 : free_result[5];
+  assign res_valid = (free_result[7] || due != 2'b00) && u_contract.pending_count[result_bank] != 5'd0;
   assign res_bank = result_bank;
   assign res_addr = u_contract.pending_addr[result_bank][0];
   assign {res_kind, res_moved, res_drop, res_newly, res_queued_base, res_close} = {free_result[6], free_result[4:0]};

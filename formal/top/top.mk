@@ -15,6 +15,9 @@ FORMAL_TOP_RUN = LDE_ROOT=$(CURDIR) timeout 4000 sby -f -j 1 -d $(FORMAL_TOP_DIR
 # the contract's assertions in three groups, each with the links that make it inductive
 FORMAL_TOP_PROOFS = proof_count proof_scan proof_open
 
+# an open after the results of its connection, not yet decided by pdr, so left out of formal-top
+FORMAL_TOP_OPEN_PROOFS = proof_flight
+
 # copies of the context controller with a fault, each of which must fail on the contract assertion that holds the
 # text of its FAULT_LINE
 FORMAL_TOP_FAULTS = nospace nobusy scanby2
@@ -23,7 +26,7 @@ nobusy_FAULT_LINE = open_meets[op_bank]
 scanby2_FAULT_LINE = op_kind == OP_SCAN && scan_gap
 
 .PHONY: formal-top formal-top-proof formal-top-faults $(FORMAL_TOP_PROOFS:%=formal-top-%) \
-        $(FORMAL_TOP_FAULTS:%=formal-top-%)
+        $(FORMAL_TOP_OPEN_PROOFS:%=formal-top-%) $(FORMAL_TOP_FAULTS:%=formal-top-%)
 
 formal-top: formal-top-proof formal-top-faults
 
@@ -31,7 +34,7 @@ formal-top-proof: $(FORMAL_TOP_PROOFS:%=formal-top-%)
 
 formal-top-faults: $(FORMAL_TOP_FAULTS:%=formal-top-%)
 
-$(FORMAL_TOP_PROOFS:%=formal-top-%): formal-top-%: $(FORMAL_TOP_FILES)
+$(FORMAL_TOP_PROOFS:%=formal-top-%) $(FORMAL_TOP_OPEN_PROOFS:%=formal-top-%): formal-top-%: $(FORMAL_TOP_FILES)
 	mkdir -p $(FORMAL_TOP_DIR)
 	$(call FORMAL_TOP_RUN,$*)
 	grep -E 'summary: Elapsed clock time|DONE|sby exit' $(FORMAL_TOP_DIR)/$*.log

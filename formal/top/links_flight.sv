@@ -30,6 +30,8 @@ module lde_flight_links
   input  logic [3:0][1:0][4:0] pending_count,
   input  logic [3:0][1:0][15:0][7:0] pending_addr,
   input  logic [3:0][1:0] fifo_valid,
+  input  logic [3:0] fifo_read,
+  input  logic [3:0] fifo_write,
   input  logic [9:0] fifo_entry [4][2],
   input  logic [7:0] fifo_addr [4][2],
   input  logic [3:0][1:0] fifo_bank,
@@ -124,6 +126,9 @@ module lde_flight_links
       assert (!s_valid || (ent_valid[s_idx] && ent_conn[s_idx] == s_conn));
       assert (!r_valid || (r_entry != 10'd0 && (r_entry & (r_entry - 10'd1)) == 10'd0));
       for (int s = 0; s < 4; s++) begin
+        assert (fifo_valid[s] == 2'b11 ? fifo_read[s] == fifo_write[s]
+                : fifo_valid[s] == 2'b00 ? fifo_read[s] == fifo_write[s]
+                : fifo_valid[s][fifo_read[s]] && fifo_read[s] != fifo_write[s]);
         assert (!op_held[s] || op_known[s]);
         for (int b = 0; b < 2; b++) begin
           assert (pending_count[s][b] < 5'd16);
@@ -169,6 +174,10 @@ bind lde_top lde_flight_links u_flight_links (
                  u_slice1.u_contract.pending_addr, u_slice0.u_contract.pending_addr}),
   .fifo_valid({u_ctx_ctrl.g_result[3].u_fifo.valid, u_ctx_ctrl.g_result[2].u_fifo.valid,
                u_ctx_ctrl.g_result[1].u_fifo.valid, u_ctx_ctrl.g_result[0].u_fifo.valid}),
+  .fifo_read({u_ctx_ctrl.g_result[3].u_fifo.read_ptr, u_ctx_ctrl.g_result[2].u_fifo.read_ptr,
+              u_ctx_ctrl.g_result[1].u_fifo.read_ptr, u_ctx_ctrl.g_result[0].u_fifo.read_ptr}),
+  .fifo_write({u_ctx_ctrl.g_result[3].u_fifo.write_ptr, u_ctx_ctrl.g_result[2].u_fifo.write_ptr,
+               u_ctx_ctrl.g_result[1].u_fifo.write_ptr, u_ctx_ctrl.g_result[0].u_fifo.write_ptr}),
   .fifo_entry('{u_ctx_ctrl.g_result[0].u_fifo.slot_entry, u_ctx_ctrl.g_result[1].u_fifo.slot_entry,
                 u_ctx_ctrl.g_result[2].u_fifo.slot_entry, u_ctx_ctrl.g_result[3].u_fifo.slot_entry}),
   .fifo_addr('{'{u_ctx_ctrl.g_result[0].u_fifo.slot[0].addr, u_ctx_ctrl.g_result[0].u_fifo.slot[1].addr},

@@ -8,8 +8,10 @@ The jobs in ``formal/slice/slice.sby`` read ``rtl/lde_pkg.sv`` and the slice's
 RTL (``rtl/slice/*.sv``) with ``read_slang`` at full size, and bind the
 checker ``formal/slice/lde_slice_formal.sv`` to the slice, its stamp banks and
 their stamp pipelines. The contract module's assertions (``u_contract``) are
-turned into assumptions, and every other assertion stays an assertion. Two
-stubs in ``formal/stubs`` replace parts of the slice:
+turned into assumptions, and every other assertion stays an assertion. The
+contract includes the rules that an open never reaches a bank while an ack or
+scan of its connection has no result yet, and the order of scans into a
+slice. Two stubs in ``formal/stubs`` replace parts of the slice:
 
 .. list-table::
    :header-rows: 1
@@ -19,163 +21,241 @@ stubs in ``formal/stubs`` replace parts of the slice:
      - Effect
    * - ``fakeram_256x128``
      - the RAM macro of the four bank RAMs
-     - read data free in every cycle, which only widens what is proven
+     - read data free in every cycle (a ``$anyseq`` cell, since the stub is
+       read with ``read_verilog -formal``), which only widens what is proven
    * - ``lde_gate_reg``
      - the gated register (``rtl/slice/lde_gate_reg.sv``)
      - a register with a load enable, which takes the values the clock gate's
        latch gives and keeps the model on one clock
 
 The checker assumes ``rst_n`` low in the first cycle, then free until it
-rises, then high for good, and ``scan_en`` low. A reset in mid-run returns
-every register that has a reset to its reset value, and registers without a
-reset are free at the start of every job, so the state after such a reset is
-one the proofs start from.
+rises, then high for good, and ``scan_en`` low. Registers without a reset are
+free at the start of every job. A reset later in a run returns every register
+that has a reset to its reset value, and the contract then allows no op for
+2,048 cycles, so the state after it is one that the proofs start from. No file of the model is read by
+``read_slang`` with an ``anyseq`` attribute, which every job checks with
+``select -assert-none a:anyseq``.
 
-Jobs
+Proof structure
+---------------
+
+The overflow proof cuts the address compares, and the order proof cuts the
+stall conditions, so each job assumes a fact that another job proves. Every
+such fact is a condition on one cycle. A fact that a job assumes in the cycle
+it checks either constrains only a cut signal, which the job can then choose
+freely, or bounds registers that earlier cycles set. The first cycle in which
+any of the facts failed would therefore be a counterexample of the job that
+proves it, so the jobs together prove every fact from reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Proves
+     - Assumes
+   * - ``lemma``
+     - no op at the slice's port while the reset register is low or the banks
+       clear their RAMs, and none in the banks' input while they clear
+     - the contract
+   * - ``order``
+     - each bank's acks and scans in flight, from the output register through
+       the result merge, the result register, the hole and merge stages and the
+       op queue back to the input register, oldest first, are exactly the
+       contract's pending list of that bank (``order_ok``), an open at the port
+       has no in-flight address of its bank (``port_clear``), and the result
+       order guarantee
+     - the contract without its start rule, ``lemma``, fill at most 2 and at
+       most 2 results in the merge (``queue``), an open never meets its
+       connection in the merge or hole stage (``opens``)
+   * - ``opens``
+     - no ack or scan ahead of an open in its bank has the open's address
+       (``open_clear``), so an open never waits on its own connection in the
+       merge or hole stage
+     - the contract without its start and pending rules, ``lemma``, the bounds
+       of ``queue`` and ``port_clear``
+   * - ``queue``
+     - every RTL assertion of the slice (op queue overflow, result merge, stamp
+       pipelines), fill at most 2 in each bank, at most 2 results in the merge,
+       no op candidate while ``init_busy`` and the checker's strengthening
+       assertions
+     - the contract without its start and pending rules, ``lemma`` and
+       ``opens``
+
+The result order guarantee is the assertion that the top's proof assumes:
+whenever ``res_valid`` is high at the slice's port, ``u_contract``'s pending
+count of ``res_bank`` is not zero and its oldest address is ``res_addr``.
+The same check runs in the testbench from ``formal/top/links_result.sv``,
+which binds it into ``lde_top`` for the four slices.
+
+Cuts
 ----
 
-The make fragment ``formal/slice/slice.mk`` runs each job with ``sby -f -j 1
--d $(FORMAL_BUILD)/slice/<job> formal/slice/slice.sby <job>`` (target
-``formal-slice-<job>``, all with ``formal-slice``). A proof passes only on
-PASS, and ``fill_below`` and ``no_spacing`` pass only on FAIL of their own
-assertion, so an undecided proof, a time-out or an error fails the target.
+Each cut replaces a signal by any value it could take, so the cut model holds
+every behaviour of the slice. A kept relation is an assumption that the RTL
+meets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Jobs
+     - Kept relation
+     - Why the cut only widens
+   * - the pick's refresh request into both banks (``refresh_valid``,
+       ``refresh_addr``, ``refresh_slot``, ``refresh_expect``,
+       ``refresh_value``)
+     - order, opens, queue, merge
+     - none
+     - every request the pick can make is one of the free values
+   * - ``newly`` of each bank
+     - order, opens, queue, merge
+     - set only for an ack in the hole stage
+     - the RTL's ``newly`` is ``h_ack`` and two data terms
+   * - ``update_ok``, ``req_hit`` and ``open_hit`` of each stamp pipeline
+     - order, opens, queue, merge
+     - a hit only on a valid buffer entry
+     - the RTL's hit is the entry's valid and an address compare
+   * - ``same_m`` and ``same_h`` of each bank
+     - order, queue, merge
+     - set only while the stage holds an op, and never for an open candidate
+       (proven by ``opens``)
+     - the RTL's compare is the stage's valid and an address compare
+   * - ``w_write`` and ``stamp_write_busy`` of each bank
+     - order, opens
+     - none
+     - they only hold an op back, and the order of ops in a bank does not
+       depend on when they issue
+
+The contract's start rule (no op in the first 2,048 cycles) is replaced in
+``order``, ``opens``, ``queue`` and ``merge`` by the ``lemma`` result, because
+pdr otherwise walks the 12-bit ``settle`` count one frame at a time. The RTL's
+own assertions are left out of ``order`` and ``opens``, whose stall cuts
+would break them, since ``queue`` proves them. The rule of
+the pending list is left out of ``opens``, ``queue`` and ``merge``, which
+only widens them, since ``port_clear`` and the compare relation carry what
+they need of it.
+
+Strengthening assertions in the checker: the seen-reset flags of the
+contract, the slice, both banks and both stamp pipelines agree, the
+contract's flag is set a cycle before the slice's while the reset register is
+low and no result is out, the reset assumption implies the reset register and
+flags, the pending list is empty while the reset register is low, a bank's
+send queue, its input register and its credit in flight hold at most the
+contract's count of outstanding sends (at most 8), a bank is empty while
+``init_busy``, its op queue's write pointer, count and count of queued opens
+agree with its entries, the result merge's write pointer agrees with its count,
+and a bank's result register carries its own bank number. They relate the
+contract to the slice or are the formal model's own, so they stay in the
+checker and no RTL file was changed.
+
+Jobs and results
+----------------
+
+``make -f formal/slice/slice.mk formal-slice FORMAL_BUILD=<folder>`` runs the
+jobs below with ``sby -f -j 1`` each. A proof passes only on PASS, a cover job
+only if every cover is reached, and ``fill_below`` only on a FAIL whose every
+failed assertion is the fill bound, so an undecided proof, a time-out or an
+error fails the target. The job file limits each job to 3,600 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Job
      - Method
-     - Checks
+     - Verdict
+     - Run time
    * - ``lemma``
      - abc pdr, from reset
-     - no op reaches a bank while it clears its RAMs (``init_busy``)
+     - PASS
+     - 743 s
+   * - ``order``
+     - k-induction (smtbmc, yices), depth 1, from reset
+     - PASS
+     - 36 s
+   * - ``opens``
+     - k-induction (smtbmc, yices), depth 1, from reset
+     - PASS
+     - 61 s
    * - ``queue``
-     - k-induction (smtbmc, yices), depth 40, from reset
-     - every RTL assertion of the slice, the op queue's fill (at most 3 in
-       each bank) and the strengthening assertions of the checker
+     - abc pdr, from reset
+     - PASS
+     - 492 s
    * - ``fill_below``
      - BMC (smtbmc, yices), depth 30, from the settled state
-     - fill at most 2, expected to fail
-   * - ``no_spacing``
-     - BMC (smtbmc, yices), depth 40, from the settled state
-     - every RTL assertion with the contract's open spacing of a stamp bank
-       removed, expected to fail on the op queue's overflow assertion
+     - FAIL as expected, on the fill bound of 1
+     - 22 s, step 12
    * - ``cover``
-     - cover (smtbmc, yices), depth 40, from the settled state
-     - fills 1 to 4 of each bank's op queue, the result merge's branch at
-       ``lde_slice.sv`` line 359 and ``second_push``
+     - cover (smtbmc, yices), depth 20, from the settled state
+     - PASS, fills 1 and 2 reached in both banks
+     - 33 s
 
 The settled state is the one that reset and 2,048 idle cycles reach: the banks
 have cleared their RAMs and the contract allows ops. The jobs that look for
 traces cut ``init_busy`` and the contract's ``settle`` count and assume the
-first low and ``settle[11]`` high. A trace from there is a trace from reset
-with 2,048 idle cycles in front, because the frame phase after 2,048 cycles
-is the phase at reset and only sends could happen in them. No op can come in
-the first 2,048 cycles, so a BMC or cover run from reset would need more than
-2,048 steps before its first op.
+first low and ``settle[11]`` high.
 
-Cuts of the proof
------------------
+The figures come from ``make -j3 -f formal/slice/slice.mk formal-slice`` on
+the files of commit 554a7a7 (the run started just before the commit), which
+passed in 12.5 minutes. Lines of its log:
 
-The full slice did not converge. With every assertion of the slice as an
-output, abc pdr left the op queue's overflow assertion open at frame 175
-after 133 s with 1,468 clauses in its top frame, and the cone of that
-assertion held 4,333 of the model's 4,345 latches: the retransmit pick, the
-stamp words, the bitmap words and the ops' PSNs all reach the op queue through
-the refresh requests and the ack's outcome. The ``queue`` job therefore cuts
-the following signals to free values. Each cut replaces a signal by any value
-it could take, so the cut model holds every behaviour of the slice.
+.. code-block:: text
 
-.. list-table::
-   :header-rows: 1
+   [order] DONE (PASS, rc=0)
+   [opens] DONE (PASS, rc=0)
+   [fill_below] summary:   failed assertion lde_slice._witness_.check_4282 at lde_slice_formal.sv:374.7-374.40 step 12
+   [cover] engine_0: ##   0:00:20  Reached cover statement in step 12 at lde_slice: lde_slice_formal.sv:383.9-383.41 (_witness_.check_4292)
+   [queue] DONE (PASS, rc=0)
+   [lemma] DONE (PASS, rc=0)
 
-   * - Signal
-     - Kept relation (assumed, true in the RTL)
-     - Why the cut only widens
-   * - the pick's refresh request into both banks (``refresh_valid``,
-       ``refresh_addr``, ``refresh_slot``, ``refresh_expect``,
-       ``refresh_value``)
-     - none
-     - every request the pick can make is one of the free values
-   * - ``newly`` of each bank
-     - set only for an ack in the hole stage (``h_ack``)
-     - the RTL's ``newly`` is ``h_ack`` and two data terms
-   * - ``same_m`` and ``same_h`` of each bank
-     - set only while the stage holds an op
-     - the RTL's compare is the stage's valid and an address compare
-   * - ``update_ok``, ``req_hit`` and ``open_hit`` of each stamp pipeline
-     - a hit only on a valid buffer entry
-     - the RTL's hit is the entry's valid and an address compare
+The cut models hold the expected free values, counted as ``$anyseq`` cells in
+each job's prepared model: 17 cutpoints in ``queue`` (five refresh signals and
+two of each cut bank signal), 21 in ``order`` and 17 in ``opens``, each with
+one more in the RAM stub.
 
-The contract's rule that no op comes in the first 2,048 cycles is replaced in
-``queue`` by the ``lemma`` job's result, which is proven with the full
-contract, because pdr otherwise walks the 12-bit ``settle`` count one frame at
-a time.
+The result order guarantee was seen to fail on a changed check: with the
+oldest address replaced by the second, a BMC of the order job's checker from
+the settled state fails at step 9, and the testbench with the same change in
+the link file stops in all twelve runs (the first at 2,571 ns of
+``workload``). With the real check all twelve runs of
+``make -f tools/sim.mk tb-links`` pass.
 
-Strengthening assertions in the checker (checked by ``queue`` with the rest):
-the seen-reset flags of the contract, the slice, both banks and both stamp
-pipelines agree, a bank's send queue, its input register and its credit in
-flight hold at most the contract's count of outstanding sends (at most 8), a
-bank is empty while ``init_busy``, and its op queue's write pointer, count and
-count of queued opens agree with its entries. They relate the contract to the
-slice or are the formal model's own, so they stay in the checker.
+Three more tasks are in the job file and outside ``formal-slice``, because
+none of them is decided (see below): ``merge``, ``merge_cover`` and
+``no_spacing``.
 
-Results
--------
-
-The figures below come from ``sby -f -d <folder> formal/slice/slice.sby
-<job>`` on the job files of commit 87db2a1 (the runs started from the same
-content before it was committed), and ``fill_below`` and ``no_spacing`` also
-from ``make -f formal/slice/slice.mk formal-slice-fill_below`` and
-``formal-slice-no_spacing`` after it, which passed on their expected FAIL.
+Against the earlier contract, which had neither the pending rule nor the scan
+order (run record of commit 7a9c018):
 
 .. list-table::
    :header-rows: 1
 
-   * - Job
-     - Verdict
-     - Run time
-   * - ``lemma``
-     - PASS
-     - 280 s
-   * - ``queue``
-     - undecided: the base case passes (no op can come within its 40 steps),
-       induction fails at depth 40 on the fill bound
-     - 223 s
-   * - ``fill_below``
-     - FAIL as expected, fill 3 at step 20
-     - 48 s (54 s through make)
+   * - Item
+     - Earlier contract
+     - Present contract
+   * - overflow assertion and fill bound
+     - undecided, k-induction failed at depth 40
+     - PASS (``queue``, pdr)
+   * - largest fill reached
+     - 3
+     - 2, and 3 unreachable
+   * - result order guarantee
+     - not checked
+     - PASS (``order``)
+   * - result merge covers
+     - reached at steps 18 and 26
+     - undecided
    * - ``no_spacing``
-     - FAIL as expected, on the overflow assertion at step 26
-     - 181 s (188 s through make)
-   * - ``cover``
-     - FAIL: fills 1 to 3 and both result merge covers reached, fill 4 and
-       the push into a full queue not reached within 40 steps
-     - 613 s
-
-``no_spacing``:
-
-.. code-block:: text
-
-   engine_0: ##   0:02:46  Assert failed in lde_slice: lde_slice_bank.sv:640.7-640.74
-   summary:   failed assertion lde_slice._witness_.check_1960 at lde_slice_bank.sv:640.7-640.74 step 26
-   DONE (FAIL, rc=0)
-
-``fill_below`` (through make, commit dfc0bda):
-
-.. code-block:: text
-
-   engine_0: ##   0:00:41  Assert failed in lde_slice: lde_slice_formal.sv:180.7-180.40
-   summary:   failed assertion lde_slice._witness_.check_2102 at lde_slice_formal.sv:180.7-180.40 step 20
-   DONE (FAIL, rc=0)
+     - FAIL on the overflow assertion at step 26
+     - no failure within 40 steps
 
 Largest fill
 ------------
 
-A bank's op queue reaches three ops under the contract, from the settled state
-and without any cut, in both banks (``cover``, step 20, with the RAMs' read
-data free as in every job). The trace in port
-phases (the phase of the top's frame in which the op left), bank 0:
+The op queue of each bank holds at most 2 ops (``queue``), and 2 is reached
+in both banks (``cover``, step 12), while a bound of 1 fails
+(``fill_below``, step 12). The overflow assertion of ``lde_slice_bank.sv``
+("ops have no back-pressure") is proven. The trace of fill 2 in bank 0, in
+port phases (the phase of the top's frame in which the op left):
 
 .. list-table::
    :header-rows: 1
@@ -183,90 +263,84 @@ phases (the phase of the top's frame in which the op left), bank 0:
    * - Step
      - Phase
      - Op at the slice's port
-   * - 12
+   * - 4
      - 2
-     - ack, bank 0, connection 6
-   * - 14
-     - 0
-     - open, bank 0, connection 6
-   * - 16
-     - 2
-     - ack, bank 0, connection 65
-   * - 17
-     - 3
-     - scan, bank 0, connection 0
-   * - 19
+     - ack, bank 0, connection 192
+   * - 7
      - 1
-     - none to bank 0. The open waits on the ack of its own connection in the merge stage,
-       then in the hole stage, then on that ack's bitmap write, while the ack
-       and the scan queue behind it: three ops
+     - open, bank 0, connection 240
+   * - 8
+     - 2
+     - ack, bank 0, connection 0
+   * - 9
+     - 3
+     - scan, bank 0, connection 64
 
-Earlier ops of the trace (an ack, an open and sends) leave a dirty word in the
-bank's merge buffer, so the cycle after the open's issue also blocks reads.
-The testbench never held more than two ops. The fill bound of 3 is not proven:
-k-induction at depth 40 fails from a state in which bank 0 holds two or three
-ops for ten frames of an open every other frame and an ack every frame, each
-op stalled by the one before it, and a scan then brings it to four. Whether
-that backlog is reachable from reset is open.
+Sends to both banks in steps 2 to 6 leave a dirty word in the bank's merge
+buffer. The ack of connection 192 sets a bit, and its bitmap write holds the
+open for one cycle. The open's install then writes back the dirty word, which
+holds the ack of connection 0 for one cycle, and the scan queues behind it:
+two ops in step 11. Bank 1 reaches 2 with the same sequence. Each op of the
+trace keeps the contract, including the new rules (the open's connection has
+no pending ack or scan, and there is one scan). The top was not run on this
+sequence, so whether its schedule produces it is not shown. The testbench saw
+2 as well.
 
-Covers of the result merge
---------------------------
-
-Both are reached under the contract from the settled state without cuts. The
-RAMs' read data is free in the traces, which were not replayed with the RAM
-model, so they show the branches reachable as far as that data is one the
-RAMs can return.
+Covers of the mutants and the result merge
+------------------------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Cover
-     - Step
-     - Sequence at the slice's port
-   * - ``res_count != 0 && bank_res_valid[0]`` (line 359)
-     - 18
-     - ack 154 to bank 1 (step 4, phase 2), open 182 to bank 1 (7, 1), ack
-       3 and scan 3 to bank 1 (8 and 9, phases 2 and 3), open 252 to bank 0
-       (10, 0), ack 252 and scan 0 to bank 0 (12 and 13, phases 2 and 3).
-       Both banks return a result in step 16, and bank 0's next result comes
-       in step 17 while the merge holds one.
+     - Outcome
+   * - fill 3 and fill 4 of either op queue
+     - unreachable, by ``queue`` (fill at most 2)
+   * - slice mutant 8 (push into a full op queue with a pop)
+     - unreachable, by ``queue``, since it needs fill 4
+   * - slice mutant 21 (``candidate_valid && init_busy`` in a bank)
+     - unreachable, by ``queue`` (no op candidate while ``init_busy``, from
+       reset)
+   * - ``res_count != 0 && bank_res_valid[0]`` (``lde_slice.sv`` line 359)
+     - undecided: not reached within 40 steps of a cover run from the
+       settled state with the covers of ``merge_cover`` (917 s), and
+       ``merge`` (abc pdr of its negation on the cut model) had not closed
+       when it was stopped after 32 minutes
    * - ``second_push`` (top mutant 96)
-     - 26
-     - opens, acks and scans to both banks in their phases from step 2 on
-       (trace ``trace7.vcd`` of the cover run). Both banks return a result in
-       steps 24 and 25, so the second cycle writes two entries while the merge
-       holds one.
+     - undecided for the same reason, since it needs the same condition with
+       bank 1 as well
 
-Search for an overflow
-----------------------
+Under the earlier contract both merge covers were reached through an open
+that waited on an ack of its own connection, which the pending rule now
+excludes. Reaching them needs a bank-0 result in two cycles running and a
+bank-1 result in the first, so two reads of bank 0 in consecutive cycles and a
+bank-1 read delayed to the same cycle.
 
-The induction failure suggests that an open every other frame and an ack
-every frame into one bank, each held up by the op before it (same connection
-in the merge or hole stage, the ack's bitmap write, the open's stamp eviction),
-leave no free cycle, and that each scan then adds an op. Two BMC runs from the
-settled state looked for the overflow assertion with the full contract and no
-cuts: one with all ops to bank 0, one with all ops to bank 0 and connection 5,
-an ack in every frame and sends only to other connections. Neither had failed
-when they were stopped after 53 and 50 steps (about 18 and 13 minutes). This shows nothing
-beyond those depths.
+Search for an overflow without the open spacing
+-----------------------------------------------
+
+``no_spacing`` takes the contract with the open spacing of a stamp bank
+removed (the line blanked, so that the line numbers the job file selects stay
+the same). Without the spacing's own-connection stalls that the pending rule
+now excludes, no short trace fills a queue: a BMC of the overflow assertion
+to 40 steps (664 s) and a BMC of the fill bound of 2 to 30 steps (183 s), both
+from the settled state without cuts, did not fail, and neither did a BMC of
+the overflow assertion on the cut model to 70 steps (abc bmc3, stopped after
+8 minutes). With an open every frame, an ack every frame and a scan every
+eight frames, a bank appears to fall behind by one op in eight frames, so an
+overflow would need more than 100 steps.
+An abc pdr run of the fill bound of 2 on the cut model without the spacing,
+from reset, was stopped at frame 34 after 4 minutes without a result.
 
 Not proven
 ----------
 
-* The op queue's fill bound and the overflow assertion: ``queue`` is
-  undecided. The fill of 3 is reached, fill 4 was not reached within the
-  cover depth of 40 steps, which does not show it unreachable.
-* Slice mutant 8 (a push into a full queue with a pop) is undecided for the
-  same reason.
+* ``line 359`` and ``second_push`` of the result merge are undecided.
+* ``no_spacing`` does not fail, so the target has no run that shows the
+  queue proof needs the open spacing.
 * Top mutant 94 needs a stale base at the slice's op port (``op_base``), which
   is a free input here, so at slice level it is likely reachable even if the
   top never gives such a base. It was not run.
-* The result merge's assertion and the stamp pipelines' assertions are only
-  proven if ``queue`` closes. An abc pdr run during this work, with the
-  refresh requests and part of the present cuts, proved the stamp pipelines'
-  two assertions in both banks (send queue in frames 32 and 56). It is not one
-  of the make jobs.
-* The strengthening assertions are in the checker and not in the RTL, so the
-  testbench does not run them. No RTL file was changed.
-* The two BMC searches for an overflow used extra assumptions to narrow the
-  search (ops to bank 0 only, one connection). They are not make jobs.
+* The strengthening assertions are in the checker, not in the RTL, so the
+  testbench does not run them. The result order guarantee does run in the
+  testbench through ``formal/top/links_result.sv``.

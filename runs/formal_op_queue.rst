@@ -310,6 +310,12 @@ Covers of the mutants and the result merge
      - undecided for the same reason, since it needs the same condition with
        bank 1 as well
 
+Two more runs on the condition of line 359 did not decide it either. An abc
+bmc3 run of its negation on the full model from the settled state (x
+constants made free, which only widens) found no failure within 69 steps
+before it was stopped after 28 minutes, and an abc pdr run of the negation
+alone on the cut model was stopped after 17 minutes without a result.
+
 Under the earlier contract both merge covers were reached through an open
 that waited on an ack of its own connection, which the pending rule now
 excludes. Reaching them needs a bank-0 result in two cycles running and a

@@ -303,8 +303,12 @@ most one open in two frames (section Opens). Over two frames a bank then
 takes at most two acks and one open, six of its eight cycles. A scan of the
 bank adds an op in one frame of eight and can wait a cycle behind an op of
 its connection, and a send miss, which starts only while no op waits, delays
-an op that arrives during it by a cycle. This count is not a proof that the
-queue never fills. An assertion in the top fails if two opens leave for one
+an op that arrives during it by a cycle. The top also opens a connection
+only after the results of its acks and scans are back, so an open never
+waits behind an op of its own connection. Under these rules, which the slice
+checks at its ports (interface, section Slice op port), a formal proof gives
+at most two ops in a bank's op queue (run record *Formal checks of the stamp
+bank's op queue*). An assertion in the top fails if two opens leave for one
 bank in consecutive frames, and one in each bank fails if a full op queue is
 pushed. The testbench's ``hazards`` run offers one bank an open and an ack in
 every frame for 40 frames, with five scans that meet an ack of their

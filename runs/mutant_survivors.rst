@@ -267,3 +267,48 @@ run fails with
 .. code-block:: text
 
    BENCH FAIL cycle 157956: request before the deadline: conn 56 psn 71 age 2325 deadline 3000
+
+Under the slice's input contract
+--------------------------------
+
+The slice's input contract (interface, section Slice op port) states the op
+sequences that the top sends a slice, and the formal jobs of
+``runs/formal_op_queue.rst`` decide which survivors a port sequence within it
+can show. The testbench's stimulus was not changed for this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Needs
+     - Outcome under the contract
+   * - slice 8
+     - a push into a full op queue (four ops) while one leaves
+     - unreachable: job ``queue`` proves at most two ops in each bank's
+       queue, from reset, by abc pdr
+   * - slice 21
+     - an op candidate in a bank while it clears its RAMs
+     - unreachable: job ``queue`` proves that no bank has an op candidate
+       while ``init_busy`` is high, and job ``lemma`` that no op reaches the
+       port in that time
+   * - top 96
+     - a result of both banks while the result merge holds one
+       (``second_push``)
+     - undecided: it needs the condition of ``lde_slice.sv`` line 359 with
+       bank 1 as well, and neither was reached or proven unreachable
+   * - top 94
+     - an op whose base is older than the bank's two newest base moves
+     - not run: ``op_base`` is a free input at the slice's port, so the
+       slice's jobs can give any stale base, and whether the top's context
+       can is a property of the top that was not set up as a proof
+   * - top 9, 108
+     - as in section Left
+     - not run formally
+
+Slices 8 and 21 therefore change nothing that a port sequence within the
+contract can show, which is their written reason. They count as survivors in
+the mutant check, whose bars they pass (release 1.2: slice 28 of 30 and 20
+of 20 in control, top 29 of 30 and 17 of 20). That the top keeps the
+contract rests on the top's proof (``runs/formal_op_issue.rst``), in which
+the rule that an open follows the results of its connection's acks and scans
+is still undecided.

@@ -35,7 +35,10 @@ GROUPS = {
     ],
     "contract": [
         ("slice contract case", ["make", "tb-contract-case"]),
-        ("top proof of the slice contract", ["make", "formal-top"]),
+        ("contract links in the testbench", ["make", "tb-links"]),
+    ],
+    "formal": [
+        ("proofs of the op issue and the op queues", ["make", "-j3", "formal"]),
     ],
 }
 

@@ -15,18 +15,29 @@ the AHB-Lite register port and the two-stage MAC bus pipeline.
 
 *lde_top as routed in the release run of 1.1 (commit e263b0d), drawn by `make top-picture`.*
 
-**Status:** release 1.1 is signed off. Both revisions, 850 MHz and 880 MHz,
+**Status:** release 1.2 is signed off. Both revisions, 850 MHz and 880 MHz,
 give SIGNOFF PASS under the release bars at both levels in one `make release`
-from a clean checkout of commit e263b0d, beside the locked limits, the
+from a clean checkout of commit 83e7106, beside the locked limits, the
 project's own checks pass on both revisions' layouts, and `make views` has
 built the hand-off views of both. `signoff/pending` holds no row of a
-sign-off check, only the project's own rows (keys without a colon) for the open points
-below, each with its figure.
-Release 1.1 fixes a fault of the design found after release 1.0: opens and
-acknowledgments into one stamp bank in every frame overflowed that bank's op
-queue and lost an op; the top now spaces opens to one bank
-(`runs/op_queue_spacing.rst`). The known weaknesses below are the open
-points that no sign-off check fails on.
+sign-off check, only the project's own rows (keys without a colon) for the
+open points below, each with its figure.
+
+Release 1.2 has the databases of release 1.1. Its RTL changes are
+assertions only: the slice checks its input contract at its ports (module
+`lde_op_contract`, interface section Slice op port), and synthesis drops
+them, so both synthesized netlists are byte-identical to release 1.1's and
+every DEF of the release run equals release 1.1's (the GDS streams differ in
+their write times only). What 1.2 adds is the contract and its proofs
+(`make formal`): the top keeps the contract's frame, open-spacing, scan-order,
+send and start rules (`runs/formal_op_issue.rst`), and under the contract a
+stamp bank's op queue holds at most two of its four entries, so it never
+overflows (`runs/formal_op_queue.rst`). Two rules of the contract, that an
+open follows the results of its connection's acks and scans and the corrected
+scan order, were added after the release commit (4a2e501, 1588f8f). They too
+are assertions only, the synthesized netlists at the final commit are again
+byte-identical to the release's, and the landing checks ran the testbench,
+coverage and mutants with them.
 
 The RTL was frozen at commit 0f4fe45. Four later changes each name their
 reason. Commit 5cc2a6b lets the RTL assertions
@@ -43,7 +54,9 @@ enables through the multiplexer that synthesis had built
 while an open to its stamp bank left in the current frame, since the
 testbench had overflowed a bank's op queue; it changes the top only, and
 the slice's sign-off figures in release 1.1 are those of release 1.0 except
-for the testbench's. Both levels were laid out again with each change.
+for the testbench's. Both levels were laid out again with each change. The
+contract's assertions (commits 5f94a65, 4a2e501 and 1588f8f) change no
+netlist.
 
 ## Releases
 
@@ -51,13 +64,16 @@ for the testbench's. Both levels were laid out again with each change.
 |---|---|---|---|---|
 | 1.0 | f63e30a | lde_slice, lde_top, lde_slice_880, lde_top_880: SIGNOFF PASS | pass, both revisions | `build/handoff/850`, `build/handoff/880` |
 | 1.1 | e263b0d | lde_slice, lde_top, lde_slice_880, lde_top_880: SIGNOFF PASS, lock compared | pass, both revisions | `build/handoff/850`, `build/handoff/880` |
+| 1.2 | 83e7106 | lde_slice, lde_top, lde_slice_880, lde_top_880: SIGNOFF PASS, lock compared | pass, both revisions | `build/handoff/850`, `build/handoff/880` |
 
-Release 1.0 has the op-queue fault above; release 1.1 replaces it.
+Release 1.0 has an op-queue fault that the top's open spacing fixed in
+release 1.1 (`runs/op_queue_spacing.rst`). Release 1.2 keeps 1.1's databases
+and adds the slice's input contract and the proofs.
 
 ## Targets and results
 
-Figures from the release run of 1.1 (commit e263b0d; runs lde_slice, lde_top,
-lde_slice_880 and lde_top_880, `runs/excerpts/release_1.1.txt`). The 880 MHz
+Figures from the release run of 1.2 (commit 83e7106; runs lde_slice, lde_top,
+lde_slice_880 and lde_top_880, `runs/excerpts/release_1.2.txt`). The 880 MHz
 revision is the 850 MHz database after one timing ECO round a level
 (`runs/eco_880mhz.rst`). Setup is at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV, hold at the worst corner, each at the revision's period (1.176 ns and
@@ -100,46 +116,55 @@ skew, power and IR figure here) are estimates.
 ## Known weaknesses
 
 - Hold slack at the fast corner is 10.3 ps in the slice and 10.4 ps at the top
-  (release 1.1 runs lde_slice and lde_top, e263b0d).
+  (release 1.2 runs lde_slice and lde_top, 83e7106).
 - The testbench's deadline check does not follow a write of `RTO_MIN` or
   `RTO_MAX` that raises the deadline while a scan is in flight, and it accepts
   every request of a connection with RTT samples whose deadline is below about
   21 ticks (`runs/pair_deadline_trace.rst`).
-- The release run of 1.0 ran in a clean clone with no locked limits beside
-  it, so sign-off's lock check had nothing to compare there; the release run
-  of 1.1 ran in a clone beside them, and its lock check passed.
 - The hand-off constraints give each port budget the reference pin that the
   mean-arrival helper picks over the slow, fast and typical corners together.
   The sign-off runs read the project's constraints one corner a session, where
   the helper picks another register for `clk` at each corner, so their port
   slacks differ from the hand-off constraints' by up to 1.07 ps at the top
-  and 0.36 ps in the slice (`func` on release 1.1's layouts, largest at the
-  880 MHz top, `runs/top_views.rst`, section Release 1.1, sessions of one
-  corner). In a session of all three corners,
-  the project's constraints and the hand-off ones give exactly the same port
-  slacks.
+  and 0.36 ps in the slice (`func` on release 1.1's layouts, which release 1.2
+  keeps, largest at the 880 MHz top, `runs/top_views.rst`, section Release
+  1.1, sessions of one corner). The `shift` mode and the typical corner alone
+  were not measured. In a session of all three corners, the project's
+  constraints and the hand-off ones give exactly the same port slacks.
 - The slice's Liberty views carry the 5% derate and the top applies it again
   to the slices' arcs, which is pessimistic.
-- A stamp bank's op queue of four entries has no back-pressure. Since
-  commit 3d04b81 the top sends a bank at most one open in two frames, which
-  removes the overflow that opens and acknowledgments in every frame caused
-  before. That the queue never fills rests on a count of the
-  bank's cycles and on the testbench, where it held at most two ops; it is
-  not proven (`runs/op_queue_spacing.rst`).
-- With that spacing the hazards run's result-merge steps no longer give a
-  result of bank 0 while the slice's result merge holds one: branch
-  `lde_slice.sv` line 359 is uncovered, and 87 scratch variants of the
-  steps did not reach it. Slice mutant 8 (which needs a full op queue) and
-  top mutants 94 and 96 (the base forwarding table and the result merge's
-  second push, which the old backlog reached) survive again. These steps rest
-  on exact timing that the ports do not show, so coverage and the mutant
-  checks must be read again after any change to the hazards run.
-- Other surviving mutants: slice 21 and top 9 change nothing that a port
-  sequence can show, because no op reaches a bank during its initialisation
-  and no retransmit-queue entry is read in the cycle in which it is written;
-  top 108 sends one stamp refresh after its connection is withdrawn, which
-  can only show when an open's stamp equals the expired stamp modulo 2^15,
-  and no test reaches that (`runs/mutant_survivors.rst`).
+- The op-queue bound (at most two ops a bank) is proven under the slice's
+  input contract. That the top keeps the contract's rule that an open follows
+  the results of its connection's acks and scans is not proven: its job
+  (`make formal-top-proof_flight`, outside `make formal`) was stopped
+  undecided after 15 to 53 minutes, and it assumes that a slice returns each
+  result within 16 cycles, which the slice's jobs do not prove. The
+  testbench runs the rule and the proofs' link assertions in all twelve runs,
+  where the slices' results took 5 to 8 cycles (`runs/formal_op_issue.rst`).
+- The slice's proofs cut the retransmit pick's refresh requests, the ack
+  outcome, the address compares and the stall conditions to free values
+  (which only widens what is proven), replace the SRAMs' read data by free
+  values and the gated registers by registers with a load enable, and join
+  their jobs by assumptions that each holds for one cycle
+  (`runs/formal_op_queue.rst`, section Proof structure). The job with the open
+  spacing removed does not fail within the depths searched (40 to 70 steps),
+  while release 1.0's overflow took five scan frames, so that job stays
+  outside `make formal`, and the bad input of the queue proof is the fill
+  bound one below the proven one.
+- Branch `lde_slice.sv` line 359 (bank 0's result while the slice's result
+  merge holds one) is uncovered (slice branches 99.60%), and its formal cover
+  under the contract is undecided: no trace within 40 cover steps or 69 BMC
+  steps, and pdr of its negation was stopped after 32 minutes. Top mutant 96,
+  which needs the same condition in both banks, is undecided with it.
+- Slice mutants 8 and 21 survive but are proven unreachable under the
+  contract (fill at most two, no op while a bank clears its RAMs). Top mutant
+  94 needs an op whose base is older than the bank's two newest base moves,
+  which was not set up as a proof on the top. Top 9 changes nothing that a
+  port sequence can show, because no retransmit-queue entry is read in the
+  cycle in which it is written, and top 108 sends one stamp refresh after its
+  connection is withdrawn, which can only show when an open's stamp equals the
+  expired stamp modulo 2^15, and no test reaches that
+  (`runs/mutant_survivors.rst`).
 
 ## Using the repository
 
@@ -151,23 +176,28 @@ skew, power and IR figure here) are estimates.
 | `make eco` | the 880 MHz ECO round of each level on the frozen layouts, with its equivalence proof |
 | `make views` | hand-off views of both revisions in `build/handoff/850` and `build/handoff/880`, for each level: GDS, DEF, LEF, netlist, Liberty and SPEF at the slow, fast and typical corners, SDC of both modes with the port budgets' reference pins written out, so that they stand alone; the stand-alone constraints must time every port path exactly as the project's in a session of the three corners, the top's views are read back against the routed netlists and the folder is checked (`make views-cases` shows the checks failing on bad inputs) |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make formal` | the proofs of the top's op issue against the slice's input contract and of the op queues under it, each job with its bad input (`formal/formal.mk`, about 13 minutes at `-j3`) |
 | `make -f tools/sim.mk tb-verilator` | the testbench's twelve runs in Verilator |
+| `make -f tools/sim.mk tb-links` | the same runs with the proofs' link assertions bound into the design |
+| `make -f tools/sim.mk tb-contract-case` | the hazards run on a copy of the top without the open spacing, which the slice's contract assertions must stop |
 
 `make check` runs, side by side: the reference model's tests; the function
 checks of both levels; the slice's flow through placement with its floorplan
 and flow checks, the equivalence proof of the placed netlist and early sign-off;
-the top's synthesis and early sign-off; and the mutants of both levels.
+the top's synthesis and early sign-off; the mutants of both levels; the
+contract case and the link assertions in the testbench; and `make formal`.
 
 The project needs these tools on the path: the `signoff` command, which is the
 project's sign-off and is not wrapped or copied here, OpenROAD-flow-scripts
-(`$FLOW_HOME`) with the ASAP7 platform, Verilator, Yosys, Python 3 with pytest,
-KLayout, and Rumur for `make model`. The tools that synthesise, place and
+(`$FLOW_HOME`) with the ASAP7 platform, Verilator, Yosys with SymbiYosys
+(`sby`) and `yosys-abc`, Python 3 with pytest, KLayout, and Rumur for
+`make model`. The tools that synthesise, place and
 route, simulate and prove equivalence, with their versions and which step each
 runs, are described in `tools/README.rst`. `.ci/run` installs Make, Python 3
 with pip, Verilator, Yosys and KLayout from Debian's packages where their
 commands are missing, and pytest with pip. It stops with a message where the
-sign-off command, those tools or the flow are missing, since no package
-provides them.
+sign-off command, those tools, `sby`, `yosys-abc` or the flow are missing,
+since no package provides them.
 
 Each layout stage runs again only when the content of its inputs (files and
 settings) changes or the stage before it ran again, never on dates alone. The
@@ -187,4 +217,5 @@ checkout at another path (`runs/flow_stamps.rst`).
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review, models |
 | `runs/` | run table and records, layout pictures, report excerpts |
+| `formal/` | property proofs of the op issue and the op queues, with their harnesses and stubs |
 | `tests/cases/` | bad inputs that each of the project's checks must fail on |

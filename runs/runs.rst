@@ -285,6 +285,24 @@ Slice
      - n/a
      - 0 beyond the stock markers
      - SIGNOFF PASS under the release bars, lock compared; IR 0.17%
+   * - release 1.2, make release on a clean clone beside the locked limits (lde_slice)
+     - 83e7106
+     - sign-off, --release
+     - +53.0
+     - 0
+     - +10.3
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF PASS under the release bars, lock compared; the databases of 1.1 (same netlist and DEF); IR 0.17%; branches 99.60% (lde_slice.sv line 359); mutants 28 of 30, 20 of 20
+   * - release 1.2, 880 MHz round (lde_slice_880)
+     - 83e7106
+     - sign-off at 1.136 ns, --release
+     - +26.5
+     - 0
+     - +10.4
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF PASS under the release bars, lock compared; IR 0.17%
 
 Top
 ---
@@ -601,6 +619,24 @@ Top
      - SIGNOFF PASS under the release bars, 30 checks, lock compared; IR 0.86%; branches 99.82%; mutants 29 of 30, 17 of 20
    * - release 1.1, 880 MHz round (lde_top_880)
      - e263b0d
+     - sign-off at 1.136 ns, --release
+     - +32.5
+     - 0
+     - +10.4
+     - n/a
+     - 0 beyond the stock markers (286 windows)
+     - SIGNOFF PASS under the release bars, 31 checks, lock compared; IR 0.88%, levels on the release's lde_slice_880
+   * - release 1.2, make release on a clean clone beside the locked limits (lde_top)
+     - 83e7106
+     - sign-off, --release
+     - +60.9
+     - 0
+     - +10.4
+     - n/a
+     - 0 beyond the stock markers (286 windows)
+     - SIGNOFF PASS under the release bars, 30 checks, lock compared; the databases of 1.1 (same netlist and DEF); IR 0.86%; branches 99.83%; mutants 29 of 30, 17 of 20
+   * - release 1.2, 880 MHz round (lde_top_880)
+     - 83e7106
      - sign-off at 1.136 ns, --release
      - +32.5
      - 0

@@ -144,7 +144,12 @@ send queue, its input register and its credit in flight hold at most the
 contract's count of outstanding sends (at most 8), a bank is empty while
 ``init_busy``, its op queue's write pointer, count and count of queued opens
 agree with its entries, the result merge's write pointer agrees with its count,
-and a bank's result register carries its own bank number. They relate the
+and a bank's result register carries its own bank number. In ``lemma``, the
+slice's reset register and RAM clear count follow the contract's ``settle``
+count (the reset register is high exactly when the count is not zero, the
+clear address is the count less one while the banks clear, the clear ends by
+a count of 256, and an op in the input register comes only after a count of
+2,048). They relate the
 contract to the slice or are the formal model's own, so they stay in the
 checker and no RTL file was changed.
 
@@ -167,7 +172,9 @@ error fails the target. The job file limits each job to 3,600 s.
    * - ``lemma``
      - abc pdr, from reset
      - PASS
-     - 743 s
+     - 94 s with the clear-count assertions (743 s without them at
+       554a7a7, and over 50 minutes without a result in a later run under
+       load, which was stopped)
    * - ``order``
      - k-induction (smtbmc, yices), depth 1, from reset
      - PASS

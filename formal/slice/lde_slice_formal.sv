@@ -25,6 +25,8 @@ module lde_slice_formal
   input logic [1:0][3:0] outstanding,
   input logic [1:0][3:0] queue_count,
   input logic settle_done,
+  input logic [11:0] settle,
+  input logic [ADDR_W-1:0] init_addr,
   input logic op_valid,
   input logic [1:0] op_kind,
   input logic op_bank,
@@ -117,6 +119,18 @@ module lde_slice_formal
     end
     if (rst_q && reset_seen) begin
       assert (!(init_busy && in_op_valid));
+    end
+  end
+
+  // the clear count follows the contract's settle count, which makes the lemma inductive
+  always_ff @(posedge clk) begin
+    if (rst_n && contract_seen) begin
+      assert (rst_q == (settle != 12'd0));
+      assert (!(rst_q && init_busy && init_addr != ADDR_W'(settle - 12'd1)));
+      assert (!(init_busy && settle > 12'd256));
+    end
+    if (rst_n && rst_q && contract_seen) begin
+      assert (!(in_op_valid && !settle[11]));
     end
   end
 `else
@@ -421,6 +435,8 @@ bind lde_slice lde_slice_formal u_formal (
   .outstanding(u_contract.outstanding),
   .queue_count({g_bank[1].u_bank.u_stamp_pipe.queue_count, g_bank[0].u_bank.u_stamp_pipe.queue_count}),
   .settle_done(u_contract.settle[11]),
+  .settle(u_contract.settle),
+  .init_addr(init_addr),
   .op_valid(op_valid),
   .op_kind(op_kind),
   .op_bank(op_bank),

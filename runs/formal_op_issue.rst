@@ -226,7 +226,10 @@ Results
 
 Commit ecc2f40, command
 ``make -f formal/top/top.mk formal-top FORMAL_BUILD=/var/cache/lde/formal_top3/final``
-(Yosys 0.69, SBY 0.68, one solver process a job, 4 min 48 s in all).
+(Yosys 0.69, SBY 0.68, one solver process a job, 4 min 48 s in all). At
+commit bc36cbb the same jobs passed again within ``make -j3 formal`` (10
+minutes 38 seconds with the slice's jobs) and in the landing checks on a
+clean clone.
 
 .. list-table::
    :header-rows: 1

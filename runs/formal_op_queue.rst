@@ -196,6 +196,10 @@ error fails the target. The job file limits each job to 3,600 s.
      - PASS, fills 1 and 2 reached in both banks
      - 33 s
 
+``make -j3 formal``, which runs these jobs and those of the top's proof,
+passed at commit bc36cbb in 10 minutes 38 seconds, and in 609 s in the
+landing checks on a clean clone of the same commit.
+
 The settled state is the one that reset and 2,048 idle cycles reach: the banks
 have cleared their RAMs and the contract allows ops. The jobs that look for
 traces cut ``init_busy`` and the contract's ``settle`` count and assume the

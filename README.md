@@ -13,7 +13,7 @@ the AHB-Lite register port and the two-stage MAC bus pipeline.
 
 <img src="runs/top_layout.png" width="280" alt="lde_top, routed, release 1.1 (e263b0d)">
 
-*lde_top as routed in the release run of 1.1 (commit e263b0d), drawn by `make top-picture`.*
+*lde_top as routed in the release run of 1.1 (commit e263b0d), drawn by `make top-picture`; release 1.2 keeps this layout.*
 
 **Status:** release 1.2 is signed off. Both revisions, 850 MHz and 880 MHz,
 give SIGNOFF PASS under the release bars at both levels in one `make release`

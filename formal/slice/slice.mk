@@ -1,5 +1,4 @@
-# unbounded proofs of the slice's assertions under its input contract, the op queue's largest fill and the order of
-# each bank's results, two runs that must fail, and covers of the op queue and the result merge
+# slice under its input contract
 # make formal-slice | formal-slice-<job>
 
 FORMAL_BUILD ?= build/formal

@@ -297,9 +297,8 @@ Fault jobs
 ----------
 
 ``make formal-top-faults`` runs three copies of ``lde_ctx_ctrl.sv`` with a
-fault, each written in the build folder. ``nospace`` is made by
-``tests/cases/remove_open_spacing.py``, the same copy as the testbench case
-``tb-contract-case``. The other two are made by ``formal/top/ctrl_copy.py``.
+fault, each written in the build folder by ``tests/cases/ctx_ctrl_faults.py``.
+``nospace`` is the same copy as the testbench case ``tb-contract-case``.
 Each job keeps only the assertions that its fault must break, has no links,
 and searches for a counterexample by ABC's random simulation (``sim3``) over
 2,600 cycles, because every trace must pass the 2,048 cycles of the context

@@ -42,18 +42,11 @@ $(FORMAL_TOP_PROOFS:%=formal-top-%) $(FORMAL_TOP_OPEN_PROOFS:%=formal-top-%): fo
 	grep -q '^PASS' $(FORMAL_TOP_DIR)/$*/status
 
 
-# the open spacing is removed as in the testbench case
-$(FORMAL_TOP_DIR)/nospace_src/lde_ctx_ctrl.sv: rtl/top/lde_ctx_ctrl.sv tests/cases/remove_open_spacing.py
+# the same faulty copies as the testbench case
+$(FORMAL_TOP_DIR)/%_src/lde_ctx_ctrl.sv: rtl/top/lde_ctx_ctrl.sv tests/cases/ctx_ctrl_faults.py
 	mkdir -p $(@D)
 	cp $< $@.tmp
-	python3 tests/cases/remove_open_spacing.py $@.tmp
-	! grep -q 'assert' $@.tmp
-	mv $@.tmp $@
-
-$(FORMAL_TOP_DIR)/%_src/lde_ctx_ctrl.sv: rtl/top/lde_ctx_ctrl.sv formal/top/ctrl_copy.py
-	mkdir -p $(@D)
-	cp $< $@.tmp
-	python3 formal/top/ctrl_copy.py $* $@.tmp
+	python3 tests/cases/ctx_ctrl_faults.py $* $@.tmp
 	mv $@.tmp $@
 
 $(FORMAL_TOP_FAULTS:%=formal-top-%): formal-top-%: $(FORMAL_TOP_FILES) $(FORMAL_TOP_DIR)/%_src/lde_ctx_ctrl.sv

@@ -111,10 +111,10 @@ tb-faults: $(TB_FAULT_BIN)
 TB_CONTRACT_DIR := $(TB_BUILD)/contract_case
 TB_CONTRACT_BIN := $(TB_CONTRACT_DIR)/V$(TB_TOP)
 
-$(TB_CONTRACT_DIR)/lde_ctx_ctrl.sv: $(TB_ROOT)/rtl/top/lde_ctx_ctrl.sv $(TB_ROOT)/tests/cases/remove_open_spacing.py
+$(TB_CONTRACT_DIR)/lde_ctx_ctrl.sv: $(TB_ROOT)/rtl/top/lde_ctx_ctrl.sv $(TB_ROOT)/tests/cases/ctx_ctrl_faults.py
 	mkdir -p $(TB_CONTRACT_DIR)
 	cp $< $@.part
-	python3 $(TB_ROOT)/tests/cases/remove_open_spacing.py $@.part
+	python3 $(TB_ROOT)/tests/cases/ctx_ctrl_faults.py nospace $@.part
 	mv $@.part $@
 
 $(TB_CONTRACT_BIN): $(TB_RTL) $(TB_CELLS) $(TB_FILES) $(TB_CONTRACT_DIR)/lde_ctx_ctrl.sv

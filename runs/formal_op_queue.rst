@@ -6,8 +6,9 @@ The model
 
 The jobs in ``formal/slice/slice.sby`` read ``rtl/lde_pkg.sv`` and the slice's
 RTL (``rtl/slice/*.sv``) with ``read_slang`` at full size, and bind the
-checker ``formal/slice/lde_slice_formal.sv`` to the slice, its stamp banks and
-their stamp pipelines. The contract module's assertions (``u_contract``) are
+checker ``formal/slice/lde_slice_formal.sv`` and the strengthening assertions
+(``formal/slice/links_*.sv``) to the slice, its stamp banks and their stamp
+pipelines. The contract module's assertions (``u_contract``) are
 turned into assumptions, and every other assertion stays an assertion. The
 contract includes the rules that an open never reaches a bank while an ack or
 scan of its connection has no result yet, and the order of scans into a
@@ -76,8 +77,8 @@ proves it, so the jobs together prove every fact from reset.
    * - ``queue``
      - every RTL assertion of the slice (op queue overflow, result merge, stamp
        pipelines), fill at most 2 in each bank, at most 2 results in the merge,
-       no op candidate while ``init_busy`` and the checker's strengthening
-       assertions
+       no op candidate while ``init_busy`` and the strengthening assertions
+       that it reads
      - the contract without its start and pending rules, ``lemma`` and
        ``opens``
 
@@ -135,23 +136,140 @@ the pending list is left out of ``opens``, ``queue`` and ``merge``, which
 only widens them, since ``port_clear`` and the compare relation carry what
 they need of it.
 
-Strengthening assertions in the checker: the seen-reset flags of the
-contract, the slice, both banks and both stamp pipelines agree, the
-contract's flag is set a cycle before the slice's while the reset register is
-low and no result is out, the reset assumption implies the reset register and
-flags, the pending list is empty while the reset register is low, a bank's
-send queue, its input register and its credit in flight hold at most the
-contract's count of outstanding sends (at most 8), a bank is empty while
-``init_busy``, its op queue's write pointer, count and count of queued opens
-agree with its entries, the result merge's write pointer agrees with its count,
-and a bank's result register carries its own bank number. In ``lemma``, the
-slice's reset register and RAM clear count follow the contract's ``settle``
-count (the reset register is high exactly when the count is not zero, the
-clear address is the count less one while the banks clear, the clear ends by
-a count of 256, and an op in the input register comes only after a count of
-2,048). They relate the
-contract to the slice or are the formal model's own, so they stay in the
-checker and no RTL file was changed.
+Strengthening assertions
+------------------------
+
+The facts that the proofs need beyond the RTL's own assertions are RTL
+assertions in five bind files, ``formal/slice/links_*.sv``. The jobs read them
+with the checker, and ``make -f tools/sim.mk tb-links`` compiles them with the
+top, so that the testbench runs them in all four slices. They relate the
+slice's registers to those of its contract monitor or its banks, so they stand
+outside the RTL, and no RTL file was changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Assertions
+     - Asserted in
+   * - ``links_seen.sv``
+     - the seen-reset flags of the contract, the slice, both banks and both
+       stamp pipelines agree, and the contract's flag is set a cycle before
+       the slice's while the reset register is low and no result is out
+     - every job but ``lemma``
+   * - ``links_send.sv``
+     - a bank's send queue, its input register and its credit in flight hold
+       at most the contract's count of outstanding sends, which is at most 8
+     - every job but ``lemma``, ``order`` and ``opens``
+   * - ``links_clear.sv``
+     - the ``lemma`` result, and the relations that make it inductive: the
+       reset register is high exactly when the contract's ``settle`` count is
+       not zero, the clear address is the count less one while the banks
+       clear, the clear ends by a count of 256, and an op in the input
+       register comes only after a count of 2,048
+     - ``lemma`` (the other jobs assume the result)
+   * - ``links_queue.sv``
+     - a bank's op queue write pointer, count and count of queued opens agree
+       with its entries, and the bank is empty and has no op candidate while
+       ``init_busy``
+     - every job but ``lemma``
+   * -
+     - an open candidate never meets an op of its connection in the merge or
+       hole stage
+     - ``opens`` (the other jobs but ``lemma`` assume it)
+   * -
+     - fill at most 2, or the bound that ``FILL_LIMIT`` sets
+     - ``queue``, ``fill_below`` (bound 1), ``no_spacing``
+   * - ``links_order.sv``
+     - the pending list is empty while the reset register is low, the result
+       merge's write pointer agrees with its count, and a bank's result
+       register carries its own bank number
+     - ``order``, ``opens``
+   * -
+     - ``order_ok`` and ``port_clear``
+     - ``order`` (``opens`` assumes ``port_clear``)
+   * -
+     - ``open_clear``
+     - ``opens``
+   * -
+     - at most 2 results in the merge
+     - ``order``, ``opens``, ``queue``
+
+The job file selects the assertions of each file, and by source position
+each single assertion that some jobs drop. Every selection is counted first,
+and a count that no longer matches, for example after an edit has moved a
+line, stops the job. Each job then removes the assertions that it does not
+check. What a job assumes stays in the checker, as do the reset harness,
+the kept relations of the cuts, the covers and the result order guarantee.
+The testbench already runs the last from ``formal/top/links_result.sv``.
+
+The testbench resets the core in mid-run, for one cycle and in test mode,
+while the proofs start from a single reset. Every assertion keeps the guards
+that it has in the proofs (the seen-reset flags, ``rst_n`` and the reset
+register). All twelve runs of ``tb-links`` passed with them (commit 30f5662
+with the bind files, 94 s with the build). A scratch
+copy of ``lde_slice_bank.sv`` in which the count of queued opens never
+decreases stopped ``mixed`` at 8,959 ns and ``hazards`` at 125,543 ns on
+``links_queue.sv`` line 42. Without the bind files the same fault ends both
+runs only on the watchdog, after 92,074 and 152,074 cycles.
+
+The verdicts of ``formal-slice`` did not change. Both runs below are
+``make -j3 -f formal/slice/slice.mk formal-slice`` on one machine within half
+an hour, on commit 30f5662 and on the same commit with the bind files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Verdict
+     - Before
+     - After
+   * - ``lemma``
+     - PASS
+     - 42 s
+     - 58 s
+   * - ``order``
+     - PASS
+     - 18 s
+     - 24 s
+   * - ``opens``
+     - PASS
+     - 29 s
+     - 47 s
+   * - ``queue``
+     - PASS
+     - 334 s
+     - 282 s
+   * - ``fill_below``
+     - FAIL as expected, on the fill bound at step 12
+     - 11 s
+     - 12 s
+   * - ``cover``
+     - PASS, fills 1 and 2 reached in both banks
+     - 16 s
+     - 17 s
+   * - all, wall clock
+     -
+     - 354 s
+     - 307 s
+
+The machine was shared with other jobs, so the times vary by tens of
+percent. Two further runs of ``opens`` alone took 36 s and 30 s before and
+37 s and 33 s after. The checker must stay ahead of the bind files in the
+job's file list. With the bind files first the prepared model holds the same
+statements, but ``opens`` took 67 s to 94 s in three runs, against 24 s and
+25 s in two runs with the checker first.
+
+The failing assertion of ``fill_below`` is now in the bind file:
+
+.. code-block:: text
+
+   [fill_below] summary:   failed assertion lde_slice._witness_.check_4322 at links_queue.sv:65.7-65.40 step 12
+
+``merge``, ``merge_cover`` and ``no_spacing`` were not run after the move.
+After the job file's selections, their prepared models hold the same
+assertions, assumptions and covers as before, compared by kind and
+statement text.
 
 Jobs and results
 ----------------
@@ -358,6 +476,8 @@ Not proven
 * Top mutant 94 needs a stale base at the slice's op port (``op_base``), which
   is a free input here, so at slice level it is likely reachable even if the
   top never gives such a base. It was not run.
-* The strengthening assertions are in the checker, not in the RTL, so the
-  testbench does not run them. The result order guarantee does run in the
-  testbench through ``formal/top/links_result.sv``.
+* The strengthening assertions are in bind files rather than in the RTL, so
+  only ``make -f tools/sim.mk tb-links`` runs them in the testbench, where
+  all twelve runs pass with them. The other testbench targets and the
+  sign-off runs do not read them. The result order guarantee runs in
+  ``tb-links`` through ``formal/top/links_result.sv``.

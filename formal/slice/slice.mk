@@ -38,9 +38,9 @@ formal-slice-fill_below: $(FORMAL_SLICE_FILES)
 	grep -E 'summary: Elapsed clock time|failed assertion|DONE' $(FORMAL_SLICE_DIR)/fill_below.log
 	grep -qx 'sby exit 0' $(FORMAL_SLICE_DIR)/fill_below.log
 	grep -q '^FAIL' $(FORMAL_SLICE_DIR)/fill_below/status
-	line=$$(grep -n "assert (fifo_count <= 3'(LIMIT))" formal/slice/lde_slice_formal.sv | cut -d: -f1); \
+	line=$$(grep -n "assert (fifo_count <= 3'(LIMIT))" formal/slice/links_queue.sv | cut -d: -f1); \
 	  test $$(echo $$line | wc -w) -eq 1 && \
-	  $(call FORMAL_SLICE_ONLY_FAIL,$(FORMAL_SLICE_DIR)/fill_below.log,lde_slice_formal.sv,$$line)
+	  $(call FORMAL_SLICE_ONLY_FAIL,$(FORMAL_SLICE_DIR)/fill_below.log,links_queue.sv,$$line)
 
 # Contract without the open spacing of a stamp bank. The line is blanked rather than deleted, since the job file
 # selects the contract's rules by line number.
@@ -61,9 +61,9 @@ formal-slice-no_spacing: $(FORMAL_SLICE_FILES) $(FORMAL_SLICE_NO_SPACING)
 	grep -E 'summary: Elapsed clock time|failed assertion|DONE' $(FORMAL_SLICE_DIR)/no_spacing.log
 	grep -qx 'sby exit 0' $(FORMAL_SLICE_DIR)/no_spacing.log
 	grep -q '^FAIL' $(FORMAL_SLICE_DIR)/no_spacing/status
-	line=$$(grep -n "assert (fifo_count <= 3'(LIMIT))" formal/slice/lde_slice_formal.sv | cut -d: -f1); \
+	line=$$(grep -n "assert (fifo_count <= 3'(LIMIT))" formal/slice/links_queue.sv | cut -d: -f1); \
 	  test $$(echo $$line | wc -w) -eq 1 && \
-	  $(call FORMAL_SLICE_ONLY_FAIL,$(FORMAL_SLICE_DIR)/no_spacing.log,lde_slice_formal.sv,$$line)
+	  $(call FORMAL_SLICE_ONLY_FAIL,$(FORMAL_SLICE_DIR)/no_spacing.log,links_queue.sv,$$line)
 
 # every cover must be reached
 $(addprefix formal-slice-,cover merge_cover): formal-slice-%: $(FORMAL_SLICE_FILES)

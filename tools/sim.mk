@@ -133,9 +133,9 @@ tb-contract-case: $(TB_CONTRACT_BIN)
 	    echo "CAUGHT open spacing removed: $$(grep -m1 -o 'lde_op_contract.sv:[0-9]*' $$log)"; \
 	  else echo "MISSED open spacing removed: $$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -1)"; exit 1; fi
 
-# every run again with the proofs' link assertions bound into the design, which tie registers of the top to
-# those of the slices' contract monitors and so cannot stand in one RTL module
-TB_LINK_FILES := $(wildcard $(TB_ROOT)/formal/top/links_*.sv)
+# every run again with the proofs' link and strengthening assertions bound into the design, which tie registers
+# of the top or slice to those of the slices' contract monitors and so cannot stand in one RTL module
+TB_LINK_FILES := $(wildcard $(TB_ROOT)/formal/top/links_*.sv $(TB_ROOT)/formal/slice/links_*.sv)
 TB_LINK_DIR := $(TB_BUILD)/links
 TB_LINK_BIN := $(TB_LINK_DIR)/V$(TB_TOP)
 

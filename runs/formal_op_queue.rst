@@ -41,12 +41,28 @@ Proof structure
 ---------------
 
 The overflow proof cuts the address compares, and the order proof cuts the
-stall conditions, so each job assumes a fact that another job proves. Every
-such fact is a condition on one cycle. A fact that a job assumes in the cycle
-it checks either constrains only a cut signal, which the job can then choose
-freely, or bounds registers that earlier cycles set. The first cycle in which
-any of the facts failed would therefore be a counterexample of the job that
-proves it, so the jobs together prove every fact from reset.
+stall conditions, so each job assumes facts that another job proves. Every
+such fact is a condition on one cycle. Most are conditions on registers and
+the logic that they drive. The others are conditions on the op at the slice's
+port that every cycle without an op meets: the contract, the rule of
+``lemma`` that no op arrives while the reset register is low or the banks
+clear, and ``port_clear``.
+
+The jobs are taken in the order ``lemma``, ``queue``, ``opens``, ``order``,
+then ``merge`` and ``latency``. A job assumes the facts of the jobs before it
+in the cycle that it checks, but a register fact of a job after it only for
+the cycles before. The one such case is ``queue``, which takes the fact of
+``opens`` one cycle late (``ahead_held`` in the checker). Let t be the first
+cycle in which some fact fails, and take the first job in the order that
+proves a fact failing in t. If that is a register fact, let the port be idle
+in cycle t instead. The registers of cycle t stay as they were, so the fact
+still fails, and the port facts hold. Every assumption of the job then holds
+up to cycle t, and the trace is a counterexample of the job. A port fact that
+fails while the op keeps the contract is a counterexample of ``lemma`` or
+``order`` in the same way. The jobs together therefore prove every fact from
+reset for every op sequence within the contract. Up to commit 440175e
+``queue`` and ``opens`` assumed each other's facts in the same cycle, which
+left out the case of both failing first in one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +96,16 @@ proves it, so the jobs together prove every fact from reset.
        no op candidate while ``init_busy`` and the strengthening assertions
        that it reads
      - the contract without its start and pending rules, ``lemma`` and
-       ``opens``
+       ``opens`` one cycle late
+   * - ``merge``
+     - no bank-0 result at the result merge while it holds one
+       (``formal/slice/links_merge.sv``), so ``second_push`` is never set
+     - the contract without its start and pending rules, ``lemma``, every
+       fact that ``queue`` proves and the fact of ``opens``
+   * - ``latency``
+     - every ack or scan gives its result at most 10 cycles after it reached
+       the port (``formal/slice/links_latency.sv``)
+     - as ``merge``
 
 The result order guarantee is the assertion that the top's proof assumes:
 whenever ``res_valid`` is high at the slice's port, ``u_contract``'s pending
@@ -276,9 +301,10 @@ Jobs and results
 
 ``make -f formal/slice/slice.mk formal-slice FORMAL_BUILD=<folder>`` runs the
 jobs below with ``sby -f -j 1`` each. A proof passes only on PASS, a cover job
-only if every cover is reached, and ``fill_below`` only on a FAIL whose every
-failed assertion is the fill bound, so an undecided proof, a time-out or an
-error fails the target. The job file limits each job to 3,600 s.
+only if every cover is reached, and each expected failure only on a FAIL
+whose every failed assertion is the one named (the fill bound, the merge
+assertion, the latency bound), so an undecided proof, a time-out or an error
+fails the target. The job file limits each job to 3,600 s.
 
 .. list-table::
    :header-rows: 1
@@ -290,51 +316,68 @@ error fails the target. The job file limits each job to 3,600 s.
    * - ``lemma``
      - abc pdr, from reset
      - PASS
-     - 94 s with the clear-count assertions (743 s without them at
-       554a7a7, and over 50 minutes without a result in a later run under
-       load, which was stopped)
-   * - ``order``
-     - k-induction (smtbmc, yices), depth 1, from reset
-     - PASS
-     - 36 s
-   * - ``opens``
-     - k-induction (smtbmc, yices), depth 1, from reset
-     - PASS
-     - 61 s
+     - 37 s
    * - ``queue``
      - abc pdr, from reset
      - PASS
-     - 492 s
+     - 1,179 s (311 s with the fact of ``opens`` in the same cycle)
+   * - ``opens``
+     - k-induction (smtbmc, yices), depth 1, from reset
+     - PASS
+     - 28 s
+   * - ``order``
+     - k-induction (smtbmc, yices), depth 1, from reset
+     - PASS
+     - 19 s
+   * - ``merge``
+     - k-induction (smtbmc, yices), depth 32, from reset
+     - PASS
+     - 16 s
+   * - ``latency``
+     - k-induction (smtbmc, yices), depth 22, from reset
+     - PASS
+     - 122 s
    * - ``fill_below``
      - BMC (smtbmc, yices), depth 30, from the settled state
      - FAIL as expected, on the fill bound of 1
-     - 22 s, step 12
+     - 8 s, step 12
+   * - ``merge_free_scan``
+     - BMC (smtbmc, yices), depth 24, from the settled state, without the
+       contract's scan rules
+     - FAIL as expected, on the merge assertion
+     - 8 s, step 18
+   * - ``latency_below``
+     - BMC (smtbmc, yices), depth 30, from the settled state, no cuts
+     - FAIL as expected, on a latency bound of 9
+     - 290 s, step 27
    * - ``cover``
      - cover (smtbmc, yices), depth 20, from the settled state
      - PASS, fills 1 and 2 reached in both banks
-     - 33 s
+     - 13 s
+   * - ``merge_cover``
+     - cover (smtbmc, yices), depth 24, from the settled state
+     - PASS, all four covers reached
+     - 12 s
 
-``make -j3 formal``, which runs these jobs and those of the top's proof,
-passed at commit bc36cbb in 10 minutes 38 seconds, and in 609 s in the
-landing checks on a clean clone of the same commit.
+The run times come from ``make -j4 -f formal/slice/slice.mk formal-slice``
+on the files of the commit that added ``merge`` and ``latency`` to the
+target, which passed in 19 minutes 40 seconds on a shared machine. The run
+before the change of ``queue`` took 311 s for it, and 343 s for
+``latency_below``. Lines of its log:
+
+.. code-block:: text
+
+   [fill_below] summary:   failed assertion lde_slice._witness_.check_4322 at links_queue.sv:65.7-65.40 step 12
+   [merge_free_scan] summary:   failed assertion lde_slice._witness_.check_8417 at links_merge.sv:12.7-12.58 step 18
+   [latency_below] summary:   failed assertion lde_slice._witness_.check_10871 at links_latency.sv:121.13-121.49 step 27
+   [merge_cover] engine_0: ##   0:00:07  Reached cover statement in step 18 at lde_slice: merge_covers.sv:14.7-14.60 (_witness_.check_8434)
+   [latency] DONE (PASS, rc=0)
+   [queue] DONE (PASS, rc=0)
 
 The settled state is the one that reset and 2,048 idle cycles reach: the banks
 have cleared their RAMs and the contract allows ops. The jobs that look for
 traces cut ``init_busy`` and the contract's ``settle`` count and assume the
 first low and ``settle[11]`` high.
-
-The figures come from ``make -j3 -f formal/slice/slice.mk formal-slice`` on
-the files of commit 554a7a7 (the run started just before the commit), which
-passed in 12.5 minutes. Lines of its log:
-
-.. code-block:: text
-
-   [order] DONE (PASS, rc=0)
-   [opens] DONE (PASS, rc=0)
-   [fill_below] summary:   failed assertion lde_slice._witness_.check_4282 at lde_slice_formal.sv:374.7-374.40 step 12
-   [cover] engine_0: ##   0:00:20  Reached cover statement in step 12 at lde_slice: lde_slice_formal.sv:383.9-383.41 (_witness_.check_4292)
-   [queue] DONE (PASS, rc=0)
-   [lemma] DONE (PASS, rc=0)
 
 The cut models hold the expected free values, counted as ``$anyseq`` cells in
 each job's prepared model: 17 cutpoints in ``queue`` (five refresh signals and
@@ -348,9 +391,8 @@ the link file stops in all twelve runs (the first at 2,571 ns of
 ``workload``). With the real check all twelve runs of
 ``make -f tools/sim.mk tb-links`` pass.
 
-Three more tasks are in the job file and outside ``formal-slice``, because
-none of them is decided (see below): ``merge``, ``merge_cover`` and
-``no_spacing``.
+``no_spacing`` is in the job file and outside ``formal-slice``, because it
+is not decided (see below).
 
 Against the earlier contract, which had neither the pending rule nor the scan
 order (run record of commit 7a9c018):
@@ -372,7 +414,7 @@ order (run record of commit 7a9c018):
      - PASS (``order``)
    * - result merge covers
      - reached at steps 18 and 26
-     - undecided
+     - unreachable (``merge``)
    * - ``no_spacing``
      - FAIL on the overflow assertion at step 26
      - no failure within 40 steps
@@ -415,6 +457,68 @@ no pending ack or scan, and there is one scan). The top was not run on this
 sequence, so whether its schedule produces it is not shown. The testbench saw
 2 as well.
 
+Result latency
+--------------
+
+The top's proof assumes that a slice returns the result of every ack and scan
+at most ``LATENCY`` cycles after the op reached the slice's op port. The
+``latency`` job proves a bound of 10 cycles from reset, and ``latency_below``
+fails with a bound of 9, so 10 is the worst case.
+
+The checker ``formal/slice/links_latency.sv`` is bound into ``lde_slice`` and
+keeps an age for each entry of ``u_contract``'s pending lists, shifted with
+the lists. An op that reaches the port in cycle t has age 1 in cycle t+1, and
+its result at ``res_valid`` in cycle t+L removes it at age L, which is how the
+top's stub slice counts. No pending op may be older than ``LATENCY_LIMIT``
+(10 unless the job sets it). The strengthening assertions of the file state
+that each bank's pending count equals its acks and scans from the input
+register to the output register, that the merge's write pointer follows its
+read pointer and count, that a bank's result register carries its own bank
+number, that ages fall strictly along each list, that no two ops of a slice
+have the same age, and that the contract's phase less an op's age is 2 or 3,
+because ops reach the port at most one a cycle and only in the ack and scan
+cycles of the frame. The testbench runs the same file in ``tb-links``.
+
+``latency`` runs on the model of ``queue`` with the stall logic kept, because
+a cut stall could hold an op for ever. Every assertion outside the new file is
+an assumption, so the job assumes what ``queue`` and ``opens`` prove.
+Induction closes at depth 21 and fails at depth 20. The job uses depth 22.
+
+The worst trace of ``latency_below`` (bank 1, no cuts, from the settled
+state):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Event
+   * - 16
+     - an ack reaches the port
+   * - 17
+     - it queues behind a scan and an open, and the scan issues
+   * - 18
+     - the open waits for the bitmap write of the ack that issued in step 15
+   * - 19
+     - the open issues
+   * - 20
+     - the ack waits for the stamp write of the dirty word that the open's
+       install evicts
+   * - 21
+     - the ack issues
+   * - 24
+     - both banks' result registers hold a result, and bank 0's leaves first
+   * - 26
+     - the ack's result is at ``res_valid``, 10 cycles after step 16
+
+The same assumptions as ``latency`` with the settled cuts and a bound of 9
+also fail at step 27, so the cut model and the design share the worst case.
+Three changed copies of the strengthening assertions each fail a BMC from the
+settled state: the input register left out of the count (step 6), the phase
+relation shifted by one (step 7) and the age order reversed (step 7). In the
+testbench a bound of 7 stops the ``hazards`` run while a bound of 8 passes all
+twelve runs, so the longest latency that the testbench shows is 8 cycles.
+These runs were made on scratch copies of the files at commit 30f5662.
+
 Covers of the mutants and the result merge
 ------------------------------------------
 
@@ -431,25 +535,50 @@ Covers of the mutants and the result merge
      - unreachable, by ``queue`` (no op candidate while ``init_busy``, from
        reset)
    * - ``res_count != 0 && bank_res_valid[0]`` (``lde_slice.sv`` line 359)
-     - undecided: not reached within 40 steps of a cover run from the
-       settled state with the covers of ``merge_cover`` (917 s), and
-       ``merge`` (abc pdr of its negation on the cut model) had not closed
-       when it was stopped after 32 minutes
+     - unreachable, by ``merge`` (k-induction, depth 32)
    * - ``second_push`` (top mutant 96)
-     - undecided for the same reason, since it needs the same condition with
-       bank 1 as well
+     - unreachable, by ``merge``, since it needs the condition of line 359
+       with bank 1 as well
 
-Two more runs on the condition of line 359 did not decide it either. An abc
-bmc3 run of its negation on the full model from the settled state (x
-constants made free, which only widens) found no failure within 69 steps
-before it was stopped after 28 minutes, and an abc pdr run of the negation
-alone on the cut model was stopped after 17 minutes without a result.
+The job ``merge`` reads the model of ``queue`` with
+``formal/slice/links_merge.sv``, which binds into ``lde_slice``, and turns
+every assertion except that file's into an assumption, because ``queue`` and
+``opens`` prove them from reset. Its k-induction fails at depths 24, 26 and 28,
+from states that no reset reaches in which a bank holds a queued op for the
+whole trace, and passes at depth 30 and above. An abc pdr run of the same job
+also passed, in 156 s.
 
-Under the earlier contract both merge covers were reached through an open
-that waited on an ack of its own connection, which the pending rule now
-excludes. Reaching them needs a bank-0 result in two cycles running and a
-bank-1 result in the first, so two reads of bank 0 in consecutive cycles and a
-bank-1 read delayed to the same cycle.
+A read leaves its bank three cycles after it issues, so a bank-0 result meets
+a result held in the merge only if both banks issue a read in one cycle and
+bank 0 issues another in the next. Both banks issue in one cycle only in three
+ways. In the first, the ack of a frame is one cycle late and its scan on time.
+In the second, the ack is two cycles late and the scan one cycle late. In
+both, no other ack or scan is in either bank until the next frame's ack. In
+the third, one bank issues the frame's ack on time and the other a read of the
+frame before, which waited four cycles as an ack or three as a scan. A read is
+that late only in a bank that took a scan in one of the two frames before. The
+contract then gives bank 0 no scan in the present frame, by bank 0's scan age
+or by the scan order after a bank-1 scan. An exhaustive search of a cycle
+model of the two banks' issue rules, with every stall free within its RTL
+condition, found the same. That model was a scratch script and is not part of
+the repository.
+
+``merge_cover`` reaches the nearest states from the settled state: results of
+both banks in one cycle (step 14), a bank-1 result while the merge holds one
+(step 18), bank-0 results in consecutive cycles (step 9) and a bank-0 result
+followed by results of both banks (step 17). ``merge_free_scan`` takes the
+contract without its scan rules (lines 94 and 168) and fails on the merge
+assertion at step 18. A BMC with the open spacing blanked instead fails at
+step 42, and one without the fact of ``opens`` at step 23. These two were run
+outside the job file. The proof therefore rests on the scan rules, the open
+spacing and, through ``opens``, the pending rule. The testbench checks the
+same assertion in every run of ``tb-links``, where all twelve runs pass. On
+the copy of the top without the open spacing, the ``hazards`` run, continued
+past the contract's failures, fails it in slices 0 and 2.
+
+The branch is therefore excluded from the coverage of both levels, with this
+proof as its written reason (``signoff/lde_slice.common.toml`` and
+``signoff/lde_top.common.toml``).
 
 Search for an overflow without the open spacing
 -----------------------------------------------
@@ -470,7 +599,8 @@ from reset, was stopped at frame 34 after 4 minutes without a result.
 Not proven
 ----------
 
-* ``line 359`` and ``second_push`` of the result merge are undecided.
+* The result merge proof rests on the pending rule, through ``opens``, and
+  so does the latency bound.
 * ``no_spacing`` does not fail, so the target has no run that shows the
   queue proof needs the open spacing.
 * Top mutant 94 needs a stale base at the slice's op port (``op_base``), which

@@ -115,8 +115,11 @@ that opens in every frame built in a bank, and that backlog is gone:
   filler positions (21 variants), and random acks of the other bank in 15%
   or 30% of the filler positions over eight seeds. Some of these gave results
   of both banks in one cycle (up to five a run), none with bank 0's next
-  result in the following cycle. No reason was found why no port sequence
-  can reach it, so it is not excluded from coverage.
+  result in the following cycle. No reason was found here why no port
+  sequence can reach it. The slice's proofs later showed that none within the
+  slice's input contract does, and the branch is now excluded from coverage
+  with that proof as its reason (Formal checks of the stamp bank's op queue,
+  section Covers of the mutants and the result merge).
 * Mutants that these steps caught survive again: slice 8 (entry 1 of the op
   queue written at the falling edge, which loses an op only when the queue is
   full and an op arrives as one leaves), top 94 (the base forwarding table

@@ -31,3 +31,10 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# branches that no input within the slice's input contract reaches, each with its reason
+
+[[coverage.exclude]]
+module = "lde_slice"
+text = ["first_data = bank_res_valid[0]"]
+reason = "bank 0 never gives a result while the result merge holds one, so with the merge not empty the first result written is always bank 1's; the merge job of the slice's proofs (formal/slice/slice.sby, k-induction from reset) proves this under the slice's input contract, which both banks' ops keep"

@@ -164,3 +164,8 @@ reason = "the request level is a hclk register, so it stays high for at least on
 module = "lde_ctx_ctrl"
 text = ["(&r_word.retry) ? r_word.retry"]
 reason = "a retry count of 31 is at the limit for every 5-bit RETRY_LIMIT, so that scan closes instead of queueing the base PSN; a rebased scan ignores the limit, but the ack result that moved its base reaches the context first and clears the count, so the saturating arm never acts"
+
+[[coverage.exclude]]
+module = "lde_slice"
+text = ["first_data = bank_res_valid[0]"]
+reason = "bank 0 never gives a result while a slice's result merge holds one, so with the merge not empty the first result written is always bank 1's; the merge job of the slice's proofs (formal/slice/slice.sby, k-induction from reset) proves this under the slice's input contract, which the top's op issue keeps (formal/top/top.sby)"

@@ -109,24 +109,6 @@ module lde_slice_formal
 `endif
 `endif
 
-`ifdef MERGE_HOLD
-  always_ff @(posedge clk) begin
-    if (rst_q && reset_seen) begin
-      assert (!(res_count != 3'd0 && bank_res_valid[0]));
-    end
-  end
-`endif
-
-`ifdef MERGE_COVERS
-  // result merge
-  always_ff @(posedge clk) begin
-    if (rst_q && reset_seen) begin
-      cover (res_count != 3'd0 && bank_res_valid[0]);
-      cover (res_count != 3'd0 && bank_res_valid[0] && bank_res_valid[1]);
-    end
-  end
-`endif
-
 endmodule
 
 module lde_bank_formal #(
@@ -161,11 +143,25 @@ module lde_bank_formal #(
   // this with the addresses, and the jobs that cut the compares assume it.
 `ifndef LEMMA
 `ifndef OPENS
+`ifdef QUEUE
+  // The queue job takes it one cycle late, because the opens job assumes the queue job's bounds, and two jobs that
+  // assume each other's facts in the same cycle could both miss a cycle in which both fail.
+  logic ahead_held = 1'b1;
+
+  always_ff @(posedge clk) begin
+    ahead_held <= !(rst_n && reset_seen && candidate_valid && candidate_open && (same_m || same_h));
+  end
+
+  always_comb begin
+    assume (ahead_held);
+  end
+`else
   always_comb begin
     if (rst_n && reset_seen) begin
       assume (!(candidate_valid && candidate_open && (same_m || same_h)));
     end
   end
+`endif
 `endif
 `endif
 

@@ -14,13 +14,14 @@ FORMAL_SLICE_RUN = LDE_ROOT=$(CURDIR) LDE_SLICE_BUILD=$(abspath $(FORMAL_SLICE_D
                    sby -f -j 1 -d $(FORMAL_SLICE_DIR)/$(1) $(FORMAL_SLICE_SBY) $(1) \
                    > $(FORMAL_SLICE_DIR)/$(1).log 2>&1; echo "sby exit $$?" >> $(FORMAL_SLICE_DIR)/$(1).log
 
-FORMAL_SLICE_PROOFS = lemma order opens queue
+FORMAL_SLICE_PROOFS = lemma order opens queue merge latency
 
-.PHONY: formal-slice $(addprefix formal-slice-,$(FORMAL_SLICE_PROOFS) merge fill_below no_spacing cover merge_cover)
+.PHONY: formal-slice $(addprefix formal-slice-,$(FORMAL_SLICE_PROOFS) fill_below no_spacing cover merge_cover \
+  merge_free_scan latency_below)
 
-formal-slice: $(addprefix formal-slice-,$(FORMAL_SLICE_PROOFS) fill_below cover)
+formal-slice: $(addprefix formal-slice-,$(FORMAL_SLICE_PROOFS) fill_below cover merge_cover merge_free_scan latency_below)
 
-$(addprefix formal-slice-,$(FORMAL_SLICE_PROOFS) merge): formal-slice-%: $(FORMAL_SLICE_FILES)
+$(addprefix formal-slice-,$(FORMAL_SLICE_PROOFS)): formal-slice-%: $(FORMAL_SLICE_FILES)
 	mkdir -p $(FORMAL_SLICE_DIR)
 	$(call FORMAL_SLICE_RUN,$*)
 	grep -E 'summary: Elapsed clock time|DONE' $(FORMAL_SLICE_DIR)/$*.log
@@ -41,6 +42,28 @@ formal-slice-fill_below: $(FORMAL_SLICE_FILES)
 	line=$$(grep -n "assert (fifo_count <= 3'(LIMIT))" formal/slice/links_queue.sv | cut -d: -f1); \
 	  test $$(echo $$line | wc -w) -eq 1 && \
 	  $(call FORMAL_SLICE_ONLY_FAIL,$(FORMAL_SLICE_DIR)/fill_below.log,links_queue.sv,$$line)
+
+# expected to fail, and only on the result merge assertion, with the contract's scan rules taken out
+formal-slice-merge_free_scan: $(FORMAL_SLICE_FILES)
+	mkdir -p $(FORMAL_SLICE_DIR)
+	$(call FORMAL_SLICE_RUN,merge_free_scan)
+	grep -E 'summary: Elapsed clock time|failed assertion|DONE' $(FORMAL_SLICE_DIR)/merge_free_scan.log
+	grep -qx 'sby exit 0' $(FORMAL_SLICE_DIR)/merge_free_scan.log
+	grep -q '^FAIL' $(FORMAL_SLICE_DIR)/merge_free_scan/status
+	line=$$(grep -n "assert (!(res_count != 3'd0 && bank_res_valid\[0\]))" formal/slice/links_merge.sv | cut -d: -f1); \
+	  test $$(echo $$line | wc -w) -eq 1 && \
+	  $(call FORMAL_SLICE_ONLY_FAIL,$(FORMAL_SLICE_DIR)/merge_free_scan.log,links_merge.sv,$$line)
+
+# expected to fail, and only on the latency bound one below the proven one
+formal-slice-latency_below: $(FORMAL_SLICE_FILES)
+	mkdir -p $(FORMAL_SLICE_DIR)
+	$(call FORMAL_SLICE_RUN,latency_below)
+	grep -E 'summary: Elapsed clock time|failed assertion|DONE' $(FORMAL_SLICE_DIR)/latency_below.log
+	grep -qx 'sby exit 0' $(FORMAL_SLICE_DIR)/latency_below.log
+	grep -q '^FAIL' $(FORMAL_SLICE_DIR)/latency_below/status
+	line=$$(grep -n "assert (age\[b\]\[i\] <= AGE_W'(LIMIT))" formal/slice/links_latency.sv | cut -d: -f1); \
+	  test $$(echo $$line | wc -w) -eq 1 && \
+	  $(call FORMAL_SLICE_ONLY_FAIL,$(FORMAL_SLICE_DIR)/latency_below.log,links_latency.sv,$$line)
 
 # Contract without the open spacing of a stamp bank. The line is blanked rather than deleted, since the job file
 # selects the contract's rules by line number.

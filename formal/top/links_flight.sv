@@ -38,7 +38,8 @@ module lde_flight_links
   input  logic open_written,
   input  logic open_head_valid,
   input  logic open_busy,
-  input  logic [10:0] open_conn
+  input  logic [10:0] open_conn,
+  input  logic [3:0] fifo_reset_seen
 );
 
   logic [3:0] count [10];
@@ -108,6 +109,7 @@ module lde_flight_links
   end
 
   always_ff @(posedge clk) begin
+    assert (fifo_reset_seen == {4{reset_seen}});
     if (rst_n && reset_seen) begin
       for (int k = 0; k < 10; k++) begin
         assert (!(ent_inflight[k] == 3'd7 && inc[k] && !dec[k]));
@@ -121,9 +123,9 @@ module lde_flight_links
         end
       end
       assert (!open_written || open_head_valid);
-      assert (!(d_valid && d_kind != 2'd2) || (ent_valid[d_idx] && ent_conn[d_idx] == d_conn));
+      assert (!(d_valid && d_kind != 2'd2) || (d_idx < 4'd10 && ent_valid[d_idx] && ent_conn[d_idx] == d_conn));
       assert (!(open_head_valid && !open_written && !open_busy && d_valid && d_kind != 2'd2 && d_conn == open_conn));
-      assert (!s_valid || (ent_valid[s_idx] && ent_conn[s_idx] == s_conn));
+      assert (!s_valid || (s_idx < 4'd10 && ent_valid[s_idx] && ent_conn[s_idx] == s_conn));
       assert (!r_valid || (r_entry != 10'd0 && (r_entry & (r_entry - 10'd1)) == 10'd0));
       for (int s = 0; s < 4; s++) begin
         assert (fifo_valid[s] == 2'b11 ? fifo_read[s] == fifo_write[s]
@@ -191,5 +193,7 @@ bind lde_top lde_flight_links u_flight_links (
   .open_written(u_ctx_ctrl.open_written),
   .open_head_valid(u_send_in.ob_valid[0]),
   .open_busy(u_ctx_ctrl.open_busy_q),
-  .open_conn(u_ctx_ctrl.open_conn)
+  .open_conn(u_ctx_ctrl.open_conn),
+  .fifo_reset_seen({u_ctx_ctrl.g_result[3].u_fifo.reset_seen, u_ctx_ctrl.g_result[2].u_fifo.reset_seen,
+                    u_ctx_ctrl.g_result[1].u_fifo.reset_seen, u_ctx_ctrl.g_result[0].u_fifo.reset_seen})
 );

@@ -14,9 +14,15 @@ module fakeram7_2048x39 (
 
 endmodule
 
+// result latency bound of the stub slices, which must stay equal to the slice's own bound
+package lde_stub_pkg;
+  localparam int LATENCY = 10;
+endpackage
+
 // slice with free outputs, its input contract watching the ports
 module lde_slice
   import lde_pkg::*;
+  import lde_stub_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
@@ -83,12 +89,10 @@ module lde_slice
 
   // A result of a bank comes only while the monitor holds an ack or scan of that bank, and carries the address of
   // the oldest, since a bank returns its results in op order. It can come in any later cycle up to LATENCY cycles
-  // after the op reached the port, where it is forced. The slice must return its results within this bound, which
-  // its own proof does not yet show.
-  localparam int LATENCY = 16;
-
+  // after the op reached the port, where it is forced.
   logic [4:0] cycle;
   logic [1:0][15:0][4:0] arrival;
+  logic [1:0][15:0] held_scan;
   logic [1:0] due;
   logic result_bank;
 
@@ -96,7 +100,7 @@ module lde_slice
     cycle <= cycle + 5'd1;
   end
 
-  // arrival cycle of each op in the monitor's lists
+  // arrival cycle and kind of each op in the monitor's lists
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       logic pop;
@@ -108,8 +112,10 @@ module lde_slice
       for (int i = 0; i < 16; i++) begin
         if (push && 5'(i) == kept) begin
           arrival[b][i] <= cycle;
+          held_scan[b][i] <= op_kind == OP_SCAN;
         end else if (pop && i < 15) begin
           arrival[b][i] <= arrival[b][i + 1];
+          held_scan[b][i] <= held_scan[b][i + 1];
         end
       end
     end
@@ -122,7 +128,9 @@ module lde_slice
   end
 
   // Each held op has waited 1 to LATENCY cycles, the oldest longest, and reached the port in the frame cycle of
-  // an ack or a scan, so a bank holds at most two ops for every frame of the bound.
+  // its kind, so a bank holds at most two ops for every frame of the bound. A held scan is the bank's last scan in
+  // the monitor's scan age, and no two held ops of the slice share an age, because one op reaches the slices in a
+  // cycle.
   logic [1:0][15:0][4:0] age;
 
   always_comb begin
@@ -140,11 +148,18 @@ module lde_slice
         for (int i = 0; i < 16; i++) begin
           if (5'(i) < u_contract.pending_count[b]) begin
             assert (age[b][i] != 5'd0 && age[b][i] <= 5'(LATENCY));
-            assert (u_contract.phase - 2'(age[b][i]) == 2'd2 || u_contract.phase - 2'(age[b][i]) == 2'd3);
+            assert (u_contract.phase - 2'(age[b][i]) == (held_scan[b][i] ? 2'd3 : 2'd2));
+            assert (!held_scan[b][i] || u_contract.scan_age[b] == 4'((age[b][i] - 5'd1) / 5'd4 + 5'd1));
           end
         end
         for (int i = 1; i < 16; i++) begin
           assert (5'(i) >= u_contract.pending_count[b] || age[b][i] < age[b][i - 1]);
+        end
+      end
+      for (int i = 0; i < 16; i++) begin
+        for (int j = 0; j < 16; j++) begin
+          assert (5'(i) >= u_contract.pending_count[0] || 5'(j) >= u_contract.pending_count[1]
+                  || age[0][i] != age[1][j]);
         end
       end
     end

@@ -10,7 +10,8 @@ scan rate of each stamp bank, the send credits, the wait for the context
 clearing and the order of scans into a slice. The rule that an open never
 reaches a bank while an ack or scan of its connection has no result is
 shown to catch a faulty controller, but its unbounded proof is not decided
-yet (see Open after results).
+yet, and it rests on the top's result FIFOs, which the harness can push when
+full (see Open after results).
 
 Harness
 -------
@@ -43,9 +44,9 @@ RTL with ``read_slang``. Every restriction below is built into the harness.
    * - result latency
      - a result of a bank is forced once the bank's oldest ack or scan has
        waited ``LATENCY`` cycles since it reached the port (bank 0 first), so
-       every result comes within ``LATENCY`` cycles. ``LATENCY`` is 16 in
-       ``formal/top/stubs.sv``. The slice must meet this bound, and the
-       slice's own proof does not show it yet
+       every result comes within ``LATENCY`` cycles. ``LATENCY`` is 10 in
+       ``formal/top/stubs.sv``, the slice's result latency bound, and must
+       follow that bound if it changes
    * - context macros
      - stubs of ``fakeram7_2048x39`` whose read data is free in every cycle
    * - top inputs
@@ -62,18 +63,44 @@ RTL with ``read_slang``. Every restriction below is built into the harness.
    * - clock gates
      - the kit's ``ICGx1`` as a latch and an AND, as in the testbench, then
        turned into clock enables (``formalff -declockgate``). The job stops if
-       a latch is left
+       a latch is left, or if any cell still reads the clock once the flops
+       run on the global clock (see Clock gates)
    * - power-up state
      - every flop free, the ``reset_seen`` registers 0
    * - result FIFO assertion
-     - removed from every job except ``proof_flight``, because free slice
-       results can overfill the FIFO
+     - removed from every job except ``proof_flight``, which takes it as an
+       assumption, because the stub slices' results can overfill the FIFO
+       (see Result FIFO)
 
 ``read_slang`` drives a wire marked ``(* anyseq *)`` with x. The script turns
 those wires into free inputs before any optimisation, because an x left in
 the design is optimised as a don't-care (the first runs had the top's credit
 counters free through this). Unpacked arrays are read as flops
 (``--no-implicit-memories``).
+
+Clock gates
+~~~~~~~~~~~
+
+``proc`` models the clock gate's latch with a multiplexer whose input is
+undefined while the clock is high, and ``formalff -declockgate`` takes that
+multiplexer as the enable of the flops behind the gate. Once ``-clk2ff`` has
+moved every flop to the global clock, the clock is a free input, so the
+enable could be 0 in any cycle and a gated flop could keep its old value.
+Every job up to commit e8f448d ran with this. The three proof groups still
+hold, since a proof over more behaviour covers the design's own, and the
+fault jobs failed on their lines anyway. ``proof_flight`` could not pass,
+because a result FIFO slot could miss its write and keep the entry of an
+older result. A BMC run of a scratch copy with a short context clearing
+failed the link that each slot names the entry of its connection at step
+20, with the push in cycle 18 and slot 0 of slice 0 still holding its
+power-up value.
+
+The script now removes the undefined input of those multiplexers
+(``opt_expr -mux_undef``, on the cells of the latch's line in
+``formal/top/cells.sv``), so the enable is the gate's enable input, as in
+the kit's cell at the rising edge. After ``-clk2ff`` it stops unless no cell
+reads the clock. Without the ``opt_expr`` line this check stops the job (21
+cells read the clock).
 
 Properties and method
 ---------------------
@@ -121,6 +148,9 @@ instead of removing other assertions.
        assertions
      - each monitor's open registers are the top's one cycle later, and no
        second open is written in a frame that has one
+   * - ``proof_timing``
+     - none
+     - none, only the stub slices' result timing (see Open after results)
    * - ``proof_flight``
      - an open never meets an ack or scan of its connection that has no
        result
@@ -152,24 +182,118 @@ check suffices:
 - an open between grant and issue has no valid entry, and an open at the head
   with ``open_busy_q`` low has no op of its connection in flight,
 - no count is raised at 7 without a result in the same cycle (the count
-  never wraps).
+  never wraps),
+- the result FIFOs leave reset with the monitors (their ``reset_seen``
+  registers agree), and the data and scan stages hold an index below 10.
+
+The facts of the last item were added from k-induction counterexamples of
+depth 3. In one the FIFOs' own ``reset_seen`` was 0 while the monitors' was
+1, so their assertion did not hold. In the other the scan stage held index
+12, for which the old link read an undefined entry, and the scan went
+uncounted.
 
 The count cannot wrap only if results return in bounded time, which is the
 reason for the latency bound of the harness.
 
-``make formal-top-proof_flight`` proves these links, the open rule, the
-result FIFO's own assertion and two helper assertions of the harness with
-``abc pdr``. It takes the assertions of the other three jobs as assumptions,
-which is sound because those jobs prove them without any assumption on the
-same harness. The helper assertions are that each held op has waited 1 to
-``LATENCY`` cycles and reached the port in the frame cycle of an ack or a
-scan, oldest first (``formal/top/stubs.sv``), and that the four monitors
-together hold at most two such ops for every frame of the bound
-(``formal/top/bound.sv``). These refer to the stubs, so they are not link
-files and do not run in the testbench.
+The stub slices' result timing is proven in its own job, ``proof_timing``,
+by k-induction (``smtbmc yices``) of depth 3. Its helper assertions state
+that each held op has waited 1 to ``LATENCY`` cycles, the oldest longest,
+and reached the port in the frame cycle of its kind, that a held scan is its
+bank's last scan in the monitor's scan age, that no two held ops share an
+age, in one slice or across slices, and that a bank and the four monitors
+together hold at most two ops for every frame of the bound
+(``formal/top/stubs.sv``, ``formal/top/bound.sv``). These refer to the
+stubs, so they are not link files and do not run in the testbench. The job
+takes the assertions of the other three groups as assumptions, which is
+sound because those jobs prove them without any assumption on the same
+harness. Each of the new helpers answers a counterexample of an earlier
+induction run: both banks' oldest ops due in one cycle, which left bank 1's
+a cycle past the bound, more ops across the four monitors than the bound,
+and a bank holding five ops of one connection, which with two results of it
+in the FIFO raised the connection's count at 7. With the age bound cut to
+``age < LATENCY`` in a scratch copy, the job ends UNKNOWN after 24 s, its
+induction failing on that assertion.
 
-The job is not decided, so it is not part of ``make formal-top``. Runs of it
-at commit 3f6c520, and at ecc2f40 for the last, were stopped undecided:
+``make formal-top-proof_flight`` proves the links and the open rule with
+``abc pdr``. It takes the assertions of the three other groups and of
+``proof_timing`` as assumptions, and the result FIFO's assertion as well,
+which the harness does not keep (see Result FIFO). A pass would therefore
+show the open rule only for as long as no FIFO is pushed when full.
+
+Result FIFO
+~~~~~~~~~~~
+
+Each slice's results wait in a FIFO of two (``lde_result_fifo``) until the
+pick takes them. The pick takes one result a cycle over the four slices,
+acks before scans and then by round robin, and never a result of the entry
+that the result stage is updating. The FIFO's assertion says that a full
+FIFO is never pushed, and the harness breaks it.
+
+With the stubs of commit 30f5662 (``LATENCY`` 16) and the clock gates fixed,
+a BMC run (``smtbmc yices``) of a scratch copy whose context clearing and
+settle count start at 2,040, so that the top is ready 8 cycles after the
+reset, fails the FIFO's assertion at step 27. The same inputs, with 2,040
+idle cycles put in after the reset, replayed in Yosys' simulator on the
+unchanged harness, push the full FIFO of slice 1 in cycle 2,066. Slice 1
+returns results in cycles 2,064, 2,065 and 2,066, and in the last two the
+pick takes the results of slice 0, whose result kind the stub leaves free.
+
+The stubs also let a result come one cycle after its op. Scratch runs of the
+same kind, in which each result carries its op's kind and comes 5 cycles or
+more after its op, as through the slice's pipeline, still fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LATENCY``
+     - Result kind, shortest latency
+     - FIFO assertion
+   * - 16
+     - free, 1
+     - fails at step 27
+   * - 16
+     - op's kind, 1
+     - fails at step 28
+   * - 16
+     - op's kind, 5
+     - fails at step 32
+   * - 12
+     - op's kind, 5
+     - fails at step 34
+   * - 11
+     - op's kind, 5
+     - fails at step 34
+   * - 10
+     - op's kind, 5
+     - fails at step 34
+   * - 8
+     - op's kind, 5
+     - no failure up to step 37, stopped
+
+In the trace with ``LATENCY`` 10, slice 0 returns results in four
+consecutive cycles, 10, 10, 8 and 5 cycles after their ops. The first two
+are an ack and a scan of one connection, so the pick passes over the scan
+for a cycle while the ack's result updates the entry, and in the next cycle
+it takes a scan result of slice 1 by round robin. The fourth result then
+finds the FIFO full.
+
+A push into a full FIFO overwrites its oldest result, and that result's
+entry keeps a count that never returns to zero. The connection's opens then
+wait for good, and enough lost results of one connection would wrap the
+3-bit count and let an open pass an op in flight. Whether the real slices
+return results this closely is not known. The slice's latency bound allows
+it, a bank can release queued ops in consecutive cycles, and the slice's
+result merge can bring two results of one connection together. The FIFO's
+depth of two therefore needs either a proof of the slices' result spacing
+or a deeper FIFO, and the open rule rests on it until then.
+
+Runs
+~~~~
+
+The job has not been decided, so it is not part of ``make formal-top``.
+The runs before the clock gate fix could not pass, because the property
+was false in that model. Runs at commit 3f6c520, and at ecc2f40 for the
+last, were stopped undecided:
 
 .. list-table::
    :header-rows: 1
@@ -193,43 +317,75 @@ at commit 3f6c520, and at ecc2f40 for the last, were stopped undecided:
 
 The runs with the bound at 8 used a copy of ``stubs.sv`` with ``LATENCY`` at
 8, and the last one turned the FIFO's assertion into an assumption
-(``chformal -assert2assume``). Earlier forms of the job, which proved every link in the one property and had
-no helper assertions, were stopped at frame 12 after 8 to 14 minutes with the
-bound at 16, 12 and 8.
+(``chformal -assert2assume``). Earlier forms of the job, which proved every
+link in the one property and had no helper assertions, were stopped at frame
+12 after 8 to 14 minutes with the bound at 16, 12 and 8.
 
-A bound below 8 would exclude what the slice does in the testbench. A probe
-bound into every contract monitor of the testbench (not part of the project)
-measured the cycles from an ack or scan at a slice's port to its result. The
-longest was 8 cycles (run ``hazards``), and 5 to 8 in each of the twelve
-runs.
+After the clock gate fix, with ``LATENCY`` at 10 and the FIFO's assertion
+assumed, these runs were made. The earlier ones are scratch copies of the
+job, and the last is the job as this record leaves it:
 
-K-induction runs of depth 2 and 3 (``smtbmc yices``) were used to find
-missing links. Their counterexamples start from states that the harness
-cannot reach, such as a bank that holds 12 ops or a result FIFO whose pointers
-disagree with its valid slots. Two points remain hard. First, the count stays
-within 3 bits only because each result comes back in bounded time and the
-acks of one connection are a frame apart, which is an argument over the
-arrival cycles of the held ops. Second, the count equation holds only while
-no result FIFO is pushed when full, and the FIFO's assertion fails induction
-until the timing of the results across the four slices is known.
+.. list-table::
+   :header-rows: 1
 
-By counting, with a bound of 16 the harness lets a bank return the results of
-five acks of one connection in five consecutive cycles, while the pick takes a
-result of one entry only every other cycle, so a FIFO of two would be pushed
-when full. This was reasoned and not run, because such a trace must pass the
-context clearing and needs five valid acks of one connection, which random
-simulation does not find. The bound at which the FIFO assertion and the count
-hold, and the result spacing that a real slice keeps, are open.
+   * - Proven
+     - Taken as given
+     - Engine
+     - Outcome
+   * - links, open rule, timing helpers
+     - other groups, FIFO
+     - abc pdr
+     - stopped after 13 to 16 min, at frames 20 and 21 (three runs)
+   * - timing helpers
+     - other groups
+     - abc pdr
+     - stopped after 21 min, at frame 22
+   * - timing helpers, with the op kinds and scan age
+     - other groups
+     - smtbmc yices, depth 3
+     - PASS in 6 min, now ``proof_timing``
+   * - links, open rule
+     - other groups, timing helpers, FIFO
+     - abc pdr
+     - stopped after 29 min, at frame 19
+   * - links except the wrap, open rule
+     - the same and the wrap
+     - abc pdr
+     - stopped after 12 min, at frame 18
+   * - links, open rule
+     - other groups, timing helpers, FIFO
+     - smtbmc yices, depth 2
+     - induction failed on the wrap with a bank holding five ops of one
+       connection, which the op kind and scan age helpers exclude. With them
+       the first induction step had not ended after 15 min
+   * - links, open rule (``make formal-top-proof_flight``)
+     - other groups, ``proof_timing``, FIFO
+     - abc pdr
+     - TIMEOUT after 60 min, last frame 22 (sby's limit of the job)
+
+A probe bound into every contract monitor of the testbench (not part of the
+project) measured the cycles from an ack or scan at a slice's port to its
+result. The longest was 8 cycles (run ``hazards``), and 5 to 8 in each of
+the twelve runs.
+
+The count stays within 3 bits only because each result comes back in
+bounded time and the acks of one connection are a frame apart, which is an
+argument over the arrival cycles of the held ops. When an entry's count is
+raised, the op register holds no ack or scan, the monitors hold at most two
+acks of the connection at an ack's raise and three at a scan's, one scan of
+the connection is in flight at most, and its slice's FIFO and the result
+stage hold three results at most, so the count is at most 6 before the raise.
+This was reasoned and not proven.
 
 Results
 -------
 
-Commit ecc2f40, command
-``make -f formal/top/top.mk formal-top FORMAL_BUILD=/var/cache/lde/formal_top3/final``
-(Yosys 0.69, SBY 0.68, one solver process a job, 4 min 48 s in all). At
-commit bc36cbb the same jobs passed again within ``make -j3 formal`` (10
-minutes 38 seconds with the slice's jobs) and in the landing checks on a
-clean clone.
+The files of the commit that fixed the clock gates and added
+``proof_timing``, command ``make -j3 -f formal/formal.mk formal-top``
+(Yosys 0.69, SBY 0.68, one solver process a job, 13 min 43 s in all, set by
+``proof_timing``, which took 10 min 18 s in an earlier run of the same
+assertions and 6 to 10 minutes in two scratch variants). Before the clock gate fix, at
+commit ecc2f40, the jobs other than ``proof_timing`` took 4 min 48 s.
 
 .. list-table::
    :header-rows: 1
@@ -238,43 +394,49 @@ clean clone.
      - Engine
      - Assertions
      - Result
-     - Converged at
      - Run time
+     - Before the fix
    * - ``proof_count``
      - abc pdr
      - 31
      - PASS
-     - frame 2
+     - 17 s
      - 28 s
    * - ``proof_scan``
      - abc pdr
      - 57
      - PASS
-     - frame 27
+     - 26 s
      - 40 s
    * - ``proof_open``
      - abc pdr
      - 40
      - PASS
-     - frame 15
+     - 16 s
      - 22 s
+   * - ``proof_timing``
+     - smtbmc yices, k-induction of depth 3
+     - 2,401
+     - PASS
+     - 13 min 25 s
+     - not run
    * - ``nospace``
      - abc sim3, 2,600 cycles
      - 32
-     - FAIL (expected), line 93
-     - step 2,063
+     - FAIL (expected), line 93, step 2,063
+     - 40 s
      - 72 s
    * - ``nobusy``
      - abc sim3, 2,600 cycles
      - 4
-     - FAIL (expected), line 167
-     - step 2,071
+     - FAIL (expected), line 167, step 2,111
+     - 37 s
      - 63 s
    * - ``scanby2``
      - abc sim3, 2,600 cycles
      - 4
-     - FAIL (expected), line 168
-     - step 2,074
+     - FAIL (expected), line 168, step 2,074
+     - 32 s
      - 57 s
 
 Before the scan order was added, ``proof_scan`` held 37 assertions and
@@ -329,24 +491,25 @@ PASS, UNKNOWN, ERROR and TIMEOUT fail the rule.
 
 .. code-block:: text
 
-   summary:   failed assertion lde_formal_top._witness_.assert_5075 at lde_op_contract.sv:93.7-93.98 step 2063
-   summary:   failed assertion lde_formal_top._witness_.assert_6761 at lde_op_contract.sv:167.7-167.73 step 2071
-   summary:   failed assertion lde_formal_top._witness_.assert_5453 at lde_op_contract.sv:168.7-169.81 step 2074
+   summary:   failed assertion lde_formal_top._witness_.assert_10552 at lde_op_contract.sv:93.7-93.98 step 2063
+   summary:   failed assertion lde_formal_top._witness_.assert_14316 at lde_op_contract.sv:167.7-167.73 step 2111
+   summary:   failed assertion lde_formal_top._witness_.assert_7531 at lde_op_contract.sv:168.7-169.81 step 2074
 
 Cycles below count from the start of the trace, whose first three cycles hold
 the resets low, and sby reports each failure at the step after the cycle in
-which the op is at the port. In the ``nospace`` trace, the open of connection
-888 (address 111, slice 0, bank 0) is granted in cycle 2,056, leaves in frame
-cycle 0 and reaches slice 0 in cycle 2,058. The open of connection 464
-(address 58, slice 0, bank 0) is granted in frame cycle 3 of the next frame
-(cycle 2,060), as nothing holds it back, and reaches slice 0 in cycle 2,062,
-while the monitor still holds the open of the frame before to bank 0.
+which the op is at the port. The traces below are those of the run in
+section Results. In the ``nospace`` trace, the open of connection 683
+(address 85, slice 1, bank 1) is granted in cycle 2,056, leaves in frame
+cycle 0 and reaches slice 1 in cycle 2,058. The open of connection 1155
+(address 144, slice 1, bank 1) is granted in frame cycle 1 of the next frame
+(cycle 2,058), as nothing holds it back, and reaches slice 1 in cycle 2,062,
+while the monitor still holds the open of the frame before to bank 1.
 
-In the ``nobusy`` trace, the scan of connection 3 (address 0, slice 1, bank
-1) is read in cycle 2,065. The open of the same connection is granted in
-cycle 2,068, while the scan is in the scan stage, because the faulty check
-sees only the read cycle. The scan reaches slice 1 in cycle 2,069 and the
-open in cycle 2,070, before the scan's result.
+In the ``nobusy`` trace, the scan of connection 13 (address 1, slice 2, bank
+1) is read in cycle 2,105. The open of the same connection is granted in
+cycle 2,107, while the scan is in the scan stage, because the faulty check
+sees only the read cycle. The scan reaches slice 2 in cycle 2,109 and the
+open in cycle 2,110, before the scan's result.
 
 The ``nobusy`` fault is not proven absent from the unchanged controller (see
 Open after results). A run of the ``nobusy`` task on the unchanged controller,
@@ -360,22 +523,32 @@ frames later, in cycle 2,073.
 Not covered
 -----------
 
-The slice side is not part of this run. The latency bound of the stub
-slices is a requirement on the slice that its own proof does not yet show.
-Later resets, the AHB clock at its own rate and test mode were not explored.
-The links are not RTL assertions, because each ties registers of the top to
-those of a slice's contract monitor, and the sign-off's testbench runs may not
-reach inside the design. ``make -f tools/sim.mk tb-links`` builds the
-testbench with the four link files bound into the design and runs all twelve
-runs, which pass (commit ecc2f40, ``make -f tools/sim.mk tb-links
-TB_BUILD=/var/cache/lde/formal_top3/tb4 TB_THREADS=3`` with
-``TB_LINK_FILES`` set to the four files).
+The slice side is not part of this run. ``LATENCY`` must equal the slice's
+result latency bound, which the slice's own latency proof gives, and the
+result spacing that would keep the top's result FIFOs from overflowing is
+not known for the real slice. Later resets, the AHB clock at its own rate and
+test mode were not explored. The links are not RTL assertions, because each
+ties registers of the top to those of a slice's contract monitor, and the
+sign-off's testbench runs may not reach inside the design. ``make -f
+tools/sim.mk tb-links`` builds the testbench with the link files bound into
+the design and runs all twelve runs, which pass with the links of this
+record (the files of the same commit, ``make -f tools/sim.mk tb-links``,
+1 min 44 s).
 
 Open points:
 
-- the unbounded proof of the open rule (``proof_flight``) and with it the
-  proof that ``ent_inflight`` never wraps,
-- the largest ``LATENCY`` at which the open rule and the result FIFO's
-  assertion hold, and a result spacing of the slice that keeps the FIFO from
-  overflowing,
-- the slice's proof of its result latency bound.
+- the top's result FIFO of two, which the harness pushes when full at the
+  slice's latency bound (see Result FIFO), and with it the open rule,
+- the unbounded proof of the links and the open rule under the FIFO's
+  assertion (``proof_flight``), including the count that never wraps, which
+  is reasoned above and not proven,
+- the scratch runs of section Result FIFO, which used copies with a short
+  context clearing and are not part of the project,
+- the two proofs lean on each other: the slice's latency proof takes the
+  contract's rules as assumptions, among them the open rule that
+  ``proof_flight`` is to prove from that bound. The pair holds as an
+  induction over time, because the slice's latency and result order are
+  conditions on its registers while the contract's rules are conditions on
+  the op at its port, which an idle cycle meets (Formal checks of the stamp
+  bank's op queue, section Proof structure). That argument is written out
+  and not checked by a job.

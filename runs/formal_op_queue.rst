@@ -43,8 +43,8 @@ Proof structure
 The overflow proof cuts the address compares, and the order proof cuts the
 stall conditions, so each job assumes facts that another job proves. Every
 such fact is a condition on one cycle. Most are conditions on registers and
-the logic that they drive. The others are conditions on the op at the slice's
-port that every cycle without an op meets: the contract, the rule of
+the logic that they drive. The others are conditions on the op and send at
+the slice's ports that every cycle without an op or a send meets: the contract, the rule of
 ``lemma`` that no op arrives while the reset register is low or the banks
 clear, and ``port_clear``.
 
@@ -54,8 +54,8 @@ in the cycle that it checks, but a register fact of a job after it only for
 the cycles before. The one such case is ``queue``, which takes the fact of
 ``opens`` one cycle late (``ahead_held`` in the checker). Let t be the first
 cycle in which some fact fails, and take the first job in the order that
-proves a fact failing in t. If that is a register fact, let the port be idle
-in cycle t instead. The registers of cycle t stay as they were, so the fact
+proves a fact failing in t. If that is a register fact, let the op and send
+ports be idle in cycle t instead. The registers of cycle t stay as they were, so the fact
 still fails, and the port facts hold. Every assumption of the job then holds
 up to cycle t, and the trace is a counterexample of the job. A port fact that
 fails while the op keeps the contract is a counterexample of ``lemma`` or
@@ -604,8 +604,9 @@ Not proven
 * ``no_spacing`` does not fail, so the target has no run that shows the
   queue proof needs the open spacing.
 * Top mutant 94 needs a stale base at the slice's op port (``op_base``), which
-  is a free input here, so at slice level it is likely reachable even if the
-  top never gives such a base. It was not run.
+  is a free input here. The top hands out such a base when a base move's
+  result takes 8 cycles or more, which the latency bound of 10 allows
+  (``runs/mutant_survivors.rst``), and no step reaches it.
 * The strengthening assertions are in bind files rather than in the RTL, so
   only ``make -f tools/sim.mk tb-links`` runs them in the testbench, where
   all twelve runs pass with them. The other testbench targets and the

@@ -254,7 +254,9 @@ as one leaves; with the spacing no test fills the queue (two ops at most with
 sends between the ops). Top mutants 94 and 96 need the result delays and the
 merge state that the backlog gave; 87 scratch variants of the steps did not
 bring back the merge state (``runs/op_queue_spacing.rst``), and no reason was
-found why no port sequence can. They stay as survivors. Top mutant 16 drops
+found then why no port sequence can. They stay as survivors (top 96 was
+later shown unreachable under the slice's input contract, see section Under
+the slice's input contract). Top mutant 16 drops
 stamp bit 11 from slot 7's expiry compare in bank 1 of slice 1, which
 requests a PSN whose stamp has that bit set a scan pass early. It had been
 caught by the runs before the spacing and survived after it. Step
@@ -294,21 +296,53 @@ can show. The testbench's stimulus was not changed for this.
    * - top 96
      - a result of both banks while the result merge holds one
        (``second_push``)
-     - undecided: it needs the condition of ``lde_slice.sv`` line 359 with
-       bank 1 as well, and neither was reached or proven unreachable
+     - unreachable: job ``merge`` proves by k-induction from reset that no
+       bank-0 result comes while the merge holds one, and ``second_push``
+       needs that with a bank-1 result as well
    * - top 94
-     - an op whose base is older than the bank's two newest base moves
-     - not run: ``op_base`` is a free input at the slice's port, so the
-       slice's jobs can give any stale base, and whether the top's context
-       can is a property of the top that was not set up as a proof
+     - an op whose base is older than the newest base move of its
+       connection in the bank, with base moves of two other connections of
+       the bank between that move and the op's issue
+     - not excluded by the top: the top's context hands out such a base
+       whenever the move's result takes 8 cycles or more (see below), which
+       the slice's result latency bound of 10 cycles allows. No port
+       sequence for it was built
    * - top 9, 108
      - as in section Left
      - not run formally
 
-Slices 8 and 21 therefore change nothing that a port sequence within the
-contract can show, which is their written reason. They count as survivors in
+Slices 8 and 21 and top 96 therefore change nothing that a port sequence
+within the contract can show, which is their written reason. They count as survivors in
 the mutant check, whose bars they pass (release 1.2: slice 28 of 30 and 20
 of 20 in control, top 29 of 30 and 17 of 20). That the top keeps the
 contract rests on the top's proof (``runs/formal_op_issue.rst``), in which
 the rule that an open follows the results of its connection's acks and scans
 is still undecided.
+
+Top mutant 94 cuts a bank's base forwarding table from four entries to two.
+The table keeps the newest base of each connection among the bank's last
+base moves, one entry a connection, and gives it to a later op of the
+connection in place of the op's own base. An op needs the entry when it read
+the top's context before the result of its connection's latest base move
+updated the top's table entry. With two entries the op keeps its stale base
+when base moves of two other connections of the bank come between that move
+and the op's issue. More base moves of the op's own connection do not
+matter, because each replaces the connection's entry. Base moves come from
+acks only, and at most one ack reaches the slices in a frame, so the move
+(frame f), the two other moves (frames f + 1 and f + 2) and the op (frame f
++ 3 or later) take four frames.
+
+On the top, the ack of frame f is at the slice's port in cycle 4f + 3. Its
+result reaches the port L cycles later, waits W cycles in the top's result
+FIFO, and is written into the table entry at the end of the result stage,
+so ops that read the entry from cycle 4f + 6 + L + W on get the new base. A
+scan of frame f + 3 reads the entry in cycle 4f + 13 and an ack in cycle
+4f + 14, so the op is stale if L + W is at least 8 for a scan or 9 for an
+ack. The top's harness bounds L at 10 cycles, the slice's own bound, so no
+proof on the top can exclude the case. A port sequence needs the slice to
+return the first ack's result 8 cycles or more after the ack while the acks
+of the next two frames to the bank move their bases, with a scan of the
+first connection in the frame after. A BMC run of the slice reaches its
+bound of 10 cycles and the testbench's longest latency is 8 (run
+``hazards``), but no step was built for this case, and the mutant stays a
+survivor.

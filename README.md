@@ -37,7 +37,11 @@ open follows the results of its connection's acks and scans and the corrected
 scan order, were added after the release commit (4a2e501, 1588f8f). They too
 are assertions only, the synthesized netlists at the final commit are again
 byte-identical to the release's, and the landing checks ran the testbench,
-coverage and mutants with them.
+coverage and mutants with them. Later commits extend the proofs only, with no
+RTL change: the result merge never meets a bank-0 result while it holds one,
+a slice returns each result within 10 cycles of its op, and the top's
+harness proves the stub slices' result timing (`runs/formal_op_queue.rst`,
+`runs/formal_op_issue.rst`).
 
 The RTL was frozen at commit 0f4fe45. Four later changes each name their
 reason. Commit 5cc2a6b lets the RTL assertions
@@ -107,8 +111,13 @@ Run folders are under `build/signoff/`, and `runs/runs.rst` lists every run
 with its commit. The own checks ran in the same `make release`
 (`build/own/850`, `build/own/880`). The hand-off views and their read-back
 against the routed layouts are described in `doc/integration.rst` and
-`runs/top_views.rst`. The slice's branch coverage misses one branch, which
-the weaknesses below describe.
+`runs/top_views.rst`. The release run's slice branch coverage misses one
+branch (`lde_slice.sv` line 359, bank 0's result while the result merge holds
+one). A later proof shows it unreachable under the slice's input contract, and
+the coverage configuration now leaves it out with that proof as its reason.
+Coverage runs at commit e8f448d (`signoff run --only coverage`, runs
+so_cov_slice and so_cov_top) give 100% of lines and branches at both levels,
+with two points left out at each.
 
 Figures that rest on the SRAMs' typical-only timing views (every slack,
 skew, power and IR figure here) are estimates.
@@ -133,14 +142,20 @@ skew, power and IR figure here) are estimates.
   constraints and the hand-off ones give exactly the same port slacks.
 - The slice's Liberty views carry the 5% derate and the top applies it again
   to the slices' arcs, which is pessimistic.
-- The op-queue bound (at most two ops a bank) is proven under the slice's
-  input contract. That the top keeps the contract's rule that an open follows
-  the results of its connection's acks and scans is not proven: its job
-  (`make formal-top-proof_flight`, outside `make formal`) was stopped
-  undecided after 15 to 53 minutes, and it assumes that a slice returns each
-  result within 16 cycles, which the slice's jobs do not prove. The
-  testbench runs the rule and the proofs' link assertions in all twelve runs,
-  where the slices' results took 5 to 8 cycles (`runs/formal_op_issue.rst`).
+- The op-queue bound (at most two ops a bank), the result merge's hold and
+  the slice's result latency of at most 10 cycles are proven under the
+  slice's input contract (`runs/formal_op_queue.rst`). That the top keeps the
+  contract's rule that an open follows the results of its connection's acks
+  and scans is not proven: its job (`make formal-top-proof_flight`, outside
+  `make formal`) timed out after 60 minutes at frame 22 with stub slices at
+  that latency bound, and it takes as given the assertion of the top's result
+  FIFOs, which hold two results of a slice each. With stub slices that return
+  results anywhere from 5 to 10 cycles after their ops, a BMC run pushes a
+  full FIFO at step 34, and a lost result would leave its connection's opens
+  waiting for good. Whether the real slices return results that closely is
+  not decided. The testbench runs the rule, the FIFO's assertion and the
+  proofs' link assertions in all twelve runs, where the slices' results took
+  5 to 8 cycles (`runs/formal_op_issue.rst`, section Result FIFO).
 - The slice's proofs cut the retransmit pick's refresh requests, the ack
   outcome, the address compares and the stall conditions to free values
   (which only widens what is proven), replace the SRAMs' read data by free
@@ -151,15 +166,12 @@ skew, power and IR figure here) are estimates.
   while release 1.0's overflow took five scan frames, so that job stays
   outside `make formal`, and the bad input of the queue proof is the fill
   bound one below the proven one.
-- Branch `lde_slice.sv` line 359 (bank 0's result while the slice's result
-  merge holds one) is uncovered (slice branches 99.60%), and its formal cover
-  under the contract is undecided: no trace within 40 cover steps or 69 BMC
-  steps, and pdr of its negation was stopped after 32 minutes. Top mutant 96,
-  which needs the same condition in both banks, is undecided with it.
-- Slice mutants 8 and 21 survive but are proven unreachable under the
-  contract (fill at most two, no op while a bank clears its RAMs). Top mutant
-  94 needs an op whose base is older than the bank's two newest base moves,
-  which was not set up as a proof on the top. Top 9 changes nothing that a
+- Slice mutants 8 and 21 and top mutant 96 survive but are proven
+  unreachable under the contract (fill at most two, no op while a bank clears
+  its RAMs, no bank-0 result while a slice's result merge holds one). Top
+  mutant 94 needs a base move whose result takes 8 cycles or more, which the
+  slice's latency bound of 10 cycles allows, and no testbench step reaches
+  it (the testbench's longest latency is 8). Top 9 changes nothing that a
   port sequence can show, because no retransmit-queue entry is read in the
   cycle in which it is written, and top 108 sends one stamp refresh after its
   connection is withdrawn, which can only show when an open's stamp equals the

@@ -143,25 +143,14 @@ module lde_bank_formal #(
   // this with the addresses, and the jobs that cut the compares assume it.
 `ifndef LEMMA
 `ifndef OPENS
-`ifdef QUEUE
-  // The queue job takes it one cycle late, because the opens job assumes the queue job's bounds, and two jobs that
-  // assume each other's facts in the same cycle could both miss a cycle in which both fail.
-  logic ahead_held = 1'b1;
-
-  always_ff @(posedge clk) begin
-    ahead_held <= !(rst_n && reset_seen && candidate_valid && candidate_open && (same_m || same_h));
-  end
-
-  always_comb begin
-    assume (ahead_held);
-  end
-`else
+  // The queue job takes it in the cycle that it checks, although the opens job assumes the queue job's bounds. It
+  // constrains only the cut compares there, and both at 0 meet it in every state, so it never hides a state of the
+  // queue job's registers.
   always_comb begin
     if (rst_n && reset_seen) begin
       assume (!(candidate_valid && candidate_open && (same_m || same_h)));
     end
   end
-`endif
 `endif
 `endif
 

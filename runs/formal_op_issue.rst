@@ -387,6 +387,12 @@ The files of the commit that fixed the clock gates and added
 assertions and 6 to 10 minutes in two scratch variants). Before the clock gate fix, at
 commit ecc2f40, the jobs other than ``proof_timing`` took 4 min 48 s.
 
+On a slower host, in the landing checks of commit a9a5689 with the other
+check groups running beside it, ``proof_timing`` took 36 min 56 s and the
+other top jobs 32 s to 1 min 47 s. Since only ``proof_flight`` takes its
+facts as given, ``proof_timing`` then moved out of ``make formal-top`` and
+runs with ``proof_flight`` (``make formal-top-proof_timing``).
+
 .. list-table::
    :header-rows: 1
 

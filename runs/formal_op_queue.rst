@@ -51,18 +51,28 @@ clear, and ``port_clear``.
 The jobs are taken in the order ``lemma``, ``queue``, ``opens``, ``order``,
 then ``merge`` and ``latency``. A job assumes the facts of the jobs before it
 in the cycle that it checks, but a register fact of a job after it only for
-the cycles before. The one such case is ``queue``, which takes the fact of
-``opens`` one cycle late (``ahead_held`` in the checker). Let t be the first
-cycle in which some fact fails, and take the first job in the order that
-proves a fact failing in t. If that is a register fact, let the op and send
-ports be idle in cycle t instead. The registers of cycle t stay as they were, so the fact
-still fails, and the port facts hold. Every assumption of the job then holds
-up to cycle t, and the trace is a counterexample of the job. A port fact that
-fails while the op keeps the contract is a counterexample of ``lemma`` or
-``order`` in the same way. The jobs together therefore prove every fact from
-reset for every op sequence within the contract. Up to commit 440175e
-``queue`` and ``opens`` assumed each other's facts in the same cycle, which
-left out the case of both failing first in one cycle.
+the cycles before. Let t be the first cycle in which some fact fails, and
+take the first job in the order that proves a fact failing in t. If that is
+a register fact, let the op and send ports be idle in cycle t instead. The
+registers of cycle t stay as they were, so the fact still fails, and the port
+facts hold. Every assumption of the job then holds up to cycle t, and the
+trace is a counterexample of the job. A port fact that fails while the op
+keeps the contract is a counterexample of ``lemma`` or ``order`` in the same
+way. The jobs together therefore prove every fact from reset for every op
+sequence within the contract.
+
+The one exception to the order is ``queue``, which takes the fact of
+``opens`` in the cycle that it checks. In ``queue`` that fact constrains only
+the cut compares ``same_m`` and ``same_h``, and both at 0 meet it in every
+state. If the fact of ``opens`` fails first in cycle t, the trace of
+``queue`` can keep the real compares before t and set them to 0 from t on.
+Its registers in cycle t are unchanged, so a bound of ``queue`` that fails in
+t still fails there, and ``queue`` would have found it. The bounds that
+``opens`` assumes are both registers (``fifo_count`` and ``res_count``). From
+commit e8f448d to commit a9a5689, ``queue`` took the fact one cycle late
+instead (``ahead_held``), which needed no such argument but
+made ``abc pdr`` take 1,179 s instead of 311 s, and over an hour on a slower
+host.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +106,7 @@ left out the case of both failing first in one cycle.
        no op candidate while ``init_busy`` and the strengthening assertions
        that it reads
      - the contract without its start and pending rules, ``lemma`` and
-       ``opens`` one cycle late
+       the fact of ``opens`` (see above)
    * - ``merge``
      - no bank-0 result at the result merge while it holds one
        (``formal/slice/links_merge.sv``), so ``second_push`` is never set
@@ -316,54 +326,57 @@ fails the target. The job file limits each job to 3,600 s.
    * - ``lemma``
      - abc pdr, from reset
      - PASS
-     - 37 s
+     - 172 s
    * - ``queue``
      - abc pdr, from reset
      - PASS
-     - 1,179 s (311 s with the fact of ``opens`` in the same cycle)
+     - 799 s
    * - ``opens``
      - k-induction (smtbmc, yices), depth 1, from reset
      - PASS
-     - 28 s
+     - 204 s
    * - ``order``
      - k-induction (smtbmc, yices), depth 1, from reset
      - PASS
-     - 19 s
+     - 103 s
    * - ``merge``
      - k-induction (smtbmc, yices), depth 32, from reset
      - PASS
-     - 16 s
+     - 80 s
    * - ``latency``
      - k-induction (smtbmc, yices), depth 22, from reset
      - PASS
-     - 122 s
+     - 385 s
    * - ``fill_below``
      - BMC (smtbmc, yices), depth 30, from the settled state
      - FAIL as expected, on the fill bound of 1
-     - 8 s, step 12
+     - 28 s, step 12
    * - ``merge_free_scan``
      - BMC (smtbmc, yices), depth 24, from the settled state, without the
        contract's scan rules
      - FAIL as expected, on the merge assertion
-     - 8 s, step 18
+     - 26 s, step 18
    * - ``latency_below``
      - BMC (smtbmc, yices), depth 30, from the settled state, no cuts
      - FAIL as expected, on a latency bound of 9
-     - 290 s, step 27
+     - 892 s, step 27
    * - ``cover``
      - cover (smtbmc, yices), depth 20, from the settled state
      - PASS, fills 1 and 2 reached in both banks
-     - 13 s
+     - 41 s
    * - ``merge_cover``
      - cover (smtbmc, yices), depth 24, from the settled state
      - PASS, all four covers reached
-     - 12 s
+     - 40 s
 
-The run times come from ``make -j4 -f formal/slice/slice.mk formal-slice``
-on the files of the commit that added ``merge`` and ``latency`` to the
-target, which passed in 19 minutes 40 seconds on a shared machine. The run
-before the change of ``queue`` took 311 s for it, and 343 s for
-``latency_below``. Lines of its log:
+The run times are wall-clock times from the landing checks of commit a9a5689
+(``make -j3 formal`` beside the other check groups, on a host about twice as
+slow per job as the earlier one). On the earlier host, ``make -j4 -f
+formal/slice/slice.mk formal-slice`` on the files of the commit that added
+``merge`` and ``latency`` took 19 minutes 40 seconds, with 37 s for
+``lemma``, 1,179 s for ``queue`` while it took the fact of ``opens`` one
+cycle late, 122 s for ``latency`` and 290 s for ``latency_below``. The run
+before that change of ``queue`` took 311 s for it. Lines of the earlier log:
 
 .. code-block:: text
 

@@ -12,13 +12,12 @@ FORMAL_TOP_FILES = $(FORMAL_TOP_SBY) $(wildcard formal/top/*.sv) rtl/lde_pkg.sv 
 FORMAL_TOP_RUN = LDE_ROOT=$(CURDIR) timeout 4000 sby -f -j 1 -d $(FORMAL_TOP_DIR)/$(1) $(FORMAL_TOP_SBY) $(1) \
                  > $(FORMAL_TOP_DIR)/$(1).log 2>&1; echo "sby exit $$?" >> $(FORMAL_TOP_DIR)/$(1).log
 
-# the contract's assertions in three groups, each with the links that make it inductive, and the stub slices'
-# result timing that the open rule takes as given
-FORMAL_TOP_PROOFS = proof_count proof_scan proof_open proof_timing
+# the contract's assertions in three groups, each with the links that make it inductive
+FORMAL_TOP_PROOFS = proof_count proof_scan proof_open
 
-# an open after the results of its connection, with the stub slices' result timing and no result FIFO pushed when
-# full, not yet decided, so left out of formal-top
-FORMAL_TOP_OPEN_PROOFS = proof_flight
+# An open after the results of its connection, with no result FIFO pushed when full, is not yet decided, so it is
+# left out of formal-top, and so is the stub slices' result timing, which only that job takes as given.
+FORMAL_TOP_OPEN_PROOFS = proof_timing proof_flight
 
 # copies of the context controller with a fault, each of which must fail on the contract assertion that holds the
 # text of its FAULT_LINE

@@ -188,7 +188,7 @@ skew, power and IR figure here) are estimates.
 | `make eco` | the 880 MHz ECO round of each level on the frozen layouts, with its equivalence proof |
 | `make views` | hand-off views of both revisions in `build/handoff/850` and `build/handoff/880`, for each level: GDS, DEF, LEF, netlist, Liberty and SPEF at the slow, fast and typical corners, SDC of both modes with the port budgets' reference pins written out, so that they stand alone; the stand-alone constraints must time every port path exactly as the project's in a session of the three corners, the top's views are read back against the routed netlists and the folder is checked (`make views-cases` shows the checks failing on bad inputs) |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make formal` | the proofs of the top's op issue against the slice's input contract and of the op queues under it, each job with its bad input (`formal/formal.mk`, about 13 minutes at `-j3`) |
+| `make formal` | the proofs of the top's op issue against the slice's input contract and of the op queues under it, each job with its bad input (`formal/formal.mk`, about 20 minutes at `-j3` beside the other landing checks); `make formal-top-proof_timing` and `make formal-top-proof_flight` run the open rule's jobs outside it |
 | `make -f tools/sim.mk tb-verilator` | the testbench's twelve runs in Verilator |
 | `make -f tools/sim.mk tb-links` | the same runs with the proofs' link assertions bound into the design |
 | `make -f tools/sim.mk tb-contract-case` | the hazards run on a copy of the top without the open spacing, which the slice's contract assertions must stop |

@@ -16,12 +16,20 @@ FORMAL_SLICE_RUN = LDE_ROOT=$(CURDIR) LDE_SLICE_BUILD=$(abspath $(FORMAL_SLICE_D
 
 FORMAL_SLICE_PROOFS = lemma order opens queue merge latency
 
-.PHONY: formal-slice $(addprefix formal-slice-,$(FORMAL_SLICE_PROOFS) fill_below no_spacing cover merge_cover \
-  merge_free_scan latency_below)
+# The result spacing proof takes about half an hour, so it stays out of formal-slice. Its expected failures and
+# covers are quick and stay in.
+FORMAL_SLICE_LONG_PROOFS = spacing
 
-formal-slice: $(addprefix formal-slice-,$(FORMAL_SLICE_PROOFS) fill_below cover merge_cover merge_free_scan latency_below)
+# result spacing, each expected to fail only on its own bound one step tighter than the proven one
+FORMAL_SLICE_SPACING_BELOW = shortest_below run_below eight_below alone_below pair_below
 
-$(addprefix formal-slice-,$(FORMAL_SLICE_PROOFS)): formal-slice-%: $(FORMAL_SLICE_FILES)
+.PHONY: formal-slice $(addprefix formal-slice-,$(FORMAL_SLICE_PROOFS) $(FORMAL_SLICE_LONG_PROOFS) fill_below \
+  no_spacing cover merge_cover merge_free_scan latency_below $(FORMAL_SLICE_SPACING_BELOW) spacing_cover)
+
+formal-slice: $(addprefix formal-slice-,$(FORMAL_SLICE_PROOFS) fill_below cover merge_cover merge_free_scan \
+  latency_below $(FORMAL_SLICE_SPACING_BELOW) spacing_cover)
+
+$(addprefix formal-slice-,$(FORMAL_SLICE_PROOFS) $(FORMAL_SLICE_LONG_PROOFS)): formal-slice-%: $(FORMAL_SLICE_FILES)
 	mkdir -p $(FORMAL_SLICE_DIR)
 	$(call FORMAL_SLICE_RUN,$*)
 	grep -E 'summary: Elapsed clock time|DONE' $(FORMAL_SLICE_DIR)/$*.log
@@ -65,6 +73,22 @@ formal-slice-latency_below: $(FORMAL_SLICE_FILES)
 	  test $$(echo $$line | wc -w) -eq 1 && \
 	  $(call FORMAL_SLICE_ONLY_FAIL,$(FORMAL_SLICE_DIR)/latency_below.log,links_latency.sv,$$line)
 
+shortest_below_LINE = assert (pending_count[res_bank] > young[res_bank]);
+run_below_LINE = assert (!(res_valid && recent_results[RUN-1:0] == '1));
+eight_below_LINE = assert (eight <= 4'(EIGHT));
+alone_below_LINE = assert (pending_age[b][i] <= 4'(ALONE));
+pair_below_LINE = assert (!(res_valid && recent_results[1:0] == 2'b11
+
+$(addprefix formal-slice-,$(FORMAL_SLICE_SPACING_BELOW)): formal-slice-%: $(FORMAL_SLICE_FILES)
+	mkdir -p $(FORMAL_SLICE_DIR)
+	$(call FORMAL_SLICE_RUN,$*)
+	grep -E 'summary: Elapsed clock time|failed assertion|DONE' $(FORMAL_SLICE_DIR)/$*.log
+	grep -qx 'sby exit 0' $(FORMAL_SLICE_DIR)/$*.log
+	grep -q '^FAIL' $(FORMAL_SLICE_DIR)/$*/status
+	line=$$(grep -nF "$($*_LINE)" formal/slice/links_spacing.sv | cut -d: -f1); \
+	  test $$(echo $$line | wc -w) -eq 1 && \
+	  $(call FORMAL_SLICE_ONLY_FAIL,$(FORMAL_SLICE_DIR)/$*.log,links_spacing.sv,$$line)
+
 # Contract without the open spacing of a stamp bank. The line is blanked rather than deleted, since the job file
 # selects the contract's rules by line number.
 FORMAL_SLICE_NO_SPACING = $(FORMAL_SLICE_DIR)/lde_op_contract_no_spacing.sv
@@ -89,7 +113,7 @@ formal-slice-no_spacing: $(FORMAL_SLICE_FILES) $(FORMAL_SLICE_NO_SPACING)
 	  $(call FORMAL_SLICE_ONLY_FAIL,$(FORMAL_SLICE_DIR)/no_spacing.log,links_queue.sv,$$line)
 
 # every cover must be reached
-$(addprefix formal-slice-,cover merge_cover): formal-slice-%: $(FORMAL_SLICE_FILES)
+$(addprefix formal-slice-,cover merge_cover spacing_cover): formal-slice-%: $(FORMAL_SLICE_FILES)
 	mkdir -p $(FORMAL_SLICE_DIR)
 	$(call FORMAL_SLICE_RUN,$*)
 	grep -E 'summary: Elapsed clock time|Reached cover|Unreached cover|DONE' $(FORMAL_SLICE_DIR)/$*.log

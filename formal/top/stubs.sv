@@ -14,11 +14,17 @@ module fakeram7_2048x39 (
 
 endmodule
 
-// result latency bound of the stub slices, which must stay equal to the slice's own bound
+// Result timing of the stub slices, which must stay equal to the slice's own proven bounds: the latency bound and
+// the result spacing (formal/slice/links_latency.sv and links_spacing.sv).
 package lde_stub_pkg;
   localparam int LATENCY = 10;
+  localparam int SHORTEST = 5;
+  localparam int RUN = 4;
+  localparam int EIGHT = 5;
+  localparam int ALONE = 7;
 endpackage
 
+`ifndef REAL_SLICES
 // slice with free outputs, its input contract watching the ports
 module lde_slice
   import lde_pkg::*;
@@ -93,6 +99,7 @@ module lde_slice
   logic [4:0] cycle;
   logic [1:0][15:0][4:0] arrival;
   logic [1:0][15:0] held_scan;
+  logic [1:0][15:0] held_alone;
   logic [1:0] due;
   logic result_bank;
 
@@ -100,7 +107,7 @@ module lde_slice
     cycle <= cycle + 5'd1;
   end
 
-  // arrival cycle and kind of each op in the monitor's lists
+  // arrival cycle, kind and whether the bank held no other op, for each op in the monitor's lists
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       logic pop;
@@ -113,9 +120,11 @@ module lde_slice
         if (push && 5'(i) == kept) begin
           arrival[b][i] <= cycle;
           held_scan[b][i] <= op_kind == OP_SCAN;
+          held_alone[b][i] <= u_contract.pending_count[b] == 5'd0;
         end else if (pop && i < 15) begin
           arrival[b][i] <= arrival[b][i + 1];
           held_scan[b][i] <= held_scan[b][i + 1];
+          held_alone[b][i] <= held_alone[b][i + 1];
         end
       end
     end
@@ -165,11 +174,52 @@ module lde_slice
     end
   end
 
+  // a result carries its op's kind and leaves SHORTEST cycles after its op at the earliest
   assign result_bank = due[0] ? 1'b0 : due[1] ? 1'b1 : free_result[5];
-  assign res_valid = (free_result[7] || due != 2'b00) && u_contract.pending_count[result_bank] != 5'd0;
+  assign res_valid = (free_result[7] || due != 2'b00) && u_contract.pending_count[result_bank] != 5'd0
+                   && age[result_bank][0] >= 5'(SHORTEST);
   assign res_bank = result_bank;
   assign res_addr = u_contract.pending_addr[result_bank][0];
-  assign {res_kind, res_moved, res_drop, res_newly, res_queued_base, res_close} = {free_result[6], free_result[4:0]};
+  assign res_kind = held_scan[result_bank][0] ? RES_SCAN : RES_ACK;
+  assign {res_moved, res_drop, res_newly, res_queued_base, res_close} = free_result[4:0];
+
+  // At most RUN results in consecutive cycles and EIGHT in any eight cycles. Two results of one connection in
+  // consecutive cycles are never followed by results in the next two, and an op that found no other ack or scan in
+  // its bank leaves within ALONE cycles. These are taken as assumptions, which cut the traces in which the forced
+  // result of the latency bound would break them.
+  logic [7:0] recent_results;
+  logic [2:0][8:0] recent_conn;
+  logic [3:0] eight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_results <= '0;
+    end else begin
+      recent_results <= {recent_results[6:0], res_valid};
+    end
+    recent_conn <= {recent_conn[1:0], res_bank, res_addr};
+  end
+
+  always_comb begin
+    eight = 4'(res_valid);
+    for (int i = 0; i < 7; i++) begin
+      eight += 4'(recent_results[i]);
+    end
+  end
+
+  always_comb begin
+    if (rst_n && u_contract.reset_seen) begin
+      assume (!(res_valid && recent_results[RUN-1:0] == '1));
+      assume (eight <= 4'(EIGHT));
+      assume (!(res_valid && recent_results[2:0] == 3'b111 && recent_conn[2] == recent_conn[1]));
+`ifndef STUB_NO_ALONE
+      for (int b = 0; b < 2; b++) begin
+        assume (!(u_contract.pending_count[b] != 5'd0 && held_alone[b][0] && age[b][0] > 5'(ALONE)));
+      end
+`endif
+    end
+  end
+
   assign res_base = free_result_base;
   assign res_sample = free_result_sample;
   assign {snd_drop, snd_done} = free_send;
@@ -191,3 +241,4 @@ module lde_slice
   );
 
 endmodule
+`endif

@@ -285,7 +285,10 @@ return results this closely is not known. The slice's latency bound allows
 it, a bank can release queued ops in consecutive cycles, and the slice's
 result merge can bring two results of one connection together. The FIFO's
 depth of two therefore needs either a proof of the slices' result spacing
-or a deeper FIFO, and the open rule rests on it until then.
+or a deeper FIFO, and the open rule rests on it until then. The proofs of
+the slices' result spacing and the searches with those facts are recorded in
+Result FIFO of the top against the slices' result spacing; they leave the
+question undecided.
 
 Runs
 ~~~~

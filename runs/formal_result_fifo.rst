@@ -1,0 +1,316 @@
+Result FIFO of the top against the slices' result spacing
+=========================================================
+
+Each slice's results wait in a FIFO of two entries (``lde_result_fifo``) in
+the top until the pick takes them. The pick takes one result a cycle over the
+four slices, acks before scans and then by round robin, and passes over a
+result whose table entry the result stage is updating. The FIFO asserts that
+it is never pushed when full, because a lost result leaves its connection's
+count in flight above zero and the connection's opens then wait for good.
+
+The top's harness breaks that assertion when the stub slices may return
+results at any time within the slice's latency bound of 10 cycles (Top op
+issue against the slice's input contract, section Result FIFO). This run
+proves how closely a real slice can return results, gives those facts to the
+stub slices, and searches again, with the stubs and with the real slices.
+
+Result spacing of a slice
+-------------------------
+
+The facts are assertions in ``formal/slice/links_spacing.sv``, bound into
+``lde_slice`` like the other strengthening assertions. They refer to the
+pending lists of the slice's contract monitor (``u_contract``), which hold
+every ack and scan at the slice's op port until its result leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fact
+     - Bound
+     - One step tighter
+   * - cycles from an ack or scan at the port to its result, at least
+     - 5
+     - 6 fails at step 10 (``shortest_below``)
+   * - kind of a result
+     - that of its op
+     -
+   * - results in consecutive cycles, at most
+     - 4
+     - 3 fails at step 19 (``run_below``)
+   * - results in any eight cycles, at most
+     - 5
+     - 4 fails at step 22 (``eight_below``)
+   * - cycles to the result of an op that found no other ack or scan of its
+       bank pending, at most
+     - 7
+     - 6 fails at step 16 (``alone_below``)
+   * - results after two results of one connection in consecutive cycles
+     - none in each of the next two cycles
+     - a result in the next cycle is reached at step 19 (``pair_below``)
+
+The shortest latency is the same for acks and scans (both reach 5 in
+``spacing_cover``). A run of four results comes from the ack and scan of two
+consecutive frames into one slice, for example a scan of bank 0 at 6 cycles,
+an ack of bank 1 at 8 and an ack and a scan at 5. A read never issues in the
+cycle after a read of the same connection (the merge-stage compare), so two
+results of one connection reach the port back to back only when the result
+merge held the first. With the compares cut, as in ``latency``, the induction
+of depth 22 failed on the pair fact with two such reads in consecutive
+cycles. The latency bound of 10 needs an ack or scan ahead in the bank, since
+an op alone in its bank gives its result within 7 cycles.
+
+``spacing`` proves all of them by k-induction (``smtbmc yices``, depth 22)
+from reset, with the model and assumptions of ``latency``, except that the
+merge- and hole-stage compares are not cut, because the pair fact rests on
+them. The five expected failures are BMC runs from the settled state without
+cuts, each failing only on its own tightened assertion, in the style of
+``latency_below``. ``spacing_cover`` reaches runs of two and three, three
+results in four cycles, five in eight, latency 5 for an ack and for a scan,
+and three results in a row whose first two are of one connection.
+
+Covers outside the job file, run once with the same model to depth 36 to 40
+from the settled state (uncut, and for the counts also on the cut model of
+``merge_cover``), left these unreached: a run of five, six or more results
+in eight cycles, latency 3 or 4, latency 8 to 10 for an op alone in its bank,
+two results of one connection in consecutive cycles with latencies of at
+least 7 and 6, and two results of one connection followed by two more. The
+proofs above cover all of these but the pair's latencies without a depth
+limit.
+
+Stub slices with these facts
+----------------------------
+
+``formal/top/stubs.sv`` takes the facts as constants beside ``LATENCY``: a
+result carries its op's kind and comes at least ``SHORTEST`` cycles after its
+op, and the run, eight-cycle, alone and pair facts are assumptions on the
+stub's free result choice. ``proof_timing`` still passes with them. The
+searches start from copies of the RTL whose context clearing, contract
+settle count and slice RAM clearing begin 8 cycles before their end (made by
+``top.mk`` in the build folder), so that the top is ready a few cycles after
+the reset. Only the FIFO's assertion is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stub facts
+     - Engine
+     - FIFO assertion
+   * - latency 10 only, kind free (earlier record)
+     - smtbmc yices
+     - fails at step 27
+   * - shortest 5, kind
+     - smtbmc yices
+     - fails at step 34
+   * - shortest 5, kind, run 4, eight 5, pair
+     - smtbmc yices
+     - fails at step 35
+   * - the same without the alone fact (``fifo_noalone``)
+     - abc bmc3
+     - fails at step 35
+   * - every fact (``fifo``)
+     - abc bmc3
+     - no failure in depth 40, and up to step 42 in a longer run
+   * - every fact, unbounded (``proof_fifo``)
+     - abc pdr
+     - undecided, TIMEOUT after 60 min at frame 22
+
+The trace of ``fifo_noalone``, by cycle (the reported step less one), with
+ops as kind, bank and address at the slice's port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Ops
+     - Results
+     - Pick
+   * - 20, 21
+     - slice 0: ack and scan of connection 1
+     -
+     -
+   * - 24, 25
+     - slice 3: ack; slice 1: scan of connection 2
+     -
+     -
+   * - 28, 29
+     - slice 1: ack and scan of connection 3
+     -
+     -
+   * - 30, 31
+     -
+     - slice 0: ack, then scan of connection 1 (10 cycles each)
+     - slice 0's ack in cycle 31
+   * - 32
+     -
+     - slice 1: scan (7 cycles); slice 3: ack (8)
+     - none, since slice 0's head is the scan of the entry in the result
+       stage and the other results are not yet in their FIFOs
+   * - 33
+     -
+     - slice 1: ack (5)
+     - slice 3's ack, acks first
+   * - 34
+     -
+     - slice 1: scan (5)
+     - slice 0's scan by round robin, and slice 1's FIFO, full, is pushed
+
+Bank 1 of slice 0 holds no other ack or scan when the ack of cycle 20
+arrives, and the proven bound for such an op is 7 cycles, which excludes this
+trace. The earlier trace, in which slice 0 gave two more results right after
+the pair, is excluded by the pair fact. Both searches stop at steps that a top which is
+ready 8 cycles after the reset reaches with some 25 cycles of ops, so they
+show only that no short history overflows a FIFO.
+
+Real slices
+-----------
+
+``fifo_real`` reads the four real slices instead of the stubs (with the RAM
+macro and gated register stubs of the slice's own proofs, so every RAM read
+is free) and the same short clearing. Undefined bits of the slices' RTL are
+turned into free inputs for the AIG. It keeps only the FIFO's assertion, and
+BMC is to pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Engine
+     - Depth without failure
+     - Run time
+   * - scratch copy
+     - smtbmc yices
+     - 40
+     - 8 min 15 s
+   * - scratch copy, stopped
+     - smtbmc yices
+     - 43
+     - 32 min
+   * - scratch copy, stopped
+     - abc bmc3
+     - 50
+     - 1 h 45 min
+   * - ``fifo_real``
+     - abc bmc3
+     - 45
+     - 751 s
+
+A scratch copy of the controller whose pick never takes a result of slice 0
+fails ``fifo_real`` on the FIFO's assertion at step 27 (489 s), so the job
+finds an overflow where one lies within its depth.
+
+The real top first sends ops to the slices at step 17. The stub traces above
+fail at step 35, so the real design does not give those traces, but the
+depth reached covers only about eight frames of ops, and the slices' worst
+latency alone needs about 26 cycles of ops from a settled slice
+(``latency_below``).
+
+Answer
+------
+
+The FIFO is neither proven safe nor shown to overflow. Every counterexample
+of the stub harness so far needed a slice behaviour that a slice proof then
+excluded, and with all six facts the stubs give no overflow up to step 42.
+The real slices give none up to step 50. No testbench case was
+written, because no trace of the real design was found to replay. A FIFO of
+four entries would hold every result of a run of four and remove the
+question at the cost of two more result words and entry masks a slice.
+
+Runs
+----
+
+The slice jobs and the top searches are on commit a9a5689 (86d0d55 after it
+changes only the grouping of make targets) with the files of
+this change, Yosys 0.69, SBY 0.68, Yices 2.7.0 and ABC 1.01, one solver
+process a job, on a machine shared with other proof runs, so the times vary
+by tens of percent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Run time
+   * - ``make -f formal/formal.mk formal-slice-spacing``
+     - PASS
+     - 1,777 s
+   * - ``formal-slice-shortest_below``
+     - FAIL as expected, ``links_spacing.sv`` line 109, step 10
+     - 25 s
+   * - ``formal-slice-run_below``
+     - FAIL as expected, line 112, step 19
+     - 134 s
+   * - ``formal-slice-eight_below``
+     - FAIL as expected, line 113, step 22
+     - 252 s
+   * - ``formal-slice-alone_below``
+     - FAIL as expected, line 117, step 16
+     - 75 s
+   * - ``formal-slice-pair_below``
+     - FAIL as expected, line 122, step 19
+     - 122 s
+   * - ``formal-slice-spacing_cover``
+     - PASS, all eight covers reached by step 22
+     - 100 s
+   * - ``make -j2 -f formal/formal.mk formal-top formal-top-proof_timing``
+       with the new stubs and job file
+     - every job as before: ``proof_count``, ``proof_scan``, ``proof_open``
+       and ``proof_timing`` PASS, the three fault jobs FAIL on their lines
+     - 40 s, 76 s, 36 s, 1,025 s, 96 s, 89 s, 74 s
+   * - ``formal-top-fifo``
+     - PASS, no failure in depth 40
+     - 454 s
+   * - ``formal-top-fifo_noalone``
+     - FAIL as expected, ``lde_result_fifo.sv`` line 82, step 35
+     - 108 s
+   * - ``formal-top-fifo_real``
+     - PASS, no failure in depth 45
+     - 751 s
+   * - ``formal-top-proof_fifo``
+     - TIMEOUT (sby's limit of 3,600 s), last frame 22
+     - 3,601 s
+
+.. code-block:: text
+
+   [shortest_below] summary:   failed assertion lde_slice._witness_.check_8911 at links_spacing.sv:109.9-109.60 step 10
+   [alone_below] summary:   failed assertion lde_slice._witness_.check_9009 at links_spacing.sv:117.13-117.53 step 16
+   [fifo_noalone] summary:   failed assertion lde_formal_top._witness_.assert_1919 at lde_result_fifo.sv:82.7-82.50 step 35
+
+The jobs ran again at commit 5c24f24, which holds these files, on a
+machine of 15 cores. ``make -j8 formal`` passed in 12 min 27 s, every new
+job with its expected verdict (``shortest_below`` 18 s, ``run_below`` 93 s,
+``eight_below`` 174 s, ``alone_below`` 53 s, ``pair_below`` 97 s,
+``spacing_cover`` 77 s, and the top's ``proof_count``, ``proof_scan`` and
+``proof_open`` 25 s, 36 s and 23 s with the new stubs). ``make
+formal-slice-spacing`` passed beside it in 1,403 s, and
+``make -f tools/sim.mk tb-links TB_THREADS=4`` passed all twelve runs.
+
+``spacing`` took 28 and 30 minutes in two runs (14 minutes in a run without
+the alone fact), so it is a target of its own and not part of
+``formal-slice``. Its expected failures and the cover job are in
+``formal-slice``. ``fifo``, ``fifo_noalone``, ``fifo_real`` and ``proof_fifo`` are
+targets of ``formal/top/top.mk`` outside ``formal-top``.
+
+``make -f tools/sim.mk tb-links TB_THREADS=4`` runs ``links_spacing.sv`` in
+all four slices of the testbench, and all twelve runs pass (4 min 23 s with
+the build). A scratch build with the alone bound at 6 stops ``workload`` on
+that assertion in slice 3 at 14,141 ns, while ``hazards`` passes, so the
+bound of 7 is reached there as well.
+
+Open points
+-----------
+
+- The FIFO's assertion is not proven. ``proof_fifo`` is undecided, and the
+  searches are bounded.
+- The slice facts rest on the slice's input contract, whose rule that an
+  open never meets an ack or scan of its connection in flight is proven only
+  together with the FIFO's assertion (``proof_flight``, undecided). The same
+  argument over time as for the latency bound applies and is not checked by
+  a job.
+- The stub slices take the facts as assumptions on their free result choice.
+  They are a superset of every slice that meets the facts, but the search
+  does not show that the real slices reach the stubs' traces.
+- The search copies start from a short clearing. State that only a long run
+  reaches, such as a full retransmit queue or a context word far from its
+  cleared value, is reached only through the free RAM data.
+- The testbench does not show how closely the slices return results at the
+  top's ports, and no run targets a burst of results.

@@ -39,9 +39,10 @@ are assertions only, the synthesized netlists at the final commit are again
 byte-identical to the release's, and the landing checks ran the testbench,
 coverage and mutants with them. Later commits extend the proofs only, with no
 RTL change: the result merge never meets a bank-0 result while it holds one,
-a slice returns each result within 10 cycles of its op, and the top's
-harness proves the stub slices' result timing (`runs/formal_op_queue.rst`,
-`runs/formal_op_issue.rst`).
+a slice returns each result within 10 cycles of its op, the top's
+harness proves the stub slices' result timing, and the slice's result
+spacing is proven and given to the stub slices (`runs/formal_op_queue.rst`,
+`runs/formal_op_issue.rst`, `runs/formal_result_fifo.rst`).
 
 The RTL was frozen at commit 0f4fe45. Four later changes each name their
 reason. Commit 5cc2a6b lets the RTL assertions
@@ -149,13 +150,20 @@ skew, power and IR figure here) are estimates.
   and scans is not proven: its job (`make formal-top-proof_flight`, outside
   `make formal`) timed out after 60 minutes at frame 22 with stub slices at
   that latency bound, and it takes as given the assertion of the top's result
-  FIFOs, which hold two results of a slice each. With stub slices that return
-  results anywhere from 5 to 10 cycles after their ops, a BMC run pushes a
-  full FIFO at step 34, and a lost result would leave its connection's opens
-  waiting for good. Whether the real slices return results that closely is
-  not decided. The testbench runs the rule, the FIFO's assertion and the
-  proofs' link assertions in all twelve runs, where the slices' results took
-  5 to 8 cycles (`runs/formal_op_issue.rst`, section Result FIFO).
+  FIFOs, which hold two results of a slice each; a lost result would leave
+  its connection's opens waiting for good. That assertion is not decided
+  either. The slice's result spacing is proven (`make formal-slice-spacing`,
+  k-induction of depth 22, outside `make formal`: results at least 5 cycles
+  after their ops, at most 4 in consecutive cycles and 5 in any 8, within 7
+  cycles for an op alone in its bank, and none in the two cycles after two
+  of one connection back to back). Stub slices bound by those facts push no
+  full FIFO in a BMC run to step 42, the real slices with free RAM data none
+  to step 45 (50 in a longer run), and the unbounded job
+  (`make formal-top-proof_fifo`) timed out after 60 minutes at frame 22
+  (`runs/formal_result_fifo.rst`). The testbench runs the rule, the FIFO's
+  assertion and the proofs' link assertions in all twelve runs, where the
+  slices' results took 5 to 8 cycles (`runs/formal_op_issue.rst`, section
+  Result FIFO).
 - The slice's proofs cut the retransmit pick's refresh requests, the ack
   outcome, the address compares and the stall conditions to free values
   (which only widens what is proven), replace the SRAMs' read data by free
@@ -188,7 +196,7 @@ skew, power and IR figure here) are estimates.
 | `make eco` | the 880 MHz ECO round of each level on the frozen layouts, with its equivalence proof |
 | `make views` | hand-off views of both revisions in `build/handoff/850` and `build/handoff/880`, for each level: GDS, DEF, LEF, netlist, Liberty and SPEF at the slow, fast and typical corners, SDC of both modes with the port budgets' reference pins written out, so that they stand alone; the stand-alone constraints must time every port path exactly as the project's in a session of the three corners, the top's views are read back against the routed netlists and the folder is checked (`make views-cases` shows the checks failing on bad inputs) |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make formal` | the proofs of the top's op issue against the slice's input contract and of the op queues under it, each job with its bad input (`formal/formal.mk`, about 20 minutes at `-j3` beside the other landing checks); `make formal-top-proof_timing` and `make formal-top-proof_flight` run the open rule's jobs outside it |
+| `make formal` | the proofs of the top's op issue against the slice's input contract and of the op queues under it, each job with its bad input (`formal/formal.mk`, 12 minutes at `-j8` on its own at commit 5c24f24); the longer or undecided jobs run outside it: `make formal-slice-spacing` (the slice's result spacing, about 25 minutes), `make formal-top-proof_timing`, `make formal-top-proof_flight` and `make formal-top-proof_fifo`, and the result FIFO's bounded searches `make formal-top-fifo`, `formal-top-fifo_noalone` and `formal-top-fifo_real` |
 | `make -f tools/sim.mk tb-verilator` | the testbench's twelve runs in Verilator |
 | `make -f tools/sim.mk tb-links` | the same runs with the proofs' link assertions bound into the design |
 | `make -f tools/sim.mk tb-contract-case` | the hazards run on a copy of the top without the open spacing, which the slice's contract assertions must stop |

@@ -346,3 +346,15 @@ first connection in the frame after. A BMC run of the slice reaches its
 bound of 10 cycles and the testbench's longest latency is 8 (run
 ``hazards``), but no step was built for this case, and the mutant stays a
 survivor.
+
+The slice's spacing proof (Result FIFO of the top against the slices' result
+spacing) narrows the case: an ack that finds no other ack or scan pending in
+its bank gives its result within 7 cycles, so the first move needs an op
+ahead of it in the bank. A scratch cycle model of one slice's banks, its
+result merge and the top's result FIFO of that slice was then searched over
+six frames of history before the first ack, with acks to either bank, opens
+at the contract's spacing, the nearby scans of the bank and sends on or off.
+It found no sequence with L + W of 8 for a later scan (best 7) or 9 for a
+later ack (best 8, with no wait in the FIFO). The model left out the other
+slices' results at the pick, longer histories and refreshes, was not kept,
+and is no proof, so no step was written and the mutant stays a survivor.

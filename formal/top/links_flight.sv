@@ -23,6 +23,9 @@ module lde_flight_links
   input  logic [10:0] s_conn,
   input  logic r_valid,
   input  logic [9:0] r_entry,
+  input  logic [1:0] r_slice,
+  input  logic [7:0] r_addr,
+  input  logic r_bank,
   input  logic [3:0] op_valid,
   input  logic [1:0] op_kind,
   input  logic op_bank,
@@ -50,6 +53,7 @@ module lde_flight_links
   logic [3:0][1:0][9:0] fifo_match;
   logic [3:0][1:0][15:0] held_known;
   logic [3:0] op_known;
+  logic [9:0] r_match;
 
   // ops held by each monitor and the op register
   always_comb begin
@@ -90,6 +94,12 @@ module lde_flight_links
     end
   end
 
+  always_comb begin
+    for (int k = 0; k < 10; k++) begin
+      r_match[k] = ent_valid[k] && ent_conn[k] == {r_addr, r_slice, r_bank};
+    end
+  end
+
   // every op in flight has a valid entry of its connection
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -127,6 +137,7 @@ module lde_flight_links
       assert (!(open_head_valid && !open_written && !open_busy && d_valid && d_kind != 2'd2 && d_conn == open_conn));
       assert (!s_valid || (s_idx < 4'd10 && ent_valid[s_idx] && ent_conn[s_idx] == s_conn));
       assert (!r_valid || (r_entry != 10'd0 && (r_entry & (r_entry - 10'd1)) == 10'd0));
+      assert (!r_valid || r_entry == r_match);
       for (int s = 0; s < 4; s++) begin
         assert (fifo_valid[s] == 2'b11 ? fifo_read[s] == fifo_write[s]
                 : fifo_valid[s] == 2'b00 ? fifo_read[s] == fifo_write[s]
@@ -166,6 +177,9 @@ bind lde_top lde_flight_links u_flight_links (
   .s_conn(u_ctx_ctrl.s_conn),
   .r_valid(u_ctx_ctrl.r_valid),
   .r_entry(u_ctx_ctrl.r_entry),
+  .r_slice(u_ctx_ctrl.r_slice),
+  .r_addr(u_ctx_ctrl.r_res.addr),
+  .r_bank(u_ctx_ctrl.r_res.bank),
   .op_valid(op_valid),
   .op_kind(op_kind),
   .op_bank(op_bank),

@@ -16,9 +16,10 @@ FORMAL_TOP_RUN = LDE_ROOT=$(CURDIR) timeout 4000 sby -f -j 1 -d $(FORMAL_TOP_DIR
 # the contract's assertions in three groups, each with the links that make it inductive
 FORMAL_TOP_PROOFS = proof_count proof_scan proof_open
 
-# An open after the results of its connection, with no result FIFO pushed when full, is not yet decided, so it is
-# left out of formal-top, and so is the stub slices' result timing, which only that job takes as given. The result
-# FIFO's own assertion with the stub slices' result spacing (proof_fifo) is not decided either.
+# An open after the results of its connection, with no result FIFO pushed when full in an earlier cycle, is not yet
+# decided, so it is left out of formal-top, and so is the stub slices' result timing, which only that job takes as
+# given. The result FIFO's own assertion (proof_fifo, on a model that takes the pick's links of proof_flight as
+# given) is not decided either.
 FORMAL_TOP_OPEN_PROOFS = proof_timing proof_flight proof_fifo
 
 # copies of the context controller with a fault, each of which must fail on the contract assertion that holds the
@@ -90,7 +91,7 @@ $(FORMAL_TOP_SHORT)/lde_slice.sv: rtl/slice/lde_slice.sv
 
 FORMAL_TOP_SHORT_FILES = $(addprefix $(FORMAL_TOP_SHORT)/,lde_ctx_ctrl.sv lde_op_contract.sv lde_slice.sv)
 
-.PHONY: formal-top-fifo formal-top-fifo_noalone formal-top-fifo_real
+.PHONY: formal-top-fifo formal-top-fifo_noalone formal-top-fifo_real formal-top-fifo_cut_nolink formal-top-fifo_cut_cover formal-top-fifo_cut
 
 # Stub slices with every proven slice fact, bounded, and the same without the fact of an op alone in its bank,
 # which must fail on the FIFO's assertion alone.
@@ -120,3 +121,31 @@ formal-top-fifo_real: $(FORMAL_TOP_FILES) $(FORMAL_TOP_SHORT_FILES) $(wildcard r
 	grep -E 'summary: Elapsed clock time|failed assertion|DONE|sby exit' $(FORMAL_TOP_DIR)/fifo_real.log
 	grep -qx 'sby exit 0' $(FORMAL_TOP_DIR)/fifo_real.log
 	grep -q '^PASS' $(FORMAL_TOP_DIR)/fifo_real/status
+
+# The cut model of proof_fifo, whose covers must reach a full FIFO, and the same model with the pick's links
+# removed, which must fail on the FIFO's assertion alone
+formal-top-fifo_cut_cover: $(FORMAL_TOP_FILES)
+	mkdir -p $(FORMAL_TOP_DIR)
+	$(call FORMAL_TOP_RUN,fifo_cut_cover)
+	grep -E 'summary: Elapsed clock time|reached cover|DONE|sby exit' $(FORMAL_TOP_DIR)/fifo_cut_cover.log
+	grep -qx 'sby exit 0' $(FORMAL_TOP_DIR)/fifo_cut_cover.log
+	grep -q '^PASS' $(FORMAL_TOP_DIR)/fifo_cut_cover/status
+
+formal-top-fifo_cut_nolink: $(FORMAL_TOP_FILES)
+	mkdir -p $(FORMAL_TOP_DIR)
+	$(call FORMAL_TOP_RUN,fifo_cut_nolink)
+	grep -E 'summary: Elapsed clock time|failed assertion|DONE|sby exit' $(FORMAL_TOP_DIR)/fifo_cut_nolink.log
+	grep -qx 'sby exit 0' $(FORMAL_TOP_DIR)/fifo_cut_nolink.log
+	grep -q '^FAIL' $(FORMAL_TOP_DIR)/fifo_cut_nolink/status
+	line=$$(grep -n 'assert (!(push && !pop && valid == 2.b11));' rtl/top/lde_result_fifo.sv | cut -d: -f1); \
+	  test $$(echo $$line | wc -w) -eq 1 && \
+	  test -n "$$(grep 'summary: *failed assertion' $(FORMAL_TOP_DIR)/fifo_cut_nolink.log)" && \
+	  ! grep 'summary: *failed assertion' $(FORMAL_TOP_DIR)/fifo_cut_nolink.log | grep -qv " at lde_result_fifo.sv:$$line\."
+
+# the cut model with every fact, bounded
+formal-top-fifo_cut: $(FORMAL_TOP_FILES)
+	mkdir -p $(FORMAL_TOP_DIR)
+	$(call FORMAL_TOP_RUN,fifo_cut)
+	grep -E 'summary: Elapsed clock time|failed assertion|DONE|sby exit' $(FORMAL_TOP_DIR)/fifo_cut.log
+	grep -qx 'sby exit 0' $(FORMAL_TOP_DIR)/fifo_cut.log
+	grep -q '^PASS' $(FORMAL_TOP_DIR)/fifo_cut/status

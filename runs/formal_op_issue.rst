@@ -68,9 +68,9 @@ RTL with ``read_slang``. Every restriction below is built into the harness.
    * - power-up state
      - every flop free, the ``reset_seen`` registers 0
    * - result FIFO assertion
-     - removed from every job except ``proof_flight``, which takes it as an
-       assumption, because the stub slices' results can overfill the FIFO
-       (see Result FIFO)
+     - removed from every job except ``proof_flight``, which takes it as
+       given for the cycles before the one checked, and ``proof_fifo`` and
+       the FIFO searches, which check it (see Result FIFO)
 
 ``read_slang`` drives a wire marked ``(* anyseq *)`` with x. The script turns
 those wires into free inputs before any optimisation, because an x left in
@@ -216,9 +216,16 @@ induction failing on that assertion.
 
 ``make formal-top-proof_flight`` proves the links and the open rule with
 ``abc pdr``. It takes the assertions of the three other groups and of
-``proof_timing`` as assumptions, and the result FIFO's assertion as well,
-which the harness does not keep (see Result FIFO). A pass would therefore
-show the open rule only for as long as no FIFO is pushed when full.
+``proof_timing`` as assumptions. It also proves the pick's links
+(``formal/top/links_flight_pick.sv``) and the link that the result stage
+names exactly the table entry of its connection, and it takes as given only
+that no result FIFO was pushed when full in an earlier cycle
+(``formal/top/fifo_past.sv``). Up to commit b92d776 it took the FIFO's
+assertion itself as given, in the cycle checked as well. The FIFO's own job
+takes the pick's links as given, and the two together cover the first cycle
+in which either property could fail (Result FIFO of the top against the
+slices' result spacing, section Cut model and the split with the open
+rule).
 
 Result FIFO
 ~~~~~~~~~~~
@@ -365,6 +372,18 @@ job, and the last is the job as this record leaves it:
      - other groups, ``proof_timing``, FIFO
      - abc pdr
      - TIMEOUT after 60 min, last frame 22 (sby's limit of the job)
+   * - links, pick's links, open rule (``make formal-top-proof_flight``
+       after the split with the FIFO's job)
+     - other groups, ``proof_timing``, no FIFO overflow in earlier cycles
+     - abc pdr
+     - TIMEOUT after 60 min, last frame 18
+   * - links, open rule (scratch copies, before the split)
+     - other groups, ``proof_timing``, FIFO
+     - smtbmc yices, depth 2 and 3
+     - stopped after 30 min and 2 h with the induction step not finished.
+       Depth 1 failed within a minute on the reset link, from a state that
+       already broke it, since an assertion in a clocked block is checked a
+       step after the values that it reads
 
 A probe bound into every contract monitor of the testbench (not part of the
 project) measured the cycles from an ack or scan at a slice's port to its

@@ -110,7 +110,8 @@ the reset. Only the FIFO's assertion is kept.
    * - every fact (``fifo``)
      - abc bmc3
      - no failure in depth 40, and up to step 42 in a longer run
-   * - every fact, unbounded (``proof_fifo``)
+   * - every fact, unbounded (``proof_fifo`` up to commit b92d776, before
+       the cut model below)
      - abc pdr
      - undecided, TIMEOUT after 60 min at frame 22
 
@@ -204,14 +205,99 @@ depth reached covers only about eight frames of ops, and the slices' worst
 latency alone needs about 26 cycles of ops from a settled slice
 (``latency_below``).
 
+Cut model and the split with the open rule
+------------------------------------------
+
+The FIFO's assertion and the open rule rest on each other. A lost result
+corrupts a connection's count in flight, and the pick passes over a head
+only through the table entries, whose links are part of the open rule's
+proof. The two jobs therefore each take the other's facts as given, but only
+for earlier cycles or for a state that those cycles decide:
+
+- ``proof_flight`` proves the pick's links in ``formal/top/links_flight_pick.sv``
+  (the pick takes only a valid head, and it passes over a valid head only
+  while the result stage holds a result of the same slice, address and bank),
+  with the new link that the result stage names exactly the table entry of
+  its connection. It no longer takes the FIFO's assertion itself as given.
+  ``formal/top/fifo_past.sv`` assumes only that no FIFO was pushed when full
+  in a cycle before the one checked.
+- ``proof_fifo`` takes the pick's links as given and proves the FIFO's
+  assertion.
+
+If the two properties failed, the first cycle with a failure would break
+one job: a broken pick link in that cycle follows from a history without an
+overflow, which ``proof_flight`` covers, and an overflow in that cycle
+follows from a history in which the pick's links held, which ``proof_fifo``
+covers. The pick's links depend only on registers, so the FIFO's proof may
+take them in the same cycle.
+
+With the pick's links as given, ``proof_fifo`` no longer needs the table.
+The script cuts the pick's stall input (``ready_heads``) and the op
+register's outputs to the slices (valid, kind, bank, address) with
+``expose -input``, so both become free inputs bound only by assumptions:
+the pick's links, the contract's rules on the op kind of each frame cycle,
+the scan age and the scan order (source lines 91, 94 and 168), the stub
+slices' facts and ``bound.sv`` (at most six held ops, no two of one age, so
+at most one ack or scan a cycle over all slices). This can only add
+behaviour. The other contract lines (settle count, opens, sends) and every
+link file of the other jobs are removed. The job proves the helper links of
+``formal/top/links_flight_fifo.sv`` with the FIFO's assertion: the FIFOs,
+the controller and the four monitors leave reset together, the monitors'
+frame cycles agree, each FIFO's pointers agree with its valid slots, and
+the four FIFOs hold at most four results together. The last of these is a
+chosen bound; BMC and the testbench keep it, but only the job would prove it.
+The model has 2,351 latches after ABC's clean-up, against 3,360 in the
+model of ``proof_flight``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Engine
+     - Result
+     - Run time
+   * - ``fifo_cut_cover``: a full FIFO, and a full FIFO whose head the pick
+       passes over, for each slice
+     - smtbmc yices
+     - PASS, all eight reached (a full FIFO at step 16)
+     - 570 s
+   * - ``fifo_cut_nolink``: the cut model without the pick's stall link
+     - abc bmc3
+     - FAIL as expected, ``lde_result_fifo.sv`` line 82, step 15
+     - 65 s
+   * - ``fifo_cut``: the cut model, bounded
+     - abc bmc3
+     - PASS, no failure in depth 24
+     - 2,385 s
+   * - ``proof_fifo``: the cut model, unbounded
+     - abc pdr
+     - TIMEOUT (sby's limit of the job), last frame 7
+     - 3,601 s
+
+A scratch copy of ``proof_fifo`` with k-induction (``smtbmc yices``) was
+used to find the helper links. At depth 12 the induction first failed from
+states that reset never reaches (the monitors out of reset while the FIFOs
+were in it, frame cycles out of step, all eight FIFO slots full). With the
+helper links it failed after 15 minutes from this state: slice 1's FIFO
+holds one result, slice 1 returns results in steps 3, 8, 10 and 11 of the
+trace, and the results of steps 3 and 8 are of one connection, so after the
+pick takes the first in step 10 it passes over the second in step 11 while
+slice 1 pushes again. Whether a reachable state leads there is not known.
+It needs a slice whose FIFO is not drained while other slices' results win
+the pick for several cycles, which the bounded runs above have not reached.
+
 Answer
 ------
 
 The FIFO is neither proven safe nor shown to overflow. Every counterexample
 of the stub harness so far needed a slice behaviour that a slice proof then
 excluded, and with all six facts the stubs give no overflow up to step 42.
-The real slices give none up to step 50. No testbench case was
-written, because no trace of the real design was found to replay. A FIFO of
+The real slices give none up to step 50, and the cut model, whose ops are
+free from the first cycles after reset, none in depth 24. The
+cut model's induction of depth 12 fails from a state whose reachability is
+not known (section Cut model and the split with the open rule). No
+testbench case was written, because no trace of the real design was found
+to replay. A FIFO of
 four entries would hold every result of a run of four and remove the
 question at the cost of two more result words and entry masks a slice.
 
@@ -296,16 +382,31 @@ the build). A scratch build with the alone bound at 6 stops ``workload`` on
 that assertion in slice 3 at 14,141 ns, while ``hazards`` passes, so the
 bound of 7 is reached there as well.
 
+The cut model, the split with the open rule and the jobs that they touch
+ran with the files of commit 6629f3e (same tools, one solver process a job,
+on a machine of 15 cores shared by up to fourteen processes). ``make -j6 -f
+formal/formal.mk formal`` passed in 12 min 55 s with every job's expected
+verdict (``proof_count``, ``proof_scan`` and ``proof_open`` 31 s, 45 s and
+30 s, the fault jobs 93 s, 81 s and 66 s), ``make formal-top-proof_timing``
+passed in 1,439 s, and ``make -f tools/sim.mk tb-links TB_THREADS=4`` passed
+all twelve runs with the pick's links and the cut model's helper links
+bound. ``proof_flight`` and ``proof_fifo`` ran side by side and each timed
+out after 3,601 s, at frames 18 and 7.
+
 Open points
 -----------
 
 - The FIFO's assertion is not proven. ``proof_fifo`` is undecided, and the
-  searches are bounded.
+  searches are bounded. Its pass would also rest on the pick's links, which
+  only ``proof_flight`` proves.
 - The slice facts rest on the slice's input contract, whose rule that an
   open never meets an ack or scan of its connection in flight is proven only
-  together with the FIFO's assertion (``proof_flight``, undecided). The same
-  argument over time as for the latency bound applies and is not checked by
-  a job.
+  together with the FIFO's assertion of earlier cycles (``proof_flight``,
+  undecided). The same argument over time as for the latency bound applies
+  and is not checked by a job.
+- The bound of four results in the FIFOs together is a helper link of the
+  cut model, chosen and not derived. A reachable state beyond it would make
+  ``proof_fifo`` fail without a FIFO overflow.
 - The stub slices take the facts as assumptions on their free result choice.
   They are a superset of every slice that meets the facts, but the search
   does not show that the real slices reach the stubs' traces.

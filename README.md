@@ -148,18 +148,23 @@ skew, power and IR figure here) are estimates.
   slice's input contract (`runs/formal_op_queue.rst`). That the top keeps the
   contract's rule that an open follows the results of its connection's acks
   and scans is not proven: its job (`make formal-top-proof_flight`, outside
-  `make formal`) timed out after 60 minutes at frame 22 with stub slices at
-  that latency bound, and it takes as given the assertion of the top's result
-  FIFOs, which hold two results of a slice each; a lost result would leave
-  its connection's opens waiting for good. That assertion is not decided
-  either. The slice's result spacing is proven (`make formal-slice-spacing`,
+  `make formal`) timed out after 60 minutes at frame 18 with stub slices at
+  that latency bound, and it takes as given that the top's result FIFOs,
+  which hold two results of a slice each, were never pushed when full in an
+  earlier cycle; a lost result would leave its connection's opens waiting
+  for good. That FIFO assertion is not decided either. The slice's result
+  spacing is proven (`make formal-slice-spacing`,
   k-induction of depth 22, outside `make formal`: results at least 5 cycles
   after their ops, at most 4 in consecutive cycles and 5 in any 8, within 7
   cycles for an op alone in its bank, and none in the two cycles after two
   of one connection back to back). Stub slices bound by those facts push no
   full FIFO in a BMC run to step 42, the real slices with free RAM data none
-  to step 45 (50 in a longer run), and the unbounded job
-  (`make formal-top-proof_fifo`) timed out after 60 minutes at frame 22
+  to step 45 (50 in a longer run). The unbounded job
+  (`make formal-top-proof_fifo`) now runs on a model in which the pick's
+  stall and the ops at the slices' ports are free inputs bound by the pick's
+  links, which `proof_flight` proves, and by the contract; it timed out
+  after 60 minutes at frame 7, its BMC run found no overflow in depth 24,
+  and without the pick's stall link the same model fails at step 15
   (`runs/formal_result_fifo.rst`). The testbench runs the rule, the FIFO's
   assertion and the proofs' link assertions in all twelve runs, where the
   slices' results took 5 to 8 cycles (`runs/formal_op_issue.rst`, section
@@ -196,7 +201,7 @@ skew, power and IR figure here) are estimates.
 | `make eco` | the 880 MHz ECO round of each level on the frozen layouts, with its equivalence proof |
 | `make views` | hand-off views of both revisions in `build/handoff/850` and `build/handoff/880`, for each level: GDS, DEF, LEF, netlist, Liberty and SPEF at the slow, fast and typical corners, SDC of both modes with the port budgets' reference pins written out, so that they stand alone; the stand-alone constraints must time every port path exactly as the project's in a session of the three corners, the top's views are read back against the routed netlists and the folder is checked (`make views-cases` shows the checks failing on bad inputs) |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make formal` | the proofs of the top's op issue against the slice's input contract and of the op queues under it, each job with its bad input (`formal/formal.mk`, 12 minutes at `-j8` on its own at commit 5c24f24); the longer or undecided jobs run outside it: `make formal-slice-spacing` (the slice's result spacing, about 25 minutes), `make formal-top-proof_timing`, `make formal-top-proof_flight` and `make formal-top-proof_fifo`, and the result FIFO's bounded searches `make formal-top-fifo`, `formal-top-fifo_noalone` and `formal-top-fifo_real` |
+| `make formal` | the proofs of the top's op issue against the slice's input contract and of the op queues under it, each job with its bad input (`formal/formal.mk`, 12 minutes at `-j8` on its own at commit 5c24f24); the longer or undecided jobs run outside it: `make formal-slice-spacing` (the slice's result spacing, about 25 minutes), `make formal-top-proof_timing`, `make formal-top-proof_flight` and `make formal-top-proof_fifo`, and the result FIFO's bounded searches and covers `make formal-top-fifo`, `formal-top-fifo_noalone`, `formal-top-fifo_real`, `formal-top-fifo_cut`, `formal-top-fifo_cut_nolink` and `formal-top-fifo_cut_cover` |
 | `make -f tools/sim.mk tb-verilator` | the testbench's twelve runs in Verilator |
 | `make -f tools/sim.mk tb-links` | the same runs with the proofs' link assertions bound into the design |
 | `make -f tools/sim.mk tb-contract-case` | the hazards run on a copy of the top without the open spacing, which the slice's contract assertions must stop |

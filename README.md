@@ -148,7 +148,8 @@ skew, power and IR figure here) are estimates.
   slice's input contract (`runs/formal_op_queue.rst`). That the top keeps the
   contract's rule that an open follows the results of its connection's acks
   and scans is not proven: its job (`make formal-top-proof_flight`, outside
-  `make formal`) timed out after 60 minutes at frame 18 with stub slices at
+  `make formal`) timed out after 60 minutes at frame 18 at commit 6629f3e,
+  with stub slices at
   that latency bound, and it takes as given that the top's result FIFOs,
   which hold two results of a slice each, were never pushed when full in an
   earlier cycle; a lost result would leave its connection's opens waiting
@@ -162,9 +163,11 @@ skew, power and IR figure here) are estimates.
   to step 45 (50 in a longer run). The unbounded job
   (`make formal-top-proof_fifo`) now runs on a model in which the pick's
   stall and the ops at the slices' ports are free inputs bound by the pick's
-  links, which `proof_flight` proves, and by the contract; it timed out
-  after 60 minutes at frame 7, its BMC run found no overflow in depth 24,
-  and without the pick's stall link the same model fails at step 15
+  links, which `proof_flight` proves, and by the contract. At commit
+  6629f3e it timed out after 60 minutes at frame 7, its BMC run
+  (`formal-top-fifo_cut`) found no overflow in depth 24, and without the
+  pick's stall link the same model fails at step 15
+  (`formal-top-fifo_cut_nolink`)
   (`runs/formal_result_fifo.rst`). The testbench runs the rule, the FIFO's
   assertion and the proofs' link assertions in all twelve runs, where the
   slices' results took 5 to 8 cycles (`runs/formal_op_issue.rst`, section

@@ -8,7 +8,7 @@ module lde_bound_check
   input  logic rst_n,
   input  logic reset_seen,
   input  logic [3:0][1:0][4:0] pending_count,
-  input  logic [3:0][1:0][15:0][4:0] age
+  input  logic [3:0][1:0][PENDING-1:0][4:0] age
 );
 
   localparam int HELD = 2 * ((LATENCY + 3) / 4);

@@ -4,6 +4,9 @@
 // of its connection in flight past the scan stage.
 module lde_flight_links
   import lde_pkg::*;
+#(
+  parameter int PENDING = 16
+)
 (
   input  logic clk,
   input  logic rst_n,
@@ -31,7 +34,7 @@ module lde_flight_links
   input  logic op_bank,
   input  logic [7:0] op_addr,
   input  logic [3:0][1:0][4:0] pending_count,
-  input  logic [3:0][1:0][15:0][7:0] pending_addr,
+  input  logic [3:0][1:0][PENDING-1:0][7:0] pending_addr,
   input  logic [3:0][1:0] fifo_valid,
   input  logic [3:0] fifo_read,
   input  logic [3:0] fifo_write,
@@ -48,10 +51,10 @@ module lde_flight_links
   logic [3:0] count [10];
   logic [9:0] inc;
   logic [9:0] dec;
-  logic [3:0][1:0][15:0] held;
+  logic [3:0][1:0][PENDING-1:0] held;
   logic [3:0] op_held;
   logic [3:0][1:0][9:0] fifo_match;
-  logic [3:0][1:0][15:0] held_known;
+  logic [3:0][1:0][PENDING-1:0] held_known;
   logic [3:0] op_known;
   logic [9:0] r_match;
 
@@ -59,7 +62,7 @@ module lde_flight_links
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int b = 0; b < 2; b++) begin
-        for (int i = 0; i < 16; i++) begin
+        for (int i = 0; i < PENDING; i++) begin
           held[s][b][i] = 5'(i) < pending_count[s][b];
         end
       end
@@ -75,7 +78,7 @@ module lde_flight_links
       for (int s = 0; s < 4; s++) begin
         count[k] = count[k] + 4'(op_held[s] && {op_addr, 2'(s), op_bank} == ent_conn[k]);
         for (int b = 0; b < 2; b++) begin
-          for (int i = 0; i < 16; i++) begin
+          for (int i = 0; i < PENDING; i++) begin
             count[k] = count[k] + 4'(held[s][b][i] && {pending_addr[s][b][i], 2'(s), 1'(b)} == ent_conn[k]);
           end
           count[k] = count[k] + 4'(fifo_valid[s][b] && fifo_entry[s][b][k]);
@@ -108,7 +111,7 @@ module lde_flight_links
         op_known[s] |= ent_valid[k] && ent_conn[k] == {op_addr, 2'(s), op_bank};
       end
       for (int b = 0; b < 2; b++) begin
-        for (int i = 0; i < 16; i++) begin
+        for (int i = 0; i < PENDING; i++) begin
           held_known[s][b][i] = 1'b0;
           for (int k = 0; k < 10; k++) begin
             held_known[s][b][i] |= ent_valid[k] && ent_conn[k] == {pending_addr[s][b][i], 2'(s), 1'(b)};
@@ -144,8 +147,8 @@ module lde_flight_links
                 : fifo_valid[s][fifo_read[s]] && fifo_read[s] != fifo_write[s]);
         assert (!op_held[s] || op_known[s]);
         for (int b = 0; b < 2; b++) begin
-          assert (pending_count[s][b] < 5'd16);
-          for (int i = 0; i < 16; i++) begin
+          assert (pending_count[s][b] < 5'(PENDING));
+          for (int i = 0; i < PENDING; i++) begin
             assert (!held[s][b][i] || held_known[s][b][i]);
           end
           assert (!fifo_valid[s][b] || fifo_entry[s][b] == fifo_match[s][b]);
@@ -158,7 +161,15 @@ module lde_flight_links
 
 endmodule
 
-bind lde_top lde_flight_links u_flight_links (
+// The contract monitors' lists are 16 deep in the slice and shorter in the stub slices of the top's proofs, whose
+// jobs give their depth.
+`ifndef LDE_MONITOR_PENDING
+`define LDE_MONITOR_PENDING 16
+`endif
+
+bind lde_top lde_flight_links #(
+  .PENDING(`LDE_MONITOR_PENDING)
+) u_flight_links (
   .clk(clk),
   .rst_n(core_rst_n),
   .reset_seen(u_slice0.u_contract.reset_seen),

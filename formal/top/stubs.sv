@@ -22,6 +22,11 @@ package lde_stub_pkg;
   localparam int RUN = 4;
   localparam int EIGHT = 5;
   localparam int ALONE = 7;
+  // A bank holds at most two acks or scans for every frame of the latency bound (asserted below), so lists one
+  // longer never fill and never drop an op. The contract monitors in the stubs take this depth in place of the
+  // slice's 16, which leaves the model's behaviour as it is and shrinks its state. The jobs pass the same depth to
+  // the link assertions as LDE_MONITOR_PENDING, and the stub checks that the two agree.
+  localparam int PENDING = 2 * ((LATENCY + 3) / 4) + 1;
 endpackage
 
 `ifndef REAL_SLICES
@@ -97,9 +102,9 @@ module lde_slice
   // the oldest, since a bank returns its results in op order. It can come in any later cycle up to LATENCY cycles
   // after the op reached the port, where it is forced.
   logic [4:0] cycle;
-  logic [1:0][15:0][4:0] arrival;
-  logic [1:0][15:0] held_scan;
-  logic [1:0][15:0] held_alone;
+  logic [1:0][PENDING-1:0][4:0] arrival;
+  logic [1:0][PENDING-1:0] held_scan;
+  logic [1:0][PENDING-1:0] held_alone;
   logic [1:0] due;
   logic result_bank;
 
@@ -115,13 +120,13 @@ module lde_slice
       logic [4:0] kept;
       pop = res_valid && res_bank == 1'(b) && u_contract.pending_count[b] != 5'd0;
       kept = u_contract.pending_count[b] - 5'(pop);
-      push = op_valid && op_bank == 1'(b) && op_kind != OP_OPEN && kept != 5'd16;
-      for (int i = 0; i < 16; i++) begin
+      push = op_valid && op_bank == 1'(b) && op_kind != OP_OPEN && kept != 5'(PENDING);
+      for (int i = 0; i < PENDING; i++) begin
         if (push && 5'(i) == kept) begin
           arrival[b][i] <= cycle;
           held_scan[b][i] <= op_kind == OP_SCAN;
           held_alone[b][i] <= u_contract.pending_count[b] == 5'd0;
-        end else if (pop && i < 15) begin
+        end else if (pop && i < PENDING - 1) begin
           arrival[b][i] <= arrival[b][i + 1];
           held_scan[b][i] <= held_scan[b][i + 1];
           held_alone[b][i] <= held_alone[b][i + 1];
@@ -140,11 +145,11 @@ module lde_slice
   // its kind, so a bank holds at most two ops for every frame of the bound. A held scan is the bank's last scan in
   // the monitor's scan age, and no two held ops of the slice share an age, because one op reaches the slices in a
   // cycle.
-  logic [1:0][15:0][4:0] age;
+  logic [1:0][PENDING-1:0][4:0] age;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < PENDING; i++) begin
         age[b][i] = cycle - arrival[b][i];
       end
     end
@@ -154,19 +159,19 @@ module lde_slice
     if (rst_n && u_contract.reset_seen) begin
       for (int b = 0; b < 2; b++) begin
         assert (u_contract.pending_count[b] <= 5'(2 * ((LATENCY + 3) / 4)));
-        for (int i = 0; i < 16; i++) begin
+        for (int i = 0; i < PENDING; i++) begin
           if (5'(i) < u_contract.pending_count[b]) begin
             assert (age[b][i] != 5'd0 && age[b][i] <= 5'(LATENCY));
             assert (u_contract.phase - 2'(age[b][i]) == (held_scan[b][i] ? 2'd3 : 2'd2));
             assert (!held_scan[b][i] || u_contract.scan_age[b] == 4'((age[b][i] - 5'd1) / 5'd4 + 5'd1));
           end
         end
-        for (int i = 1; i < 16; i++) begin
+        for (int i = 1; i < PENDING; i++) begin
           assert (5'(i) >= u_contract.pending_count[b] || age[b][i] < age[b][i - 1]);
         end
       end
-      for (int i = 0; i < 16; i++) begin
-        for (int j = 0; j < 16; j++) begin
+      for (int i = 0; i < PENDING; i++) begin
+        for (int j = 0; j < PENDING; j++) begin
           assert (5'(i) >= u_contract.pending_count[0] || 5'(j) >= u_contract.pending_count[1]
                   || age[0][i] != age[1][j]);
         end
@@ -225,7 +230,13 @@ module lde_slice
   assign {snd_drop, snd_done} = free_send;
   assign {rq_valid, rq_retry, rq_psn, rq_bank, rq_addr} = free_request;
 
-  lde_op_contract u_contract (
+  if (PENDING != `LDE_MONITOR_PENDING) begin : g_pending_check
+    $error("the link assertions take another list depth than the contract monitors");
+  end
+
+  lde_op_contract #(
+    .PENDING(PENDING)
+  ) u_contract (
     .clk(clk),
     .rst_n(rst_n),
     .op_valid(op_valid),

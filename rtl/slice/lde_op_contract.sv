@@ -1,6 +1,6 @@
 module lde_op_contract
   import lde_pkg::*;
-(
+#(parameter int PENDING = 16) (
   input  logic clk,
   input  logic rst_n,
 
@@ -98,7 +98,7 @@ module lde_op_contract
 
   // Acks and scans of each bank whose result has not left the slice, oldest first. The top opens a connection only
   // once the results of its acks and scans are back, so an open never meets an op of its own connection in a bank.
-  localparam int PENDING = 16;
+  // The lists are PENDING deep: 16 in the slice, less where a harness bounds the ops that a bank holds.
 
   logic [1:0][4:0] pending_count;
   logic [1:0][PENDING-1:0][ADDR_W-1:0] pending_addr;

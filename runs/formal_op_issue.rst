@@ -47,6 +47,15 @@ RTL with ``read_slang``. Every restriction below is built into the harness.
        every result comes within ``LATENCY`` cycles. ``LATENCY`` is 10 in
        ``formal/top/stubs.sv``, the slice's result latency bound, and must
        follow that bound if it changes
+   * - monitor lists
+     - from commit 44983a5, each stub's contract monitor keeps its acks and
+       scans without a result in lists of 7 (``PENDING`` in
+       ``formal/top/stubs.sv``) in place of the slice's 16. The stubs assert,
+       and ``proof_timing`` proves, that a bank holds at most 6 of them, so a
+       list never fills and never drops an op and the model's behaviour is
+       unchanged. The link assertions take the same depth from the job
+       (``LDE_MONITOR_PENDING``), and the stub stops elaboration if the two
+       differ
    * - context macros
      - stubs of ``fakeram7_2048x39`` whose read data is free in every cycle
    * - top inputs
@@ -384,11 +393,47 @@ job, and the last is the job as this record leaves it:
        Depth 1 failed within a minute on the reset link, from a state that
        already broke it, since an assertion in a clocked block is checked a
        step after the values that it reads
+   * - links, pick's links, open rule, FIFO helper links with the bound of
+       four results (job file of 44983a5, lists of 7, sby's limit raised)
+     - other groups, ``proof_timing``, no FIFO overflow in earlier cycles
+     - abc pdr
+     - in a scratch copy of the same model, frame 18 after 2 min (60 min
+       with lists of 16) and frame 22 after 17 min, still frame 22 when
+       stopped after 100 min
+   * - the same without the bound of four results (this record's job file)
+     - the same
+     - abc pdr, sby's limit raised to 9,000 s for the run
+     - frame 22 after 60 min, and still frame 22 when stopped by hand after
+       85 min
+   * - the same, each assertion a property of its own (scratch)
+     - the same
+     - abc pdr without ``orpos``
+     - 52 of the 212 assertions proven when stopped after 85 min: the reset
+       and frame-cycle links, the FIFO pointers, the monitors' list bounds,
+       the pick's valid-head link and 24 of the 56 links of held ops to
+       their entries. None of the counts, the table's entry links, the
+       pick's stall link or the open rule
+   * - the same with the bound of four results, lists of 7 (scratch)
+     - the same
+     - smtbmc yices, depth 3
+     - the induction failed within a minute on the bound of four results.
+       Without it, depth 3 and depth 2 had not finished their first
+       induction step after 52 min and 2 h 16 min, when they were stopped.
+       ABC's ``dprove`` on the job's AIGER file left the property undecided
+       after interpolation and was at frame 6 of PDR when stopped after
+       67 min
 
 A probe bound into every contract monitor of the testbench (not part of the
 project) measured the cycles from an ack or scan at a slice's port to its
 result. The longest was 8 cycles (run ``hazards``), and 5 to 8 in each of
 the twelve runs.
+
+Up to commit 44983a5 the job also had to prove the helper links of the
+FIFO's own proof, among them the chosen bound of four results in the four
+FIFOs together, which is as hard as the FIFO's assertion and which the open
+rule does not use. The job now removes that bound (it stays in
+``proof_fifo``); the other FIFO helper links, reset alignment, frame cycles
+and pointers, stay in it.
 
 The count stays within 3 bits only because each result comes back in
 bounded time and the acks of one connection are a frame apart, which is an
@@ -414,6 +459,15 @@ check groups running beside it, ``proof_timing`` took 36 min 56 s and the
 other top jobs 32 s to 1 min 47 s. Since only ``proof_flight`` takes its
 facts as given, ``proof_timing`` then moved out of ``make formal-top`` and
 runs with ``proof_flight`` (``make formal-top-proof_timing``).
+
+With the monitor lists of 7 (commit 44983a5, the files of which every job
+below except ``proof_flight`` uses unchanged), on a machine of 15 cores
+shared with up to eleven other proof runs, ``make -j6 -f formal/formal.mk
+formal`` passed in about 5 minutes: ``proof_count``, ``proof_scan`` and
+``proof_open`` PASS in 10 s, 16 s and 9 s, and ``nospace``, ``nobusy`` and
+``scanby2`` FAIL on lines 93, 167 and 168 in 21 s, 21 s and 17 s.
+``make formal-top-proof_timing`` passed in 487 s (1,439 s with lists of 16).
+The CI run of commit d3f6f75 took 642 s for the group of all formal jobs.
 
 .. list-table::
    :header-rows: 1

@@ -247,7 +247,10 @@ frame cycles agree, each FIFO's pointers agree with its valid slots, and
 the four FIFOs hold at most four results together. The last of these is a
 chosen bound; BMC and the testbench keep it, but only the job would prove it.
 The model has 2,351 latches after ABC's clean-up, against 3,360 in the
-model of ``proof_flight``.
+model of ``proof_flight``. From commit 44983a5 the stub slices' contract
+monitors keep lists of 7 in place of 16 (Top op issue against the slice's
+input contract, section Harness), which leaves the model's behaviour as it
+is, and the counts are 1,271 and 2,208.
 
 .. list-table::
    :header-rows: 1
@@ -255,24 +258,32 @@ model of ``proof_flight``.
    * - Job
      - Engine
      - Result
-     - Run time
+     - Run time at 6629f3e
+     - Run time at 44983a5
    * - ``fifo_cut_cover``: a full FIFO, and a full FIFO whose head the pick
        passes over, for each slice
      - smtbmc yices
-     - PASS, all eight reached (a full FIFO at step 16)
+     - PASS, all eight reached (a full FIFO at step 16; at 44983a5 one
+       passed over at step 20)
      - 570 s
+     - 166 s
    * - ``fifo_cut_nolink``: the cut model without the pick's stall link
      - abc bmc3
      - FAIL as expected, ``lde_result_fifo.sv`` line 82, step 15
      - 65 s
+     - 13 s
    * - ``fifo_cut``: the cut model, bounded
      - abc bmc3
      - PASS, no failure in depth 24
      - 2,385 s
+     - 931 s
    * - ``proof_fifo``: the cut model, unbounded
      - abc pdr
-     - TIMEOUT (sby's limit of the job), last frame 7
+     - TIMEOUT (sby's limit of the job), last frame 7 at 6629f3e; at
+       44983a5, with the limit raised for the run, frame 8 after 60 min and
+       frame 9 when stopped by hand
      - 3,601 s
+     - stopped after 112 min
 
 A scratch copy of ``proof_fifo`` with k-induction (``smtbmc yices``) was
 used to find the helper links. At depth 12 the induction first failed from
@@ -286,6 +297,67 @@ slice 1 pushes again. Whether a reachable state leads there is not known.
 It needs a slice whose FIFO is not drained while other slices' results win
 the pick for several cycles, which the bounded runs above have not reached.
 
+Wait bound
+~~~~~~~~~~
+
+A further scratch copy at commit 44983a5 added two helpers to the cut model,
+both asserted with the FIFO's assertion: each valid slot has waited at most
+``W`` cycles since its push, and each valid slot's op reached the slice's
+port between 6 and ``LATENCY + W + 1`` cycles before, in the frame cycle of
+its kind, and in another cycle than the op of any other slot or any op that
+a monitor holds (ops reach the slices one a cycle). The op's age is taken
+from the stub's arrival cycle at the push. k-induction (``smtbmc yices``)
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``W``, depth
+     - Outcome
+   * - 3, 12
+     - induction fails on the wait bound within 3 minutes: a scan result of
+       slice 1 waits four cycles while two ack results of slice 2, of ops a
+       frame apart, and then a scan result of slice 0, first by round robin,
+       are taken
+   * - 5 and 6, 12
+     - induction fails on the wait bound; in the run with 6, a scan result
+       of slice 3 is passed over in two stalls behind results of its own
+       connection and then for four cycles, by acks of slices 1 and 0, a scan
+       of slice 1 by round robin and another ack of slice 1
+   * - 8, 12
+     - induction fails on the FIFO's assertion: at the window's start bank 0
+       of slice 2 holds four ops of one connection and its FIFO two results;
+       the pick passes over its head every other cycle behind a result of
+       the same connection, and a push in each of four consecutive cycles
+       finds the FIFO full
+   * - 8, 20; 8, 24; 10, 24
+     - no answer. With depth 20 the base case passed and the induction was
+       still in its solver call at step 6 when stopped after 111 min; with
+       depth 24 both base cases had reached step 23 without a failure
+
+The same model with ``W`` at 8 under ``abc pdr``, each assertion a property
+of its own, had proven 308 of its 515 assertions after 68 minutes, among
+them none of the wait bounds, the op-age windows and the FIFO's assertion.
+ABC's ``dprove`` (sequential clean-up, signal correspondence, interpolation,
+then PDR), run on the AIGER file of ``proof_fifo`` at 44983a5, left the
+property undecided after interpolation and was at frame 8 of PDR when
+stopped after 67 minutes. A BMC run of ``fifo_cut`` with its depth raised
+to 40 in a scratch job file had reported frames up to 26 without a failure
+when stopped after 87 minutes.
+
+Every step of these states is allowed by the facts taken as given, and none
+was shown unreachable or reached from reset. They show what an inductive
+argument has to bound: how many results of one connection a bank can hold
+while its slice's FIFO is not empty, and how long other slices' acks can
+hold back a scan result.
+
+In the first of these runs the helper read the result kind through the
+comparison ``u_slice3.res_kind == RES_SCAN`` in its bind statement, and the
+trace showed the complement of the stub's output in some cycles, which
+failed the frame-cycle helper. With the bit itself in the bind statement the
+helper held. The cause was not looked into; no bind statement of the
+project's harnesses compares with an enumeration constant.
+
 Answer
 ------
 
@@ -295,7 +367,9 @@ excluded, and with all six facts the stubs give no overflow up to step 42.
 The real slices give none up to step 50, and the cut model, whose ops are
 free from the first cycles after reset, none in depth 24. The
 cut model's induction of depth 12 fails from a state whose reachability is
-not known (section Cut model and the split with the open rule). No
+not known (section Cut model and the split with the open rule), and so it
+does with helpers that bound each result's wait by up to 8 cycles (section
+Wait bound). No
 testbench case was written, because no trace of the real design was found
 to replay. A FIFO of
 four entries would hold every result of a run of four and remove the
@@ -393,6 +467,15 @@ all twelve runs with the pick's links and the cut model's helper links
 bound. ``proof_flight`` and ``proof_fifo`` ran side by side and each timed
 out after 3,601 s, at frames 18 and 7.
 
+With the monitor lists of 7 (commit 44983a5; ``proof_flight`` also without
+the bound of four results, commit d3f6f75), on the same kind of machine
+shared by up to twelve processes: ``fifo_cut`` PASS in 931 s,
+``fifo_cut_nolink`` FAIL as expected at step 15 in 13 s, ``fifo_cut_cover``
+PASS in 166 s, ``make tb-links`` PASS in all twelve runs, and
+``proof_fifo`` and ``proof_flight``, each with sby's limit raised for the
+run, at frames 8 and 22 after 60 minutes; both were stopped by hand
+undecided (the tables above).
+
 Open points
 -----------
 
@@ -404,6 +487,9 @@ Open points
   together with the FIFO's assertion of earlier cycles (``proof_flight``,
   undecided). The same argument over time as for the latency bound applies
   and is not checked by a job.
+- No bound on how long a result waits in its FIFO is proven. The scratch
+  runs of section Wait bound show the states that an inductive argument for
+  the FIFO's assertion has to exclude, with or without such a bound.
 - The bound of four results in the FIFOs together is a helper link of the
   cut model, chosen and not derived. A reachable state beyond it would make
   ``proof_fifo`` fail without a FIFO overflow.

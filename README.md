@@ -37,12 +37,16 @@ open follows the results of its connection's acks and scans and the corrected
 scan order, were added after the release commit (4a2e501, 1588f8f). They too
 are assertions only, the synthesized netlists at the final commit are again
 byte-identical to the release's, and the landing checks ran the testbench,
-coverage and mutants with them. Later commits extend the proofs only, with no
+coverage and mutants with them. Later commits up to 021d1f9 extend the proofs only, with no
 RTL change: the result merge never meets a bank-0 result while it holds one,
 a slice returns each result within 10 cycles of its op, the top's
 harness proves the stub slices' result timing, and the slice's result
 spacing is proven and given to the stub slices (`runs/formal_op_queue.rst`,
-`runs/formal_op_issue.rst`, `runs/formal_result_fifo.rst`).
+`runs/formal_op_issue.rst`, `runs/formal_result_fifo.rst`). Commit 44983a5
+gives `lde_op_contract` its list depth as a parameter (16 by default, as in
+the slice) so that the top's stub slices can keep shorter lists; `make
+slice-synth` at that commit and at the commit before it wrote byte-identical
+slice netlists (SHA-256 1661dde6...).
 
 The RTL was frozen at commit 0f4fe45. Four later changes each name their
 reason. Commit 5cc2a6b lets the RTL assertions
@@ -60,8 +64,8 @@ while an open to its stamp bank left in the current frame, since the
 testbench had overflowed a bank's op queue; it changes the top only, and
 the slice's sign-off figures in release 1.1 are those of release 1.0 except
 for the testbench's. Both levels were laid out again with each change. The
-contract's assertions (commits 5f94a65, 4a2e501 and 1588f8f) change no
-netlist.
+contract's assertions (commits 5f94a65, 4a2e501 and 1588f8f) and the
+parameter of their list depth (commit 44983a5) change no netlist.
 
 ## Releases
 
@@ -148,8 +152,8 @@ skew, power and IR figure here) are estimates.
   slice's input contract (`runs/formal_op_queue.rst`). That the top keeps the
   contract's rule that an open follows the results of its connection's acks
   and scans is not proven: its job (`make formal-top-proof_flight`, outside
-  `make formal`) timed out after 60 minutes at frame 18 at commit 6629f3e,
-  with stub slices at
+  `make formal`) was at frame 22 after 60 minutes at commit d3f6f75 and
+  stopped undecided after 85 minutes, with stub slices at
   that latency bound, and it takes as given that the top's result FIFOs,
   which hold two results of a slice each, were never pushed when full in an
   earlier cycle; a lost result would leave its connection's opens waiting
@@ -164,11 +168,13 @@ skew, power and IR figure here) are estimates.
   (`make formal-top-proof_fifo`) now runs on a model in which the pick's
   stall and the ops at the slices' ports are free inputs bound by the pick's
   links, which `proof_flight` proves, and by the contract. At commit
-  6629f3e it timed out after 60 minutes at frame 7, its BMC run
-  (`formal-top-fifo_cut`) found no overflow in depth 24, and without the
-  pick's stall link the same model fails at step 15
-  (`formal-top-fifo_cut_nolink`)
-  (`runs/formal_result_fifo.rst`). The testbench runs the rule, the FIFO's
+  44983a5 it was at frame 8 after 60 minutes and stopped undecided after 112
+  minutes, its BMC run (`formal-top-fifo_cut`) found no overflow in depth
+  24, and without the pick's stall link the same model fails at step 15
+  (`formal-top-fifo_cut_nolink`). k-induction of the cut model with helpers
+  that bound each result's wait in its FIFO by up to 8 cycles still fails
+  from states of unknown reachability (`runs/formal_result_fifo.rst`,
+  section Wait bound). The testbench runs the rule, the FIFO's
   assertion and the proofs' link assertions in all twelve runs, where the
   slices' results took 5 to 8 cycles (`runs/formal_op_issue.rst`, section
   Result FIFO).
@@ -204,7 +210,7 @@ skew, power and IR figure here) are estimates.
 | `make eco` | the 880 MHz ECO round of each level on the frozen layouts, with its equivalence proof |
 | `make views` | hand-off views of both revisions in `build/handoff/850` and `build/handoff/880`, for each level: GDS, DEF, LEF, netlist, Liberty and SPEF at the slow, fast and typical corners, SDC of both modes with the port budgets' reference pins written out, so that they stand alone; the stand-alone constraints must time every port path exactly as the project's in a session of the three corners, the top's views are read back against the routed netlists and the folder is checked (`make views-cases` shows the checks failing on bad inputs) |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make formal` | the proofs of the top's op issue against the slice's input contract and of the op queues under it, each job with its bad input (`formal/formal.mk`, 12 minutes at `-j8` on its own at commit 5c24f24); the longer or undecided jobs run outside it: `make formal-slice-spacing` (the slice's result spacing, about 25 minutes), `make formal-top-proof_timing`, `make formal-top-proof_flight` and `make formal-top-proof_fifo`, and the result FIFO's bounded searches and covers `make formal-top-fifo`, `formal-top-fifo_noalone`, `formal-top-fifo_real`, `formal-top-fifo_cut`, `formal-top-fifo_cut_nolink` and `formal-top-fifo_cut_cover` |
+| `make formal` | the proofs of the top's op issue against the slice's input contract and of the op queues under it, each job with its bad input (`formal/formal.mk`, about 5 minutes at `-j6` beside other runs at commit 44983a5); the longer or undecided jobs run outside it: `make formal-slice-spacing` (the slice's result spacing, about 25 minutes), `make formal-top-proof_timing`, `make formal-top-proof_flight` and `make formal-top-proof_fifo`, and the result FIFO's bounded searches and covers `make formal-top-fifo`, `formal-top-fifo_noalone`, `formal-top-fifo_real`, `formal-top-fifo_cut`, `formal-top-fifo_cut_nolink` and `formal-top-fifo_cut_cover` |
 | `make -f tools/sim.mk tb-verilator` | the testbench's twelve runs in Verilator |
 | `make -f tools/sim.mk tb-links` | the same runs with the proofs' link assertions bound into the design |
 | `make -f tools/sim.mk tb-contract-case` | the hazards run on a copy of the top without the open spacing, which the slice's contract assertions must stop |

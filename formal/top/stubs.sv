@@ -26,7 +26,8 @@ package lde_stub_pkg;
   // longer never fill and never drop an op. The contract monitors in the stubs take this depth in place of the
   // slice's 16, which leaves the model's behaviour as it is and shrinks its state. The jobs pass the same depth to
   // the link assertions as LDE_MONITOR_PENDING, and the stub checks that the two agree.
-  localparam int PENDING = 2 * ((LATENCY + 3) / 4) + 1;
+  localparam int BANK_HELD = 2 * ((LATENCY + 3) / 4);
+  localparam int PENDING = BANK_HELD + 1;
 endpackage
 
 `ifndef REAL_SLICES
@@ -158,7 +159,7 @@ module lde_slice
   always_ff @(posedge clk) begin
     if (rst_n && u_contract.reset_seen) begin
       for (int b = 0; b < 2; b++) begin
-        assert (u_contract.pending_count[b] <= 5'(2 * ((LATENCY + 3) / 4)));
+        assert (u_contract.pending_count[b] <= 5'(BANK_HELD));
         for (int i = 0; i < PENDING; i++) begin
           if (5'(i) < u_contract.pending_count[b]) begin
             assert (age[b][i] != 5'd0 && age[b][i] <= 5'(LATENCY));

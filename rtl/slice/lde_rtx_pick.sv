@@ -18,8 +18,12 @@ module lde_rtx_pick
   input  withdraw_event_t [WITHDRAW_EVENTS-1:0] events,
   input  logic [1:0] queue_room,
   output logic free,
+  output logic busy,
   output logic owner_bank,
   output logic [ADDR_W-1:0] owner_addr,
+  output logic wait_valid,
+  output logic wait_bank,
+  output logic [ADDR_W-1:0] wait_addr,
   output logic push_valid,
   output rtx_req_t push_req,
 
@@ -44,14 +48,33 @@ module lde_rtx_pick
   logic [TIME_W-1:0] scan_now;
   logic [SLOTS*TIME_W-1:0] stamps;
 
-  // The held fields load whenever a scan could take the free pick, so the gate enable comes from registers.
+  // A scan that finds the pick busy waits in a second register and is taken up once the pick is free. The held
+  // fields of either register load whenever a scan could go there, so the gate enables come from registers.
+  logic idle;
+  logic load_active;
+  logic take_wait;
+  logic promote;
   logic held_load;
+  logic wait_load;
   logic held_bank;
+  logic [HELD_W-1:0] held_in;
+  logic [HELD_W-1:0] wait_held;
+  logic [WINDOW-1:0] wait_mask;
+  logic [GROUPS-1:0] wait_todo;
+  logic [PSN_W-1:0] wait_start;
+  logic [WINDOW-1:0] wait_kill;
+  logic wait_kill_all;
 
   assign load_any = load != 2'b00;
   assign load_bank = !load[0];
-  assign held_load = free && scan_waiting != 2'b00;
+  assign load_active = load_any && idle;
+  assign take_wait = load_any && !idle;
+  assign promote = idle && wait_valid;
   assign held_bank = !scan_waiting[0];
+  assign held_in = {held_bank, load_addr[held_bank], load_start[held_bank][PSN_W-1:4], load_retry[held_bank],
+                    load_now[held_bank], load_stamps[held_bank]};
+  assign held_load = idle && (wait_valid || scan_waiting != 2'b00);
+  assign wait_load = !idle && !wait_valid && scan_waiting != 2'b00;
 
   lde_gate_reg #(
     .WIDTH(HELD_W)
@@ -59,9 +82,23 @@ module lde_rtx_pick
     .clk(clk),
     .enable(held_load),
     .scan_en(scan_en),
-    .d({held_bank, load_addr[held_bank], load_start[held_bank][PSN_W-1:4], load_retry[held_bank], load_now[held_bank], load_stamps[held_bank]}),
+    .d(wait_valid ? wait_held : held_in),
     .q({bank, addr, start_group, retry, scan_now, stamps})
   );
+
+  lde_gate_reg #(
+    .WIDTH(HELD_W)
+  ) u_wait_held (
+    .clk(clk),
+    .enable(wait_load),
+    .scan_en(scan_en),
+    .d(held_in),
+    .q(wait_held)
+  );
+
+  assign wait_bank = wait_held[HELD_W-1];
+  assign wait_addr = wait_held[HELD_W-2 -: ADDR_W];
+  assign wait_start = {wait_held[HELD_W-2-ADDR_W -: PSN_W-4], 4'b0000};
 
   // a scan's window starts on a group boundary, so the withdrawal compares see the low bits as constant zero
   assign start = {start_group, 4'b0000};
@@ -108,6 +145,43 @@ module lde_rtx_pick
     end
   end
 
+  // withdrawals of the waiting scan, applied to its marks at once
+  logic [WITHDRAW_EVENTS-1:0] wait_all_event;
+  logic [WITHDRAW_EVENTS-1:0][WINDOW-1:0] wait_event;
+
+  for (genvar e = 0; e < WITHDRAW_EVENTS; e++) begin : g_wait_event
+    logic same_conn;
+    logic [PSN_W-1:0] exact_off;
+    logic [PSN_W-1:0] below_off;
+
+    assign same_conn = events[e].valid && events[e].bank == wait_bank && events[e].addr == wait_addr;
+    assign exact_off = events[e].psn - wait_start;
+    assign below_off = events[e].base - wait_start;
+    assign wait_all_event[e] = same_conn && events[e].all;
+
+    always_comb begin
+      wait_event[e] = '0;
+      if (same_conn && events[e].exact && exact_off < PSN_W'(WINDOW)) begin
+        wait_event[e] = WINDOW'(1) << exact_off[$clog2(WINDOW)-1:0];
+      end
+      if (same_conn && events[e].below && !below_off[PSN_W-1]) begin
+        if (below_off >= PSN_W'(WINDOW)) begin
+          wait_event[e] = '1;
+        end else begin
+          wait_event[e] = wait_event[e] | ~('1 << below_off[$clog2(WINDOW)-1:0]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    wait_kill_all = wait_all_event != '0;
+    wait_kill = '0;
+    for (int e = 0; e < WITHDRAW_EVENTS; e++) begin
+      wait_kill = wait_kill | wait_event[e];
+    end
+  end
+
   // Withdrawals reach the marks a cycle late from registers, which keeps the compares off the search path.
   logic [WINDOW-1:0] kill_q;
   logic kill_all_q;
@@ -117,8 +191,8 @@ module lde_rtx_pick
       kill_q <= '0;
       kill_all_q <= 1'b0;
     end else begin
-      kill_q <= load_any ? '0 : kill;
-      kill_all_q <= !load_any && kill_all;
+      kill_q <= (load_active || promote) ? '0 : kill;
+      kill_all_q <= !load_active && !promote && kill_all;
     end
   end
 
@@ -235,7 +309,7 @@ module lde_rtx_pick
     if (!rst_n) begin
       refresh_q_valid <= 1'b0;
     end else begin
-      refresh_q_valid <= ready_left != '0 && !load_any && !kill_all_q;
+      refresh_q_valid <= ready_left != '0 && !load_active && !promote && !kill_all_q;
     end
   end
 
@@ -248,17 +322,42 @@ module lde_rtx_pick
     refresh_value = scan_now;
   end
 
-  assign free = mask == '0 && todo == '0;
+  assign idle = mask == '0 && todo == '0;
+  assign free = !wait_valid;
+  assign busy = !idle;
   assign owner_bank = bank;
   assign owner_addr = addr;
+
+  // the waiting scan
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_valid <= 1'b0;
+    end else if (take_wait) begin
+      wait_valid <= 1'b1;
+    end else if (promote || wait_kill_all) begin
+      wait_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_wait) begin
+      wait_mask <= load_marks[load_bank];
+      wait_todo <= load_groups[load_bank];
+    end else begin
+      wait_mask <= wait_mask & ~wait_kill;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask <= '0;
       todo <= '0;
-    end else if (load_any) begin
+    end else if (load_active) begin
       mask <= load_marks[load_bank];
       todo <= load_groups[load_bank];
+    end else if (promote) begin
+      mask <= wait_kill_all ? '0 : wait_mask & ~wait_kill;
+      todo <= wait_kill_all ? '0 : wait_todo;
     end else if (kill_all_q) begin
       mask <= '0;
       todo <= '0;

@@ -165,8 +165,12 @@ module lde_slice
   logic [TIME_W-1:0] refresh_value;
   logic [1:0] refresh_accept;
   logic pick_free;
+  logic pick_busy;
   logic pick_owner_bank;
   logic [ADDR_W-1:0] pick_owner_addr;
+  logic pick_wait_valid;
+  logic pick_wait_bank;
+  logic [ADDR_W-1:0] pick_wait_addr;
   logic [1:0] bank_pick_free;
   logic [1:0] scan_in_hole_stage;
   logic [1:0] pick_load;
@@ -221,8 +225,10 @@ module lde_slice
       .refresh_value(refresh_value),
       .refresh_accept(refresh_accept[b]),
       .pick_free(bank_pick_free[b]),
-      .pick_busy_here(!pick_free && pick_owner_bank == 1'(b)),
+      .pick_busy_here(pick_busy && pick_owner_bank == 1'(b)),
       .pick_owner(pick_owner_addr),
+      .pick_wait_here(pick_wait_valid && pick_wait_bank == 1'(b)),
+      .pick_wait_owner(pick_wait_addr),
       .scan_in_hole_stage(scan_in_hole_stage[b]),
       .pick_load(pick_load[b]),
       .pick_marks(pick_marks[b]),
@@ -304,8 +310,12 @@ module lde_slice
     .events(events),
     .queue_room(queue_room),
     .free(pick_free),
+    .busy(pick_busy),
     .owner_bank(pick_owner_bank),
     .owner_addr(pick_owner_addr),
+    .wait_valid(pick_wait_valid),
+    .wait_bank(pick_wait_bank),
+    .wait_addr(pick_wait_addr),
     .push_valid(push_valid),
     .push_req(push_req),
     .refresh_valid(refresh_valid),

@@ -42,6 +42,8 @@ module lde_slice_bank
   input  logic pick_free,
   input  logic pick_busy_here,
   input  logic [ADDR_W-1:0] pick_owner,
+  input  logic pick_wait_here,
+  input  logic [ADDR_W-1:0] pick_wait_owner,
   output logic scan_in_hole_stage,
   output logic pick_load,
   output logic [WINDOW-1:0] pick_marks,
@@ -336,6 +338,8 @@ module lde_slice_bank
     .open_go(open_q_valid),
     .open_addr(open_q_addr),
     .open_psn(open_q_psn),
+    .open_arrive(op_valid && op_kind == OP_OPEN),
+    .open_arrive_addr(op_addr),
     .op_waiting(candidate_valid),
     .write_busy(stamp_write_busy),
     .look_next_addr(candidate.addr),
@@ -501,7 +505,7 @@ module lde_slice_bank
   assign expired = h_expired & ~touched & ~h_pending;
 
   // The request that raised the retry count to the limit must leave the pick before the connection can close.
-  assign pick_holds_conn = pick_busy_here && pick_owner == h_op.addr;
+  assign pick_holds_conn = (pick_busy_here && pick_owner == h_op.addr) || (pick_wait_here && pick_wait_owner == h_op.addr);
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin

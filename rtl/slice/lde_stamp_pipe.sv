@@ -27,6 +27,8 @@ module lde_stamp_pipe
   input  logic open_go,
   input  logic [ADDR_W-1:0] open_addr,
   input  logic [PSN_W-1:0] open_psn,
+  input  logic open_arrive,
+  input  logic [ADDR_W-1:0] open_arrive_addr,
 
   input  logic op_waiting,
   output logic write_busy,
@@ -53,6 +55,7 @@ module lde_stamp_pipe
 
   typedef struct packed {
     logic refresh;
+    logic dead;
     logic [ADDR_W-1:0] addr;
     logic [PSN_W-1:0] psn;
     logic retx;
@@ -84,6 +87,7 @@ module lde_stamp_pipe
 
   // entries not yet popped
   logic [SEND_DEPTH-1:0] queue_live;
+  logic [SEND_DEPTH-1:0] queue_dead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,13 +103,26 @@ module lde_stamp_pipe
     end
   end
 
+  // An open that reaches the bank discards the queued sends of its connection. They were accepted before it, since
+  // the top holds later sends of the connection behind the open's op, and the open's word replaces what they stamp.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SEND_DEPTH; i++) begin
+      if (send_valid && queue_wr == QUEUE_W'(i)) begin
+        queue_dead[i] <= 1'b0;
+      end else if (open_arrive && queue_live[i] && queue_data[i][SEND_W-1 -: ADDR_W] == open_arrive_addr) begin
+        queue_dead[i] <= 1'b1;
+      end
+    end
+  end
+
   // Slots that queued sends of the merge stage's connection will update. The head stays live in the cycle of its
   // miss read, so a send on its way to the stamp port is counted until it lands.
   always_comb begin
     look_m_pending = '0;
     for (int i = 0; i < SEND_DEPTH; i++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (queue_live[i] && queue_data[i][SEND_W-1 -: ADDR_W] == look_m_addr && queue_data[i][7:5] == 3'(s)) begin
+        if (queue_live[i] && !queue_dead[i] && queue_data[i][SEND_W-1 -: ADDR_W] == look_m_addr
+            && queue_data[i][7:5] == 3'(s)) begin
           look_m_pending[s] = 1'b1;
         end
       end
@@ -158,6 +175,7 @@ module lde_stamp_pipe
       req.retx = queue_head[0];
       req.slot = queue_head[7:5];
       req.value = now;
+      req.dead = queue_dead[queue_rd];
     end
   end
 
@@ -181,8 +199,9 @@ module lde_stamp_pipe
   logic do_install;
 
   assign do_open = open_go;
-  assign do_hit = !miss_q && !open_go && req_valid && (req_hit != 2'b00);
-  assign do_miss = !miss_q && !open_go && req_valid && (req_hit == 2'b00) && !op_waiting;
+  // a discarded send pops like a hit and writes nothing
+  assign do_hit = !miss_q && !open_go && req_valid && (req_hit != 2'b00 || req.dead);
+  assign do_miss = !miss_q && !open_go && req_valid && (req_hit == 2'b00) && !req.dead && !op_waiting;
   assign do_install = miss_q;
 
   assign write_busy = (miss_q || (open_go && open_hit == 2'b00)) && buf_valid[lru] && buf_dirty[lru];
@@ -204,6 +223,8 @@ module lde_stamp_pipe
     distance = front - update.psn[7:0];
     if (update.refresh) begin
       update_ok = current == update.expected;
+    end else if (update.dead) begin
+      update_ok = 1'b0;
     end else if (update.retx) begin
       update_ok = distance != 8'd0 && {1'b0, distance} <= 9'(WINDOW);
     end else begin
@@ -244,7 +265,7 @@ module lde_stamp_pipe
     target = 2'b00;
     if (do_open) begin
       target = (open_hit != 2'b00) ? open_hit : lru_onehot;
-    end else if (do_hit) begin
+    end else if (do_hit && !req.dead) begin
       target = req_hit;
     end else if (do_install) begin
       target = lru_onehot;

@@ -87,12 +87,25 @@ module lde_ahb_slave (
   assign accepted = transfer & mapped & (haddr[11:8] == 4'd0) & (haddr[1:0] == 2'd0)
                   & (hsize == 3'd2) & ready_sync;
 
-  // A reset drops any access in flight. An address phase sampled in the last
-  // reset cycle is still taken, because the synchroniser releases the reset two
-  // cycles after the port and a master may start in the first cycle after it.
+  // A reset drops any access in flight. The synchroniser releases the reset two
+  // or three edges after the port, and a master may start as soon as the port is
+  // high, so a transfer taken while the synchronised reset is still low is kept
+  // for up to three edges. The age limit clears a kept state that came from power-up.
   state_t state_seen;
+  logic kept;
+  logic [1:0] kept_age;
 
-  assign state_seen = hresetn ? state : IDLE;
+  assign state_seen = (hresetn || kept) ? state : IDLE;
+
+  always_ff @(posedge hclk) begin
+    if (hresetn) begin
+      kept <= 1'b0;
+      kept_age <= 2'd0;
+    end else begin
+      kept <= (state_next != IDLE) && !(kept && kept_age == 2'd2);
+      kept_age <= kept ? kept_age + 2'd1 : 2'd0;
+    end
+  end
 
   always_comb begin
     state_next = state_seen;

@@ -18,7 +18,9 @@ module lde_ctx_ctrl
   input  logic [63:0] ack_data,
   output logic ack_event,
   output logic [CONN_W-1:0] ack_event_conn,
+  output logic ack_pending_new,
   output logic [CONN_W-1:0] ack_pending_conn,
+  output logic [7:0] ack_pending_psn,
   output logic [PSN_W-1:0] ack_event_psn,
 
   // open buffer head
@@ -31,6 +33,7 @@ module lde_ctx_ctrl
   input  logic [PSN_W-1:0] open_psn,
   input  logic open_written,
   input  logic ack_behind_open,
+  input  logic ack_behind_send,
   output logic open_grant,
   output logic open_issue,
 
@@ -126,7 +129,9 @@ module lde_ctx_ctrl
   assign ack_event = ack_q_new & !ack_q_bad;
   assign ack_event_conn = ack_q_conn;
   assign ack_event_psn = ack_q_psn;
+  assign ack_pending_new = ack_q_new;
   assign ack_pending_conn = ack_q_conn;
+  assign ack_pending_psn = ack_q_psn[7:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,14 +218,10 @@ module lde_ctx_ctrl
   logic ack_wb;
   logic service;
   logic scan_wb_want;
-  logic group_want;
   logic scan_wb;
-  logic group_grant;
   logic reg_grant;
   logic open_ok;
   logic rr_scan;
-  logic rr_reg;
-  logic scan_wb_lost;
   logic [IDX_W-1:0] ack_wb_idx;
   logic [IDX_W-1:0] scan_wb_idx;
   logic [IDX_W-1:0] wb_idx;
@@ -318,25 +319,25 @@ module lde_ctx_ctrl
 
   assign open_ok = open_valid & !open_busy_q;
 
-  // a scan is skipped while a losing scan write-back waits
   assign scan_step = ready & (frame == 2'd0) & scan_enable;
   // a read needs free entries even when its connection has one, which keeps the table
   // search off the context port's address
-  assign scan_go = scan_step & free_two & !scan_wb_lost;
-  // an ack of a connection with an open pending waits in the input register
-  assign ack_read = ready & (frame == 2'd1) & ack_q_valid & !ack_q_bad & !ack_behind_open & free_one;
+  assign scan_go = scan_step & free_two;
+  // an ack waits in the input register behind an earlier open of its connection and the send of its PSN
+  assign ack_read = ready & (frame == 2'd1) & ack_q_valid & !ack_q_bad & !ack_behind_open & !ack_behind_send & free_one;
   assign ack_drop_bad = ready & (frame == 2'd1) & ack_q_valid & ack_q_bad;
   assign ack_take = ack_read | ack_drop_bad;
 
+  // Service cycles go to the ack write-back first, then to scan write-backs and opens in turn. A register context
+  // read takes only a cycle that neither wants, because with acks at full rate each frame has one service cycle
+  // left, and a scan write-back that waits keeps a table entry that the next scan needs.
   assign slot_free = ready & (frame != 2'd0) & !ack_read;
   assign ack_wb = slot_free & (|ent_dirty_ack);
   assign service = slot_free & !ack_wb;
   assign scan_wb_want = |ent_dirty_scan;
-  assign group_want = reg_read_req | open_ok;
-  assign scan_wb = service & scan_wb_want & (rr_scan | !group_want);
-  assign group_grant = service & group_want & !scan_wb;
-  assign reg_grant = group_grant & reg_read_req & (rr_reg | !open_ok);
-  assign open_grant = group_grant & !reg_grant;
+  assign scan_wb = service & scan_wb_want & (rr_scan | !open_ok);
+  assign open_grant = service & open_ok & !scan_wb;
+  assign reg_grant = service & reg_read_req & !scan_wb_want & !open_ok;
   assign reg_read_grant = reg_grant;
   assign any_wb = ack_wb | scan_wb;
   assign wb_idx = ack_wb ? ack_wb_idx : scan_wb_idx;
@@ -344,18 +345,10 @@ module lde_ctx_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rr_scan <= 1'b0;
-      rr_reg <= 1'b0;
-    end else begin
-      if (scan_wb) begin
-        rr_scan <= 1'b0;
-      end else if (group_grant) begin
-        rr_scan <= 1'b1;
-      end
-      if (reg_grant) begin
-        rr_reg <= 1'b0;
-      end else if (open_grant) begin
-        rr_reg <= 1'b1;
-      end
+    end else if (scan_wb) begin
+      rr_scan <= 1'b0;
+    end else if (open_grant) begin
+      rr_scan <= 1'b1;
     end
   end
 
@@ -376,8 +369,8 @@ module lde_ctx_ctrl
   logic [CONN_W-1:0] service_addr;
   ctx_t service_wdata;
 
-  assign service_wb = (|ent_dirty_ack) | (scan_wb_want & (rr_scan | !group_want));
-  assign service_reg = reg_read_req & (rr_reg | !open_ok);
+  assign service_wb = (|ent_dirty_ack) | (scan_wb_want & (rr_scan | !open_ok));
+  assign service_reg = reg_read_req & !scan_wb_want & !open_ok;
   assign service_wb_idx = (|ent_dirty_ack) ? ack_wb_idx : scan_wb_idx;
 
   always_comb begin
@@ -788,8 +781,9 @@ module lde_ctx_ctrl
     end
   end
 
-  assign ack_newly = r_valid & (r_res.kind == RES_ACK) & r_res.newly;
-  assign ack_drop_count = {1'b0, r_valid && r_res.kind == RES_ACK && r_res.drop}
+  // an ack whose connection a close has cleared counts as dropped, whatever its slice found
+  assign ack_newly = r_valid & (r_res.kind == RES_ACK) & r_res.newly & r_word.active;
+  assign ack_drop_count = {1'b0, r_valid && r_res.kind == RES_ACK && (r_res.drop || !r_word.active)}
                         + {1'b0, ack_drop_bad | ack_drop_inactive};
 
   // table entries
@@ -873,17 +867,6 @@ module lde_ctx_ctrl
     end
 
     assign ent_word[k] = word;
-  end
-
-  // a losing scan write-back holds back later scans until the buffer drains
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scan_wb_lost <= 1'b0;
-    end else if (!scan_wb_want) begin
-      scan_wb_lost <= 1'b0;
-    end else if (group_grant) begin
-      scan_wb_lost <= 1'b1;
-    end
   end
 
 endmodule

@@ -36,9 +36,12 @@ module lde_send_in
   input  logic open_grant,
   input  logic open_issue,
 
-  // acks wait behind a pending open of their connection
+  // acks wait behind earlier opens and sends of their PSN
+  input  logic ack_new,
   input  logic [10:0] ack_conn,
+  input  logic [7:0] ack_psn,
   output logic ack_behind_open,
+  output logic ack_behind_send,
 
   output logic drop,
   output logic open_count
@@ -70,9 +73,7 @@ module lde_send_in
   logic [1:0] ob_valid;
   logic [10:0] ob_conn [2];
   logic [23:0] ob_psn [2];
-  logic [CREDIT_W-1:0] ob_outstanding [2];
   logic ob_written;
-  logic [CREDIT_W-1:0] ob_outstanding_init;
 
   logic [10:0] recent_conn;
   logic [1:0] recent_count;
@@ -169,8 +170,6 @@ module lde_send_in
   end
 
   // open buffer
-  assign ob_outstanding_init = CREDIT_W'(SEND_DEPTH) - credit[head_bank_index] - CREDIT_W'(snd_credit[head_bank_index]);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ob_valid <= 2'b00;
@@ -205,34 +204,7 @@ module lde_send_in
     end
   end
 
-  // older sends of the bank still queued in the slice
-  logic [CREDIT_W-1:0] ob_next_outstanding [2];
-
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      ob_next_outstanding[e] = ob_outstanding[e];
-      if (snd_credit[ob_conn[e][2:0]] && ob_outstanding[e] != '0) begin
-        ob_next_outstanding[e] = ob_outstanding[e] - 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (open_issue) begin
-      ob_outstanding[0] <= ob_valid[1] ? ob_next_outstanding[1] : ob_outstanding_init;
-      ob_outstanding[1] <= ob_outstanding_init;
-    end else if (to_open && !ob_valid[0]) begin
-      ob_outstanding[0] <= ob_outstanding_init;
-    end else if (to_open) begin
-      ob_outstanding[0] <= ob_next_outstanding[0];
-      ob_outstanding[1] <= ob_outstanding_init;
-    end else begin
-      ob_outstanding[0] <= ob_next_outstanding[0];
-      ob_outstanding[1] <= ob_next_outstanding[1];
-    end
-  end
-
-  assign open_valid = ob_valid[0] & !ob_written & (ob_outstanding[0] == '0);
+  assign open_valid = ob_valid[0] & !ob_written;
   assign open_conn = ob_conn[0];
   assign open_psn = ob_psn[0];
   assign open_written = ob_written;
@@ -244,11 +216,107 @@ module lde_send_in
   assign open_next_second = open_issue & ob_valid[1];
   assign open_next_incoming = (open_issue & !ob_valid[1]) | (!open_issue & to_open & !ob_valid[0]);
 
-  // pending opens, in the buffer or still in the skid buffer
-  assign ack_behind_open = (ob_valid[0] && ob_conn[0] == ack_conn)
-                         | (ob_valid[1] && ob_conn[1] == ack_conn)
-                         | (skid_count != 2'd0 && skid_slot0[35] && skid_slot0[10:0] == ack_conn)
-                         | (skid_count == 2'd2 && skid_slot1[35] && skid_slot1[10:0] == ack_conn);
+  // An ack waits for the opens of its connection that were pending when it was taken, counted in its first cycle
+  // in the input register, and not for opens taken after it.
+  logic [2:0] ack_opens_found;
+  logic [2:0] ack_opens_now;
+  logic [2:0] ack_opens_left;
+  logic slot1_open;
+
+  assign slot1_open = skid_slot1[35] && !skid_slot1[36] && skid_slot1[39:37] == 3'd0;
+
+  always_comb begin
+    ack_opens_found = 3'd0;
+    ack_opens_found = ack_opens_found + 3'(ob_valid[0] && ob_conn[0] == ack_conn);
+    ack_opens_found = ack_opens_found + 3'(ob_valid[1] && ob_conn[1] == ack_conn);
+    ack_opens_found = ack_opens_found + 3'(skid_count != 2'd0 && head_open && !head_bad && head_conn == ack_conn);
+    ack_opens_found = ack_opens_found + 3'(skid_count == 2'd2 && slot1_open && skid_slot1[10:0] == ack_conn);
+  end
+
+  assign ack_opens_now = ack_new ? ack_opens_found : ack_opens_left;
+  assign ack_behind_open = ack_opens_now != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_opens_left <= 3'd0;
+    end else if (open_issue && ob_conn[0] == ack_conn && ack_opens_now != 3'd0) begin
+      ack_opens_left <= ack_opens_now - 3'd1;
+    end else begin
+      ack_opens_left <= ack_opens_now;
+    end
+  end
+
+  // Sends between acceptance and their stamp bank, one list a bank in dispatch order, so that an ack waits until
+  // the send of its PSN has moved the frontier. A bank returns its credits in the same order.
+  localparam int SHADOW_W = 16;
+  localparam int POINTER_W = $clog2(SEND_DEPTH);
+
+  logic [7:0][SEND_DEPTH-1:0] shadow_live;
+  logic [SHADOW_W-1:0] shadow_key [8][SEND_DEPTH];
+  logic [POINTER_W-1:0] shadow_wr [8];
+  logic [POINTER_W-1:0] shadow_rd [8];
+  logic [SHADOW_W-1:0] head_key;
+  logic [SHADOW_W-1:0] ack_key;
+
+  assign head_key = {head_conn[10:3], head_psn[7:0]};
+  assign ack_key = {ack_conn[10:3], ack_psn};
+
+  for (genvar i = 0; i < 8; i++) begin : g_shadow
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        shadow_live[i] <= '0;
+        shadow_wr[i] <= '0;
+        shadow_rd[i] <= '0;
+      end else begin
+        for (int e = 0; e < SEND_DEPTH; e++) begin
+          if (dispatch_bank[i] && shadow_wr[i] == POINTER_W'(e)) begin
+            shadow_live[i][e] <= 1'b1;
+          end else if (snd_credit[i] && shadow_rd[i] == POINTER_W'(e)) begin
+            shadow_live[i][e] <= 1'b0;
+          end
+        end
+        shadow_wr[i] <= shadow_wr[i] + POINTER_W'(dispatch_bank[i]);
+        shadow_rd[i] <= shadow_rd[i] + POINTER_W'(snd_credit[i]);
+      end
+    end
+
+    for (genvar e = 0; e < SEND_DEPTH; e++) begin : g_entry
+      logic key_clk;
+
+      lde_icg u_icg (
+        .clk(clk),
+        .enable(dispatch_bank[i] && shadow_wr[i] == POINTER_W'(e)),
+        .test_enable(test_enable),
+        .gated_clk(key_clk)
+      );
+
+      always_ff @(posedge key_clk) begin
+        shadow_key[i][e] <= head_key;
+      end
+    end
+  end
+
+  logic [SEND_DEPTH-1:0] ack_bank_live;
+  logic [SHADOW_W-1:0] ack_bank_key [SEND_DEPTH];
+  logic ack_in_shadow;
+  logic ack_in_skid;
+
+  always_comb begin
+    ack_bank_live = shadow_live[ack_conn[2:0]];
+    for (int e = 0; e < SEND_DEPTH; e++) begin
+      ack_bank_key[e] = shadow_key[ack_conn[2:0]][e];
+    end
+    ack_in_shadow = 1'b0;
+    for (int e = 0; e < SEND_DEPTH; e++) begin
+      if (ack_bank_live[e] && ack_bank_key[e] == ack_key) begin
+        ack_in_shadow = 1'b1;
+      end
+    end
+  end
+
+  assign ack_in_skid = (skid_count != 2'd0 && !head_open && head_conn == ack_conn && head_psn[7:0] == ack_psn)
+                     | (skid_count == 2'd2 && !skid_slot1[35] && skid_slot1[10:0] == ack_conn && skid_slot1[18:11] == ack_psn);
+  assign ack_behind_send = ack_in_shadow | ack_in_skid;
 
   // sends of a just-opened connection stay behind its op for two cycles
   always_ff @(posedge clk) begin

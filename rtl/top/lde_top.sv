@@ -68,6 +68,18 @@ module lde_top
     .rst_n_out(core_rst_n)
   );
 
+  // The handshake outputs fall with the synchronised reset itself rather than a cycle after it, so that no
+  // transfer is taken at the edge at which the reset takes hold.
+  logic send_ready_core;
+  logic ack_ready_core;
+  logic rtx_valid_core;
+  logic adv_valid_core;
+
+  assign send_ready = send_ready_core & core_rst_n;
+  assign ack_ready = ack_ready_core & core_rst_n;
+  assign rtx_valid = rtx_valid_core & core_rst_n;
+  assign adv_valid = adv_valid_core & core_rst_n;
+
   lde_reset_sync u_fabric_reset (
     .clk(hclk),
     .rst_n_in(hresetn),
@@ -139,8 +151,11 @@ module lde_top
   logic [3:0] snd_done;
   logic [3:0] snd_drop;
   logic send_drop_top;
+  logic ack_pending_new;
   logic [CONN_W-1:0] ack_pending_conn;
+  logic [7:0] ack_pending_psn;
   logic ack_behind_open;
+  logic ack_behind_send;
   logic send_open;
   logic ack_newly;
   logic [1:0] ack_drop_count;
@@ -208,7 +223,7 @@ module lde_top
     .test_enable(scan_en),
     .ready(ready),
     .send_valid(send_valid),
-    .send_ready(send_ready),
+    .send_ready(send_ready_core),
     .send_data(send_data),
     .snd_valid(snd_valid),
     .snd_bank(snd_bank),
@@ -229,8 +244,11 @@ module lde_top
     .open_written(open_written),
     .open_grant(open_grant),
     .open_issue(open_issue),
+    .ack_new(ack_pending_new),
     .ack_conn(ack_pending_conn),
+    .ack_psn(ack_pending_psn),
     .ack_behind_open(ack_behind_open),
+    .ack_behind_send(ack_behind_send),
     .drop(send_drop_top),
     .open_count(send_open)
   );
@@ -285,11 +303,13 @@ module lde_top
     .scan_enable(scan_enable),
     .ready(ready),
     .ack_valid(ack_valid),
-    .ack_ready(ack_ready),
+    .ack_ready(ack_ready_core),
     .ack_data(ack_data),
     .ack_event(ack_event),
     .ack_event_conn(ack_event_conn),
+    .ack_pending_new(ack_pending_new),
     .ack_pending_conn(ack_pending_conn),
+    .ack_pending_psn(ack_pending_psn),
     .ack_event_psn(ack_event_psn),
     .open_valid(open_valid),
     .open_conn(open_conn),
@@ -300,6 +320,7 @@ module lde_top
     .open_psn(open_psn),
     .open_written(open_written),
     .ack_behind_open(ack_behind_open),
+    .ack_behind_send(ack_behind_send),
     .open_grant(open_grant),
     .open_issue(open_issue),
     .reg_read_req(ctx_read_req),
@@ -348,7 +369,7 @@ module lde_top
     .scan_room(scan_room),
     .push(adv_push),
     .push_data(adv_push_data),
-    .adv_valid(adv_valid),
+    .adv_valid(adv_valid_core),
     .adv_ready(adv_ready),
     .adv_data(adv_data),
     .taken(adv_taken),
@@ -373,7 +394,7 @@ module lde_top
     .rq_bank(rq_bank),
     .rq_addr(rq_addr),
     .rq_ready(rq_ready),
-    .rtx_valid(rtx_valid),
+    .rtx_valid(rtx_valid_core),
     .rtx_ready(rtx_ready),
     .rtx_data(rtx_data),
     .taken(rtx_taken),

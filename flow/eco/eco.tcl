@@ -71,12 +71,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# wires of every net on a cell that changed or moved are routed anew
+# wires of every net on a cell that changed or moved are routed anew; a resized cell whose
+# origin changed counts as moved as well
 set moved {}
 dict for {name state} $before {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
-  if {![dict exists $moving $name] && [$inst getLocation] ne [lindex $state 1]} {
+  if {[$inst getLocation] ne [lindex $state 1]} {
     lappend moved $inst
   }
 }
@@ -112,6 +113,10 @@ foreach inst $resized {
 }
 foreach inst $added {
   puts $summary "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst $moved {
+  set name [$inst getName]
+  puts $summary "moved $name [lindex [dict get $before $name] 1] [$inst getLocation]"
 }
 close $summary
 if {$percent > $::env(ECO_TOUCH_LIMIT)} {

@@ -35,7 +35,8 @@ module lde_rtx_pick
   input  logic [1:0] refresh_accept
 );
 
-  localparam int HELD_W = 1 + ADDR_W + PSN_W - 4 + RETRY_W + TIME_W + SLOTS * TIME_W;
+  localparam int OWNER_W = 1 + ADDR_W + PSN_W - 4 + RETRY_W;
+  localparam int STAMPS_W = TIME_W + SLOTS * TIME_W;
 
   // scan that owns the pick
   logic load_any;
@@ -48,19 +49,20 @@ module lde_rtx_pick
   logic [TIME_W-1:0] scan_now;
   logic [SLOTS*TIME_W-1:0] stamps;
 
-  // A scan that finds the pick busy waits in a second register and is taken up once the pick is free. The held
-  // fields of either register load whenever a scan could go there, so the gate enables come from registers.
+  // A scan that finds the pick busy waits in a second register and is taken up once the pick is free. It keeps no
+  // stamps, so the groups of a waiting scan are not refreshed. The held fields load whenever a scan could go there,
+  // so the gate enables come from registers.
   logic idle;
   logic load_active;
   logic take_wait;
   logic promote;
-  logic held_load;
+  logic owner_load;
+  logic stamps_load;
   logic wait_load;
   logic held_bank;
-  logic [HELD_W-1:0] held_in;
-  logic [HELD_W-1:0] wait_held;
+  logic [OWNER_W-1:0] owner_in;
+  logic [OWNER_W-1:0] wait_owner;
   logic [WINDOW-1:0] wait_mask;
-  logic [GROUPS-1:0] wait_todo;
   logic [PSN_W-1:0] wait_start;
   logic [WINDOW-1:0] wait_kill;
   logic wait_kill_all;
@@ -71,34 +73,44 @@ module lde_rtx_pick
   assign take_wait = load_any && !idle;
   assign promote = idle && wait_valid;
   assign held_bank = !scan_waiting[0];
-  assign held_in = {held_bank, load_addr[held_bank], load_start[held_bank][PSN_W-1:4], load_retry[held_bank],
-                    load_now[held_bank], load_stamps[held_bank]};
-  assign held_load = idle && (wait_valid || scan_waiting != 2'b00);
+  assign owner_in = {held_bank, load_addr[held_bank], load_start[held_bank][PSN_W-1:4], load_retry[held_bank]};
+  assign owner_load = idle && (wait_valid || scan_waiting != 2'b00);
+  assign stamps_load = idle && !wait_valid && scan_waiting != 2'b00;
   assign wait_load = !idle && !wait_valid && scan_waiting != 2'b00;
 
   lde_gate_reg #(
-    .WIDTH(HELD_W)
-  ) u_held (
+    .WIDTH(OWNER_W)
+  ) u_owner (
     .clk(clk),
-    .enable(held_load),
+    .enable(owner_load),
     .scan_en(scan_en),
-    .d(wait_valid ? wait_held : held_in),
-    .q({bank, addr, start_group, retry, scan_now, stamps})
+    .d(wait_valid ? wait_owner : owner_in),
+    .q({bank, addr, start_group, retry})
   );
 
   lde_gate_reg #(
-    .WIDTH(HELD_W)
-  ) u_wait_held (
+    .WIDTH(STAMPS_W)
+  ) u_stamps (
+    .clk(clk),
+    .enable(stamps_load),
+    .scan_en(scan_en),
+    .d({load_now[held_bank], load_stamps[held_bank]}),
+    .q({scan_now, stamps})
+  );
+
+  lde_gate_reg #(
+    .WIDTH(OWNER_W)
+  ) u_wait_owner (
     .clk(clk),
     .enable(wait_load),
     .scan_en(scan_en),
-    .d(held_in),
-    .q(wait_held)
+    .d(owner_in),
+    .q(wait_owner)
   );
 
-  assign wait_bank = wait_held[HELD_W-1];
-  assign wait_addr = wait_held[HELD_W-2 -: ADDR_W];
-  assign wait_start = {wait_held[HELD_W-2-ADDR_W -: PSN_W-4], 4'b0000};
+  assign wait_bank = wait_owner[OWNER_W-1];
+  assign wait_addr = wait_owner[OWNER_W-2 -: ADDR_W];
+  assign wait_start = {wait_owner[OWNER_W-2-ADDR_W -: PSN_W-4], 4'b0000};
 
   // a scan's window starts on a group boundary, so the withdrawal compares see the low bits as constant zero
   assign start = {start_group, 4'b0000};
@@ -145,9 +157,11 @@ module lde_rtx_pick
     end
   end
 
-  // withdrawals of the waiting scan, applied to its marks at once
+  // Withdrawals of the waiting scan reach its marks at once. An exact withdrawal takes the marks of the PSN's whole
+  // group, which keeps the compares small, so its group mates wait for the next pass.
   logic [WITHDRAW_EVENTS-1:0] wait_all_event;
-  logic [WITHDRAW_EVENTS-1:0][WINDOW-1:0] wait_event;
+  logic [WITHDRAW_EVENTS-1:0][GROUPS-1:0] wait_group_event;
+  logic [WITHDRAW_EVENTS-1:0][WINDOW-1:0] wait_below_event;
 
   for (genvar e = 0; e < WITHDRAW_EVENTS; e++) begin : g_wait_event
     logic same_conn;
@@ -160,25 +174,34 @@ module lde_rtx_pick
     assign wait_all_event[e] = same_conn && events[e].all;
 
     always_comb begin
-      wait_event[e] = '0;
+      wait_group_event[e] = '0;
+      wait_below_event[e] = '0;
       if (same_conn && events[e].exact && exact_off < PSN_W'(WINDOW)) begin
-        wait_event[e] = WINDOW'(1) << exact_off[$clog2(WINDOW)-1:0];
+        wait_group_event[e] = GROUPS'(1) << exact_off[$clog2(WINDOW)-1:4];
       end
       if (same_conn && events[e].below && !below_off[PSN_W-1]) begin
         if (below_off >= PSN_W'(WINDOW)) begin
-          wait_event[e] = '1;
+          wait_below_event[e] = '1;
         end else begin
-          wait_event[e] = wait_event[e] | ~('1 << below_off[$clog2(WINDOW)-1:0]);
+          wait_below_event[e] = ~('1 << below_off[$clog2(WINDOW)-1:0]);
         end
       end
     end
   end
 
   always_comb begin
+    logic [GROUPS-1:0] groups;
     wait_kill_all = wait_all_event != '0;
+    groups = '0;
     wait_kill = '0;
     for (int e = 0; e < WITHDRAW_EVENTS; e++) begin
-      wait_kill = wait_kill | wait_event[e];
+      groups = groups | wait_group_event[e];
+      wait_kill = wait_kill | wait_below_event[e];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (groups[g]) begin
+        wait_kill[16*g +: 16] = '1;
+      end
     end
   end
 
@@ -342,7 +365,6 @@ module lde_rtx_pick
   always_ff @(posedge clk) begin
     if (take_wait) begin
       wait_mask <= load_marks[load_bank];
-      wait_todo <= load_groups[load_bank];
     end else begin
       wait_mask <= wait_mask & ~wait_kill;
     end
@@ -357,7 +379,7 @@ module lde_rtx_pick
       todo <= load_groups[load_bank];
     end else if (promote) begin
       mask <= wait_kill_all ? '0 : wait_mask & ~wait_kill;
-      todo <= wait_kill_all ? '0 : wait_todo;
+      todo <= '0;
     end else if (kill_all_q) begin
       mask <= '0;
       todo <= '0;

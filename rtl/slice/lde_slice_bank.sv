@@ -526,7 +526,8 @@ module lde_slice_bank
   end
 
   assign scan_in_hole_stage = h_valid && h_scan;
-  assign pick_load = h_valid && h_scan && scan_wants_pick && pick_free;
+  // a scan of a connection whose marks the pick still holds queues nothing, as while the pick is full
+  assign pick_load = h_valid && h_scan && scan_wants_pick && pick_free && !pick_holds_conn;
   assign pick_marks = marks;
   assign pick_start = h_start;
   assign pick_addr = h_op.addr;

@@ -357,7 +357,7 @@ module lde_rtx_pick
       wait_valid <= 1'b0;
     end else if (take_wait) begin
       wait_valid <= 1'b1;
-    end else if (promote || wait_kill_all) begin
+    end else if (promote || wait_kill_all || (wait_mask & ~wait_kill) == '0) begin
       wait_valid <= 1'b0;
     end
   end

@@ -208,17 +208,19 @@ Resets
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are
 active low and may be asserted and released without regard to their clocks,
 because each passes a two-flop synchroniser inside the block. The clock must
-run while a reset is applied, since the resets act synchronously inside. Each
-reset must be held low for at least four cycles of its own clock.
+run while a reset is applied, since the resets act synchronously inside.
+``rst_n`` must be held low for at least four consecutive ``clk`` cycles, and
+``hresetn`` for at least four ``hclk`` cycles.
 
 Either reset may be applied alone and in any order:
 
 * After ``rst_n`` rises the block clears its memories, which takes about 2,050
   ``clk`` cycles. ``send_ready`` and ``ack_ready`` then rise. Traffic must wait
   for them, and register accesses end with ERROR until then.
-* After ``hresetn`` rises the register port may take a transfer in the first
-  ``hclk`` cycle, which completes once the bridge has settled, about ten
-  ``hclk`` cycles later. A fabric reset alone keeps every register value.
+* After ``hresetn`` rises, the address phase of a transfer may be sampled at
+  the first ``hclk`` edge at which ``hresetn`` is high. The transfer completes
+  once the bridge has settled, about ten ``hclk`` cycles later. A fabric reset
+  alone keeps every register value.
 
 Sends and acks accepted in the two cycles after ``rst_n`` falls are lost, and
 a request or advance that is presented but not taken when the reset takes hold
@@ -263,9 +265,9 @@ surrounding logic must keep them.
      - ``time_gray`` changes by one count at a time and at most once every
        four ``clk`` cycles
    * - ack after send
-     - an ack is not presented within 16 ``clk`` cycles of the acceptance of
-       its PSN's first send, or it may be dropped as never sent. A
-       retransmission does not count, and an ack that follows one is taken
+     - an ack is not accepted fewer than 16 ``clk`` cycles after the
+       acceptance of its PSN's first send, or it may be dropped as never sent.
+       A retransmission does not count, and an ack that follows one is taken
    * - reopen
      - a connection is not reopened while acks of its old incarnation can
        still arrive, because such an ack is taken as the new incarnation's when
@@ -273,10 +275,13 @@ surrounding logic must keep them.
    * - echo
      - the echoed stamp is the time-base count at the send
    * - register port
-     - only word transfers to mapped offsets, and IDLE transfers while
-       ``hresetn`` is low
+     - IDLE transfers while ``hresetn`` is low
    * - test inputs
      - ``test_mode`` and ``scan_en`` are held low in functional operation
+
+The register port answers a transfer of any size other than a word, an
+unaligned address and an unmapped offset with ERROR (*Tanigawa-LDE
+interface*, section AHB-Lite responses).
 
 The window is 96 PSNs (``WINDOW`` = 96). An overrun of the transmit window by
 fewer than 160 PSNs is found at the connection's next scan and closes it with a

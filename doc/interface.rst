@@ -364,10 +364,11 @@ Opens
 -----
 
 An open of connection c at PSN p sets the context to base p, active, not
-failed, retry count 0 and no RTT sample. It sets the bitmap bits of the PSNs
-below p in p's group and clears the rest, sets every stamp slot to ``now`` and
-the frontier to p + 1, and withdraws every queued request of c. The open
-therefore also records the send of PSN p. No advance is issued for an open.
+failed, retry count 0 and no RTT sample (``srtt8``, ``rttvar4`` and
+``rtt_valid`` zero). It sets the bitmap bits of the PSNs below p in p's group
+and clears the rest, sets every stamp slot to ``now`` and the frontier to
+p + 1, and withdraws every queued request of c. The open therefore also
+records the send of PSN p. No advance is issued for an open.
 
 Opens are applied in acceptance order, at most one in each frame of four
 cycles, and opens of connections that agree in bits [2:0], which share a
@@ -442,7 +443,9 @@ requested again. The RTT sample comes from the echo that the ack carries.
 In the opening state, an ack of that connection waits in the input register
 behind the open, with ``ack_ready`` low, and is then handled for the new
 incarnation. An ack of the open's own PSN may therefore follow the open at
-once. Acks accepted before the open apply to the old incarnation.
+once. An ack accepted at the same edge as an open of its connection is handled
+for the new incarnation. Acks accepted before the open apply to the old
+incarnation.
 
 An ack of the old incarnation that arrives after a reopen is taken as an ack
 of the new incarnation when its PSN falls in the new window. The block cannot
@@ -455,14 +458,15 @@ Advances
 
 Advances of one connection appear in increasing base order, and each base move
 produces an advance of its own, with no merging. Advances of different
-connections may appear in any order. The advance queue holds eight entries,
-and every accepted ack reserves one. While no entry is unreserved,
-``ack_ready`` is low, and while fewer than two are, scans cannot close a
-connection.
+connections may appear in any order. The advance queue holds eight entries, the
+advance presented on ``adv_data`` included, and every accepted ack reserves
+one. While no entry is unreserved, ``ack_ready`` is low, and while fewer than
+two are, scans cannot close a connection.
 
 A fail advance {c, base, fail = 1} reports a close. It carries the base at the
-close and is the last advance of that incarnation. After it, no advance and no
-request of c appears until c is opened again.
+close and is the last advance of that incarnation. After it, no advance of c
+appears until c is opened again, and no request of c is newly presented from
+a + 12 on (section Retransmit requests).
 
 
 Retransmit requests
@@ -488,8 +492,9 @@ Scans, Deadline and Retry count and close. At the port:
   request in its slice, a PSN that is never acknowledged or retransmitted is
   requested again at most 8,192 cycles after its previous request.
 
-A queued request is withdrawn when its PSN stops being due. A request is newly
-presented when ``rtx_valid`` rises with it or when it follows a taken request.
+A queued request is withdrawn by the events in the table below. A new send into
+its group does not withdraw it. A request is newly presented when ``rtx_valid``
+rises with it or when it follows a taken request.
 
 .. list-table::
    :header-rows: 1
@@ -720,17 +725,18 @@ fall without a transfer.
 Initialisation starts when the synchronised ``rst_n`` is released and clears
 every context word. ``send_ready`` rises 2,051 ``clk`` cycles after ``rst_n``
 rises (two synchroniser cycles, 2,048 clearing cycles and the ready register),
-and ``ack_ready`` then follows the frame. A core reset needs ``rst_n`` low at
-one ``clk`` edge only. The first access after a core reset that is answered
-OKAY is the first one that starts after the core-ready level reaches ``hclk``,
-two to three ``hclk`` cycles after ``send_ready`` rises.
+and ``ack_ready`` then follows the frame. ``rst_n`` must be held low for at
+least four consecutive ``clk`` cycles, and ``hresetn`` for at least four
+``hclk`` cycles. The first access after a core reset that is answered OKAY is
+the first one that starts after the core-ready level reaches ``hclk``, two to
+three ``hclk`` cycles after ``send_ready`` rises.
 
-The master drives IDLE transfers while ``hresetn`` is low. A transfer may
-start in the first ``hclk`` cycle after ``hresetn`` rises. Its address phase is
-taken although the synchroniser holds the ``hclk`` side in reset for two more
-edges, and the transfer then waits with ``ahb_hreadyout`` low until seven
-``hclk`` cycles after the synchronised release, when the synchronised
-acknowledge and busy levels have settled.
+The master drives IDLE transfers while ``hresetn`` is low. The address phase of
+a transfer may be sampled at the first ``hclk`` edge at which ``hresetn`` is
+high. It is taken although the synchroniser holds the ``hclk`` side in reset
+for two more edges, and the transfer then waits with ``ahb_hreadyout`` low
+until seven ``hclk`` cycles after the synchronised release, when the
+synchronised acknowledge and busy levels have settled.
 
 The write data is sampled at the first ``hclk`` edge of the data phase. A
 write is not performed when ``hresetn`` falls before that edge, since the

@@ -486,12 +486,13 @@ A send into the group after the scan read therefore keeps its newer stamp.
 Withdrawal
 ----------
 
-A queued request is withdrawn as soon as its PSN stops being due. Every
-accepted ack, retransmission send, advance and open or close is compared with
-the requests of its connection wherever they wait: the pick's marks, the slice
-queue, the slice output register and the registers of the top's merge that
-have not yet presented them. A request of the same PSN, or below a new base,
-or of a connection that is opened or closed, is dropped.
+A queued request is withdrawn as soon as an event shows that its PSN is no
+longer due, and a new send into its group is not such an event. Every accepted
+ack, retransmission send, advance and open or close is compared with the
+requests of its connection wherever they wait: the pick's marks, the slice
+queue, the slice output register and the registers of the top's merge that have
+not yet presented them. A request of the same PSN, or below a new base, or of a
+connection that is opened or closed, is dropped.
 
 In the slice, each withdrawal event is applied for one cycle to the pick's
 marks, the push register, the eight queue entries and the output register, so
@@ -576,8 +577,8 @@ next scan that finds its base PSN due, but only when that scan holds an
 advance-queue entry for the fail advance. With ``rtx_ready`` held low, the
 count rises at most once, when the pick takes marks that include the base PSN,
 and the connection is not closed while those marks wait in the pick. With
-``adv_ready`` held low, no entry can be reserved, so no connection is closed.
-In both cases the next pass tries again.
+``adv_ready`` held low, a connection is closed only while two entries of the
+advance queue are unreserved. In both cases the next pass tries again.
 
 An overrun (F - start above ``WINDOW``) closes the connection at its next scan
 in the same way. A closed connection stays closed until it is opened again.

@@ -222,9 +222,10 @@ Either reset may be applied alone and in any order:
   once the bridge has settled, about ten ``hclk`` cycles later. A fabric reset
   alone keeps every register value.
 
-Sends and acks accepted in the two cycles after ``rst_n`` falls are lost, and
-a request or advance that is presented but not taken when the reset takes hold
-is dropped. The MAC bus stages have no reset and keep passing data.
+Sends and acks accepted at the first two ``clk`` edges that sample ``rst_n``
+low are lost. From the next edge ``send_ready``, ``ack_ready``, ``rtx_valid``
+and ``adv_valid`` are low, and a request or advance that is presented but not
+taken is dropped. The MAC bus stages have no reset and keep passing data.
 
 
 Time base

@@ -12,11 +12,13 @@ stamps.
 Ports
 =====
 
-Every functional input is registered at the boundary, every output comes from
-a register, and no combinational path runs from an input to an output. The
-budget of an interface is the input or output delay as a share of its clock's
-period and applies to all of its ports, the ready signals included. The
-figures in nanoseconds are for 850 MHz.
+Every functional input is registered at the boundary, every output comes from a
+register, and no combinational path runs from an input to an output.
+``send_ready``, ``ack_ready``, ``rtx_valid`` and ``adv_valid`` are gated with
+the synchronised core reset after their registers. The budget of an interface
+is the input or output delay as a share of its clock's period and applies to
+all of its ports, the ready signals included. The figures in nanoseconds are
+for 850 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -691,11 +693,15 @@ access through the bridge never uses the context port. ``ahb_hreadyout`` is high
 Reset at the ports
 ==================
 
-A transfer accepted in the two cycles before the internal reset takes hold is
-lost. This applies to sends and acks when ``rst_n`` falls and to a register
-access when either reset falls. A request or advance presented but not taken
-when the core reset takes hold is dropped, and ``rtx_valid`` and ``adv_valid``
-fall without a transfer.
+``rst_n`` must be held low for at least four consecutive ``clk`` cycles, and
+``hresetn`` for at least four ``hclk`` cycles.
+
+With ``rst_n`` first sampled low at ``clk`` edge k, a send or ack accepted at
+edge k or k + 1 is lost. From edge k + 2, ``send_ready``, ``ack_ready``,
+``rtx_valid`` and ``adv_valid`` are low until initialisation ends, and a
+request or advance that was presented and not taken by edge k + 1 is dropped
+without a transfer. A register access accepted in the two cycles before either
+internal reset takes hold is lost in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -705,16 +711,16 @@ fall without a transfer.
      - Core reset (``rst_n``)
      - Fabric reset (``hresetn``)
    * - ``send_ready``, ``ack_ready``
-     - low from two cycles after ``rst_n`` falls until initialisation ends
+     - low from edge k + 2 until initialisation ends
      - unaffected
    * - ``rtx_valid``, ``adv_valid``
-     - low from two cycles after ``rst_n`` falls until initialisation ends
+     - low from edge k + 2 until initialisation ends
      - unaffected
    * - AHB-Lite
      - every access ends with ERROR while the synchronised core-ready level is
        low
-     - the access in flight is aborted, ``ahb_hreadyout`` is high and
-       ``ahb_hresp`` OKAY during reset
+     - the access in flight is aborted, then ``ahb_hreadyout`` is high and
+       ``ahb_hresp`` OKAY until a transfer is taken after ``hresetn`` rises
    * - registers
      - reset to the values in section Registers
      - keep their values
@@ -725,18 +731,19 @@ fall without a transfer.
 Initialisation starts when the synchronised ``rst_n`` is released and clears
 every context word. ``send_ready`` rises 2,051 ``clk`` cycles after ``rst_n``
 rises (two synchroniser cycles, 2,048 clearing cycles and the ready register),
-and ``ack_ready`` then follows the frame. ``rst_n`` must be held low for at
-least four consecutive ``clk`` cycles, and ``hresetn`` for at least four
-``hclk`` cycles. The first access after a core reset that is answered OKAY is
-the first one that starts after the core-ready level reaches ``hclk``, two to
-three ``hclk`` cycles after ``send_ready`` rises.
+and ``ack_ready`` then follows the frame. The first access after a core reset
+that is answered OKAY is the first one that starts after the core-ready level
+reaches ``hclk``, two to three ``hclk`` cycles after ``send_ready`` rises.
 
 The master drives IDLE transfers while ``hresetn`` is low. The address phase of
 a transfer may be sampled at the first ``hclk`` edge at which ``hresetn`` is
-high. It is taken although the synchroniser holds the ``hclk`` side in reset
-for two more edges, and the transfer then waits with ``ahb_hreadyout`` low
-until seven ``hclk`` cycles after the synchronised release, when the
-synchronised acknowledge and busy levels have settled.
+high. A transfer whose address phase is sampled at any edge at which
+``hresetn`` is high is taken, also while the synchroniser still holds the
+``hclk`` side in reset, which it does for two or three edges after an
+asynchronous release. The transfer then waits with ``ahb_hreadyout`` low until
+seven ``hclk`` cycles after the synchronised release, when the synchronised
+acknowledge and busy levels have settled, and then completes (a read returns
+the register's value, and a write is performed).
 
 The write data is sampled at the first ``hclk`` edge of the data phase. A
 write is not performed when ``hresetn`` falls before that edge, since the

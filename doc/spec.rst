@@ -708,27 +708,32 @@ cycle out of reset, where a send credit would otherwise be added to the reset
 count of eight, so a core reset of any length leaves every credit and counter
 at its reset value.
 
-A fabric reset alone aborts the register access in flight on the ``hclk``
-side and keeps every register. The address, write flag and data held for the
-bridge have no reset and change only while the request is low. The write data
-is sampled at the first edge of the data phase, and the request of a write
-rises no earlier than the third edge after the sample. A fabric reset that
-fell before the sample, so that the master drove no data, has by then passed
-the reset synchroniser, and the write is dropped before its request. Without
-the wait the core would write whatever the data bus still held. A read has no
-side effect and does not wait. After the
-reset the ``hclk`` side raises no request for seven ``hclk`` cycles, until the
-synchronised acknowledge and busy levels have settled. The core side drops a request whose level falls
-before it is served. A request that was already served stays performed, and
-its acknowledge is not taken as the answer to a later access, because the
-``hclk`` side raises a new request only when the synchronised acknowledge and
-the synchronised core-busy level are both low. The core's traffic is not
-affected.
+A fabric reset alone aborts the register access in flight on the ``hclk`` side
+and keeps every register. The address, write flag and data held for the bridge
+have no reset and change only while the request is low. The write data is
+sampled at the first edge of the data phase, and the request of a write rises
+no earlier than the third edge after the sample. A fabric reset that fell
+before the sample, so that the master drove no data, has by then passed the
+reset synchroniser, and the write is dropped before its request. Without the
+wait the core would write whatever the data bus still held. A read has no side
+effect and does not wait. After the reset the ``hclk`` side raises no request
+for seven ``hclk`` cycles, until the synchronised acknowledge and busy levels
+have settled. A transfer whose address phase is sampled while ``hresetn`` is
+high is kept, although the synchronised reset can still be low for two or three
+edges after an asynchronous release, and it waits for those seven cycles like
+any other. The core side drops a request whose level falls before it is served.
+A request that was already served stays performed, and its acknowledge is not
+taken as the answer to a later access, because the ``hclk`` side raises a new
+request only when the synchronised acknowledge and the synchronised core-busy
+level are both low. The core's traffic is not affected.
 
-The reset synchroniser delays the assertion as well as the release. A transfer
-accepted in the two cycles before the internal reset takes hold is lost with
-the rest of the state in flight. The MAC bus stages have no reset and pass data
-in every cycle, also during a reset.
+The reset synchroniser delays the assertion as well as the release, so a send
+or ack accepted at the first two ``clk`` edges that sample ``rst_n`` low is
+lost with the rest of the state in flight. ``send_ready``, ``ack_ready``,
+``rtx_valid`` and ``adv_valid`` are gated with the synchronised core reset, so
+they are low from the edge at which it takes hold, and a request or advance
+that was presented and not taken is dropped. The MAC bus stages have no reset
+and pass data in every cycle, also during a reset.
 
 The crossings are listed below. Every crossing is a wrapper module
 (``lde_sync`` or ``lde_reset_sync``).

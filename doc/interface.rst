@@ -354,9 +354,11 @@ stamp word.
 In the opening state, a send (open or not) of that connection waits in the send
 dispatch until the open has been applied and is then handled as for the
 active state. The sends behind it wait too, and ``send_ready`` stays high while
-the dispatch has room. Sends accepted before the open are not affected. An
-open that is the only one waiting holds the send stream back for at most 40
-cycles.
+the dispatch has room. Sends of the connection accepted before the open belong
+to the old incarnation, and those still queued in the stamp bank when the open
+reaches it are dropped (section Opens). An open that is the only one waiting
+holds the send stream back for at most 40 cycles, also with acks at full rate
+into its stamp bank.
 
 The send port does not read the context, so a send to an idle or failed
 connection is not detected. The transmit scheduler must not send on a
@@ -378,6 +380,12 @@ stamp bank, at most one in two frames. Two accepted opens can wait; while
 they do, a third open waits in the send dispatch and holds the send stream
 behind it.
 
+An open does not wait for the earlier sends of its stamp bank. When it reaches
+the stamp bank, the sends of c that were accepted before it and are still
+queued there are discarded. They change no stamp and are counted in
+``CNT_DROP_SEND``, and a discarded retransmission still withdraws the queued
+requests of its PSN.
+
 
 Acknowledgments
 ===============
@@ -385,7 +393,8 @@ Acknowledgments
 Acknowledgments are accepted at one per four cycles, sustained. ``ack_ready``
 is high in at most one cycle of every four, and only while the input register
 is empty and the advance queue has an unreserved entry. An ack that waits
-behind an open of its connection keeps the input register full.
+behind an open or a send of its connection (below) keeps the input register
+full.
 
 The outcome of an ack of connection c and PSN p is decided in this order, with
 b the connection's newest base, start = b with its low four bits cleared, and F
@@ -425,14 +434,22 @@ count is cleared, and every queued request of c below the new base is
 withdrawn. The RTT update follows the rules in *Tanigawa-LDE specification*,
 section RTT update.
 
+An ack whose result has not yet been applied when a scan closes its connection
+is handled as in case 2. It is counted in ``CNT_DROP_ACK``, never in
+``CNT_ACK``, and gives no advance and no RTT sample.
+
 Without contention the advance is presented (``adv_valid`` rising with it, or
 following a taken advance) at most 12 cycles after the acceptance edge of the
 ack that caused it.
 
-An ack accepted fewer than 16 cycles after the first send of its PSN may be
-dropped as never sent (case 4), because the frontier that case 4 compares
-against moves only when that send reaches its stamp bank. The surrounding logic
-must not present such an ack.
+An ack waits in the input register, with ``ack_ready`` low, while a send of
+its connection whose PSN agrees with the ack's PSN in bits [7:0] has been
+accepted and has not yet reached its stamp bank, where the send moves the
+frontier that case 4 compares against. An ack accepted 16 or more cycles after
+the first send of its PSN is therefore decided by cases 5 and 6, under every
+load of the send path. An ack accepted fewer than 16 cycles after the first
+send of its PSN may be dropped as never sent (case 4), and the surrounding
+logic must not present such an ack.
 
 A retransmission changes only the stamp of its PSN's group and leaves the
 frontier and the bitmap as they are. The late ack of a PSN's first send is
@@ -446,8 +463,10 @@ In the opening state, an ack of that connection waits in the input register
 behind the open, with ``ack_ready`` low, and is then handled for the new
 incarnation. An ack of the open's own PSN may therefore follow the open at
 once. An ack accepted at the same edge as an open of its connection is handled
-for the new incarnation. Acks accepted before the open apply to the old
-incarnation.
+for the new incarnation. An ack waits only behind the opens of its connection
+accepted at or before its own acceptance edge. Acks accepted before an open
+apply to the old incarnation, also when that open is accepted while the ack
+still waits behind an earlier open.
 
 An ack of the old incarnation that arrives after a reopen is taken as an ack
 of the new incarnation when its PSN falls in the new window. The block cannot
@@ -474,25 +493,38 @@ a + 12 on (section Retransmit requests).
 Retransmit requests
 ===================
 
-The scan scheduler reads every connection once every 8,192 cycles, and a scan
-requests the unacknowledged PSNs below the frontier whose groups are older than
-the deadline. The rules are given in *Tanigawa-LDE specification*, sections
-Scans, Deadline and Retry count and close. At the port:
+The scan scheduler reads every connection once every 8,192 cycles, unless the
+scan is skipped (below), and a scan requests the unacknowledged PSNs below the
+frontier whose groups are older than the deadline. The rules are given in
+*Tanigawa-LDE specification*, sections Scans, Deadline and Retry count and
+close. At the port:
 
 * The requests of one scan appear in increasing PSN order. Requests from one
   slice keep their queue order, and the order between slices is free (round
   robin).
-* Each slice queue holds eight requests. A scan that finds the slice's pick
-  still busy queues nothing and leaves the connection to the next pass.
+* Each slice queue holds eight requests. A scan that finds its slice's pick
+  busy waits in the pick's waiting register and is taken up as soon as the
+  pick is free. A scan that finds the pick busy and another scan already
+  waiting queues nothing and leaves its connection to the next pass.
 * The retry field is the count read by the scan, before any increment. It is
   0 when the slice had moved the base before the top's copy of the count was
   cleared.
-* While ``rtx_ready`` is low, a connection's retry count rises at most once,
-  when its slice's pick takes marks that include the base PSN. The connection
-  is not closed by the retry limit while those marks wait in the pick.
-* With the deadline at ``RTO_MIN``, ``rtx_ready`` held high and no other
-  request in its slice, a PSN that is never acknowledged or retransmitted is
-  requested again at most 8,192 cycles after its previous request.
+* While ``rtx_ready`` is low, a connection's retry count rises at most twice,
+  when its slice's pick and then the pick's waiting register take marks that
+  include the base PSN. The connection is not closed by the retry limit while
+  those marks wait in either.
+* With the deadline at ``RTO_MIN`` and ``rtx_ready`` held high, a PSN that is
+  never acknowledged or retransmitted is requested again at most 8,192 cycles
+  after its previous request. This holds under the rated load (one send a
+  cycle and one ack every four cycles), with opens and register accesses
+  running and other connections' requests in the same slice, as long as the
+  requests due in a pass fit what the ``rtx`` port takes in a pass. It does
+  not hold across a pass in which the connection's scan queues nothing because
+  the pick is busy and another scan already waits (for example the third of
+  three scans with marks into one slice while the first one's marks are still
+  being pushed), or in which the scan is skipped for want of two free entries
+  in the top's newest-copy table (*Tanigawa-LDE specification*, section
+  Context port and frame).
 
 A queued request is withdrawn by the events in the table below. A new send into
 its group does not withdraw it. A request is newly presented when ``rtx_valid``
@@ -521,9 +553,10 @@ is at or before its presentation on ``adv_data``. An open is counted from its
 op rather than from its acceptance, because it waits for any scan of its
 connection in flight, and that scan's requests of the earlier incarnation can
 be presented until the op reaches the slice. When no other open waits, the op
-leaves at most 38 cycles after the open's acceptance (section Send events), so
-no request of c is newly presented from a + 41 on. A request that is already
-presented when the event occurs stays until it is taken.
+leaves at most 38 cycles after the open's acceptance, also with acks at full
+rate into its stamp bank (section Send events), so no request of c is newly
+presented from a + 41 on. A request that is already presented when the event
+occurs stays until it is taken.
 
 
 Drops and counters
@@ -541,7 +574,7 @@ Drops and counters
      - sends, retransmissions and opens that were not dropped
    * - 0x024
      - ``CNT_ACK``
-     - acks that set a bit (case 6)
+     - acks that set a bit (case 6) and meet no close
    * - 0x028
      - ``CNT_RTX``
      - requests taken at the ``rtx`` port
@@ -553,16 +586,19 @@ Drops and counters
      - fail advances taken
    * - 0x034
      - ``CNT_DROP_SEND``
-     - sends dropped
+     - sends dropped, including the sends that an open discards (section
+       Opens)
    * - 0x038
      - ``CNT_DROP_ACK``
-     - acks dropped (cases 1 to 4)
+     - acks dropped (cases 1 to 4), including acks whose result meets a close
+       of their connection (section Acknowledgments)
 
 Counters are 32 bits wide, wrap, and are cleared only by a core reset. Every
 send accepted at the port is counted in exactly one of ``CNT_SEND`` and
 ``CNT_DROP_SEND``, and every ack in ``CNT_ACK``, ``CNT_DROP_ACK`` or neither
-(case 5). A counter is updated some cycles after the event is seen at the
-port, so counts are compared with port traffic once the block is quiet.
+(case 5 without a close). A counter is updated some cycles after the event is
+seen at the port, so counts are compared with port traffic once the block is
+quiet.
 
 
 Registers
@@ -652,11 +688,14 @@ ignore writes.
 
 Every register is in the core domain and is reset only by the core reset. A
 write to ``RTO_MIN``, ``RTO_MAX`` or ``RETRY_LIMIT`` applies to scans whose
-context read follows the write. A context read through ``CTX_CMD`` uses the
-context port and completes within four frames (16 cycles) of the core taking
-the write, after which ``CTX_BASE[31]`` is set and the four ``CTX`` registers hold one
-consistent copy. ``CTX_SEL`` is sampled when the read starts. A second start before the first
-read completes discards the first result.
+context read follows the write. A context read through ``CTX_CMD`` takes a
+service cycle of the context port that no scan write-back and no open wants. It
+completes within four frames (16 cycles) of the core taking the write while no
+scan write-back or open waits. Under the rated ack load with a scan write-back
+at every scan, it waits until the port has a free service cycle. Once it
+completes, ``CTX_BASE[31]`` is set and the four ``CTX`` registers hold one
+consistent copy. ``CTX_SEL`` is sampled when the read starts. A second start
+before the first read completes discards the first result.
 
 AHB-Lite responses
 ------------------
@@ -838,25 +877,41 @@ resource at the ports. Where no order is given, it is free.
      - the request stays until taken
    * - ack fewer than 16 cycles after its PSN's first send
      - may be dropped as never sent
+   * - ack 16 or more cycles after its PSN's first send, while that send is
+       still on its way to its stamp bank
+     - the ack waits in the input register for the send and is decided by
+       cases 5 and 6
    * - ack fewer than 16 cycles after a retransmission of its PSN
      - taken as any other ack, since a retransmission does not move the
        frontier
    * - send into a group and that group's request refresh
      - the send's stamp is kept
+   * - new send into a group and a queued request of that group
+     - the request stays
    * - sends of two connections alternating in one bank
      - one per cycle
    * - sends of three or more connections interleaved in one bank
      - one per two cycles, ``send_ready`` falls when the bank's queue is full
    * - open and earlier sends, acks or scans of its connection
-     - they apply to the old incarnation
-   * - open and later sends or acks of its connection
+     - they apply to the old incarnation, and the earlier sends still queued
+       in the stamp bank when the open reaches it are dropped
+       (``CNT_DROP_SEND``)
+   * - open and later sends or acks of its connection, or an ack accepted at
+       the same edge
      - they wait behind the open and apply to the new incarnation
+   * - ack accepted between two opens of its connection
+     - handled for the earlier open's incarnation, then the later open applies
    * - reopen and a late ack of the old incarnation
      - taken as the new incarnation's when its PSN falls in the new window
    * - two opens of one connection
      - applied in acceptance order, the later one wins
-   * - close and later acks
-     - dropped as for a failed connection, no advance
+   * - close and acks of its connection whose result is not yet applied, or
+       later acks
+     - dropped as for a failed connection, counted in ``CNT_DROP_ACK``, no
+       advance and no RTT sample
+   * - scans into one slice while its pick is busy
+     - the first waits and is taken up when the pick is free, a further one
+       queues nothing and leaves its connection to the next pass
    * - register write and a scan in flight
      - the scan uses the values at its context read
    * - ``CTX_CMD`` and traffic on the selected connection

@@ -117,7 +117,9 @@ The top's logic lies in the spine between the two rows of slices.
        to a slice, context read for the window check
    * - send dispatch
      - two-entry input skid, in-order dispatch to a slice and bank against a
-       credit of eight sends per bank, open buffer of two entries
+       credit of eight sends per bank, open buffer of two entries, and the
+       connection and low PSN bits of every send not yet credited, which acks
+       wait for
    * - context arbiter and RAM
      - four-cycle frame on the context port, newest-copy table of ten
        entries
@@ -167,7 +169,8 @@ Each slice contains the following units. The bank units exist once per bank.
    * - RTT sampling
      - ``now`` minus the echoed stamp for each newly acknowledged PSN
    * - retransmit pick (one per slice)
-     - marks of one scan, pushed in PSN order into the queue
+     - marks of one scan, pushed in PSN order into the queue, and a waiting
+       register for the marks of one more scan
    * - retransmit queue (one per slice)
      - eight-entry FIFO whose entries are compared for withdrawal
    * - result merge (one per slice)
@@ -206,11 +209,19 @@ Acknowledgments
 An acknowledgment is accepted only in cycle 0 of the frame, into the one-entry
 input register, where the top drops it if its reserved bits are set. The input
 register is loaded whenever ``ack_ready`` is high, so the port drives nothing
-else. From the register, in cycle 1, the ack reserves an advance-queue entry
-and enters the retransmit merge's ack history. It reads the context in cycle 1,
-taking the newest copy of base and RTT state, and is dropped if the connection
-is not active or its PSN is below the base. Otherwise it goes to its slice as
-an ack op with the base.
+else. The ack waits there, with ``ack_ready`` low, behind every open of its
+connection accepted at or before it (section Opens), and while a send of its
+connection whose PSN agrees with its own in bits [7:0] is on its way to its
+stamp bank, in the send skid, the dispatch register, the slice's input register
+or the bank's send queue. The top keeps the connection and the low eight PSN
+bits of every send dispatched to a bank until the bank returns its credit,
+which it does once the send has updated the stamp word. An ack accepted 16 or
+more cycles after the first send of its PSN is therefore decided against a
+frontier that includes that send. From the register, in cycle 1, the ack
+reserves an advance-queue entry and enters the retransmit merge's ack history.
+It reads the context in cycle 1, taking the newest copy of base and RTT state,
+and is dropped if the connection is not active or its PSN is below the base.
+Otherwise it goes to its slice as an ack op with the base.
 
 The slice reads the bitmap word and the stamp word. The bit position is decoded
 one cycle before the read data returns, and the merge is made in the bitmap's
@@ -272,14 +283,14 @@ merge buffer in cycle 2, where an op of the same connection issued in cycle 1
 finds it. It returns no result.
 
 The stamp checks use the newest stamp word in stage M. A slot that the stamp
-pipeline changes during that cycle counts as fresh, so a send that lands
-while the scan reads is never treated as expired. A slot that a send of the
-same connection still waiting in the bank (send input register, send queue or
-miss read) will update also counts as fresh, since that send can land only
-after the scan has taken its marks. The pick takes the marks of
-one scan at a time. If scans of both banks reach stage H in one cycle, the
-even bank's scan takes the pick and the odd bank's queues nothing, which the
-top's one scan per frame never causes.
+pipeline changes during that cycle counts as fresh, so a send that lands while
+the scan reads is never treated as expired. A slot that a send of the same
+connection still waiting in the bank (send input register, send queue or miss
+read) will update also counts as fresh, since that send can land only after the
+scan has taken its marks. The pick takes the marks of one scan at a time, and
+its waiting register those of one more. If scans of both banks reach stage H in
+one cycle, the even bank's scan takes the pick and the odd bank's queues
+nothing, which the top's one scan per frame never causes.
 
 An op of the same connection directly behind another waits one cycle at
 issue, so that it never meets the earlier op in stage M. In stage M it takes
@@ -371,34 +382,34 @@ edge a.
 The advance therefore leaves ten cycles after its ack. Contention adds at most
 one cycle at the pick of results, where a scan result of another slice can
 arrive in the same cycle (ack results are taken first). The ack read itself can
-be held only by a pending open of its connection or by a full newest-copy
-table, which both count as contention. The bound of 12 therefore holds with one
-cycle to spare.
+be held only by a pending open of its connection, by a send of its PSN on its
+way to the stamp bank or by a full newest-copy table, which all count as
+contention. The bound of 12 therefore holds with one cycle to spare.
 
 Context port and frame
 ----------------------
 
-The context port runs a frame of four cycles, counted by a two-bit counter
-that runs from reset. Cycle 0 of every frame is the scan read and nothing else,
-and it stays unused when there is no scan. The ack read is always in cycle 1.
-In cycles 1 to 3 the port goes by priority to the ack read, then to an ack
+The context port runs a frame of four cycles, counted by a two-bit counter that
+runs from reset. Cycle 0 of every frame is the scan read and nothing else, and
+it stays unused when there is no scan. The ack read is always in cycle 1. In
+cycles 1 to 3 the port goes by priority to the ack read, then to an ack
 write-back, then to the service cycle. The service cycle goes round robin to
-the scan write-back and to the group of open and register access, and within
-the group opens and register context reads alternate when both wait.
-Initialisation writes one word in every cycle of the frame. Because
-acknowledgments are accepted at most once per frame, every frame has at least
-one service cycle.
+the scan write-back and the open, and to a register context read only when
+neither of them wants it. Initialisation writes one word in every cycle of the
+frame. Because acknowledgments are accepted at most once per frame, every frame
+has at least one service cycle.
 
 Ops leave for the slices from one op register in fixed frame cycles, so two
 ops never meet: open ops are valid in cycles 1 and 2, ack ops in cycle 3 and
 scan ops in cycle 0.
 
-A scan write-back that loses the round robin waits in a one-entry buffer. While
-that buffer is full, the scan of the frame is skipped, queues no requests and
-leaves its connection to the next pass. With acks at full rate and a scan
-write-back waiting in every frame, the group gets a service cycle at least
-every second frame, so an open or a register access waits at most four frames
-for the context port.
+A scan write-back that loses the round robin keeps its newest-copy entry dirty
+until a later service cycle, and the scans of later frames go on. With acks at
+full rate and a scan write-back waiting in every frame, an open gets a service
+cycle at least every second frame, so it waits at most two frames for the
+context port. A register context read waits until a service cycle is wanted by
+neither, because a waiting scan write-back holds an entry that the next scan
+needs.
 
 The top keeps a newest-copy table of ten entries, each with the connection, the
 whole 78-bit word, a count of ops in flight, dirty flags and a scan reservation
@@ -417,14 +428,15 @@ is dirty and no read stage refers to it. Once a close has entered the table,
 later ack results of that connection change nothing and produce no advance.
 
 The table never overflows. An ack holds an entry from edge a + 1 until its
-write-back at about a + 13, so with one ack per frame at most four entries
-hold acks. A scan holds one from its read to its result, about 11 cycles, or
-to its write-back, so three or four entries hold scans. An ack read waits
-while no entry is free, and a scan read needs two free entries so that one
-stays for the ack. A scan that finds fewer than two free entries is skipped
-like one that finds the scan write-back buffer full. Ten entries leave room
-for the register reads and the entries that wait for a write-back, so that
-scans are not skipped for want of an entry under a full ack load.
+write-back at about a + 13, so with one ack per frame at most four entries hold
+acks. A scan holds one from its read to its result, about 11 cycles, or to its
+write-back, so three or four entries hold scans. An ack read waits while no
+entry is free, and a scan read needs two free entries so that one stays for the
+ack. A scan that finds fewer than two free entries is skipped, queues no
+requests and leaves its connection to the next pass, and this is the only case
+in which a scan is skipped. Ten entries leave room for the register reads and
+the entries that wait for a write-back, so that scans are not skipped for want
+of an entry under a full ack load.
 
 Scans
 -----
@@ -432,10 +444,10 @@ Scans
 The scan pointer starts at connection 0 when initialisation is done and
 advances by one in every frame, so connection i is read in cycle 0 of every
 frame for i = 0, 1, ..., 2047 and around again. Every connection is therefore
-read exactly once every 8,192 cycles. While the scan enable in the register
-file is clear, the pointer holds and cycle 0 stays unused. Scans in flight
-complete, and the pass resumes at the next connection when the enable is set
-again.
+read exactly once every 8,192 cycles, unless its scan is skipped (section
+Context port and frame). While the scan enable in the register file is clear,
+the pointer holds and cycle 0 stays unused. Scans in flight complete, and the
+pass resumes at the next connection when the enable is set again.
 
 The scan's data stage in cycle 1 takes the newest context word and the values
 of ``RTO_MIN``, ``RTO_MAX`` and ``RETRY_LIMIT`` as they were in cycle 0. The
@@ -460,17 +472,21 @@ frontier F and decides in this order:
 3. Limit. If the at-limit flag is set and the base PSN is marked, the
    connection is closed when the reservation is held, and no request is queued.
    Without the reservation nothing changes. Nothing changes either while the
-   pick still holds marks of this connection, so that the request that raised
-   the count to the limit leaves the pick before the connection can close.
-4. Requests. If marks remain and the slice's pick is idle, the marks go to the
-   pick, which pushes the lowest marked PSN into the retransmit queue in each
-   cycle in which the queue has room. The marks count as queued once the pick
-   has taken them. If the base PSN is marked, the retry count in the context
-   is incremented, saturating at 31. If the pick is still
-   busy with an earlier scan's marks, this scan queues nothing and changes
-   nothing. A connection whose scan finds the pick busy with another
-   connection's marks in every pass is passed over for as long as that lasts,
-   and the rescan figure is defined without such competition.
+   pick or its waiting register still holds marks of this connection, so that
+   the request that raised the count to the limit leaves the pick before the
+   connection can close.
+4. Requests. If marks remain, they go to the slice's pick when it is idle,
+   or else to the pick's waiting register when that is empty. The pick pushes
+   the lowest marked PSN into the retransmit queue in each cycle in which the
+   queue has room, and takes up the waiting marks as soon as it is free. The
+   marks count as queued once the pick or its waiting register has taken
+   them. If the base PSN is marked, the retry count in the context is
+   incremented, saturating at 31. If the pick is busy and another scan already
+   waits, this scan queues nothing and changes nothing, and its connection is
+   left to the next pass. Three scans with marks into one slice while the
+   first one's marks are still being pushed are such a case, and a connection
+   whose scan meets it in every pass is passed over for as long as that
+   lasts.
 
 Every request carries the retry count that the scan read, before any
 increment. A close withdraws every request of the connection, clears the
@@ -489,24 +505,25 @@ Withdrawal
 A queued request is withdrawn as soon as an event shows that its PSN is no
 longer due, and a new send into its group is not such an event. Every accepted
 ack, retransmission send, advance and open or close is compared with the
-requests of its connection wherever they wait: the pick's marks, the slice
-queue, the slice output register and the registers of the top's merge that have
-not yet presented them. A request of the same PSN, or below a new base, or of a
-connection that is opened or closed, is dropped.
+requests of its connection wherever they wait: the marks of the pick and of its
+waiting register, the slice queue, the slice output register and the registers
+of the top's merge that have not yet presented them. A request of the same PSN,
+or below a new base, or of a connection that is opened or closed, is dropped.
 
-In the slice, each withdrawal event is applied for one cycle to the pick's
-marks, the push register, the eight queue entries and the output register, so
-a request pushed in that cycle is checked too. An ack, open or retransmission
-send is applied from the slice's input register, in the cycle after it reaches
-the slice port, so no matching request is on the slice's request port from
-two edges after the top loads the op. An event in the cycle in which the pick
-takes the marks of a new scan does not reach those marks, so a retransmission
-send is applied once more in the cycle after its stamp update, which reaches
-the marks of a scan that loaded the pick while the send was on its way. The
-base move of an ack and a close are applied in stage W. A scan directly ahead
-of an ack of the same connection can load the pick after the ack's arrival
-event, and the ack's stage W event then removes the request, so such a request
-can leave the slice up to the cycle before that ack's result.
+In the slice, each withdrawal event is applied for one cycle to the marks of
+the pick and of its waiting register, the push register, the eight queue
+entries and the output register, so a request pushed in that cycle is checked
+too. An ack, open or retransmission send is applied from the slice's input
+register, in the cycle after it reaches the slice port, so no matching request
+is on the slice's request port from two edges after the top loads the op. An
+event in the cycle in which the pick or its waiting register takes the marks of
+a new scan does not reach those marks, so a retransmission send is applied once
+more in the cycle after its stamp update, which reaches the marks of a scan
+that loaded the pick while the send was on its way. The base move of an ack and
+a close are applied in stage W. A scan directly ahead of an ack of the same
+connection can load the pick after the ack's arrival event, and the ack's stage
+W event then removes the request, so such a request can leave the slice up to
+the cycle before that ack's result.
 
 In the top, each slice has one held request register ahead of the round-robin
 output register. A held request is dropped when it matches one of the last
@@ -575,10 +592,11 @@ the requests that a scan queued, and it is cleared whenever the base advances.
 A connection whose retry count has reached ``RETRY_LIMIT`` is closed by the
 next scan that finds its base PSN due, but only when that scan holds an
 advance-queue entry for the fail advance. With ``rtx_ready`` held low, the
-count rises at most once, when the pick takes marks that include the base PSN,
-and the connection is not closed while those marks wait in the pick. With
-``adv_ready`` held low, a connection is closed only while two entries of the
-advance queue are unreserved. In both cases the next pass tries again.
+count rises at most twice, when the pick and then its waiting register take
+marks that include the base PSN, and the connection is not closed while those
+marks wait in either. With ``adv_ready`` held low, a connection is closed only
+while two entries of the advance queue are unreserved. In both cases the next
+pass tries again.
 
 An overrun (F - start above ``WINDOW``) closes the connection at its next scan
 in the same way. A closed connection stays closed until it is opened again.
@@ -588,20 +606,26 @@ Opens
 
 An open is a send event with the open flag. It leaves the send skid for the
 two-entry open buffer, and the sends behind it go on. It is written to the
-context when every send of its bank that was dispatched before it has returned
-its credit, no ack or scan of its connection is in flight, no open left for
+context when no ack or scan of its connection is in flight, no open left for
 its stamp bank (connection bits [2:0]) in the current frame, and it wins a
-service cycle. Its op then leaves in the next open slot of the frame and
-writes the bitmap and stamp words of the new incarnation, and the slice
-withdraws every request of the connection. The slice holds the bank's sends
-while an open waits in that bank, so the open's stamp word is installed first.
+service cycle. It does not wait for the sends of its bank dispatched before it.
+Its op then leaves in the next open slot of the frame and writes the bitmap and
+stamp words of the new incarnation, and the slice withdraws every request of
+the connection. When the op reaches the stamp bank, the sends of the connection
+still queued there, all accepted before the open, are discarded. They change no
+stamp and are counted in ``CNT_DROP_SEND``, and a discarded retransmission
+still withdraws the queued requests of its PSN. The slice holds the bank's
+sends while an open waits in that bank, so the open's stamp word is installed
+first.
 
 A send of a connection whose open is in the open buffer, or was issued in the
 last two cycles, waits at the head of the send skid, and the sends behind it
-wait too. An ack of that connection waits in the ack input register, with
-``ack_ready`` low, until the open has been applied, so that a steady stream of
-acks cannot hold the open back. Opens are counted in ``CNT_SEND`` when their op
-is issued.
+wait too. An ack waits in the ack input register, with ``ack_ready`` low, until
+every open of its connection accepted at or before the ack's own acceptance
+edge has been applied, so that a steady stream of acks cannot hold an open
+back. An open accepted after the ack does not hold it, so an ack between two
+opens of its connection applies to the first one's incarnation. Opens are
+counted in ``CNT_SEND`` when their op is issued.
 
 Until the open's op reaches its slice, the earlier incarnation goes on. A scan
 of the connection that was read before the open was written still queues its
@@ -640,7 +664,8 @@ section Meetings on one connection.
        withdraws a request that the scan queued, neither write-back undoes the
        other
    * - ack and send of one connection
-     - ack reads the newest stamp word
+     - ack waits in the input register while a send of its PSN is on its way
+       to the stamp bank, then reads the newest stamp word
      - an ack sees its PSN's send when accepted at least 16 cycles after it
    * - scan refresh and send into one group
      - stamp pipeline is the only writer, refresh conditional on an unchanged
@@ -650,14 +675,16 @@ section Meetings on one connection.
      - scan uses the frontier of the newest word at its read
      - PSNs sent after the read are not marked by that scan
    * - open and ack or scan of one connection
-     - open waits until none is in flight, and a later ack waits in the ack
-       input behind the open
+     - open waits until none is in flight, and an ack accepted at or after the
+       open's acceptance edge waits in the ack input behind the open
      - ops issued before the open apply to the old incarnation, later ones to
-       the new, and an ack stream cannot starve the open
+       the new, an ack between two opens applies to the first one's, and an
+       ack stream cannot starve the open
    * - open and sends of one connection
-     - open waits for an empty send queue, later sends wait behind the open
-     - sends accepted before the open belong to the old incarnation, later ones
-       to the new
+     - later sends wait behind the open, earlier sends still queued in the
+       bank are discarded when the open's op reaches it
+     - sends accepted before the open belong to the old incarnation or are
+       dropped (``CNT_DROP_SEND``), later ones belong to the new
    * - two opens of one connection
      - open buffer in order
      - applied in acceptance order, the later one wins
@@ -668,7 +695,12 @@ section Meetings on one connection.
        two frames (section Bank pipeline)
    * - close and later ack results
      - close recorded in the newest-copy table
-     - ack results for a closed connection change nothing and give no advance
+     - ack results for a closed connection change nothing, give no advance and
+       count in ``CNT_DROP_ACK``
+   * - scans of one slice and its retransmit pick
+     - waiting register for the marks of one scan
+     - a scan that finds the pick busy waits and is taken up when the pick is
+       free, and one that also finds the register full queues nothing
    * - scan write-back and ack write-back
      - each writes the whole newest word
      - both updates are kept
@@ -801,8 +833,12 @@ is measured with the block ready and every other port free of back-pressure.
      - at most 12
    * - ``rescan_cycles``
      - longest interval between two requests for one unacknowledged PSN that
-       is never retransmitted, with the deadline at ``RTO_MIN``, no other
-       request in its slice and ``rtx_ready`` held high
+       is never retransmitted, with the deadline at ``RTO_MIN`` and
+       ``rtx_ready`` held high, under the rated load of one send a cycle and
+       one ack every four cycles, with opens and register accesses running and
+       other connections' requests in the same slice (the neighbouring
+       connection of the other bank among them), and no more requests due in
+       a pass than the ``rtx`` port takes in it
      - at most 8,192
    * - ``send_triple_per_kcycle``
      - sends accepted per 1,000 cycles for three connections of one stamp
@@ -841,19 +877,29 @@ Interleaved connections in one stamp bank run at these rates:
      - 500
 
 An open that is the only one waiting holds back the sends of its connection,
-and the sends behind them, for at most 40 cycles. It waits up to 16
-cycles for the sends of its bank ahead of it (eight credits of two cycles
-each), during which the ack and scan ops of its connection also complete, up to
-four frames (16 cycles) for a service cycle, up to four cycles for its op slot,
-and two cycles more before the held sends follow. The wait for the end of a
-frame in which an open left for its stamp bank adds nothing: that open left
-before this one was accepted, so this wait ends within three cycles of the
-acceptance, inside the 16 cycles allowed above for the sends ahead.
+and the sends behind them, for at most 40 cycles, also with acks at full rate
+into its stamp bank. It does not wait for the sends of its bank ahead of it
+(section Opens). It waits for the ack and scan ops of its connection in flight
+to return their results, then for a service cycle, which it gets at least
+every second frame, then up to four cycles for its op slot, and the held sends
+follow two cycles later. A scan returns its result about 11 cycles after its
+context read (section Context port and frame), and a scan of the open's
+connection that is read while the open waits for its service cycle makes the
+open wait for that result too. The wait for the end of a frame in which an
+open left for its stamp bank ends within three cycles of the acceptance,
+because that open left before this one was accepted. These parts do not add up
+to a fixed bound by themselves, so the bound of 40 cycles rests on the figure
+``open_wait_cycles``.
 
 An ack uses one ack read per frame, which gives 250 per 1,000 cycles. The
 rescan interval is the scan pass of 8,192 cycles, because a request refresh
-takes the ``now`` of the compare, so the next scan of the same connection
-finds the group expired again at the same point in its pass.
+takes the ``now`` of the compare, so the next scan of the same connection finds
+the group expired again at the same point in its pass. Under the rated load a
+scan write-back that waits for the context port does not hold back later scans,
+and a scan that finds its slice's pick busy waits in the pick's waiting
+register. A scan still queues nothing when fewer than two newest-copy entries
+are free, or when the pick is busy and another scan already waits (section
+Scans), and ``rescan_cycles`` counts such a pass.
 
 
 Floorplan

@@ -504,13 +504,14 @@ close. At the port:
   robin).
 * Each slice queue holds eight requests. A scan that finds its slice's pick
   busy waits in the pick's waiting register and is taken up as soon as the
-  pick is free. A scan that finds the pick busy and another scan already
-  waiting queues nothing and leaves its connection to the next pass.
+  pick is free. A scan queues nothing and leaves its connection to the next
+  pass when the pick is busy and another scan already waits, or when the pick
+  or the waiting register still holds requests of its connection.
 * The retry field is the count read by the scan, before any increment. It is
   0 when the slice had moved the base before the top's copy of the count was
   cleared.
-* While ``rtx_ready`` is low, a connection's retry count rises at most twice,
-  when its slice's pick and then the pick's waiting register take marks that
+* While ``rtx_ready`` is low, a connection's retry count rises at most once,
+  when its slice's pick or the pick's waiting register takes marks that
   include the base PSN. The connection is not closed by the retry limit while
   those marks wait in either.
 * With the deadline at ``RTO_MIN`` and ``rtx_ready`` held high, a PSN that is

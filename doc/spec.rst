@@ -481,12 +481,13 @@ frontier F and decides in this order:
    queue has room, and takes up the waiting marks as soon as it is free. The
    marks count as queued once the pick or its waiting register has taken
    them. If the base PSN is marked, the retry count in the context is
-   incremented, saturating at 31. If the pick is busy and another scan already
-   waits, this scan queues nothing and changes nothing, and its connection is
-   left to the next pass. Three scans with marks into one slice while the
-   first one's marks are still being pushed are such a case, and a connection
-   whose scan meets it in every pass is passed over for as long as that
-   lasts.
+   incremented, saturating at 31. The scan queues nothing and changes nothing,
+   and its connection is left to the next pass, when the pick or its waiting
+   register still holds marks of the same connection, or when the pick is
+   busy and another scan already waits. Three scans with marks into one slice
+   while the first one's marks are still being pushed are such a case, and a
+   connection whose scan meets it in every pass is passed over for as long as
+   that lasts.
 
 Every request carries the retry count that the scan read, before any
 increment. A close withdraws every request of the connection, clears the
@@ -497,7 +498,10 @@ happens.
 When every marked PSN of a group has been pushed or withdrawn, the slice
 refreshes that group's stamp to the ``now`` that the compare used, through the
 stamp pipeline, and only if the stamp still holds the value that the scan read.
-A send into the group after the scan read therefore keeps its newer stamp.
+A send into the group after the scan read therefore keeps its newer stamp. The
+waiting register keeps no stamps, so the groups of a scan that waited there
+are not refreshed, and its PSNs are due again at the next pass if nothing
+else refreshes them.
 
 Withdrawal
 ----------
@@ -513,7 +517,10 @@ or below a new base, or of a connection that is opened or closed, is dropped.
 In the slice, each withdrawal event is applied for one cycle to the marks of
 the pick and of its waiting register, the push register, the eight queue
 entries and the output register, so a request pushed in that cycle is checked
-too. An ack, open or retransmission send is applied from the slice's input
+too. In the waiting register an ack or retransmission withdraws the marks of
+the PSN's whole group of 16, which keeps its compares small, so the group's
+other PSNs wait for the next pass. A base move withdraws exactly the PSNs below
+the new base there, and an open or close withdraws every mark. An ack, open or retransmission send is applied from the slice's input
 register, in the cycle after it reaches the slice port, so no matching request
 is on the slice's request port from two edges after the top loads the op. An
 event in the cycle in which the pick or its waiting register takes the marks of
@@ -592,9 +599,9 @@ the requests that a scan queued, and it is cleared whenever the base advances.
 A connection whose retry count has reached ``RETRY_LIMIT`` is closed by the
 next scan that finds its base PSN due, but only when that scan holds an
 advance-queue entry for the fail advance. With ``rtx_ready`` held low, the
-count rises at most twice, when the pick and then its waiting register take
-marks that include the base PSN, and the connection is not closed while those
-marks wait in either. With ``adv_ready`` held low, a connection is closed only
+count rises at most once, when the pick or its waiting register takes marks
+that include the base PSN, and the connection is not closed while those marks
+wait in either. With ``adv_ready`` held low, a connection is closed only
 while two entries of the advance queue are unreserved. In both cases the next
 pass tries again.
 

@@ -1767,15 +1767,49 @@ module lde_tb;
     wait_idle(40);
   endtask
 
-  // The request that raises c's retry count to the limit waits in the pick behind a full queue of
-  // one-PSN requests of sixteen other connections of the slice, with rtx_ready low. The limit is
-  // lowered to 1 only around c's own scans, so that the others never reach it. c must not close
-  // before its base PSN has been presented.
+  function automatic int first_request_edge(input int c, input logic [23:0] p, input int since);
+    foreach (req_log[i])
+      if (int'(req_log[i].conn) == c && req_log[i].psn == p && req_log[i].edge_seen >= since)
+        return req_log[i].edge_seen;
+    return -1;
+  endfunction
+
+  function automatic int first_fail_edge(input int c, input int since);
+    foreach (adv_log[i])
+      if (int'(adv_log[i].conn) == c && adv_log[i].fail && adv_log[i].edge_seen >= since)
+        return adv_log[i].edge_seen;
+    return -1;
+  endfunction
+
+  // one fail advance since the given cycle, and only after the base request was presented
+  task automatic check_close_after_base(input int c, input logic [23:0] base_psn, input int request_since,
+                                        input int fail_since);
+    int requested;
+    int closed;
+    requested = first_request_edge(c, base_psn, request_since);
+    closed = first_fail_edge(c, fail_since);
+    if (count_fails(c, fail_since) != 1)
+      fail($sformatf("conn %0d at its retry limit: %0d fail advances after rtx_ready rose", c,
+                     count_fails(c, fail_since)));
+    else if (requested < 0 || closed < requested)
+      fail($sformatf("conn %0d closed at cycle %0d before its base PSN was requested", c, closed));
+  endtask
+
+  // Sixteen other connections of c's slice, one lost PSN each, fill the request queue with rtx_ready low, so
+  // that one filler's mark stays in the pick and the next filler's scan waits in the second register. The limit
+  // is lowered to 1 only around c's own scans, so that the others never reach it. c's base request waits first in
+  // the second register and then in the pick, and c must not close at its limit before the request has been
+  // presented.
   task automatic retry_limit_base_in_pick(input int c);
     int fillers[$];
+    int retries[$];
+    int taken;
     int in_pick;
+    int waiting;
     int pred;
+    int t_rise;
     int presented;
+    int closed;
     logic [31:0] base;
     logic [31:0] srtt;
     logic [31:0] rttvar;
@@ -1793,48 +1827,82 @@ module lde_tb;
     open_conn(c, 24'd0);
     wait_sends();
 
-    // first pass: the queue fills and one filler's mark stays in the pick
+    // first pass: the fillers taken count a retry, the rest and c find both registers full
     wait_until(pred + PASS + 200);
-    in_pick = -1;
+    taken = 0;
     foreach (fillers[i]) begin
       ctx_read(fillers[i], base, srtt, rttvar, state);
+      retries.push_back(int'(state[4:0]));
       if (state[4:0] != 0)
-        in_pick = fillers[i];
+        taken = i + 1;
     end
-    if (in_pick < 0 || in_pick == fillers[$]) begin
-      fail($sformatf("filler connections do not fill the request queue of conn %0d's slice, last loaded %0d", c, in_pick));
+    if (taken < 2 || taken == fillers.size()) begin
+      fail($sformatf("fillers of conn %0d's slice: %0d counted a retry, expected a full queue and a later one at 0",
+                     c, taken));
       return;
     end
+    for (int i = 0; i < taken; i++)
+      if (retries[i] != 1)
+        fail($sformatf("conn %0d retry count %0d while a later scan of its slice was taken, expected 1", fillers[i],
+                       retries[i]));
+    in_pick = fillers[taken - 2];
+    waiting = fillers[taken - 1];
+    expect_ctx(c, 0, 1'b1, 1'b0);
 
-    // second pass: that mark is withdrawn after the fillers' scans, so c's base PSN takes the pick
+    // second pass: the mark in the pick is withdrawn after the fillers' scans, the waiting filler moves up and
+    // c's base request takes the second register
     wait_until(pred + 2 * PASS - 200);
     ack_psn(in_pick, 24'd0);
     wait_acks();
     wait_until(pred + 2 * PASS + 100);
     expect_ctx(c, 1, 1'b1, 1'b0);
 
-    // two passes at the limit while the base PSN waits in the pick
-    for (int k = 3; k <= 4; k++) begin
-      wait_until(pred + k * PASS - 150);
-      reg_write(A_RETRY_LIMIT, 32'd1);
-      wait_until(pred + k * PASS + 100);
-      reg_write(A_RETRY_LIMIT, 32'd7);
-    end
+    // third pass at the limit with c waiting, then c's base request moves into the pick
+    wait_until(pred + 3 * PASS - 150);
+    reg_write(A_RETRY_LIMIT, 32'd1);
+    wait_until(pred + 3 * PASS + 100);
+    reg_write(A_RETRY_LIMIT, 32'd7);
     if (count_fails(c, pred) != 0)
-      fail($sformatf("conn %0d closed at its retry limit while its base request waited in the pick, before it was presented", c));
+      fail($sformatf("conn %0d closed at its retry limit while its base request waited for the pick", c));
+    expect_ctx(c, 1, 1'b1, 1'b0);
+    ack_psn(waiting, 24'd0);
+    wait_acks();
+
+    // Fourth pass at the limit with c in the pick. The first filler's PSN is due again while its request is
+    // still queued, so its scan takes the second register and counts, and every later scan queues nothing.
+    wait_until(pred + 4 * PASS - 150);
+    reg_write(A_RETRY_LIMIT, 32'd1);
+    wait_until(pred + 4 * PASS + 100);
+    reg_write(A_RETRY_LIMIT, 32'd7);
+    if (count_fails(c, pred) != 0)
+      fail($sformatf("conn %0d closed at its retry limit while its base request waited in the pick", c));
+    expect_ctx(c, 1, 1'b1, 1'b0);
+    expect_ctx(fillers[0], 2, 1'b1, 1'b0);
+    expect_ctx(fillers[1], 1, 1'b1, 1'b0);
+    expect_ctx(fillers[taken], 0, 1'b1, 1'b0);
 
     // the base PSN leaves once rtx_ready rises, and the next scan at the limit closes c
     wait_until(pred + 4 * PASS + 200);
+    if (count_requests(c, 24'd0, pred) != 0)
+      fail($sformatf("conn %0d: base PSN presented while rtx_ready was low", c));
+    t_rise = cyc;
     rtx_ready_pct = 100;
     wait_until(pred + 5 * PASS - 150);
-    presented = count_requests(c, 24'd0, pred);
-    if (presented == 0)
+    presented = first_request_edge(c, 24'd0, t_rise);
+    if (presented < 0)
       fail($sformatf("conn %0d: base PSN not requested after rtx_ready rose", c));
+    foreach (req_log[i])
+      if (int'(req_log[i].conn) == c && req_log[i].edge_seen >= t_rise && req_log[i].retry != 0)
+        fail($sformatf("conn %0d: base request carries retry %0d, expected the count of 0 that its scan read", c,
+                       req_log[i].retry));
     reg_write(A_RETRY_LIMIT, 32'd1);
     wait_until(pred + 5 * PASS + 100);
     reg_write(A_RETRY_LIMIT, 32'd7);
+    closed = first_fail_edge(c, pred);
     if (count_fails(c, pred) != 1)
       fail($sformatf("conn %0d: %0d fail advances at the scan after its base request left", c, count_fails(c, pred)));
+    else if (presented < 0 || closed < presented)
+      fail($sformatf("conn %0d closed at cycle %0d before its base request was presented", c, closed));
     foreach (fillers[i])
       ack_psn(fillers[i], 24'd0);
     wait_idle(40);
@@ -1850,9 +1918,12 @@ module lde_tb;
     int e_conn;
     int f_conn;
     int h_conn;
+    int x_conn;
+    int s;
     int t0;
     int t_act;
     int t_raise;
+    int t_rtx;
     int n;
     int ack_list[$];
     watchdog_cycles = cyc + 180000;
@@ -1912,20 +1983,27 @@ module lde_tb;
       retry_needs_base(66);
     full_window_requests(152);
 
-    // retry limit with both outputs held low
+    // Retry limit with both outputs held low. f, e and x share slice 1 and are opened just after their scans, so
+    // that their first scans with due marks come in one pass. f's marks fill the queue and stay in the pick, e's
+    // scan waits in the second register, and x's scan finds both taken and queues nothing.
     d_conn = 4;
     e_conn = 10;
     f_conn = 2;
     h_conn = 7;
+    x_conn = 11;
+    s = next_scan(f_conn, cyc + 100);
+    wait_until(s + 100);
     reg_write(A_RETRY_LIMIT, 32'd1);
     open_conn(d_conn, 24'd0);
     open_conn(e_conn, 24'd0);
     open_conn(f_conn, 24'd0);
     open_conn(h_conn, 24'd0);
+    open_conn(x_conn, 24'd0);
     send_new(d_conn, 3);
     send_new(e_conn, 3);
     send_new(f_conn, 23);
     send_new(h_conn, 20);
+    send_new(x_conn, 3);
     wait_sends();
     wait_cycles(20);
     ack_psn(d_conn, 24'd0);
@@ -1933,46 +2011,79 @@ module lde_tb;
     ack_psn(e_conn, 24'd1);
     ack_psn(e_conn, 24'd3);
     ack_psn(f_conn, 24'd0);
+    ack_psn(x_conn, 24'd0);
     wait_idle(20);
     rtx_ready_pct = 0;
     adv_ready_pct = 0;
     for (int k = 0; k <= 20; k++)
       ack_psn(h_conn, 24'(k));
     t0 = cyc;
-    wait_cycles(2 * PASS + 600);
-    expect_ctx(d_conn, 1, 1'b1, 1'b0);
-    expect_ctx(e_conn, 0, 1'b1, 1'b0);
-    expect_ctx(f_conn, 1, 1'b1, 1'b0);
-    if (count_fails(d_conn, t0) + count_fails(f_conn, t0) != 0)
+    if (t0 > s + PASS - 400)
+      fail($sformatf("retry limit set-up ends at cycle %0d, too close to the scans at %0d", t0, s + PASS));
+
+    // two passes with no room for a request or a fail advance
+    for (int k = 1; k <= 2; k++) begin
+      wait_until(s + k * PASS + 300);
+      expect_ctx(d_conn, 1, 1'b1, 1'b0);
+      expect_ctx(f_conn, 1, 1'b1, 1'b0);
+      expect_ctx(e_conn, 1, 1'b1, 1'b0);
+      expect_ctx(x_conn, 0, 1'b1, 1'b0);
+    end
+    if (count_fails(d_conn, t0) + count_fails(f_conn, t0) + count_fails(e_conn, t0) != 0)
       fail("fail advance without a reserved advance-queue entry");
+
+    // d closes once adv_ready rises, while the marks of f and e cannot leave
     t_raise = cyc;
     adv_ready_pct = 100;
-    wait_cycles(2 * PASS + 400);
+    wait_until(s + 3 * PASS + 300);
     if (count_fails(d_conn, t_raise) != 1)
       fail($sformatf("conn %0d at its retry limit: %0d fail advances", d_conn, count_fails(d_conn, t_raise)));
-
-    // f's later marks still wait in the pick, so f stays open until they have left
     if (count_fails(f_conn, t_raise) != 0)
       fail($sformatf("conn %0d closed while its marks wait in the pick, %0d fail advances with rtx_ready low",
                      f_conn, count_fails(f_conn, t_raise)));
-    t_raise = cyc;
-    rtx_ready_pct = 100;
-    wait_cycles(PASS + 400);
-    if (count_fails(f_conn, t_raise) != 1)
-      fail($sformatf("conn %0d at its retry limit: %0d fail advances after rtx_ready rose", f_conn, count_fails(f_conn, t_raise)));
-    else if (count_requests(f_conn, 24'd1, t0) == 0)
-      fail($sformatf("conn %0d closed before its base PSN was requested", f_conn));
+    if (count_fails(e_conn, t_raise) != 0)
+      fail($sformatf("conn %0d closed while its marks wait for the pick, %0d fail advances with rtx_ready low",
+                     e_conn, count_fails(e_conn, t_raise)));
+    expect_ctx(x_conn, 0, 1'b1, 1'b0);
     n = 0;
+    for (int p = 1; p <= 3; p++)
+      n += count_requests(x_conn, 24'(p), t0);
+    if (n != 0)
+      fail($sformatf("conn %0d: %0d requests presented from scans that found the pick and its waiting scan taken",
+                     x_conn, n));
+
+    // Once rtx_ready rises, f's marks leave and e's waiting scan follows them. Each closes at its next scan,
+    // after its base request, which for f left the pick in the first pass and for e only now. x's marks were not
+    // kept, so it is requested only from its own next scan.
+    t_rtx = cyc;
+    rtx_ready_pct = 100;
+    wait_until(s + 4 * PASS + 300);
+    check_close_after_base(f_conn, 24'd1, t0, t_rtx);
+    check_close_after_base(e_conn, 24'd2, t_rtx, t_rtx);
     foreach (req_log[i])
-      if (int'(req_log[i].conn) == e_conn && req_log[i].edge_seen > t_raise) begin
-        n++;
-        if (req_log[i].retry != 0)
-          fail($sformatf("conn %0d: retry %0d counted while no request could be queued", e_conn, req_log[i].retry));
-      end
-    if (n == 0)
-      fail($sformatf("conn %0d: no request after rtx_ready rose", e_conn));
+      if (int'(req_log[i].conn) == e_conn && req_log[i].edge_seen >= t_rtx && req_log[i].retry != 0)
+        fail($sformatf("conn %0d: request from its waiting scan carries retry %0d, expected 0", e_conn,
+                       req_log[i].retry));
+    for (int p = 1; p <= 3; p++) begin
+      n = first_request_edge(x_conn, 24'(p), t_rtx);
+      if (n < 0)
+        fail($sformatf("conn %0d psn %0d not requested after the pick was free", x_conn, p));
+      else if (n < next_scan(x_conn, t_rtx) - 20)
+        fail($sformatf("conn %0d psn %0d requested at cycle %0d, before its scan at about %0d", x_conn, p, n,
+                       next_scan(x_conn, t_rtx)));
+    end
+    foreach (req_log[i])
+      if (int'(req_log[i].conn) == x_conn && req_log[i].retry != 0)
+        fail($sformatf("conn %0d: request carries retry %0d, expected 0", x_conn, req_log[i].retry));
+    expect_ctx(x_conn, 1, 1'b1, 1'b0);
     expect_ctx(d_conn, -1, 1'b0, 1'b1);
-    expect_ctx(e_conn, 1, 1'b1, 1'b0);
+    expect_ctx(f_conn, -1, 1'b0, 1'b1);
+    expect_ctx(e_conn, -1, 1'b0, 1'b1);
+    for (int p = 1; p <= 3; p++)
+      ack_psn(x_conn, 24'(p));
+    wait_acks();
+    wait_cycles(20);
+    expect_ctx(x_conn, 0, 1'b1, 1'b0);
     for (int k = 2; k <= 5; k++)
       ack_psn(g_conn, 24'(k));
     wait_acks();

@@ -786,6 +786,8 @@ module lde_tb;
 
   // ahb master
   bit ctx_taken = 1'b0;
+  bit ctx_port_full = 1'b0;
+  int ctx_wait_worst = 0;
 
   // inputs change a little after the edge, so that no simulator can see them at that edge
   task automatic ahb_cycle(input bit write, input logic [11:0] addr, input logic [2:0] size,
@@ -920,17 +922,23 @@ module lde_tb;
   task automatic ctx_read(input int c, output logic [31:0] base, output logic [31:0] srtt,
                           output logic [31:0] rttvar, output logic [31:0] state);
     int polls;
+    int start;
     logic [31:0] words [4];
     while (ctx_taken)
       @(posedge hclk);
     ctx_taken = 1'b1;
     reg_write(A_CTX_SEL, 32'(c));
     reg_write(A_CTX_CMD, 32'h1);
+    start = cyc;
     polls = 0;
+    // With the ack port full and a write-back at every scan, a context read may get no service cycle until the
+    // load eases, so there the poll limit counts from then.
     do begin
       reg_read(A_CTX_BASE, base);
-      polls++;
+      polls = ctx_port_full ? 0 : polls + 1;
     end while (base[31] !== 1'b1 && polls < 50);
+    if (cyc - start > ctx_wait_worst)
+      ctx_wait_worst = cyc - start;
     if (base[31] !== 1'b1)
       fail($sformatf("context read of connection %0d never completes", c));
     for (int i = 1; i < 4; i++)
@@ -1568,6 +1576,463 @@ module lde_tb;
     wait_acks();
   endtask
 
+  // rescan under the rated load
+  localparam int REQ_WAIT = 2048;
+
+  bit load_on = 1'b0;
+  int load_conns[$];
+  bit load_skip [CONNS];
+  bit reopen_keep [CONNS];
+  bit reopen_on = 1'b0;
+  int reopens = 0;
+  bit ctx_loop_on = 1'b0;
+  bit ctx_loop_busy = 1'b0;
+  int ctx_reads = 0;
+  int track_conn[$];
+  logic [23:0] track_psn[$];
+  int track_from[$];
+  int track_to[$];
+  string window_name[$];
+  int window_from[$];
+  int window_to[$];
+  int rescan_worst = 0;
+  string rescan_worst_at = "no measurement";
+
+  // A new send is queued whenever fewer than 26 sends wait for their acks, so that each ack comes about 100
+  // cycles after its send and the ack port takes one in every frame.
+  task automatic rated_load();
+    int c;
+    while (load_on) begin
+      @(posedge clk);
+      if (ack_pend.size() + send_q.size() >= 26)
+        continue;
+      for (int tries = 0; tries < 8; tries++) begin
+        c = load_conns[$urandom_range(load_conns.size() - 1, 0)];
+        if (conn_open[c] && !load_skip[c] && psn_diff(plan_psn[c], win_start(win_base[c])) < WINDOW) begin
+          send_new(c, 1);
+          break;
+        end
+      end
+    end
+  endtask
+
+  // a lost PSN must be requested by every scan that follows its deadline by 8 ticks
+  function automatic void track_lost(input int c, input logic [23:0] p, input int stamped);
+    track_conn.push_back(c);
+    track_psn.push_back(p);
+    track_from.push_back(stamped + 4 * (reg_rto_min + 8) + 64);
+    track_to.push_back(1 << 30);
+  endfunction
+
+  function automatic void untrack(input int c, input int last_edge);
+    foreach (track_conn[i])
+      if (track_conn[i] == c && track_to[i] > last_edge)
+        track_to[i] = last_edge;
+  endfunction
+
+  function automatic int scan_offset(input int c, input int t);
+    return ((t - scan_phase - 4 * c) % PASS + PASS) % PASS;
+  endfunction
+
+  // an open far from the connection's scan, with no ack or send of the old incarnation still to come
+  function automatic int pick_reopen(input int pool[$]);
+    int c;
+    bit queued;
+    for (int tries = 0; tries < 32; tries++) begin
+      c = pool[$urandom_range(pool.size() - 1, 0)];
+      queued = send_valid === 1'b1 && int'(send_data[10:0]) == c;
+      foreach (send_q[i])
+        if (int'(send_q[i][10:0]) == c)
+          queued = 1'b1;
+      if (conn_open[c] && !load_skip[c] && !reopen_keep[c] && !queued && pending_acks(c) == 0 &&
+          cyc - last_ack_edge[c] > 200 && scan_offset(c, cyc) > 500 && scan_offset(c, cyc) < PASS - 500)
+        return c;
+    end
+    return -1;
+  endfunction
+
+  // The ack of a lost open is dropped within a cycle of its acceptance, long before it falls due.
+  task automatic reopen_in_load(input int c, input logic [23:0] p, input bit lose);
+    int pushed;
+    int n;
+    load_skip[c] = 1'b1;
+    pushed = cyc;
+    untrack(c, pushed - 300);
+    open_conn(c, p);
+    n = 0;
+    while (open_edge[c] < pushed && n < 4000) begin
+      @(posedge clk);
+      n++;
+    end
+    if (open_edge[c] < pushed)
+      fail($sformatf("open of conn %0d not taken under load", c));
+    if (lose) begin
+      drop_pending(c);
+      track_lost(c, p, open_edge[c]);
+    end
+    load_skip[c] = 1'b0;
+    reopens++;
+  endtask
+
+  task automatic reopen_loop(input int pool[$], input bit lose);
+    int c;
+    logic [23:0] p;
+    while (reopen_on) begin
+      wait_cycles(300 + int'($urandom_range(200, 0)));
+      c = pick_reopen(pool);
+      if (!reopen_on || c < 0)
+        continue;
+      p = 24'($urandom());
+      if (lose)
+        p[3:0] = 4'hF;
+      reopen_in_load(c, p, lose);
+    end
+  endtask
+
+  // 90 lost PSNs from the start of a full window, the last six acknowledged
+  task automatic open_many_lost(input int a, input logic [23:0] p0);
+    int n;
+    load_skip[a] = 1'b1;
+    reopen_keep[a] = 1'b1;
+    untrack(a, cyc - 300);
+    open_conn(a, p0);
+    send_new(a, 95);
+    n = 0;
+    while (!(open_psn[a] == p0 && frontier[a] == p0 + 24'd96) && n < 4000) begin
+      @(posedge clk);
+      drop_pending(a);
+      n++;
+    end
+    drop_pending(a);
+    if (frontier[a] != p0 + 24'd96)
+      fail($sformatf("sends of conn %0d not taken under load", a));
+    for (int k = 0; k < 90; k++)
+      track_lost(a, p0 + 24'(k), cyc);
+    wait_cycles(100);
+    for (int k = 90; k < 96; k++)
+      ack_psn(a, p0 + 24'(k));
+  endtask
+
+  task automatic ctx_read_loop();
+    logic [31:0] base;
+    logic [31:0] srtt;
+    logic [31:0] rttvar;
+    logic [31:0] state;
+    int c;
+    ctx_loop_busy = 1'b1;
+    while (ctx_loop_on) begin
+      c = int'($urandom_range(CONNS - 1, 0));
+      ctx_read(c, base, srtt, rttvar, state);
+      ctx_reads++;
+      if (conn_open[c] && base[31] === 1'b1 && state[8] !== 1'b1)
+        fail($sformatf("context read of open connection %0d under load: state %03h", c, state[9:0]));
+    end
+    ctx_loop_busy = 1'b0;
+  endtask
+
+  int window_start;
+  int window_acks;
+  int window_ctx;
+  int window_opens;
+
+  task automatic window_begin();
+    window_start = cyc;
+    window_acks = acks_taken;
+    window_ctx = ctx_reads;
+    window_opens = reopens;
+  endtask
+
+  task automatic window_end(input string name);
+    int rate;
+    rate = figure_rate(acks_taken - window_acks, cyc - window_start);
+    note($sformatf("rescan window %s: cycles %0d to %0d, %0d acks per 1,000 cycles, %0d opens, %0d context reads",
+                   name, window_start, cyc, rate, reopens - window_opens, ctx_reads - window_ctx));
+    if (rate < 245)
+      fail($sformatf("stimulus: acks taken at %0d per 1,000 cycles in rescan window %s, below the rated 250", rate,
+                     name));
+    window_name.push_back(name);
+    window_from.push_back(window_start);
+    window_to.push_back(cyc);
+  endtask
+
+  // A request counts for the pass of the scan that queued it when it comes at most REQ_WAIT cycles after the
+  // connection's requests come without load (scan_phase). The interval between two requests is then a whole
+  // number of passes, so the wait behind other requests in the slice queue and the merge does not count,
+  // and a pass without a request gives 16,384 or more.
+  task automatic rescan_windows();
+    int seen [longint];
+    int c;
+    int k;
+    int k0;
+    int k1;
+    int origin;
+    int lo;
+    int hi;
+    int run;
+    int longest;
+    int first_miss;
+    int wait_worst;
+    int raw_worst;
+    int late;
+    int due;
+    int done;
+    int missed_psns;
+    int shown;
+    longint key;
+    if (scan_phase < 0) begin
+      fail("scan timing unknown, the rescan under load is not measured");
+      rescan_worst = 1 << 30;
+      return;
+    end
+    foreach (window_name[w]) begin
+      seen.delete();
+      wait_worst = 0;
+      raw_worst = 0;
+      late = 0;
+      foreach (req_log[i]) begin
+        if (req_log[i].edge_seen < window_from[w] - PASS || req_log[i].edge_seen > window_to[w] + PASS + REQ_WAIT)
+          continue;
+        c = int'(req_log[i].conn);
+        origin = scan_phase + 4 * c;
+        k = (req_log[i].edge_seen - origin + 32) / PASS;
+        key = (longint'(c) << 40) | (longint'(req_log[i].psn) << 16) | longint'(k);
+        if (req_log[i].edge_seen - origin - k * PASS > REQ_WAIT) begin
+          late++;
+          continue;
+        end
+        if (!seen.exists(key))
+          seen[key] = req_log[i].edge_seen;
+      end
+      due = 0;
+      done = 0;
+      missed_psns = 0;
+      shown = 0;
+      foreach (track_conn[i]) begin
+        c = track_conn[i];
+        lo = track_from[i] > window_from[w] ? track_from[i] : window_from[w];
+        hi = track_to[i] < window_to[w] ? track_to[i] : window_to[w];
+        if (lo > hi)
+          continue;
+        origin = scan_phase + 4 * c;
+        k0 = (lo - origin + PASS - 1) / PASS;
+        k1 = (hi - origin) / PASS;
+        run = 0;
+        longest = 0;
+        first_miss = -1;
+        for (k = k0; k <= k1; k++) begin
+          key = (longint'(c) << 40) | (longint'(track_psn[i]) << 16) | longint'(k);
+          due++;
+          if (seen.exists(key)) begin
+            done++;
+            run = 0;
+            if (seen[key] - origin - k * PASS > wait_worst)
+              wait_worst = seen[key] - origin - k * PASS;
+            if (k > k0 && seen.exists(key - 1) && seen[key] - seen[key - 1] > raw_worst)
+              raw_worst = seen[key] - seen[key - 1];
+          end else begin
+            run++;
+            if (run > longest)
+              longest = run;
+            if (first_miss < 0)
+              first_miss = origin + k * PASS;
+          end
+        end
+        if (longest == 0 && k1 >= k0 && PASS > rescan_worst) begin
+          rescan_worst = PASS;
+          rescan_worst_at = $sformatf("conn %0d psn %0h in rescan window %s", c, track_psn[i], window_name[w]);
+        end
+        if (longest > 0) begin
+          missed_psns++;
+          if ((longest + 1) * PASS > rescan_worst) begin
+            rescan_worst = (longest + 1) * PASS;
+            rescan_worst_at = $sformatf("conn %0d psn %0h in rescan window %s", c, track_psn[i], window_name[w]);
+          end
+          if (shown < 3)
+            fail($sformatf("conn %0d psn %0h not requested in the pass of its scan at %0d (rescan window %s)", c,
+                           track_psn[i], first_miss, window_name[w]));
+          shown++;
+        end
+      end
+      note($sformatf("rescan window %s: %0d of %0d due passes requested, %0d lost PSNs missed a pass, longest wait %0d cycles, %0d requests later, port interval between passes up to %0d cycles",
+                     window_name[w], done, due, missed_psns, wait_worst, late, raw_worst));
+      if (due == 0)
+        fail($sformatf("rescan window %s measured no lost PSN", window_name[w]));
+    end
+    window_name.delete();
+    window_from.delete();
+    window_to.delete();
+    track_conn.delete();
+    track_psn.delete();
+    track_from.delete();
+    track_to.delete();
+  endtask
+
+  task automatic load_stop();
+    int n;
+    reopen_on = 1'b0;
+    ctx_loop_on = 1'b0;
+    load_on = 1'b0;
+    wait_cycles(600);
+    wait_acks();
+    ctx_port_full = 1'b0;
+    n = 0;
+    while (ctx_loop_busy && n < 20000) begin
+      @(posedge clk);
+      n++;
+    end
+    wait_cycles(REQ_WAIT);
+  endtask
+
+  // Neighbours of one address with one lost PSN each, and a connection with 90 lost PSNs beside one with one,
+  // among 64 connections that take sends and acks at the full rate. At 4 ticks their own PSNs in flight are
+  // requested too.
+  task automatic rescan_neighbours();
+    int traffic[$];
+    int tracked[$];
+    logic [23:0] p;
+    watchdog_cycles = cyc + 8 * PASS + 30000;
+    reg_write(A_RTO_MIN, 32'd4);
+    reg_write(A_RTO_MAX, 32'd4);
+    reg_write(A_RETRY_LIMIT, 32'd31);
+    auto_ack = 1'b1;
+    auto_retx = 1'b0;
+    loss_pct = 0;
+    ack_delay_min = 100;
+    ack_delay_span = 0;
+    ack_swap_pct = 0;
+    rtx_ready_pct = 100;
+    adv_ready_pct = 100;
+    ctx_wait_worst = 0;
+    for (int c = 200; c < 264; c++) begin
+      traffic.push_back(c);
+      open_conn(c, 24'($urandom()));
+    end
+    wait_idle(20);
+
+    auto_ack = 1'b0;
+    tracked = '{16, 17, 18, 19, 20, 21, 22, 23, 1040, 1041, 1042, 1043, 1044, 1045, 1046, 1047, 601};
+    foreach (tracked[i]) begin
+      p = 24'($urandom());
+      p[3:0] = 4'hF;
+      open_conn(tracked[i], p);
+    end
+    wait_sends();
+    foreach (tracked[i])
+      track_lost(tracked[i], open_psn[tracked[i]], open_edge[tracked[i]]);
+    p = 24'($urandom());
+    p[3:0] = 4'h0;
+    open_many_lost(600, p);
+    wait_acks();
+    auto_ack = 1'b1;
+
+    load_conns = traffic;
+    foreach (tracked[i])
+      load_conns.push_back(tracked[i]);
+    load_on = 1'b1;
+    fork
+      rated_load();
+    join_none
+    wait_cycles(400);
+    window_begin();
+    wait_cycles(3 * PASS);
+    window_end("neighbours");
+    reopen_on = 1'b1;
+    ctx_loop_on = 1'b1;
+    fork
+      reopen_loop(traffic, 1'b0);
+      ctx_read_loop();
+    join_none
+    window_begin();
+    wait_cycles(3 * PASS);
+    window_end("neighbours with opens and context reads");
+    load_stop();
+    note($sformatf("longest context read beside the neighbours: %0d cycles from the command", ctx_wait_worst));
+    rescan_windows();
+  endtask
+
+  // Every connection is opened with one lost PSN whose group holds no later PSN, and sends and acks run at the
+  // full rate while connections are opened again. Every scan then queues a request and writes the retry count
+  // back. In a second stretch one connection has 90 lost PSNs, and in a third context reads run back to back.
+  task automatic rescan_every_connection();
+    int order[$];
+    int due_all;
+    int start;
+    int a;
+    logic [23:0] p;
+    watchdog_cycles = cyc + 12 * PASS + 30000;
+    for (int c = 0; c < CONNS; c++) begin
+      load_skip[c] = 1'b0;
+      reopen_keep[c] = 1'b0;
+    end
+    reg_write(A_RTO_MIN, 32'd1200);
+    reg_write(A_RTO_MAX, 32'd1200);
+    auto_ack = 1'b0;
+    for (int c = 0; c < CONNS; c++)
+      order.push_back(c);
+    order.shuffle();
+    foreach (order[i]) begin
+      p = 24'($urandom());
+      p[3:0] = 4'hF;
+      open_conn(order[i], p);
+    end
+    wait_sends();
+    due_all = 0;
+    for (int c = 0; c < CONNS; c++) begin
+      track_lost(c, open_psn[c], open_edge[c]);
+      if (track_from[$] > due_all)
+        due_all = track_from[$];
+    end
+    note($sformatf("every connection opened by %0d, all lost PSNs due from %0d", cyc, due_all));
+    auto_ack = 1'b1;
+    load_conns = order;
+    load_on = 1'b1;
+    ctx_port_full = 1'b1;
+    reopen_on = 1'b1;
+    fork
+      rated_load();
+      reopen_loop(order, 1'b1);
+    join_none
+
+    // the 90 lost PSNs fall due as the second stretch starts
+    a = 1000;
+    reopen_keep[a + 1] = 1'b1;
+    wait_until(due_all);
+    window_begin();
+    start = due_all + 2 * PASS - 5200;
+    while (scan_offset(a, start) < 600 || scan_offset(a, start) > PASS - 600)
+      start -= 100;
+    wait_until(start);
+    p = 24'($urandom());
+    p[3:0] = 4'h0;
+    open_many_lost(a, p);
+    wait_until(due_all + 2 * PASS);
+    window_end("every connection");
+    window_begin();
+    wait_until(due_all + 4 * PASS);
+    window_end("every connection and 90 lost PSNs beside");
+
+    // back to one lost PSN, then context reads
+    while (scan_offset(a, cyc) < 600 || scan_offset(a, cyc) > PASS - 600)
+      @(posedge clk);
+    p = 24'($urandom());
+    p[3:0] = 4'hF;
+    reopen_in_load(a, p, 1'b1);
+    ctx_wait_worst = 0;
+    ctx_loop_on = 1'b1;
+    fork
+      ctx_read_loop();
+    join_none
+    window_begin();
+    wait_cycles(2 * PASS);
+    window_end("every connection with context reads");
+    load_stop();
+    note($sformatf("longest context read beside every connection: %0d cycles from the command", ctx_wait_worst));
+    rescan_windows();
+    wait_idle(200);
+    check_bases("rescan");
+    check_counters(1'b1);
+  endtask
+
   // interval between requests for one PSN that stays lost
   task automatic run_rescan();
     int a_conn;
@@ -1634,7 +2099,9 @@ module lde_tb;
       for (int i = 1; i < edges_a.size(); i++)
         if (edges_a[i] - edges_a[i - 1] > worst)
           worst = edges_a[i] - edges_a[i - 1];
-      $display("FIGURE rescan_cycles %0d", worst);
+      note($sformatf("rescan interval without load: %0d cycles", worst));
+      rescan_worst = worst;
+      rescan_worst_at = $sformatf("conn %0d psn 1003 without load", a_conn);
       if (worst > PASS)
         fail($sformatf("conn %0d psn 1003 requested again after %0d cycles, more than a scan pass", a_conn, worst));
       foreach (retries_a[i])
@@ -1649,6 +2116,12 @@ module lde_tb;
       if (prev < 2 * PASS - 64 || prev > 2 * PASS + 64)
         fail($sformatf("request interval %0d with a deadline over one pass, expected two passes", prev));
     end
+
+    rescan_neighbours();
+    rescan_every_connection();
+    $display("FIGURE rescan_cycles %0d", rescan_worst);
+    if (rescan_worst > PASS)
+      fail($sformatf("rescan_cycles %0d above %0d: %s", rescan_worst, PASS, rescan_worst_at));
   endtask
 
   // retransmission under random loss and back-pressure

@@ -197,6 +197,9 @@ module lde_tb;
   int dl_prev [CONNS];
   logic [23:0] pred_base [CONNS];
   logic [23:0] adv_due [CONNS][$];
+  logic [23:0] prior_adv_due [CONNS][$];
+  logic [23:0] prior_first [CONNS];
+  logic [23:0] prior_frontier [CONNS];
 
   // expected counters
   int exp_send;
@@ -204,9 +207,19 @@ module lde_tb;
   int exp_ack;
   int exp_drop_ack;
   int amb_drop_ack;
+  int amb_drop_send;
+  int amb_close_ack;
   int exp_rtx;
   int exp_adv;
   int exp_fail;
+
+  // An open can discard the sends of its connection still queued in its stamp bank, so a send taken up to
+  // DISCARD_WINDOW cycles before an open of its connection counts in CNT_SEND or CNT_DROP_SEND. An ack whose
+  // connection closes up to CLOSE_WINDOW cycles after it counts in CNT_ACK or CNT_DROP_ACK.
+  localparam int DISCARD_WINDOW = 256;
+  localparam int CLOSE_WINDOW = 40;
+  int recent_send_edge[$];
+  int recent_send_conn[$];
 
   // stimulus behaviour
   bit allow_overrun = 1'b0;
@@ -344,6 +357,9 @@ module lde_tb;
       last_ack_edge[c] = NEVER;
       pred_base[c] = '0;
       adv_due[c].delete();
+      prior_adv_due[c].delete();
+      prior_first[c] = '0;
+      prior_frontier[c] = '0;
       for (int g = 0; g < 16; g++) begin
         grp_stamp[c][g] = 0;
         grp_due[c][g] = NEVER;
@@ -354,6 +370,10 @@ module lde_tb;
     exp_ack = 0;
     exp_drop_ack = 0;
     amb_drop_ack = 0;
+    amb_drop_send = 0;
+    amb_close_ack = 0;
+    recent_send_edge.delete();
+    recent_send_conn.delete();
     exp_rtx = 0;
     exp_adv = 0;
     exp_fail = 0;
@@ -400,6 +420,20 @@ module lde_tb;
     end
 
     if (open) begin
+      while (recent_send_edge.size() > 0 && recent_send_edge[0] < cyc - DISCARD_WINDOW) begin
+        void'(recent_send_edge.pop_front());
+        void'(recent_send_conn.pop_front());
+      end
+      for (int i = recent_send_conn.size() - 1; i >= 0; i--)
+        if (recent_send_conn[i] == c) begin
+          amb_drop_send++;
+          recent_send_edge.delete(i);
+          recent_send_conn.delete(i);
+        end
+      foreach (adv_due[c][i])
+        prior_adv_due[c].push_back(adv_due[c][i]);
+      prior_first[c] = conn_open[c] ? open_psn[c] : 24'd0;
+      prior_frontier[c] = conn_open[c] ? frontier[c] : 24'd0;
       conn_open[c] = 1'b1;
       conn_closed[c] = 1'b0;
       open_edge[c] = cyc;
@@ -445,6 +479,8 @@ module lde_tb;
       send_tick[c][slot] = tick;
       stamp_group(c, p);
       exp_send++;
+      recent_send_edge.push_back(cyc);
+      recent_send_conn.push_back(c);
       schedule_ack(c, p);
       return;
     end
@@ -460,6 +496,8 @@ module lde_tb;
     send_tick[c][slot] = tick;
     stamp_group(c, p);
     exp_send++;
+    recent_send_edge.push_back(cyc);
+    recent_send_conn.push_back(c);
     if (lost[c][slot] && !acked[c][slot]) begin
       lost[c][slot] = 1'b0;
       schedule_ack(c, p);
@@ -555,7 +593,11 @@ module lde_tb;
       return;
     end
     if (psn_below(p, open_psn[c]) || !psn_below(p, frontier[c])) begin
-      fail($sformatf("request for a PSN never sent: conn %0d psn %0h frontier %0h", c, p, frontier[c]));
+      if (psn_diff(p, prior_first[c]) < psn_diff(prior_frontier[c], prior_first[c]))
+        fail($sformatf("request of the earlier incarnation: conn %0d psn %0h %0d cycles after the open", c, p,
+                       cyc - open_edge[c]));
+      else
+        fail($sformatf("request for a PSN never sent: conn %0d psn %0h frontier %0h", c, p, frontier[c]));
       return;
     end
     if (acked[c][slot] && cyc - ack_edge[c][slot] >= 3) begin
@@ -583,6 +625,16 @@ module lde_tb;
     item.fail = word[35];
     adv_log.push_back(item);
 
+    // acks taken before a reopen still move the earlier incarnation's base
+    if (prior_adv_due[c].size() > 0) begin
+      if (!word[35] && prior_adv_due[c][0] == b) begin
+        void'(prior_adv_due[c].pop_front());
+        return;
+      end
+      fail($sformatf("conn %0d never presented its advance to %0h of the earlier incarnation", c, prior_adv_due[c][0]));
+      prior_adv_due[c].delete();
+    end
+
     if (!conn_open[c]) begin
       fail($sformatf("advance for a connection that is not open: conn %0d base %0h", c, b));
       return;
@@ -593,6 +645,9 @@ module lde_tb;
       conn_open[c] = 1'b0;
       conn_closed[c] = 1'b1;
       close_edge[c] = cyc;
+      for (int i = 0; i < HIST; i++)
+        if (acked[c][i] && ack_edge[c][i] >= open_edge[c] && ack_edge[c][i] > cyc - CLOSE_WINDOW)
+          amb_close_ack++;
       return;
     end
     span = psn_diff(b, sb_base[c]);
@@ -1033,6 +1088,12 @@ module lde_tb;
   task automatic check_bases(input string where);
     int bad = 0;
     for (int c = 0; c < CONNS; c++) begin
+      if (prior_adv_due[c].size() > 0) begin
+        bad++;
+        if (bad <= 4)
+          fail($sformatf("%s: conn %0d never presented its advance to %0h of the earlier incarnation", where, c,
+                         prior_adv_due[c][0]));
+      end
       if (!conn_open[c])
         continue;
       if (adv_due[c].size() > 0) begin
@@ -1055,6 +1116,7 @@ module lde_tb;
     int adv_pct;
     int low [7];
     int high [7];
+    int count [7];
     string names [7];
     rtx_pct = rtx_ready_pct;
     adv_pct = adv_ready_pct;
@@ -1070,14 +1132,25 @@ module lde_tb;
     names = '{"CNT_SEND", "CNT_ACK", "CNT_RTX", "CNT_ADV", "CNT_FAIL", "CNT_DROP_SEND", "CNT_DROP_ACK"};
     low = '{exp_send, exp_ack, exp_rtx, exp_adv, exp_fail, exp_drop_send, exp_drop_ack};
     high = low;
-    high[6] = exp_drop_ack + amb_drop_ack;
+    low[0] = exp_send - amb_drop_send;
+    high[5] = exp_drop_send + amb_drop_send;
+    low[1] = exp_ack - amb_close_ack;
+    high[6] = exp_drop_ack + amb_drop_ack + amb_close_ack;
     if (!exact_acks)
       high[1] = 32'h7FFF_FFFF;
     for (int i = 0; i < 7; i++) begin
       reg_read(A_CNT_SEND + 12'(4 * i), value);
+      count[i] = int'(value);
       if (int'(value) < low[i] || int'(value) > high[i])
         fail($sformatf("%s %0d, expected %0d to %0d", names[i], value, low[i], high[i]));
     end
+    if (count[0] + count[5] != exp_send + exp_drop_send)
+      fail($sformatf("CNT_SEND and CNT_DROP_SEND add up to %0d, %0d sends were taken", count[0] + count[5],
+                     exp_send + exp_drop_send));
+    if (exact_acks && (count[1] + count[6] < exp_ack + exp_drop_ack ||
+                       count[1] + count[6] > exp_ack + exp_drop_ack + amb_drop_ack))
+      fail($sformatf("CNT_ACK and CNT_DROP_ACK add up to %0d, expected %0d to %0d", count[1] + count[6],
+                     exp_ack + exp_drop_ack, exp_ack + exp_drop_ack + amb_drop_ack));
     rtx_ready_pct = rtx_pct;
     adv_ready_pct = adv_pct;
   endtask

@@ -2931,6 +2931,425 @@ module lde_tb;
     wait_idle(40);
   endtask
 
+  // connections of the stamp bank with bits [2:0] = residue that no step has opened yet
+  task automatic unused_of_bank(input int residue, input int count, output int list[$]);
+    list.delete();
+    for (int k = 0; k < CONNS / 8 && list.size() < count; k++)
+      if (never_opened(8 * k + residue))
+        list.push_back(8 * k + residue);
+    if (list.size() < count)
+      fail($sformatf("no %0d unused connections left in the stamp bank of residue %0d", count, residue));
+  endtask
+
+  // the ack driver takes pending acks in order, so one with an earlier due edge goes ahead
+  function automatic void insert_ack(input ack_item_t item);
+    int i;
+    i = ack_pend.size();
+    while (i > 0 && ack_pend[i - 1].due > item.due)
+      i--;
+    ack_pend.insert(i, item);
+  endfunction
+
+  // acknowledges every new send of c a fixed delay after its acceptance edge, while follow_on is set
+  bit follow_on = 1'b0;
+
+  task automatic follow_sends(input int c, input int delay);
+    logic [23:0] next;
+    ack_item_t item;
+    next = frontier[c];
+    while (follow_on) begin
+      @(negedge clk);
+      while (next != frontier[c]) begin
+        item.due = first_send_edge[c][next[7:0]] + delay;
+        item.conn = c[10:0];
+        item.psn = next;
+        item.echo = send_tick[c][next[7:0]][14:0];
+        insert_ack(item);
+        next = next + 24'd1;
+      end
+    end
+  endtask
+
+  task automatic ack_spacing(input int c, input logic [23:0] first, output int nearest, output int farthest);
+    nearest = 1 << 30;
+    farthest = 0;
+    for (logic [23:0] q = first; q != frontier[c]; q = q + 24'd1)
+      if (acked[c][q[7:0]]) begin
+        if (ack_edge[c][q[7:0]] - first_send_edge[c][q[7:0]] < nearest)
+          nearest = ack_edge[c][q[7:0]] - first_send_edge[c][q[7:0]];
+        if (ack_edge[c][q[7:0]] - first_send_edge[c][q[7:0]] > farthest)
+          farthest = ack_edge[c][q[7:0]] - first_send_edge[c][q[7:0]];
+      end
+  endtask
+
+  // Four connections of one stamp bank send in turn with send_valid held high, so that every send misses the merge
+  // buffer and the bank's send queue stays full. Every send of the first is acknowledged from 17 cycles after its
+  // acceptance, while it can still wait in the queue, and every such ack must set its bit and move the base.
+  task automatic hazard_ack_behind_send_queue(input int residue);
+    int conns[$];
+    int a;
+    int nearest;
+    int farthest;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    unused_of_bank(residue, 4, conns);
+    if (conns.size() < 4)
+      return;
+    a = conns[0];
+    foreach (conns[i])
+      open_conn(conns[i], 24'(i) << 12);
+    wait_sends();
+    foreach (conns[i])
+      ack_psn(conns[i], 24'(i) << 12);
+    wait_idle(40);
+    reg_read(A_CNT_DROP_ACK, drops_before);
+
+    follow_on = 1'b1;
+    fork
+      follow_sends(a, 16);
+    join_none
+    gen_conns = conns;
+    gen_mode = 1;
+    gen_rr = 0;
+    gen_pct = 100;
+    gen_on = 1'b1;
+    wait_cycles(400);
+    gen_on = 1'b0;
+    wait_sends();
+    wait_cycles(2);
+    follow_on = 1'b0;
+    wait_idle(60);
+    reg_read(A_CNT_DROP_ACK, drops_after);
+    ack_spacing(a, 24'd1, nearest, farthest);
+    note($sformatf("conn %0d: %0d sends acknowledged %0d to %0d cycles after their acceptance behind a full send queue",
+                   a, psn_diff(frontier[a], 24'd1), nearest, farthest));
+    if (drops_after != drops_before)
+      fail($sformatf("conn %0d: %0d acks taken %0d to %0d cycles after their sends, which waited in a full send queue, were dropped",
+                     a, drops_after - drops_before, nearest, farthest));
+    if (sb_base[a] != frontier[a])
+      fail($sformatf("conn %0d: base stops at %0h behind a full send queue although every PSN to %0h was acknowledged",
+                     a, sb_base[a], frontier[a] - 24'd1));
+
+    // tidy up
+    for (int i = 1; i < conns.size(); i++)
+      for (logic [23:0] q = sb_base[conns[i]]; q != frontier[conns[i]]; q = q + 24'd1)
+        ack_psn(conns[i], q);
+    wait_idle(40);
+  endtask
+
+  // Three connections of one stamp bank keep its send queue full, and the acks of the first, 40 cycles after each
+  // send, slow the bank further. An open of a fourth connection x of the bank waits for the queue, the send of x
+  // that follows waits behind the open, and the send of y (another slice) waits behind that in the send skid. The
+  // ack of y's PSN is taken from 17 cycles after y's send and must move y's base.
+  task automatic hazard_ack_behind_held_send(input int residue);
+    int conns[$];
+    int fillers[$];
+    int held[$];
+    int x;
+    int y;
+    int accepted;
+    int taken;
+    int resumed;
+    logic [23:0] p;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    unused_of_bank(residue, 4, conns);
+    unused_of_bank(residue ^ 4, 1, held);
+    if (conns.size() < 4 || held.size() < 1)
+      return;
+    fillers = conns[0:2];
+    x = conns[3];
+    y = held[0];
+    foreach (fillers[i])
+      open_conn(fillers[i], 24'd0);
+    open_conn(y, 24'h000400);
+    wait_sends();
+    foreach (fillers[i])
+      ack_psn(fillers[i], 24'd0);
+    ack_psn(y, 24'h000400);
+    wait_idle(40);
+    reg_read(A_CNT_DROP_ACK, drops_before);
+
+    follow_on = 1'b1;
+    fork
+      follow_sends(fillers[0], 40);
+      follow_sends(fillers[1], 40);
+    join_none
+    gen_conns = fillers;
+    gen_mode = 1;
+    gen_rr = 0;
+    gen_pct = 100;
+    gen_on = 1'b1;
+    wait_cycles(100);
+    p = frontier[y];
+    open_conn(x, 24'h000200);
+    send_new(x, 1);
+    send_new(y, 1);
+    while (frontier[y] == p && cyc < watchdog_cycles)
+      @(negedge clk);
+    accepted = first_send_edge[y][p[7:0]];
+    taken = sends_taken;
+    resumed = NEVER;
+    while (cyc < accepted + 15 || (resumed == NEVER && cyc < accepted + 200)) begin
+      @(negedge clk);
+      if (resumed == NEVER && sends_taken != taken)
+        resumed = cyc;
+      if (cyc == accepted + 15)
+        ack_q.push_back(ack_word(y, p, echo_of(y, p)));
+    end
+    note($sformatf("conn %0d: the send after the one of psn %0h was taken %0d cycles after it", y, p, resumed - accepted));
+    wait_cycles(60);
+    gen_on = 1'b0;
+    wait_sends();
+    wait_cycles(2);
+    follow_on = 1'b0;
+    wait_idle(60);
+    reg_read(A_CNT_DROP_ACK, drops_after);
+    if (drops_after != drops_before || sb_base[y] != frontier[y])
+      fail($sformatf("conn %0d: ack taken %0d cycles after its send, which waited in the send skid behind an open, was dropped (base %0h, frontier %0h)",
+                     y, ack_edge[y][p[7:0]] - accepted, sb_base[y], frontier[y]));
+
+    // tidy up
+    for (logic [23:0] q = sb_base[fillers[2]]; q != frontier[fillers[2]]; q = q + 24'd1)
+      ack_psn(fillers[2], q);
+    ack_psn(x, 24'h000200);
+    ack_psn(x, 24'h000201);
+    wait_idle(40);
+  endtask
+
+  // An open of c at p1, the ack of (c, p1) one to three cycles later, and a second open of c at p2 one to three
+  // cycles after the ack, with p2 equal to p1 and with p2 elsewhere. The ack belongs to the first incarnation, so it
+  // gives exactly one advance to p1 + 1, and the second incarnation starts at p2 with no RTT sample.
+  task automatic hazard_ack_between_opens();
+    int conns[$];
+    int c;
+    int open_gap;
+    int reopen_gap;
+    int accept;
+    int first_open;
+    int second_open;
+    int since;
+    int moves;
+    int bad_advances;
+    int bad_contexts;
+    string advance_miss;
+    string context_miss;
+    logic [23:0] p1;
+    logic [23:0] p2;
+    logic [23:0] moved_to;
+    logic [31:0] base;
+    logic [31:0] srtt;
+    logic [31:0] rttvar;
+    logic [31:0] state;
+    for (int k = 700; k < CONNS && conns.size() < 18; k++)
+      if (never_opened(k))
+        conns.push_back(k);
+    if (conns.size() < 18) begin
+      fail("no unused connections left for the ack between two opens");
+      return;
+    end
+    bad_advances = 0;
+    bad_contexts = 0;
+    foreach (conns[i]) begin
+      c = conns[i];
+      open_gap = 1 + i % 3;
+      reopen_gap = 1 + (i / 3) % 3;
+      p1 = 24'h531624 + 24'(i << 8);
+      p2 = i < 9 ? p1 : 24'hC70E99 + 24'(i << 8);
+      since = cyc;
+
+      // ack_ready is high once a frame, and the ack is taken at the accept edge
+      @(negedge clk);
+      while (ack_ready !== 1'b1)
+        @(negedge clk);
+      accept = cyc + 9;
+      while (cyc < accept - open_gap - 2)
+        @(negedge clk);
+      open_conn(c, p1);
+      while (cyc < accept - 2)
+        @(negedge clk);
+      ack_q.push_back(ack_word(c, p1, 15'(tick)));
+      while (cyc < accept + reopen_gap - 2)
+        @(negedge clk);
+      first_open = open_edge[c];
+      open_conn(c, p2);
+      wait_sends();
+      second_open = open_edge[c];
+      if (first_open != accept - open_gap || last_ack_edge[c] != accept || second_open != accept + reopen_gap)
+        fail($sformatf("stimulus: conn %0d opened at %0d and %0d with its ack at %0d, wanted %0d, %0d and %0d",
+                       c, first_open, second_open, last_ack_edge[c], accept - open_gap, accept + reopen_gap, accept));
+      wait_idle(60);
+
+      moves = 0;
+      moved_to = '0;
+      foreach (adv_log[j])
+        if (int'(adv_log[j].conn) == c && adv_log[j].edge_seen > since) begin
+          moves++;
+          moved_to = adv_log[j].base;
+        end
+      if (moves != 1 || moved_to != p1 + 24'd1) begin
+        if (bad_advances == 0)
+          advance_miss = $sformatf("conn %0d: an ack %0d cycles after its open and %0d before a second open at %0h gave %0d advances, expected one to %0h",
+                                   c, open_gap, reopen_gap, p2, moves, p1 + 24'd1);
+        bad_advances++;
+      end
+      ctx_read(c, base, srtt, rttvar, state);
+      if (base[23:0] !== p2 || srtt[31] !== 1'b0 || state[8] !== 1'b1 || state[9] !== 1'b0 || state[4:0] !== 5'd0) begin
+        if (bad_contexts == 0)
+          context_miss = $sformatf("conn %0d: second open at %0h after an ack between the opens left base %0h, rtt_valid %b and state %03h, expected base %0h and no RTT sample",
+                                   c, p2, base[23:0], srtt[31], state[9:0], p2);
+        bad_contexts++;
+      end
+      ack_psn(c, p2);
+      wait_idle(40);
+    end
+    if (bad_contexts > 0)
+      fail($sformatf("%s, and so in %0d of %0d cases", context_miss, bad_contexts, conns.size()));
+    if (bad_advances > 0)
+      fail($sformatf("%s, and so in %0d of %0d cases", advance_miss, bad_advances, conns.size()));
+  endtask
+
+  // Eight connections of one stamp bank send in turn with send_valid held high, and every PSN is acknowledged 100
+  // cycles after its send, so that acks reach the bank once a frame and its sends drain slowly. Thirty connections of
+  // the bank, each with nine PSNs unacknowledged and the deadline at 0, are opened again about 20 to 31 cycles before
+  // their scans, each followed by a send of its own and four sends to other banks. Each open may hold the send stream
+  // back for at most 40 cycles, and no request of the earlier incarnation may follow 41 or more cycles after the open.
+  task automatic hazard_open_wait_acks(input int residue);
+    int senders[$];
+    int reopened[$];
+    int others[$];
+    int scans[$];
+    int opened[$];
+    int pool[$];
+    int first;
+    int start;
+    int earliest;
+    int last_scan;
+    int lead;
+    int hold;
+    int nearest;
+    int farthest;
+    int worst_hold;
+    int worst_late;
+    start = cyc + 2000;
+    first = 0;
+    earliest = NEVER;
+    for (int j = 0; j < CONNS / 8; j++)
+      if (earliest == NEVER || next_scan(8 * j + residue, start) < earliest) begin
+        earliest = next_scan(8 * j + residue, start);
+        first = j;
+      end
+    last_scan = NEVER;
+    for (int k = 0; k < CONNS / 8 && reopened.size() < 30; k++) begin
+      int c;
+      c = 8 * ((first + k) % (CONNS / 8)) + residue;
+      if (never_opened(c) && next_scan(c, start) >= last_scan + 96) begin
+        reopened.push_back(c);
+        scans.push_back(next_scan(c, start));
+        last_scan = next_scan(c, start);
+      end
+    end
+    for (int k = CONNS / 8 - 1; k >= 0 && senders.size() < 8; k--)
+      if (never_opened(8 * k + residue) && !(8 * k + residue inside {reopened}))
+        senders.push_back(8 * k + residue);
+    for (int r = 1; r <= 4; r++) begin
+      unused_of_bank((residue + r) % 8, 1, pool);
+      if (pool.size() > 0)
+        others.push_back(pool[0]);
+    end
+    if (reopened.size() < 30 || senders.size() < 8 || others.size() < 4) begin
+      fail("no unused connections left for the open wait under acks");
+      return;
+    end
+
+    reg_write(A_RTO_MIN, 32'd0);
+    reg_write(A_RTO_MAX, 32'd0);
+    foreach (reopened[i]) begin
+      open_conn(reopened[i], 24'd0);
+      send_new(reopened[i], 8);
+    end
+    wait_sends();
+    auto_ack = 1'b1;
+    loss_pct = 0;
+    ack_delay_min = 100;
+    ack_delay_span = 0;
+    ack_swap_pct = 0;
+    foreach (senders[i])
+      open_conn(senders[i], 24'd0);
+    foreach (others[i])
+      open_conn(others[i], 24'd0);
+    wait_sends();
+    if (cyc > scans[0] - 300) begin
+      fail("stimulus: the opens of the bank took too long for the first scan");
+      return;
+    end
+    gen_conns = senders;
+    gen_mode = 1;
+    gen_rr = 0;
+    gen_pct = 100;
+    gen_on = 1'b1;
+
+    // The words go ahead of the stream once its current send is taken, so the open finds the bank's queue full.
+    // The hold is counted as in the mixed run, from the open to the fifth send behind it.
+    worst_hold = 0;
+    nearest = 1 << 30;
+    farthest = 0;
+    foreach (reopened[i]) begin
+      int taken;
+      lead = 20 + (7 * i) % 11;
+      @(negedge clk);
+      while (cyc < scans[i] - lead - 6)
+        @(negedge clk);
+      open_conn(reopened[i], 24'h001000);
+      send_new(reopened[i], 1);
+      foreach (others[k])
+        send_new(others[k], 1);
+      while (open_psn[reopened[i]] != 24'h001000 && cyc < scans[i] + 200)
+        @(negedge clk);
+      if (open_psn[reopened[i]] != 24'h001000) begin
+        fail($sformatf("conn %0d: open not taken with the send stream held high", reopened[i]));
+        return;
+      end
+      taken = sends_taken;
+      while (sends_taken < taken + 5 && cyc < scans[i] + 200)
+        @(negedge clk);
+      opened.push_back(open_edge[reopened[i]]);
+      hold = cyc - open_edge[reopened[i]] - 5;
+      if (hold > worst_hold)
+        worst_hold = hold;
+      if (scans[i] - open_edge[reopened[i]] < nearest)
+        nearest = scans[i] - open_edge[reopened[i]];
+      if (scans[i] - open_edge[reopened[i]] > farthest)
+        farthest = scans[i] - open_edge[reopened[i]];
+      if (hold > 40)
+        fail($sformatf("conn %0d: open %0d cycles before its scan held sends back for %0d cycles with acks loading its stamp bank, bound 40",
+                       reopened[i], scans[i] - open_edge[reopened[i]], hold));
+    end
+    gen_on = 1'b0;
+    wait_sends();
+    wait_cycles(200);
+
+    worst_late = NEVER;
+    foreach (reopened[i])
+      foreach (req_log[j])
+        if (int'(req_log[j].conn) == reopened[i] && psn_below(req_log[j].psn, 24'h001000) &&
+            req_log[j].edge_seen >= opened[i]) begin
+          if (req_log[j].edge_seen - opened[i] > worst_late)
+            worst_late = req_log[j].edge_seen - opened[i];
+          if (req_log[j].edge_seen >= opened[i] + 41)
+            fail($sformatf("conn %0d: request of the earlier incarnation %0d cycles after the open was accepted, with acks loading its stamp bank",
+                           reopened[i], req_log[j].edge_seen - opened[i]));
+        end
+    note($sformatf("open wait under acks: %0d opens %0d to %0d cycles before their scans held sends back at most %0d cycles",
+                   opened.size(), nearest, farthest, worst_hold));
+    if (worst_late != NEVER)
+      note($sformatf("open wait under acks: last request of an earlier incarnation %0d cycles after its open", worst_late));
+    wait_idle(100);
+    auto_ack = 1'b0;
+    reg_write(A_RTO_MIN, 32'd16);
+    reg_write(A_RTO_MAX, 32'd1000);
+  endtask
+
   task automatic run_hazards(input int queue_frames);
     int y;
     int v;
@@ -3020,6 +3439,10 @@ module lde_tb;
     hazard_queue_full(3, queue_frames, 3);
     hazard_queue_full(2, queue_frames, 3);
     hazard_merge_both();
+    hazard_ack_behind_send_queue(3);
+    hazard_ack_behind_held_send(6);
+    hazard_ack_between_opens();
+    hazard_open_wait_acks(5);
     check_bases("hazards");
     check_counters(1'b1);
   endtask

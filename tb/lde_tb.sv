@@ -3037,10 +3037,11 @@ module lde_tb;
     wait_idle(40);
   endtask
 
-  // Three connections of one stamp bank keep its send queue full, and the acks of the first, 40 cycles after each
-  // send, slow the bank further. An open of a fourth connection x of the bank waits for the queue, the send of x
-  // that follows waits behind the open, and the send of y (another slice) waits behind that in the send skid. The
-  // ack of y's PSN is taken from 17 cycles after y's send and must move y's base.
+  // Three connections of one stamp bank keep its send queue full, and the acks of the first two, 40 cycles after
+  // each send, slow the bank further. Two sends and then an open of a fourth connection x of the bank join the queue,
+  // the send of x that follows waits behind the open, and the send of y (another slice) waits behind that in the
+  // send skid. The ack of y's PSN is taken from 17 cycles after y's send and must move y's base. The open may
+  // discard the two sends of x still queued in the bank, and the new incarnation must not see them.
   task automatic hazard_ack_behind_held_send(input int residue);
     int conns[$];
     int fillers[$];
@@ -3053,6 +3054,8 @@ module lde_tb;
     logic [23:0] p;
     logic [31:0] drops_before;
     logic [31:0] drops_after;
+    logic [31:0] discards_before;
+    logic [31:0] discards_after;
     unused_of_bank(residue, 4, conns);
     unused_of_bank(residue ^ 4, 1, held);
     if (conns.size() < 4 || held.size() < 1)
@@ -3062,13 +3065,16 @@ module lde_tb;
     y = held[0];
     foreach (fillers[i])
       open_conn(fillers[i], 24'd0);
+    open_conn(x, 24'h000100);
     open_conn(y, 24'h000400);
     wait_sends();
     foreach (fillers[i])
       ack_psn(fillers[i], 24'd0);
+    ack_psn(x, 24'h000100);
     ack_psn(y, 24'h000400);
     wait_idle(40);
     reg_read(A_CNT_DROP_ACK, drops_before);
+    reg_read(A_CNT_DROP_SEND, discards_before);
 
     follow_on = 1'b1;
     fork
@@ -3082,6 +3088,7 @@ module lde_tb;
     gen_on = 1'b1;
     wait_cycles(100);
     p = frontier[y];
+    send_new(x, 2);
     open_conn(x, 24'h000200);
     send_new(x, 1);
     send_new(y, 1);
@@ -3105,9 +3112,13 @@ module lde_tb;
     follow_on = 1'b0;
     wait_idle(60);
     reg_read(A_CNT_DROP_ACK, drops_after);
+    reg_read(A_CNT_DROP_SEND, discards_after);
+    note($sformatf("conn %0d: the open discarded %0d of the two sends ahead of it", x, discards_after - discards_before));
     if (drops_after != drops_before || sb_base[y] != frontier[y])
       fail($sformatf("conn %0d: ack taken %0d cycles after its send, which waited in the send skid behind an open, was dropped (base %0h, frontier %0h)",
                      y, ack_edge[y][p[7:0]] - accepted, sb_base[y], frontier[y]));
+    if (discards_after - discards_before > 2)
+      fail($sformatf("conn %0d: %0d sends dropped, only the two ahead of the open may be", x, discards_after - discards_before));
 
     // tidy up
     for (logic [23:0] q = sb_base[fillers[2]]; q != frontier[fillers[2]]; q = q + 24'd1)
@@ -3115,6 +3126,9 @@ module lde_tb;
     ack_psn(x, 24'h000200);
     ack_psn(x, 24'h000201);
     wait_idle(40);
+    if (sb_base[x] != 24'h000202)
+      fail($sformatf("conn %0d: base %0h after its open at 200 behind two sends of its earlier incarnation, expected 202",
+                     x, sb_base[x]));
   endtask
 
   // An open of c at p1, the ack of (c, p1) one to three cycles later, and a second open of c at p2 one to three

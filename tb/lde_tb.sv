@@ -588,6 +588,7 @@ module lde_tb;
       return;
     end
     if (word[35]) begin
+      close_meets_acks(c);
       if (b != sb_base[c])
         fail($sformatf("fail advance with a base other than the newest: conn %0d base %0h expected %0h", c, b, sb_base[c]));
       conn_open[c] = 1'b0;
@@ -2947,6 +2948,7 @@ module lde_tb;
     hazard_queue_full(3, queue_frames, 3);
     hazard_queue_full(2, queue_frames, 3);
     hazard_merge_both();
+    hazard_ack_meets_close();
     check_bases("hazards");
     check_counters(1'b1);
   endtask
@@ -3317,6 +3319,137 @@ module lde_tb;
     wait_idle(300);
     check_bases("reset_pulse");
     check_counters(1'b1);
+  endtask
+
+  // A scan's first request is seen 13 cycles after its context read, and the fail advance of a close 12 cycles
+  // after the read at the earliest.
+  localparam int SCAN_REQUEST_LAG = 13;
+  localparam int CLOSE_ADVANCE_LAG = 12;
+
+  // An ack taken after the context read of the scan that closes its connection meets the close and is dropped, so
+  // at the fail advance such acks move from CNT_ACK to CNT_DROP_ACK. Without a known scan phase the read is taken
+  // as the latest one that the fail advance can follow.
+  function automatic void close_meets_acks(input int c);
+    int read;
+    read = cyc - CLOSE_ADVANCE_LAG;
+    if (scan_phase >= 0) begin
+      read = ((scan_phase - SCAN_REQUEST_LAG + 4 * c) % PASS + PASS) % PASS - PASS;
+      while (read + PASS <= cyc - CLOSE_ADVANCE_LAG)
+        read += PASS;
+    end
+    for (int i = 0; i < HIST; i++)
+      if (acked[c][i] && ack_edge[c][i] > read) begin
+        exp_ack--;
+        exp_drop_ack++;
+      end
+  endfunction
+
+  // Sixteen connections are opened at one PSN, which is not acknowledged before their scans, and each scan closes
+  // its connection with RETRY_LIMIT at 0 and a deadline of 4 ticks. The ack of that PSN is taken 8 or 4 cycles
+  // before the scan's context read, so that the scan sees it and the base moves, or 4 or 8 cycles after it, so
+  // that it meets the close. An ack that meets the close gives no advance and counts in CNT_DROP_ACK.
+  task automatic hazard_ack_meets_close();
+    int first;
+    int read;
+    int since;
+    int closes;
+    int taken;
+    int dropped;
+    int acks_before;
+    int drops_before;
+    int rto_min;
+    int rto_max;
+    int retry_limit;
+    int offsets [4];
+    int targets [16];
+    int order[$];
+    logic [31:0] value;
+    logic [23:0] p;
+    offsets = '{-8, -4, 4, 8};
+    p = 24'h00A5C7;
+
+    // unused connections, with those scanned while the registers are changed unused as well
+    first = -1;
+    for (int c = 96; c < CONNS - 112 && first < 0; c += 16) begin
+      bit unused;
+      unused = 1'b1;
+      for (int d = c - 96; d < c + 112; d++)
+        unused &= never_opened(d);
+      if (unused)
+        first = c;
+    end
+    if (first < 0) begin
+      fail("no unused connections left for the ack and close step");
+      return;
+    end
+
+    // opens, then the registers for the scans
+    since = cyc;
+    read = next_scan(first, cyc + 500) - SCAN_REQUEST_LAG;
+    wait_until(read - 400);
+    for (int k = 0; k < 16; k++)
+      open_conn(first + k, p);
+    wait_sends();
+    rto_min = reg_rto_min;
+    rto_max = reg_rto_max;
+    retry_limit = reg_retry_limit;
+    reg_write(A_RTO_MIN, 32'd4);
+    reg_write(A_RTO_MAX, 32'd4);
+    reg_write(A_RETRY_LIMIT, 32'd0);
+    reg_read(A_CNT_ACK, value);
+    acks_before = int'(value);
+    reg_read(A_CNT_DROP_ACK, value);
+    drops_before = int'(value);
+    if (cyc > read - 60)
+      fail("stimulus: registers written too late for the scans of the ack and close step");
+    note($sformatf("ack and close: connections %0d to %0d, first context read at %0d", first, first + 15, read));
+
+    // one ack a frame, presented two cycles ahead of its acceptance
+    for (int k = 0; k < 16; k++) begin
+      targets[k] = read + 4 * k + offsets[k % 4];
+      order.push_back(k);
+    end
+    order.sort() with (targets[item]);
+    foreach (order[i]) begin
+      wait_until(targets[order[i]] - 2);
+      ack_psn(first + order[i], p);
+    end
+    wait_acks();
+    wait_until(read + 4 * 16 + 40);
+    reg_write(A_RETRY_LIMIT, 32'(retry_limit));
+    reg_write(A_RTO_MIN, 32'(rto_min));
+    reg_write(A_RTO_MAX, 32'(rto_max));
+    wait_idle(60);
+
+    // acks before the read move the base, acks after it meet the close
+    closes = 0;
+    for (int k = 0; k < 16; k++) begin
+      int c;
+      c = first + k;
+      if (last_ack_edge[c] != targets[k])
+        fail($sformatf("stimulus: ack of conn %0d taken at %0d, meant for %0d (context read at %0d)", c,
+                       last_ack_edge[c], targets[k], read + 4 * k));
+      if (offsets[k % 4] < 0) begin
+        if (count_fails(c, since) != 0 || sb_base[c] != p + 24'd1)
+          fail($sformatf("conn %0d acked %0d cycles before its scan's context read: base %0h, %0d fail advances",
+                         c, -offsets[k % 4], sb_base[c], count_fails(c, since)));
+      end else begin
+        closes++;
+        if (count_fails(c, since) != 1)
+          fail($sformatf("conn %0d acked %0d cycles after its scan's context read: %0d fail advances, expected 1",
+                         c, offsets[k % 4], count_fails(c, since)));
+        foreach (adv_log[j])
+          if (int'(adv_log[j].conn) == c && !adv_log[j].fail && adv_log[j].edge_seen >= since)
+            fail($sformatf("conn %0d: advance to %0h from an ack that met the close", c, adv_log[j].base));
+      end
+    end
+    reg_read(A_CNT_ACK, value);
+    taken = int'(value) - acks_before;
+    reg_read(A_CNT_DROP_ACK, value);
+    dropped = int'(value) - drops_before;
+    if (taken != 16 - closes || dropped != closes)
+      fail($sformatf("acks that met a close: CNT_ACK rose by %0d and CNT_DROP_ACK by %0d, expected %0d and %0d",
+                     taken, dropped, 16 - closes, closes));
   endtask
 
   task automatic run_resets();

@@ -3452,6 +3452,47 @@ module lde_tb;
                      taken, dropped, 16 - closes, closes));
   endtask
 
+  // A transfer whose address phase is sampled at the first hclk edge that sees hresetn high, while the
+  // synchroniser still holds the hclk side in reset. hresetn is released delay ns after a rising hclk edge, and
+  // the address phase follows 0.1 ns later. The transfer may wait, but a read must return RTO_MIN and a write
+  // must be performed.
+  task automatic fabric_release_access(input bit write, input real delay, input int hold);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic resp;
+    int waits;
+    string what;
+    while (bus_served < bus_tickets)
+      @(posedge hclk);
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b0;
+    repeat (hold) @(posedge hclk);
+    #(delay);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail("ahb_hreadyout low or ahb_hresp high during the fabric reset");
+
+    // the bus process is idle, so the transfer is driven from here
+    hresetn = 1'b1;
+    ahb_cycle(write, A_RTO_MIN, 3'd2, 32'h3B7F, data, resp, waits);
+    what = write ? "write" : "read";
+    what = $sformatf("%s of RTO_MIN with its address phase at the first hclk edge after hresetn rose %.1f ns past an edge",
+                     what, delay);
+    if (resp !== 1'b0)
+      fail($sformatf("%s ended with response %b", what, resp));
+    else if (!write && data !== 32'(reg_rto_min))
+      fail($sformatf("%s returned %08h after %0d wait states, expected %08h", what, data, waits, reg_rto_min));
+    if (waits > 16)
+      fail($sformatf("%s took %0d wait states", what, waits));
+    note($sformatf("%s: %0d wait states", what, waits));
+    if (write) begin
+      reg_read(A_RTO_MIN, value);
+      if (value !== 32'h3B7F)
+        fail($sformatf("%s was not performed after %0d wait states: RTO_MIN reads %08h", what, waits, value));
+      reg_write(A_RTO_MIN, 32'(reg_rto_min));
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] kept;
     watchdog_cycles = cyc + 70000;
@@ -3465,6 +3506,12 @@ module lde_tb;
     for (int k = 0; k < 24; k++)
       fabric_reset_during_write(32'h0800 + 32'(k), 1.0 + 0.45 * k, kept);
     wait_cycles(500);
+
+    // a read and a write with the address phase in the first hclk cycle after a fabric reset
+    for (int k = 0; k < 5; k++) begin
+      fabric_release_access(1'b0, 0.1 + 0.525 * k, 12 + 2 * k);
+      fabric_release_access(1'b1, 0.1 + 0.525 * k, 13 + 2 * k);
+    end
 
     // core reset alone, with register accesses running
     for (int k = 0; k < 5; k++)

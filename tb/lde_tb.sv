@@ -1101,15 +1101,21 @@ module lde_tb;
     checking = 1'b1;
   endtask
 
-  // while the core is held in reset and initialises, nothing is accepted or presented
+  // while the core is held in reset and initialises, nothing is accepted or presented, and every ready and valid
+  // output is low from the second edge after one that samples rst_n low
   bit watch_init = 1'b0;
   int init_from = 0;
+  logic [1:0] rst_sampled = 2'b11;
 
   always @(posedge clk) begin
-    if (watch_init && cyc >= init_from && send_ready !== 1'b1) begin
+    if (watch_init && rst_sampled[1] === 1'b0 && {send_ready, ack_ready, rtx_valid, adv_valid} !== 4'b0000)
+      fail($sformatf("two edges after rst_n was sampled low: send_ready %b ack_ready %b rtx_valid %b adv_valid %b",
+                     send_ready, ack_ready, rtx_valid, adv_valid));
+    else if (watch_init && cyc >= init_from && send_ready !== 1'b1) begin
       if (ack_ready !== 1'b0 || rtx_valid !== 1'b0 || adv_valid !== 1'b0)
         fail("port active during reset or initialisation");
     end
+    rst_sampled = {rst_sampled[0], rst_n};
   end
 
   task automatic core_reset(input int hold);
@@ -3311,10 +3317,11 @@ module lde_tb;
 
   // a core reset one cycle long, with sends of slice 0 in flight
   task automatic run_reset_pulse();
-    watchdog_cycles = cyc + 20000;
+    watchdog_cycles = cyc + 40000;
     start_traffic(8);
     wait_cycles(1500);
     core_reset_pulse(8);
+    core_reset_entry(8);
     gen_on = 1'b0;
     wait_idle(300);
     check_bases("reset_pulse");
@@ -3491,6 +3498,85 @@ module lde_tb;
         fail($sformatf("%s was not performed after %0d wait states: RTO_MIN reads %08h", what, waits, value));
       reg_write(A_RTO_MIN, 32'(reg_rto_min));
     end
+  endtask
+
+  // A core reset taken with every port busy. A request and an advance are held with rtx_ready and adv_ready
+  // low, send_valid is high, and rst_n is first sampled low at edge k, two edges before a frame cycle of
+  // ack_ready. Transfers at edges k and k + 1 are lost with the state, and at edge k + 2 send_ready, ack_ready,
+  // rtx_valid and adv_valid must all be low.
+  task automatic core_reset_entry(input int first_conn);
+    int frame_edge;
+    int k;
+    int waited;
+    int release_edge;
+    bit held;
+
+    // an edge at which ack_ready is high, as seen just before it
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (ack_ready !== 1'b1 && waited < 1000);
+    frame_edge = cyc + 1;
+    if (ack_ready !== 1'b1)
+      fail("stimulus: ack_ready never high before the core reset");
+
+    // a request, then an advance, held at the port
+    rtx_ready_pct = 0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(rtx_valid === 1'b1 && rtx_ready === 1'b0) && waited < 3 * PASS);
+    adv_ready_pct = 0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(adv_valid === 1'b1 && adv_ready === 1'b0) && waited < 2000);
+    ack_pend.delete();
+
+    // sends queued ahead, since the generator stops with the checks
+    foreach (gen_conns[i])
+      if (send_q.size() < 12 && conn_open[gen_conns[i]] &&
+          psn_diff(plan_psn[gen_conns[i]], win_start(win_base[gen_conns[i]])) < WINDOW - 4)
+        send_new(gen_conns[i], 1);
+    do begin
+      @(posedge clk);
+      #0.1;
+    end while ((cyc + 3 - frame_edge) % 4 != 0);
+    k = cyc + 1;
+    held = rtx_valid === 1'b1 && adv_valid === 1'b1 && send_valid === 1'b1;
+    checking = 1'b0;
+    rst_n = 1'b0;
+    init_from = k + 3;
+    watch_init = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    @(negedge clk);
+    if (!held || send_valid !== 1'b1)
+      fail($sformatf("stimulus: core reset at edge %0d without a held request, a held advance and send_valid", k));
+    note($sformatf("core reset first sampled at edge %0d with a request, an advance and a send held", k));
+    if (send_ready !== 1'b0 || ack_ready !== 1'b0 || rtx_valid !== 1'b0 || adv_valid !== 1'b0)
+      fail($sformatf("rst_n first sampled low at edge %0d: at edge %0d send_ready %b ack_ready %b rtx_valid %b adv_valid %b, expected all low",
+                     k, k + 2, send_ready, ack_ready, rtx_valid, adv_valid));
+
+    // the rest of the reset as any other
+    gen_on = 1'b0;
+    send_q.delete();
+    ack_q.delete();
+    #0.1;
+    send_valid = 1'b0;
+    ack_valid = 1'b0;
+    wait_cycles(12);
+    sb_clear();
+    #0.1;
+    rst_n = 1'b1;
+    release_edge = cyc + 1;
+    wait_core_ready(release_edge);
+    watch_init = 1'b0;
+    start_traffic(first_conn);
+    wait_cycles(1500);
   endtask
 
   task automatic run_resets();

@@ -208,16 +208,13 @@ module lde_tb;
   int exp_drop_ack;
   int amb_drop_ack;
   int amb_drop_send;
-  int amb_close_ack;
   int exp_rtx;
   int exp_adv;
   int exp_fail;
 
   // An open can discard the sends of its connection still queued in its stamp bank, so a send taken up to
-  // DISCARD_WINDOW cycles before an open of its connection counts in CNT_SEND or CNT_DROP_SEND. An ack whose
-  // connection closes up to CLOSE_WINDOW cycles after it counts in CNT_ACK or CNT_DROP_ACK.
+  // DISCARD_WINDOW cycles before an open of its connection counts in CNT_SEND or CNT_DROP_SEND.
   localparam int DISCARD_WINDOW = 256;
-  localparam int CLOSE_WINDOW = 40;
   int recent_send_edge[$];
   int recent_send_conn[$];
 
@@ -371,7 +368,6 @@ module lde_tb;
     exp_drop_ack = 0;
     amb_drop_ack = 0;
     amb_drop_send = 0;
-    amb_close_ack = 0;
     recent_send_edge.delete();
     recent_send_conn.delete();
     exp_rtx = 0;
@@ -640,14 +636,12 @@ module lde_tb;
       return;
     end
     if (word[35]) begin
+      close_meets_acks(c);
       if (b != sb_base[c])
         fail($sformatf("fail advance with a base other than the newest: conn %0d base %0h expected %0h", c, b, sb_base[c]));
       conn_open[c] = 1'b0;
       conn_closed[c] = 1'b1;
       close_edge[c] = cyc;
-      for (int i = 0; i < HIST; i++)
-        if (acked[c][i] && ack_edge[c][i] >= open_edge[c] && ack_edge[c][i] > cyc - CLOSE_WINDOW)
-          amb_close_ack++;
       return;
     end
     span = psn_diff(b, sb_base[c]);
@@ -1142,8 +1136,7 @@ module lde_tb;
     high = low;
     low[0] = exp_send - amb_drop_send;
     high[5] = exp_drop_send + amb_drop_send;
-    low[1] = exp_ack - amb_close_ack;
-    high[6] = exp_drop_ack + amb_drop_ack + amb_close_ack;
+    high[6] = exp_drop_ack + amb_drop_ack;
     if (!exact_acks)
       high[1] = 32'h7FFF_FFFF;
     for (int i = 0; i < 7; i++) begin
@@ -1181,15 +1174,21 @@ module lde_tb;
     checking = 1'b1;
   endtask
 
-  // while the core is held in reset and initialises, nothing is accepted or presented
+  // while the core is held in reset and initialises, nothing is accepted or presented, and every ready and valid
+  // output is low from the second edge after one that samples rst_n low
   bit watch_init = 1'b0;
   int init_from = 0;
+  logic [1:0] rst_sampled = 2'b11;
 
   always @(posedge clk) begin
-    if (watch_init && cyc >= init_from && send_ready !== 1'b1) begin
+    if (watch_init && rst_sampled[1] === 1'b0 && {send_ready, ack_ready, rtx_valid, adv_valid} !== 4'b0000)
+      fail($sformatf("two edges after rst_n was sampled low: send_ready %b ack_ready %b rtx_valid %b adv_valid %b",
+                     send_ready, ack_ready, rtx_valid, adv_valid));
+    else if (watch_init && cyc >= init_from && send_ready !== 1'b1) begin
       if (ack_ready !== 1'b0 || rtx_valid !== 1'b0 || adv_valid !== 1'b0)
         fail("port active during reset or initialisation");
     end
+    rst_sampled = {rst_sampled[0], rst_n};
   end
 
   task automatic core_reset(input int hold);
@@ -4041,6 +4040,7 @@ module lde_tb;
     hazard_ack_behind_held_send(6);
     hazard_ack_between_opens();
     hazard_open_wait_acks(5);
+    hazard_ack_meets_close();
     check_bases("hazards");
     check_counters(1'b1);
   endtask
@@ -4403,14 +4403,266 @@ module lde_tb;
 
   // a core reset one cycle long, with sends of slice 0 in flight
   task automatic run_reset_pulse();
-    watchdog_cycles = cyc + 20000;
+    watchdog_cycles = cyc + 40000;
     start_traffic(8);
     wait_cycles(1500);
     core_reset_pulse(8);
+    core_reset_entry(8);
     gen_on = 1'b0;
     wait_idle(300);
     check_bases("reset_pulse");
     check_counters(1'b1);
+  endtask
+
+  // A scan's first request is seen 13 cycles after its context read, and the fail advance of a close 12 cycles
+  // after the read at the earliest.
+  localparam int SCAN_REQUEST_LAG = 13;
+  localparam int CLOSE_ADVANCE_LAG = 12;
+
+  // An ack taken after the context read of the scan that closes its connection meets the close and is dropped, so
+  // at the fail advance such acks move from CNT_ACK to CNT_DROP_ACK. Without a known scan phase the read is taken
+  // as the latest one that the fail advance can follow.
+  function automatic void close_meets_acks(input int c);
+    int read;
+    read = cyc - CLOSE_ADVANCE_LAG;
+    if (scan_phase >= 0) begin
+      read = ((scan_phase - SCAN_REQUEST_LAG + 4 * c) % PASS + PASS) % PASS - PASS;
+      while (read + PASS <= cyc - CLOSE_ADVANCE_LAG)
+        read += PASS;
+    end
+    for (int i = 0; i < HIST; i++)
+      if (acked[c][i] && ack_edge[c][i] > read) begin
+        exp_ack--;
+        exp_drop_ack++;
+      end
+  endfunction
+
+  // Sixteen connections are opened at one PSN, which is not acknowledged before their scans, and each scan closes
+  // its connection with RETRY_LIMIT at 0 and a deadline of 4 ticks. The ack of that PSN is taken 8 or 4 cycles
+  // before the scan's context read, so that the scan sees it and the base moves, or 4 or 8 cycles after it, so
+  // that it meets the close. An ack that meets the close gives no advance and counts in CNT_DROP_ACK.
+  task automatic hazard_ack_meets_close();
+    int first;
+    int read;
+    int since;
+    int closes;
+    int taken;
+    int dropped;
+    int acks_before;
+    int drops_before;
+    int rto_min;
+    int rto_max;
+    int retry_limit;
+    int offsets [4];
+    int targets [16];
+    int order[$];
+    logic [31:0] value;
+    logic [23:0] p;
+    offsets = '{-8, -4, 4, 8};
+    p = 24'h00A5C7;
+
+    // unused connections, with those scanned while the registers are changed unused as well
+    first = -1;
+    for (int c = 96; c < CONNS - 112 && first < 0; c += 16) begin
+      bit unused;
+      unused = 1'b1;
+      for (int d = c - 96; d < c + 112; d++)
+        unused &= never_opened(d);
+      if (unused)
+        first = c;
+    end
+    if (first < 0) begin
+      fail("no unused connections left for the ack and close step");
+      return;
+    end
+
+    // opens, then the registers for the scans
+    since = cyc;
+    read = next_scan(first, cyc + 500) - SCAN_REQUEST_LAG;
+    wait_until(read - 400);
+    for (int k = 0; k < 16; k++)
+      open_conn(first + k, p);
+    wait_sends();
+    rto_min = reg_rto_min;
+    rto_max = reg_rto_max;
+    retry_limit = reg_retry_limit;
+    reg_write(A_RTO_MIN, 32'd4);
+    reg_write(A_RTO_MAX, 32'd4);
+    reg_write(A_RETRY_LIMIT, 32'd0);
+    reg_read(A_CNT_ACK, value);
+    acks_before = int'(value);
+    reg_read(A_CNT_DROP_ACK, value);
+    drops_before = int'(value);
+    if (cyc > read - 60)
+      fail("stimulus: registers written too late for the scans of the ack and close step");
+    note($sformatf("ack and close: connections %0d to %0d, first context read at %0d", first, first + 15, read));
+
+    // one ack a frame, presented two cycles ahead of its acceptance
+    for (int k = 0; k < 16; k++) begin
+      targets[k] = read + 4 * k + offsets[k % 4];
+      order.push_back(k);
+    end
+    order.sort() with (targets[item]);
+    foreach (order[i]) begin
+      wait_until(targets[order[i]] - 2);
+      ack_psn(first + order[i], p);
+    end
+    wait_acks();
+    wait_until(read + 4 * 16 + 40);
+    reg_write(A_RETRY_LIMIT, 32'(retry_limit));
+    reg_write(A_RTO_MIN, 32'(rto_min));
+    reg_write(A_RTO_MAX, 32'(rto_max));
+    wait_idle(60);
+
+    // acks before the read move the base, acks after it meet the close
+    closes = 0;
+    for (int k = 0; k < 16; k++) begin
+      int c;
+      c = first + k;
+      if (last_ack_edge[c] != targets[k])
+        fail($sformatf("stimulus: ack of conn %0d taken at %0d, meant for %0d (context read at %0d)", c,
+                       last_ack_edge[c], targets[k], read + 4 * k));
+      if (offsets[k % 4] < 0) begin
+        if (count_fails(c, since) != 0 || sb_base[c] != p + 24'd1)
+          fail($sformatf("conn %0d acked %0d cycles before its scan's context read: base %0h, %0d fail advances",
+                         c, -offsets[k % 4], sb_base[c], count_fails(c, since)));
+      end else begin
+        closes++;
+        if (count_fails(c, since) != 1)
+          fail($sformatf("conn %0d acked %0d cycles after its scan's context read: %0d fail advances, expected 1",
+                         c, offsets[k % 4], count_fails(c, since)));
+        foreach (adv_log[j])
+          if (int'(adv_log[j].conn) == c && !adv_log[j].fail && adv_log[j].edge_seen >= since)
+            fail($sformatf("conn %0d: advance to %0h from an ack that met the close", c, adv_log[j].base));
+      end
+    end
+    reg_read(A_CNT_ACK, value);
+    taken = int'(value) - acks_before;
+    reg_read(A_CNT_DROP_ACK, value);
+    dropped = int'(value) - drops_before;
+    if (taken != 16 - closes || dropped != closes)
+      fail($sformatf("acks that met a close: CNT_ACK rose by %0d and CNT_DROP_ACK by %0d, expected %0d and %0d",
+                     taken, dropped, 16 - closes, closes));
+  endtask
+
+  // A transfer whose address phase is sampled at the first hclk edge that sees hresetn high, while the
+  // synchroniser still holds the hclk side in reset. hresetn is released delay ns after a rising hclk edge, and
+  // the address phase follows 0.1 ns later. The transfer may wait, but a read must return RTO_MIN and a write
+  // must be performed.
+  task automatic fabric_release_access(input bit write, input real delay, input int hold);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic resp;
+    int waits;
+    string what;
+    while (bus_served < bus_tickets)
+      @(posedge hclk);
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b0;
+    repeat (hold) @(posedge hclk);
+    #(delay);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail("ahb_hreadyout low or ahb_hresp high during the fabric reset");
+
+    // the bus process is idle, so the transfer is driven from here
+    hresetn = 1'b1;
+    ahb_cycle(write, A_RTO_MIN, 3'd2, 32'h3B7F, data, resp, waits);
+    what = write ? "write" : "read";
+    what = $sformatf("%s of RTO_MIN with its address phase at the first hclk edge after hresetn rose %.1f ns past an edge",
+                     what, delay);
+    if (resp !== 1'b0)
+      fail($sformatf("%s ended with response %b", what, resp));
+    else if (!write && data !== 32'(reg_rto_min))
+      fail($sformatf("%s returned %08h after %0d wait states, expected %08h", what, data, waits, reg_rto_min));
+    if (waits > 16)
+      fail($sformatf("%s took %0d wait states", what, waits));
+    note($sformatf("%s: %0d wait states", what, waits));
+    if (write) begin
+      reg_read(A_RTO_MIN, value);
+      if (value !== 32'h3B7F)
+        fail($sformatf("%s was not performed after %0d wait states: RTO_MIN reads %08h", what, waits, value));
+      reg_write(A_RTO_MIN, 32'(reg_rto_min));
+    end
+  endtask
+
+  // A core reset taken with every port busy. A request and an advance are held with rtx_ready and adv_ready
+  // low, send_valid is high, and rst_n is first sampled low at edge k, two edges before a frame cycle of
+  // ack_ready. Transfers at edges k and k + 1 are lost with the state, and at edge k + 2 send_ready, ack_ready,
+  // rtx_valid and adv_valid must all be low.
+  task automatic core_reset_entry(input int first_conn);
+    int frame_edge;
+    int k;
+    int waited;
+    int release_edge;
+    bit held;
+
+    // an edge at which ack_ready is high, as seen just before it
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (ack_ready !== 1'b1 && waited < 1000);
+    frame_edge = cyc + 1;
+    if (ack_ready !== 1'b1)
+      fail("stimulus: ack_ready never high before the core reset");
+
+    // a request, then an advance, held at the port
+    rtx_ready_pct = 0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(rtx_valid === 1'b1 && rtx_ready === 1'b0) && waited < 3 * PASS);
+    adv_ready_pct = 0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(adv_valid === 1'b1 && adv_ready === 1'b0) && waited < 2000);
+    ack_pend.delete();
+
+    // sends queued ahead, since the generator stops with the checks
+    foreach (gen_conns[i])
+      if (send_q.size() < 12 && conn_open[gen_conns[i]] &&
+          psn_diff(plan_psn[gen_conns[i]], win_start(win_base[gen_conns[i]])) < WINDOW - 4)
+        send_new(gen_conns[i], 1);
+    do begin
+      @(posedge clk);
+      #0.1;
+    end while ((cyc + 3 - frame_edge) % 4 != 0);
+    k = cyc + 1;
+    held = rtx_valid === 1'b1 && adv_valid === 1'b1 && send_valid === 1'b1;
+    checking = 1'b0;
+    rst_n = 1'b0;
+    init_from = k + 3;
+    watch_init = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    @(negedge clk);
+    if (!held || send_valid !== 1'b1)
+      fail($sformatf("stimulus: core reset at edge %0d without a held request, a held advance and send_valid", k));
+    note($sformatf("core reset first sampled at edge %0d with a request, an advance and a send held", k));
+    if (send_ready !== 1'b0 || ack_ready !== 1'b0 || rtx_valid !== 1'b0 || adv_valid !== 1'b0)
+      fail($sformatf("rst_n first sampled low at edge %0d: at edge %0d send_ready %b ack_ready %b rtx_valid %b adv_valid %b, expected all low",
+                     k, k + 2, send_ready, ack_ready, rtx_valid, adv_valid));
+
+    // the rest of the reset as any other
+    gen_on = 1'b0;
+    send_q.delete();
+    ack_q.delete();
+    #0.1;
+    send_valid = 1'b0;
+    ack_valid = 1'b0;
+    wait_cycles(12);
+    sb_clear();
+    #0.1;
+    rst_n = 1'b1;
+    release_edge = cyc + 1;
+    wait_core_ready(release_edge);
+    watch_init = 1'b0;
+    start_traffic(first_conn);
+    wait_cycles(1500);
   endtask
 
   task automatic run_resets();
@@ -4426,6 +4678,12 @@ module lde_tb;
     for (int k = 0; k < 24; k++)
       fabric_reset_during_write(32'h0800 + 32'(k), 1.0 + 0.45 * k, kept);
     wait_cycles(500);
+
+    // a read and a write with the address phase in the first hclk cycle after a fabric reset
+    for (int k = 0; k < 5; k++) begin
+      fabric_release_access(1'b0, 0.1 + 0.525 * k, 12 + 2 * k);
+      fabric_release_access(1'b1, 0.1 + 0.525 * k, 13 + 2 * k);
+    end
 
     // core reset alone, with register accesses running
     for (int k = 0; k < 5; k++)

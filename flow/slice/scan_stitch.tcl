@@ -36,6 +36,14 @@ proc snake {flops upward bin} {
   return $order
 }
 
+# loads on a flop's output before the scan path is added
+proc tail_load {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+}
 set flops [lsort -integer -index 0 $flops]
 set total [llength $flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -53,6 +61,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   if {[string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $insts end] getName]]} {
     utl::error FLW 904 "chain $chain ends on a synchroniser's first stage"
+  }
+  # The chain ends on the least loaded of its last 16 flops. A tail whose output also drives many functional
+  # loads gets rebuffered, and the scan output then follows the slowest branch of that tree, which the top's
+  # functional budget on scan_out cannot absorb.
+  set tail [expr {[llength $insts] - 1}]
+  set best $tail
+  set best_load [tail_load [lindex $insts $tail]]
+  for {set index [expr {$tail - 1}]} {$index >= max(0, $tail - 15)} {incr index -1} {
+    set inst [lindex $insts $index]
+    if {[string match $::env(SCAN_SYNC_FIRST_STAGE) [$inst getName]]} continue
+    set load [tail_load $inst]
+    if {$load < $best_load} {
+      set best $index
+      set best_load $load
+    }
+  }
+  if {$best != $tail} {
+    set insts [concat [lreplace $insts $best $best] [list [lindex $insts $best]]]
   }
   set ::scan_chain($chain) $insts
 }

@@ -362,9 +362,17 @@ module lde_rtx_pick
     end
   end
 
+  // An event of the scan's own connection in the cycle that it is taken cannot be matched against its marks yet, and
+  // a request that then waits in the register could outlast the event's bound, so the scan's marks are dropped.
+  logic [WITHDRAW_EVENTS-1:0] take_event;
+
+  for (genvar e = 0; e < WITHDRAW_EVENTS; e++) begin : g_take_event
+    assign take_event[e] = events[e].valid && events[e].bank == held_bank && events[e].addr == load_addr[held_bank];
+  end
+
   always_ff @(posedge clk) begin
     if (take_wait) begin
-      wait_mask <= load_marks[load_bank];
+      wait_mask <= (take_event != '0) ? '0 : load_marks[load_bank];
     end else begin
       wait_mask <= wait_mask & ~wait_kill;
     end

@@ -34,6 +34,7 @@ module lde_ctx_ctrl
   input  logic open_written,
   input  logic ack_behind_open,
   input  logic ack_behind_send,
+  input  logic ack_before_open,
   output logic open_grant,
   output logic open_issue,
 
@@ -317,7 +318,7 @@ module lde_ctx_ctrl
     end
   end
 
-  assign open_ok = open_valid & !open_busy_q;
+  assign open_ok = open_valid & !open_busy_q & !(ack_q_valid & !ack_q_bad & ack_before_open);
 
   assign scan_step = ready & (frame == 2'd0) & scan_enable;
   // a read needs free entries even when its connection has one, which keeps the table

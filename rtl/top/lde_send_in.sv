@@ -41,6 +41,7 @@ module lde_send_in
   input  logic [10:0] ack_conn,
   input  logic [7:0] ack_psn,
   output logic ack_behind_open,
+  output logic ack_before_open,
   output logic ack_behind_send,
 
   output logic drop,
@@ -236,6 +237,9 @@ module lde_send_in
   assign ack_opens_now = ack_new ? ack_opens_found : ack_opens_left;
   assign ack_behind_open = ack_opens_now != 3'd0;
 
+  // an open taken after the ack in the register waits for it, so that the ack keeps its incarnation
+  assign ack_before_open = !ack_new && ack_opens_left == 3'd0 && ack_conn == ob_conn[0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_opens_left <= 3'd0;
@@ -316,7 +320,36 @@ module lde_send_in
 
   assign ack_in_skid = (skid_count != 2'd0 && !head_open && head_conn == ack_conn && head_psn[7:0] == ack_psn)
                      | (skid_count == 2'd2 && !skid_slot1[35] && skid_slot1[10:0] == ack_conn && skid_slot1[18:11] == ack_psn);
-  assign ack_behind_send = ack_in_shadow | ack_in_skid;
+
+  // In its first cycle in the register, an ack that finds the send of its PSN in flight counts the sends of its bank
+  // then in flight and waits for as many of the bank's credits. Sends taken after the ack are never waited for, since
+  // one of them can be held behind an open that comes after the ack.
+  logic [3:0] ack_bank_sends;
+  logic [3:0] ack_sends_now;
+  logic [3:0] ack_sends_left;
+
+  always_comb begin
+    ack_bank_sends = 4'd0;
+    for (int e = 0; e < SEND_DEPTH; e++) begin
+      ack_bank_sends = ack_bank_sends + 4'(ack_bank_live[e]);
+    end
+    ack_bank_sends = ack_bank_sends + 4'(skid_count != 2'd0 && !head_open && !head_bad && head_bank_index == ack_conn[2:0]);
+    ack_bank_sends = ack_bank_sends + 4'(skid_count == 2'd2 && !skid_slot1[35] && skid_slot1[39:37] == 3'd0
+                                         && skid_slot1[2:0] == ack_conn[2:0]);
+  end
+
+  assign ack_sends_now = ack_new ? ((ack_in_shadow | ack_in_skid) ? ack_bank_sends : 4'd0) : ack_sends_left;
+  assign ack_behind_send = ack_sends_now != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_sends_left <= 4'd0;
+    end else if (snd_credit[ack_conn[2:0]] && ack_sends_now != 4'd0) begin
+      ack_sends_left <= ack_sends_now - 4'd1;
+    end else begin
+      ack_sends_left <= ack_sends_now;
+    end
+  end
 
   // sends of a just-opened connection stay behind its op for two cycles
   always_ff @(posedge clk) begin

@@ -156,6 +156,7 @@ module lde_top
   logic [7:0] ack_pending_psn;
   logic ack_behind_open;
   logic ack_behind_send;
+  logic ack_before_open;
   logic send_open;
   logic ack_newly;
   logic [1:0] ack_drop_count;
@@ -249,6 +250,7 @@ module lde_top
     .ack_psn(ack_pending_psn),
     .ack_behind_open(ack_behind_open),
     .ack_behind_send(ack_behind_send),
+    .ack_before_open(ack_before_open),
     .drop(send_drop_top),
     .open_count(send_open)
   );
@@ -321,6 +323,7 @@ module lde_top
     .open_written(open_written),
     .ack_behind_open(ack_behind_open),
     .ack_behind_send(ack_behind_send),
+    .ack_before_open(ack_before_open),
     .open_grant(open_grant),
     .open_issue(open_issue),
     .reg_read_req(ctx_read_req),

@@ -443,9 +443,10 @@ following a taken advance) at most 12 cycles after the acceptance edge of the
 ack that caused it.
 
 An ack waits in the input register, with ``ack_ready`` low, while a send of
-its connection whose PSN agrees with the ack's PSN in bits [7:0] has been
-accepted and has not yet reached its stamp bank, where the send moves the
-frontier that case 4 compares against. An ack accepted 16 or more cycles after
+its connection whose PSN agrees with the ack's PSN in bits [7:0], accepted at
+or before the ack's own acceptance edge, has not yet reached its stamp bank,
+where the send moves the frontier that case 4 compares against. Sends accepted
+after the ack are never waited for. An ack accepted 16 or more cycles after
 the first send of its PSN is therefore decided by cases 5 and 6, under every
 load of the send path. An ack accepted fewer than 16 cycles after the first
 send of its PSN may be dropped as never sent (case 4), and the surrounding
@@ -466,7 +467,8 @@ once. An ack accepted at the same edge as an open of its connection is handled
 for the new incarnation. An ack waits only behind the opens of its connection
 accepted at or before its own acceptance edge. Acks accepted before an open
 apply to the old incarnation, also when that open is accepted while the ack
-still waits behind an earlier open.
+still waits behind an earlier open or a send, because such an open waits until
+the ack has left the input register.
 
 An ack of the old incarnation that arrives after a reopen is taken as an ack
 of the new incarnation when its PSN falls in the new window. The block cannot
@@ -510,9 +512,11 @@ close. At the port:
 * The retry field is the count read by the scan, before any increment. It is
   0 when the slice had moved the base before the top's copy of the count was
   cleared.
-* While ``rtx_ready`` is low, a connection's retry count rises at most once,
-  when its slice's pick or the pick's waiting register takes marks that
-  include the base PSN. The connection is not closed by the retry limit while
+* While ``rtx_ready`` is low, a connection's retry count rises once in each
+  pass in which its slice's pick or the pick's waiting register takes marks
+  that include the base PSN, which it does whenever neither holds marks of
+  the connection, also while an earlier request of the base PSN still waits
+  in the slice queue. The same PSN can then be requested more than once. The connection is not closed by the retry limit while
   those marks wait in either.
 * With the deadline at ``RTO_MIN`` and ``rtx_ready`` held high, a PSN that is
   never acknowledged or retransmitted is requested again at most 8,192 cycles
@@ -523,9 +527,13 @@ close. At the port:
   not hold across a pass in which the connection's scan queues nothing because
   the pick is busy and another scan already waits (for example the third of
   three scans with marks into one slice while the first one's marks are still
-  being pushed), or in which the scan is skipped for want of two free entries
-  in the top's newest-copy table (*Tanigawa-LDE specification*, section
-  Context port and frame).
+  being pushed), in which the scan is skipped for want of two free entries in
+  the top's newest-copy table (*Tanigawa-LDE specification*, section Context
+  port and frame), or in which an ack or retransmission of another PSN of the
+  same group of 16 withdraws the marks of a scan in the waiting register. The
+  interval is counted between the scans that queue the PSN. Its presentation
+  at the port follows the scan by the time the request waits in the pick, the
+  queue and the merge, which differs from pass to pass by a few cycles.
 
 A queued request is withdrawn by the events in the table below. A new send into
 its group does not withdraw it. A request is newly presented when ``rtx_valid``

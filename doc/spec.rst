@@ -215,7 +215,13 @@ connection whose PSN agrees with its own in bits [7:0] is on its way to its
 stamp bank, in the send skid, the dispatch register, the slice's input register
 or the bank's send queue. The top keeps the connection and the low eight PSN
 bits of every send dispatched to a bank until the bank returns its credit,
-which it does once the send has updated the stamp word. An ack accepted 16 or
+which it does once the send has updated the stamp word, or, for a send that an
+open discarded, when it leaves the head of the queue, so credits come back in
+queue order. In its first cycle in the register, an ack that finds such a send
+counts the sends of its bank then in the skid and not yet credited and waits
+for as many credits of that bank, so it never waits for a send taken after it.
+An open taken after the ack that waits in the register waits until the ack has
+been read. An ack accepted 16 or
 more cycles after the first send of its PSN is therefore decided against a
 frontier that includes that send. From the register, in cycle 1, the ack
 reserves an advance-queue entry and enters the retransmit merge's ack history.
@@ -396,8 +402,9 @@ cycles 1 to 3 the port goes by priority to the ack read, then to an ack
 write-back, then to the service cycle. The service cycle goes round robin to
 the scan write-back and the open, and to a register context read only when
 neither of them wants it. Initialisation writes one word in every cycle of the
-frame. Because acknowledgments are accepted at most once per frame, every frame
-has at least one service cycle.
+frame. Acknowledgments are accepted at most once per frame, so the frames
+have on average at least one service cycle each, but an ack write-back that
+slips by a cycle can take the service cycle of the next frame.
 
 Ops leave for the slices from one op register in fixed frame cycles, so two
 ops never meet: open ops are valid in cycles 1 and 2, ack ops in cycle 3 and
@@ -435,8 +442,11 @@ entry is free, and a scan read needs two free entries so that one stays for the
 ack. A scan that finds fewer than two free entries is skipped, queues no
 requests and leaves its connection to the next pass, and this is the only case
 in which a scan is skipped. Ten entries leave room for the register reads and
-the entries that wait for a write-back, so that scans are not skipped for want
-of an entry under a full ack load.
+for a write-back that waits a frame or two. When every frame carries an ack
+that changes its context and every scan a retry write-back, the port has no
+spare cycle, so each open leaves one more entry waiting for its write-back for
+as long as that load lasts, and the scan that then finds one free entry is
+skipped. Such a load with opens running costs one scan per open.
 
 Scans
 -----
@@ -599,8 +609,9 @@ the requests that a scan queued, and it is cleared whenever the base advances.
 A connection whose retry count has reached ``RETRY_LIMIT`` is closed by the
 next scan that finds its base PSN due, but only when that scan holds an
 advance-queue entry for the fail advance. With ``rtx_ready`` held low, the
-count rises at most once, when the pick or its waiting register takes marks
-that include the base PSN, and the connection is not closed while those marks
+count rises once in each pass in which the pick or its waiting register takes
+marks that include the base PSN, also while an earlier request of it waits in
+the slice queue, and the connection is not closed while those marks
 wait in either. With ``adv_ready`` held low, a connection is closed only
 while two entries of the advance queue are unreserved. In both cases the next
 pass tries again.

@@ -208,5 +208,110 @@ testbench, and the Murphi models are run by ``make model``.
      - ``+test=hazards`` (a send into a group whose refresh is waiting),
        pipeline model
 
+Cases T1 to T11 come from a review of the change that keeps an ack behind
+the send of its PSN, lets an open discard the older queued sends of its
+connection, orders the context port's service cycle with register reads last,
+gives the retransmit pick a waiting register and gates the handshake outputs
+with the core reset. The reviewer had the requirements and the documents only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Open O1 of c, ack A of its PSN, open O2 of c and a new send S of c
+       whose PSN agrees with A's in bits [7:0]. A waits for S, S waits behind
+       O2 in the skid, and O2, which takes A as old, waits for A. Without that
+       last wait, A is read against O2's incarnation instead.
+     - serious
+     - An ack waits only for the sends of its bank in flight in its first
+       cycle in the input register, never for later ones, and an open taken
+       after a waiting ack waits for it.
+     - no testbench step; ``+test=hazards`` covers the ack behind its send
+       and between two opens
+   * - T2
+     - Acks at one per frame, each changing its context, a retry write-back
+       at every scan and an open every few hundred cycles. Each open leaves a
+       write-back waiting for good, the table ends with one free entry and a
+       scan is skipped, so the connection is rescanned after 16,384 cycles.
+     - serious
+     - None in this change: the context port has no spare cycle under that
+       load. Listed in ``signoff/pending`` (``rescan_under_load``).
+     - ``+test=rescan`` (fails)
+   * - T3
+     - An open discards a queued send. If its credit never came back, the
+       bank would lose credits; if it came back out of order, an ack could
+       stop waiting for another connection's send.
+     - moderate
+     - The discarded send pops in queue order and returns its credit then.
+       The specification says so.
+     - ``+test=hazards`` (an open that discards two queued sends)
+   * - T4
+     - A retransmission of (c, p) reaches the slice in the cycle in which c's
+       scan is taken into the waiting register. Its event cannot reach those
+       marks, and p can be presented about 17 cycles after the
+       retransmission, past the bound of 12.
+     - moderate
+     - A scan taken into the waiting register in a cycle with an event of its
+       own connection drops its marks.
+     - no testbench step
+   * - T5
+     - With ``rtx_ready`` low and the queue with room, the pick pushes c's
+       base request and is free at c's next scan, which takes the base again.
+       The count rises every pass and c closes at its limit with no request
+       taken.
+     - moderate
+     - None; the design behaved so before this change too. The documents
+       now say that the count rises once a pass.
+     - ``+test=backpressure`` (a PSN requested twice with rising retry)
+   * - T6
+     - A request presented 10 cycles after its scan in one pass and 22 cycles
+       after it in the next, behind a neighbour's marks, gives 8,204 cycles
+       at the port.
+     - moderate
+     - ``rescan_cycles`` counts between the scans that queue the PSN; the
+       port's few cycles of variation are stated.
+     - ``+test=rescan``
+   * - T7
+     - An ack of q withdraws the whole group of 16 from a scan in the waiting
+       register, so p of the same group waits a pass.
+     - moderate
+     - None; listed among the exceptions of the rescan bound.
+     - ``+test=rescan`` (not separately)
+   * - T8
+     - A connection whose scan is taken into the waiting register in every
+       pass never has its group refreshed, and after about fifteen passes the
+       15-bit age wraps below the deadline, so the PSN is not requested.
+     - moderate
+     - None in this change. Listed under the known weaknesses.
+     - no testbench step
+   * - T9
+     - A register transfer whose address phase is sampled at the first
+       ``hclk`` edge with ``hresetn`` high is taken while the synchronised
+       reset still holds the fabric side.
+     - moderate
+     - None: the address phase is taken with the port out of reset, and the
+       transfer waits with ``ahb_hreadyout`` low until seven cycles after the
+       synchronised release, so no register is read or written in reset.
+     - ``+test=resets`` (ten fabric resets with an access at that edge)
+   * - T10
+     - An ack write-back that slips by one cycle takes the next frame's
+       service cycle, so not every frame has one.
+     - minor
+     - The specification's sentence is corrected.
+     - none needed
+   * - T11
+     - The open's wait of 40 cycles rests on a figure whose load has no
+       loaded send path, which an ack behind its send can add to.
+     - minor
+     - The bound is measured with a bank loaded by sends and acks as well.
+     - ``+test=hazards`` (thirty reopens, longest hold 10 cycles),
+       ``+test=mixed``
+
 The results of these runs are kept in the project's run table. A run that
 fails stays listed there as a miss.

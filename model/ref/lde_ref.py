@@ -335,33 +335,54 @@ class Detector:
 def context_port_waits(frames, demand):
     """Service-cycle share of the context frame.
 
-    Cycle 0 is the scan read, cycles 1 to 3 go to the ack read, the ack
-    write-back and one service cycle that alternates between a scan write-back
-    and the group (open, register access, initialisation). demand(frame)
-    returns (ack_read, ack_write, scan_write, group_request). Returns the
-    longest wait of a group request in frames.
+    Cycle 0 is the scan read. Cycles 1 to 3 go to the ack read, then to the
+    ack write-backs, and the rest are service cycles. A service cycle goes to
+    the scan write-backs and the opens in turn, at most one open in a frame,
+    and to a register context read only when neither wants it. Scan
+    write-backs that lose wait in their newest-copy entries, and none is lost.
+    demand(frame) returns (ack_read, ack_write, scan_write, open_, register_read),
+    each true when one arrives in that frame. Returns the longest wait of an
+    open and of a register read in frames, a request still waiting at the end
+    counted up to then, the most scan write-backs left waiting at the end of
+    a frame and those left at the end.
     """
-    turn_group = False
-    waiting_since = None
-    worst = 0
-    scan_buffer = False
+    ack_writes = 0
+    scan_writes = 0
+    opens = []
+    registers = []
+    scan_turn = False
+    waits = {"open": 0, "register": 0, "scan_writes": 0, "scan_writes_left": 0}
     for frame in range(frames):
-        ack_read, ack_write, scan_write, group = demand(frame)
-        if group and waiting_since is None:
-            waiting_since = frame
-        scan_buffer = scan_buffer or scan_write
-        free = 3 - int(ack_read) - int(ack_write)
-        while free > 0 and (scan_buffer or waiting_since is not None):
-            group_wins = waiting_since is not None and (turn_group or not scan_buffer)
-            if group_wins:
-                worst = max(worst, frame - waiting_since)
-                waiting_since = None
-                turn_group = False
-            else:
-                scan_buffer = False
-                turn_group = True
-            free -= 1
-    return worst
+        ack_read, ack_write, scan_write, open_, register_read = demand(frame)
+        ack_writes += int(ack_write)
+        scan_writes += int(scan_write)
+        if open_:
+            opens.append(frame)
+        if register_read:
+            registers.append(frame)
+
+        opened = False
+        for _ in range(3 - int(ack_read)):
+            open_ok = bool(opens) and not opened
+            if ack_writes:
+                ack_writes -= 1
+            elif scan_writes and (scan_turn or not open_ok):
+                scan_writes -= 1
+                scan_turn = False
+            elif open_ok:
+                waits["open"] = max(waits["open"], frame - opens.pop(0))
+                opened = True
+                scan_turn = True
+            elif registers:
+                waits["register"] = max(waits["register"], frame - registers.pop(0))
+        waits["scan_writes"] = max(waits["scan_writes"], scan_writes)
+
+    for since in opens:
+        waits["open"] = max(waits["open"], frames - since)
+    for since in registers:
+        waits["register"] = max(waits["register"], frames - since)
+    waits["scan_writes_left"] = scan_writes
+    return waits
 
 
 def bank_send_cycles(connections):

@@ -96,11 +96,36 @@ def test_r2_withdrawal(event):
         assert d.pending_requests(c) == [3, 5, 7]
 
 
-# R3: opens and register access get the service cycle within two frames
-def test_r3_group_waits_at_most_two_frames():
+# R3: opens get the service cycle within two frames, register reads only a free one
+def test_r3_open_waits_at_most_two_frames():
     def full_load(frame):
-        return True, True, True, frame % 3 == 0
-    assert ref.context_port_waits(64, full_load) <= 2
+        return True, True, True, frame % 3 == 0, False
+    waits = ref.context_port_waits(64, full_load)
+    assert waits["open"] <= 2
+
+
+def test_r3_scan_write_backs_wait_and_none_is_lost():
+    def opens_then_quiet(frame):
+        loaded = frame < 48
+        return loaded, loaded, loaded, loaded and frame % 3 == 0, False
+    waits = ref.context_port_waits(64, opens_then_quiet)
+    assert waits["scan_writes"] == 16
+    assert waits["scan_writes_left"] == 0
+
+
+def test_r3_register_read_waits_for_a_free_service_cycle():
+    def acks_only(frame):
+        return True, True, False, False, frame == 10
+    assert ref.context_port_waits(64, acks_only)["register"] == 0
+
+    def rated_load_then_quiet(frame):
+        loaded = frame < 40
+        return loaded, loaded, loaded, False, frame == 10
+    assert ref.context_port_waits(64, rated_load_then_quiet)["register"] == 30
+
+    def rated_load(frame):
+        return True, True, True, False, frame == 10
+    assert ref.context_port_waits(64, rated_load)["register"] == 54
 
 
 # R4: the merge buffer keeps two connections of one bank at one send per cycle

@@ -165,6 +165,7 @@ class Detector:
             return "drop"
         ctx = self.conns[c]
         if open_:
+            self.discard_sends(c)
             ctx.active = True
             ctx.fail = False
             ctx.base = psn
@@ -201,9 +202,30 @@ class Detector:
         waiting, self.pending = self.pending, []
         return [self.send(c, psn, retx=retx) for c, psn, retx in waiting]
 
+    def discard_sends(self, c):
+        """An open reaching its bank discards the sends of its connection still queued there."""
+        dropped = [entry for entry in self.pending if entry[0] == c]
+        self.pending = [entry for entry in self.pending if entry[0] != c]
+        self.counters["DROP_SEND"] += len(dropped)
+
+    def land_behind(self, c, psn):
+        """An ack waits until the sends of its PSN (bits 7:0) have reached the stamp bank."""
+        matches = [k for k, (pc, p, _) in enumerate(self.pending)
+                   if pc == c and p % 256 == psn % 256]
+        if not matches:
+            return
+        bank = c & 7
+        ahead = [k for k in range(matches[-1] + 1) if self.pending[k][0] & 7 == bank]
+        landing = [self.pending[k] for k in ahead]
+        self.pending = [entry for k, entry in enumerate(self.pending) if k not in ahead]
+        for pc, p, retx in landing:
+            self.send(pc, p, retx=retx)
+
     # acknowledgments
     def ack(self, c, psn, echo, reserved=0):
         assert self.ready
+        if not reserved:
+            self.land_behind(c, psn)
         ctx = self.conns[c]
         self.withdraw(c, lambda p: p == psn)
         if reserved or not ctx.active or psn_below(psn, ctx.base):

@@ -1,7 +1,9 @@
-"""Findings of the protocol models, worked through the reference model."""
+"""Findings of the protocol models and rules at the ports, worked through the reference model."""
+
+import pytest
 
 import lde_ref as ref
-from test_review import detector, drain, open_and_send
+from test_review import ack_all, detector, drain, open_and_send
 
 
 def at_deadline(d):
@@ -103,3 +105,60 @@ def test_base_stops_at_the_window_end_after_an_overrun():
     for p in range(ref.WINDOW, ref.WINDOW + 4):
         d.ack(c, p, d.now)
     assert d.advances[-1] == (c, ref.WINDOW + 4, False)
+
+
+# an open discards the sends of its connection still queued in the bank
+def test_open_discards_the_older_sends_still_in_its_bank():
+    d = detector()
+    c, other = 16, 24
+    open_and_send(d, c, 0, 4)
+    open_and_send(d, other, 0, 0)
+    d.now = 50
+    assert d.send(c, 5, waiting=True) == "waiting"
+    assert d.send(c, 2, retx=True, waiting=True) == "waiting"
+    assert d.send(other, 1, waiting=True) == "waiting"
+    d.now = 60
+    assert d.send(c, 4, open_=True) == "open"
+    assert d.counters["DROP_SEND"] == 2
+    d.now = 70
+    assert d.land_sends() == ["send"]
+    assert d.conns[c].stamps == [60] * ref.SLOTS
+    assert d.conns[c].frontier() == 5
+    assert d.send(c, 5, waiting=True) == "waiting"
+    assert d.land_sends() == ["send"]
+    assert d.conns[c].frontier() == 6
+    assert (d.counters["SEND"], d.counters["DROP_SEND"]) == (9, 2)
+
+
+# an ack waits for the sends of its psn on their way to the bank
+def test_ack_waits_for_the_send_of_its_psn():
+    d = detector()
+    c, other, odd = 16, 24, 17
+    open_and_send(d, c, 0, 4)
+    open_and_send(d, other, 0, 0)
+    open_and_send(d, odd, 0, 0)
+    ack_all(d, c, range(5))
+    d.send(odd, 1, waiting=True)
+    d.send(other, 1, waiting=True)
+    d.send(c, 5, waiting=True)
+    d.send(c, 6, waiting=True)
+    assert d.ack(c, 7, d.now) == "drop"
+    assert len(d.pending) == 4
+    assert d.ack(c, 5, d.now) == "advance"
+    assert d.conns[c].base == 6
+    assert d.conns[other].frontier() == 2
+    assert d.pending == [(odd, 1, False), (c, 6, False)]
+    assert (d.counters["ACK"], d.counters["DROP_ACK"]) == (6, 1)
+
+
+def test_ack_applied_after_a_scan_closed_its_connection_counts_as_dropped():
+    d = detector()
+    c = 4
+    open_and_send(d, c, 0, 3)
+    d.registers["RETRY_LIMIT"] = 0
+    at_deadline(d)
+    assert d.scan(c) == "closed"
+    assert d.ack(c, 0, 90) == "drop"
+    assert (d.counters["ACK"], d.counters["DROP_ACK"]) == (0, 1)
+    assert d.advances == [(c, 0, True)]
+    assert not d.conns[c].rtt_valid

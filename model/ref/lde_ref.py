@@ -84,13 +84,13 @@ class Request:
 class Pick:
     """Marks of one scan that wait for room in the slice queue."""
 
-    def __init__(self, conn, psns, retry, now, stamps_seen):
+    def __init__(self, conn, psns, retry, now, stamps_seen, refresh=True):
         self.conn = conn
         self.psns = list(psns)
         self.retry = retry
         self.now = now
         self.stamps_seen = list(stamps_seen)
-        self.groups = {p // GROUP for p in psns}
+        self.groups = {p // GROUP for p in psns} if refresh else set()
 
 
 class Detector:
@@ -105,6 +105,7 @@ class Detector:
             ["SEND", "ACK", "RTX", "ADV", "FAIL", "DROP_SEND", "DROP_ACK"], 0)
         self.queues = [[] for _ in range(4)]
         self.picks = [None] * 4
+        self.waits = [None] * 4
         self.advances = []
         self.reserved = 0
         self.pending = []
@@ -137,13 +138,29 @@ class Detector:
         ctx.rttvar4 = ctx.rttvar4 - (ctx.rttvar4 >> 2) + abs(err)
 
     # withdrawal
-    def withdraw(self, c, match):
+    def withdraw(self, c, match, waiting_match):
         s = slice_of(c)
         self.queues[s] = [r for r in self.queues[s] if not (r.conn == c and match(r.psn))]
         pick = self.picks[s]
         if pick is not None and pick.conn == c:
             pick.psns = [p for p in pick.psns if not match(p)]
-            self.settle_pick(s)
+        waiting = self.waits[s]
+        if waiting is not None and waiting.conn == c:
+            waiting.psns = [p for p in waiting.psns if not waiting_match(p)]
+        self.fill_queue(s)
+
+    def withdraw_psn(self, c, psn):
+        """The waiting register compares by group, so it loses the PSN's whole group."""
+        self.withdraw(c, lambda p: p == psn, lambda p: p // GROUP == psn // GROUP)
+
+    def withdraw_below(self, c, base):
+        self.withdraw(c, lambda p: psn_below(p, base), lambda p: psn_below(p, base))
+
+    def withdraw_all(self, c):
+        s = slice_of(c)
+        if self.waits[s] is not None and self.waits[s].conn == c:
+            self.waits[s] = None
+        self.withdraw(c, lambda p: True, lambda p: True)
 
     # sends
     def send_accepted(self, c, psn, retx):
@@ -158,7 +175,7 @@ class Detector:
         if waiting and not open_ and not reserved:
             self.pending.append((c, psn, retx))
             if retx:
-                self.withdraw(c, lambda p: p == psn)
+                self.withdraw_psn(c, psn)
             return "waiting"
         if reserved or (open_ and retx):
             self.counters["DROP_SEND"] += 1
@@ -176,7 +193,7 @@ class Detector:
             ctx.acked = set()
             ctx.stamps = [self.now] * SLOTS
             ctx.frontier_low = (psn + 1) % 256
-            self.withdraw(c, lambda p: True)
+            self.withdraw_all(c)
             self.counters["SEND"] += 1
             return "open"
         if not retx:
@@ -193,7 +210,7 @@ class Detector:
             self.counters["DROP_SEND"] += 1
             return "drop"
         ctx.stamps[(psn >> 4) % SLOTS] = self.now
-        self.withdraw(c, lambda p: p == psn)
+        self.withdraw_psn(c, psn)
         self.counters["SEND"] += 1
         return "retx"
 
@@ -227,7 +244,7 @@ class Detector:
         if not reserved:
             self.land_behind(c, psn)
         ctx = self.conns[c]
-        self.withdraw(c, lambda p: p == psn)
+        self.withdraw_psn(c, psn)
         if reserved or not ctx.active or psn_below(psn, ctx.base):
             self.counters["DROP_ACK"] += 1
             return "drop"
@@ -258,7 +275,7 @@ class Detector:
         ctx.retry = 0
         ctx.acked = {p for p in ctx.acked if not psn_below(p, window_start(base))}
         self.advances.append((c, base, False))
-        self.withdraw(c, lambda p: psn_below(p, base))
+        self.withdraw_below(c, base)
 
     # scans
     def scan(self, c):
@@ -283,34 +300,50 @@ class Detector:
                 marks.append(psn)
             psn = (psn + 1) % PSN_MOD
         s = slice_of(c)
+        held = self.holds(s, c)
         at_limit = ctx.retry >= self.registers["RETRY_LIMIT"]
         if at_limit and ctx.base in marks:
-            if self.picks[s] is not None and self.picks[s].conn == c:
+            if held:
                 return "busy"
             return self.close(c) if close_ok else "blocked"
         if not marks:
             return "clean"
-        if self.picks[s] is not None:
+        if held:
             return "busy"
-        self.picks[s] = Pick(c, marks, ctx.retry, self.now, ctx.stamps)
+        if self.picks[s] is None:
+            self.picks[s] = Pick(c, marks, ctx.retry, self.now, ctx.stamps)
+            outcome = "queued"
+        elif self.waits[s] is None:
+            self.waits[s] = Pick(c, marks, ctx.retry, self.now, ctx.stamps, refresh=False)
+            outcome = "waiting"
+        else:
+            return "busy"
         if ctx.base in marks:
             ctx.retry = min(ctx.retry + 1, RETRY_MAX)
         self.fill_queue(s)
-        return "queued"
+        return outcome
+
+    def holds(self, s, c):
+        return any(r is not None and r.conn == c for r in (self.picks[s], self.waits[s]))
 
     def close(self, c):
         ctx = self.conns[c]
         ctx.active = False
         ctx.fail = True
         self.advances.append((c, ctx.base, True))
-        self.withdraw(c, lambda p: True)
+        self.withdraw_all(c)
         return "closed"
 
     def fill_queue(self, s):
-        pick = self.picks[s]
-        while pick is not None and pick.psns and len(self.queues[s]) < RTX_QUEUE:
-            self.queues[s].append(Request(pick.conn, pick.psns.pop(0), pick.retry))
-        self.settle_pick(s)
+        """The pick pushes while the queue has room and takes up the waiting scan once free."""
+        while self.picks[s] is not None:
+            pick = self.picks[s]
+            while pick.psns and len(self.queues[s]) < RTX_QUEUE:
+                self.queues[s].append(Request(pick.conn, pick.psns.pop(0), pick.retry))
+            self.settle_pick(s)
+            if self.picks[s] is not None:
+                return
+            self.picks[s], self.waits[s] = self.waits[s], None
 
     def settle_pick(self, s):
         """Refresh the groups whose marks are all gone, if no send moved their stamp."""
@@ -348,9 +381,9 @@ class Detector:
     def pending_requests(self, c):
         s = slice_of(c)
         psns = [r.psn for r in self.queues[s] if r.conn == c]
-        pick = self.picks[s]
-        if pick is not None and pick.conn == c:
-            psns += pick.psns
+        for held in (self.picks[s], self.waits[s]):
+            if held is not None and held.conn == c:
+                psns += held.psns
         return psns
 
 

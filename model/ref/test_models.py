@@ -162,3 +162,92 @@ def test_ack_applied_after_a_scan_closed_its_connection_counts_as_dropped():
     assert (d.counters["ACK"], d.counters["DROP_ACK"]) == (0, 1)
     assert d.advances == [(c, 0, True)]
     assert not d.conns[c].rtt_valid
+
+
+# the pick's waiting register
+def test_scan_that_finds_the_pick_busy_waits_for_it():
+    d = detector()
+    x, c, y = 16, 24, 17
+    open_and_send(d, x, 0, 19)
+    open_and_send(d, c, 0, 19)
+    open_and_send(d, y, 0, 3)
+    at_deadline(d)
+    assert d.scan(x) == "queued"
+    assert d.scan(c) == "waiting"
+    assert d.conns[c].retry == 1
+    assert d.pending_requests(c) == list(range(20))
+    assert d.scan(y) == "busy"
+    assert d.conns[y].retry == 0
+    taken = drain(d, x)
+    assert [r.key() for r in taken] == [(x, p) for p in range(20)] + [(c, p) for p in range(20)]
+    assert {r.retry for r in taken} == {0}
+    assert d.conns[x].stamps[:2] == [100, 100]
+    assert d.conns[c].stamps[:2] == [0, 0]
+    assert d.scan(y) == "queued"
+
+
+def test_scan_of_a_connection_that_either_register_holds_is_busy():
+    d = detector()
+    x, c = 16, 24
+    open_and_send(d, x, 0, 19)
+    open_and_send(d, c, 0, 3)
+    at_deadline(d)
+    assert d.scan(x) == "queued"
+    assert d.scan(x) == "busy"
+    assert d.scan(c) == "waiting"
+    for _ in range(3):
+        assert d.scan(x) == "busy"
+        assert d.scan(c) == "busy"
+    assert (d.conns[x].retry, d.conns[c].retry) == (1, 1)
+    d.registers["RETRY_LIMIT"] = 1
+    assert d.scan(c) == "busy"
+    assert d.conns[c].active and d.advances == []
+    drain(d, x)
+    assert d.scan(c) == "closed"
+    assert d.advances == [(c, 0, True)]
+
+
+def test_retry_rises_only_with_the_base_among_the_waiting_marks():
+    d = detector()
+    x, c = 16, 24
+    open_and_send(d, x, 0, 19)
+    open_and_send(d, c, 0, 19)
+    at_deadline(d)
+    assert d.send(c, 0, retx=True) == "retx"
+    assert d.scan(x) == "queued"
+    assert d.scan(c) == "waiting"
+    assert d.pending_requests(c) == [16, 17, 18, 19]
+    assert d.conns[c].retry == 0
+
+
+@pytest.mark.parametrize("event", ["ack", "retx", "advance", "open", "close"])
+def test_withdrawal_reaches_the_waiting_scan(event):
+    d = detector()
+    x, c, y = 16, 24, 17
+    open_and_send(d, x, 0, 19)
+    open_and_send(d, c, 0, 35)
+    open_and_send(d, y, 0, 3)
+    ack_all(d, c, range(1, 17))
+    at_deadline(d)
+    assert d.scan(x) == "queued"
+    assert d.scan(c) == "waiting"
+    assert d.pending_requests(c) == [0] + list(range(17, 36))
+    if event == "ack":
+        d.ack(c, 20, 0)
+        d.ack(x, 10, 0)
+        assert d.pending_requests(c) == [0] + list(range(32, 36))
+        assert d.pending_requests(x) == [p for p in range(20) if p != 10]
+    elif event == "retx":
+        assert d.send(c, 33, retx=True) == "retx"
+        assert d.pending_requests(c) == [0] + list(range(17, 32))
+    elif event == "advance":
+        assert d.ack(c, 0, 0) == "advance"
+        assert d.conns[c].base == 17
+        assert d.pending_requests(c) == list(range(17, 36))
+    elif event == "open":
+        d.send(c, 1000, open_=True)
+        assert d.pending_requests(c) == []
+    else:
+        d.close(c)
+        assert d.pending_requests(c) == []
+    assert d.scan(y) == ("waiting" if event in ("open", "close") else "busy")

@@ -174,16 +174,20 @@ def test_r6_rescan_interval():
 # R7: the retry count moves only with a queued request, the close only with a reserved entry
 def test_r7_retry_counts_only_queued_requests():
     d = detector()
-    busy, waiting = 2, 10
+    busy, waiting, passed = 2, 10, 3
     open_and_send(d, busy, 0, 23)
     open_and_send(d, waiting, 0, 3)
+    open_and_send(d, passed, 0, 3)
     ack_all(d, waiting, [0, 1, 3])
     d.registers["RTO_MAX"] = 16
     d.now = 100
     assert d.scan(busy) == "queued"
+    assert d.scan(waiting) == "waiting"
     for _ in range(3):
         assert d.scan(waiting) == "busy"
-    assert d.conns[waiting].retry == 0
+        assert d.scan(passed) == "busy"
+    assert d.conns[waiting].retry == 1
+    assert d.conns[passed].retry == 0
 
 
 def test_r7_close_needs_an_advance_entry():

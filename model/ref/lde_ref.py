@@ -84,13 +84,13 @@ class Request:
 class Pick:
     """Marks of one scan that wait for room in the slice queue."""
 
-    def __init__(self, conn, psns, retry, now, stamps_seen):
+    def __init__(self, conn, psns, retry, now, stamps_seen, refresh=True):
         self.conn = conn
         self.psns = list(psns)
         self.retry = retry
         self.now = now
         self.stamps_seen = list(stamps_seen)
-        self.groups = {p // GROUP for p in psns}
+        self.groups = {p // GROUP for p in psns} if refresh else set()
 
 
 class Detector:
@@ -105,6 +105,7 @@ class Detector:
             ["SEND", "ACK", "RTX", "ADV", "FAIL", "DROP_SEND", "DROP_ACK"], 0)
         self.queues = [[] for _ in range(4)]
         self.picks = [None] * 4
+        self.waits = [None] * 4
         self.advances = []
         self.reserved = 0
         self.pending = []
@@ -137,13 +138,29 @@ class Detector:
         ctx.rttvar4 = ctx.rttvar4 - (ctx.rttvar4 >> 2) + abs(err)
 
     # withdrawal
-    def withdraw(self, c, match):
+    def withdraw(self, c, match, waiting_match):
         s = slice_of(c)
         self.queues[s] = [r for r in self.queues[s] if not (r.conn == c and match(r.psn))]
         pick = self.picks[s]
         if pick is not None and pick.conn == c:
             pick.psns = [p for p in pick.psns if not match(p)]
-            self.settle_pick(s)
+        waiting = self.waits[s]
+        if waiting is not None and waiting.conn == c:
+            waiting.psns = [p for p in waiting.psns if not waiting_match(p)]
+        self.fill_queue(s)
+
+    def withdraw_psn(self, c, psn):
+        """The waiting register compares by group, so it loses the PSN's whole group."""
+        self.withdraw(c, lambda p: p == psn, lambda p: p // GROUP == psn // GROUP)
+
+    def withdraw_below(self, c, base):
+        self.withdraw(c, lambda p: psn_below(p, base), lambda p: psn_below(p, base))
+
+    def withdraw_all(self, c):
+        s = slice_of(c)
+        if self.waits[s] is not None and self.waits[s].conn == c:
+            self.waits[s] = None
+        self.withdraw(c, lambda p: True, lambda p: True)
 
     # sends
     def send_accepted(self, c, psn, retx):
@@ -158,13 +175,14 @@ class Detector:
         if waiting and not open_ and not reserved:
             self.pending.append((c, psn, retx))
             if retx:
-                self.withdraw(c, lambda p: p == psn)
+                self.withdraw_psn(c, psn)
             return "waiting"
         if reserved or (open_ and retx):
             self.counters["DROP_SEND"] += 1
             return "drop"
         ctx = self.conns[c]
         if open_:
+            self.discard_sends(c)
             ctx.active = True
             ctx.fail = False
             ctx.base = psn
@@ -175,7 +193,7 @@ class Detector:
             ctx.acked = set()
             ctx.stamps = [self.now] * SLOTS
             ctx.frontier_low = (psn + 1) % 256
-            self.withdraw(c, lambda p: True)
+            self.withdraw_all(c)
             self.counters["SEND"] += 1
             return "open"
         if not retx:
@@ -192,7 +210,7 @@ class Detector:
             self.counters["DROP_SEND"] += 1
             return "drop"
         ctx.stamps[(psn >> 4) % SLOTS] = self.now
-        self.withdraw(c, lambda p: p == psn)
+        self.withdraw_psn(c, psn)
         self.counters["SEND"] += 1
         return "retx"
 
@@ -201,11 +219,32 @@ class Detector:
         waiting, self.pending = self.pending, []
         return [self.send(c, psn, retx=retx) for c, psn, retx in waiting]
 
+    def discard_sends(self, c):
+        """An open reaching its bank discards the sends of its connection still queued there."""
+        dropped = [entry for entry in self.pending if entry[0] == c]
+        self.pending = [entry for entry in self.pending if entry[0] != c]
+        self.counters["DROP_SEND"] += len(dropped)
+
+    def land_behind(self, c, psn):
+        """An ack waits until the sends of its PSN (bits 7:0) have reached the stamp bank."""
+        matches = [k for k, (pc, p, _) in enumerate(self.pending)
+                   if pc == c and p % 256 == psn % 256]
+        if not matches:
+            return
+        bank = c & 7
+        ahead = [k for k in range(matches[-1] + 1) if self.pending[k][0] & 7 == bank]
+        landing = [self.pending[k] for k in ahead]
+        self.pending = [entry for k, entry in enumerate(self.pending) if k not in ahead]
+        for pc, p, retx in landing:
+            self.send(pc, p, retx=retx)
+
     # acknowledgments
     def ack(self, c, psn, echo, reserved=0):
         assert self.ready
+        if not reserved:
+            self.land_behind(c, psn)
         ctx = self.conns[c]
-        self.withdraw(c, lambda p: p == psn)
+        self.withdraw_psn(c, psn)
         if reserved or not ctx.active or psn_below(psn, ctx.base):
             self.counters["DROP_ACK"] += 1
             return "drop"
@@ -236,7 +275,7 @@ class Detector:
         ctx.retry = 0
         ctx.acked = {p for p in ctx.acked if not psn_below(p, window_start(base))}
         self.advances.append((c, base, False))
-        self.withdraw(c, lambda p: psn_below(p, base))
+        self.withdraw_below(c, base)
 
     # scans
     def scan(self, c):
@@ -261,34 +300,50 @@ class Detector:
                 marks.append(psn)
             psn = (psn + 1) % PSN_MOD
         s = slice_of(c)
+        held = self.holds(s, c)
         at_limit = ctx.retry >= self.registers["RETRY_LIMIT"]
         if at_limit and ctx.base in marks:
-            if self.picks[s] is not None and self.picks[s].conn == c:
+            if held:
                 return "busy"
             return self.close(c) if close_ok else "blocked"
         if not marks:
             return "clean"
-        if self.picks[s] is not None:
+        if held:
             return "busy"
-        self.picks[s] = Pick(c, marks, ctx.retry, self.now, ctx.stamps)
+        if self.picks[s] is None:
+            self.picks[s] = Pick(c, marks, ctx.retry, self.now, ctx.stamps)
+            outcome = "queued"
+        elif self.waits[s] is None:
+            self.waits[s] = Pick(c, marks, ctx.retry, self.now, ctx.stamps, refresh=False)
+            outcome = "waiting"
+        else:
+            return "busy"
         if ctx.base in marks:
             ctx.retry = min(ctx.retry + 1, RETRY_MAX)
         self.fill_queue(s)
-        return "queued"
+        return outcome
+
+    def holds(self, s, c):
+        return any(r is not None and r.conn == c for r in (self.picks[s], self.waits[s]))
 
     def close(self, c):
         ctx = self.conns[c]
         ctx.active = False
         ctx.fail = True
         self.advances.append((c, ctx.base, True))
-        self.withdraw(c, lambda p: True)
+        self.withdraw_all(c)
         return "closed"
 
     def fill_queue(self, s):
-        pick = self.picks[s]
-        while pick is not None and pick.psns and len(self.queues[s]) < RTX_QUEUE:
-            self.queues[s].append(Request(pick.conn, pick.psns.pop(0), pick.retry))
-        self.settle_pick(s)
+        """The pick pushes while the queue has room and takes up the waiting scan once free."""
+        while self.picks[s] is not None:
+            pick = self.picks[s]
+            while pick.psns and len(self.queues[s]) < RTX_QUEUE:
+                self.queues[s].append(Request(pick.conn, pick.psns.pop(0), pick.retry))
+            self.settle_pick(s)
+            if self.picks[s] is not None:
+                return
+            self.picks[s], self.waits[s] = self.waits[s], None
 
     def settle_pick(self, s):
         """Refresh the groups whose marks are all gone, if no send moved their stamp."""
@@ -326,42 +381,63 @@ class Detector:
     def pending_requests(self, c):
         s = slice_of(c)
         psns = [r.psn for r in self.queues[s] if r.conn == c]
-        pick = self.picks[s]
-        if pick is not None and pick.conn == c:
-            psns += pick.psns
+        for held in (self.picks[s], self.waits[s]):
+            if held is not None and held.conn == c:
+                psns += held.psns
         return psns
 
 
 def context_port_waits(frames, demand):
     """Service-cycle share of the context frame.
 
-    Cycle 0 is the scan read, cycles 1 to 3 go to the ack read, the ack
-    write-back and one service cycle that alternates between a scan write-back
-    and the group (open, register access, initialisation). demand(frame)
-    returns (ack_read, ack_write, scan_write, group_request). Returns the
-    longest wait of a group request in frames.
+    Cycle 0 is the scan read. Cycles 1 to 3 go to the ack read, then to the
+    ack write-backs, and the rest are service cycles. A service cycle goes to
+    the scan write-backs and the opens in turn, at most one open in a frame,
+    and to a register context read only when neither wants it. Scan
+    write-backs that lose wait in their newest-copy entries, and none is lost.
+    demand(frame) returns (ack_read, ack_write, scan_write, open_, register_read),
+    each true when one arrives in that frame. Returns the longest wait of an
+    open and of a register read in frames, a request still waiting at the end
+    counted up to then, the most scan write-backs left waiting at the end of
+    a frame and those left at the end.
     """
-    turn_group = False
-    waiting_since = None
-    worst = 0
-    scan_buffer = False
+    ack_writes = 0
+    scan_writes = 0
+    opens = []
+    registers = []
+    scan_turn = False
+    waits = {"open": 0, "register": 0, "scan_writes": 0, "scan_writes_left": 0}
     for frame in range(frames):
-        ack_read, ack_write, scan_write, group = demand(frame)
-        if group and waiting_since is None:
-            waiting_since = frame
-        scan_buffer = scan_buffer or scan_write
-        free = 3 - int(ack_read) - int(ack_write)
-        while free > 0 and (scan_buffer or waiting_since is not None):
-            group_wins = waiting_since is not None and (turn_group or not scan_buffer)
-            if group_wins:
-                worst = max(worst, frame - waiting_since)
-                waiting_since = None
-                turn_group = False
-            else:
-                scan_buffer = False
-                turn_group = True
-            free -= 1
-    return worst
+        ack_read, ack_write, scan_write, open_, register_read = demand(frame)
+        ack_writes += int(ack_write)
+        scan_writes += int(scan_write)
+        if open_:
+            opens.append(frame)
+        if register_read:
+            registers.append(frame)
+
+        opened = False
+        for _ in range(3 - int(ack_read)):
+            open_ok = bool(opens) and not opened
+            if ack_writes:
+                ack_writes -= 1
+            elif scan_writes and (scan_turn or not open_ok):
+                scan_writes -= 1
+                scan_turn = False
+            elif open_ok:
+                waits["open"] = max(waits["open"], frame - opens.pop(0))
+                opened = True
+                scan_turn = True
+            elif registers:
+                waits["register"] = max(waits["register"], frame - registers.pop(0))
+        waits["scan_writes"] = max(waits["scan_writes"], scan_writes)
+
+    for since in opens:
+        waits["open"] = max(waits["open"], frames - since)
+    for since in registers:
+        waits["register"] = max(waits["register"], frames - since)
+    waits["scan_writes_left"] = scan_writes
+    return waits
 
 
 def bank_send_cycles(connections):

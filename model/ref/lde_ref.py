@@ -147,6 +147,8 @@ class Detector:
         waiting = self.waits[s]
         if waiting is not None and waiting.conn == c:
             waiting.psns = [p for p in waiting.psns if not waiting_match(p)]
+            if not waiting.psns:
+                self.waits[s] = None
         self.fill_queue(s)
 
     def withdraw_psn(self, c, psn):

@@ -251,3 +251,17 @@ def test_withdrawal_reaches_the_waiting_scan(event):
         d.close(c)
         assert d.pending_requests(c) == []
     assert d.scan(y) == ("waiting" if event in ("open", "close") else "busy")
+
+
+def test_waiting_register_emptied_by_withdrawals_takes_the_next_scan():
+    d = detector()
+    x, c, y = 16, 24, 17
+    open_and_send(d, x, 0, 19)
+    open_and_send(d, c, 0, 3)
+    open_and_send(d, y, 0, 3)
+    at_deadline(d)
+    assert d.scan(x) == "queued"
+    assert d.scan(c) == "waiting"
+    d.ack(c, 2, 0)
+    assert d.pending_requests(c) == []
+    assert d.scan(y) == "waiting"

@@ -474,3 +474,56 @@ against 34,970 before. The spacing adds a few registers and gates; where the
 other cells come from was not traced, since placement and repair ran anew on
 the changed netlist. Its sign-off figures are those of the release run of 1.1
 (``runs/runs.rst``).
+
+Rounds after the port mend
+--------------------------
+
+The RTL changes of ``runs/port_defects.rst`` (commits a49fb7a to 2df711f)
+changed both frozen netlists, so both levels were laid out again and each
+round ran on its new frozen database with the same scripts. Figures are from
+the rounds' reports in the release run of this change (a clone of commit
+0ddd3dc, ``build/eco/*/reports``). ``flow/eco/eco.tcl`` now counts a resized
+cell whose origin changed as moved and lists every moved cell in
+``changes.txt``; neither round moved one.
+
+.. code-block:: text
+
+   slice: cells 31856 resized 8 added 0 removed 0 moved 0 touched 0.03% nets_rerouted 29
+   top:   cells 39211 resized 0 added 1 removed 0 moved 0 touched 0.00% nets_rerouted 2
+          added hold21531 BUFx2_ASAP7_75t_R
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, 1.136 ns)
+     - Slice before
+     - Slice after
+     - Top before
+     - Top after
+   * - Setup slack, slow corner
+     - +16.2 ps
+     - +21.6 ps
+     - +51.8 ps
+     - +51.8 ps
+   * - Hold slack, slow corner
+     - +19.5 ps
+     - +28.6 ps
+     - +32.6 ps
+     - +36.1 ps
+   * - Setup slack, fast corner
+     - +285.7 ps
+     - +285.7 ps
+     - +272.8 ps
+     - +272.8 ps
+   * - Hold slack, fast corner
+     - +9.1 ps
+     - +11.1 ps
+     - +8.9 ps
+     - +10.2 ps
+
+The slice's round resized eight cells to meet the 20 ps setup margin. The
+top's setup ends were above the margin before the round, and its one change is
+a hold buffer on the scan input of ``u_ctx_ctrl.d_psn[0]``, which stood at
++8.9 ps at the fast corner. Both rounds' netlists were proved equal to their
+frozen netlists in the same run. The configurations' ``[frozen]`` reasons
+state these rounds.

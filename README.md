@@ -15,13 +15,22 @@ the AHB-Lite register port and the two-stage MAC bus pipeline.
 
 *lde_top as routed in the release run of 1.1 (commit e263b0d), drawn by `make top-picture`; release 1.2 keeps this layout.*
 
-**Status:** release 1.2 is signed off. Both revisions, 850 MHz and 880 MHz,
-give SIGNOFF PASS under the release bars at both levels in one `make release`
-from a clean checkout of commit 83e7106, beside the locked limits, the
-project's own checks pass on both revisions' layouts, and `make views` has
-built the hand-off views of both. `signoff/pending` holds no row of a
-sign-off check, only the project's own rows (keys without a colon) for the
-open points below, each with its figure.
+**Status:** the design at the head of this repository is not signed off.
+Eight defects that legal input showed at the ports of release 1.2 are mended
+in the RTL (`runs/port_defects.rst`): an ack waits for the send of its PSN
+until that send reaches its stamp bank, counts as dropped when it meets a
+close and keeps its incarnation between two opens; an open no longer waits for
+older sends of its bank and discards the queued sends of its connection; a
+register transfer at the first `hclk` edge after a fabric reset completes; the
+handshake outputs fall with the synchronised core reset; scans no longer lose
+their turn to register reads, and the slice's retransmit pick keeps one more
+scan in a waiting register. Each case has a testbench step that fails on the
+RTL of release 1.2 and passes now. Both levels were laid out again and the
+880 MHz rounds taken again from the new frozen layouts. The requirement that
+each connection is rescanned within 8,192 cycles is still missed under the
+rated load with opens and register reads running (`rescan_cycles` 24,576,
+`signoff/pending`), so the top's sign-off goal fails; the results of the
+sign-off runs of this change are under Targets and results.
 
 Release 1.2 has the databases of release 1.1. Its RTL changes are
 assertions only: the slice checks its input contract at its ports (module
@@ -48,7 +57,7 @@ the slice) so that the top's stub slices can keep shorter lists; `make
 slice-synth` at that commit and at the commit before it wrote byte-identical
 slice netlists (SHA-256 1661dde6...).
 
-The RTL was frozen at commit 0f4fe45. Four later changes each name their
+The RTL was frozen at commit 0f4fe45. Five later changes each name their
 reason. Commit 5cc2a6b lets the RTL assertions
 judge only states that reset has set up, since gate-level simulation from all
 ones failed on them before the reset synchroniser had acted; synthesis drops
@@ -65,7 +74,13 @@ testbench had overflowed a bank's op queue; it changes the top only, and
 the slice's sign-off figures in release 1.1 are those of release 1.0 except
 for the testbench's. Both levels were laid out again with each change. The
 contract's assertions (commits 5f94a65, 4a2e501 and 1588f8f) and the
-parameter of their list depth (commit 44983a5) change no netlist.
+parameter of their list depth (commit 44983a5) change no netlist. Commits
+a49fb7a, f636a95, 87115e9 and 2df711f mend the port defects above, with the
+slice's scan chains ending on lightly loaded flops (2df711f), since a heavily
+loaded chain end had put the top's `scan_out[21]` 33 ps short at 1.136 ns;
+both levels were laid out again. No ECO script or patch of an earlier round is
+left unused by the new layouts: the rounds run the same `flow/eco` scripts on
+the new frozen databases.
 
 ## Releases
 
@@ -129,6 +144,33 @@ skew, power and IR figure here) are estimates.
 
 ## Known weaknesses
 
+- Each connection is rescanned within 8,192 cycles only while the context
+  port and the slices' picks keep up. The testbench measures
+  `rescan_cycles` 24,576 under the rated load (`+test=rescan`, commit
+  2df711f; `rescan_strict` fails on it): with an ack that changes its context
+  in every frame and a retry write-back at every scan, each open costs a scan
+  once the newest-copy table has one free entry left, and a scan with marks
+  into a slice whose pick and waiting register are both busy queues nothing.
+  Register context reads take only a service cycle that no scan write-back or
+  open wants, and under that load one took 3,860 cycles
+  (`runs/port_defects.rst`, `signoff/pending`).
+- A scan held in the pick's waiting register loses the marks of a whole group
+  of 16 to an ack or retransmission of one PSN of it, and its groups' stamps
+  are not refreshed, so a connection whose scan waits there in every pass can
+  see a group's 15-bit age wrap below the deadline after about fifteen passes
+  and go unrequested (review case T8 in *Tanigawa-LDE design review*). No
+  testbench step reaches that.
+- With `rtx_ready` low, a connection's retry count rises once in each pass in
+  which the pick takes its base PSN, also while an earlier request of it waits
+  in the slice queue, so a connection can reach its limit and close with no
+  request taken; the same PSN is then queued more than once (review case T5).
+- No testbench step reaches review cases T1 (an ack between two opens with a
+  later send of the same low PSN bits) and T4 (a retransmission in the cycle
+  in which its connection's scan enters the waiting register); their fixes
+  are read from the RTL only.
+- The proofs of the top (`make formal`) pass on the mended RTL, but the
+  undecided jobs below, `proof_flight` and `proof_fifo`, were last run before
+  it.
 - Hold slack at the fast corner is 10.3 ps in the slice and 10.4 ps at the top
   (release 1.2 runs lde_slice and lde_top, 83e7106).
 - The testbench's deadline check does not follow a write of `RTO_MIN` or

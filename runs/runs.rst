@@ -645,5 +645,24 @@ Top
      - 0 beyond the stock markers (286 windows)
      - SIGNOFF PASS under the release bars, 31 checks, lock compared; IR 0.88%, levels on the release's lde_slice_880
 
+   * - mended ports, make signoff --release on a clean clone (lde_slice)
+     - 0ddd3dc
+     - sign-off, --release
+     - +70.8
+     - 0
+     - +7.2
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF FAIL on record only (figures of release 1.2), 27 checks passed; 55.3% utilisation, IR 0.16%, mutants 28 of 30 and 20 of 20; figures then recorded (rec_lde_slice); top runs not started (runs/port_defects.rst)
+   * - same, 880 MHz round (lde_slice_880)
+     - 0ddd3dc
+     - sign-off at 1.136 ns, --release
+     - +30.9
+     - 0
+     - +9.5
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF FAIL on record only, 28 checks passed; 8 cells resized, none moved (eco_880mhz.rst)
+
 The top's own cells exclude the slices, the context macros, taps and fill.
 A whole top run takes about 85 minutes at eight jobs, most of it in drc.

@@ -1,24 +1,24 @@
 name,figure,value
 lde_slice,bench_ack_per_kcycle,250
 lde_slice,bench_adv_latency,10
-lde_slice,bench_open_wait_cycles,10
+lde_slice,bench_open_wait_cycles,9
 lde_slice,bench_reg_wait_cycles,5
-lde_slice,bench_rescan_cycles,8192
+lde_slice,bench_rescan_cycles,24576
 lde_slice,bench_send_pair_per_kcycle,1000
 lde_slice,bench_send_per_kcycle,1000
 lde_slice,bench_send_triple_per_kcycle,501
-lde_slice,cell_area_um2,4279.22
+lde_slice,cell_area_um2,4593.6
 lde_slice,core_area_um2,18545.8
 lde_slice,die_area_um2,19147.6
 lde_slice,excepted_endpoints,0
 lde_slice,exceptions,2
-lde_slice,hold_slack_ns,0.010315
+lde_slice,hold_slack_ns,0.007248
 lde_slice,period_ns,1.176
-lde_slice,power_mw,24.3846
-lde_slice,setup_slack_ns,0.052953
-lde_slice,synth_cells,23522
-lde_slice,timed_endpoints,20598
-lde_slice,wire_length_um,287840
+lde_slice,power_mw,24.7315
+lde_slice,setup_slack_ns,0.070782
+lde_slice,synth_cells,25917
+lde_slice,timed_endpoints,21198
+lde_slice,wire_length_um,305667
 lde_slice_880,bench_ack_per_kcycle,250
 lde_slice_880,bench_adv_latency,10
 lde_slice_880,bench_open_wait_cycles,10

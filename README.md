@@ -96,6 +96,40 @@ and adds the slice's input contract and the proofs.
 
 ## Targets and results
 
+### The mended design
+
+Sign-off runs of the slice on a clean clone of commit 0ddd3dc (`make signoff
+SIGNOFF_FLAGS=--release`, runs lde_slice and lde_slice_880,
+`runs/excerpts/port_mend_slice.txt`): every check passes but `record`, whose
+figures (cells, timed endpoints, wire length and others) were those of
+release 1.2, so both runs end SIGNOFF FAIL. The slice's figures were then
+recorded on that build (`--only bench,size,placement,routing,power,slack,
+exceptions,constrained,sdc --record`, run rec_lde_slice, SIGNOFF PARTIAL as
+asked) into `runs/signoff.csv`; the whole runs were not repeated after it. The top's runs start only after a slice run has passed and did not run
+in this change. The testbench figures are the same at both levels.
+
+| Target | Specification | `lde_slice` 850 | `lde_slice` 880 |
+|---|---|---|---|
+| Setup slack, `clk`, SS / TT / FF | 0 or more | +70.8 / +255.0 / +328.0 ps | +30.9 / +233.8 / +308.0 ps |
+| Hold slack, `clk`, SS / TT / FF | 0 or more | +20.1 / +13.1 / +7.2 ps | +26.0 / +17.3 / +9.5 ps |
+| Sends | 1 a cycle | 1,000 per 1,000 cycles | same |
+| Acknowledgments | 1 every 4 cycles | 250 per 1,000 cycles | same |
+| Rescan of each connection, under the rated load | 8,192 cycles at most | 24,576, missed (`signoff/pending`) | same |
+| Ack to advance | 12 cycles at most | 10 | same |
+| Open's hold on the send stream | 40 cycles at most | 9 | same |
+| Cells at synthesis | 24,000 a slice (1.5 times at most) | 25,917 | same |
+| Utilisation | slice 52% | 55.3% placed (31,852 cells) | same |
+| Static IR drop | 0.8% slice | 0.16% | 0.17% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28, 20 | 28, 20 |
+| ECO cells changed | 3% at most | | 8 resized (0.03%) |
+
+Every slack, power and IR figure rests on the SRAMs' typical-only views and is
+an estimate. The top's synthesis gives 20,077 cells of its own logic, and the
+layout flow's round at 1.136 ns left +51.8 ps of setup and +10.2 ps of hold
+(`runs/eco_880mhz.rst`); these are the flow's figures, not sign-off's.
+
+### Release 1.2
+
 Figures from the release run of 1.2 (commit 83e7106; runs lde_slice, lde_top,
 lde_slice_880 and lde_top_880, `runs/excerpts/release_1.2.txt`). The 880 MHz
 revision is the 850 MHz database after one timing ECO round a level

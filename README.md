@@ -130,7 +130,8 @@ layout flow's round at 1.136 ns left +51.8 ps of setup and +10.2 ps of hold
 
 ### Release 1.2
 
-Figures from the release run of 1.2 (commit 83e7106; runs lde_slice, lde_top,
+The rescan figure of release 1.2 was measured without load, and the RTL of
+release 1.2 has the port defects above. Figures from the release run of 1.2 (commit 83e7106; runs lde_slice, lde_top,
 lde_slice_880 and lde_top_880, `runs/excerpts/release_1.2.txt`). The 880 MHz
 revision is the 850 MHz database after one timing ECO round a level
 (`runs/eco_880mhz.rst`). Setup is at the slow corner (SS, 0.63 V, 100 C) with

@@ -212,7 +212,8 @@ Cases T1 to T11 come from a review of the change that keeps an ack behind
 the send of its PSN, lets an open discard the older queued sends of its
 connection, orders the context port's service cycle with register reads last,
 gives the retransmit pick a waiting register and gates the handshake outputs
-with the core reset. The reviewer had the requirements and the documents only.
+with the core reset. The review worked from the requirements and the
+documents only.
 
 .. list-table::
    :header-rows: 1

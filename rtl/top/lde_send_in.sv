@@ -286,6 +286,7 @@ module lde_send_in
 
     for (genvar e = 0; e < SEND_DEPTH; e++) begin : g_entry
       logic key_clk;
+      logic [SHADOW_W-1:0] key;
 
       lde_icg u_icg (
         .clk(clk),
@@ -295,8 +296,10 @@ module lde_send_in
       );
 
       always_ff @(posedge key_clk) begin
-        shadow_key[i][e] <= head_key;
+        key <= head_key;
       end
+
+      assign shadow_key[i][e] = key;
     end
   end
 

@@ -155,6 +155,19 @@ or open wants; under the load above only 7 completed in two passes, the
 longest in 3,860 cycles. The miss stands in ``signoff/pending``
 (``rescan_under_load``).
 
+Neither cause yields to a change of service order. Counted per frame under
+that load, the macro that holds the retry count is needed in all four cycles:
+the scan read, the ack read, the ack write-back (an ack that moves the base
+also clears the retry count and changes the RTT state, whose fields span both
+macros) and the scan's retry write-back. An open writes both macros, so each
+open adds a cycle that the frame does not have, and a write-back or a scan
+must wait until that load eases. Meeting the bound under it needs fewer
+context accesses a frame than the four above. The second cause needs room in
+the slice for the marks of more scans than the pick and its waiting register
+hold. The slice's die is 19,148 um2 against the specification's limit of
+19,150 um2, and its utilisation 55.3% against 52% within 3 points, so that
+storage does not fit the present floorplan.
+
 Area
 ----
 

@@ -2,7 +2,8 @@ module lde_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_sync
 );
 
   logic meta;
@@ -13,6 +14,8 @@ module lde_reset_sync (
     meta <= rst_n_in;
     sync <= meta;
   end
+
+  assign rst_n_sync = sync;
 
   // the port drives the reset directly in test mode, so scan controls it. The bypass is the kit's AND-OR cell, so
   // that synthesis keeps the port's term apart from the synchroniser's: with test_mode low the port's AND term is

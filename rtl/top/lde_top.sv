@@ -59,32 +59,36 @@ module lde_top
 
   // resets
   logic core_rst_n;
+  logic core_rst_n_sync;
   logic fabric_rst_n;
 
   lde_reset_sync u_core_reset (
     .clk(clk),
     .rst_n_in(rst_n),
     .test_mode(test_mode),
-    .rst_n_out(core_rst_n)
+    .rst_n_out(core_rst_n),
+    .rst_n_sync(core_rst_n_sync)
   );
 
   // The handshake outputs fall with the synchronised reset itself rather than a cycle after it, so that no
-  // transfer is taken at the edge at which the reset takes hold.
+  // transfer is taken at the edge at which the reset takes hold. They take the synchroniser's last stage, not the
+  // bypassed reset, since in test mode the bypass would give the reset port a path to these outputs.
   logic send_ready_core;
   logic ack_ready_core;
   logic rtx_valid_core;
   logic adv_valid_core;
 
-  assign send_ready = send_ready_core & core_rst_n;
-  assign ack_ready = ack_ready_core & core_rst_n;
-  assign rtx_valid = rtx_valid_core & core_rst_n;
-  assign adv_valid = adv_valid_core & core_rst_n;
+  assign send_ready = send_ready_core & core_rst_n_sync;
+  assign ack_ready = ack_ready_core & core_rst_n_sync;
+  assign rtx_valid = rtx_valid_core & core_rst_n_sync;
+  assign adv_valid = adv_valid_core & core_rst_n_sync;
 
   lde_reset_sync u_fabric_reset (
     .clk(hclk),
     .rst_n_in(hresetn),
     .test_mode(test_mode),
-    .rst_n_out(fabric_rst_n)
+    .rst_n_out(fabric_rst_n),
+    .rst_n_sync()
   );
 
   // MAC bus pipeline

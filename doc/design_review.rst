@@ -233,8 +233,11 @@ documents only.
      - An ack waits only for the sends of its bank in flight in its first
        cycle in the input register, never for later ones, and an open taken
        after a waiting ack waits for it.
-     - no testbench step; ``+test=hazards`` covers the ack behind its send
-       and between two opens
+     - ``+test=hazards`` (54 cases of O1, A, O2 and S one to three cycles
+       apart, with S at A's PSN or elsewhere: ``ack_ready`` high again and
+       A's one advance, past O1's PSN, within 64 cycles, ``CNT_ACK`` up by
+       one, O2's base and no RTT sample), and the ack behind its send and
+       between two opens
    * - T2
      - Acks at one per frame, each changing its context, a retry write-back
        at every scan and an open every few hundred cycles. Each open leaves a
@@ -260,7 +263,10 @@ documents only.
      - moderate
      - A scan taken into the waiting register in a cycle with an event of its
        own connection drops its marks.
-     - no testbench step
+     - ``+test=hazards`` (40 retransmissions 10 to 7 cycles before their
+       scans' first requests, behind seven misses in the bank and the marks
+       of c - 1 or c - 7, 20 of them in the cycle of the take; no request
+       12 or more cycles after the retransmission)
    * - T5
      - With ``rtx_ready`` low and the queue with room, the pick pushes c's
        base request and is free at c's next scan, which takes the base again.

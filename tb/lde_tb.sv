@@ -3958,6 +3958,314 @@ module lde_tb;
     reg_write(A_RTO_MAX, 32'd1000);
   endtask
 
+  // A retransmission of (c, 0) reaches c's slice around the cycle in which the slice's pick, busy with the marks of
+  // another connection b of the slice, takes c's scan into its waiting register. For odd c, b = c - 1 in the other
+  // bank is scanned a frame before c with 3 to 7 lost PSNs; for even c, b = c - 7 is scanned seven frames before c
+  // with 21 to 25. c has PSNs 0 to 16 lost, with the deadline at 64 ticks, and seven sends of three other connections
+  // of c's stamp bank go just ahead of the retransmission, so that its stamp update waits behind their misses. The
+  // retransmission is taken 10 to 7 cycles before the first request of c's scan would be seen without load, for each
+  // count of b's PSNs and both kinds of c. No request of PSN 0 may be newly presented 12 or more cycles after the
+  // retransmission's acceptance. PSN 16 lies in another group. A scan taken into the waiting register in the cycle of
+  // the retransmission's arrival drops its marks and leaves PSN 16 to the next pass, and the step counts those scans.
+  task automatic hazard_retx_meets_wait_take();
+    int cs[$];
+    int busy[$];
+    int marks[$];
+    int offsets[$];
+    int scans[$];
+    int accepted[$];
+    int start;
+    int first;
+    int last;
+    int rto_max;
+    int late;
+    int worst;
+    int lates;
+    int dropped;
+    string late_miss;
+    for (int o = -10; o <= -7; o++)
+      for (int k = 0; k < 5; k++) begin
+        offsets.push_back(o);
+        marks.push_back(3 + k);
+        offsets.push_back(o);
+        marks.push_back(21 + k);
+      end
+    start = cyc + 5000;
+    first = 0;
+    for (int c = 1; c < CONNS; c++)
+      if (next_scan(c, start) < next_scan(first, start))
+        first = c;
+    last = NEVER;
+    for (int j = 0; j < CONNS && cs.size() < offsets.size(); j++) begin
+      int c;
+      int b;
+      bit clean;
+      c = (first + j) % CONNS;
+      b = cs.size() % 2 == 0 ? c - 1 : c - 7;
+      if (c[0] != (cs.size() % 2 == 0) || c < 24 || c + 24 >= CONNS || next_scan(c, start) < last + 128)
+        continue;
+      clean = never_opened(c) && never_opened(b);
+      for (int k = 1; k <= 3; k++)
+        clean &= never_opened(c + 8 * k);
+      for (int x = c - 24; x <= c + 8; x++)
+        if (x[2:1] == c[2:1] && conn_open[x] && sb_base[x] != frontier[x])
+          clean = 1'b0;
+      if (!clean)
+        continue;
+      cs.push_back(c);
+      busy.push_back(b);
+      scans.push_back(next_scan(c, start));
+      last = next_scan(c, start);
+    end
+    if (cs.size() < offsets.size() || last > scans[0] + 6500) begin
+      fail("no unused connections left for the retransmission at the waiting register's take");
+      return;
+    end
+
+    rto_max = reg_rto_max;
+    reg_write(A_RTO_MAX, 32'd64);
+    foreach (cs[i]) begin
+      open_conn(busy[i], 24'd0);
+      open_conn(cs[i], 24'd0);
+      for (int k = 1; k <= 3; k++)
+        open_conn(cs[i] + 8 * k, 24'd0);
+    end
+    foreach (cs[i]) begin
+      send_new(busy[i], marks[i] - 1);
+      send_new(cs[i], 16);
+    end
+    wait_sends();
+    if (cyc > scans[0] - 600) begin
+      fail("stimulus: the sends of the retransmission at the waiting register's take ended too late for the first scan");
+      return;
+    end
+
+    foreach (cs[i]) begin
+      @(negedge clk);
+      while (cyc < scans[i] + offsets[i] - 9)
+        @(negedge clk);
+      for (int k = 0; k < 7; k++)
+        send_new(cs[i] + 8 * (1 + k % 3), 1);
+      send_retx(cs[i], 24'd0);
+      wait_sends();
+      accepted.push_back(reset_edge[cs[i]][0]);
+      if (accepted[i] != scans[i] + offsets[i])
+        fail($sformatf("stimulus: retransmission of conn %0d psn 0 taken at %0d, meant for %0d", cs[i], accepted[i],
+                       scans[i] + offsets[i]));
+    end
+    wait_until(scans[scans.size() - 1] + 400);
+    reg_write(A_RTO_MAX, 32'(rto_max));
+
+    lates = 0;
+    worst = 0;
+    dropped = 0;
+    foreach (cs[i]) begin
+      late = 0;
+      foreach (req_log[j])
+        if (int'(req_log[j].conn) == cs[i] && req_log[j].psn == 24'd0 && req_log[j].edge_seen >= accepted[i] + 12 &&
+            req_log[j].edge_seen < scans[i] + 1000 && late == 0)
+          late = req_log[j].edge_seen - accepted[i];
+      if (late != 0) begin
+        if (lates == 0)
+          late_miss = $sformatf("conn %0d: psn 0 retransmitted %0d cycles before its scan's first request, behind %0d marks of conn %0d, and requested %0d cycles after the retransmission was accepted, bound 12",
+                                cs[i], -offsets[i], marks[i], busy[i], late);
+        lates++;
+        if (late > worst)
+          worst = late;
+      end
+      if (count_requests(cs[i], 24'd16, scans[i] - 16) == 0)
+        dropped++;
+    end
+    if (lates > 0)
+      fail($sformatf("%s, and so in %0d of %0d cases (longest %0d cycles)", late_miss, lates, cs.size(), worst));
+    note($sformatf("retransmission at the waiting register's take: %0d retransmissions 10 to 7 cycles before the scans of connections %0d to %0d, %0d of the scans met it at their take and queued nothing",
+                   cs.size(), cs[0], cs[cs.size() - 1], dropped));
+
+    // tidy up
+    foreach (cs[i]) begin
+      open_conn(busy[i], 24'h000800);
+      open_conn(cs[i], 24'h000800);
+      for (int k = 1; k <= 3; k++)
+        open_conn(cs[i] + 8 * k, 24'h000800);
+    end
+    wait_sends();
+    foreach (cs[i]) begin
+      ack_psn(busy[i], 24'h000800);
+      ack_psn(cs[i], 24'h000800);
+      for (int k = 1; k <= 3; k++)
+        ack_psn(cs[i] + 8 * k, 24'h000800);
+    end
+    wait_idle(40);
+  endtask
+
+  // An open O1 of c at p1, the ack A of (c, p1) one to three cycles later, a second open O2 of c at p2 one to three
+  // cycles after A, and a new send S of c at p2 + 1 one to three cycles after O2, where p2 + 1 agrees with p1 in bits
+  // [7:0]: p2 is p1 - 1, so that S has A's PSN, or lies elsewhere. S waits behind O2 in the send skid while A can
+  // still wait behind O1. A belongs to the first incarnation and must not wait for S. Within 64 cycles of A's
+  // acceptance ack_ready must be high again and A's advance to p1 + 1 presented, the only advance of c until the new
+  // incarnation is acknowledged; CNT_ACK rises by one and CNT_DROP_ACK stays; a context read shows base p2 and no
+  // RTT sample. The acks of p2 and p2 + 1 must then be taken within 200 cycles and move the base to p2 + 2.
+  task automatic hazard_ack_open_send();
+    int conns[$];
+    int c;
+    int open_gap;
+    int reopen_gap;
+    int send_gap;
+    int accept;
+    int since;
+    int ready_again;
+    int moves;
+    int moved_at;
+    int worst;
+    int bad_stimulus;
+    int bad_advances;
+    int bad_counts;
+    int bad_contexts;
+    int bad_bases;
+    string stimulus_miss;
+    string advance_miss;
+    string count_miss;
+    string context_miss;
+    string base_miss;
+    logic [23:0] p1;
+    logic [23:0] p2;
+    logic [23:0] moved_to;
+    logic [31:0] acks_before;
+    logic [31:0] drops_before;
+    logic [31:0] acks_after;
+    logic [31:0] drops_after;
+    logic [31:0] base;
+    logic [31:0] srtt;
+    logic [31:0] rttvar;
+    logic [31:0] state;
+    for (int k = 0; k < CONNS && conns.size() < 54; k++)
+      if (never_opened((1000 + k) % CONNS))
+        conns.push_back((1000 + k) % CONNS);
+    if (conns.size() < 54) begin
+      fail("no unused connections left for the ack between two opens with a send of its PSN");
+      return;
+    end
+    worst = 0;
+    bad_stimulus = 0;
+    bad_advances = 0;
+    bad_counts = 0;
+    bad_contexts = 0;
+    bad_bases = 0;
+    foreach (conns[i]) begin
+      c = conns[i];
+      open_gap = 1 + i % 3;
+      reopen_gap = 1 + (i / 3) % 3;
+      send_gap = 1 + (i / 9) % 3;
+      p1 = {8'h2A, 8'(i), 8'h37};
+      p2 = i < 27 ? p1 - 24'd1 : {8'h9E, 8'(i), 8'h36};
+      reg_read(A_CNT_ACK, acks_before);
+      reg_read(A_CNT_DROP_ACK, drops_before);
+      since = cyc;
+
+      // ack_ready is high once a frame, and the ack is taken at the accept edge
+      @(negedge clk);
+      while (ack_ready !== 1'b1)
+        @(negedge clk);
+      accept = cyc + 9;
+      while (cyc < accept - open_gap - 2)
+        @(negedge clk);
+      open_conn(c, p1);
+      while (cyc < accept - 2)
+        @(negedge clk);
+      ack_q.push_back(ack_word(c, p1, 15'(tick)));
+      while (cyc < accept + reopen_gap - 2)
+        @(negedge clk);
+      open_conn(c, p2);
+      while (cyc < accept + reopen_gap + send_gap - 2)
+        @(negedge clk);
+      send_new(c, 1);
+      ready_again = NEVER;
+      while (cyc < accept + 64) begin
+        @(negedge clk);
+        if (ready_again == NEVER && cyc > accept && ack_ready === 1'b1)
+          ready_again = cyc + 1;
+      end
+      if (open_edge[c] != accept + reopen_gap || last_ack_edge[c] != accept || frontier[c] != p2 + 24'd2 ||
+          first_send_edge[c][p1[7:0]] != accept + reopen_gap + send_gap) begin
+        if (bad_stimulus == 0)
+          stimulus_miss = $sformatf("stimulus: conn %0d opened again at %0d, its ack taken at %0d and its send at %0d, wanted %0d, %0d and %0d",
+                                    c, open_edge[c], last_ack_edge[c], first_send_edge[c][p1[7:0]], accept + reopen_gap,
+                                    accept, accept + reopen_gap + send_gap);
+        bad_stimulus++;
+      end
+      if (ready_again == NEVER) begin
+        fail($sformatf("conn %0d: ack_ready still low 64 cycles after the ack of psn %0h, taken %0d cycles after the open at %0h and %0d before a second open at %0h, whose send of psn %0h followed %0d cycles later",
+                       c, p1, open_gap, p1, reopen_gap, p2, p2 + 24'd1, send_gap));
+        return;
+      end
+      wait_idle(60);
+
+      moves = 0;
+      moved_to = '0;
+      moved_at = NEVER;
+      foreach (adv_log[j])
+        if (int'(adv_log[j].conn) == c && adv_log[j].edge_seen > since) begin
+          moves++;
+          moved_to = adv_log[j].base;
+          moved_at = adv_log[j].edge_seen;
+        end
+      if (moves == 1 && moved_at - accept > worst)
+        worst = moved_at - accept;
+      if (moves != 1 || moved_to != p1 + 24'd1 || moved_at > accept + 64) begin
+        if (bad_advances == 0)
+          advance_miss = $sformatf("conn %0d: an ack %0d cycles after its open at %0h and %0d before a second open at %0h, whose send of psn %0h followed %0d cycles later, gave %0d advances%s, expected one to %0h within 64 cycles",
+                                   c, open_gap, p1, reopen_gap, p2, p2 + 24'd1, send_gap, moves,
+                                   moves == 0 ? "" : $sformatf(", the last to %0h %0d cycles after the ack", moved_to, moved_at - accept),
+                                   p1 + 24'd1);
+        bad_advances++;
+      end
+      reg_read(A_CNT_ACK, acks_after);
+      reg_read(A_CNT_DROP_ACK, drops_after);
+      if (acks_after - acks_before != 1 || drops_after != drops_before) begin
+        if (bad_counts == 0)
+          count_miss = $sformatf("conn %0d: the ack between the opens at %0h and %0h with a send of its PSN raised CNT_ACK by %0d and CNT_DROP_ACK by %0d, expected 1 and 0",
+                                 c, p1, p2, acks_after - acks_before, drops_after - drops_before);
+        bad_counts++;
+      end
+      ctx_read(c, base, srtt, rttvar, state);
+      if (base[23:0] !== p2 || srtt[31] !== 1'b0 || state[8] !== 1'b1 || state[9] !== 1'b0 || state[4:0] !== 5'd0) begin
+        if (bad_contexts == 0)
+          context_miss = $sformatf("conn %0d: second open at %0h with a send of psn %0h after an ack of psn %0h between the opens left base %0h, rtt_valid %b and state %03h, expected base %0h and no RTT sample",
+                                   c, p2, p2 + 24'd1, p1, base[23:0], srtt[31], state[9:0], p2);
+        bad_contexts++;
+      end
+
+      ack_psn(c, p2);
+      ack_psn(c, p2 + 24'd1);
+      for (int n = 0; n < 200 && (ack_q.size() > 0 || ack_valid === 1'b1); n++)
+        @(posedge clk);
+      if (ack_q.size() > 0 || ack_valid === 1'b1) begin
+        fail($sformatf("conn %0d: the acks of psn %0h and %0h of the second incarnation not taken within 200 cycles", c,
+                       p2, p2 + 24'd1));
+        return;
+      end
+      wait_idle(40);
+      if (sb_base[c] != p2 + 24'd2) begin
+        if (bad_bases == 0)
+          base_miss = $sformatf("conn %0d: base %0h after the acks of psn %0h and %0h of the second incarnation, expected %0h",
+                                c, sb_base[c], p2, p2 + 24'd1, p2 + 24'd2);
+        bad_bases++;
+      end
+    end
+    if (bad_stimulus > 0)
+      fail($sformatf("%s, and so in %0d of %0d cases", stimulus_miss, bad_stimulus, conns.size()));
+    if (bad_advances > 0)
+      fail($sformatf("%s, and so in %0d of %0d cases", advance_miss, bad_advances, conns.size()));
+    if (bad_counts > 0)
+      fail($sformatf("%s, and so in %0d of %0d cases", count_miss, bad_counts, conns.size()));
+    if (bad_contexts > 0)
+      fail($sformatf("%s, and so in %0d of %0d cases", context_miss, bad_contexts, conns.size()));
+    if (bad_bases > 0)
+      fail($sformatf("%s, and so in %0d of %0d cases", base_miss, bad_bases, conns.size()));
+    note($sformatf("ack between two opens with a send of its PSN: %0d cases, longest from the ack to its advance %0d cycles",
+                   conns.size(), worst));
+  endtask
+
   task automatic run_hazards(input int queue_frames);
     int y;
     int v;
@@ -3966,7 +4274,7 @@ module lde_tb;
     int s;
     int u;
     int t0;
-    watchdog_cycles = cyc + 150000;
+    watchdog_cycles = cyc + 200000;
     hazard_back_to_back();
     hazard_stale_base();
     hazard_ack_behind_open();
@@ -4052,6 +4360,8 @@ module lde_tb;
     hazard_ack_between_opens();
     hazard_open_wait_acks(5);
     hazard_ack_meets_close();
+    hazard_retx_meets_wait_take();
+    hazard_ack_open_send();
     check_bases("hazards");
     check_counters(1'b1);
   endtask

@@ -3958,20 +3958,19 @@ module lde_tb;
     reg_write(A_RTO_MAX, 32'd1000);
   endtask
 
-  // A retransmission of (c, 0) reaches c's slice around the cycle in which the slice's pick, busy with the marks of
-  // another connection b of the slice, takes c's scan into its waiting register. For odd c, b = c - 1 in the other
-  // bank is scanned a frame before c with 3 to 7 lost PSNs; for even c, b = c - 7 is scanned seven frames before c
-  // with 21 to 25. c has PSNs 0 to 16 lost, with the deadline at 64 ticks, and seven sends of three other connections
-  // of c's stamp bank go just ahead of the retransmission, so that its stamp update waits behind their misses. The
-  // retransmission is taken 10 to 7 cycles before the first request of c's scan would be seen without load, for each
-  // count of b's PSNs and both kinds of c. No request of PSN 0 may be newly presented 12 or more cycles after the
-  // retransmission's acceptance. PSN 16 lies in another group. A scan taken into the waiting register in the cycle of
-  // the retransmission's arrival drops its marks and leaves PSN 16 to the next pass, and the step counts those scans.
-  task automatic hazard_retx_meets_wait_take();
+  // A retransmission of (c, 0) reaches c's slice around the cycle in which c's scan reaches the slice's pick while
+  // the pick is busy with the marks of another connection b = c - gap of the slice. For odd c, b = c - 1 in the other
+  // bank is scanned a frame before c; for even c, b = c - 7 is scanned seven frames before c. c has PSNs 0 to 16
+  // lost, with the deadline at 64 ticks, and seven sends of three other connections of c's stamp bank go just ahead
+  // of the retransmission, so that its stamp update waits behind their misses. Case i takes the retransmission
+  // offsets[i] cycles from the edge at which the first request of c's scan would be seen without load, with marks[i]
+  // lost PSNs of b. No request of PSN 0 may be newly presented 12 or more cycles after the retransmission's
+  // acceptance. PSN 16 lies in another group. A scan taken into the waiting register in the cycle of the
+  // retransmission's arrival drops its marks and leaves PSN 16 to the next pass, and the step counts those scans.
+  task automatic hazard_retx_meets_wait_take(input string what, input int offsets[$], input int gaps[$],
+                                             input int marks[$]);
     int cs[$];
     int busy[$];
-    int marks[$];
-    int offsets[$];
     int scans[$];
     int accepted[$];
     int start;
@@ -3982,14 +3981,19 @@ module lde_tb;
     int worst;
     int lates;
     int dropped;
+    int latest;
+    int earliest_offset;
+    int nearest_offset;
     string late_miss;
-    for (int o = -10; o <= -7; o++)
-      for (int k = 0; k < 5; k++) begin
-        offsets.push_back(o);
-        marks.push_back(3 + k);
-        offsets.push_back(o);
-        marks.push_back(21 + k);
-      end
+    string late_cases;
+    earliest_offset = offsets[0];
+    nearest_offset = offsets[0];
+    foreach (offsets[i]) begin
+      if (offsets[i] < earliest_offset)
+        earliest_offset = offsets[i];
+      if (offsets[i] > nearest_offset)
+        nearest_offset = offsets[i];
+    end
     start = cyc + 5000;
     first = 0;
     for (int c = 1; c < CONNS; c++)
@@ -4001,8 +4005,8 @@ module lde_tb;
       int b;
       bit clean;
       c = (first + j) % CONNS;
-      b = cs.size() % 2 == 0 ? c - 1 : c - 7;
-      if (c[0] != (cs.size() % 2 == 0) || c < 24 || c + 24 >= CONNS || next_scan(c, start) < last + 128)
+      b = c - gaps[cs.size()];
+      if (c[0] != (gaps[cs.size()] == 1) || c < 24 || c + 24 >= CONNS || next_scan(c, start) < last + 128)
         continue;
       clean = never_opened(c) && never_opened(b);
       for (int k = 1; k <= 3; k++)
@@ -4018,7 +4022,7 @@ module lde_tb;
       last = next_scan(c, start);
     end
     if (cs.size() < offsets.size() || last > scans[0] + 6500) begin
-      fail("no unused connections left for the retransmission at the waiting register's take");
+      fail($sformatf("no unused connections left for the %s", what));
       return;
     end
 
@@ -4036,7 +4040,7 @@ module lde_tb;
     end
     wait_sends();
     if (cyc > scans[0] - 600) begin
-      fail("stimulus: the sends of the retransmission at the waiting register's take ended too late for the first scan");
+      fail($sformatf("stimulus: the sends of the %s ended too late for the first scan", what));
       return;
     end
 
@@ -4059,16 +4063,23 @@ module lde_tb;
     lates = 0;
     worst = 0;
     dropped = 0;
+    latest = -1;
     foreach (cs[i]) begin
       late = 0;
       foreach (req_log[j])
-        if (int'(req_log[j].conn) == cs[i] && req_log[j].psn == 24'd0 && req_log[j].edge_seen >= accepted[i] + 12 &&
-            req_log[j].edge_seen < scans[i] + 1000 && late == 0)
-          late = req_log[j].edge_seen - accepted[i];
+        if (int'(req_log[j].conn) == cs[i] && req_log[j].psn == 24'd0 && req_log[j].edge_seen >= accepted[i] &&
+            req_log[j].edge_seen < scans[i] + 1000) begin
+          if (req_log[j].edge_seen - accepted[i] > latest)
+            latest = req_log[j].edge_seen - accepted[i];
+          if (req_log[j].edge_seen >= accepted[i] + 12 && late == 0)
+            late = req_log[j].edge_seen - accepted[i];
+        end
       if (late != 0) begin
         if (lates == 0)
           late_miss = $sformatf("conn %0d: psn 0 retransmitted %0d cycles before its scan's first request, behind %0d marks of conn %0d, and requested %0d cycles after the retransmission was accepted, bound 12",
                                 cs[i], -offsets[i], marks[i], busy[i], late);
+        late_cases = {late_cases, lates == 0 ? "" : ", ",
+                      $sformatf("%0d (%0d before, %0d marks, %0d cycles)", cs[i], -offsets[i], marks[i], late)};
         lates++;
         if (late > worst)
           worst = late;
@@ -4077,9 +4088,12 @@ module lde_tb;
         dropped++;
     end
     if (lates > 0)
-      fail($sformatf("%s, and so in %0d of %0d cases (longest %0d cycles)", late_miss, lates, cs.size(), worst));
-    note($sformatf("retransmission at the waiting register's take: %0d retransmissions 10 to 7 cycles before the scans of connections %0d to %0d, %0d of the scans met it at their take and queued nothing",
-                   cs.size(), cs[0], cs[cs.size() - 1], dropped));
+      fail($sformatf("%s, and so in %0d of %0d cases (longest %0d cycles): conn %s", late_miss, lates, cs.size(),
+                     worst, late_cases));
+    note($sformatf("%s: %0d retransmissions %0d to %0d cycles before the scans of connections %0d to %0d, %0d of the scans met it at their take and queued nothing, %s",
+                   what, cs.size(), -earliest_offset, -nearest_offset, cs[0], cs[cs.size() - 1], dropped,
+                   latest < 0 ? "no request of psn 0 after its retransmission" :
+                                $sformatf("latest request of psn 0 %0d cycles after its retransmission", latest)));
 
     // tidy up
     foreach (cs[i]) begin
@@ -4267,6 +4281,9 @@ module lde_tb;
   endtask
 
   task automatic run_hazards(input int queue_frames);
+    int offsets[$];
+    int gaps[$];
+    int marks[$];
     int y;
     int v;
     int t;
@@ -4360,9 +4377,57 @@ module lde_tb;
     hazard_ack_between_opens();
     hazard_open_wait_acks(5);
     hazard_ack_meets_close();
-    hazard_retx_meets_wait_take();
+    for (int o = -10; o <= -7; o++)
+      for (int k = 0; k < 5; k++) begin
+        offsets.push_back(o);
+        gaps.push_back(1);
+        marks.push_back(3 + k);
+        offsets.push_back(o);
+        gaps.push_back(7);
+        marks.push_back(21 + k);
+      end
+    hazard_retx_meets_wait_take("retransmission at the waiting register's take", offsets, gaps, marks);
     hazard_ack_open_send();
     check_bases("hazards");
+    check_counters(1'b1);
+  endtask
+
+  // The marks of c - 7 run out about when c's scan arrives, so that the scan loads the idle pick directly in about
+  // the cycle of the retransmission's arrival. The hazards run leaves this load out because the design misses the
+  // bound on it.
+  task automatic run_retx_take_strict();
+    int offsets[$];
+    int gaps[$];
+    int marks[$];
+    int y;
+    int t0;
+    watchdog_cycles = cyc + 40000;
+
+    // scan timing
+    y = 100;
+    open_conn(y, 24'd100);
+    send_new(y, 10);
+    wait_sends();
+    wait_cycles(30);
+    t0 = cyc;
+    for (int k = 100; k <= 110; k++)
+      if (k != 105)
+        ack_psn(y, 24'(k));
+    wait_idle(20);
+    learn_scan_phase(y, 24'd105, t0);
+    if (scan_phase < 0)
+      return;
+    ack_psn(y, 24'd105);
+    wait_idle(20);
+
+    for (int o = -10; o <= -7; o++)
+      for (int k = 14; k <= 18; k++) begin
+        offsets.push_back(o);
+        gaps.push_back(7);
+        marks.push_back(k);
+      end
+    hazard_retx_meets_wait_take("retransmission at the pick's load", offsets, gaps, marks);
+    check_bases("retx_take_strict");
     check_counters(1'b1);
   endtask
 
@@ -5412,6 +5477,7 @@ module lde_tb;
       "backpressure": run_backpressure();
       // five scan frames in the full op queue step, which overflowed a bank's op queue before the top spaced opens
       "hazards": run_hazards(5);
+      "retx_take_strict": run_retx_take_strict();
       "mixed": run_mixed();
       "resets": run_resets();
       "registers": run_registers();

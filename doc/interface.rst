@@ -516,8 +516,9 @@ close. At the port:
   pass in which its slice's pick or the pick's waiting register takes marks
   that include the base PSN, which it does whenever neither holds marks of
   the connection, also while an earlier request of the base PSN still waits
-  in the slice queue. The same PSN can then be requested more than once. The connection is not closed by the retry limit while
-  those marks wait in either.
+  in the slice queue. The same PSN can then be requested more than once. The
+  connection is not closed by the retry limit while those marks wait in
+  either.
 * With the deadline at ``RTO_MIN`` and ``rtx_ready`` held high, a PSN that is
   never acknowledged or retransmitted is requested again at most 8,192 cycles
   after its previous request. This holds under the rated load (one send a
@@ -530,8 +531,10 @@ close. At the port:
   being pushed), in which the scan is skipped for want of two free entries in
   the top's newest-copy table (*Tanigawa-LDE specification*, section Context
   port and frame), or in which an ack or retransmission of another PSN of the
-  same group of 16 withdraws the marks of a scan in the waiting register. The
-  interval is counted between the scans that queue the PSN. Its presentation
+  same group of 16 withdraws the marks of a scan in the waiting register, or
+  in which the scan is taken into the waiting register in the cycle in which
+  a withdrawal of its own connection reaches the pick, which drops all of the
+  scan's marks. The interval is counted between the scans that queue the PSN. Its presentation
   at the port follows the scan by the time the request waits in the pick, the
   queue and the merge, which differs from pass to pass by a few cycles.
 

@@ -530,17 +530,22 @@ entries and the output register, so a request pushed in that cycle is checked
 too. In the waiting register an ack or retransmission withdraws the marks of
 the PSN's whole group of 16, which keeps its compares small, so the group's
 other PSNs wait for the next pass. A base move withdraws exactly the PSNs below
-the new base there, and an open or close withdraws every mark. An ack, open or retransmission send is applied from the slice's input
-register, in the cycle after it reaches the slice port, so no matching request
-is on the slice's request port from two edges after the top loads the op. An
-event in the cycle in which the pick or its waiting register takes the marks of
-a new scan does not reach those marks, so a retransmission send is applied once
-more in the cycle after its stamp update, which reaches the marks of a scan
-that loaded the pick while the send was on its way. The base move of an ack and
-a close are applied in stage W. A scan directly ahead of an ack of the same
-connection can load the pick after the ack's arrival event, and the ack's stage
-W event then removes the request, so such a request can leave the slice up to
-the cycle before that ack's result.
+the new base there, and an open or close withdraws every mark. A scan taken
+into the waiting register in the cycle in which an event of its own connection
+reaches the pick drops all of its marks, since the event cannot yet be matched
+against them. A scan loaded straight into an idle pick in such a cycle keeps
+its marks, and the event does not reach them, so a request can then outlast the
+withdrawal bound of *Tanigawa-LDE interface* (a known miss). An ack, open or
+retransmission send is applied from the slice's input register, in the cycle
+after it reaches the slice port, so no matching request is on the slice's
+request port from two edges after the top loads the op. An event in the cycle
+in which the pick takes the marks of a new scan does not reach those marks, so
+a retransmission send is applied once more in the cycle after its stamp update,
+which reaches the marks of a scan that loaded the pick while the send was on
+its way. The base move of an ack and a close are applied in stage W. A scan
+directly ahead of an ack of the same connection can load the pick after the
+ack's arrival event, and the ack's stage W event then removes the request, so
+such a request can leave the slice up to the cycle before that ack's result.
 
 In the top, each slice has one held request register ahead of the round-robin
 output register. A held request is dropped when it matches one of the last
@@ -1106,8 +1111,12 @@ into one OA222 cell whose inputs all took the port, so that on the netlist the
 port still reached the clock-gate enables and the registers behind the
 synchroniser in functional mode, though not in function. With the cell, a low
 ``test_mode`` holds the port's term at zero and the port reaches only the
-first stage. ``scan_en`` drives the test
-enable of every clock gate, so all registers shift. The kit's scan flops have
+first stage. The handshake outputs (``send_ready``, ``ack_ready``,
+``rtx_valid``, ``adv_valid``) are gated by the core synchroniser's second
+stage rather than by the bypassed reset, which is the same signal while
+``test_mode`` is low and leaves the reset port no path to an output in test
+mode. ``scan_en`` drives the test enable of every clock gate, so all
+registers shift. The kit's scan flops have
 no asynchronous reset, which is one reason that resets are synchronous.
 
 

@@ -3576,9 +3576,10 @@ module lde_tb;
       end
   endtask
 
-  // Four connections of one stamp bank send in turn with send_valid held high, so that every send misses the merge
+  // Three connections of one stamp bank send in turn with send_valid held high, so that every send misses the merge
   // buffer and the bank's send queue stays full. Every send of the first is acknowledged from 17 cycles after its
-  // acceptance, while it can still wait in the queue, and every such ack must set its bit and move the base.
+  // acceptance, while it can still wait in the queue, and every such ack must set its bit, count and move the base.
+  // Three connections against the bank's eight queue places put the first one's sends in every place in turn.
   task automatic hazard_ack_behind_send_queue(input int residue);
     int conns[$];
     int a;
@@ -3586,8 +3587,10 @@ module lde_tb;
     int farthest;
     logic [31:0] drops_before;
     logic [31:0] drops_after;
-    unused_of_bank(residue, 4, conns);
-    if (conns.size() < 4)
+    logic [31:0] acks_before;
+    logic [31:0] acks_after;
+    unused_of_bank(residue, 3, conns);
+    if (conns.size() < 3)
       return;
     a = conns[0];
     foreach (conns[i])
@@ -3597,6 +3600,7 @@ module lde_tb;
       ack_psn(conns[i], 24'(i) << 12);
     wait_idle(40);
     reg_read(A_CNT_DROP_ACK, drops_before);
+    reg_read(A_CNT_ACK, acks_before);
 
     follow_on = 1'b1;
     fork
@@ -3607,19 +3611,23 @@ module lde_tb;
     gen_rr = 0;
     gen_pct = 100;
     gen_on = 1'b1;
-    wait_cycles(400);
+    wait_cycles(600);
     gen_on = 1'b0;
     wait_sends();
     wait_cycles(2);
     follow_on = 1'b0;
     wait_idle(60);
     reg_read(A_CNT_DROP_ACK, drops_after);
+    reg_read(A_CNT_ACK, acks_after);
     ack_spacing(a, 24'd1, nearest, farthest);
     note($sformatf("conn %0d: %0d sends acknowledged %0d to %0d cycles after their acceptance behind a full send queue",
                    a, psn_diff(frontier[a], 24'd1), nearest, farthest));
     if (drops_after != drops_before)
       fail($sformatf("conn %0d: %0d acks taken %0d to %0d cycles after their sends, which waited in a full send queue, were dropped",
                      a, drops_after - drops_before, nearest, farthest));
+    if (acks_after - acks_before != 32'(psn_diff(frontier[a], 24'd1)))
+      fail($sformatf("conn %0d: CNT_ACK counts %0d of %0d acks taken behind a full send queue",
+                     a, acks_after - acks_before, psn_diff(frontier[a], 24'd1)));
     if (sb_base[a] != frontier[a])
       fail($sformatf("conn %0d: base stops at %0h behind a full send queue although every PSN to %0h was acknowledged",
                      a, sb_base[a], frontier[a] - 24'd1));

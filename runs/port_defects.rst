@@ -190,9 +190,60 @@ top's ``scan_out[21]`` then missed by 33.2 ps at 1.136 ns and about 13 ps at
 chain now ends on the least loaded of its last 16 flops (2df711f); the same
 port then had +51.3 ps at 1.136 ns before the round.
 
+Top sign-off
+------------
+
+The first sign-off run of the top on the layout of 0ddd3dc (lde_top, stopped
+once the faults below were seen) failed two checks.
+
+* ``rtl`` could not run. The keys of the top's send lists were one unpacked
+  array written through 64 gated clocks, which the RTL reader of that check
+  keeps as a memory and cannot map (``write clock 1 is incompatible with other
+  clocks``). Each key is now a register of its own list entry (e2428bd), as
+  the newest-copy entries of the context controller are.
+* ``slack`` failed in shift mode on three outputs. Through the test bypass of
+  the core reset synchroniser and the gates that hold the handshake outputs
+  low in reset, ``rst_n`` reached ``rtx_valid`` (-507 ps at SS), ``adv_valid``
+  (-453 ps) and ``send_ready`` (-26 ps), and shift mode's port budgets leave an
+  input-to-output path no time. The gates now take the synchroniser's second
+  stage (3956120), which equals the bypassed reset while ``test_mode`` is low.
+
+Both changes are in the top's RTL. The slice's synthesized netlist came out
+unchanged (its placement stamp did not change), so the slice layouts of
+0ddd3dc stand. The top was laid out again: 20,852 cells at synthesis, +51.9 ps
+of setup at 1.176 ns in the flow's final report. Its 880 MHz round resized
+nine cells and added none, and three of them were legalised up to 0.92 um to
+fit the larger cells. They stand under the frozen placement's exceptions
+(``signoff/lde_top_880.toml``) with that reason.
+
+Withdrawal at the pick's take
+-----------------------------
+
+The step for review case T4 found one more case that breaks the withdrawal
+bound of *Tanigawa-LDE interface*, section Retransmit requests (no request of
+(c, p) newly presented from a + 12 on). When c's scan is loaded straight into
+an idle pick in the cycle in which the withdrawal of a retransmission of (c,
+p) reaches the pick, the event is compared with the pick's previous owner and
+never reaches the new marks. With the retransmission's stamp update waiting
+behind misses in its bank, p was presented 12 to 16 cycles after the
+retransmission. The run ``retx_take_strict`` (``make -f tools/sim.mk
+tb-verilator-retx_take_strict``), outside the sign-off runs, keeps the case
+and fails in 5 of its 20 cases, behind 16 to 18 marks of c - 7:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 10365: conn 1580: psn 0 retransmitted 9 cycles before its
+   scan's first request, behind 16 marks of conn 1573, and requested 13 cycles
+   after the retransmission was accepted, bound 12, and so in 5 of 20 cases
+   (longest 16 cycles)
+
+A copy of the pick that drops the loaded marks on such an event passed the
+run, and was kept out of the RTL, since it also leaves the connection's other
+due PSNs to the next pass. The RTL is not changed in this change, and the
+miss stands in ``signoff/pending`` (``withdrawal_at_pick_take``).
+
 Not run
 -------
 
-No step covers the two review cases T1 and T4 of *Tanigawa-LDE design
-review*. The four-state simulator ran the new steps of ``resets`` and
-``reset_pulse`` on a49fb7a only.
+The four-state simulator ran the new steps of ``resets`` and ``reset_pulse``
+on a49fb7a only.

@@ -21,63 +21,63 @@ lde_slice,timed_endpoints,21198
 lde_slice,wire_length_um,305667
 lde_slice_880,bench_ack_per_kcycle,250
 lde_slice_880,bench_adv_latency,10
-lde_slice_880,bench_open_wait_cycles,10
+lde_slice_880,bench_open_wait_cycles,9
 lde_slice_880,bench_reg_wait_cycles,5
-lde_slice_880,bench_rescan_cycles,8192
+lde_slice_880,bench_rescan_cycles,24576
 lde_slice_880,bench_send_pair_per_kcycle,1000
 lde_slice_880,bench_send_per_kcycle,1000
 lde_slice_880,bench_send_triple_per_kcycle,501
-lde_slice_880,cell_area_um2,4279.8
+lde_slice_880,cell_area_um2,4593.62
 lde_slice_880,core_area_um2,18545.8
 lde_slice_880,die_area_um2,19147.6
 lde_slice_880,excepted_endpoints,0
 lde_slice_880,exceptions,2
-lde_slice_880,hold_slack_ns,0.010356
+lde_slice_880,hold_slack_ns,0.009453
 lde_slice_880,period_ns,1.136
-lde_slice_880,power_mw,24.944
-lde_slice_880,setup_slack_ns,0.026538
-lde_slice_880,synth_cells,23522
-lde_slice_880,timed_endpoints,20598
-lde_slice_880,wire_length_um,287862
+lde_slice_880,power_mw,25.3017
+lde_slice_880,setup_slack_ns,0.03087
+lde_slice_880,synth_cells,25917
+lde_slice_880,timed_endpoints,21198
+lde_slice_880,wire_length_um,305671
 lde_top,bench_ack_per_kcycle,250
 lde_top,bench_adv_latency,10
-lde_top,bench_open_wait_cycles,10
+lde_top,bench_open_wait_cycles,9
 lde_top,bench_reg_wait_cycles,5
-lde_top,bench_rescan_cycles,8192
+lde_top,bench_rescan_cycles,24576
 lde_top,bench_send_pair_per_kcycle,1000
 lde_top,bench_send_per_kcycle,1000
 lde_top,bench_send_triple_per_kcycle,501
-lde_top,cell_area_um2,4560.76
+lde_top,cell_area_um2,5385.28
 lde_top,core_area_um2,59911.9
 lde_top,die_area_um2,140282
-lde_top,excepted_endpoints,1604
+lde_top,excepted_endpoints,1844
 lde_top,exceptions,24
-lde_top,hold_slack_ns,0.010414
+lde_top,hold_slack_ns,0.003239
 lde_top,max_delays_ns,8.676
 lde_top,period_ns,1.176
-lde_top,power_mw,122.642
-lde_top,setup_slack_ns,0.060903
-lde_top,synth_cells,17599
-lde_top,timed_endpoints,21992
-lde_top,wire_length_um,622679
+lde_top,power_mw,124.625
+lde_top,setup_slack_ns,0.056488
+lde_top,synth_cells,20846
+lde_top,timed_endpoints,26664
+lde_top,wire_length_um,632104
 lde_top_880,bench_ack_per_kcycle,250
 lde_top_880,bench_adv_latency,10
-lde_top_880,bench_open_wait_cycles,10
+lde_top_880,bench_open_wait_cycles,9
 lde_top_880,bench_reg_wait_cycles,5
-lde_top_880,bench_rescan_cycles,8192
+lde_top_880,bench_rescan_cycles,24576
 lde_top_880,bench_send_pair_per_kcycle,1000
 lde_top_880,bench_send_per_kcycle,1000
 lde_top_880,bench_send_triple_per_kcycle,501
-lde_top_880,cell_area_um2,4560.8
+lde_top_880,cell_area_um2,5385.44
 lde_top_880,core_area_um2,59911.9
 lde_top_880,die_area_um2,140282
-lde_top_880,excepted_endpoints,1604
+lde_top_880,excepted_endpoints,1844
 lde_top_880,exceptions,24
-lde_top_880,hold_slack_ns,0.010415
+lde_top_880,hold_slack_ns,0.005633
 lde_top_880,max_delays_ns,9.812
 lde_top_880,period_ns,1.136
-lde_top_880,power_mw,125.576
-lde_top_880,setup_slack_ns,0.032482
-lde_top_880,synth_cells,17599
-lde_top_880,timed_endpoints,21992
-lde_top_880,wire_length_um,622681
+lde_top_880,power_mw,127.623
+lde_top_880,setup_slack_ns,0.036498
+lde_top_880,synth_cells,20846
+lde_top_880,timed_endpoints,26664
+lde_top_880,wire_length_um,632111

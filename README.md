@@ -26,11 +26,17 @@ handshake outputs fall with the synchronised core reset; scans no longer lose
 their turn to register reads, and the slice's retransmit pick keeps one more
 scan in a waiting register. Each case has a testbench step that fails on the
 RTL of release 1.2 and passes now. Both levels were laid out again and the
-880 MHz rounds taken again from the new frozen layouts. The requirement that
-each connection is rescanned within 8,192 cycles is still missed under the
-rated load with opens and register reads running (`rescan_cycles` 24,576,
-`signoff/pending`), so the top's sign-off goal fails; the results of the
-sign-off runs of this change are under Targets and results.
+880 MHz rounds taken again from the new frozen layouts. The top's first
+sign-off run then showed two faults of its RTL, which commits e2428bd and
+3956120 mend (section Top sign-off of `runs/port_defects.rst`), and the top
+was laid out again. Both slice runs now end SIGNOFF PASS and both top runs
+SIGNOFF OPEN. Each connection is rescanned within 8,192 cycles only while the
+context port and the slices' picks keep up, and under the rated load with
+opens and register reads running `rescan_cycles` is 24,576, so the top's goal
+stays open (`signoff/pending`). A retransmission can outlast its withdrawal
+bound when its connection's scan loads an idle pick in the cycle of the
+withdrawal (run `retx_take_strict`, a known miss). The results are under
+Targets and results.
 
 Release 1.2 has the databases of release 1.1. Its RTL changes are
 assertions only: the slice checks its input contract at its ports (module
@@ -78,9 +84,13 @@ parameter of their list depth (commit 44983a5) change no netlist. Commits
 a49fb7a, f636a95, 87115e9 and 2df711f mend the port defects above, with the
 slice's scan chains ending on lightly loaded flops (2df711f), since a heavily
 loaded chain end had put the top's `scan_out[21]` 33 ps short at 1.136 ns;
-both levels were laid out again. No ECO script or patch of an earlier round is
-left unused by the new layouts: the rounds run the same `flow/eco` scripts on
-the new frozen databases.
+both levels were laid out again. Commits e2428bd (each send-list key in a
+register of its own entry, so that sign-off's RTL reader can map it) and
+3956120 (the handshake gating takes the synchroniser's second stage, so that
+no port reaches those outputs in test mode) change the top only. The slice's
+synthesized netlist stayed the same, and only the top was laid out again. No
+ECO script or patch of an earlier round is left unused by the new layouts:
+the rounds run the same `flow/eco` scripts on the new frozen databases.
 
 ## Releases
 
@@ -98,35 +108,34 @@ and adds the slice's input contract and the proofs.
 
 ### The mended design
 
-Sign-off runs of the slice on a clean clone of commit 0ddd3dc (`make signoff
-SIGNOFF_FLAGS=--release`, runs lde_slice and lde_slice_880,
-`runs/excerpts/port_mend_slice.txt`): every check passes but `record`, whose
-figures (cells, timed endpoints, wire length and others) were those of
-release 1.2, so both runs end SIGNOFF FAIL. The slice's figures were then
-recorded on that build (`--only bench,size,placement,routing,power,slack,
-exceptions,constrained,sdc --record`, run rec_lde_slice, SIGNOFF PARTIAL as
-asked) into `runs/signoff.csv`; the whole runs were not repeated after it. The top's runs start only after a slice run has passed and did not run
-in this change. The testbench figures are the same at both levels.
+Sign-off runs on a clean clone (runs lde_slice and lde_slice_880 at commit
+3956120, lde_top and lde_top_880 at 0a6a722, which has the same RTL,
+testbench and layouts, the top runs with `--record`;
+`runs/excerpts/port_mend_signoff.txt`): lde_slice and lde_slice_880 end
+SIGNOFF PASS, and lde_top and lde_top_880 SIGNOFF OPEN with `goals` open on
+`bench_rescan_cycles` alone. The runs were made without `--release`, so they
+did not compare the lock; `signoff lock` in the working copy passes. The
+testbench figures are the same at both levels and in both revisions.
 
-| Target | Specification | `lde_slice` 850 | `lde_slice` 880 |
-|---|---|---|---|
-| Setup slack, `clk`, SS / TT / FF | 0 or more | +70.8 / +255.0 / +328.0 ps | +30.9 / +233.8 / +308.0 ps |
-| Hold slack, `clk`, SS / TT / FF | 0 or more | +20.1 / +13.1 / +7.2 ps | +26.0 / +17.3 / +9.5 ps |
-| Sends | 1 a cycle | 1,000 per 1,000 cycles | same |
-| Acknowledgments | 1 every 4 cycles | 250 per 1,000 cycles | same |
-| Rescan of each connection, under the rated load | 8,192 cycles at most | 24,576, missed (`signoff/pending`) | same |
-| Ack to advance | 12 cycles at most | 10 | same |
-| Open's hold on the send stream | 40 cycles at most | 9 | same |
-| Cells at synthesis | 24,000 a slice (1.5 times at most) | 25,917 | same |
-| Utilisation | slice 52% | 55.3% placed (31,852 cells) | same |
-| Static IR drop | 0.8% slice | 0.16% | 0.17% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28, 20 | 28, 20 |
-| ECO cells changed | 3% at most | | 8 resized (0.03%) |
+| Target | Specification | `lde_slice` 850 | `lde_slice` 880 | `lde_top` 850 | `lde_top` 880 |
+|---|---|---|---|---|---|
+| Setup slack, `clk`, SS / TT / FF | 0 or more | +70.8 / +255.0 / +328.1 ps | +30.9 / +233.8 / +308.1 ps | +56.5 / +209.1 / +288.3 ps | +36.5 / +188.9 / +268.1 ps |
+| Hold slack, `clk`, SS / TT / FF | 0 or more | +20.1 / +13.1 / +7.2 ps | +26.0 / +17.3 / +9.5 ps | +4.4 / +5.7 / +3.2 ps | +16.4 / +11.5 / +5.6 ps |
+| Sends | 1 a cycle | 1,000 per 1,000 cycles | same | same | same |
+| Acknowledgments | 1 every 4 cycles | 250 per 1,000 cycles | same | same | same |
+| Rescan of each connection, under the rated load | 8,192 cycles at most | 24,576, missed (`signoff/pending`) | same | same, goal open | same, goal open |
+| Ack to advance | 12 cycles at most | 10 | same | same | same |
+| Open's hold on the send stream | 40 cycles at most | 9 | same | same | same |
+| Cells at synthesis | slice 24,000, top 16,000 (1.5 times at most) | 25,917 | same | 20,846 | same |
+| Utilisation | slice 52% | 55.3% placed (31,852 cells) | same | | |
+| Static IR drop | 0.8% slice, 1.2% top | 0.16% | 0.17% | 0.88% | 0.90% |
+| Power, TT, workload | | 24.7 mW | 25.3 mW | 124.6 mW | 127.6 mW |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28, 20 | 28, 20 | 29, 18 | 29, 18 |
+| ECO cells changed | 3% at most | | 8 resized (0.03%) | | 9 resized, 3 of them moved (0.02%) |
 
 Every slack, power and IR figure rests on the SRAMs' typical-only views and is
-an estimate. The top's synthesis gives 20,077 cells of its own logic, and the
-layout flow's round at 1.136 ns left +51.8 ps of setup and +10.2 ps of hold
-(`runs/eco_880mhz.rst`); these are the flow's figures, not sign-off's.
+an estimate. The top's hold slack at 850 MHz is the smallest of these runs
+(+3.2 ps at FF, from `scan_in[0]` to the first flop of its chain, a send-list flag).
 
 ### Release 1.2
 
@@ -181,13 +190,16 @@ skew, power and IR figure here) are estimates.
 
 - Each connection is rescanned within 8,192 cycles only while the context
   port and the slices' picks keep up. The testbench measures
-  `rescan_cycles` 24,576 under the rated load (`+test=rescan`, commit
-  2df711f; `rescan_strict` fails on it): with an ack that changes its context
+  `rescan_cycles` 24,576 under the rated load (`+test=rescan` in the sign-off
+  runs above; `rescan_strict` fails on it): with an ack that changes its context
   in every frame and a retry write-back at every scan, each open costs a scan
   once the newest-copy table has one free entry left, and a scan with marks
   into a slice whose pick and waiting register are both busy queues nothing.
   Register context reads take only a service cycle that no scan write-back or
-  open wants, and under that load one took 3,860 cycles
+  open wants, and under that load one took 3,860 cycles. Under that load the
+  macro that holds the retry count is busy in all four cycles of each frame,
+  so no order of service on the context port meets the bound while opens
+  run, and more scans' marks in a slice do not fit its present floorplan
   (`runs/port_defects.rst`, `signoff/pending`).
 - A scan held in the pick's waiting register loses the marks of a whole group
   of 16 to an ack or retransmission of one PSN of it, and its groups' stamps
@@ -199,15 +211,21 @@ skew, power and IR figure here) are estimates.
   which the pick takes its base PSN, also while an earlier request of it waits
   in the slice queue, so a connection can reach its limit and close with no
   request taken; the same PSN is then queued more than once (review case T5).
-- No testbench step reaches review cases T1 (an ack between two opens with a
-  later send of the same low PSN bits) and T4 (a retransmission in the cycle
-  in which its connection's scan enters the waiting register); their fixes
-  are read from the RTL only.
-- The proofs of the top (`make formal`) pass on the mended RTL, but the
-  undecided jobs below, `proof_flight` and `proof_fifo`, were last run before
-  it.
-- Hold slack at the fast corner is 10.3 ps in the slice and 10.4 ps at the top
-  (release 1.2 runs lde_slice and lde_top, 83e7106).
+- A scan loaded straight into an idle retransmit pick in the cycle in which
+  the withdrawal of a retransmission of its connection reaches the pick keeps
+  its marks, so the retransmitted PSN was presented 12 to 16 cycles after the
+  retransmission, against the interface's bound of 12 (5 of 20 cases of the
+  run `retx_take_strict`, which fails and stays outside the sign-off runs;
+  `signoff/pending`, `withdrawal_at_pick_take`). A scan taken into the
+  waiting register in such a cycle drops all its marks, so its connection's
+  other due PSNs wait a pass.
+- The proofs of `make formal` pass on the mended RTL (CI), as do
+  `make formal-top-proof_timing` (416 s on the RTL of 0a6a722) and
+  `make formal-slice-spacing` (549 s on the slice RTL, unchanged since
+  2df711f). The undecided jobs below, `proof_flight` and `proof_fifo`, were
+  last run before the mend.
+- Hold slack at the fast corner is 7.2 ps in the slice and 3.2 ps at the top
+  at 850 MHz (runs lde_slice at 3956120 and lde_top at 0a6a722).
 - The testbench's deadline check does not follow a write of `RTO_MIN` or
   `RTO_MAX` that raises the deadline while a scan is in flight, and it accepts
   every request of a connection with RTT samples whose deadline is below about

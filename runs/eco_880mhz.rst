@@ -480,17 +480,20 @@ Rounds after the port mend
 
 The RTL changes of ``runs/port_defects.rst`` (commits a49fb7a to 2df711f)
 changed both frozen netlists, so both levels were laid out again and each
-round ran on its new frozen database with the same scripts. Figures are from
-the rounds' reports in the release run of this change (a clone of commit
-0ddd3dc, ``build/eco/*/reports``). ``flow/eco/eco.tcl`` now counts a resized
-cell whose origin changed as moved and lists every moved cell in
-``changes.txt``; neither round moved one.
+round ran on its new frozen database with the same scripts. The top's RTL
+changed once more for its sign-off (e2428bd, 3956120), so the top was laid
+out again and its round taken again. Figures are from the rounds' reports in
+the clone that made the sign-off runs (slice at 0ddd3dc, top at 3956120,
+``build/eco/*/reports``). ``flow/eco/eco.tcl`` counts a resized cell whose
+origin changed as moved and lists every moved cell in ``changes.txt``.
 
 .. code-block:: text
 
    slice: cells 31856 resized 8 added 0 removed 0 moved 0 touched 0.03% nets_rerouted 29
-   top:   cells 39211 resized 0 added 1 removed 0 moved 0 touched 0.00% nets_rerouted 2
-          added hold21531 BUFx2_ASAP7_75t_R
+   top:   cells 41265 resized 9 added 0 removed 0 moved 3 touched 0.02% nets_rerouted 28
+          moved _28070_ 171450 198720 171342 198720
+          moved _28085_ 173556 201690 174474 201150
+          moved remap8111 172530 200610 172260 200880
 
 .. list-table::
    :header-rows: 1
@@ -503,27 +506,28 @@ cell whose origin changed as moved and lists every moved cell in
    * - Setup slack, slow corner
      - +16.2 ps
      - +21.6 ps
-     - +51.8 ps
-     - +51.8 ps
+     - +11.9 ps
+     - +24.9 ps
    * - Hold slack, slow corner
      - +19.5 ps
      - +28.6 ps
-     - +32.6 ps
-     - +36.1 ps
+     - +13.7 ps
+     - +25.6 ps
    * - Setup slack, fast corner
      - +285.7 ps
      - +285.7 ps
-     - +272.8 ps
-     - +272.8 ps
+     - +268.0 ps
+     - +268.0 ps
    * - Hold slack, fast corner
      - +9.1 ps
      - +11.1 ps
-     - +8.9 ps
-     - +10.2 ps
+     - +8.1 ps
+     - +10.6 ps
 
-The slice's round resized eight cells to meet the 20 ps setup margin. The
-top's setup ends were above the margin before the round, and its one change is
-a hold buffer on the scan input of ``u_ctx_ctrl.d_psn[0]``, which stood at
-+8.9 ps at the fast corner. Both rounds' netlists were proved equal to their
-frozen netlists in the same run. The configurations' ``[frozen]`` reasons
-state these rounds.
+The slice's round resized eight cells to meet the 20 ps setup margin, and
+none moved. The top's round resized nine cells. Three of them grew beyond
+their free space and were legalised up to 0.92 um in x and 0.54 um in y
+(DEF units above, 1,000 a micron), and their nets were routed again. The
+frozen placement of ``signoff/lde_top_880.toml`` lists the three by name
+with that reason, and every other cell keeps its place. Both rounds' netlists
+were proved equal to their frozen netlists in the same run.

@@ -663,6 +663,42 @@ Top
      - n/a
      - 0 beyond the stock markers
      - SIGNOFF FAIL on record only, 28 checks passed; 8 cells resized, none moved (eco_880mhz.rst)
+   * - mended ports, whole slice runs again on that layout with the recorded figures (lde_slice, lde_slice_880)
+     - 0ddd3dc / 3956120
+     - sign-off
+     - +70.8 and +30.9
+     - 0
+     - +7.2 and +9.5
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF PASS, 28 and 29 checks; mutants 28 of 30 and 20 of 20
+   * - mended ports, first top run on the layout of 0ddd3dc (lde_top), stopped
+     - 0ddd3dc / 01c02d5
+     - sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - ERROR rtl (send-list keys read as an unmappable memory), FAIL slack in shift mode (rst_n to rtx_valid -507 ps at SS); mended in e2428bd and 3956120 (port_defects.rst)
+   * - top laid out again on those mends, then its 880 MHz round
+     - 3956120
+     - routed, flow reports
+     - +51.9 (1.176 ns), +24.9 (1.136 ns)
+     - 0
+     - +8.1 and +10.6 (fast corner)
+     - 0
+     - n/a
+     - 20,852 cells at synthesis; round resized 9 cells, 3 of them moved up to 0.92 um (frozen exceptions)
+   * - whole top runs on that layout, --record (lde_top, lde_top_880)
+     - 0a6a722
+     - sign-off
+     - +56.5 and +36.5
+     - 0
+     - +3.2 and +5.6
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF OPEN on goals:bench_rescan_cycles alone, 27 and 28 checks passed; IR 0.88% and 0.90%; mutants 29 of 30 and 18 of 20 (survivor 12, a send-list clock gate, then caught by dcfb404)
 
 The top's own cells exclude the slices, the context macros, taps and fill.
 A whole top run takes about 85 minutes at eight jobs, most of it in drc.

@@ -220,9 +220,8 @@ skew, power and IR figure here) are estimates.
   waiting register in such a cycle drops all its marks, so its connection's
   other due PSNs wait a pass.
 - The proofs of `make formal` pass on the mended RTL (CI), as do
-  `make formal-top-proof_timing` (416 s on the RTL of 0a6a722) and
-  `make formal-slice-spacing` (549 s on the slice RTL, unchanged since
-  2df711f). The undecided jobs below, `proof_flight` and `proof_fifo`, were
+  `make formal-top-proof_timing` (416 s) and `make formal-slice-spacing`
+  (709 s), both on the RTL of 0a6a722. The undecided jobs below, `proof_flight` and `proof_fifo`, were
   last run before the mend.
 - Hold slack at the fast corner is 7.2 ps in the slice and 3.2 ps at the top
   at 850 MHz (runs lde_slice at 3956120 and lde_top at 0a6a722).

@@ -358,3 +358,28 @@ It found no sequence with L + W of 8 for a later scan (best 7) or 9 for a
 later ack (best 8, with no wait in the FIFO). The model left out the other
 slices' results at the pick, longer histories and refreshes, was not kept,
 and is no proof, so no step was written and the mutant stays a survivor.
+
+After the port mend
+-------------------
+
+The sign-off runs of the mended design at 0a6a722 left slice mutants 8 and 21
+and top mutants 12, 94 and 96. Top mutant 12 holds the clock-gate enable of
+list entry 3 of stamp bank 3 in the top's send lists at 1, so the entry takes
+the head send's key in every cycle, and an ack whose send waits there is
+decided before the send reaches its bank. Step
+``hazard_ack_behind_send_queue`` had four connections of the bank send in
+turn, which put the acked connection's sends in list places 0 and 4 only. It
+now takes three connections, so that those sends pass through all eight
+places, and it checks that ``CNT_ACK`` rises by the number of acks taken
+(dcfb404). On the mutant the ``hazards`` run fails:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 112663: conn 459: 1 acks taken 19 to 41 cycles after their sends, which waited in a full send queue, were dropped
+   BENCH FAIL cycle 112663: conn 459: CNT_ACK counts 80 of 81 acks taken behind a full send queue
+   BENCH FAIL 13 errors in run hazards
+
+The catch rests on one of 81 acks, so a change of the send path's timing can
+move it. The runs at 0bb2d81 leave slice mutants 8 and 21 (28 of 30, 20 of
+20 in control) and top mutants 94 and 96 (30 of 30, 18 of 20 in control), the
+cases of the sections above.

@@ -699,6 +699,24 @@ Top
      - n/a
      - 0 beyond the stock markers
      - SIGNOFF OPEN on goals:bench_rescan_cycles alone, 27 and 28 checks passed; IR 0.88% and 0.90%; mutants 29 of 30 and 18 of 20 (survivor 12, a send-list clock gate, then caught by dcfb404)
+   * - all four runs again with the new testbench steps, started together at -j 4 (lde_slice, lde_slice_880, lde_top, lde_top_880)
+     - 0bb2d81
+     - sign-off
+     - slices +70.8 and +30.9, tops +56.5 and +36.5
+     - 0
+     - +7.2, +9.5, +3.2, +5.6
+     - n/a
+     - 0 beyond the stock markers
+     - slices SIGNOFF PASS; tops SIGNOFF FAIL on levels and record only, since they read the slice runs' folders while those ran again (power without the slices), goals open on rescan; mutants 28/30 and 20/20 in the slices, 30/30 and 18/20 at the tops
+   * - levels, power, ir, record and goals of each top after the slice runs had ended (chk2_lde_top, chk2_lde_top_880)
+     - 0bb2d81
+     - sign-off, --only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - levels, power (124.6 and 127.6 mW), ir and record pass; goals ERROR, the testbench's figures not being in that run
 
 The top's own cells exclude the slices, the context macros, taps and fill.
 A whole top run takes about 85 minutes at eight jobs, most of it in drc.

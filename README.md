@@ -29,8 +29,9 @@ RTL of release 1.2 and passes now. Both levels were laid out again and the
 880 MHz rounds taken again from the new frozen layouts. The top's first
 sign-off run then showed two faults of its RTL, which commits e2428bd and
 3956120 mend (section Top sign-off of `runs/port_defects.rst`), and the top
-was laid out again. Both slice runs now end SIGNOFF PASS and both top runs
-SIGNOFF OPEN. Each connection is rescanned within 8,192 cycles only while the
+was laid out again. Both slice runs now end SIGNOFF PASS, and the whole top
+runs on the same RTL and layouts SIGNOFF OPEN (details under Targets and
+results). Each connection is rescanned within 8,192 cycles only while the
 context port and the slices' picks keep up, and under the rated load with
 opens and register reads running `rescan_cycles` is 24,576, so the top's goal
 stays open (`signoff/pending`). A retransmission can outlast its withdrawal
@@ -108,14 +109,23 @@ and adds the slice's input contract and the proofs.
 
 ### The mended design
 
-Sign-off runs on a clean clone (runs lde_slice and lde_slice_880 at commit
-3956120, lde_top and lde_top_880 at 0a6a722, which has the same RTL,
-testbench and layouts, the top runs with `--record`;
-`runs/excerpts/port_mend_signoff.txt`): lde_slice and lde_slice_880 end
-SIGNOFF PASS, and lde_top and lde_top_880 SIGNOFF OPEN with `goals` open on
-`bench_rescan_cycles` alone. The runs were made without `--release`, so they
-did not compare the lock; `signoff lock` in the working copy passes. The
-testbench figures are the same at both levels and in both revisions.
+Sign-off runs on a clean clone (`runs/excerpts/port_mend_signoff.txt`). The
+last runs are at commit 0bb2d81, with this change's testbench and the RTL and
+layouts of 3956120. There lde_slice and lde_slice_880 end SIGNOFF PASS. The
+top runs were started together with them and read the slice runs' folders
+while those were emptied and run again, so their `levels` check found no run
+of the slice and their power left out the slices' (`record` failed on
+`power_mw`); every other check passed and `goals` was open on
+`bench_rescan_cycles` alone (SIGNOFF FAIL). A run of `levels`, `power`, `ir`,
+`record` and `goals` for each top after the slice runs had ended (chk2_lde_top
+and chk2_lde_top_880) passed `levels`, `power`, `ir` and `record`, with
+124.6 and 127.6 mW; `goals` ended in ERROR there, since that run left out the
+testbench that gives its figures. The whole top runs before, at 0a6a722
+(the same RTL, layouts and recorded figures, the testbench before dcfb404,
+`--record`), ended SIGNOFF OPEN on that goal alone. The runs were made
+without `--release`, so they did not compare the lock; `signoff lock` in the
+working copy passes. The testbench figures are the same at both levels and
+in both revisions.
 
 | Target | Specification | `lde_slice` 850 | `lde_slice` 880 | `lde_top` 850 | `lde_top` 880 |
 |---|---|---|---|---|---|
@@ -130,7 +140,7 @@ testbench figures are the same at both levels and in both revisions.
 | Utilisation | slice 52% | 55.3% placed (31,852 cells) | same | | |
 | Static IR drop | 0.8% slice, 1.2% top | 0.16% | 0.17% | 0.88% | 0.90% |
 | Power, TT, workload | | 24.7 mW | 25.3 mW | 124.6 mW | 127.6 mW |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28, 20 | 28, 20 | 29, 18 | 29, 18 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28, 20 | 28, 20 | 30, 18 | 30, 18 |
 | ECO cells changed | 3% at most | | 8 resized (0.03%) | | 9 resized, 3 of them moved (0.02%) |
 
 Every slack, power and IR figure rests on the SRAMs' typical-only views and is
@@ -287,12 +297,10 @@ skew, power and IR figure here) are estimates.
   its RAMs, no bank-0 result while a slice's result merge holds one). Top
   mutant 94 needs a base move whose result takes 8 cycles or more, which the
   slice's latency bound of 10 cycles allows, and no testbench step reaches
-  it (the testbench's longest latency is 8). Top 9 changes nothing that a
-  port sequence can show, because no retransmit-queue entry is read in the
-  cycle in which it is written, and top 108 sends one stamp refresh after its
-  connection is withdrawn, which can only show when an open's stamp equals the
-  expired stamp modulo 2^15, and no test reaches that
-  (`runs/mutant_survivors.rst`).
+  it (the testbench's longest latency is 8). Release 1.2's top survivors 9
+  and 108 are not among the mended design's, and top mutant 12 (a send-list clock
+  gate held open), which survived the runs at 0a6a722, is caught since
+  dcfb404 (`runs/mutant_survivors.rst`).
 
 ## Using the repository
 

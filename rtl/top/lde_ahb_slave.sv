@@ -90,21 +90,19 @@ module lde_ahb_slave (
   // A reset drops any access in flight. The synchroniser releases the reset two
   // or three edges after the port, and a master may start as soon as the port is
   // high, so a transfer taken while the synchronised reset is still low is kept
-  // for up to three edges. The age limit clears a kept state that came from power-up.
+  // for the next two edges. Only a transfer on the bus sets the first flag, so
+  // flags from power-up are gone by the second edge.
   state_t state_seen;
-  logic kept;
-  logic [1:0] kept_age;
+  logic taken;
+  logic kept_first;
+  logic kept_second;
 
-  assign state_seen = (hresetn || kept) ? state : IDLE;
+  assign state_seen = (hresetn || kept_first || kept_second) ? state : IDLE;
+  assign taken = transfer && (state_seen == IDLE || state_seen == ERROR2);
 
   always_ff @(posedge hclk) begin
-    if (hresetn) begin
-      kept <= 1'b0;
-      kept_age <= 2'd0;
-    end else begin
-      kept <= (state_next != IDLE) && !(kept && kept_age == 2'd2);
-      kept_age <= kept ? kept_age + 2'd1 : 2'd0;
-    end
+    kept_first <= !hresetn && taken;
+    kept_second <= !hresetn && kept_first && (state_next != IDLE);
   end
 
   always_comb begin

@@ -49,23 +49,21 @@ module lde_rtx_pick
   logic [TIME_W-1:0] scan_now;
   logic [SLOTS*TIME_W-1:0] stamps;
 
-  // A scan that finds the pick busy waits in a second register and is taken up once the pick is free. It keeps no
-  // stamps, so the groups of a waiting scan are not refreshed. The held fields load whenever a scan could go there,
-  // so the gate enables come from registers.
+  // A scan that finds the pick busy waits in a second register, with its stamps, and is taken up once the pick is
+  // free. The held fields load whenever a scan could go there, so the gate enables come from registers.
   logic idle;
   logic load_active;
   logic take_wait;
   logic promote;
   logic owner_load;
-  logic stamps_load;
   logic wait_load;
   logic held_bank;
   logic [OWNER_W-1:0] owner_in;
   logic [OWNER_W-1:0] wait_owner;
+  logic [STAMPS_W-1:0] wait_stamps;
+  logic [GROUPS-1:0] wait_groups;
   logic [WINDOW-1:0] wait_mask;
   logic [PSN_W-1:0] wait_start;
-  logic [WINDOW-1:0] wait_kill;
-  logic wait_kill_all;
 
   assign load_any = load != 2'b00;
   assign load_bank = !load[0];
@@ -75,7 +73,6 @@ module lde_rtx_pick
   assign held_bank = !scan_waiting[0];
   assign owner_in = {held_bank, load_addr[held_bank], load_start[held_bank][PSN_W-1:4], load_retry[held_bank]};
   assign owner_load = idle && (wait_valid || scan_waiting != 2'b00);
-  assign stamps_load = idle && !wait_valid && scan_waiting != 2'b00;
   assign wait_load = !idle && !wait_valid && scan_waiting != 2'b00;
 
   lde_gate_reg #(
@@ -92,9 +89,9 @@ module lde_rtx_pick
     .WIDTH(STAMPS_W)
   ) u_stamps (
     .clk(clk),
-    .enable(stamps_load),
+    .enable(owner_load),
     .scan_en(scan_en),
-    .d({load_now[held_bank], load_stamps[held_bank]}),
+    .d(wait_valid ? wait_stamps : {load_now[held_bank], load_stamps[held_bank]}),
     .q({scan_now, stamps})
   );
 
@@ -106,6 +103,16 @@ module lde_rtx_pick
     .scan_en(scan_en),
     .d(owner_in),
     .q(wait_owner)
+  );
+
+  lde_gate_reg #(
+    .WIDTH(STAMPS_W)
+  ) u_wait_stamps (
+    .clk(clk),
+    .enable(wait_load),
+    .scan_en(scan_en),
+    .d({load_now[held_bank], load_stamps[held_bank]}),
+    .q(wait_stamps)
   );
 
   assign wait_bank = wait_owner[OWNER_W-1];
@@ -157,51 +164,50 @@ module lde_rtx_pick
     end
   end
 
-  // Withdrawals of the waiting scan reach its marks at once. An exact withdrawal takes the marks of the PSN's whole
-  // group, which keeps the compares small, so its group mates wait for the next pass.
-  logic [WITHDRAW_EVENTS-1:0] wait_all_event;
-  logic [WITHDRAW_EVENTS-1:0][GROUPS-1:0] wait_group_event;
-  logic [WITHDRAW_EVENTS-1:0][WINDOW-1:0] wait_below_event;
+  // A second compare serves the waiting scan, or while none waits the scan that arrives, so that an event of the
+  // load cycle reaches the new marks too. Its result applies at once.
+  logic side_bank;
+  logic [ADDR_W-1:0] side_addr;
+  logic [PSN_W-1:0] side_start;
+  logic [WITHDRAW_EVENTS-1:0] side_all_event;
+  logic [WITHDRAW_EVENTS-1:0][WINDOW-1:0] side_event;
+  logic side_kill_all;
+  logic [WINDOW-1:0] side_kill;
 
-  for (genvar e = 0; e < WITHDRAW_EVENTS; e++) begin : g_wait_event
+  assign side_bank = wait_valid ? wait_bank : held_bank;
+  assign side_addr = wait_valid ? wait_addr : load_addr[held_bank];
+  assign side_start = wait_valid ? wait_start : {load_start[held_bank][PSN_W-1:4], 4'b0000};
+
+  for (genvar e = 0; e < WITHDRAW_EVENTS; e++) begin : g_side_event
     logic same_conn;
     logic [PSN_W-1:0] exact_off;
     logic [PSN_W-1:0] below_off;
 
-    assign same_conn = events[e].valid && events[e].bank == wait_bank && events[e].addr == wait_addr;
-    assign exact_off = events[e].psn - wait_start;
-    assign below_off = events[e].base - wait_start;
-    assign wait_all_event[e] = same_conn && events[e].all;
+    assign same_conn = events[e].valid && events[e].bank == side_bank && events[e].addr == side_addr;
+    assign exact_off = events[e].psn - side_start;
+    assign below_off = events[e].base - side_start;
+    assign side_all_event[e] = same_conn && events[e].all;
 
     always_comb begin
-      wait_group_event[e] = '0;
-      wait_below_event[e] = '0;
+      side_event[e] = '0;
       if (same_conn && events[e].exact && exact_off < PSN_W'(WINDOW)) begin
-        wait_group_event[e] = GROUPS'(1) << exact_off[$clog2(WINDOW)-1:4];
+        side_event[e] = WINDOW'(1) << exact_off[$clog2(WINDOW)-1:0];
       end
       if (same_conn && events[e].below && !below_off[PSN_W-1]) begin
         if (below_off >= PSN_W'(WINDOW)) begin
-          wait_below_event[e] = '1;
+          side_event[e] = '1;
         end else begin
-          wait_below_event[e] = ~('1 << below_off[$clog2(WINDOW)-1:0]);
+          side_event[e] = side_event[e] | ~('1 << below_off[$clog2(WINDOW)-1:0]);
         end
       end
     end
   end
 
   always_comb begin
-    logic [GROUPS-1:0] groups;
-    wait_kill_all = wait_all_event != '0;
-    groups = '0;
-    wait_kill = '0;
+    side_kill_all = side_all_event != '0;
+    side_kill = '0;
     for (int e = 0; e < WITHDRAW_EVENTS; e++) begin
-      groups = groups | wait_group_event[e];
-      wait_kill = wait_kill | wait_below_event[e];
-    end
-    for (int g = 0; g < GROUPS; g++) begin
-      if (groups[g]) begin
-        wait_kill[16*g +: 16] = '1;
-      end
+      side_kill = side_kill | side_event[e];
     end
   end
 
@@ -214,8 +220,13 @@ module lde_rtx_pick
       kill_q <= '0;
       kill_all_q <= 1'b0;
     end else begin
-      kill_q <= (load_active || promote) ? '0 : kill;
-      kill_all_q <= !load_active && !promote && kill_all;
+      if (load_active) begin
+        kill_q <= side_kill;
+        kill_all_q <= side_kill_all;
+      end else begin
+        kill_q <= promote ? '0 : kill;
+        kill_all_q <= !promote && kill_all;
+      end
     end
   end
 
@@ -357,24 +368,17 @@ module lde_rtx_pick
       wait_valid <= 1'b0;
     end else if (take_wait) begin
       wait_valid <= 1'b1;
-    end else if (promote || wait_kill_all || (wait_mask & ~wait_kill) == '0) begin
+    end else if (promote || side_kill_all || (wait_mask & ~side_kill) == '0) begin
       wait_valid <= 1'b0;
     end
   end
 
-  // An event of the scan's own connection in the cycle that it is taken cannot be matched against its marks yet, and
-  // a request that then waits in the register could outlast the event's bound, so the scan's marks are dropped.
-  logic [WITHDRAW_EVENTS-1:0] take_event;
-
-  for (genvar e = 0; e < WITHDRAW_EVENTS; e++) begin : g_take_event
-    assign take_event[e] = events[e].valid && events[e].bank == held_bank && events[e].addr == load_addr[held_bank];
-  end
-
   always_ff @(posedge clk) begin
     if (take_wait) begin
-      wait_mask <= (take_event != '0) ? '0 : load_marks[load_bank];
+      wait_mask <= side_kill_all ? '0 : load_marks[load_bank] & ~side_kill;
+      wait_groups <= load_groups[load_bank];
     end else begin
-      wait_mask <= wait_mask & ~wait_kill;
+      wait_mask <= wait_mask & ~side_kill;
     end
   end
 
@@ -386,8 +390,8 @@ module lde_rtx_pick
       mask <= load_marks[load_bank];
       todo <= load_groups[load_bank];
     end else if (promote) begin
-      mask <= wait_kill_all ? '0 : wait_mask & ~wait_kill;
-      todo <= '0;
+      mask <= side_kill_all ? '0 : wait_mask & ~side_kill;
+      todo <= wait_groups;
     end else if (kill_all_q) begin
       mask <= '0;
       todo <= '0;

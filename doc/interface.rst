@@ -521,22 +521,19 @@ close. At the port:
   either.
 * With the deadline at ``RTO_MIN`` and ``rtx_ready`` held high, a PSN that is
   never acknowledged or retransmitted is requested again at most 8,192 cycles
-  after its previous request. This holds under the rated load (one send a
-  cycle and one ack every four cycles), with opens and register accesses
-  running and other connections' requests in the same slice, as long as the
-  requests due in a pass fit what the ``rtx`` port takes in a pass. It does
-  not hold across a pass in which the connection's scan queues nothing because
-  the pick is busy and another scan already waits (for example the third of
-  three scans with marks into one slice while the first one's marks are still
-  being pushed), in which the scan is skipped for want of two free entries in
-  the top's newest-copy table (*Tanigawa-LDE specification*, section Context
-  port and frame), or in which an ack or retransmission of another PSN of the
-  same group of 16 withdraws the marks of a scan in the waiting register, or
-  in which the scan is taken into the waiting register in the cycle in which
-  a withdrawal of its own connection reaches the pick, which drops all of the
-  scan's marks. The interval is counted between the scans that queue the PSN. Its presentation
-  at the port follows the scan by the time the request waits in the pick, the
-  queue and the merge, which differs from pass to pass by a few cycles.
+  after its previous request. This holds under the rated load (one send a cycle
+  and one ack every four cycles), with opens and register accesses running and
+  other connections' requests in the same slice, as long as the requests due in
+  a pass fit what the ``rtx`` port takes in a pass. It does not hold across a
+  pass in which the connection's scan queues nothing because the pick is busy
+  and another scan already waits (for example the third of three scans with
+  marks into one slice while the first one's marks are still being pushed), in
+  which the scan is skipped for want of two free entries in the top's
+  newest-copy table (*Tanigawa-LDE specification*, section Context port and
+  frame). The interval is counted between the scans that queue the PSN. Its
+  presentation at the port follows the scan by the time the request waits in
+  the pick, the queue and the merge, which differs from pass to pass by a few
+  cycles.
 
 A queued request is withdrawn by the events in the table below. A new send into
 its group does not withdraw it. A request is newly presented when ``rtx_valid``

@@ -509,9 +509,9 @@ When every marked PSN of a group has been pushed or withdrawn, the slice
 refreshes that group's stamp to the ``now`` that the compare used, through the
 stamp pipeline, and only if the stamp still holds the value that the scan read.
 A send into the group after the scan read therefore keeps its newer stamp. The
-waiting register keeps no stamps, so the groups of a scan that waited there
-are not refreshed, and its PSNs are due again at the next pass if nothing
-else refreshes them.
+waiting register keeps the scan's ``now``, stamps and marked groups, and hands
+them to the pick with the marks, so the groups of a scan that waited are
+refreshed in the same way.
 
 Withdrawal
 ----------
@@ -527,25 +527,21 @@ or below a new base, or of a connection that is opened or closed, is dropped.
 In the slice, each withdrawal event is applied for one cycle to the marks of
 the pick and of its waiting register, the push register, the eight queue
 entries and the output register, so a request pushed in that cycle is checked
-too. In the waiting register an ack or retransmission withdraws the marks of
-the PSN's whole group of 16, which keeps its compares small, so the group's
-other PSNs wait for the next pass. A base move withdraws exactly the PSNs below
-the new base there, and an open or close withdraws every mark. A scan taken
-into the waiting register in the cycle in which an event of its own connection
-reaches the pick drops all of its marks, since the event cannot yet be matched
-against them. A scan loaded straight into an idle pick in such a cycle keeps
-its marks, and the event does not reach them, so a request can then outlast the
-withdrawal bound of *Tanigawa-LDE interface* (a known miss). An ack, open or
-retransmission send is applied from the slice's input register, in the cycle
-after it reaches the slice port, so no matching request is on the slice's
-request port from two edges after the top loads the op. An event in the cycle
-in which the pick takes the marks of a new scan does not reach those marks, so
-a retransmission send is applied once more in the cycle after its stamp update,
-which reaches the marks of a scan that loaded the pick while the send was on
-its way. The base move of an ack and a close are applied in stage W. A scan
-directly ahead of an ack of the same connection can load the pick after the
-ack's arrival event, and the ack's stage W event then removes the request, so
-such a request can leave the slice up to the cycle before that ack's result.
+too. A second compare serves the waiting register, or while that is empty the
+scan that reaches the pick, and withdraws exactly what the first one does: the
+PSN's own mark, the PSNs below a new base, or every mark on an open or close.
+Its result applies in the same cycle, so an event in the cycle in which a scan
+is taken into the waiting register or loaded straight into the idle pick
+reaches that scan's marks. An ack, open or retransmission send is applied from
+the slice's input register, in the cycle after it reaches the slice port, so no
+matching request is on the slice's request port from two edges after the top
+loads the op. A retransmission send is applied once more in the cycle after its
+stamp update, which reaches the marks of a scan that read the old stamp and
+loaded the pick after the send's first application. The base move of an ack and
+a close are applied in stage W. A scan directly ahead of an ack of the same
+connection can load the pick after the ack's arrival event, and the ack's stage
+W event then removes the request, so such a request can leave the slice up to
+the cycle before that ack's result.
 
 In the top, each slice has one held request register ahead of the round-robin
 output register. A held request is dropped when it matches one of the last

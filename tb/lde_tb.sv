@@ -212,6 +212,16 @@ module lde_tb;
   logic [23:0] prior_first [CONNS];
   logic [23:0] prior_frontier [CONNS];
 
+  // A request of the base carries a retry count of at most the base requests seen since the base moved, plus the
+  // base's retransmissions, which can withdraw a counted request. A scan read before the move can still carry the
+  // earlier count, so the rule waits BASE_SETTLE cycles after the move and holds only while no request was held at
+  // the port since then.
+  localparam int BASE_SETTLE = 2048;
+  int base_move_edge [CONNS];
+  int base_requests [CONNS];
+  int base_retx [CONNS];
+  int rtx_hold_edge = NEVER;
+
   // expected counters
   int exp_send;
   int exp_drop_send;
@@ -368,6 +378,9 @@ module lde_tb;
       prior_adv_due[c].delete();
       prior_first[c] = '0;
       prior_frontier[c] = '0;
+      base_move_edge[c] = NEVER;
+      base_requests[c] = 0;
+      base_retx[c] = 0;
       for (int g = 0; g < 16; g++) begin
         grp_stamp[c][g] = 0;
         grp_due[c][g] = NEVER;
@@ -449,6 +462,9 @@ module lde_tb;
       sb_base[c] = p;
       win_base[c] = p;
       pred_base[c] = p;
+      base_move_edge[c] = cyc;
+      base_requests[c] = 0;
+      base_retx[c] = 0;
       adv_due[c].delete();
       acked[c] = '0;
       lost[c] = '0;
@@ -500,6 +516,8 @@ module lde_tb;
     reset_edge[c][slot] = cyc;
     reset_by_retx[c][slot] = 1'b1;
     retx_wanted[c][slot] = 1'b0;
+    if (p == pred_base[c])
+      base_retx[c]++;
     send_tick[c][slot] = tick;
     stamp_group(c, p);
     exp_send++;
@@ -574,6 +592,9 @@ module lde_tb;
       while (pred_base[c] != frontier[c] && acked[c][pred_base[c][7:0]])
         pred_base[c] = pred_base[c] + 24'd1;
       adv_due[c].push_back(pred_base[c]);
+      base_move_edge[c] = cyc;
+      base_requests[c] = 0;
+      base_retx[c] = 0;
     end
     rtt_sample(c, int'(15'(tick[14:0] - word[49:35])));
   endfunction
@@ -592,6 +613,15 @@ module lde_tb;
     item.psn = p;
     item.retry = word[39:35];
     req_log.push_back(item);
+
+    // retry count against the base requests seen
+    if (p == pred_base[c]) begin
+      if (int'(item.retry) > base_requests[c] + base_retx[c] && cyc - base_move_edge[c] >= BASE_SETTLE &&
+          rtx_hold_edge < base_move_edge[c])
+        fail($sformatf("request of conn %0d base %0h carries retry %0d, but %0d requests and %0d retransmissions of the base since it moved at %0d",
+                       c, p, item.retry, base_requests[c], base_retx[c], base_move_edge[c]));
+      base_requests[c]++;
+    end
 
     if (cyc < open_edge[c] + 41)
       return;
@@ -772,6 +802,8 @@ module lde_tb;
           want_retx(int'(rtx_data[10:0]), rtx_data[34:11]);
       end
       rtx_was_held = rtx_valid === 1'b1 && rtx_ready !== 1'b1;
+      if (rtx_was_held)
+        rtx_hold_edge = cyc;
       rtx_last = rtx_data;
 
       // advances
@@ -3966,17 +3998,18 @@ module lde_tb;
     reg_write(A_RTO_MAX, 32'd1000);
   endtask
 
-  // A retransmission of (c, 0) reaches c's slice around the cycle in which c's scan reaches the slice's pick while
-  // the pick is busy with the marks of another connection b = c - gap of the slice. For odd c, b = c - 1 in the other
-  // bank is scanned a frame before c; for even c, b = c - 7 is scanned seven frames before c. c has PSNs 0 to 16
-  // lost, with the deadline at 64 ticks, and seven sends of three other connections of c's stamp bank go just ahead
-  // of the retransmission, so that its stamp update waits behind their misses. Case i takes the retransmission
-  // offsets[i] cycles from the edge at which the first request of c's scan would be seen without load, with marks[i]
-  // lost PSNs of b. No request of PSN 0 may be newly presented 12 or more cycles after the retransmission's
-  // acceptance. PSN 16 lies in another group. A scan taken into the waiting register in the cycle of the
-  // retransmission's arrival drops its marks and leaves PSN 16 to the next pass, and the step counts those scans.
+  // A retransmission of (c, retx_psns[i]) reaches c's slice around the cycle in which c's scan reaches the slice's
+  // pick while the pick is busy with the marks of another connection b = c - gap of the slice. For odd c, b = c - 1
+  // in the other bank is scanned a frame before c; for even c, b = c - 7 is scanned seven frames before c. c has
+  // PSNs 0 to psns - 1 lost, with the deadline at rto ticks, and sends of three other connections of c's stamp bank
+  // are taken from lead cycles before the retransmission, so that its stamp update waits behind their misses. Case
+  // i takes the retransmission offsets[i] cycles from the edge at which the first request of c's scan would be seen
+  // without load, with marks[i] lost PSNs of b. No request of the retransmitted PSN may be newly presented 12 or
+  // more cycles after the retransmission's acceptance. The step counts the scans that requested no PSN psns - 1,
+  // which with 17 PSNs lies in another group and shows a scan that dropped its marks.
   task automatic hazard_retx_meets_wait_take(input string what, input int offsets[$], input int gaps[$],
-                                             input int marks[$]);
+                                             input int marks[$], input int retx_psns[$], input int psns,
+                                             input int sends, input int lead, input int rto);
     int cs[$];
     int busy[$];
     int scans[$];
@@ -4035,7 +4068,7 @@ module lde_tb;
     end
 
     rto_max = reg_rto_max;
-    reg_write(A_RTO_MAX, 32'd64);
+    reg_write(A_RTO_MAX, 32'(rto));
     foreach (cs[i]) begin
       open_conn(busy[i], 24'd0);
       open_conn(cs[i], 24'd0);
@@ -4044,7 +4077,7 @@ module lde_tb;
     end
     foreach (cs[i]) begin
       send_new(busy[i], marks[i] - 1);
-      send_new(cs[i], 16);
+      send_new(cs[i], psns - 1);
     end
     wait_sends();
     if (cyc > scans[0] - 600) begin
@@ -4052,18 +4085,21 @@ module lde_tb;
       return;
     end
 
+    // the other sends are taken from lead cycles before the retransmission
     foreach (cs[i]) begin
       @(negedge clk);
-      while (cyc < scans[i] + offsets[i] - 9)
+      while (cyc < scans[i] + offsets[i] - lead - 2)
         @(negedge clk);
-      for (int k = 0; k < 7; k++)
+      for (int k = 0; k < sends; k++)
         send_new(cs[i] + 8 * (1 + k % 3), 1);
-      send_retx(cs[i], 24'd0);
+      while (cyc < scans[i] + offsets[i] - 2)
+        @(negedge clk);
+      send_retx(cs[i], 24'(retx_psns[i]));
       wait_sends();
-      accepted.push_back(reset_edge[cs[i]][0]);
+      accepted.push_back(reset_edge[cs[i]][retx_psns[i]]);
       if (accepted[i] != scans[i] + offsets[i])
-        fail($sformatf("stimulus: retransmission of conn %0d psn 0 taken at %0d, meant for %0d", cs[i], accepted[i],
-                       scans[i] + offsets[i]));
+        fail($sformatf("stimulus: retransmission of conn %0d psn %0d taken at %0d, meant for %0d", cs[i], retx_psns[i],
+                       accepted[i], scans[i] + offsets[i]));
     end
     wait_until(scans[scans.size() - 1] + 400);
     reg_write(A_RTO_MAX, 32'(rto_max));
@@ -4075,7 +4111,7 @@ module lde_tb;
     foreach (cs[i]) begin
       late = 0;
       foreach (req_log[j])
-        if (int'(req_log[j].conn) == cs[i] && req_log[j].psn == 24'd0 && req_log[j].edge_seen >= accepted[i] &&
+        if (int'(req_log[j].conn) == cs[i] && req_log[j].psn == 24'(retx_psns[i]) && req_log[j].edge_seen >= accepted[i] &&
             req_log[j].edge_seen < scans[i] + 1000) begin
           if (req_log[j].edge_seen - accepted[i] > latest)
             latest = req_log[j].edge_seen - accepted[i];
@@ -4084,24 +4120,24 @@ module lde_tb;
         end
       if (late != 0) begin
         if (lates == 0)
-          late_miss = $sformatf("conn %0d: psn 0 retransmitted %0d cycles before its scan's first request, behind %0d marks of conn %0d, and requested %0d cycles after the retransmission was accepted, bound 12",
-                                cs[i], -offsets[i], marks[i], busy[i], late);
+          late_miss = $sformatf("conn %0d: psn %0d retransmitted %0d cycles before its scan's first request, behind %0d marks of conn %0d, and requested %0d cycles after the retransmission was accepted, bound 12",
+                                cs[i], retx_psns[i], -offsets[i], marks[i], busy[i], late);
         late_cases = {late_cases, lates == 0 ? "" : ", ",
                       $sformatf("%0d (%0d before, %0d marks, %0d cycles)", cs[i], -offsets[i], marks[i], late)};
         lates++;
         if (late > worst)
           worst = late;
       end
-      if (count_requests(cs[i], 24'd16, scans[i] - 16) == 0)
+      if (count_requests(cs[i], 24'(psns - 1), scans[i] - 16) == 0)
         dropped++;
     end
     if (lates > 0)
       fail($sformatf("%s, and so in %0d of %0d cases (longest %0d cycles): conn %s", late_miss, lates, cs.size(),
                      worst, late_cases));
-    note($sformatf("%s: %0d retransmissions %0d to %0d cycles before the scans of connections %0d to %0d, %0d of the scans met it at their take and queued nothing, %s",
-                   what, cs.size(), -earliest_offset, -nearest_offset, cs[0], cs[cs.size() - 1], dropped,
-                   latest < 0 ? "no request of psn 0 after its retransmission" :
-                                $sformatf("latest request of psn 0 %0d cycles after its retransmission", latest)));
+    note($sformatf("%s: %0d retransmissions %0d to %0d cycles before the scans of connections %0d to %0d, %0d of the scans requested no psn %0d, %s",
+                   what, cs.size(), -earliest_offset, -nearest_offset, cs[0], cs[cs.size() - 1], dropped, psns - 1,
+                   latest < 0 ? "no request of the retransmitted PSN after its retransmission" :
+                                $sformatf("latest request of the retransmitted PSN %0d cycles after its retransmission", latest)));
 
     // tidy up
     foreach (cs[i]) begin
@@ -4292,6 +4328,7 @@ module lde_tb;
     int offsets[$];
     int gaps[$];
     int marks[$];
+    int retx_psns[$];
     int y;
     int v;
     int t;
@@ -4393,25 +4430,20 @@ module lde_tb;
         offsets.push_back(o);
         gaps.push_back(7);
         marks.push_back(21 + k);
+        retx_psns.push_back(0);
+        retx_psns.push_back(0);
       end
-    hazard_retx_meets_wait_take("retransmission at the waiting register's take", offsets, gaps, marks);
+    hazard_retx_meets_wait_take("retransmission at the waiting register's take", offsets, gaps, marks, retx_psns, 17,
+                                7, 7, 64);
     hazard_ack_open_send();
     check_bases("hazards");
     check_counters(1'b1);
   endtask
 
-  // The marks of c - 7 run out about when c's scan arrives, so that the scan loads the idle pick directly in about
-  // the cycle of the retransmission's arrival. The hazards run leaves this load out because the design misses the
-  // bound on it.
-  task automatic run_retx_take_strict();
-    int offsets[$];
-    int gaps[$];
-    int marks[$];
+  // scan timing from a lost PSN of connection 100, which is then acknowledged
+  task automatic learn_scan_timing();
     int y;
     int t0;
-    watchdog_cycles = cyc + 40000;
-
-    // scan timing
     y = 100;
     open_conn(y, 24'd100);
     send_new(y, 10);
@@ -4427,15 +4459,243 @@ module lde_tb;
       return;
     ack_psn(y, 24'd105);
     wait_idle(20);
+  endtask
+
+  // The marks of c - 7 run out about when c's scan arrives, so that the scan loads the idle pick directly in about
+  // the cycle of the retransmission's arrival. The hazards run leaves this load out because the design misses the
+  // bound on it.
+  task automatic run_retx_take_strict();
+    int offsets[$];
+    int gaps[$];
+    int marks[$];
+    int retx_psns[$];
+    watchdog_cycles = cyc + 40000;
+    learn_scan_timing();
+    if (scan_phase < 0)
+      return;
 
     for (int o = -10; o <= -7; o++)
       for (int k = 14; k <= 18; k++) begin
         offsets.push_back(o);
         gaps.push_back(7);
         marks.push_back(k);
+        retx_psns.push_back(0);
       end
-    hazard_retx_meets_wait_take("retransmission at the pick's load", offsets, gaps, marks);
+    hazard_retx_meets_wait_take("retransmission at the pick's load", offsets, gaps, marks, retx_psns, 17, 7, 7, 64);
     check_bases("retx_take_strict");
+    check_counters(1'b1);
+  endtask
+
+  // The wait of a request behind others differs by a few cycles from pass to pass.
+  localparam int PASS_SPREAD = 16;
+
+  // (c, p) must be requested in each of the given passes, within REQ_WAIT cycles of the edge at which the pass's
+  // request would come without load, and consecutive requests may be at most gap_bound cycles apart.
+  task automatic expect_every_pass(input int c, input logic [23:0] p, input int first, input int passes,
+                                   input int gap_bound, input string what);
+    int at;
+    int missed;
+    int previous;
+    int longest;
+    int longest_at;
+    missed = 0;
+    for (int k = 0; k < passes; k++) begin
+      at = first_request_edge(c, p, first + k * PASS - 16);
+      if (at < 0 || at > first + k * PASS + REQ_WAIT) begin
+        if (missed == 0)
+          fail($sformatf("%s: conn %0d psn %0h not requested in the pass of its scan at %0d, pass %0d of %0d", what, c,
+                         p, first + k * PASS, k + 1, passes));
+        missed++;
+      end
+    end
+    previous = NEVER;
+    longest = 0;
+    longest_at = NEVER;
+    foreach (req_log[i])
+      if (int'(req_log[i].conn) == c && req_log[i].psn == p && req_log[i].edge_seen >= first - 16 &&
+          req_log[i].edge_seen <= first + (passes - 1) * PASS + REQ_WAIT) begin
+        if (previous != NEVER && req_log[i].edge_seen - previous > longest) begin
+          longest = req_log[i].edge_seen - previous;
+          longest_at = req_log[i].edge_seen;
+        end
+        previous = req_log[i].edge_seen;
+      end
+    if (longest > gap_bound)
+      fail($sformatf("%s: conn %0d psn %0h requested at %0d, %0d cycles after its previous request, bound %0d", what, c,
+                     p, longest_at, longest, gap_bound));
+    note($sformatf("%s: conn %0d psn %0h requested in %0d of %0d passes, longest interval %0d cycles", what, c, p,
+                   passes - missed, passes, longest));
+  endtask
+
+  // an ack presented from two edges ahead, so that it is taken at the first ack_ready edge from the given one
+  task automatic ack_from(input int c, input logic [23:0] p, input int edge_number, output int taken);
+    @(negedge clk);
+    while (cyc < edge_number - 2)
+      @(negedge clk);
+    ack_psn(c, p);
+    wait_acks();
+    taken = last_ack_edge[c];
+  endtask
+
+  // b = a + 1 has PSNs pb to pb + 3 lost, and its scan waits behind the 90 marks of a. The ack of pb + 2 is taken
+  // about 40 cycles after b's context read, while the scan waits. The other three PSNs must be requested in that
+  // pass, pb with retry 0. With RETRY_LIMIT at 1, b may be closed only by a later scan after the request of pb.
+  // With a higher limit, the next pass requests pb again, and the scoreboard holds its retry field to the one
+  // request of pb seen before.
+  task automatic hazard_wait_exact_withdrawal(input int a, input logic [23:0] pa, input logic [23:0] pb,
+                                              input int limit);
+    int b;
+    int s;
+    int taken;
+    int at;
+    b = a + 1;
+    reg_write(A_RTO_MIN, 32'd8);
+    reg_write(A_RTO_MAX, 32'd8);
+    reg_write(A_RETRY_LIMIT, 32'(limit));
+    s = next_scan(b, cyc + 600);
+    open_conn(a, pa);
+    send_new(a, 89);
+    open_conn(b, pb);
+    send_new(b, 3);
+    wait_sends();
+    if (cyc > s - 300) begin
+      fail($sformatf("stimulus: the sends of conn %0d and %0d ended at %0d, too late for the scan at %0d", a, b, cyc, s));
+      return;
+    end
+
+    // b's first request would come 13 cycles after its context read
+    ack_from(b, pb + 24'd2, s - 13 + 40, taken);
+    note($sformatf("waiting scan: conn %0d psn %0h acknowledged at %0d, %0d cycles after the context read", b,
+                   pb + 24'd2, taken, taken - s + 13));
+    wait_until(s + REQ_WAIT);
+    for (int k = 0; k < 4; k++) begin
+      if (k == 2)
+        continue;
+      at = first_request_edge(b, pb + 24'(k), s - 16);
+      if (at < 0 || at > s + REQ_WAIT)
+        fail($sformatf("conn %0d psn %0h not requested by the scan that waited behind the marks of conn %0d, after the ack of psn %0h taken at %0d",
+                       b, pb + 24'(k), a, pb + 24'd2, taken));
+    end
+    foreach (req_log[i])
+      if (int'(req_log[i].conn) == b && req_log[i].psn == pb && req_log[i].edge_seen >= s - 16) begin
+        if (req_log[i].retry != 0)
+          fail($sformatf("conn %0d: first request of base %0h carries retry %0d, expected 0", b, pb, req_log[i].retry));
+        break;
+      end
+
+    // next pass
+    wait_until(s + PASS + REQ_WAIT);
+    if (limit == 1) begin
+      check_close_after_base(b, pb, s - 16, s - 16);
+    end else begin
+      if (count_requests(b, pb, s + PASS - 16) == 0)
+        fail($sformatf("conn %0d base %0h not requested in the pass after the ack of psn %0h", b, pb, pb + 24'd2));
+      for (int k = 0; k < 90; k++)
+        ack_psn(a, pa + 24'(k));
+      for (int k = 0; k < 4; k++)
+        if (k != 2)
+          ack_psn(b, pb + 24'(k));
+      wait_idle(40);
+    end
+    reg_write(A_RETRY_LIMIT, 32'd31);
+  endtask
+
+  // b = a + 1 has one lost PSN, and its scan waits behind the 90 marks of a in every pass, with the deadline just
+  // under a pass. b must be requested in every pass, also once 2^15 ticks have passed since its send.
+  task automatic pick_wait_age_wrap(input int a, input logic [23:0] pa, input logic [23:0] pb, input int passes);
+    int b;
+    int first;
+    b = a + 1;
+    reg_write(A_RTO_MIN, 32'd1984);
+    reg_write(A_RTO_MAX, 32'd1984);
+    reg_write(A_RETRY_LIMIT, 32'd31);
+    open_conn(a, pa);
+    send_new(a, 89);
+    open_conn(b, pb);
+    wait_sends();
+    first = next_scan(b, open_edge[b] + 4 * (1984 + 8) + 64);
+    note($sformatf("waiting scan past the age wrap: conn %0d due from the scan at %0d, %0d passes", b, first, passes));
+    wait_until(first + (passes - 1) * PASS + REQ_WAIT);
+    expect_every_pass(b, pb, first, passes, PASS + PASS_SPREAD, "waiting scan past the age wrap");
+    for (int k = 0; k < 90; k++)
+      ack_psn(a, pa + 24'(k));
+    ack_psn(b, pb);
+    wait_idle(40);
+  endtask
+
+  // Four rounds of 24 connections c, each with four lost PSNs behind the 17 marks of c - 7, and nine sends of three
+  // other connections of c's stamp bank ahead of the retransmission of PSN 0 or 1, which is taken 2 to 13 cycles
+  // after c's context read. The sends are taken in the nine cycles just before the retransmission, which keeps its
+  // stamp update longest behind their misses, or from 12 cycles before it.
+  task automatic hazard_retx_at_pick_load();
+    int offsets[$];
+    int gaps[$];
+    int marks[$];
+    int retx_psns[$];
+    reg_write(A_RTO_MIN, 32'd16);
+    for (int round = 1; round <= 4; round++) begin
+      offsets.delete();
+      gaps.delete();
+      marks.delete();
+      retx_psns.delete();
+      for (int o = -11; o <= 0; o++)
+        for (int p = 0; p < 2; p++) begin
+          offsets.push_back(o);
+          gaps.push_back(7);
+          marks.push_back(17);
+          retx_psns.push_back(p);
+        end
+      hazard_retx_meets_wait_take($sformatf("retransmission at the pick's load, round %0d", round), offsets, gaps,
+                                  marks, retx_psns, 4, 9, round % 2 == 1 ? 9 : 12, 16);
+    end
+  endtask
+
+  task automatic run_pick_wait();
+    watchdog_cycles = cyc + 300000;
+    learn_scan_timing();
+    if (scan_phase < 0)
+      return;
+    hazard_wait_exact_withdrawal(562, 24'h3C0000, 24'hAF40D0, 1);
+    hazard_wait_exact_withdrawal(1108, 24'h220000, 24'h61D7A0, 31);
+    pick_wait_age_wrap(726, 24'h5A1000, 24'h0B2C37, 18);
+    hazard_retx_at_pick_load();
+    check_bases("pick_wait");
+    check_counters(1'b1);
+  endtask
+
+  // c = a + 8 has one lost PSN and is scanned 32 cycles after a, which has 90, while the scan of b = a + 1 waits
+  // behind a's marks. c must be requested in every pass.
+  task automatic run_pick_scan_drop();
+    int a;
+    int b;
+    int c;
+    int first;
+    watchdog_cycles = cyc + 60000;
+    learn_scan_timing();
+    if (scan_phase < 0)
+      return;
+    a = 850;
+    b = a + 1;
+    c = a + 8;
+    reg_write(A_RTO_MIN, 32'd8);
+    reg_write(A_RTO_MAX, 32'd8);
+    reg_write(A_RETRY_LIMIT, 32'd31);
+    open_conn(a, 24'h7E0000);
+    send_new(a, 89);
+    open_conn(b, 24'h12A4F3);
+    open_conn(c, 24'h4411A5);
+    wait_sends();
+    first = next_scan(c, cyc + 200);
+    wait_until(first + 3 * PASS + REQ_WAIT);
+    note($sformatf("scan behind a waiting scan: conn %0d requested %0d times and conn %0d %0d times", a,
+                   count_requests(a, 24'h7E0000, first - 64), b, count_requests(b, 24'h12A4F3, first - 64)));
+    expect_every_pass(c, 24'h4411A5, first, 4, PASS + PASS_SPREAD, "scan behind a waiting scan");
+    for (int k = 0; k < 90; k++)
+      ack_psn(a, 24'h7E0000 + 24'(k));
+    ack_psn(b, 24'h12A4F3);
+    ack_psn(c, 24'h4411A5);
+    wait_idle(40);
+    check_bases("pick_scan_drop");
     check_counters(1'b1);
   endtask
 
@@ -5486,6 +5746,8 @@ module lde_tb;
       // five scan frames in the full op queue step, which overflowed a bank's op queue before the top spaced opens
       "hazards": run_hazards(5);
       "retx_take_strict": run_retx_take_strict();
+      "pick_wait": run_pick_wait();
+      "pick_scan_drop": run_pick_scan_drop();
       "mixed": run_mixed();
       "resets": run_resets();
       "registers": run_registers();

@@ -130,6 +130,30 @@ module lde_xsim_tb;
     end
   end
 
+  // fabric port at power-up
+  int hclk_edges = 0;
+  bit before_transfer = 1'b1;
+
+  always @(posedge hclk) begin
+    hclk_edges++;
+    if (hresetn === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1)
+      before_transfer = 1'b0;
+  end
+
+  // The reset synchroniser samples hresetn low at the first two edges, so the fabric reset takes hold at the third,
+  // and from there the port must be idle until the first transfer after the release.
+  always @(negedge hclk) begin
+    if (hclk_edges >= 3 && before_transfer && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) && errors < 20) begin
+      errors++;
+      if ($isunknown({ahb_hreadyout, ahb_hresp}))
+        $error("unknown fabric output at hclk edge %0d before the first transfer, hresetn %b: hreadyout %b hresp %b",
+               hclk_edges, hresetn, ahb_hreadyout, ahb_hresp);
+      else
+        $error("fabric port not idle at hclk edge %0d before the first transfer, hresetn %b: hreadyout %b hresp %b",
+               hclk_edges, hresetn, ahb_hreadyout, ahb_hresp);
+    end
+  end
+
   // consumers: random ready, retransmit every request that is taken
   logic [39:0] retx_q[$];
 
@@ -203,6 +227,14 @@ module lde_xsim_tb;
       errors++;
       $error("read of %03h answered OKAY with unknown data %h", addr, rdata);
     end
+  endtask
+
+  task automatic report();
+    if (errors == 0)
+      $display("XSIM PASS");
+    else
+      $display("XSIM FAIL %0d errors", errors);
+    $finish;
   endtask
 
   task automatic wait_cycles(input int n);
@@ -291,6 +323,18 @@ module lde_xsim_tb;
     hresetn = 1'b1;
     checking = 1'b1;
     wait_ready();
+
+    // power-up and one read alone
+    if ($test$plusargs("power_up")) begin
+      repeat (4) @(posedge hclk);
+      ahb(1'b0, A_ID, 3'd2, 'x, data, resp);
+      if (resp !== 1'b0 || data !== 32'h4C444501) begin
+        errors++;
+        $error("first read after power-up: hresp %b data %h", resp, data);
+      end
+      report();
+    end
+
     traffic(24'h000100);
     repair(PASS + 1000);
 
@@ -325,11 +369,7 @@ module lde_xsim_tb;
       errors++;
       $error("no request or no advance, so the outputs were not exercised");
     end
-    if (errors == 0)
-      $display("XSIM PASS");
-    else
-      $display("XSIM FAIL %0d unknown outputs", errors);
-    $finish;
+    report();
   end
 
   initial begin

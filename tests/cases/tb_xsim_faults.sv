@@ -43,6 +43,7 @@ module lde_top (
       fault = "none";
 
   logic inner_ack_ready;
+  logic inner_hreadyout;
   logic inner_hresp;
 
   lde_top_inner u_inner (
@@ -73,7 +74,7 @@ module lde_top (
     .ahb_hsize(ahb_hsize),
     .ahb_hwdata(ahb_hwdata),
     .ahb_hready(ahb_hready),
-    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hreadyout(inner_hreadyout),
     .ahb_hrdata(ahb_hrdata),
     .ahb_hresp(inner_hresp),
     .time_gray(time_gray),
@@ -90,7 +91,17 @@ module lde_top (
       ack_stage <= inner_ack_ready;
   assign ack_ready = fault == "no_reset" ? ack_stage : inner_ack_ready;
 
+  // a transfer state left from power-up for four hclk edges, with hresetn low from the start
+  int hclk_edges = 0;
+  logic power_up_state;
+
+  always @(posedge hclk)
+    hclk_edges++;
+
+  assign power_up_state = fault == "power_up" && hclk_edges <= 4;
+  assign ahb_hreadyout = power_up_state ? 1'b0 : inner_hreadyout;
+
   // hresp left undriven
-  assign ahb_hresp = fault == "undriven" ? 1'bz : inner_hresp;
+  assign ahb_hresp = fault == "undriven" ? 1'bz : power_up_state ? 1'b1 : inner_hresp;
 
 endmodule

@@ -1,5 +1,5 @@
 # testbench runs in Verilator and in Poppy
-# make -f tools/sim.mk tb-verilator | tb-poppy | tb-faults | tb-contract-case | tb-links | tb-verilator-RUN | tb-poppy-RUN | xsim | xsim-cases
+# make -f tools/sim.mk tb-verilator | tb-poppy | tb-faults | tb-contract-case | tb-links | tb-verilator-RUN | tb-poppy-RUN | xsim | xsim-cases | xsim-start
 
 ifndef TB_ROOT
 TB_ROOT := $(patsubst %/tools/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -163,10 +163,10 @@ XSIM_TOP := lde_xsim_tb
 XSIM_FILES := $(TB_ROOT)/tb/lde_xsim_tb.sv
 XSIM_DIR := $(TB_ROOT)/build/xsim
 XSIM_SEED ?= 1
-XSIM_FAULTS := no_reset undriven
+XSIM_FAULTS := no_reset undriven power_up
 XSIM_POPPY = poppy sim --top $(XSIM_TOP) --seed $(XSIM_SEED) --threads $(TB_THREADS) --build-threads $(TB_THREADS)
 
-.PHONY: xsim xsim-cases
+.PHONY: xsim xsim-cases xsim-start
 
 xsim: $(TB_RTL) $(TB_CELLS) $(XSIM_FILES)
 	@mkdir -p $(XSIM_DIR)
@@ -190,10 +190,26 @@ xsim-cases: $(TB_RTL) $(TB_CELLS) $(XSIM_FILES) $(XSIM_DIR)/cases/lde_top_inner.
 	  if [ $$fault = none ]; then \
 	    if [ $$status -eq 0 ] && grep -qx 'XSIM PASS' $$log; then echo "PASS without a fault"; \
 	    else echo "FAIL without a fault"; missed=$$((missed+1)); fi; \
-	  elif [ $$status -ne 0 ] && grep -q 'unknown' $$log && ! grep -qx 'XSIM PASS' $$log; then \
-	    echo "CAUGHT $$fault: $$(grep -m1 'unknown' $$log)"; \
+	  elif [ $$status -ne 0 ] && grep -qE 'unknown|not idle' $$log && ! grep -qx 'XSIM PASS' $$log; then \
+	    echo "CAUGHT $$fault: $$(grep -m1 -E 'unknown|not idle' $$log)"; \
 	  else echo "MISSED $$fault"; missed=$$((missed+1)); fi; \
 	done; test $$missed -eq 0
+
+# power-up of the fabric port with the register slave's flip-flops drawn at random in two states, a new draw per run.
+# From unknown flip-flops the slave decodes its state as idle at the first edge, so the four-state run cannot show a
+# transfer state left by power-up. The part is looked up by name first, because poppy ignores a name it cannot find.
+XSIM_START_PART := lde_ahb_slave
+XSIM_START_DRAWS ?= 200
+
+xsim-start: $(TB_RTL) $(TB_CELLS) $(XSIM_FILES)
+	@grep -qE '^module $(XSIM_START_PART)\b' $(TB_RTL) || { echo "FAIL no module $(XSIM_START_PART)"; exit 1; }
+	@mkdir -p $(XSIM_DIR)/start; fails=0; for draw in $$(seq 1 $(XSIM_START_DRAWS)); do \
+	  log=$(XSIM_DIR)/start/$$draw.log; \
+	  (cd $(TB_ROOT) && $(XSIM_POPPY) --two-state=random:$$draw --two-state-module $(XSIM_START_PART) \
+	    --cache $(XSIM_DIR)/start/cache $(TB_RTL) $(TB_CELLS) $(XSIM_FILES) +power_up > $$log 2>&1); \
+	  if [ $$? -eq 0 ] && grep -qx 'XSIM PASS' $$log; then rm -f $$log; \
+	  else echo "FAIL draw $$draw: $$(grep -m1 'ERROR' $$log)"; fails=$$((fails+1)); fi; \
+	done; echo "$$fails of $(XSIM_START_DRAWS) random starts failed"; test $$fails -eq 0
 
 tb-clean:
 	rm -rf $(TB_VL_DIR) $(TB_PP_DIR) $(TB_FAULT_DIR) $(TB_BUILD)/logs $(XSIM_DIR)

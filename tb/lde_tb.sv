@@ -848,6 +848,14 @@ module lde_tb;
   bit ctx_taken = 1'b0;
   bit ctx_port_full = 1'b0;
   int ctx_wait_worst = 0;
+  int bus_address_edge = 0;
+  int bus_end_edge = 0;
+
+  // context read timing, in core cycles from the completion of the CTX_CMD write on the bus
+  localparam int CTX_READ_BOUND = 16;
+  int ctx_seen_worst = 0;
+  int ctx_late_reads = 0;
+  int ctx_late_worst = 0;
 
   // inputs change a little after the edge, so that no simulator can see them at that edge
   task automatic ahb_cycle(input bit write, input logic [11:0] addr, input logic [2:0] size,
@@ -879,6 +887,7 @@ module lde_tb;
         return;
       end
     end while (!accepted);
+    bus_address_edge = cyc;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwdata = write ? wdata : 32'h0;
@@ -904,6 +913,7 @@ module lde_tb;
         end
       end
     end while (!accepted);
+    bus_end_edge = cyc;
     if (resp === 1'b1 && !err_first)
       fail($sformatf("ahb error response to %03h without its first cycle", addr));
     if ($isunknown(resp) || (!write && resp === 1'b0 && $isunknown(rdata)))
@@ -916,6 +926,8 @@ module lde_tb;
   logic [31:0] bus_rdata [BUS_SLOTS];
   logic bus_resp [BUS_SLOTS];
   int bus_waits [BUS_SLOTS];
+  int bus_address [BUS_SLOTS];
+  int bus_end [BUS_SLOTS];
   int bus_tickets = 0;
   int bus_served = 0;
 
@@ -931,6 +943,8 @@ module lde_tb;
       else
         ahb_cycle(request[47], request[43:32], request[46:44], request[31:0], bus_rdata[bus_served % BUS_SLOTS],
                   bus_resp[bus_served % BUS_SLOTS], bus_waits[bus_served % BUS_SLOTS]);
+      bus_address[bus_served % BUS_SLOTS] = bus_address_edge;
+      bus_end[bus_served % BUS_SLOTS] = bus_end_edge;
       bus_served++;
     end
   end
@@ -983,22 +997,43 @@ module lde_tb;
                           output logic [31:0] rttvar, output logic [31:0] state);
     int polls;
     int start;
+    int ticket;
+    int command_done;
+    int poll_edge;
+    bit late;
     logic [31:0] words [4];
     while (ctx_taken)
       @(posedge hclk);
     ctx_taken = 1'b1;
     reg_write(A_CTX_SEL, 32'(c));
+    ticket = bus_tickets;
     reg_write(A_CTX_CMD, 32'h1);
+    command_done = bus_end[ticket % BUS_SLOTS];
     start = cyc;
     polls = 0;
+    late = 1'b0;
+
     // With the ack port full and a write-back at every scan, a context read may get no service cycle until the
-    // load eases, so there the poll limit counts from then.
+    // load eases, so there the poll limit counts from then. The core takes CTX_CMD before the write completes on
+    // the bus, so a poll whose address phase comes CTX_READ_BOUND cycles after that completion must find the read
+    // done.
     do begin
+      ticket = bus_tickets;
       reg_read(A_CTX_BASE, base);
+      poll_edge = bus_address[ticket % BUS_SLOTS] - command_done;
+      if (base[31] !== 1'b1 && poll_edge >= CTX_READ_BOUND) begin
+        late = 1'b1;
+        if (poll_edge > ctx_late_worst)
+          ctx_late_worst = poll_edge;
+      end
       polls = ctx_port_full ? 0 : polls + 1;
     end while (base[31] !== 1'b1 && polls < 50);
     if (cyc - start > ctx_wait_worst)
       ctx_wait_worst = cyc - start;
+    if (late)
+      ctx_late_reads++;
+    if (base[31] === 1'b1 && poll_edge > ctx_seen_worst)
+      ctx_seen_worst = poll_edge;
     if (base[31] !== 1'b1)
       fail($sformatf("context read of connection %0d never completes", c));
     for (int i = 1; i < 4; i++)
@@ -2033,22 +2068,9 @@ module lde_tb;
     rescan_windows();
   endtask
 
-  // Every connection is opened with one lost PSN whose group holds no later PSN, and sends and acks run at the
-  // full rate while connections are opened again. Every scan then queues a request and writes the retry count
-  // back. In a second stretch one connection has 90 lost PSNs, and in a third context reads run back to back.
-  task automatic rescan_every_connection();
-    int order[$];
-    int due_all;
-    int start;
-    int a;
+  // every connection opened in random order at a lost PSN whose group holds no later PSN
+  task automatic open_every_lost(output int order[$], output int due_all);
     logic [23:0] p;
-    watchdog_cycles = cyc + 12 * PASS + 30000;
-    for (int c = 0; c < CONNS; c++) begin
-      load_skip[c] = 1'b0;
-      reopen_keep[c] = 1'b0;
-    end
-    reg_write(A_RTO_MIN, 32'd1200);
-    reg_write(A_RTO_MAX, 32'd1200);
     auto_ack = 1'b0;
     for (int c = 0; c < CONNS; c++)
       order.push_back(c);
@@ -2066,6 +2088,25 @@ module lde_tb;
         due_all = track_from[$];
     end
     note($sformatf("every connection opened by %0d, all lost PSNs due from %0d", cyc, due_all));
+  endtask
+
+  // Every connection is opened with one lost PSN whose group holds no later PSN, and sends and acks run at the
+  // full rate while connections are opened again. Every scan then queues a request and writes the retry count
+  // back. In a second stretch one connection has 90 lost PSNs, and in a third context reads run back to back.
+  task automatic rescan_every_connection();
+    int order[$];
+    int due_all;
+    int start;
+    int a;
+    logic [23:0] p;
+    watchdog_cycles = cyc + 12 * PASS + 30000;
+    for (int c = 0; c < CONNS; c++) begin
+      load_skip[c] = 1'b0;
+      reopen_keep[c] = 1'b0;
+    end
+    reg_write(A_RTO_MIN, 32'd1200);
+    reg_write(A_RTO_MAX, 32'd1200);
+    open_every_lost(order, due_all);
     auto_ack = 1'b1;
     load_conns = order;
     load_on = 1'b1;
@@ -2205,6 +2246,86 @@ module lde_tb;
     $display("FIGURE rescan_cycles %0d", rescan_worst);
     if (rescan_worst > PASS)
       rescan_miss($sformatf("rescan_cycles %0d above %0d: %s", rescan_worst, PASS, rescan_worst_at));
+  endtask
+
+  // Context reads run back to back for one pass under the rated ack load, while the lost base PSN of every
+  // connection is due at every scan, so that every scan also writes its retry count back.
+  task automatic run_reg_read_load();
+    int order[$];
+    int due_all;
+    int opened;
+    int reads;
+    int n;
+    logic [23:0] p;
+    watchdog_cycles = cyc + 8 * PASS + 30000;
+    reg_write(A_RETRY_LIMIT, 32'd31);
+    auto_ack = 1'b0;
+    loss_pct = 0;
+    ack_delay_min = 100;
+    ack_delay_span = 0;
+    ack_swap_pct = 0;
+    rtx_ready_pct = 100;
+    adv_ready_pct = 100;
+
+    // scan timing from one lost PSN at 4 ticks
+    reg_write(A_RTO_MIN, 32'd4);
+    reg_write(A_RTO_MAX, 32'd4);
+    p = 24'($urandom());
+    p[3:0] = 4'hF;
+    open_conn(0, p);
+    wait_sends();
+    learn_scan_phase(0, p, cyc);
+
+    // rated load from the first open on
+    reg_write(A_RTO_MIN, 32'd1200);
+    reg_write(A_RTO_MAX, 32'd1200);
+    opened = cyc;
+    open_every_lost(order, due_all);
+    if (due_all > opened + 2 * PASS)
+      fail($sformatf("stimulus: lost PSNs due only from %0d, after the third pass", due_all));
+    auto_ack = 1'b1;
+    load_conns = order;
+    load_on = 1'b1;
+    ctx_port_full = 1'b1;
+    fork
+      rated_load();
+    join_none
+
+    // one pass of context reads from the third pass
+    wait_until(opened + 2 * PASS);
+    ctx_seen_worst = 0;
+    ctx_late_reads = 0;
+    ctx_late_worst = 0;
+    reads = ctx_reads;
+    ctx_loop_on = 1'b1;
+    fork
+      ctx_read_loop();
+    join_none
+    window_begin();
+    wait_cycles(PASS);
+    window_end("context reads back to back");
+    ctx_loop_on = 1'b0;
+    n = 0;
+    while (ctx_loop_busy && n < 4 * PASS) begin
+      @(posedge clk);
+      n++;
+    end
+    reads = ctx_reads - reads;
+    load_stop();
+    rescan_windows();
+    note($sformatf("longest interval between requests for one lost PSN: %0d cycles (%s)", rescan_worst,
+                   rescan_worst_at));
+
+    $display("FIGURE ctx_read_count %0d", reads);
+    $display("FIGURE ctx_read_cycles %0d", ctx_seen_worst);
+    if (reads == 0)
+      fail("no context read in the pass");
+    if (ctx_late_reads > 0)
+      fail($sformatf("%0d of %0d context reads still open at a poll %0d cycles after CTX_CMD completed, bound %0d",
+                     ctx_late_reads, reads, ctx_late_worst, CTX_READ_BOUND));
+    wait_idle(200);
+    check_bases("reg_read_load");
+    check_counters(1'b1);
   endtask
 
   // retransmission under random loss and back-pressure
@@ -5491,6 +5612,10 @@ module lde_tb;
       "registers": run_registers();
       "deadline": run_deadline();
       "reset_pulse": run_reset_pulse();
+      "reg_read_load": begin
+        rescan_strict = 1'b1;
+        run_reg_read_load();
+      end
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finished = 1'b1;

@@ -261,12 +261,16 @@ documents only.
        marks, and p can be presented about 17 cycles after the
        retransmission, past the bound of 12.
      - moderate
-     - A scan taken into the waiting register in a cycle with an event of its
-       own connection drops its marks.
+     - A second withdrawal compare serves the waiting register, or while it
+       is empty the scan that reaches the pick, so an event in the cycle of
+       the take or of a direct load reaches exactly the PSNs that it names.
      - ``+test=hazards`` (40 retransmissions 10 to 7 cycles before their
        scans' first requests, behind seven misses in the bank and the marks
        of c - 1 or c - 7, 20 of them in the cycle of the take; no request
-       12 or more cycles after the retransmission)
+       12 or more cycles after the retransmission) and ``+test=latency``
+       (the steps of ``pick_wait``: 96 retransmissions 2 to 13 cycles after
+       the scan's context read behind nine sends of the stamp bank, and 20
+       behind 14 to 18 marks of c - 7, where the scan loads the idle pick)
    * - T5
      - With ``rtx_ready`` low and the queue with room, the pick pushes c's
        base request and is free at c's next scan, which takes the base again.
@@ -288,15 +292,19 @@ documents only.
      - An ack of q withdraws the whole group of 16 from a scan in the waiting
        register, so p of the same group waits a pass.
      - moderate
-     - None; listed among the exceptions of the rescan bound.
-     - ``+test=rescan`` (not separately)
+     - The waiting register withdraws exactly the PSN's own mark.
+     - ``+test=latency`` (step ``hazard_wait_exact_withdrawal``: the group's
+       other PSNs requested in that pass, the base with retry 0, and at
+       ``RETRY_LIMIT`` 1 no close before the base's request)
    * - T8
      - A connection whose scan is taken into the waiting register in every
        pass never has its group refreshed, and after about fifteen passes the
        15-bit age wraps below the deadline, so the PSN is not requested.
      - moderate
-     - None in this change. Listed under the known weaknesses.
-     - no testbench step
+     - The waiting register keeps the scan's ``now``, stamps and marked
+       groups and hands them to the pick, so the groups are refreshed.
+     - ``+test=latency`` (step ``pick_wait_age_wrap``: one PSN requested in
+       each of 18 passes behind 90 marks of the other bank's connection)
    * - T9
      - A register transfer whose address phase is sampled at the first
        ``hclk`` edge with ``hresetn`` high is taken while the synchronised

@@ -14,6 +14,7 @@ GROUPS = {
         ("top function", ["make", "lock-bench-top"]),
         ("four-state reset check", ["make", "xsim"]),
         ("four-state reset check cases", ["make", "xsim-cases"]),
+        ("four-state power-up from random starts", ["make", "xsim-start"]),
     ],
     "slice layout": [
         ("slice placement", ["make", "slice-place"]),

@@ -1606,6 +1606,10 @@ module lde_tb;
       wait_cycles(int'($urandom_range(12, 0)));
     end
     $display("FIGURE adv_latency %0d", worst);
+
+    // the steps of pick_wait, since the bench allows twelve runs
+    watchdog_cycles = cyc + 340000;
+    pick_wait_steps();
     check_bases("latency");
     check_counters(1'b1);
   endtask
@@ -4583,18 +4587,12 @@ module lde_tb;
   endtask
 
   // The marks of c - 7 run out about when c's scan arrives, so that the scan loads the idle pick directly in about
-  // the cycle of the retransmission's arrival. The hazards run leaves this load out because the design misses the
-  // bound on it.
-  task automatic run_retx_take_strict();
+  // the cycle of the retransmission's arrival.
+  task automatic retx_take_load();
     int offsets[$];
     int gaps[$];
     int marks[$];
     int retx_psns[$];
-    watchdog_cycles = cyc + 40000;
-    learn_scan_timing();
-    if (scan_phase < 0)
-      return;
-
     for (int o = -10; o <= -7; o++)
       for (int k = 14; k <= 18; k++) begin
         offsets.push_back(o);
@@ -4603,6 +4601,14 @@ module lde_tb;
         retx_psns.push_back(0);
       end
     hazard_retx_meets_wait_take("retransmission at the pick's load", offsets, gaps, marks, retx_psns, 17, 7, 7, 64);
+  endtask
+
+  task automatic run_retx_take_strict();
+    watchdog_cycles = cyc + 40000;
+    learn_scan_timing();
+    if (scan_phase < 0)
+      return;
+    retx_take_load();
     check_bases("retx_take_strict");
     check_counters(1'b1);
   endtask
@@ -4771,8 +4777,7 @@ module lde_tb;
     end
   endtask
 
-  task automatic run_pick_wait();
-    watchdog_cycles = cyc + 300000;
+  task automatic pick_wait_steps();
     learn_scan_timing();
     if (scan_phase < 0)
       return;
@@ -4780,6 +4785,12 @@ module lde_tb;
     hazard_wait_exact_withdrawal(1108, 24'h220000, 24'h61D7A0, 31);
     pick_wait_age_wrap(726, 24'h5A1000, 24'h0B2C37, 18);
     hazard_retx_at_pick_load();
+    retx_take_load();
+  endtask
+
+  task automatic run_pick_wait();
+    watchdog_cycles = cyc + 340000;
+    pick_wait_steps();
     check_bases("pick_wait");
     check_counters(1'b1);
   endtask

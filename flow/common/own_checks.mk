@@ -238,6 +238,6 @@ $(OWN_FLOORPLAN_TOP): own-floorplan-top-%:
 $(OWN_CHECKS): own-checks-%: own-scan-slice-% own-scan-top-% own-flat-timing-% own-targets-slice-% own-targets-top-% \
   own-floorplan-slice-% own-floorplan-top-%
 
-own-checks: $(OWN_CHECKS) xsim
+own-checks: $(OWN_CHECKS) xsim xsim-start
 
 own-checks-cases: own-scan-cases own-flat-timing-cases own-targets-cases xsim-cases

@@ -170,7 +170,7 @@ Each slice contains the following units. The bank units exist once per bank.
      - ``now`` minus the echoed stamp for each newly acknowledged PSN
    * - retransmit pick (one per slice)
      - marks of one scan, pushed in PSN order into the queue, and a waiting
-       register for the marks of one more scan
+       register for the marks and stamps of one more scan
    * - retransmit queue (one per slice)
      - eight-entry FIFO whose entries are compared for withdrawal
    * - result merge (one per slice)

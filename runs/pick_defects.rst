@@ -157,6 +157,10 @@ Layout
 The slice's synthesized netlist grew from 25,921 cells (9,203.2 um\
 :sup:`2` with the macros) to 27,289 (9,348.6 um\ :sup:`2`), most of it the
 second compare's decoders, and its placed utilisation from 53.6% to 54.6%.
+Routed, the sign-off runs count 33,667 cells (31,852 before) and 56.3%
+utilisation (55.3% before), above the floorplan target of 52% with the project's tolerance
+of 3 points, so the own floorplan check of the routed slice fails; the check
+of the placed slice in ``make check`` passes.
 The flow's final report gave setup slack of +51.5 ps in the slice and +30.2
 ps at the top (slow corner, 1.176 ns). The top's 880 MHz round resized
 sixteen cells and legalised seven by up to 0.32 um, and the slice's resized

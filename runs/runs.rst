@@ -303,6 +303,24 @@ Slice
      - n/a
      - 0 beyond the stock markers
      - SIGNOFF PASS under the release bars, lock compared; IR 0.17%
+   * - pick and register port mends, slice laid out again, then its 880 MHz round
+     - 8ed4fe6
+     - routed, flow reports
+     - +51.5 (1.176 ns), +20.0 (1.136 ns)
+     - 0
+     - +9.9 (fast corner), +10.8 after the round
+     - 0
+     - n/a
+     - 27,289 cells at synthesis, 54.6% placed; round resized 10 cells, 1 moved by 0.38 um (pick_defects.rst)
+   * - whole slice runs on that layout, --record (lde_slice, lde_slice_880)
+     - 8ed4fe6
+     - sign-off
+     - +63.4 and +23.4
+     - 0
+     - +10.8 and +10.2
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF PASS, 27 and 28 checks; IR 0.16%; utilisation 56.3% routed (own floorplan check fails); mutants 28 of 30 and 20 of 20
 
 Top
 ---
@@ -717,6 +735,24 @@ Top
      - n/a
      - n/a
      - levels, power (124.6 and 127.6 mW), ir and record pass; goals ERROR, the testbench's figures not being in that run
+   * - pick and register port mends, top laid out again, then its 880 MHz round
+     - 8ed4fe6
+     - routed, flow reports
+     - +30.2 (1.176 ns), +19.7 (1.136 ns)
+     - 0
+     - +11.8 after the round (fast corner)
+     - 0
+     - n/a
+     - 20,104 cells at synthesis; round resized 16 cells, 7 moved up to 0.32 um (frozen exceptions)
+   * - whole top runs on that layout after the slice runs, --record (lde_top, lde_top_880)
+     - 8ed4fe6
+     - sign-off
+     - +26.1 and +20.8
+     - 0
+     - +11.8 and +11.8
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF OPEN on goals:bench_rescan_cycles alone, 27 and 28 checks passed; IR 0.89% and 0.91%; mutants 29 of 30 and 18 of 20 (survivor 6, a bit of the pick's second compare)
 
 The top's own cells exclude the slices, the context macros, taps and fill.
 A whole top run takes about 85 minutes at eight jobs, most of it in drc.

@@ -24,20 +24,30 @@ older sends of its bank and discards the queued sends of its connection; a
 register transfer at the first `hclk` edge after a fabric reset completes; the
 handshake outputs fall with the synchronised core reset; scans no longer lose
 their turn to register reads, and the slice's retransmit pick keeps one more
-scan in a waiting register. Each case has a testbench step that fails on the
-RTL of release 1.2 and passes now. Both levels were laid out again and the
-880 MHz rounds taken again from the new frozen layouts. The top's first
-sign-off run then showed two faults of its RTL, which commits e2428bd and
-3956120 mend (section Top sign-off of `runs/port_defects.rst`), and the top
-was laid out again. Both slice runs now end SIGNOFF PASS, and the whole top
-runs on the same RTL and layouts SIGNOFF OPEN (details under Targets and
-results). Each connection is rescanned within 8,192 cycles only while the
-context port and the slices' picks keep up, and under the rated load with
-opens and register reads running `rescan_cycles` is 24,576, so the top's goal
-stays open (`signoff/pending`). A retransmission can outlast its withdrawal
-bound when its connection's scan loads an idle pick in the cycle of the
-withdrawal (run `retx_take_strict`, a known miss). The results are under
-Targets and results.
+scan in a waiting register. The top's first sign-off run then showed two
+faults of its RTL, which commits e2428bd and 3956120 mend (section Top
+sign-off of `runs/port_defects.rst`). Four defects of that mended design are
+mended by commits e0246b2 and 5720297 (`runs/pick_defects.rst`). The pick's
+waiting register withdraws exactly the PSNs that an ack or retransmission
+names, also in the cycle in which a scan is taken into it or loaded straight
+into the idle pick, and it keeps the stamps of a waiting scan, so that the
+scan's groups are refreshed. The register port's flags that keep a transfer
+through the release of the fabric reset are clear from the second edge after
+power-up. Each case has a testbench step that fails on the RTL before its mend
+and passes now. Both levels were laid out again and the 880 MHz rounds taken
+again from the new frozen layouts. At commit 8ed4fe6 both slice runs end
+SIGNOFF PASS and the top runs SIGNOFF OPEN on the rescan goal alone (details
+under Targets and results).
+Three points stay open (`signoff/pending`). Each connection is rescanned
+within 8,192 cycles only while the context port and the slices' picks keep
+up. Under the rated load with opens and register reads running,
+`rescan_cycles` is 24,576, so the top's goal stays open, and a scan with
+marks into a slice whose pick pushes a long scan while another scan waits
+queues nothing (run `pick_scan_drop`, a known miss). A register context read
+under the rated ack load with a retry write-back at every scan waits for a
+free service cycle, which that load does not leave (run `reg_read_load`, a
+known miss). The routed slice's utilisation is 56.3%, above its floorplan
+target of 52% +- 3 in a die that is at its limit.
 
 Release 1.2 has the databases of release 1.1. Its RTL changes are
 assertions only: the slice checks its input contract at its ports (module
@@ -89,7 +99,10 @@ both levels were laid out again. Commits e2428bd (each send-list key in a
 register of its own entry, so that sign-off's RTL reader can map it) and
 3956120 (the handshake gating takes the synchroniser's second stage, so that
 no port reaches those outputs in test mode) change the top only. The slice's
-synthesized netlist stayed the same, and only the top was laid out again. No
+synthesized netlist stayed the same, and only the top was laid out again.
+Commits e0246b2 (the register port's flags at power-up) and 5720297 (exact
+withdrawal and stamps in the retransmit pick's waiting register) mend the
+pick and register port defects, and both levels were laid out again. No
 ECO script or patch of an earlier round is left unused by the new layouts:
 the rounds run the same `flow/eco` scripts on the new frozen databases.
 
@@ -109,43 +122,33 @@ and adds the slice's input contract and the proofs.
 
 ### The mended design
 
-Sign-off runs on a clean clone (`runs/excerpts/port_mend_signoff.txt`). The
-last runs are at commit 0bb2d81, with this change's testbench and the RTL and
-layouts of 3956120. There lde_slice and lde_slice_880 end SIGNOFF PASS. The
-top runs were started together with them and read the slice runs' folders
-while those were emptied and run again, so their `levels` check found no run
-of the slice and their power left out the slices' (`record` failed on
-`power_mw`); every other check passed and `goals` was open on
-`bench_rescan_cycles` alone (SIGNOFF FAIL). A run of `levels`, `power`, `ir`,
-`record` and `goals` for each top after the slice runs had ended (chk2_lde_top
-and chk2_lde_top_880) passed `levels`, `power`, `ir` and `record`, with
-124.6 and 127.6 mW; `goals` ended in ERROR there, since that run left out the
-testbench that gives its figures. The whole top runs before, at 0a6a722
-(the same RTL, layouts and recorded figures, the testbench before dcfb404,
-`--record`), ended SIGNOFF OPEN on that goal alone. The runs were made
-without `--release`, so they did not compare the lock; `signoff lock` in the
-working copy passes. The testbench figures are the same at both levels and
-in both revisions.
+Sign-off runs on a clean clone of commit 8ed4fe6, the slice runs first and
+then the top runs, with `--record` (`runs/excerpts/pick_mend_signoff.txt`).
+lde_slice and lde_slice_880 end SIGNOFF PASS. lde_top and lde_top_880 end
+SIGNOFF OPEN on `goals:bench_rescan_cycles` alone, with every other check
+passed. The runs were made without `--release`, so they did not compare the
+lock; `signoff lock` in the working copy passes. The testbench figures are the
+same at both levels and in both revisions.
 
 | Target | Specification | `lde_slice` 850 | `lde_slice` 880 | `lde_top` 850 | `lde_top` 880 |
 |---|---|---|---|---|---|
-| Setup slack, `clk`, SS / TT / FF | 0 or more | +70.8 / +255.0 / +328.1 ps | +30.9 / +233.8 / +308.1 ps | +56.5 / +209.1 / +288.3 ps | +36.5 / +188.9 / +268.1 ps |
-| Hold slack, `clk`, SS / TT / FF | 0 or more | +20.1 / +13.1 / +7.2 ps | +26.0 / +17.3 / +9.5 ps | +4.4 / +5.7 / +3.2 ps | +16.4 / +11.5 / +5.6 ps |
+| Setup slack, `clk`, SS / TT / FF | 0 or more | +63.4 / +272.2 / +338.2 ps | +23.4 / +252.2 / +317.2 ps | +26.1 / +186.4 / +271.8 ps | +20.8 / +173.9 / +252.5 ps |
+| Hold slack, `clk`, SS / TT / FF | 0 or more | +26.2 / +17.0 / +10.8 ps | +26.2 / +17.0 / +10.2 ps | +28.2 / +19.8 / +11.8 ps | +28.1 / +19.8 / +11.8 ps |
 | Sends | 1 a cycle | 1,000 per 1,000 cycles | same | same | same |
 | Acknowledgments | 1 every 4 cycles | 250 per 1,000 cycles | same | same | same |
 | Rescan of each connection, under the rated load | 8,192 cycles at most | 24,576, missed (`signoff/pending`) | same | same, goal open | same, goal open |
 | Ack to advance | 12 cycles at most | 10 | same | same | same |
-| Open's hold on the send stream | 40 cycles at most | 9 | same | same | same |
-| Cells at synthesis | slice 24,000, top 16,000 (1.5 times at most) | 25,917 | same | 20,846 | same |
-| Utilisation | slice 52% | 55.3% placed (31,852 cells) | same | | |
-| Static IR drop | 0.8% slice, 1.2% top | 0.16% | 0.17% | 0.88% | 0.90% |
-| Power, TT, workload | | 24.7 mW | 25.3 mW | 124.6 mW | 127.6 mW |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28, 20 | 28, 20 | 30, 18 | 30, 18 |
-| ECO cells changed | 3% at most | | 8 resized (0.03%) | | 9 resized, 3 of them moved (0.02%) |
+| Open's hold on the send stream | 40 cycles at most | 8 | same | same | same |
+| Cells at synthesis | slice 24,000, top 16,000 (1.5 times at most) | 27,285 | same | 20,098 | same |
+| Utilisation | slice 52% | 56.3% routed (33,667 cells), missed (`signoff/pending`) | same | | |
+| Static IR drop | 0.8% slice, 1.2% top | 0.16% | 0.16% | 0.89% | 0.91% |
+| Power, TT, workload | | 25.0 mW | 25.6 mW | 125.8 mW | 128.9 mW |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28, 20 | 28, 20 | 29, 18 | 29, 18 |
+| ECO cells changed | 3% at most | | 10 resized, 1 of them moved (0.03%) | | 16 resized, 7 cells moved (0.04%) |
 
 Every slack, power and IR figure rests on the SRAMs' typical-only views and is
-an estimate. The top's hold slack at 850 MHz is the smallest of these runs
-(+3.2 ps at FF, from `scan_in[0]` to the first flop of its chain, a send-list flag).
+an estimate. The smallest hold slack of these runs is +10.2 ps (lde_slice_880,
+FF corner).
 
 ### Release 1.2
 
@@ -203,38 +206,35 @@ skew, power and IR figure here) are estimates.
   `rescan_cycles` 24,576 under the rated load (`+test=rescan` in the sign-off
   runs above; `rescan_strict` fails on it): with an ack that changes its context
   in every frame and a retry write-back at every scan, each open costs a scan
-  once the newest-copy table has one free entry left, and a scan with marks
-  into a slice whose pick and waiting register are both busy queues nothing.
-  Register context reads take only a service cycle that no scan write-back or
-  open wants, and under that load one took 3,860 cycles. Under that load the
+  once the newest-copy table has one free entry left. Under that load the
   macro that holds the retry count is busy in all four cycles of each frame,
   so no order of service on the context port meets the bound while opens
-  run, and more scans' marks in a slice do not fit its present floorplan
-  (`runs/port_defects.rst`, `signoff/pending`).
-- A scan held in the pick's waiting register loses the marks of a whole group
-  of 16 to an ack or retransmission of one PSN of it, and its groups' stamps
-  are not refreshed, so a connection whose scan waits there in every pass can
-  see a group's 15-bit age wrap below the deadline after about fifteen passes
-  and go unrequested (review case T8 in *Tanigawa-LDE design review*). No
-  testbench step reaches that.
+  run (`runs/port_defects.rst`).
+- A scan with marks into a slice whose pick pushes a long scan while its
+  waiting register holds another queues nothing, so a connection scanned
+  there in every pass is never requested (run `pick_scan_drop`, which fails
+  and stays outside the sign-off runs). The marks of more scans do not fit
+  the slice's die (`runs/pick_defects.rst`).
+- A register context read takes only a service cycle that no scan
+  write-back or open wants. Under the rated ack load with a retry write-back
+  at every scan there is none, and the run `reg_read_load` (outside the
+  sign-off runs) fails with a read that took 10,446 cycles against the 16 of
+  release 1.2, which took the cycles from the scans. The interface gives the
+  16-cycle bound only while no scan write-back or open waits.
+- The routed slice's utilisation is 56.3% (55.3% before the pick's mend),
+  above the floorplan target of 52% +- 3, so `make own-checks` fails on the
+  routed slice of both revisions. The die is at its limit of 19,150 um2, and
+  the placed slice that `make check` holds to the target reads 54.6%.
 - With `rtx_ready` low, a connection's retry count rises once in each pass in
   which the pick takes its base PSN, also while an earlier request of it waits
   in the slice queue, so a connection can reach its limit and close with no
   request taken; the same PSN is then queued more than once (review case T5).
-- A scan loaded straight into an idle retransmit pick in the cycle in which
-  the withdrawal of a retransmission of its connection reaches the pick keeps
-  its marks, so the retransmitted PSN was presented 12 to 16 cycles after the
-  retransmission, against the interface's bound of 12 (5 of 20 cases of the
-  run `retx_take_strict`, which fails and stays outside the sign-off runs;
-  `signoff/pending`, `withdrawal_at_pick_take`). A scan taken into the
-  waiting register in such a cycle drops all its marks, so its connection's
-  other due PSNs wait a pass.
 - The proofs of `make formal` pass on the mended RTL (CI), as do
   `make formal-top-proof_timing` (416 s) and `make formal-slice-spacing`
   (709 s), both on the RTL of 0a6a722. The undecided jobs below, `proof_flight` and `proof_fifo`, were
   last run before the mend.
-- Hold slack at the fast corner is 7.2 ps in the slice and 3.2 ps at the top
-  at 850 MHz (runs lde_slice at 3956120 and lde_top at 0a6a722).
+- Hold slack at the fast corner is 10.8 ps in the slice and 11.8 ps at the
+  top at 850 MHz (runs lde_slice and lde_top at 8ed4fe6).
 - The testbench's deadline check does not follow a write of `RTO_MIN` or
   `RTO_MAX` that raises the deadline while a scan is in flight, and it accepts
   every request of a connection with RTT samples whose deadline is below about
@@ -318,7 +318,8 @@ skew, power and IR figure here) are estimates.
 | `make -f tools/sim.mk tb-contract-case` | the hazards run on a copy of the top without the open spacing, which the slice's contract assertions must stop |
 
 `make check` runs, side by side: the reference model's tests; the function
-checks of both levels; the slice's flow through placement with its floorplan
+checks of both levels; the four-state checks, among them the register port
+from 200 random power-up states; the slice's flow through placement with its floorplan
 and flow checks, the equivalence proof of the placed netlist and early sign-off;
 the top's synthesis and early sign-off; the mutants of both levels; the
 contract case and the link assertions in the testbench; and `make formal`.

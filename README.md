@@ -11,9 +11,9 @@ timing ECO. Four hardened slices (`lde_slice`, 512 connections and four
 holds the two 2048x39 context SRAMs, the dispatch, RTT, scan and merge logic,
 the AHB-Lite register port and the two-stage MAC bus pipeline.
 
-<img src="runs/top_layout.png" width="280" alt="lde_top, routed, commit 0ddd3dc">
+<img src="runs/top_layout.png" width="280" alt="lde_top, routed, commit 8ed4fe6">
 
-*lde_top as routed in the sign-off build of the mended design (a clean clone of commit 0ddd3dc), drawn by `make top-picture`.*
+*lde_top as routed in the sign-off build of the pick and register port mends (a clean clone of commit 8ed4fe6), drawn by `make top-picture`.*
 
 **Status:** the design at the head of this repository is not signed off.
 Eight defects that legal input showed at the ports of release 1.2 are mended

@@ -536,12 +536,14 @@ reaches that scan's marks. An ack, open or retransmission send is applied from
 the slice's input register, in the cycle after it reaches the slice port, so no
 matching request is on the slice's request port from two edges after the top
 loads the op. A retransmission send is applied once more in the cycle after its
-stamp update, which reaches the marks of a scan that read the old stamp and
-loaded the pick after the send's first application. The base move of an ack and
-a close are applied in stage W. A scan directly ahead of an ack of the same
-connection can load the pick after the ack's arrival event, and the ack's stage
-W event then removes the request, so such a request can leave the slice up to
-the cycle before that ack's result.
+stamp update. A scan whose stage M comes after the send's first application
+finds the send pending or the slot touched and marks nothing in that group, and
+one that reached the pick before it had the mark withdrawn by that first
+application, so the second application finds no mark left to withdraw. The base
+move of an ack and a close are applied in stage W. A scan directly ahead of an
+ack of the same connection can load the pick after the ack's arrival event, and
+the ack's stage W event then removes the request, so such a request can leave
+the slice up to the cycle before that ack's result.
 
 In the top, each slice has one held request register ahead of the round-robin
 output register. A held request is dropped when it matches one of the last

@@ -383,3 +383,33 @@ The catch rests on one of 81 acks, so a change of the send path's timing can
 move it. The runs at 0bb2d81 leave slice mutants 8 and 21 (28 of 30, 20 of
 20 in control) and top mutants 94 and 96 (30 of 30, 18 of 20 in control), the
 cases of the sections above.
+
+After the pick's mend
+---------------------
+
+The top runs at 8ed4fe6 leave top mutants 6, 94 and 96 (29 of 30, 18 of 20
+in control), and the slice runs slice mutants 8 and 21 (28 of 30, 20 of 20).
+Top mutant 6 holds bit 39 of the pick's second compare at 0 for event 2 in
+slice 0, which is bank 0's retransmission as applied after its stamp update.
+That application never finds a mark to withdraw. Let the retransmission
+stand in the slice's input register in cycle E, where its first application
+(event 1) is made, and let the scan of its connection be in stage M in cycle
+m. If m is E or later, the send is in the input register, live in the bank's
+send queue or its stamp update is in that cycle, so its slot is pending or
+touched and the group has no marks. If m is before E, the scan reached the
+pick or its waiting register by cycle E, and the first application withdrew
+the mark there. The same holds for event 3, every bit and every slice, and
+for the pick's first compare of events 2 and 3.
+
+This was worked out by hand from the RTL and checked by simulation, not
+proven. A counter added to a scratch copy of the pick found no cycle in the
+twelve sign-off runs in which events 2 or 3 cleared a mark that no other
+event cleared, in either compare (events 2 and 3 met a waiting or loading
+scan of their own connection once, and the owner's marks 49 times). A sweep
+of 52 retransmissions of PSN 39 at slice 0, bank 0, behind 30 and 44 marks of
+c - 7, with the nine sends of the stamp bank 9 and 12 cycles ahead, passed on
+the mutant: the events met their scans 33 times and cleared nothing new. No
+step was added, and the mutant stays a survivor. The second application has
+been redundant since the stamp checks count a slot with a send pending in the
+bank as fresh.
+

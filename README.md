@@ -229,10 +229,9 @@ skew, power and IR figure here) are estimates.
   which the pick takes its base PSN, also while an earlier request of it waits
   in the slice queue, so a connection can reach its limit and close with no
   request taken; the same PSN is then queued more than once (review case T5).
-- The proofs of `make formal` pass on the mended RTL (CI), as do
-  `make formal-top-proof_timing` (416 s) and `make formal-slice-spacing`
-  (709 s), both on the RTL of 0a6a722. The undecided jobs below, `proof_flight` and `proof_fifo`, were
-  last run before the mend.
+- The proofs of `make formal` pass on the RTL of 8ed4fe6 (CI), as does
+  `make formal-top-proof_timing` (421 s) there. The undecided jobs below,
+  `proof_flight` and `proof_fifo`, were last run before the port mend.
 - Hold slack at the fast corner is 10.8 ps in the slice and 11.8 ps at the
   top at 850 MHz (runs lde_slice and lde_top at 8ed4fe6).
 - The testbench's deadline check does not follow a write of `RTO_MIN` or
@@ -297,10 +296,13 @@ skew, power and IR figure here) are estimates.
   its RAMs, no bank-0 result while a slice's result merge holds one). Top
   mutant 94 needs a base move whose result takes 8 cycles or more, which the
   slice's latency bound of 10 cycles allows, and no testbench step reaches
-  it (the testbench's longest latency is 8). Release 1.2's top survivors 9
-  and 108 are not among the mended design's, and top mutant 12 (a send-list clock
-  gate held open), which survived the runs at 0a6a722, is caught since
-  dcfb404 (`runs/mutant_survivors.rst`).
+  it (the testbench's longest latency is 8). Top mutant 6 (runs at 8ed4fe6)
+  drops one bit of the retransmit pick's second compare for a
+  retransmission's second application, after its stamp update. By analysis
+  of the RTL that application never finds a mark that the first application
+  or the stamp checks' fresh slots had left, so the logic is redundant and
+  the mutant cannot be caught. This was not proven, and a monitor in the
+  twelve sign-off runs found no counterexample (`runs/mutant_survivors.rst`).
 
 ## Using the repository
 

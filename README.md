@@ -128,7 +128,12 @@ lde_slice and lde_slice_880 end SIGNOFF PASS. lde_top and lde_top_880 end
 SIGNOFF OPEN on `goals:bench_rescan_cycles` alone, with every other check
 passed. The runs were made without `--release`, so they did not compare the
 lock; `signoff lock` in the working copy passes. The testbench figures are the
-same at both levels and in both revisions.
+same at both levels and in both revisions. The own checks of both revisions
+(`make -k own-checks` on the same clone) pass but for the routed slice's
+utilisation: scan shift through every chain of both levels, flat timing
+across the levels (setup +44.2 ps at 1.176 ns and +19.8 ps at 1.136 ns at
+the slow corner, hold +10.9 ps at the fast corner), the port registers'
+clock arrivals, the floorplan of the top and the four-state checks.
 
 | Target | Specification | `lde_slice` 850 | `lde_slice` 880 | `lde_top` 850 | `lde_top` 880 |
 |---|---|---|---|---|---|

@@ -234,8 +234,9 @@ skew, power and IR figure here) are estimates.
   which the pick takes its base PSN, also while an earlier request of it waits
   in the slice queue, so a connection can reach its limit and close with no
   request taken; the same PSN is then queued more than once (review case T5).
-- The proofs of `make formal` pass on the RTL of 8ed4fe6 (CI), as does
-  `make formal-top-proof_timing` (421 s) there. The undecided jobs below,
+- The proofs of `make formal` pass on the RTL of 8ed4fe6 (CI), as do
+  `make formal-top-proof_timing` (421 s) and `make formal-slice-spacing`
+  (713 s) there. The undecided jobs below,
   `proof_flight` and `proof_fifo`, were last run before the port mend.
 - Hold slack at the fast corner is 10.8 ps in the slice and 11.8 ps at the
   top at 850 MHz (runs lde_slice and lde_top at 8ed4fe6).

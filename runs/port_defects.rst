@@ -239,8 +239,9 @@ and fails in 5 of its 20 cases, behind 16 to 18 marks of c - 7:
 
 A copy of the pick that drops the loaded marks on such an event passed the
 run, and was kept out of the RTL, since it also leaves the connection's other
-due PSNs to the next pass. The RTL is not changed in this change, and the
-miss stands in ``signoff/pending`` (``withdrawal_at_pick_take``).
+due PSNs to the next pass. The RTL was not changed in this change. Commit
+5720297 later mends the case by comparing the load cycle's events with the
+arriving scan (``runs/pick_defects.rst``).
 
 Not run
 -------

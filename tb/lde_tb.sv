@@ -2037,6 +2037,16 @@ module lde_tb;
     wait_cycles(REQ_WAIT);
   endtask
 
+  // no loss, acks 100 cycles after their sends in order, consumers always ready
+  task automatic steady_traffic();
+    loss_pct = 0;
+    ack_delay_min = 100;
+    ack_delay_span = 0;
+    ack_swap_pct = 0;
+    rtx_ready_pct = 100;
+    adv_ready_pct = 100;
+  endtask
+
   // Neighbours of one address with one lost PSN each, and a connection with 90 lost PSNs beside one with one,
   // among 64 connections that take sends and acks at the full rate. At 4 ticks their own PSNs in flight are
   // requested too.
@@ -2050,12 +2060,7 @@ module lde_tb;
     reg_write(A_RETRY_LIMIT, 32'd31);
     auto_ack = 1'b1;
     auto_retx = 1'b0;
-    loss_pct = 0;
-    ack_delay_min = 100;
-    ack_delay_span = 0;
-    ack_swap_pct = 0;
-    rtx_ready_pct = 100;
-    adv_ready_pct = 100;
+    steady_traffic();
     ctx_wait_worst = 0;
     for (int c = 200; c < 264; c++) begin
       traffic.push_back(c);
@@ -2296,12 +2301,7 @@ module lde_tb;
     watchdog_cycles = cyc + 8 * PASS + 30000;
     reg_write(A_RETRY_LIMIT, 32'd31);
     auto_ack = 1'b0;
-    loss_pct = 0;
-    ack_delay_min = 100;
-    ack_delay_span = 0;
-    ack_swap_pct = 0;
-    rtx_ready_pct = 100;
-    adv_ready_pct = 100;
+    steady_traffic();
 
     // scan timing from one lost PSN at 4 ticks
     reg_write(A_RTO_MIN, 32'd4);

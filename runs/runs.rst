@@ -312,6 +312,15 @@ Slice
      - 0
      - n/a
      - 27,289 cells at synthesis, 54.6% placed; round resized 10 cells, 1 moved by 0.38 um (pick_defects.rst)
+   * - trial slice run and frozen checks on the mend's first layout, before the testbench steps (lde_slice, --only frozen of lde_slice_880 and lde_top_880)
+     - a5412bc
+     - sign-off
+     - +63.4
+     - 0
+     - +10.8
+     - n/a
+     - 0 beyond the stock markers
+     - every check passed but record (figures not yet recorded); the top's frozen check failed on the last layout's three excepted cells until the seven moved cells were listed
    * - whole slice runs on that layout, --record (lde_slice, lde_slice_880)
      - 8ed4fe6
      - sign-off

@@ -125,6 +125,7 @@ module lde_ctx_ctrl
   logic [TIME_W-1:0] ack_q_echo;
   logic ack_take;
   logic ack_drop_bad;
+  logic yield_next;
 
   assign reserve_ack = ack_q_new;
   assign ack_event = ack_q_new & !ack_q_bad;
@@ -146,7 +147,7 @@ module lde_ctx_ctrl
         ack_q_valid <= 1'b0;
       end
       ack_q_new <= ack_ready & ack_valid;
-      ack_ready <= ready & (frame == 2'd3) & !ack_q_valid & ack_room;
+      ack_ready <= ready & (frame == 2'd3) & !ack_q_valid & ack_room & !yield_next;
     end
   end
 
@@ -222,7 +223,8 @@ module lde_ctx_ctrl
   logic scan_wb;
   logic reg_grant;
   logic open_ok;
-  logic rr_scan;
+  logic yield_frame;
+  logic request_first;
   logic [IDX_W-1:0] ack_wb_idx;
   logic [IDX_W-1:0] scan_wb_idx;
   logic [IDX_W-1:0] wb_idx;
@@ -329,27 +331,30 @@ module lde_ctx_ctrl
   assign ack_drop_bad = ready & (frame == 2'd1) & ack_q_valid & ack_q_bad;
   assign ack_take = ack_read | ack_drop_bad;
 
-  // Service cycles go to the ack write-back first, then to scan write-backs and opens in turn. A register context
-  // read takes only a cycle that neither wants, because with acks at full rate each frame has one service cycle
-  // left, and a scan write-back that waits keeps a table entry that the next scan needs.
+  // Service cycles go to the ack write-back, the scan write-back, the register context read and the open, in that
+  // order. Under an ack that changes its context in every frame and a write-back at every scan the port has no
+  // spare cycle, so a read or an open still waiting at the end of a frame takes the next frame's ack cycle and goes
+  // ahead of the scan write-back there. The write-back that the missing ack would have needed repays the scan.
   assign slot_free = ready & (frame != 2'd0) & !ack_read;
   assign ack_wb = slot_free & (|ent_dirty_ack);
   assign service = slot_free & !ack_wb;
   assign scan_wb_want = |ent_dirty_scan;
-  assign scan_wb = service & scan_wb_want & (rr_scan | !open_ok);
-  assign open_grant = service & open_ok & !scan_wb;
-  assign reg_grant = service & reg_read_req & !scan_wb_want & !open_ok;
+  assign request_first = yield_frame & (reg_read_req | open_ok);
+  assign scan_wb = service & scan_wb_want & !request_first;
+  assign reg_grant = service & reg_read_req & (!scan_wb_want | yield_frame);
+  assign open_grant = service & open_ok & !reg_read_req & (!scan_wb_want | yield_frame);
   assign reg_read_grant = reg_grant;
   assign any_wb = ack_wb | scan_wb;
   assign wb_idx = ack_wb ? ack_wb_idx : scan_wb_idx;
 
+  // ack frame given up
+  assign yield_next = (reg_read_req & !reg_grant) | (open_ok & !open_grant);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rr_scan <= 1'b0;
-    end else if (scan_wb) begin
-      rr_scan <= 1'b0;
-    end else if (open_grant) begin
-      rr_scan <= 1'b1;
+      yield_frame <= 1'b0;
+    end else if (frame == 2'd3) begin
+      yield_frame <= ready & yield_next;
     end
   end
 
@@ -370,8 +375,8 @@ module lde_ctx_ctrl
   logic [CONN_W-1:0] service_addr;
   ctx_t service_wdata;
 
-  assign service_wb = (|ent_dirty_ack) | (scan_wb_want & (rr_scan | !open_ok));
-  assign service_reg = reg_read_req & !scan_wb_want & !open_ok;
+  assign service_wb = (|ent_dirty_ack) | (scan_wb_want & !request_first);
+  assign service_reg = reg_read_req & (!scan_wb_want | yield_frame);
   assign service_wb_idx = (|ent_dirty_ack) ? ack_wb_idx : scan_wb_idx;
 
   always_comb begin

@@ -171,8 +171,7 @@ var
   frame: frame_t;
   scan_next: conn_t;
   scan_busy: array[conn_t] of boolean;
-  scan_lost: boolean;
-  service_scan: boolean;
+  yield_frame: boolean;
   ack_in: record valid: boolean; fresh: boolean; conn: conn_t; psn: psn_t; end;
   ack_read: record valid: boolean; conn: conn_t; psn: psn_t; end;
   scan_read: record valid: boolean; taken: boolean; conn: conn_t; word: context_t; end;
@@ -534,8 +533,7 @@ startstate
 begin
   frame := 0;
   scan_next := 0;
-  scan_lost := false;
-  service_scan := false;
+  yield_frame := false;
   undefine ack_in;
   ack_in.valid := false;
   undefine ack_read;
@@ -680,7 +678,8 @@ begin
   c := (choice - 1) / (WINDOW + 1);
   k := (choice - 1) % (WINDOW + 1);
   p := (start_of(sender_base[c]) + k + PSNS - 1) % PSNS;
-  if acks_left = 0 | frame != 0 | ack_in.valid | advance_count + reserved >= ADVANCES | !sender_open[c] then
+  if acks_left = 0 | frame != 0 | ack_in.valid | yield_frame | advance_count + reserved >= ADVANCES
+     | !sender_open[c] then
     return false;
   end;
   return k = 0 | offset(p, start_of(sender_base[c])) < offset(reference_stamp[c].frontier, start_of(sender_base[c]));
@@ -715,7 +714,7 @@ end;
 -- so that the cycle rule has a single instance.
 ruleset choice: 1..CONNS*(WINDOW+1) do
 rule "offer ack"
-  offer_ack = 0 & frame = 0 & acks_left > 0 & !ack_in.valid & ack_offer(choice)
+  offer_ack = 0 & frame = 0 & acks_left > 0 & !ack_in.valid & !yield_frame & ack_offer(choice)
 ==>
 begin
   offer_ack := choice;
@@ -802,6 +801,8 @@ var drop: boolean;
 var m_stamp: stamp_t;
 var pick_loaded: boolean;
 var opening: boolean;
+var open_ready: boolean;
+var open_granted: boolean;
 begin
   old_merge := merge;
   old_hole := hole;
@@ -836,8 +837,8 @@ begin
     ack_psn := (start_of(sender_base[ack_conn]) + k + PSNS - 1) % PSNS;
     opening := offer_send > 0 & (offer_send - 1) / (WINDOW + 2) = ack_conn
                & (offer_send - 1) % (WINDOW + 2) = WINDOW + 1;
-    accepted := frame = 0 & !ack_in.valid & advance_count + reserved < ADVANCES & sender_open[ack_conn]
-                & !opening;
+    accepted := frame = 0 & !ack_in.valid & !yield_frame & advance_count + reserved < ADVANCES
+                & sender_open[ack_conn] & !opening;
     if k > 0 & offset(ack_psn, start_of(sender_base[ack_conn]))
                 >= offset(reference_stamp[ack_conn].frontier, start_of(sender_base[ack_conn])) then
       accepted := false;
@@ -1598,11 +1599,25 @@ begin
     history[history_count].psn := ack_in.psn;
     history_count := history_count + 1;
   end;
+
+  -- open ready for the context port
+  open_ready := open_buffer.valid & !open_buffer.written & open_buffer.older = 0;
+  if open_ready then
+    c := open_buffer.conn;
+    if table[c].valid then
+      open_ready := table[c].inflight = 0;
+    end;
+    if ack_read.valid & ack_read.conn = c | scan_read.valid & scan_read.conn = c then
+      open_ready := false;
+    end;
+  end;
+  open_granted := false;
+
   -- context port: scan read in cycle 0; ack read, ack write-back, then the service cycle
   if frame = 0 then
     c := scan_next;
     scan_next := (scan_next + 1) % CONNS;
-    if !scan_lost & !scan_busy[c] then
+    if !scan_busy[c] then
       entry_fill(c);
       scan_busy[c] := true;
       scan_read.valid := true;
@@ -1631,19 +1646,9 @@ begin
       end;
     end;
   else
-    -- service cycle, round robin between the scan write-back and the open
-    ok := open_buffer.valid & !open_buffer.written & open_buffer.older = 0;
-    if ok then
-      c := open_buffer.conn;
-      if table[c].valid then
-        ok := table[c].inflight = 0;
-      end;
-      if ack_read.valid & ack_read.conn = c | scan_read.valid & scan_read.conn = c then
-        ok := false;
-      end;
-    end;
+    -- service cycle: the scan write-back first, the open first in a yield frame
     found := exists i: conn_t do table[i].valid & table[i].dirty_scan endexists;
-    if found & (service_scan | !ok) then
+    if found & !(yield_frame & open_ready) then
       found := false;
       for i: conn_t do
         if !found & table[i].valid then
@@ -1654,26 +1659,30 @@ begin
           end;
         end;
       end;
-      service_scan := false;
-    elsif ok then
+    elsif open_ready then
       c := open_buffer.conn;
       context_ram[c].active := true;
       context_ram[c].base := open_buffer.psn;
       context_ram[c].retry := 0;
       if table[c].valid then
+        -- a waiting scan write-back is dropped with the entry, so its scans resume
+        if table[c].dirty_scan then
+          scan_busy[c] := false;
+        end;
         undefine table[c];
         table[c].valid := false;
       end;
       open_buffer.written := true;
-      service_scan := true;
-      if exists i: conn_t do table[i].valid & table[i].dirty_scan endexists then
-        scan_lost := true;
-      end;
+      open_granted := true;
     end;
   end;
-  if !exists i: conn_t do table[i].valid & table[i].dirty_scan endexists then
-    scan_lost := false;
+
+  -- An open still waiting in cycle 3 makes the next frame a yield frame. No ack is accepted in its
+  -- cycle 0, and its service cycles go to the open before the scan write-back.
+  if frame = 3 then
+    yield_frame := open_ready & !open_granted;
   end;
+
   if open_buffer.valid & !open_buffer.written then
     if open_wait <= WAIT_BOUND then
       open_wait := open_wait + 1;

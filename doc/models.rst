@@ -114,14 +114,20 @@ within a budget for each kind.
 
 At the top it holds the four-cycle frame with the scan read in cycle 0, the
 ack input register, the ack read in cycle 1 and its reservation and history
-entry, the ack write-back and the service cycle shared round robin between
-scan write-backs and the open, the skipping of scans after a scan write-back
-has lost, the newest-copy table, the op register with its fixed slots, the
-send skid with its credits and the hold of sends behind an open, the open
-buffer and its wait for older sends and for ops of its connection in flight,
-the result FIFO and result stage, the advance queue with its reservations,
-and the retransmit merge with its held and output registers and their drop
-rules.
+entry, the ack write-back, the service cycle and the yield frame, the
+newest-copy table, the op register with its fixed slots, the send skid with
+its credits and the hold of sends behind an open, the open buffer and its wait
+for older sends and for ops of its connection in flight, the result FIFO and
+result stage, the advance queue with its reservations, and the retransmit
+merge with its held and output registers and their drop rules.
+
+A service cycle goes to a waiting scan write-back before the open. An open
+that is ready but still waiting in cycle 3 makes the next frame a yield frame,
+in which no ack is accepted in cycle 0 and the open goes ahead of the scan
+write-back. Cycle 1 of a yield frame reads an ack only if one already waits in
+the input register. Scan write-backs wait in their newest-copy entries while
+the scans of other connections go on, and an open that is written drops a scan
+write-back of its connection that still waits.
 
 In the slice bank it holds the op and send input registers, the op FIFO, the
 issue stalls (a bitmap write in stage W, a stamp eviction, the same connection
@@ -286,11 +292,12 @@ accepted behind an open recorded for the earlier incarnation, which commit
 Runs
 ====
 
-The figures below are from ``make model`` at commit 334eb5f, run on two
-threads while the machine carried a load average between 8 and 30 on its 15
-cores, so the times are those of a shared machine. Every run completed its search
-with no error, and ``make -C model model-cases`` failed the broken-invariant
-case as it must.
+The figures below are from ``make -f model/Makefile -j2 model`` at commit
+e8034ee, two runs at a time on two threads each, on a machine of 15 cores. Five
+runs completed their search with no error. ``pipeline_opens`` failed the
+open's wait for the context port (see `Findings`_) and stopped at that error,
+so the rest of its state space was not searched. ``make -f model/Makefile
+model-cases`` failed the broken-invariant case as it must.
 
 .. list-table::
    :header-rows: 1
@@ -304,34 +311,34 @@ case as it must.
    * - ``messages_loss``
      - one connection, packet loss, one overrun, no restart
      - 8,707,185
-     - 140
+     - 104
      - pass
    * - ``messages_restart``
      - one connection, packet loss, restart of the active connection, no
        overrun
      - 3,074,279
-     - 60
+     - 42
      - pass
    * - ``messages_two``
      - two connections sharing the pick, queue and advance queue, no loss
      - 7,530,866
-     - 170
+     - 118
      - pass
    * - ``pipeline_acks``
      - two acks, one send, one tick, one stall, deadline 0, no open
      - 6,356,323
-     - 120
+     - 69
      - pass
    * - ``pipeline_sends``
      - one ack, two sends, one tick, deadline 0, no open, no stall
      - 9,193,437
-     - 158
+     - 98
      - pass
    * - ``pipeline_opens``
      - one ack, one send, one open, two ticks, deadline 1, no stall
-     - 8,732,172
-     - 138
-     - pass
+     - 426,168
+     - 3
+     - fail
 
 A send is a new send or a retransmission of any sent PSN in the window, an ack
 is for any sent PSN or a duplicate below the window, and a stall holds
@@ -339,6 +346,11 @@ is for any sent PSN or a duplicate below the window, and a stall holds
 with two PSNs of each connection sent at time 0, and every run goes on after
 its budget is spent until no new state is reached, so the scans, requests and
 advances that follow the last stimulus are all checked.
+
+The acks and sends runs offer no open, so they never meet a yield frame, and
+they reach the same states as at commit 334eb5f. A copy of ``pipeline_opens``
+with ``WAIT_BOUND`` at 22 completed its search with no error (8,418,555
+states, 88 s), so the open's wait is the only check that the run fails.
 
 
 Findings
@@ -350,9 +362,10 @@ each finding is a case for the testbench. Where the fix is a rule of the
 models, ``WITHOUT=NAME`` on the make command line turns the rule off and brings
 the counterexample back, for example ``make -C model model-messages_loss
 WITHOUT=hole_clamp``. The traces are told in the models' own sizes. The
-state counts in the table are those of runs at commit 334eb5f. A failing
-search stops at the first error that one of its two threads meets, so the
-count varies from run to run.
+state counts in the table are those of runs at commit 334eb5f for the message
+model and at e8034ee for the pipeline model. A failing search stops at the
+first error that one of its two threads meets, so the count varies from run
+to run.
 
 .. list-table::
    :header-rows: 1
@@ -371,11 +384,11 @@ count varies from run to run.
      - ``limit_waits_for_pick``
      - sections Scans (step 3) and Retry count and close
    * - request for a PSN whose retransmission waits in the bank
-     - ``pipeline_opens``, 1,953,314 states, 23 s
+     - ``pipeline_opens`` with ``WAIT_BOUND`` at 22, 2,095,645 states, 20 s
      - ``pending_send_is_fresh``
      - sections Bank pipeline and Withdrawal
    * - retransmission withdrawn only before the pick loads
-     - ``pipeline_sends``, 751,445 states, 9 s
+     - ``pipeline_sends``, 44,767 states, under 1 s
      - ``retx_withdraw_at_stamp``
      - section Withdrawal
    * - requests of the earlier incarnation after an open
@@ -386,6 +399,10 @@ count varies from run to run.
      - ``messages_two`` with a stricter pass check
      - none, a limitation
      - section Scans (step 4)
+   * - open waits past its bound after a yield frame that it cannot use
+     - ``pipeline_opens``, 426,168 states, 3 s
+     - none, open
+     - section Context port and frame, not yet changed
 
 Base moved past an overrun
 --------------------------
@@ -475,6 +492,38 @@ scan of the slice for a whole pass, so the specification states the
 limitation instead, and the rescan figure excludes such competition.
 
 
+Open waits past its bound after a yield frame that it cannot use
+----------------------------------------------------------------
+
+An ack of connection 0 is read in cycle 1 of a frame, and an open of
+connection 0 is accepted in the same frame, so the open waits for the ack's
+result. The result moves the base in cycle 3 of the second frame after, and the
+ack write-back takes that cycle, so the open, now ready, makes the next frame a
+yield frame. Cycle 0 of the yield frame is the scan read of connection 0, and
+the open waits for that scan as well, so the frame passes with its ack refused
+and no open written. The scan queues the base PSN, and its result and
+write-back come in cycle 3 two frames later. That frame is not a yield frame,
+so the scan write-back goes first and the open makes a second yield frame. The
+open waits more than the bound of 20 cycles for the context port. Under the
+earlier round robin the open would have had its turn in that cycle 3.
+
+In the traces that ``make model`` gave, the scan of connection 0 in the yield
+frame is its second within 20 cycles, which the pass of 8,192 cycles rules
+out, and the cycle 3 that the open loses goes to the scan write-back of
+connection 1. A copy of the run that scans a connection at most once in 32
+cycles fails in the same way (10,275,985 states, 104 s) with the trace told
+above. Copies of ``pipeline_opens`` with ``WAIT_BOUND`` at 21 fail and at 22
+pass, so the longest wait in the model is 22 cycles. The RTL sets
+``yield_frame`` only from an open that is ready and not granted in cycle 3,
+and outside a yield frame it gives the service cycle to the scan write-back,
+so the design has the same sequence. Whether the design still meets the 40
+cycles of ``open_wait_cycles`` (*Tanigawa-LDE specification*, section
+Throughput) was not checked. Neither the RTL nor the bound has been changed,
+so ``pipeline_opens`` fails, and ``WITHOUT=pending_send_is_fresh`` stops at
+this error too. The specification's section Context port and frame still
+describes the round robin.
+
+
 Decisions of the writer
 =======================
 
@@ -502,9 +551,8 @@ it.
   last one as changed above.
 * The merge buffer holds one entry, one fewer than the connections, so that
   sends miss and evict as three connections do in a bank of the design.
-* Scan write-backs wait in their newest-copy entries, and once one has lost a
-  service cycle the scans of later frames are skipped until none waits, which
-  is how the RTL builds the one-entry buffer of the specification.
+* An ack that a yield frame does not accept is not held by the environment,
+  which may offer it, or another ack, in a later frame.
 * The message model keeps time as the age of each stamp slot (0, 1, or 2 for
   expired), and a scan finds the pick busy only right after another
   connection's scan or with the queue full.

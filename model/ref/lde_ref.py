@@ -394,24 +394,34 @@ def context_port_waits(frames, demand):
 
     Cycle 0 is the scan read. Cycles 1 to 3 go to the ack read, then to the
     ack write-backs, and the rest are service cycles. A service cycle goes to
-    the scan write-backs and the opens in turn, at most one open in a frame,
-    and to a register context read only when neither wants it. Scan
-    write-backs that lose wait in their newest-copy entries, and none is lost.
-    demand(frame) returns (ack_read, ack_write, scan_write, open_, register_read),
-    each true when one arrives in that frame. Returns the longest wait of an
-    open and of a register read in frames, a request still waiting at the end
-    counted up to then, the most scan write-backs left waiting at the end of
-    a frame and those left at the end.
+    the scan write-back, then to a register context read, then to an open, at
+    most one open in a frame. A read or an open that still waits at the end of
+    a frame in which a scan write-back had a cycle gives up the next frame's
+    ack, and in that frame it goes ahead of the scan write-back. demand(frame) returns (ack, ack_write, scan_write,
+    open_, register_read): an ack offered in that frame, whether it changes
+    its context, and a scan write-back, an open and a register read that
+    arrive in that frame. The write-back of an ack taken in frame f is due
+    from frame f + 3, and an ack given up is offered again later, so its
+    write-back never comes in the run. Returns the longest wait of an open and
+    of a register read in frames, a request still waiting at the end counted
+    up to then, the most scan write-backs left waiting at the end of a frame,
+    those left at the end, and the acks given up.
     """
     ack_writes = 0
+    ack_writes_due = {}
     scan_writes = 0
     opens = []
     registers = []
-    scan_turn = False
-    waits = {"open": 0, "register": 0, "scan_writes": 0, "scan_writes_left": 0}
+    give_up = False
+    waits = {"open": 0, "register": 0, "scan_writes": 0, "scan_writes_left": 0, "acks_given_up": 0}
     for frame in range(frames):
-        ack_read, ack_write, scan_write, open_, register_read = demand(frame)
-        ack_writes += int(ack_write)
+        ack, ack_write, scan_write, open_, register_read = demand(frame)
+        ack_read = ack and not give_up
+        if ack and give_up:
+            waits["acks_given_up"] += 1
+        if ack_read and ack_write:
+            ack_writes_due[frame + 3] = ack_writes_due.get(frame + 3, 0) + 1
+        ack_writes += ack_writes_due.pop(frame, 0)
         scan_writes += int(scan_write)
         if open_:
             opens.append(frame)
@@ -419,20 +429,22 @@ def context_port_waits(frames, demand):
             registers.append(frame)
 
         opened = False
+        scan_written = False
         for _ in range(3 - int(ack_read)):
             open_ok = bool(opens) and not opened
+            request_first = give_up and (bool(registers) or open_ok)
             if ack_writes:
                 ack_writes -= 1
-            elif scan_writes and (scan_turn or not open_ok):
+            elif scan_writes and not request_first:
                 scan_writes -= 1
-                scan_turn = False
+                scan_written = True
+            elif registers:
+                waits["register"] = max(waits["register"], frame - registers.pop(0))
             elif open_ok:
                 waits["open"] = max(waits["open"], frame - opens.pop(0))
                 opened = True
-                scan_turn = True
-            elif registers:
-                waits["register"] = max(waits["register"], frame - registers.pop(0))
         waits["scan_writes"] = max(waits["scan_writes"], scan_writes)
+        give_up = scan_written and (bool(registers) or (bool(opens) and not opened))
 
     for since in opens:
         waits["open"] = max(waits["open"], frames - since)

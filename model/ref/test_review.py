@@ -96,36 +96,52 @@ def test_r2_withdrawal(event):
         assert d.pending_requests(c) == [3, 5, 7]
 
 
-# R3: opens get the service cycle within two frames, register reads only a free one
-def test_r3_open_waits_at_most_two_frames():
+# R3: under the full load an open or a register read gives up one ack frame and waits at most one frame
+def test_r3_open_waits_at_most_one_frame():
     def full_load(frame):
         return True, True, True, frame % 3 == 0, False
     waits = ref.context_port_waits(64, full_load)
-    assert waits["open"] <= 2
+    assert waits["open"] <= 1
+    assert 0 < waits["acks_given_up"] <= 22
 
 
-def test_r3_scan_write_backs_wait_and_none_is_lost():
+def test_r3_scan_write_backs_keep_up_with_opens():
     def opens_then_quiet(frame):
         loaded = frame < 48
         return loaded, loaded, loaded, loaded and frame % 3 == 0, False
     waits = ref.context_port_waits(64, opens_then_quiet)
-    assert waits["scan_writes"] == 16
+    assert waits["scan_writes"] <= 1
     assert waits["scan_writes_left"] == 0
 
 
-def test_r3_register_read_waits_for_a_free_service_cycle():
+def test_r3_register_read_under_the_full_load():
     def acks_only(frame):
         return True, True, False, False, frame == 10
-    assert ref.context_port_waits(64, acks_only)["register"] == 0
+    waits = ref.context_port_waits(64, acks_only)
+    assert waits["register"] == 0
+    assert waits["acks_given_up"] == 0
 
-    def rated_load_then_quiet(frame):
-        loaded = frame < 40
-        return loaded, loaded, loaded, False, frame == 10
-    assert ref.context_port_waits(64, rated_load_then_quiet)["register"] == 30
+    def no_scan_write_backs(frame):
+        return True, True, False, frame % 2 == 0, frame % 4 == 1
+    waits = ref.context_port_waits(64, no_scan_write_backs)
+    assert waits["register"] <= 1
+    assert waits["open"] <= 1
+    assert waits["acks_given_up"] == 0
 
     def rated_load(frame):
-        return True, True, True, False, frame == 10
-    assert ref.context_port_waits(64, rated_load)["register"] == 54
+        return True, True, True, False, frame % 4 == 2
+    waits = ref.context_port_waits(64, rated_load)
+    assert waits["register"] <= 1
+    assert 0 < waits["acks_given_up"] <= 16
+    assert waits["scan_writes"] <= 1
+    assert waits["scan_writes_left"] <= 1
+
+    def reads_and_opens(frame):
+        return True, True, True, frame % 2 == 0, frame % 4 == 1
+    waits = ref.context_port_waits(64, reads_and_opens)
+    assert waits["register"] <= 1
+    assert waits["open"] <= 1
+    assert waits["scan_writes"] <= 1
 
 
 # R4: the merge buffer keeps two connections of one bank at one send per cycle

@@ -333,8 +333,9 @@ module lde_ctx_ctrl
 
   // Service cycles go to the ack write-back, the scan write-back, the register context read and the open, in that
   // order. Under an ack that changes its context in every frame and a write-back at every scan the port has no
-  // spare cycle, so a read or an open still waiting at the end of a frame takes the next frame's ack cycle and goes
-  // ahead of the scan write-back there. The write-back that the missing ack would have needed repays the scan.
+  // spare cycle, so a read or an open still waiting at the end of a frame that served a scan write-back takes the
+  // next frame's ack cycle and goes ahead of the scan write-back there. The write-back that the missing ack would
+  // have needed repays the scan.
   assign slot_free = ready & (frame != 2'd0) & !ack_read;
   assign ack_wb = slot_free & (|ent_dirty_ack);
   assign service = slot_free & !ack_wb;
@@ -347,14 +348,20 @@ module lde_ctx_ctrl
   assign any_wb = ack_wb | scan_wb;
   assign wb_idx = ack_wb ? ack_wb_idx : scan_wb_idx;
 
-  // ack frame given up
-  assign yield_next = (reg_read_req & !reg_grant) | (open_ok & !open_grant);
+  // ack frame given up, only in a frame in which a scan write-back took a service cycle
+  logic scan_wb_frame;
+
+  assign yield_next = ((reg_read_req & !reg_grant) | (open_ok & !open_grant)) & (scan_wb_frame | scan_wb);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      scan_wb_frame <= 1'b0;
       yield_frame <= 1'b0;
     end else if (frame == 2'd3) begin
+      scan_wb_frame <= 1'b0;
       yield_frame <= ready & yield_next;
+    end else if (scan_wb) begin
+      scan_wb_frame <= 1'b1;
     end
   end
 

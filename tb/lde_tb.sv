@@ -878,7 +878,6 @@ module lde_tb;
 
   // ahb master
   bit ctx_taken = 1'b0;
-  bit ctx_port_full = 1'b0;
   int ctx_wait_worst = 0;
   int bus_address_edge = 0;
   int bus_end_edge = 0;
@@ -1032,6 +1031,7 @@ module lde_tb;
     int ticket;
     int command_done;
     int poll_edge;
+    int late_edge;
     bit late;
     logic [31:0] words [4];
     while (ctx_taken)
@@ -1045,25 +1045,27 @@ module lde_tb;
     polls = 0;
     late = 1'b0;
 
-    // With the ack port full and a write-back at every scan, a context read may get no service cycle until the
-    // load eases, so there the poll limit counts from then. The core takes CTX_CMD before the write completes on
-    // the bus, so a poll whose address phase comes CTX_READ_BOUND cycles after that completion must find the read
-    // done.
+    // The core takes CTX_CMD before the write completes on the bus, so a poll whose address phase comes
+    // CTX_READ_BOUND cycles after that completion must find the read done.
     do begin
       ticket = bus_tickets;
       reg_read(A_CTX_BASE, base);
       poll_edge = bus_address[ticket % BUS_SLOTS] - command_done;
       if (base[31] !== 1'b1 && poll_edge >= CTX_READ_BOUND) begin
         late = 1'b1;
+        late_edge = poll_edge;
         if (poll_edge > ctx_late_worst)
           ctx_late_worst = poll_edge;
       end
-      polls = ctx_port_full ? 0 : polls + 1;
+      polls++;
     end while (base[31] !== 1'b1 && polls < 50);
     if (cyc - start > ctx_wait_worst)
       ctx_wait_worst = cyc - start;
-    if (late)
+    if (late) begin
       ctx_late_reads++;
+      fail($sformatf("context read of connection %0d still open at a poll %0d cycles after CTX_CMD completed, bound %0d",
+                     c, late_edge, CTX_READ_BOUND));
+    end
     if (base[31] === 1'b1 && poll_edge > ctx_seen_worst)
       ctx_seen_worst = poll_edge;
     if (base[31] !== 1'b1)
@@ -1896,14 +1898,20 @@ module lde_tb;
     window_opens = reopens;
   endtask
 
+  // An open or a context read may take one ack frame, so the acks taken and those frames together make the
+  // rated rate.
   task automatic window_end(input string name);
     int rate;
+    int given;
+    int offered;
     rate = figure_rate(acks_taken - window_acks, cyc - window_start);
+    given = reopens - window_opens + ctx_reads - window_ctx;
+    offered = figure_rate(acks_taken - window_acks + given, cyc - window_start);
     note($sformatf("rescan window %s: cycles %0d to %0d, %0d acks per 1,000 cycles, %0d opens, %0d context reads",
                    name, window_start, cyc, rate, reopens - window_opens, ctx_reads - window_ctx));
-    if (rate < 245)
-      fail($sformatf("stimulus: acks taken at %0d per 1,000 cycles in rescan window %s, below the rated 250", rate,
-                     name));
+    if (offered < 245)
+      fail($sformatf("acks taken at %0d per 1,000 cycles in rescan window %s, %0d with the frames of its opens and context reads, below the rated 250",
+                     rate, name, offered));
     window_name.push_back(name);
     window_from.push_back(window_start);
     window_to.push_back(cyc);
@@ -2028,7 +2036,6 @@ module lde_tb;
     load_on = 1'b0;
     wait_cycles(600);
     wait_acks();
-    ctx_port_full = 1'b0;
     n = 0;
     while (ctx_loop_busy && n < 20000) begin
       @(posedge clk);
@@ -2151,7 +2158,6 @@ module lde_tb;
     auto_ack = 1'b1;
     load_conns = order;
     load_on = 1'b1;
-    ctx_port_full = 1'b1;
     reopen_on = 1'b1;
     fork
       rated_load();
@@ -2322,7 +2328,6 @@ module lde_tb;
     auto_ack = 1'b1;
     load_conns = order;
     load_on = 1'b1;
-    ctx_port_full = 1'b1;
     fork
       rated_load();
     join_none

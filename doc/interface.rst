@@ -394,7 +394,12 @@ Acknowledgments are accepted at one per four cycles, sustained. ``ack_ready``
 is high in at most one cycle of every four, and only while the input register
 is empty and the advance queue has an unreserved entry. An ack that waits
 behind an open or a send of its connection (below) keeps the input register
-full.
+full. An open or a register context read that still waits for the context
+port at the end of a frame in which a retry count was written back takes the
+next frame's ack cycle, and ``ack_ready`` stays low in that frame. A wait of
+that kind comes when every ack changes its connection's context and every scan
+writes a retry count back, which leaves the port no spare cycle. The ack rate under that load is 250 per 1,000 cycles less
+one for each open and context read.
 
 The outcome of an ack of connection c and PSN p is decided in this order, with
 b the connection's newest base, start = b with its low four bits cleared, and F
@@ -697,12 +702,10 @@ ignore writes.
 
 Every register is in the core domain and is reset only by the core reset. A
 write to ``RTO_MIN``, ``RTO_MAX`` or ``RETRY_LIMIT`` applies to scans whose
-context read follows the write. A context read through ``CTX_CMD`` takes a
-service cycle of the context port that no scan write-back and no open wants. It
-completes within four frames (16 cycles) of the core taking the write while no
-scan write-back or open waits. Under the rated ack load with a scan write-back
-at every scan, it waits until the port has a free service cycle. Once it
-completes, ``CTX_BASE[31]`` is set and the four ``CTX`` registers hold one
+context read follows the write. A context read through ``CTX_CMD``
+completes within four frames (16 cycles) of the core taking the write, also
+under the rated ack load with a retry write-back at every scan, where it takes
+the cycle of one ack (section Acknowledgments). Once it completes, ``CTX_BASE[31]`` is set and the four ``CTX`` registers hold one
 consistent copy. ``CTX_SEL`` is sampled when the read starts. A second start
 before the first read completes discards the first result.
 

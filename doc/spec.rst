@@ -399,24 +399,26 @@ The context port runs a frame of four cycles, counted by a two-bit counter that
 runs from reset. Cycle 0 of every frame is the scan read and nothing else, and
 it stays unused when there is no scan. The ack read is always in cycle 1. In
 cycles 1 to 3 the port goes by priority to the ack read, then to an ack
-write-back, then to the service cycle. The service cycle goes round robin to
-the scan write-back and the open, and to a register context read only when
-neither of them wants it. Initialisation writes one word in every cycle of the
-frame. Acknowledgments are accepted at most once per frame, so the frames
-have on average at least one service cycle each, but an ack write-back that
-slips by a cycle can take the service cycle of the next frame.
+write-back, then to the service cycle. The service cycle goes by priority to
+the scan write-back, then to a register context read, then to an open.
+Initialisation writes one word in every cycle of the frame. Acknowledgments are
+accepted at most once per frame, so the frames have on average at least one
+service cycle each, but an ack write-back that slips by a cycle can take the
+service cycle of the next frame.
 
 Ops leave for the slices from one op register in fixed frame cycles, so two
 ops never meet: open ops are valid in cycles 1 and 2, ack ops in cycle 3 and
 scan ops in cycle 0.
 
-A scan write-back that loses the round robin keeps its newest-copy entry dirty
-until a later service cycle, and the scans of later frames go on. With acks at
-full rate and a scan write-back waiting in every frame, an open gets a service
-cycle at least every second frame, so it waits at most two frames for the
-context port. A register context read waits until a service cycle is wanted by
-neither, because a waiting scan write-back holds an entry that the next scan
-needs.
+When every frame carries an ack that changes its context and every scan a
+retry write-back, the four cycles of a frame go to the scan read, the ack read,
+the ack write-back and the scan write-back, and a register read or an open can
+only have a cycle that one of them gives up. A register context read or an open
+that still waits in cycle 3 of a frame in which a scan write-back had a service
+cycle therefore holds ``ack_ready`` low in cycle 0 of the next frame, and in
+that frame it goes ahead of the scan write-back. The ack not taken needs no write-back three frames later, and that
+cycle serves the scan write-back that waited. Under such a load each context
+read and each open costs one ack frame, and no scan is skipped for it.
 
 The top keeps a newest-copy table of ten entries, each with the connection, the
 whole 78-bit word, a count of ops in flight, dirty flags and a scan reservation
@@ -442,11 +444,7 @@ entry is free, and a scan read needs two free entries so that one stays for the
 ack. A scan that finds fewer than two free entries is skipped, queues no
 requests and leaves its connection to the next pass, and this is the only case
 in which a scan is skipped. Ten entries leave room for the register reads and
-for a write-back that waits a frame or two. When every frame carries an ack
-that changes its context and every scan a retry write-back, the port has no
-spare cycle, so each open leaves one more entry waiting for its write-back for
-as long as that load lasts, and the scan that then finds one free entry is
-skipped. Such a load with opens running costs one scan per open.
+for a write-back that waits a frame or two.
 
 Scans
 -----
@@ -901,8 +899,9 @@ An open that is the only one waiting holds back the sends of its connection,
 and the sends behind them, for at most 40 cycles, also with acks at full rate
 into its stamp bank. It does not wait for the sends of its bank ahead of it
 (section Opens). It waits for the ack and scan ops of its connection in flight
-to return their results, then for a service cycle, which it gets at least
-every second frame, then up to four cycles for its op slot, and the held sends
+to return their results, then for a service cycle, which it gets at the
+latest in the frame after one whose cycle 3 it waited through, then up to four
+cycles for its op slot, and the held sends
 follow two cycles later. A scan returns its result about 11 cycles after its
 context read (section Context port and frame), and a scan of the open's
 connection that is read while the open waits for its service cycle makes the
@@ -912,7 +911,9 @@ because that open left before this one was accepted. These parts do not add up
 to a fixed bound by themselves, so the bound of 40 cycles rests on the figure
 ``open_wait_cycles``.
 
-An ack uses one ack read per frame, which gives 250 per 1,000 cycles. The
+An ack uses one ack read per frame, which gives 250 per 1,000 cycles, less
+one for each open and context read while the context port has no spare cycle
+(section Context port and frame). The
 rescan interval is the scan pass of 8,192 cycles, because a request refresh
 takes the ``now`` of the compare, so the next scan of the same connection finds
 the group expired again at the same point in its pass. Under the rated load a

@@ -397,7 +397,8 @@ def context_port_waits(frames, demand):
     the scan write-back, then to a register context read, then to an open, at
     most one open in a frame. A read or an open that still waits at the end of
     a frame in which a scan write-back had a cycle gives up the next frame's
-    ack, and in that frame it goes ahead of the scan write-back. demand(frame) returns (ack, ack_write, scan_write,
+    ack, and from then on the reads and opens go ahead of the scan write-backs
+    until one of them is served. demand(frame) returns (ack, ack_write, scan_write,
     open_, register_read): an ack offered in that frame, whether it changes
     its context, and a scan write-back, an open and a register read that
     arrive in that frame. The write-back of an ack taken in frame f is due
@@ -413,6 +414,7 @@ def context_port_waits(frames, demand):
     opens = []
     registers = []
     give_up = False
+    owed = False
     waits = {"open": 0, "register": 0, "scan_writes": 0, "scan_writes_left": 0, "acks_given_up": 0}
     for frame in range(frames):
         ack, ack_write, scan_write, open_, register_read = demand(frame)
@@ -432,7 +434,7 @@ def context_port_waits(frames, demand):
         scan_written = False
         for _ in range(3 - int(ack_read)):
             open_ok = bool(opens) and not opened
-            request_first = give_up and (bool(registers) or open_ok)
+            request_first = owed and (bool(registers) or open_ok)
             if ack_writes:
                 ack_writes -= 1
             elif scan_writes and not request_first:
@@ -440,11 +442,14 @@ def context_port_waits(frames, demand):
                 scan_written = True
             elif registers:
                 waits["register"] = max(waits["register"], frame - registers.pop(0))
+                owed = False
             elif open_ok:
                 waits["open"] = max(waits["open"], frame - opens.pop(0))
                 opened = True
+                owed = False
         waits["scan_writes"] = max(waits["scan_writes"], scan_writes)
         give_up = scan_written and (bool(registers) or (bool(opens) and not opened))
+        owed = owed or give_up
 
     for since in opens:
         waits["open"] = max(waits["open"], frames - since)

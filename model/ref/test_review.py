@@ -140,7 +140,7 @@ def test_r3_register_read_under_the_full_load():
         return True, True, True, frame % 2 == 0, frame % 4 == 1
     waits = ref.context_port_waits(64, reads_and_opens)
     assert waits["register"] <= 1
-    assert waits["open"] <= 1
+    assert waits["open"] <= 2
     assert waits["scan_writes"] <= 1
 
 

@@ -223,7 +223,7 @@ module lde_ctx_ctrl
   logic scan_wb;
   logic reg_grant;
   logic open_ok;
-  logic yield_frame;
+  logic yield_owed;
   logic request_first;
   logic [IDX_W-1:0] ack_wb_idx;
   logic [IDX_W-1:0] scan_wb_idx;
@@ -333,22 +333,23 @@ module lde_ctx_ctrl
 
   // Service cycles go to the ack write-back, the scan write-back, the register context read and the open, in that
   // order. Under an ack that changes its context in every frame and a write-back at every scan the port has no
-  // spare cycle, so a read or an open still waiting at the end of a frame that served a scan write-back takes the
-  // next frame's ack cycle and goes ahead of the scan write-back there. The write-back that the missing ack would
-  // have needed repays the scan.
+  // spare cycle, so a read or an open still waiting at the end of a frame takes the next frame's ack cycle and then
+  // goes ahead of the scan write-backs. The write-back that the missing ack would have needed repays the scan.
   assign slot_free = ready & (frame != 2'd0) & !ack_read;
   assign ack_wb = slot_free & (|ent_dirty_ack);
   assign service = slot_free & !ack_wb;
   assign scan_wb_want = |ent_dirty_scan;
-  assign request_first = yield_frame & (reg_read_req | open_ok);
+  assign request_first = yield_owed & (reg_read_req | open_ok);
   assign scan_wb = service & scan_wb_want & !request_first;
-  assign reg_grant = service & reg_read_req & (!scan_wb_want | yield_frame);
-  assign open_grant = service & open_ok & !reg_read_req & (!scan_wb_want | yield_frame);
+  assign reg_grant = service & reg_read_req & (!scan_wb_want | yield_owed);
+  assign open_grant = service & open_ok & !reg_read_req & (!scan_wb_want | yield_owed);
   assign reg_read_grant = reg_grant;
   assign any_wb = ack_wb | scan_wb;
   assign wb_idx = ack_wb ? ack_wb_idx : scan_wb_idx;
 
-  // ack frame given up, only in a frame in which a scan write-back took a service cycle
+  // An ack frame is given up only after a frame in which a scan write-back had a service cycle. The read or open
+  // keeps its place ahead of the scan write-backs until it is served, because an open can turn busy in the given
+  // frame, with the scan read of its own connection in cycle 0.
   logic scan_wb_frame;
 
   assign yield_next = ((reg_read_req & !reg_grant) | (open_ok & !open_grant)) & (scan_wb_frame | scan_wb);
@@ -356,12 +357,20 @@ module lde_ctx_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_wb_frame <= 1'b0;
-      yield_frame <= 1'b0;
     end else if (frame == 2'd3) begin
       scan_wb_frame <= 1'b0;
-      yield_frame <= ready & yield_next;
     end else if (scan_wb) begin
       scan_wb_frame <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      yield_owed <= 1'b0;
+    end else if (ready & (frame == 2'd3) & yield_next) begin
+      yield_owed <= 1'b1;
+    end else if (reg_grant | open_grant) begin
+      yield_owed <= 1'b0;
     end
   end
 
@@ -383,7 +392,7 @@ module lde_ctx_ctrl
   ctx_t service_wdata;
 
   assign service_wb = (|ent_dirty_ack) | (scan_wb_want & !request_first);
-  assign service_reg = reg_read_req & (!scan_wb_want | yield_frame);
+  assign service_reg = reg_read_req & (!scan_wb_want | yield_owed);
   assign service_wb_idx = (|ent_dirty_ack) ? ack_wb_idx : scan_wb_idx;
 
   always_comb begin

@@ -48,11 +48,14 @@ testbench, and the Murphi models are run by ``make model``.
        and a register access holds ``ahb_hreadyout`` low for thousands of
        cycles.
      - serious
-     - The service cycle alternates round robin between scan write-backs and
-       the group of opens, register accesses and initialisation, with a
-       one-entry buffer for a losing scan write-back. Opens are buffered and
-       hold back only their own connection's sends.
-     - ``+test=mixed`` (``open_wait_cycles`` and ``reg_wait_cycles``)
+     - A scan write-back that waits keeps its newest-copy entry and holds
+       back no later scan. An open or a register context read that still
+       waits at the end of a frame in which a scan write-back had a cycle
+       takes the next frame's ack cycle and goes ahead of the scan
+       write-backs until it is served. Opens are buffered and hold back only
+       their own connection's sends.
+     - ``+test=mixed`` (``open_wait_cycles`` and ``reg_wait_cycles``),
+       ``+test=rescan``, ``+test=reg_read_load``
    * - R4
      - Connections 0 and 8 share the even bank of slice 0. Alternating sends
        get 500 per 1,000 cycles, because each costs a read and a write on one

@@ -415,10 +415,13 @@ retry write-back, the four cycles of a frame go to the scan read, the ack read,
 the ack write-back and the scan write-back, and a register read or an open can
 only have a cycle that one of them gives up. A register context read or an open
 that still waits in cycle 3 of a frame in which a scan write-back had a service
-cycle therefore holds ``ack_ready`` low in cycle 0 of the next frame, and in
-that frame it goes ahead of the scan write-back. The ack not taken needs no write-back three frames later, and that
-cycle serves the scan write-back that waited. Under such a load each context
-read and each open costs one ack frame, and no scan is skipped for it.
+cycle therefore holds ``ack_ready`` low in cycle 0 of the next frame. From
+then on the reads and opens go ahead of the scan write-backs until one of them
+is served, since an open can turn busy in that frame when cycle 0 reads its own
+connection for a scan. The ack not taken needs no write-back three frames
+later, and that cycle serves the scan write-back that waited. Under such a load
+each context read and each open costs one ack frame, and no scan is skipped for
+it.
 
 The top keeps a newest-copy table of ten entries, each with the connection, the
 whole 78-bit word, a count of ops in flight, dirty flags and a scan reservation

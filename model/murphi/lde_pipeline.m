@@ -172,6 +172,8 @@ var
   scan_next: conn_t;
   scan_busy: array[conn_t] of boolean;
   yield_frame: boolean;
+  yield_owed: boolean;
+  scan_written: boolean;
   ack_in: record valid: boolean; fresh: boolean; conn: conn_t; psn: psn_t; end;
   ack_read: record valid: boolean; conn: conn_t; psn: psn_t; end;
   scan_read: record valid: boolean; taken: boolean; conn: conn_t; word: context_t; end;
@@ -534,6 +536,8 @@ begin
   frame := 0;
   scan_next := 0;
   yield_frame := false;
+  yield_owed := false;
+  scan_written := false;
   undefine ack_in;
   ack_in.valid := false;
   undefine ack_read;
@@ -1646,9 +1650,9 @@ begin
       end;
     end;
   else
-    -- service cycle: the scan write-back first, the open first in a yield frame
+    -- service cycle: the scan write-back first, the open first while a yield is owed
     found := exists i: conn_t do table[i].valid & table[i].dirty_scan endexists;
-    if found & !(yield_frame & open_ready) then
+    if found & !(yield_owed & open_ready) then
       found := false;
       for i: conn_t do
         if !found & table[i].valid then
@@ -1659,6 +1663,7 @@ begin
           end;
         end;
       end;
+      scan_written := true;
     elsif open_ready then
       c := open_buffer.conn;
       context_ram[c].active := true;
@@ -1674,13 +1679,20 @@ begin
       end;
       open_buffer.written := true;
       open_granted := true;
+      yield_owed := false;
     end;
   end;
 
-  -- An open still waiting in cycle 3 makes the next frame a yield frame. No ack is accepted in its
-  -- cycle 0, and its service cycles go to the open before the scan write-back.
+  -- An open still waiting in cycle 3 of a frame in which a scan write-back had a service cycle makes
+  -- the next frame a yield frame, with no ack accepted in its cycle 0. The open then goes ahead of the
+  -- scan write-backs in every service cycle until it is written, because it can turn busy in the
+  -- yield frame itself.
   if frame = 3 then
-    yield_frame := open_ready & !open_granted;
+    yield_frame := open_ready & !open_granted & scan_written;
+    yield_owed := yield_owed | yield_frame;
+    scan_written := false;
+  elsif frame = 0 then
+    yield_frame := false;
   end;
 
   if open_buffer.valid & !open_buffer.written then

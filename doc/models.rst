@@ -114,20 +114,23 @@ within a budget for each kind.
 
 At the top it holds the four-cycle frame with the scan read in cycle 0, the
 ack input register, the ack read in cycle 1 and its reservation and history
-entry, the ack write-back, the service cycle and the yield frame, the
-newest-copy table, the op register with its fixed slots, the send skid with
-its credits and the hold of sends behind an open, the open buffer and its wait
-for older sends and for ops of its connection in flight, the result FIFO and
-result stage, the advance queue with its reservations, and the retransmit
-merge with its held and output registers and their drop rules.
+entry, the ack write-back, the service cycle with the yield frame and the
+yield owed, the newest-copy table, the op register with its fixed slots, the
+send skid with its credits and the hold of sends behind an open, the open
+buffer and its wait for older sends and for ops of its connection in flight,
+the result FIFO and result stage, the advance queue with its reservations, and
+the retransmit merge with its held and output registers and their drop rules.
 
-A service cycle goes to a waiting scan write-back before the open. An open
-that is ready but still waiting in cycle 3 makes the next frame a yield frame,
-in which no ack is accepted in cycle 0 and the open goes ahead of the scan
-write-back. Cycle 1 of a yield frame reads an ack only if one already waits in
-the input register. Scan write-backs wait in their newest-copy entries while
-the scans of other connections go on, and an open that is written drops a scan
-write-back of its connection that still waits.
+A service cycle goes to an ack write-back, then to a waiting scan write-back,
+then to the open. An open that is ready but still waiting in cycle 3 of a frame
+in which a scan write-back had a service cycle, cycle 3 included, makes the
+next frame a yield frame, in which no ack is accepted in cycle 0. Cycle 1 of a
+yield frame reads an ack only if one already waits in the input register. The
+yield frame also sets a yield owed, and while it is owed a ready open goes
+ahead of the scan write-backs in every service cycle. Writing the open clears
+it. Scan write-backs wait in their newest-copy entries while the scans of other
+connections go on, and an open that is written drops a scan write-back of its
+connection that still waits.
 
 In the slice bank it holds the op and send input registers, the op FIFO, the
 issue stalls (a bitmap write in stage W, a stamp eviction, the same connection
@@ -267,14 +270,15 @@ What the models leave out
 
 Both models leave out the RTT samples and state, the deadline computation and
 its cap (the deadline is fixed), register accesses and their share of the
-service cycle, initialisation and resets, counters, the fail flag and the 24-bit
-wrap. The pipeline model has one bank of one slice, so the other bank's share of
-the pick and the result merge, the other slices' share of the round robin at
-the port, the newest-copy table's capacity and its rule that a scan needs two
-free entries, and the replacement of base-forwarding entries are not modelled.
-Its scans of one connection never overlap, which stands for the pass of 8,192
-cycles, and the time base ticks only in cycle 0 of the frame. The message model
-opens a connection only at the transmit scheduler's next PSN.
+service cycle and of the ack frames given up, initialisation and resets,
+counters, the fail flag and the 24-bit wrap. The pipeline model has one bank of
+one slice, so the other bank's share of the pick and the result merge, the
+other slices' share of the round robin at the port, the newest-copy table's
+capacity and its rule that a scan needs two free entries, and the replacement
+of base-forwarding entries are not modelled. Its scans of one connection never
+overlap, which stands for the pass of 8,192 cycles, and the time base ticks
+only in cycle 0 of the frame. The message model opens a connection only at the
+transmit scheduler's next PSN.
 
 With the budgets written in the source (two acks, two sends, an open, two
 stalls and two ticks, with the deadline at one tick), the pipeline model had
@@ -293,11 +297,10 @@ Runs
 ====
 
 The figures below are from ``make -f model/Makefile -j2 model`` at commit
-e8034ee, two runs at a time on two threads each, on a machine of 15 cores. Five
-runs completed their search with no error. ``pipeline_opens`` failed the
-open's wait for the context port (see `Findings`_) and stopped at that error,
-so the rest of its state space was not searched. ``make -f model/Makefile
-model-cases`` failed the broken-invariant case as it must.
+4d4101c, two runs at a time on two threads each, on a machine of 15 cores. All
+six runs completed their search with no error, in 5 minutes 21 seconds for the
+whole command. ``make -f model/Makefile model-cases`` failed the
+broken-invariant case as it must.
 
 .. list-table::
    :header-rows: 1
@@ -311,34 +314,34 @@ model-cases`` failed the broken-invariant case as it must.
    * - ``messages_loss``
      - one connection, packet loss, one overrun, no restart
      - 8,707,185
-     - 104
+     - 110
      - pass
    * - ``messages_restart``
      - one connection, packet loss, restart of the active connection, no
        overrun
      - 3,074,279
-     - 42
+     - 44
      - pass
    * - ``messages_two``
      - two connections sharing the pick, queue and advance queue, no loss
      - 7,530,866
-     - 118
+     - 125
      - pass
    * - ``pipeline_acks``
      - two acks, one send, one tick, one stall, deadline 0, no open
-     - 6,356,323
-     - 69
+     - 6,374,811
+     - 73
      - pass
    * - ``pipeline_sends``
      - one ack, two sends, one tick, deadline 0, no open, no stall
-     - 9,193,437
-     - 98
+     - 9,208,021
+     - 100
      - pass
    * - ``pipeline_opens``
      - one ack, one send, one open, two ticks, deadline 1, no stall
-     - 426,168
-     - 3
-     - fail
+     - 8,425,253
+     - 88
+     - pass
 
 A send is a new send or a retransmission of any sent PSN in the window, an ack
 is for any sent PSN or a duplicate below the window, and a stall holds
@@ -347,10 +350,10 @@ with two PSNs of each connection sent at time 0, and every run goes on after
 its budget is spent until no new state is reached, so the scans, requests and
 advances that follow the last stimulus are all checked.
 
-The acks and sends runs offer no open, so they never meet a yield frame, and
-they reach the same states as at commit 334eb5f. A copy of ``pipeline_opens``
-with ``WAIT_BOUND`` at 22 completed its search with no error (8,418,555
-states, 88 s), so the open's wait is the only check that the run fails.
+The acks and sends runs offer no open, so they never meet a yield frame. They
+reach a few more states than at commit e8034ee (6,356,323 and 9,193,437),
+because the model now records whether a scan write-back had a service cycle in
+the current frame.
 
 
 Findings
@@ -363,7 +366,7 @@ models, ``WITHOUT=NAME`` on the make command line turns the rule off and brings
 the counterexample back, for example ``make -C model model-messages_loss
 WITHOUT=hole_clamp``. The traces are told in the models' own sizes. The
 state counts in the table are those of runs at commit 334eb5f for the message
-model and at e8034ee for the pipeline model. A failing search stops at the
+model and at 4d4101c for the pipeline model. A failing search stops at the
 first error that one of its two threads meets, so the count varies from run
 to run.
 
@@ -384,11 +387,11 @@ to run.
      - ``limit_waits_for_pick``
      - sections Scans (step 3) and Retry count and close
    * - request for a PSN whose retransmission waits in the bank
-     - ``pipeline_opens`` with ``WAIT_BOUND`` at 22, 2,095,645 states, 20 s
+     - ``pipeline_opens``, 46,815 states, under 1 s
      - ``pending_send_is_fresh``
      - sections Bank pipeline and Withdrawal
    * - retransmission withdrawn only before the pick loads
-     - ``pipeline_sends``, 44,767 states, under 1 s
+     - ``pipeline_sends``, 759,116 states, 7 s
      - ``retx_withdraw_at_stamp``
      - section Withdrawal
    * - requests of the earlier incarnation after an open
@@ -400,9 +403,9 @@ to run.
      - none, a limitation
      - section Scans (step 4)
    * - open waits past its bound after a yield frame that it cannot use
-     - ``pipeline_opens``, 426,168 states, 3 s
-     - none, open
-     - section Context port and frame, not yet changed
+     - ``pipeline_opens`` at commit e8034ee, 426,168 states, 3 s
+     - none, an RTL change
+     - section Context port and frame
 
 Base moved past an overrun
 --------------------------
@@ -495,33 +498,38 @@ limitation instead, and the rescan figure excludes such competition.
 Open waits past its bound after a yield frame that it cannot use
 ----------------------------------------------------------------
 
-An ack of connection 0 is read in cycle 1 of a frame, and an open of
-connection 0 is accepted in the same frame, so the open waits for the ack's
+At commit e8034ee the model gave the open priority over the scan write-back
+only in the yield frame itself, as the RTL of commit 283afdd did, and
+``pipeline_opens`` failed the open's wait for the context port (426,168
+states, 3 s). An ack of connection 0 is read in cycle 1 of a frame, and an open
+of connection 0 is accepted in the same frame, so the open waits for the ack's
 result. The result moves the base in cycle 3 of the second frame after, and the
 ack write-back takes that cycle, so the open, now ready, makes the next frame a
 yield frame. Cycle 0 of the yield frame is the scan read of connection 0, and
 the open waits for that scan as well, so the frame passes with its ack refused
-and no open written. The scan queues the base PSN, and its result and
-write-back come in cycle 3 two frames later. That frame is not a yield frame,
-so the scan write-back goes first and the open makes a second yield frame. The
-open waits more than the bound of 20 cycles for the context port. Under the
-earlier round robin the open would have had its turn in that cycle 3.
+and no open written. The scan's result and write-back come in cycle 3 two
+frames later. That frame is not a yield frame, so the scan write-back goes
+first and the open needs a second yield frame. Copies of the run with
+``WAIT_BOUND`` at 21 failed and at 22 passed, so the longest wait was 22
+cycles against the bound of 20. A copy that scanned a connection at most once
+in 32 cycles failed in the same way (10,275,985 states, 104 s). The RTL set
+its yield frame only from an open that was ready and not granted in cycle 3,
+and outside a yield frame it gave the service cycle to the scan write-back, so
+the design had the same sequence.
 
-In the traces that ``make model`` gave, the scan of connection 0 in the yield
-frame is its second within 20 cycles, which the pass of 8,192 cycles rules
-out, and the cycle 3 that the open loses goes to the scan write-back of
-connection 1. A copy of the run that scans a connection at most once in 32
-cycles fails in the same way (10,275,985 states, 104 s) with the trace told
-above. Copies of ``pipeline_opens`` with ``WAIT_BOUND`` at 21 fail and at 22
-pass, so the longest wait in the model is 22 cycles. The RTL sets
-``yield_frame`` only from an open that is ready and not granted in cycle 3,
-and outside a yield frame it gives the service cycle to the scan write-back,
-so the design has the same sequence. Whether the design still meets the 40
-cycles of ``open_wait_cycles`` (*Tanigawa-LDE specification*, section
-Throughput) was not checked. Neither the RTL nor the bound has been changed,
-so ``pipeline_opens`` fails, and ``WITHOUT=pending_send_is_fresh`` stops at
-this error too. The specification's section Context port and frame still
-describes the round robin.
+The RTL now keeps an open or a register read that has given up an ack frame
+ahead of the scan write-backs until one of them is served (commit 96d9267,
+``yield_owed``), and gives up an ack frame only after a frame in which a scan
+write-back had a service cycle (commit 7794830). The model follows both rules
+from commit 4d4101c, and ``pipeline_opens`` completes its search with no error
+(8,425,253 states, 88 s). A copy with ``WAIT_BOUND`` at 19 fails the open's
+wait (208,763 states, 2 s), so the longest wait in the model is now 20 cycles,
+the bound itself. In that trace the open loses cycle 3 to the scan write-back
+of connection 1, and the yield frame's scan read is again of the open's own
+connection, 16 cycles after its previous scan, which the pass of 8,192 cycles
+rules out in the design, and the open is written after waiting 20 cycles.
+Whether the design meets the 40 cycles of ``open_wait_cycles`` (*Tanigawa-LDE
+specification*, section Throughput) rests on the testbench, not on this model.
 
 
 Decisions of the writer

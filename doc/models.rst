@@ -522,7 +522,9 @@ ahead of the scan write-backs until one of them is served (commit 96d9267,
 ``yield_owed``), and gives up an ack frame only after a frame in which a scan
 write-back had a service cycle (commit 7794830). The model follows both rules
 from commit 4d4101c, and ``pipeline_opens`` completes its search with no error
-(8,425,253 states, 88 s). A copy with ``WAIT_BOUND`` at 19 fails the open's
+(8,425,253 states, 88 s). A copy that puts the open first only in the yield
+frame itself, the rule of commit 7794830, still fails the open's wait
+(1,127,900 states, 10 s). A copy with ``WAIT_BOUND`` at 19 fails the open's
 wait (208,763 states, 2 s), so the longest wait in the model is now 20 cycles,
 the bound itself. In that trace the open loses cycle 3 to the scan write-back
 of connection 1, and the yield frame's scan read is again of the open's own

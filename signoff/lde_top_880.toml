@@ -22,8 +22,8 @@ sdc = ["constraints/lde_top_shift.sdc"]
 [frozen]
 start = "build/top/final/lde_top.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "outline"]
-except = ["rebuffer6476", "rebuffer9965", "rebuffer22435", "rebuffer22474", "load_slew15972", "load_slew19481", "load_slew21476"]
-reason = "the 880 MHz round keeps the netlist's function, the clock tree, pins and outline of the 850 MHz top; it resized sixteen cells and added none, and seven cells (four of them resized) were legalised up to 0.32 um from their places to fit the larger cells, one of them into the next row, with their nets routed again; every other cell of the frozen layout keeps its place"
+except = ["_25691_"]
+reason = "the 880 MHz round keeps the netlist's function, the clock tree, pins and outline of the 850 MHz top; it resized three cells, added one hold buffer (hold22715) on a scan input whose hold slack the round found under its 10 ps margin, and legalised one cell (_25691_) into the next row, 0.27 um from its place, to fit them, with their nets routed again; every other cell of the frozen layout keeps its place"
 
 # the testbench runs clk at the period that it is given, which is the design's 1.176 ns unless the workload names
 # another; power is signed off at the revision's period

@@ -49,12 +49,12 @@ module lde_rtx_pick
   logic [TIME_W-1:0] scan_now;
   logic [SLOTS*TIME_W-1:0] stamps;
 
-  // A scan that finds the pick busy waits in a second register, with its stamps, and is taken up once the pick is
-  // free. The held fields load whenever a scan could go there, so the gate enables come from registers.
+  // A scan that finds the pick busy waits in a second register, with its stamps, which pushes and refreshes its own
+  // marks and groups. The held fields load whenever a scan could go there, so the gate enables come from registers.
   logic idle;
+  logic idle_q;
   logic load_active;
   logic take_wait;
-  logic promote;
   logic owner_load;
   logic wait_load;
   logic held_bank;
@@ -64,16 +64,16 @@ module lde_rtx_pick
   logic [GROUPS-1:0] wait_groups;
   logic [WINDOW-1:0] wait_mask;
   logic [PSN_W-1:0] wait_start;
+  logic [TIME_W-1:0] wait_now;
 
   assign load_any = load != 2'b00;
   assign load_bank = !load[0];
-  assign load_active = load_any && idle;
-  assign take_wait = load_any && !idle;
-  assign promote = idle && wait_valid;
+  assign load_active = load_any && idle_q;
+  assign take_wait = load_any && !idle_q;
   assign held_bank = !scan_waiting[0];
   assign owner_in = {held_bank, load_addr[held_bank], load_start[held_bank][PSN_W-1:4], load_retry[held_bank]};
-  assign owner_load = idle && (wait_valid || scan_waiting != 2'b00);
-  assign wait_load = !idle && !wait_valid && scan_waiting != 2'b00;
+  assign owner_load = idle_q && scan_waiting != 2'b00;
+  assign wait_load = !idle_q && !wait_valid && scan_waiting != 2'b00;
 
   lde_gate_reg #(
     .WIDTH(OWNER_W)
@@ -81,7 +81,7 @@ module lde_rtx_pick
     .clk(clk),
     .enable(owner_load),
     .scan_en(scan_en),
-    .d(wait_valid ? wait_owner : owner_in),
+    .d(owner_in),
     .q({bank, addr, start_group, retry})
   );
 
@@ -91,7 +91,7 @@ module lde_rtx_pick
     .clk(clk),
     .enable(owner_load),
     .scan_en(scan_en),
-    .d(wait_valid ? wait_stamps : {load_now[held_bank], load_stamps[held_bank]}),
+    .d({load_now[held_bank], load_stamps[held_bank]}),
     .q({scan_now, stamps})
   );
 
@@ -118,6 +118,7 @@ module lde_rtx_pick
   assign wait_bank = wait_owner[OWNER_W-1];
   assign wait_addr = wait_owner[OWNER_W-2 -: ADDR_W];
   assign wait_start = {wait_owner[OWNER_W-2-ADDR_W -: PSN_W-4], 4'b0000};
+  assign wait_now = wait_stamps[STAMPS_W-1 -: TIME_W];
 
   // a scan's window starts on a group boundary, so the withdrawal compares see the low bits as constant zero
   assign start = {start_group, 4'b0000};
@@ -125,7 +126,11 @@ module lde_rtx_pick
   logic [WINDOW-1:0] mask;
   logic [GROUPS-1:0] todo;
 
-  // withdrawal mask
+  // Withdrawal mask. While the pick is idle the compare serves the scan that arrives, so that an event of the load
+  // cycle reaches the new marks.
+  logic compare_bank;
+  logic [ADDR_W-1:0] compare_addr;
+  logic [PSN_W-1:0] compare_start;
   logic [WITHDRAW_EVENTS-1:0] kill_all_event;
   logic [WITHDRAW_EVENTS-1:0][WINDOW-1:0] kill_event;
   logic kill_all;
@@ -136,9 +141,9 @@ module lde_rtx_pick
     logic [PSN_W-1:0] exact_off;
     logic [PSN_W-1:0] below_off;
 
-    assign same_conn = events[e].valid && events[e].bank == bank && events[e].addr == addr;
-    assign exact_off = events[e].psn - start;
-    assign below_off = events[e].base - start;
+    assign same_conn = events[e].valid && events[e].bank == compare_bank && events[e].addr == compare_addr;
+    assign exact_off = events[e].psn - compare_start;
+    assign below_off = events[e].base - compare_start;
     assign kill_all_event[e] = same_conn && events[e].all;
 
     always_comb begin
@@ -156,6 +161,10 @@ module lde_rtx_pick
     end
   end
 
+  assign compare_bank = idle_q ? held_bank : bank;
+  assign compare_addr = idle_q ? load_addr[held_bank] : addr;
+  assign compare_start = idle_q ? {load_start[held_bank][PSN_W-1:4], 4'b0000} : start;
+
   always_comb begin
     kill_all = kill_all_event != '0;
     kill = '0;
@@ -164,12 +173,14 @@ module lde_rtx_pick
     end
   end
 
-  // A second compare serves the waiting scan, or while none waits the scan that arrives, so that an event of the
-  // load cycle reaches the new marks too. Its result applies at once.
+  // A second compare serves the waiting scan, or while none waits the scan that is taken into the register. Its
+  // result applies at once.
   logic side_bank;
   logic [ADDR_W-1:0] side_addr;
   logic [PSN_W-1:0] side_start;
   logic [WITHDRAW_EVENTS-1:0] side_all_event;
+  logic [WITHDRAW_EVENTS-1:0] side_conn_event;
+  logic side_hit;
   logic [WITHDRAW_EVENTS-1:0][WINDOW-1:0] side_event;
   logic side_kill_all;
   logic [WINDOW-1:0] side_kill;
@@ -187,6 +198,7 @@ module lde_rtx_pick
     assign exact_off = events[e].psn - side_start;
     assign below_off = events[e].base - side_start;
     assign side_all_event[e] = same_conn && events[e].all;
+    assign side_conn_event[e] = same_conn;
 
     always_comb begin
       side_event[e] = '0;
@@ -202,6 +214,8 @@ module lde_rtx_pick
       end
     end
   end
+
+  assign side_hit = side_conn_event != '0;
 
   always_comb begin
     side_kill_all = side_all_event != '0;
@@ -220,13 +234,8 @@ module lde_rtx_pick
       kill_q <= '0;
       kill_all_q <= 1'b0;
     end else begin
-      if (load_active) begin
-        kill_q <= side_kill;
-        kill_all_q <= side_kill_all;
-      end else begin
-        kill_q <= promote ? '0 : kill;
-        kill_all_q <= !promote && kill_all;
-      end
+      kill_q <= kill;
+      kill_all_q <= kill_all;
     end
   end
 
@@ -240,8 +249,20 @@ module lde_rtx_pick
   logic push_fire;
   logic lowest_killed;
 
+  // The waiting scan pushes ahead of the pick, so that the short scans behind a long one leave the waiting register
+  // free for the next. Both share one search. The flag of waiting marks can stay set for a cycle after the last
+  // one has gone, which only costs the pick that cycle.
+  logic wait_marks;
+  logic wait_push;
+  logic pick_push;
+  logic [WINDOW-1:0] search;
+  logic [OWNER_W-1:0] push_owner;
+
+  assign search = wait_marks ? wait_mask : mask;
+  assign push_owner = wait_marks ? wait_owner : {bank, addr, start_group, retry};
+
   // prefix or in log depth
-  assign prefix[0] = mask;
+  assign prefix[0] = search;
 
   for (genvar l = 0; l < LEVELS; l++) begin : g_prefix
     assign prefix[l+1] = prefix[l] | (prefix[l] << (1 << l));
@@ -250,7 +271,7 @@ module lde_rtx_pick
   assign below_any = prefix[LEVELS] << 1;
 
   always_comb begin
-    lowest = mask & ~below_any;
+    lowest = search & ~below_any;
     lowest_index = '0;
     for (int i = 0; i < WINDOW; i++) begin
       if (lowest[i]) begin
@@ -263,17 +284,31 @@ module lde_rtx_pick
   logic push_q_valid;
   rtx_req_t push_q;
   logic [LEVELS-1:0] push_q_index;
+  logic push_q_wait;
   logic push_q_kill;
 
-  assign push_fire = mask != '0 && (push_q_valid ? queue_room[1] : queue_room[0]);
-  assign lowest_killed = kill_all_q || (lowest & kill_q) != '0;
+  // The pick leaves the queue slot of the cycle in which a scan is taken into the waiting register to that scan.
+  assign push_fire = search != '0 && (push_q_valid ? queue_room[1] : queue_room[0]) && !wait_load;
+  assign wait_push = push_fire && wait_marks;
+  assign pick_push = push_fire && !wait_marks;
+
+  // A waiting mark is not pushed in a cycle with an event of its connection, and the pick's marks take last cycle's
+  // events from kill_q.
+  always_comb begin
+    if (wait_marks) begin
+      lowest_killed = side_hit;
+    end else begin
+      lowest_killed = kill_all_q || (lowest & kill_q) != '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    push_q.bank <= bank;
-    push_q.addr <= addr;
-    push_q.psn <= {start[PSN_W-1:4] + (PSN_W-4)'(lowest_index[LEVELS-1:4]), lowest_index[3:0]};
-    push_q.retry <= retry;
+    push_q.bank <= push_owner[OWNER_W-1];
+    push_q.addr <= push_owner[OWNER_W-2 -: ADDR_W];
+    push_q.psn <= {push_owner[OWNER_W-2-ADDR_W -: PSN_W-4] + (PSN_W-4)'(lowest_index[LEVELS-1:4]), lowest_index[3:0]};
+    push_q.retry <= push_owner[RETRY_W-1:0];
     push_q_index <= lowest_index;
+    push_q_wait <= wait_marks;
   end
 
   always_ff @(posedge clk) begin
@@ -284,7 +319,7 @@ module lde_rtx_pick
     end
   end
 
-  // The push cycle's events come from the registered mask and this cycle's from a compare.
+  // The push cycle's events come from kill_q for the pick's own pushes, and this cycle's from a compare.
   logic push_q_match;
 
   lde_withdraw_match u_push_match (
@@ -300,76 +335,136 @@ module lde_rtx_pick
   logic [2**LEVELS-1:0] kill_q_padded;
 
   assign kill_q_padded = (2**LEVELS)'(kill_q);
-  assign push_q_kill = kill_all_q || kill_q_padded[push_q_index] || push_q_match;
+  assign push_q_kill = push_q_match || (!push_q_wait && (kill_all_q || kill_q_padded[push_q_index]));
   assign push_valid = push_q_valid && !push_q_kill;
   assign push_req = push_q;
 
-  // stamp refresh of finished groups, requested from registers
+  // Stamp refresh of finished groups, requested from registers. The pick's groups go first and the waiting scan's
+  // take the cycles that the pick leaves, so the waiting register empties while the pick is still busy.
   logic [GROUPS-1:0] ready;
   logic [GROUPS-1:0] ready_left;
   logic [GROUPS-1:0] ready_first;
   logic [2:0] ready_group;
   logic [2:0] ready_slot;
+  logic [GROUPS-1:0] wait_ready;
+  logic [GROUPS-1:0] wait_ready_left;
+  logic [GROUPS-1:0] wait_ready_first;
+  logic [2:0] wait_ready_group;
+  logic [2:0] wait_ready_slot;
+  logic [GROUPS-1:0] wait_groups_left;
+  logic [WINDOW-1:0] wait_mask_pushed;
+  logic pick_refresh;
+  logic wait_refresh;
   logic refresh_q_valid;
+  logic refresh_q_wait;
   logic [GROUPS-1:0] refresh_q_group;
   logic [2:0] refresh_q_slot;
   logic [TIME_W-1:0] refresh_q_expect;
+  logic refresh_bank;
   logic refresh_taken;
+  logic pick_refresh_taken;
+  logic wait_refresh_taken;
 
-  assign refresh_taken = refresh_q_valid && refresh_accept[bank];
+  // a waiting group is ready in the cycle in which its last mark is pushed
+  assign wait_mask_pushed = wait_mask & ~(wait_push && !side_hit ? lowest : '0);
+  assign refresh_bank = refresh_q_wait ? wait_bank : bank;
+  assign refresh_taken = refresh_q_valid && refresh_accept[refresh_bank];
+  assign pick_refresh_taken = refresh_taken && !refresh_q_wait;
+  assign wait_refresh_taken = refresh_taken && refresh_q_wait;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       ready[g] = todo[g] && mask[16*g +: 16] == 16'd0;
+      wait_ready[g] = wait_groups[g] && wait_mask_pushed[16*g +: 16] == 16'd0;
     end
-    ready_left = ready & ~(refresh_taken ? refresh_q_group : '0);
+    ready_left = ready & ~(pick_refresh_taken ? refresh_q_group : '0);
     ready_first = ready_left & (~ready_left + GROUPS'(1));
+    wait_groups_left = wait_groups & ~(wait_refresh_taken ? refresh_q_group : '0);
+    wait_ready_left = wait_ready & ~(wait_refresh_taken ? refresh_q_group : '0);
+    wait_ready_first = wait_ready_left & (~wait_ready_left + GROUPS'(1));
     ready_group = 3'd0;
+    wait_ready_group = 3'd0;
     for (int g = GROUPS - 1; g >= 0; g--) begin
       if (ready_left[g]) begin
         ready_group = 3'(g);
       end
+      if (wait_ready_left[g]) begin
+        wait_ready_group = 3'(g);
+      end
     end
     ready_slot = start[6:4] + ready_group;
+    wait_ready_slot = wait_start[6:4] + wait_ready_group;
   end
 
+  assign pick_refresh = ready_left != '0 && !load_active && !kill_all_q;
+  assign wait_refresh = wait_valid && wait_ready_left != '0 && !side_kill_all;
+
   always_ff @(posedge clk) begin
-    refresh_q_group <= ready_first;
-    refresh_q_slot <= ready_slot;
-    refresh_q_expect <= stamps[ready_slot*TIME_W +: TIME_W];
+    refresh_q_wait <= !pick_refresh && wait_refresh;
+    if (pick_refresh) begin
+      refresh_q_group <= ready_first;
+      refresh_q_slot <= ready_slot;
+      refresh_q_expect <= stamps[ready_slot*TIME_W +: TIME_W];
+    end else begin
+      refresh_q_group <= wait_ready_first;
+      refresh_q_slot <= wait_ready_slot;
+      refresh_q_expect <= wait_stamps[wait_ready_slot*TIME_W +: TIME_W];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refresh_q_valid <= 1'b0;
     end else begin
-      refresh_q_valid <= ready_left != '0 && !load_active && !promote && !kill_all_q;
+      refresh_q_valid <= pick_refresh || wait_refresh;
     end
   end
 
   always_comb begin
     refresh_valid = 2'b00;
-    refresh_valid[bank] = refresh_q_valid && !kill_all_q;
-    refresh_addr = addr;
+    refresh_valid[refresh_bank] = refresh_q_valid && !(kill_all_q && !refresh_q_wait);
+    refresh_addr = refresh_q_wait ? wait_addr : addr;
     refresh_slot = refresh_q_slot;
     refresh_expect = refresh_q_expect;
-    refresh_value = scan_now;
+    refresh_value = refresh_q_wait ? wait_now : scan_now;
+  end
+
+  // a cycle late in leaving idle, which keeps the load decision and the compare select off the mask
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_q <= 1'b1;
+    end else begin
+      idle_q <= idle && !load_active;
+    end
   end
 
   assign idle = mask == '0 && todo == '0;
-  assign free = !wait_valid;
+  assign free = idle_q || !wait_valid;
   assign busy = !idle;
   assign owner_bank = bank;
   assign owner_addr = addr;
 
-  // the waiting scan
+  // The waiting scan holds its place until its marks are pushed or withdrawn and its groups refreshed. An open or
+  // close of its connection drops it with its groups.
+  logic [WINDOW-1:0] wait_mask_next;
+  logic wait_marks_next;
+
+  assign wait_mask_next = wait_mask_pushed & ~side_kill;
+  assign wait_marks_next = (wait_mask & ~side_kill) != '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_valid <= 1'b0;
+      wait_marks <= 1'b0;
     end else if (take_wait) begin
-      wait_valid <= 1'b1;
-    end else if (promote || side_kill_all || (wait_mask & ~side_kill) == '0) begin
+      wait_valid <= !side_kill_all;
+      wait_marks <= !side_kill_all;
+    end else if (side_kill_all) begin
       wait_valid <= 1'b0;
+      wait_marks <= 1'b0;
+    end else begin
+      wait_valid <= wait_valid && (wait_marks_next || wait_groups_left != '0);
+      wait_marks <= wait_valid && wait_marks_next;
     end
   end
 
@@ -378,7 +473,8 @@ module lde_rtx_pick
       wait_mask <= side_kill_all ? '0 : load_marks[load_bank] & ~side_kill;
       wait_groups <= load_groups[load_bank];
     end else begin
-      wait_mask <= wait_mask & ~side_kill;
+      wait_mask <= wait_mask_next;
+      wait_groups <= wait_groups_left;
     end
   end
 
@@ -389,15 +485,12 @@ module lde_rtx_pick
     end else if (load_active) begin
       mask <= load_marks[load_bank];
       todo <= load_groups[load_bank];
-    end else if (promote) begin
-      mask <= side_kill_all ? '0 : wait_mask & ~side_kill;
-      todo <= wait_groups;
     end else if (kill_all_q) begin
       mask <= '0;
       todo <= '0;
     end else begin
-      mask <= mask & ~kill_q & ~(push_fire ? lowest : '0);
-      if (refresh_taken) begin
+      mask <= mask & ~kill_q & ~(pick_push ? lowest : '0);
+      if (pick_refresh_taken) begin
         todo <= todo & ~refresh_q_group;
       end
     end

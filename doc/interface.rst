@@ -505,10 +505,11 @@ close. At the port:
   slice keep their queue order, and the order between slices is free (round
   robin).
 * Each slice queue holds eight requests. A scan that finds its slice's pick
-  busy waits in the pick's waiting register and is taken up as soon as the
-  pick is free. A scan queues nothing and leaves its connection to the next
-  pass when the pick is busy and another scan already waits, or when the pick
-  or the waiting register still holds requests of its connection.
+  busy waits in the pick's waiting register, whose requests go into the queue
+  ahead of the pick's. A scan queues nothing and leaves its connection to the
+  next pass when the pick is busy and the waiting register still holds an
+  earlier scan, or when the pick or the waiting register still holds
+  requests of its connection.
 * The retry field is the count read by the scan, before any increment. It is
   0 when the slice had moved the base before the top's copy of the count was
   cleared.
@@ -526,14 +527,14 @@ close. At the port:
   other connections' requests in the same slice, as long as the requests due in
   a pass fit what the ``rtx`` port takes in a pass. It does not hold across a
   pass in which the connection's scan queues nothing because the pick is busy
-  and another scan already waits (for example the third of three scans with
-  marks into one slice while the first one's marks are still being pushed), in
-  which the scan is skipped for want of two free entries in the top's
-  newest-copy table (*Tanigawa-LDE specification*, section Context port and
-  frame). The interval is counted between the scans that queue the PSN. Its
-  presentation at the port follows the scan by the time the request waits in
-  the pick, the queue and the merge, which differs from pass to pass by a few
-  cycles.
+  and the waiting register still holds an earlier scan (for example connection
+  8i + 1 while a long scan holds the pick and keeps the queue full, and the
+  scan of 8i, four cycles earlier, had two marks), or in which the scan is
+  skipped for want of two free entries in the top's newest-copy table
+  (*Tanigawa-LDE specification*, section Context port and frame). The interval
+  is counted between the scans that queue the PSN. Its presentation at the port
+  follows the scan by the time the request waits in the pick, the queue and the
+  merge, which differs from pass to pass by a few cycles.
 
 A queued request is withdrawn by the events in the table below. A new send into
 its group does not withdraw it. A request is newly presented when ``rtx_valid``
@@ -919,8 +920,9 @@ resource at the ports. Where no order is given, it is free.
      - dropped as for a failed connection, counted in ``CNT_DROP_ACK``, no
        advance and no RTT sample
    * - scans into one slice while its pick is busy
-     - the first waits and is taken up when the pick is free, a further one
-       queues nothing and leaves its connection to the next pass
+     - the first waits and its requests go ahead of the pick's, a further one
+       that arrives while the first still waits queues nothing and leaves its
+       connection to the next pass
    * - register write and a scan in flight
      - the scan uses the values at its context read
    * - ``CTX_CMD`` and traffic on the selected connection

@@ -485,19 +485,29 @@ frontier F and decides in this order:
    pick or its waiting register still holds marks of this connection, so that
    the request that raised the count to the limit leaves the pick before the
    connection can close.
-4. Requests. If marks remain, they go to the slice's pick when it is idle,
-   or else to the pick's waiting register when that is empty. The pick pushes
-   the lowest marked PSN into the retransmit queue in each cycle in which the
-   queue has room, and takes up the waiting marks as soon as it is free. The
-   marks count as queued once the pick or its waiting register has taken
-   them. If the base PSN is marked, the retry count in the context is
-   incremented, saturating at 31. The scan queues nothing and changes nothing,
-   and its connection is left to the next pass, when the pick or its waiting
-   register still holds marks of the same connection, or when the pick is
-   busy and another scan already waits. Three scans with marks into one slice
-   while the first one's marks are still being pushed are such a case, and a
-   connection whose scan meets it in every pass is passed over for as long as
-   that lasts.
+4. Requests. If marks remain, they go to the slice's pick when it is idle, or
+   else to the pick's waiting register when that is empty. In each cycle in
+   which the retransmit queue has room, the lowest marked PSN of the waiting
+   register is pushed into the queue, or that of the pick while the waiting
+   register holds no marks. The pick pushes nothing in a cycle in which a scan
+   could be taken into the waiting register, so that such a scan finds the
+   queue's next free entry. The marks count as queued once the pick or its
+   waiting register has taken them. If the base PSN is marked, the retry count
+   in the context is incremented, saturating at 31. The scan queues nothing and
+   changes nothing, and its connection is left to the next pass, when the pick
+   or its waiting register still holds marks of the same connection, or when
+   the pick is busy and the waiting register still holds an earlier scan. A
+   pick that has just become idle counts as busy for one more cycle.
+
+The waiting register holds a scan until its marks have been pushed or
+withdrawn and its groups refreshed. A scan of one mark leaves it three cycles
+after it was taken when the queue has room for the mark and the stamp
+pipeline takes the refresh at once. Each further mark of the group adds a
+cycle, or more while a long scan in the pick keeps the queue full. A slice
+receives the scans of connections 8i and 8i + 1 four cycles apart, so while a
+long scan holds the pick, 8i + 1 is passed over when 8i has more than two
+marks, or two marks while the queue is full. A connection whose scan meets
+such a case in every pass is passed over for as long as that lasts.
 
 Every request carries the retry count that the scan read, before any
 increment. A close withdraws every request of the connection, clears the
@@ -509,9 +519,10 @@ When every marked PSN of a group has been pushed or withdrawn, the slice
 refreshes that group's stamp to the ``now`` that the compare used, through the
 stamp pipeline, and only if the stamp still holds the value that the scan read.
 A send into the group after the scan read therefore keeps its newer stamp. The
-waiting register keeps the scan's ``now``, stamps and marked groups, and hands
-them to the pick with the marks, so the groups of a scan that waited are
-refreshed in the same way.
+waiting register keeps the scan's ``now``, stamps and marked groups and
+refreshes its own groups in the same way, from the cycle after the one in
+which a group's last mark was pushed. The pick and the waiting register share
+the stamp pipeline's refresh port, and the pick's requests go first.
 
 Withdrawal
 ----------
@@ -527,23 +538,27 @@ or below a new base, or of a connection that is opened or closed, is dropped.
 In the slice, each withdrawal event is applied for one cycle to the marks of
 the pick and of its waiting register, the push register, the eight queue
 entries and the output register, so a request pushed in that cycle is checked
-too. A second compare serves the waiting register, or while that is empty the
-scan that reaches the pick, and withdraws exactly what the first one does: the
-PSN's own mark, the PSNs below a new base, or every mark on an open or close.
-Its result applies in the same cycle, so an event in the cycle in which a scan
-is taken into the waiting register or loaded straight into the idle pick
-reaches that scan's marks. An ack, open or retransmission send is applied from
-the slice's input register, in the cycle after it reaches the slice port, so no
-matching request is on the slice's request port from two edges after the top
-loads the op. A retransmission send is applied once more in the cycle after its
-stamp update. A scan whose stage M comes after the send's first application
-finds the send pending or the slot touched and marks nothing in that group, and
-one that reached the pick before it had the mark withdrawn by that first
-application, so the second application finds no mark left to withdraw. The base
-move of an ack and a close are applied in stage W. A scan directly ahead of an
-ack of the same connection can load the pick after the ack's arrival event, and
-the ack's stage W event then removes the request, so such a request can leave
-the slice up to the cycle before that ack's result.
+too. The first compare serves the pick, or while the pick is idle the scan that
+is loaded into it. A second compare serves the waiting register, or while that
+is empty the scan that is taken into it, and withdraws exactly what the first
+one does: the PSN's own mark, the PSNs below a new base, or every mark on an
+open or close. An event in the cycle in which a scan is taken into the waiting
+register or loaded into the idle pick therefore reaches that scan's marks. The
+waiting register pushes no mark in a cycle in which an event of its connection
+arrives, and a request pushed from either register is compared with the events
+of the next cycle in the push register. An ack, open or retransmission send is
+applied from the slice's input register, in the cycle after it reaches the
+slice port, so no matching request is on the slice's request port from two
+edges after the top loads the op. A retransmission send is applied once more in
+the cycle after its stamp update. A scan whose stage M comes after the send's
+first application finds the send pending or the slot touched and marks nothing
+in that group, and one that reached the pick before it had the mark withdrawn
+by that first application, so the second application finds no mark left to
+withdraw. The base move of an ack and a close are applied in stage W. A scan
+directly ahead of an ack of the same connection can load the pick or its
+waiting register after the ack's arrival event, and the ack's stage W event
+then removes the request, so such a request can leave the slice up to the cycle
+before that ack's result.
 
 In the top, each slice has one held request register ahead of the round-robin
 output register. A held request is dropped when it matches one of the last
@@ -719,9 +734,9 @@ section Meetings on one connection.
      - ack results for a closed connection change nothing, give no advance and
        count in ``CNT_DROP_ACK``
    * - scans of one slice and its retransmit pick
-     - waiting register for the marks of one scan
-     - a scan that finds the pick busy waits and is taken up when the pick is
-       free, and one that also finds the register full queues nothing
+     - waiting register for the marks of one scan, pushed ahead of the pick's
+     - a scan that finds the pick busy waits and its requests pass the
+       pick's, and one that also finds the register held queues nothing
    * - scan write-back and ack write-back
      - each writes the whole newest word
      - both updates are kept
@@ -919,8 +934,8 @@ the group expired again at the same point in its pass. Under the rated load a
 scan write-back that waits for the context port does not hold back later scans,
 and a scan that finds its slice's pick busy waits in the pick's waiting
 register. A scan still queues nothing when fewer than two newest-copy entries
-are free, or when the pick is busy and another scan already waits (section
-Scans), and ``rescan_cycles`` counts such a pass.
+are free, or when the pick is busy and the waiting register still holds an
+earlier scan (section Scans), and ``rescan_cycles`` counts such a pass.
 
 
 Floorplan

@@ -2510,9 +2510,8 @@ module lde_tb;
 
   // Sixteen other connections of c's slice, one lost PSN each, fill the request queue with rtx_ready low, so
   // that one filler's mark stays in the pick and the next filler's scan waits in the second register. The limit
-  // is lowered to 1 only around c's own scans, so that the others never reach it. c's base request waits first in
-  // the second register and then in the pick, and c must not close at its limit before the request has been
-  // presented.
+  // is lowered to 1 only around c's own scans, so that the others never reach it. c's base request waits in the
+  // pick, and c must not close at its limit before the request has been presented.
   task automatic retry_limit_base_in_pick(input int c);
     int fillers[$];
     int retries[$];
@@ -2562,21 +2561,21 @@ module lde_tb;
     waiting = fillers[taken - 1];
     expect_ctx(c, 0, 1'b1, 1'b0);
 
-    // second pass: the mark in the pick is withdrawn after the fillers' scans, the waiting filler moves up and
-    // c's base request takes the second register
+    // second pass: the mark in the pick is withdrawn after the fillers' scans, and c's base request takes the
+    // idle pick while the next filler still waits in the second register
     wait_until(pred + 2 * PASS - 200);
     ack_psn(in_pick, 24'd0);
     wait_acks();
     wait_until(pred + 2 * PASS + 100);
     expect_ctx(c, 1, 1'b1, 1'b0);
 
-    // third pass at the limit with c waiting, then c's base request moves into the pick
+    // third pass at the limit with c's base request in the pick
     wait_until(pred + 3 * PASS - 150);
     reg_write(A_RETRY_LIMIT, 32'd1);
     wait_until(pred + 3 * PASS + 100);
     reg_write(A_RETRY_LIMIT, 32'd7);
     if (count_fails(c, pred) != 0)
-      fail($sformatf("conn %0d closed at its retry limit while its base request waited for the pick", c));
+      fail($sformatf("conn %0d closed at its retry limit while its base request waited in the pick", c));
     expect_ctx(c, 1, 1'b1, 1'b0);
     ack_psn(waiting, 24'd0);
     wait_acks();

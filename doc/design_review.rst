@@ -265,8 +265,9 @@ documents only.
        retransmission, past the bound of 12.
      - moderate
      - A second withdrawal compare serves the waiting register, or while it
-       is empty the scan that reaches the pick, so an event in the cycle of
-       the take or of a direct load reaches exactly the PSNs that it names.
+       is empty the scan that is taken into it, and the pick's compare serves
+       the scan loaded into the idle pick, so an event in the cycle of the
+       take or of a direct load reaches exactly the PSNs that it names.
      - ``+test=hazards`` (40 retransmissions 10 to 7 cycles before their
        scans' first requests, behind seven misses in the bank and the marks
        of c - 1 or c - 7, 20 of them in the cycle of the take; no request
@@ -305,7 +306,7 @@ documents only.
        15-bit age wraps below the deadline, so the PSN is not requested.
      - moderate
      - The waiting register keeps the scan's ``now``, stamps and marked
-       groups and hands them to the pick, so the groups are refreshed.
+       groups and refreshes its own groups once their marks are pushed.
      - ``+test=latency`` (step ``pick_wait_age_wrap``: one PSN requested in
        each of 18 passes behind 90 marks of the other bank's connection)
    * - T9

@@ -22,8 +22,8 @@ sdc = ["constraints/lde_top_shift.sdc"]
 [frozen]
 start = "build/top/final/lde_top.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "outline"]
-except = ["_25691_"]
-reason = "the 880 MHz round keeps the netlist's function, the clock tree, pins and outline of the 850 MHz top; it resized three cells, added one hold buffer (hold22715) on a scan input whose hold slack the round found under its 10 ps margin, and legalised one cell (_25691_) into the next row, 0.27 um from its place, to fit them, with their nets routed again; every other cell of the frozen layout keeps its place"
+except = ["_20781_", "_23851_", "hold9152"]
+reason = "the 880 MHz round keeps the netlist's function, the clock tree, pins and outline of the 850 MHz top; it resized fourteen cells (nine of them only to the low threshold voltage), added one hold buffer (hold20112) on a scan input whose hold slack it found under its 10 ps margin, and legalised three cells up to 0.63 um from their places (one of them two rows up) to fit them, with their nets routed again; every other cell of the frozen layout keeps its place"
 
 # the testbench runs clk at the period that it is given, which is the design's 1.176 ns unless the workload names
 # another; power is signed off at the revision's period

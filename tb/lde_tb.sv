@@ -4831,6 +4831,34 @@ module lde_tb;
     ack_psn(b, 24'h12A4F3);
     ack_psn(c, 24'h4411A5);
     wait_idle(40);
+
+    // the waiting connection retransmits PSNs of other groups at one a cycle while it waits
+    watchdog_cycles = cyc + 4 * PASS + 20000;
+    a = 866;
+    b = a + 1;
+    c = a + 8;
+    open_conn(a, 24'h5C0000);
+    send_new(a, 89);
+    open_conn(b, 24'h3B10CF);
+    send_new(b, 32);
+    open_conn(c, 24'h0812A5);
+    wait_sends();
+    first = next_scan(c, cyc + 400);
+    for (int k = 0; k < 3; k++) begin
+      wait_until(first + k * PASS - 28 - 40);
+      for (int i = 0; i < 128; i++)
+        send_retx(b, 24'h3B10D0 + 24'(i % 32));
+    end
+    wait_until(first + 2 * PASS + REQ_WAIT);
+    expect_every_pass(b, 24'h3B10CF, first - 28, 3, PASS + PASS_SPREAD, "waiting scan under retransmissions");
+    expect_every_pass(c, 24'h0812A5, first, 3, PASS + PASS_SPREAD, "scan behind a retransmitting waiting scan");
+    wait_sends();
+    for (int k = 0; k < 90; k++)
+      ack_psn(a, 24'h5C0000 + 24'(k));
+    for (int k = 0; k < 33; k++)
+      ack_psn(b, 24'h3B10CF + 24'(k));
+    ack_psn(c, 24'h0812A5);
+    wait_idle(40);
     check_bases("pick_scan_drop");
     check_counters(1'b1);
   endtask

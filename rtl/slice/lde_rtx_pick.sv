@@ -179,8 +179,6 @@ module lde_rtx_pick
   logic [ADDR_W-1:0] side_addr;
   logic [PSN_W-1:0] side_start;
   logic [WITHDRAW_EVENTS-1:0] side_all_event;
-  logic [WITHDRAW_EVENTS-1:0] side_conn_event;
-  logic side_hit;
   logic [WITHDRAW_EVENTS-1:0][WINDOW-1:0] side_event;
   logic side_kill_all;
   logic [WINDOW-1:0] side_kill;
@@ -198,7 +196,6 @@ module lde_rtx_pick
     assign exact_off = events[e].psn - side_start;
     assign below_off = events[e].base - side_start;
     assign side_all_event[e] = same_conn && events[e].all;
-    assign side_conn_event[e] = same_conn;
 
     always_comb begin
       side_event[e] = '0;
@@ -214,8 +211,6 @@ module lde_rtx_pick
       end
     end
   end
-
-  assign side_hit = side_conn_event != '0;
 
   always_comb begin
     side_kill_all = side_all_event != '0;
@@ -292,11 +287,15 @@ module lde_rtx_pick
   assign wait_push = push_fire && wait_marks;
   assign pick_push = push_fire && !wait_marks;
 
-  // A waiting mark is not pushed in a cycle with an event of its connection, and the pick's marks take last cycle's
-  // events from kill_q.
+  // A waiting mark is not pushed in a cycle whose event withdraws it, and the pick's marks take last cycle's events
+  // from kill_q.
+  logic wait_lowest_killed;
+
+  assign wait_lowest_killed = side_kill_all || (lowest & side_kill) != '0;
+
   always_comb begin
     if (wait_marks) begin
-      lowest_killed = side_hit;
+      lowest_killed = wait_lowest_killed;
     end else begin
       lowest_killed = kill_all_q || (lowest & kill_q) != '0;
     end
@@ -365,8 +364,9 @@ module lde_rtx_pick
   logic pick_refresh_taken;
   logic wait_refresh_taken;
 
-  // a waiting group is ready in the cycle in which its last mark is pushed
-  assign wait_mask_pushed = wait_mask & ~(wait_push && !side_hit ? lowest : '0);
+  // A waiting group is ready in the cycle in which its last mark is pushed. A mark held back by its own withdrawal
+  // is gone in the next cycle as well, so the search result alone clears it here.
+  assign wait_mask_pushed = wait_mask & ~(wait_push ? lowest : '0);
   assign refresh_bank = refresh_q_wait ? wait_bank : bank;
   assign refresh_taken = refresh_q_valid && refresh_accept[refresh_bank];
   assign pick_refresh_taken = refresh_taken && !refresh_q_wait;

@@ -332,5 +332,95 @@ documents only.
      - ``+test=hazards`` (thirty reopens, longest hold 10 cycles),
        ``+test=mixed``
 
+Cases U1 to U9 come from a review of the change that lets a waiting register
+context read or open take the cycle of an ack, and lets the retransmit pick's
+waiting register push and refresh its own scan. The review worked from the
+requirements and the documents only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The documents let any waiting open hold ``ack_ready`` low. An open
+       that turns busy for the scan of its own connection, or a second open
+       of one stamp bank held by the spacing rule, would then hold acks back
+       in frame after frame without using the cycle.
+     - serious
+     - Only an open that could be written (nothing of its connection in
+       flight and its stamp bank free) holds ``ack_ready`` low, as the
+       design does. Both documents now say so.
+     - ``+test=rescan`` (acks and the frames of opens and context reads
+       together at the rated rate in each window), ``+test=mixed``
+   * - U2
+     - Under the full load with opens every second frame the ack rate falls
+       well below one every four cycles, and "less one for each open and
+       read" is not exact, since the missing write-back of an ack given up
+       serves the next request.
+     - moderate
+     - The documents give the rate as less at most one for each open and
+       context read. The shortfall against the requirements' ack rate is
+       listed as open, because the port has no fifth cycle.
+     - ``+test=rescan``, ``+test=reg_read_load``
+   * - U3
+     - The two documents named the hold's trigger differently (a retry
+       count written back, a scan write-back of either kind).
+     - minor
+     - One wording in both: a scan's write-back, retry count or close.
+     - none needed
+   * - U4
+     - With a context read arriving in the given frame, an open is served a
+       frame later than the specification's Throughput section said.
+     - minor
+     - The sentence allows two frames and names the read that goes first.
+     - ``+test=mixed`` (``open_wait_cycles``)
+   * - U5
+     - With all four slices requesting, a slice's queue drains one entry
+       every four cycles, so a waiting scan of 8i with a single mark can
+       still hold the register when the scan of 8i + 1 comes four cycles
+       later, and that scan queues nothing.
+     - moderate
+     - None in the design: a second waiting register does not fit the
+       slice. The specification states the case and it is listed as open.
+     - not covered
+   * - U6
+     - The documents started a waiting group's refresh only after a push of
+       its last mark, so a group whose last mark is withdrawn would never
+       be refreshed, or the register never freed.
+     - moderate
+     - None in the design, which refreshes a group once its marks are
+       pushed or withdrawn. The specification says so.
+     - scoreboard check of invariant 1 in every run
+   * - U7
+     - Retransmissions of other PSNs of the waiting register's connection at
+       one a cycle blocked every push of the waiting register, and with it
+       the pick's, so scans into the slice queued nothing for the length of
+       the burst.
+     - moderate
+     - A waiting mark is held back only in a cycle whose event withdraws
+       that mark.
+     - ``+test=pick_scan_drop`` (second step, 128 retransmissions around the
+       waiting scan in each of three passes)
+   * - U8
+     - The Withdrawal section named only an ack's base move among the events
+       of stage W, so an ack of a PSN above the base would not reach a scan
+       loaded after the ack's arrival.
+     - moderate
+     - None in the design, whose stage W event carries the ack's own PSN as
+       well. The specification says so.
+     - scoreboard check of the withdrawal bound in every run
+   * - U9
+     - The interface gave the wait between a scan and its request at the
+       port as varying by a few cycles, while a waiting scan pushed ahead of
+       the pick can delay it by a whole scan's marks.
+     - minor
+     - The interface states the cause and the waits that the rescan run saw.
+     - ``+test=rescan``
+
 The results of these runs are kept in the project's run table. A run that
 fails stays listed there as a miss.

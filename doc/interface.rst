@@ -394,12 +394,14 @@ Acknowledgments are accepted at one per four cycles, sustained. ``ack_ready``
 is high in at most one cycle of every four, and only while the input register
 is empty and the advance queue has an unreserved entry. An ack that waits
 behind an open or a send of its connection (below) keeps the input register
-full. An open or a register context read that still waits for the context
-port at the end of a frame in which a retry count was written back takes the
-next frame's ack cycle, and ``ack_ready`` stays low in that frame. A wait of
-that kind comes when every ack changes its connection's context and every scan
-writes a retry count back, which leaves the port no spare cycle. The ack rate under that load is 250 per 1,000 cycles less
-one for each open and context read.
+full. A register context read, or an open that could be written (nothing of
+its connection in flight and no open to its stamp bank in the frame), that
+still waits for the context port at the end of a frame in which a scan's
+write-back (a retry count or a close) took a cycle takes the next frame's ack
+cycle, and ``ack_ready`` stays low in that frame. Such waits come mostly when
+every ack changes its connection's context and every scan writes back, which
+leaves the port no spare cycle. The ack rate under that load is 250 per 1,000
+cycles less at most one for each open and context read.
 
 The outcome of an ack of connection c and PSN p is decided in this order, with
 b the connection's newest base, start = b with its low four bits cleared, and F
@@ -534,12 +536,16 @@ close. At the port:
   pass in which the connection's scan queues nothing because the pick is busy
   and the waiting register still holds an earlier scan (for example connection
   8i + 1 while a long scan holds the pick and keeps the queue full, and the
-  scan of 8i, four cycles earlier, had two marks), or in which the scan is
-  skipped for want of two free entries in the top's newest-copy table
+  scan of 8i, four cycles earlier, is still in the waiting register), or in
+  which the scan is skipped for want of two free entries in the top's
+  newest-copy table
   (*Tanigawa-LDE specification*, section Context port and frame). The interval
   is counted between the scans that queue the PSN. Its presentation at the port
   follows the scan by the time the request waits in the pick, the queue and the
-  merge, which differs from pass to pass by a few cycles.
+  merge. A request of the pick waits behind the marks of any scan that the
+  waiting register holds meanwhile, so the wait can differ from pass to pass
+  by up to the time that one scan's marks take to be pushed (the rescan run
+  saw waits of up to 203 cycles beside a scan of 90 marks).
 
 A queued request is withdrawn by the events in the table below. A new send into
 its group does not withdraw it. A request is newly presented when ``rtx_valid``

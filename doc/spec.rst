@@ -413,15 +413,17 @@ scan ops in cycle 0.
 When every frame carries an ack that changes its context and every scan a
 retry write-back, the four cycles of a frame go to the scan read, the ack read,
 the ack write-back and the scan write-back, and a register read or an open can
-only have a cycle that one of them gives up. A register context read or an open
-that still waits in cycle 3 of a frame in which a scan write-back had a service
-cycle therefore holds ``ack_ready`` low in cycle 0 of the next frame. From
+only have a cycle that one of them gives up. A register context read, or an
+open that could be written (nothing of its connection in flight and no open
+to its stamp bank in the frame), that still waits in cycle 3 of a frame in
+which a scan write-back had a service cycle therefore holds ``ack_ready`` low
+in cycle 0 of the next frame. From
 then on the reads and opens go ahead of the scan write-backs until one of them
 is served, since an open can turn busy in that frame when cycle 0 reads its own
 connection for a scan. The ack not taken needs no write-back three frames
 later, and that cycle serves the scan write-back that waited. Under such a load
-each context read and each open costs one ack frame, and no scan is skipped for
-it.
+each context read and each open costs at most one ack frame, and no scan is
+skipped for it.
 
 The top keeps a newest-copy table of ten entries, each with the connection, the
 whole 78-bit word, a count of ops in flight, dirty flags and a scan reservation
@@ -506,9 +508,13 @@ after it was taken when the queue has room for the mark and the stamp
 pipeline takes the refresh at once. Each further mark of the group adds a
 cycle, or more while a long scan in the pick keeps the queue full. A slice
 receives the scans of connections 8i and 8i + 1 four cycles apart, so while a
-long scan holds the pick, 8i + 1 is passed over when 8i has more than two
-marks, or two marks while the queue is full. A connection whose scan meets
-such a case in every pass is passed over for as long as that lasts.
+long scan holds the pick, 8i + 1 is passed over whenever the scan of 8i is
+still in the waiting register four cycles after it was taken. That happens
+when 8i has more than two marks, with two marks while the queue is full, and
+with a single mark when the queue is full and the port takes the slice's
+requests less often than every second cycle, as when all four slices have
+requests. A connection whose scan meets such a case in every pass is passed
+over for as long as that lasts.
 
 Every request carries the retry count that the scan read, before any
 increment. A close withdraws every request of the connection, clears the
@@ -521,8 +527,8 @@ refreshes that group's stamp to the ``now`` that the compare used, through the
 stamp pipeline, and only if the stamp still holds the value that the scan read.
 A send into the group after the scan read therefore keeps its newer stamp. The
 waiting register keeps the scan's ``now``, stamps and marked groups and
-refreshes its own groups in the same way, from the cycle after the one in
-which a group's last mark was pushed. The pick and the waiting register share
+refreshes its own groups in the same way once every mark of a group has been
+pushed or withdrawn, at the earliest in the cycle after the group's last push. The pick and the waiting register share
 the stamp pipeline's refresh port, and the pick's requests go first.
 
 Withdrawal
@@ -555,7 +561,8 @@ the cycle after its stamp update. A scan whose stage M comes after the send's
 first application finds the send pending or the slot touched and marks nothing
 in that group, and one that reached the pick before it had the mark withdrawn
 by that first application, so the second application finds no mark left to
-withdraw. The base move of an ack and a close are applied in stage W. A scan
+withdraw. An ack is applied once more in stage W, with its own PSN and its
+base move, and a close is applied there. A scan
 directly ahead of an ack of the same connection can load the pick or its
 waiting register after the ack's arrival event, and the ack's stage W event
 then removes the request, so such a request can leave the slice up to the cycle
@@ -917,8 +924,9 @@ An open that is the only one waiting holds back the sends of its connection,
 and the sends behind them, for at most 40 cycles, also with acks at full rate
 into its stamp bank. It does not wait for the sends of its bank ahead of it
 (section Opens). It waits for the ack and scan ops of its connection in flight
-to return their results, then for a service cycle, which it gets at the
-latest in the frame after one whose cycle 3 it waited through, then up to four
+to return their results, then for a service cycle, which it gets within two
+frames of one whose cycle 3 it waited through (a register context read goes
+first), then up to four
 cycles for its op slot, and the held sends
 follow two cycles later. A scan returns its result about 11 cycles after its
 context read (section Context port and frame), and a scan of the open's
@@ -929,8 +937,9 @@ because that open left before this one was accepted. These parts do not add up
 to a fixed bound by themselves, so the bound of 40 cycles rests on the figure
 ``open_wait_cycles``.
 
-An ack uses one ack read per frame, which gives 250 per 1,000 cycles, less
-one for each open and context read while the context port has no spare cycle
+An ack uses one ack read per frame, which gives 250 per 1,000 cycles, less at
+most one for each open and context read while the context port has no spare
+cycle
 (section Context port and frame). The
 rescan interval is the scan pass of 8,192 cycles, because a request refresh
 takes the ``now`` of the compare, so the next scan of the same connection finds

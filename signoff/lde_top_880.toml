@@ -22,8 +22,8 @@ sdc = ["constraints/lde_top_shift.sdc"]
 [frozen]
 start = "build/top/final/lde_top.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "outline"]
-except = ["_20781_", "_23851_", "hold9152"]
-reason = "the 880 MHz round keeps the netlist's function, the clock tree, pins and outline of the 850 MHz top; it resized fourteen cells (nine of them only to the low threshold voltage), added one hold buffer (hold20112) on a scan input whose hold slack it found under its 10 ps margin, and legalised three cells up to 0.63 um from their places (one of them two rows up) to fit them, with their nets routed again; every other cell of the frozen layout keeps its place"
+except = []
+reason = "the 880 MHz round keeps the netlist, the clock tree, the placement, pins and outline of the 850 MHz top; at 1.136 ns the frozen layout meets setup with the round's 20 ps margin and hold with its 10 ps margin, so the repair changed no cell and no wire"
 
 # the testbench runs clk at the period that it is given, which is the design's 1.176 ns unless the workload names
 # another; power is signed off at the revision's period

@@ -22,9 +22,9 @@ it refreshes its own groups through the shared refresh port after the pick's
 requests, so it is free again once its marks are pushed or withdrawn and its
 groups refreshed. The waiting scan is no longer moved into the pick; an idle
 pick takes the next scan itself, and the pick's compare serves that scan in
-its load cycle. A waiting mark is not pushed in a cycle with a withdrawal
-event of its connection, and a pushed one is checked against the next cycle's
-events in the push register. The pick leaves the queue slot of the cycle in
+its load cycle. A waiting mark is not pushed in a cycle whose withdrawal event
+removes it, and a pushed one is checked against the next cycle's events in the
+push register. The pick leaves the queue slot of the cycle in
 which a scan is taken into the waiting register to that scan, so a scan with
 one mark leaves the register three cycles after it was taken. A first version
 that kept the move into the pick synthesized to 28,051 cells, and dropping
@@ -70,6 +70,17 @@ passes on the pick's change (``formal-slice`` 8 min 50 s at four jobs). Mutant
 ready, which changes nothing, since an idle refresh port then selects the
 pick anyway.
 
+A review of the change, made from the requirements and the documents only
+(*Tanigawa-LDE design review*, cases U1 to U9), found that the first form held
+back the waiting register's push in every cycle with any event of its
+connection. Retransmissions of other PSNs of that connection at one a cycle
+then stopped every push of the slice, the pick's too, for the length of the
+burst. The second step of ``pick_scan_drop`` (the waiting connection sends 128
+retransmissions of PSNs in other groups around its scan in each of three
+passes) fails on the RTL of 29a6b64 (connection 874 requested in none of three
+passes) and passes once a mark is held back only by an event that withdraws
+it.
+
 What stays open
 ---------------
 
@@ -77,7 +88,9 @@ The scans of connections 8i and 8i + 1 reach their slice only four cycles
 apart, from the two banks of one address. While a long scan keeps the queue
 full, the queue drains about one request every second cycle, so a waiting
 scan of 8i with two or more marks still holds the register when the scan of
-8i + 1 comes, and that scan queues nothing. A variant of ``pick_scan_drop``
+8i + 1 comes, and that scan queues nothing. With all four slices requesting,
+the port takes a slice's request only every fourth cycle, and by the review's
+count a single mark is then enough (case U5, not run). A variant of ``pick_scan_drop``
 (not kept) with 850 holding 90 marks, 858 with n lost PSNs in one group and
 859 with one found 859 requested in 4 of 4 passes for n = 1 and in none for
 n = 2 and n = 3. Holding that scan needs a second waiting register, about 270

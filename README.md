@@ -38,16 +38,24 @@ and passes now. Both levels were laid out again and the 880 MHz rounds taken
 again from the new frozen layouts. At commit 8ed4fe6 both slice runs end
 SIGNOFF PASS and the top runs SIGNOFF OPEN on the rescan goal alone (details
 under Targets and results).
-Three points stay open (`signoff/pending`). Each connection is rescanned
-within 8,192 cycles only while the context port and the slices' picks keep
-up. Under the rated load with opens and register reads running,
-`rescan_cycles` is 24,576, so the top's goal stays open, and a scan with
-marks into a slice whose pick pushes a long scan while another scan waits
-queues nothing (run `pick_scan_drop`, a known miss). A register context read
-under the rated ack load with a retry write-back at every scan waits for a
-free service cycle, which that load does not leave (run `reg_read_load`, a
-known miss). The routed slice's utilisation is 56.3%, above its floorplan
-target of 52% +- 3 in a die that is at its limit.
+Two causes of missed rescans under load are mended since. The context port
+served a register context read under the full ack load only when the load
+eased, and each open under that load cost a scan; now a read or an open that
+waits behind a scan write-back takes the cycle of one ack instead, so every
+context read completes within 16 cycles again and no scan is skipped for an
+open (commits 283afdd to 96d9267, `runs/context_port_load.rst`). A scan with
+marks into a slice whose pick pushed a long scan while another scan waited
+queued nothing; now the pick's waiting register pushes and refreshes its own
+scan, so it is free again for the next one (commit 2a9b2f0,
+`runs/pick_wait_push.rst`). With both, `rescan_cycles` under the rated load is
+8,192 and the runs `reg_read_load`, `pick_scan_drop` and `rescan_strict` pass.
+Points left open are listed in `signoff/pending`: under a load in which every
+ack changes its context and every scan writes a retry count back, acks are
+taken at 250 per 1,000 cycles less at most one for each open and context
+read; a scan of connection 8i + 1 that comes four cycles after a scan of 8i
+that still waits in the pick's waiting register, while a long scan keeps the
+slice's queue full, still queues nothing; and the routed slice's utilisation
+is above its floorplan target of 52% +- 3 in a die that is at its limit.
 
 Release 1.2 has the databases of release 1.1. Its RTL changes are
 assertions only: the slice checks its input contract at its ports (module
@@ -102,9 +110,13 @@ no port reaches those outputs in test mode) change the top only. The slice's
 synthesized netlist stayed the same, and only the top was laid out again.
 Commits e0246b2 (the register port's flags at power-up) and 5720297 (exact
 withdrawal and stamps in the retransmit pick's waiting register) mend the
-pick and register port defects, and both levels were laid out again. No
-ECO script or patch of an earlier round is left unused by the new layouts:
-the rounds run the same `flow/eco` scripts on the new frozen databases.
+pick and register port defects, and both levels were laid out again.
+Commits 283afdd, 7794830 and 96d9267 change the context port's service order
+and let a waiting context read or open take an ack's cycle, and commit 2a9b2f0
+lets the pick's waiting register push and refresh its own scan; both levels
+were laid out again. No ECO script or patch of an
+earlier round is left unused by the new layouts: the rounds run the same
+`flow/eco` scripts on the new frozen databases.
 
 ## Releases
 
@@ -206,26 +218,21 @@ skew, power and IR figure here) are estimates.
 
 ## Known weaknesses
 
-- Each connection is rescanned within 8,192 cycles only while the context
-  port and the slices' picks keep up. The testbench measures
-  `rescan_cycles` 24,576 under the rated load (`+test=rescan` in the sign-off
-  runs above; `rescan_strict` fails on it): with an ack that changes its context
-  in every frame and a retry write-back at every scan, each open costs a scan
-  once the newest-copy table has one free entry left. Under that load the
-  macro that holds the retry count is busy in all four cycles of each frame,
-  so no order of service on the context port meets the bound while opens
-  run (`runs/port_defects.rst`).
-- A scan with marks into a slice whose pick pushes a long scan while its
-  waiting register holds another queues nothing, so a connection scanned
-  there in every pass is never requested (run `pick_scan_drop`, which fails
-  and stays outside the sign-off runs). The marks of more scans do not fit
-  the slice's die (`runs/pick_defects.rst`).
-- A register context read takes only a service cycle that no scan
-  write-back or open wants. Under the rated ack load with a retry write-back
-  at every scan there is none, and the run `reg_read_load` (outside the
-  sign-off runs) fails with a read that took 10,446 cycles against the 16 of
-  release 1.2, which took the cycles from the scans. The interface gives the
-  16-cycle bound only while no scan write-back or open waits.
+- The pick's waiting register holds one scan. The scans of connections 8i
+  and 8i + 1 reach their slice four cycles apart, so while a long scan keeps
+  the queue full a waiting scan of 8i with two or more marks, or with one
+  when all four slices have requests, still holds the register when 8i + 1
+  comes, and that scan queues nothing. A connection whose scan meets this in
+  every pass is passed over for as long as it lasts
+  (`runs/pick_wait_push.rst`). The testbench's rescan windows do not contain
+  the case; a variant of `pick_scan_drop` with two and three marks was run
+  and not kept, and the single-mark case was found by review and not run.
+- The context port has four cycles a frame, and a load in which every ack
+  changes its context and every scan writes a retry count back needs all
+  four. A register context read or an open under that load takes the cycle
+  of one ack, so acks are taken at 250 per 1,000 cycles less at most one for
+  each open and context read (239 in the rescan run's window with 142 context
+  reads and 41 opens in 16,384 cycles, `runs/context_port_load.rst`).
 - The routed slice's utilisation is 56.3% (55.3% before the pick's mend),
   above the floorplan target of 52% +- 3, so `make own-checks` fails on the
   routed slice of both revisions. The die is at its limit of 19,150 um2, and

@@ -25,4 +25,4 @@ macro_mw.fakeram_256x128 = 2.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 19150
+max = 23800

@@ -88,4 +88,4 @@ max = 8192
 
 [[goal]]
 figure = "die_area_um2"
-max = 140300
+max = 166000

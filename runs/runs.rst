@@ -330,6 +330,42 @@ Slice
      - n/a
      - 0 beyond the stock markers
      - SIGNOFF PASS, 27 and 28 checks; IR 0.16%; utilisation 56.3% routed (own floorplan check fails); mutants 28 of 30 and 20 of 20
+   * - waiting register pushes and refreshes its own scan, slice laid out again, then its 880 MHz round
+     - 29a6b64 / 2a9b2f0
+     - routed, flow reports
+     - +59.9 (1.176 ns), +19.9 (1.136 ns)
+     - 0
+     - +9.6 (fast corner), +10.3 after the round
+     - 0
+     - n/a
+     - 27,615 cells at synthesis, 55.0% placed, 10,479 um2 routed; round added 2 hold buffers (pick_wait_push.rst)
+   * - a waiting mark held back only by its own withdrawal, with the refresh readiness gated by it too (not committed)
+     - 1ac0093 and a working copy
+     - routed, flow reports
+     - -45.8 (1.176 ns), -85.8 (1.136 ns)
+     - -8,967 before the round, -5,245 after
+     - +4.3 (1.136 ns)
+     - 0
+     - n/a
+     - 56.2% placed; the round could not repair it (worst endpoint the waiting register's refresh expectation); the readiness was taken off that path
+   * - a waiting mark held back only by its own withdrawal, slice laid out again, then its 880 MHz round
+     - d8737ee
+     - routed, flow reports
+     - +43.0 (1.176 ns), +3.0 before and +20.1 after the round (1.136 ns)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 27,542 cells at synthesis, 55.0% placed, 10,487 um2 routed; round resized 40 cells and moved 7 up to 0.87 um
+   * - whole slice runs on that layout, --record (lde_slice, lde_slice_880)
+     - 2b3577e / d8737ee
+     - sign-off
+     - +55.1 and +24.5
+     - 0
+     - +10.7 and +10.7
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF PASS, 27 and 28 checks; IR 0.16%; utilisation 56.5% routed (own floorplan check fails, placed 54.9%); mutants 28 of 30 and 20 of 20 (survivors 8 and 21)
 
 Top
 ---
@@ -762,6 +798,60 @@ Top
      - n/a
      - 0 beyond the stock markers
      - SIGNOFF OPEN on goals:bench_rescan_cycles alone, 27 and 28 checks passed; IR 0.89% and 0.91%; mutants 29 of 30 and 18 of 20 (survivor 6, a bit of the pick's second compare)
+   * - context port, a read or open that waits takes an ack's cycle, top laid out again, then its 880 MHz round
+     - 283afdd
+     - routed, flow reports
+     - +21.2 (1.176 ns), -18.8 before and +20.3 after the round (1.136 ns)
+     - 0
+     - +4.7 before the round's hold repair (1.136 ns)
+     - 0
+     - n/a
+     - round resized 33 cells, added a hold buffer and moved 2; superseded before any sign-off run
+   * - the same with the ack given up only after a scan write-back, then the round
+     - 7794830
+     - routed, flow reports
+     - +41.3 (1.176 ns), +14.8 (1.136 ns)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - round changed no cell (scan_out[18] within the 20 ps margin); frozen check passes with no exception
+   * - the same with the read or open kept ahead until served, then the round
+     - 96d9267
+     - routed, flow reports
+     - +33.0 (1.176 ns), +13.9 before and +16.2 after the round (1.136 ns)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - round resized 3 cells, added a hold buffer, moved 1 by 0.27 um; frozen check passes (context_port_load.rst)
+   * - both mends (waiting register's pushes), top laid out again, then its round
+     - 29a6b64
+     - routed, flow reports
+     - +52.7 (1.176 ns), +12.7 before and +21.1 after the round (1.136 ns)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - round resized 14 cells, added a hold buffer, moved 3 up to 0.63 um; frozen check passes
+   * - final mends (a waiting mark held back only by its own withdrawal), top laid out again, then its round
+     - d8737ee
+     - routed, flow reports
+     - +79.2 (1.176 ns)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - round found no violation within its margins and changed nothing; frozen check passes with no exception
+   * - whole top runs on that layout after the slice runs, --record (lde_top, lde_top_880)
+     - 2b3577e / d8737ee
+     - sign-off
+     - +66.4 and +46.4
+     - 0
+     - +12.7 and +12.7
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF PASS, 28 and 29 checks, rescan_cycles 8,192; IR 0.89% and 0.91%; mutants 29 of 30 and 18 of 20 (survivors 6, 94, 96); flat timing +40.3 and +20.3 setup, +11.1 hold (own checks)
 
 The top's own cells exclude the slices, the context macros, taps and fill.
 A whole top run takes about 85 minutes at eight jobs, most of it in drc.

@@ -30,8 +30,8 @@ end of a frame in which a scan write-back had a service cycle holds
 opens go ahead of the scan write-backs until one of them is served. The ack
 that was not taken needs no write-back three frames later, and that cycle
 serves the scan write-back that waited. Under the full load each context read
-and each open therefore costs one ack frame, and neither a scan nor a read
-waits for the load to end.
+and each open therefore costs at most one ack frame, and neither a scan nor a
+read waits for the load to end.
 
 Two earlier forms failed. With the ack given up after every frame that ended
 with a read or open waiting (283afdd), acks in the rescan run's window of 64
@@ -97,13 +97,24 @@ opens and reads may take with the acks taken.
 The reference model's context port (``model/ref``) follows the same rules, and
 its tests check the waits and the acks given up for full and partial loads.
 
+Sign-off
+--------
+
+With the waiting register's change (``runs/pick_wait_push.rst``) both levels
+were laid out again, and the four sign-off runs on a clean clone of 2b3577e
+end SIGNOFF PASS, the top's with ``rescan_cycles`` 8,192
+(``runs/excerpts/mends_signoff.txt``). A review of the change from the
+documents alone (*Tanigawa-LDE design review*, cases U1 to U4) changed the
+documents' wording of the hold only: the design already holds ``ack_ready``
+low for an open that could be written and for no other.
+
 What stays open
 ---------------
 
-The window of ``rescan`` with 90 lost PSNs beside every connection still
-misses passes, because a scan with marks into a slice whose pick pushes a long
-scan while its waiting register holds another queues nothing
-(``runs/pick_defects.rst``). That cause is in the slice and is not touched
-here. Under the full load the ack rate falls by one for each open and context
-read; the sustained rate of the workload run, which has neither, stays at 250
-per 1,000 cycles.
+On the context port's change alone, the window of ``rescan`` with 90 lost
+PSNs beside every connection still missed passes, because a scan with marks
+into a slice whose pick pushed a long scan while its waiting register held
+another queued nothing. That cause is mended in the slice
+(``runs/pick_wait_push.rst``). Under the full load the ack rate falls by at most one for each open and
+context read; the sustained rate of the workload run, which has neither, stays
+at 250 per 1,000 cycles.

@@ -39,10 +39,10 @@ Results
 
    * - Run, check or figure
      - 8a9f421
-     - b33f9c7
+     - d8737ee
    * - ``pick_scan_drop``
      - fails, C requested in 0 of 4 passes
-     - passes, 4 of 4
+     - passes, 4 of 4, and 3 of 3 in the step with retransmissions
    * - ``rescan``, window with 90 lost PSNs beside every connection
      - 26 lost PSNs missed a pass
      - none missed (4,243 of 4,243 due passes)
@@ -54,18 +54,20 @@ Results
      - passes
    * - slice at synthesis
      - 27,289 cells, 9,348.6 um\ :sup:`2`
-     - 27,615 cells, 9,386.0 um\ :sup:`2`
+     - 27,542 cells, 9,389.5 um\ :sup:`2`
    * - slice mutants (``make mutants-slice``)
      - survivors 8 and 21
      - 48 caught, survivors 8 and 21, one equivalent (109)
 
-The right column's testbench figures come from the testbench of b33f9c7 on its
-RTL, with the context port's change. On the pick's change alone (2a9b2f0 with
+The right column's testbench figures come from the testbench of 1ac0093 on the
+RTL of d8737ee, with the context port's change; the mutant figures are those
+of ``make mutants-slice`` at 2a9b2f0. On the pick's change alone (2a9b2f0 with
 the top of 8a9f421), ``rescan_cycles`` is 16,384 and every remaining miss is
 a scan skipped at the top for want of two free newest-copy entries, the
 context port's cause. The twelve sign-off runs, ``pick_wait``,
-``retx_take_strict`` and ``reg_read_load`` pass at b33f9c7. ``make formal``
-passes on the pick's change (``formal-slice`` 8 min 50 s at four jobs). Mutant
+``retx_take_strict`` and ``reg_read_load`` pass at d8737ee. ``make formal``
+passes on the RTL of d8737ee (``formal-slice`` about 9 minutes at four jobs),
+and so does ``make formal-slice-spacing`` (821 s). Mutant
 109 keeps the waiting register's refresh select when no waiting group is
 ready, which changes nothing, since an idle refresh port then selects the
 pick anyway.
@@ -80,6 +82,12 @@ retransmissions of PSNs in other groups around its scan in each of three
 passes) fails on the RTL of 29a6b64 (connection 874 requested in none of three
 passes) and passes once a mark is held back only by an event that withdraws
 it.
+
+Both levels were laid out again with d8737ee (slice +43.0 ps in the flow's
+final report at 1.176 ns, 55.0% placed) and the four sign-off runs on a clean
+clone of 2b3577e end SIGNOFF PASS (``runs/excerpts/mends_signoff.txt``). The
+routed slice's utilisation is 56.5% (33,823 cells), above the floorplan
+target, so the project's own floorplan check of the routed slice still fails.
 
 What stays open
 ---------------

@@ -11,11 +11,14 @@ timing ECO. Four hardened slices (`lde_slice`, 512 connections and four
 holds the two 2048x39 context SRAMs, the dispatch, RTT, scan and merge logic,
 the AHB-Lite register port and the two-stage MAC bus pipeline.
 
-<img src="runs/top_layout.png" width="280" alt="lde_top, routed, commit 8ed4fe6">
+<img src="runs/top_layout.png" width="280" alt="lde_top, routed, commit 2b3577e">
 
-*lde_top as routed in the sign-off build of the pick and register port mends (a clean clone of commit 8ed4fe6), drawn by `make top-picture`.*
+*lde_top as routed in the sign-off build of the context port and waiting register mends (a clean clone of commit 2b3577e), drawn by `make top-picture`.*
 
-**Status:** the design at the head of this repository is not signed off.
+**Status:** all four sign-off runs of the design at the head of this
+repository end SIGNOFF PASS (clean clone of 2b3577e, without `--release`), and
+the project's own checks pass but for the routed slice's utilisation, so it is
+not released.
 Eight defects that legal input showed at the ports of release 1.2 are mended
 in the RTL (`runs/port_defects.rst`): an ack waits for the send of its PSN
 until that send reaches its stamp bank, counts as dropped when it meets a
@@ -35,9 +38,8 @@ scan's groups are refreshed. The register port's flags that keep a transfer
 through the release of the fabric reset are clear from the second edge after
 power-up. Each case has a testbench step that fails on the RTL before its mend
 and passes now. Both levels were laid out again and the 880 MHz rounds taken
-again from the new frozen layouts. At commit 8ed4fe6 both slice runs end
-SIGNOFF PASS and the top runs SIGNOFF OPEN on the rescan goal alone (details
-under Targets and results).
+again from the new frozen layouts. At commit 8ed4fe6 both slice runs ended
+SIGNOFF PASS and the top runs SIGNOFF OPEN on the rescan goal alone.
 Two causes of missed rescans under load are mended since. The context port
 served a register context read under the full ack load only when the load
 eased, and each open under that load cost a scan; now a read or an open that
@@ -49,13 +51,21 @@ queued nothing; now the pick's waiting register pushes and refreshes its own
 scan, so it is free again for the next one (commit 2a9b2f0,
 `runs/pick_wait_push.rst`). With both, `rescan_cycles` under the rated load is
 8,192 and the runs `reg_read_load`, `pick_scan_drop` and `rescan_strict` pass.
-Points left open are listed in `signoff/pending`: under a load in which every
+A review of this change from the documents alone found nine cases
+(*Tanigawa-LDE design review*, U1 to U9); one of them changed the RTL (a
+waiting mark is held back only by an event that withdraws it, commit d8737ee),
+the others the documents. Both levels were laid out again and the 880 MHz
+rounds taken again, and the four sign-off runs pass (details under Targets and
+results). Points left open are listed in `signoff/pending`: under a load in which every
 ack changes its context and every scan writes a retry count back, acks are
 taken at 250 per 1,000 cycles less at most one for each open and context
 read; a scan of connection 8i + 1 that comes four cycles after a scan of 8i
 that still waits in the pick's waiting register, while a long scan keeps the
 slice's queue full, still queues nothing; and the routed slice's utilisation
-is above its floorplan target of 52% +- 3 in a die that is at its limit.
+is above its floorplan target of 52% +- 3. The lock now allows a slice die of
+23,800 um2 and a top die of 166,000 um2, against the 19,150 and 140,300 um2
+that the dies were drawn to, so the slice can be drawn larger; that has not
+been done yet.
 
 Release 1.2 has the databases of release 1.1. Its RTL changes are
 assertions only: the slice checks its input contract at its ports (module
@@ -134,38 +144,39 @@ and adds the slice's input contract and the proofs.
 
 ### The mended design
 
-Sign-off runs on a clean clone of commit 8ed4fe6, the slice runs first and
-then the top runs, with `--record` (`runs/excerpts/pick_mend_signoff.txt`).
-lde_slice and lde_slice_880 end SIGNOFF PASS. lde_top and lde_top_880 end
-SIGNOFF OPEN on `goals:bench_rescan_cycles` alone, with every other check
-passed. The runs were made without `--release`, so they did not compare the
-lock; `signoff lock` in the working copy passes. The testbench figures are the
-same at both levels and in both revisions. The own checks of both revisions
-(`make -k own-checks` on the same clone) pass but for the routed slice's
-utilisation: scan shift through every chain of both levels, flat timing
-across the levels (setup +44.2 ps at 1.176 ns and +19.8 ps at 1.136 ns at
-the slow corner, hold +10.9 ps at the fast corner), the port registers'
-clock arrivals, the floorplan of the top and the four-state checks.
+Sign-off runs on a clean clone of commit 2b3577e, the slice runs first and
+then the top runs, with `--record` (`runs/excerpts/mends_signoff.txt`). All
+four end SIGNOFF PASS. The runs were made without `--release`, so they did
+not compare the lock; they read the project's earlier copies of the locked
+limits, which differ from the current lock (commit ccd61e6) in the die-area
+goals alone, and `signoff lock` in the working copy passes. The testbench
+figures are the same at both levels and in both revisions. The own checks of
+both revisions (`make -k own-checks` on the RTL and layouts of d8737ee, which
+2b3577e keeps) pass but for the routed slice's utilisation: scan shift through
+every chain of both levels, flat timing across the levels (setup +40.3 ps at
+1.176 ns and +20.3 ps at 1.136 ns at the slow corner, hold +11.1 ps at the
+fast corner), the port registers' clock arrivals, the floorplan of the top and
+the four-state checks.
 
 | Target | Specification | `lde_slice` 850 | `lde_slice` 880 | `lde_top` 850 | `lde_top` 880 |
 |---|---|---|---|---|---|
-| Setup slack, `clk`, SS / TT / FF | 0 or more | +63.4 / +272.2 / +338.2 ps | +23.4 / +252.2 / +317.2 ps | +26.1 / +186.4 / +271.8 ps | +20.8 / +173.9 / +252.5 ps |
-| Hold slack, `clk`, SS / TT / FF | 0 or more | +26.2 / +17.0 / +10.8 ps | +26.2 / +17.0 / +10.2 ps | +28.2 / +19.8 / +11.8 ps | +28.1 / +19.8 / +11.8 ps |
+| Setup slack, `clk`, SS / TT / FF | 0 or more | +55.1 / +273.5 / +345.1 ps | +24.5 / +253.5 / +326.1 ps | +66.4 / +210.4 / +289.9 ps | +46.4 / +190.4 / +269.9 ps |
+| Hold slack, `clk`, SS / TT / FF | 0 or more | +33.7 / +21.2 / +10.7 ps | same | +41.2 / +24.2 / +12.7 ps | same |
 | Sends | 1 a cycle | 1,000 per 1,000 cycles | same | same | same |
 | Acknowledgments | 1 every 4 cycles | 250 per 1,000 cycles | same | same | same |
-| Rescan of each connection, under the rated load | 8,192 cycles at most | 24,576, missed (`signoff/pending`) | same | same, goal open | same, goal open |
+| Rescan of each connection, under the rated load | 8,192 cycles at most | 8,192 | same | same | same |
 | Ack to advance | 12 cycles at most | 10 | same | same | same |
-| Open's hold on the send stream | 40 cycles at most | 8 | same | same | same |
-| Cells at synthesis | slice 24,000, top 16,000 (1.5 times at most) | 27,285 | same | 20,098 | same |
-| Utilisation | slice 52% | 56.3% routed (33,667 cells), missed (`signoff/pending`) | same | | |
+| Open's hold on the send stream | 40 cycles at most | 11 | same | same | same |
+| Cells at synthesis | slice 24,000, top 16,000 (1.5 times at most) | 27,538 | same | 20,112 | same |
+| Utilisation | slice 52% | 56.5% routed (33,823 cells), missed (`signoff/pending`) | same | | |
 | Static IR drop | 0.8% slice, 1.2% top | 0.16% | 0.16% | 0.89% | 0.91% |
-| Power, TT, workload | | 25.0 mW | 25.6 mW | 125.8 mW | 128.9 mW |
+| Power, TT, workload | | 25.2 mW | 25.8 mW | 126.1 mW | 129.2 mW |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28, 20 | 28, 20 | 29, 18 | 29, 18 |
-| ECO cells changed | 3% at most | | 10 resized, 1 of them moved (0.03%) | | 16 resized, 7 cells moved (0.04%) |
+| ECO cells changed | 3% at most | | 40 resized, 7 of them moved (0.14%) | | none |
 
 Every slack, power and IR figure rests on the SRAMs' typical-only views and is
-an estimate. The smallest hold slack of these runs is +10.2 ps (lde_slice_880,
-FF corner).
+an estimate. The smallest hold slack of these runs is +10.7 ps (lde_slice and
+lde_slice_880, FF corner).
 
 ### Release 1.2
 
@@ -233,20 +244,25 @@ skew, power and IR figure here) are estimates.
   of one ack, so acks are taken at 250 per 1,000 cycles less at most one for
   each open and context read (239 in the rescan run's window with 142 context
   reads and 41 opens in 16,384 cycles, `runs/context_port_load.rst`).
-- The routed slice's utilisation is 56.3% (55.3% before the pick's mend),
-  above the floorplan target of 52% +- 3, so `make own-checks` fails on the
-  routed slice of both revisions. The die is at its limit of 19,150 um2, and
-  the placed slice that `make check` holds to the target reads 54.6%.
+- The routed slice's utilisation is 56.5% (56.3% before the waiting
+  register's own pushes, 55.3% before the pick's first mend), above the
+  floorplan target of 52% +- 3, so `make own-checks` fails on the routed
+  slice of both revisions. The die was drawn to the earlier limit of 19,150
+  um2, set from the first synthesis, and the placed slice that `make check`
+  holds to the target reads 54.9%, 0.1 points inside it. The lock now
+  allows 23,800 um2, and the slice has not yet been drawn larger.
 - With `rtx_ready` low, a connection's retry count rises once in each pass in
   which the pick takes its base PSN, also while an earlier request of it waits
   in the slice queue, so a connection can reach its limit and close with no
   request taken; the same PSN is then queued more than once (review case T5).
-- The proofs of `make formal` pass on the RTL of 8ed4fe6 (CI), as do
-  `make formal-top-proof_timing` (421 s) and `make formal-slice-spacing`
-  (713 s) there. The undecided jobs below,
-  `proof_flight` and `proof_fifo`, were last run before the port mend.
-- Hold slack at the fast corner is 10.8 ps in the slice and 11.8 ps at the
-  top at 850 MHz (runs lde_slice and lde_top at 8ed4fe6).
+- The proofs of `make formal` pass on the RTL of d8737ee (local CI run on a
+  clean clone of 2b3577e, all 19 groups passing), as do
+  `make formal-top-proof_timing` (717 s, on the top's RTL of 96d9267, which
+  later commits keep) and `make formal-slice-spacing` (821 s, at d8737ee).
+  The undecided jobs below, `proof_flight` and `proof_fifo`, were last run
+  before the port mend.
+- Hold slack at the fast corner is 10.7 ps in the slice and 12.7 ps at the
+  top at 850 MHz (runs lde_slice and lde_top at 2b3577e).
 - The testbench's deadline check does not follow a write of `RTO_MIN` or
   `RTO_MAX` that raises the deadline while a scan is in flight, and it accepts
   every request of a connection with RTT samples whose deadline is below about
@@ -309,13 +325,16 @@ skew, power and IR figure here) are estimates.
   its RAMs, no bank-0 result while a slice's result merge holds one). Top
   mutant 94 needs a base move whose result takes 8 cycles or more, which the
   slice's latency bound of 10 cycles allows, and no testbench step reaches
-  it (the testbench's longest latency is 8). Top mutant 6 (runs at 8ed4fe6)
-  drops one bit of the retransmit pick's second compare for a
+  it (the testbench's longest latency is 8). Top mutant 6 (runs at 8ed4fe6
+  and at 2b3577e) drops one bit of the retransmit pick's second compare for a
   retransmission's second application, after its stamp update. By analysis
   of the RTL that application never finds a mark that the first application
   or the stamp checks' fresh slots had left, so the logic is redundant and
   the mutant cannot be caught. This was not proven, and a monitor in the
-  twelve sign-off runs found no counterexample (`runs/mutant_survivors.rst`).
+  twelve sign-off runs found no counterexample at 8ed4fe6
+  (`runs/mutant_survivors.rst`). Since d8737ee the same compare also holds
+  back a waiting mark's push in the cycle of its withdrawal, and the
+  analysis was not redone for that use.
 
 ## Using the repository
 

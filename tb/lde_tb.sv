@@ -4863,6 +4863,53 @@ module lde_tb;
     check_counters(1'b1);
   endtask
 
+  // The scans of 8i and 8i + 1 reach their slice four cycles apart. With a long scan in the pick of every slice the
+  // port takes a slice's request about every fourth cycle, and the waiting scan of 8i can still hold its register
+  // when the scan of 8i + 1 comes. The first step gives 8i one lost PSN, the second two.
+  task automatic run_pick_pair_drop();
+    int longs[$];
+    int b;
+    int c;
+    int first;
+    logic [23:0] pb;
+    logic [23:0] pc;
+    watchdog_cycles = cyc + 10 * PASS + 20000;
+    learn_scan_timing();
+    if (scan_phase < 0)
+      return;
+    reg_write(A_RTO_MIN, 32'd8);
+    reg_write(A_RTO_MAX, 32'd8);
+    reg_write(A_RETRY_LIMIT, 32'd31);
+    for (int marks = 1; marks <= 2; marks++) begin
+      longs = '{848, 850, 852, 854};
+      b = 858;
+      c = b + 1;
+      pb = 24'h61A0C4 + 24'(marks) * 24'h001000;
+      pc = 24'h2207B9 + 24'(marks) * 24'h001000;
+      foreach (longs[i]) begin
+        open_conn(longs[i], 24'h300000 + 24'(i) * 24'h010000 + 24'(marks) * 24'h001000);
+        send_new(longs[i], 89);
+      end
+      open_conn(b, pb);
+      send_new(b, marks - 1);
+      open_conn(c, pc);
+      wait_sends();
+      first = next_scan(c, cyc + 200);
+      wait_until(first + 3 * PASS + REQ_WAIT);
+      expect_every_pass(b, pb, first - 4, 4, PASS + PASS_SPREAD, $sformatf("waiting scan with %0d lost PSNs beside four long scans", marks));
+      expect_every_pass(c, pc, first, 4, PASS + PASS_SPREAD, $sformatf("scan four cycles behind a waiting scan with %0d lost PSNs", marks));
+      foreach (longs[i])
+        for (int k = 0; k < 90; k++)
+          ack_psn(longs[i], 24'h300000 + 24'(i) * 24'h010000 + 24'(marks) * 24'h001000 + 24'(k));
+      for (int k = 0; k < marks; k++)
+        ack_psn(b, pb + 24'(k));
+      ack_psn(c, pc);
+      wait_idle(40);
+    end
+    check_bases("pick_pair_drop");
+    check_counters(1'b1);
+  endtask
+
   // context port under full load: opens and register reads must not starve
   int reg_wait_worst = 0;
   bit reg_poll_on = 1'b0;
@@ -5912,6 +5959,7 @@ module lde_tb;
       "retx_take_strict": run_retx_take_strict();
       "pick_wait": run_pick_wait();
       "pick_scan_drop": run_pick_scan_drop();
+      "pick_pair_drop": run_pick_pair_drop();
       "mixed": run_mixed();
       "resets": run_resets();
       "registers": run_registers();

@@ -386,8 +386,12 @@ requirements and the documents only.
        later, and that scan queues nothing.
      - moderate
      - None in the design: a second waiting register does not fit the
-       slice. The specification states the case and it is listed as open.
-     - not covered
+       slice. The specification states the case with two marks, and with
+       one only while the queue gains no free entry, and it is listed as
+       open.
+     - ``+test=pick_pair_drop`` (a known miss: behind two waiting marks
+       the scan of 8i + 1 queues nothing; behind one, with the four slices
+       sharing the port, it did not show)
    * - U6
      - The documents started a waiting group's refresh only after a push of
        its last mark, so a group whose last mark is withdrawn would never

@@ -510,10 +510,9 @@ cycle, or more while a long scan in the pick keeps the queue full. A slice
 receives the scans of connections 8i and 8i + 1 four cycles apart, so while a
 long scan holds the pick, 8i + 1 is passed over whenever the scan of 8i is
 still in the waiting register four cycles after it was taken. That happens
-when 8i has more than two marks, with two marks while the queue is full, and
-with a single mark when the queue is full and the port takes the slice's
-requests less often than every second cycle, as when all four slices have
-requests. A connection whose scan meets such a case in every pass is passed
+when 8i has more than two marks and with two marks while the queue is full.
+With a single mark it happens only while the slice's queue gains no free entry
+in those four cycles, as when ``rtx_ready`` is low. A connection whose scan meets such a case in every pass is passed
 over for as long as that lasts.
 
 Every request carries the retry count that the scan read, before any

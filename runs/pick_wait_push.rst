@@ -96,9 +96,12 @@ The scans of connections 8i and 8i + 1 reach their slice only four cycles
 apart, from the two banks of one address. While a long scan keeps the queue
 full, the queue drains about one request every second cycle, so a waiting
 scan of 8i with two or more marks still holds the register when the scan of
-8i + 1 comes, and that scan queues nothing. With all four slices requesting,
-the port takes a slice's request only every fourth cycle, and by the review's
-count a single mark is then enough (case U5, not run). A variant of ``pick_scan_drop``
+8i + 1 comes, and that scan queues nothing. The run ``pick_pair_drop``, kept
+outside the sign-off runs as a known miss, gives every slice a long scan, so
+that the four slices share the port, and fails on it: 859 is requested in
+none of four passes behind two marks of 858. The review's count that a single
+mark is then enough (case U5) did not show in the same run, where 859 is
+requested in every pass behind one mark of 858. A variant of ``pick_scan_drop``
 (not kept) with 850 holding 90 marks, 858 with n lost PSNs in one group and
 859 with one found 859 requested in 4 of 4 passes for n = 1 and in none for
 n = 2 and n = 3. Holding that scan needs a second waiting register, about 270

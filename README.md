@@ -231,13 +231,14 @@ skew, power and IR figure here) are estimates.
 
 - The pick's waiting register holds one scan. The scans of connections 8i
   and 8i + 1 reach their slice four cycles apart, so while a long scan keeps
-  the queue full a waiting scan of 8i with two or more marks, or with one
-  when all four slices have requests, still holds the register when 8i + 1
-  comes, and that scan queues nothing. A connection whose scan meets this in
+  the queue full a waiting scan of 8i with two or more marks still holds
+  the register when 8i + 1 comes, and that scan queues nothing. A connection whose scan meets this in
   every pass is passed over for as long as it lasts
-  (`runs/pick_wait_push.rst`). The testbench's rescan windows do not contain
-  the case; a variant of `pick_scan_drop` with two and three marks was run
-  and not kept, and the single-mark case was found by review and not run.
+  (`runs/pick_wait_push.rst`). The run `pick_pair_drop` (outside the
+  sign-off runs) fails on it with two marks of 8i (859 requested in none of
+  four passes); with one mark, under four long scans that share the port, it
+  passes in the same run. The testbench's rescan windows do not contain the
+  case.
 - The context port has four cycles a frame, and a load in which every ack
   changes its context and every scan writes a retry count back needs all
   four. A register context read or an open under that load takes the cycle

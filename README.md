@@ -149,7 +149,9 @@ then the top runs, with `--record` (`runs/excerpts/mends_signoff.txt`). All
 four end SIGNOFF PASS. The runs were made without `--release`, so they did
 not compare the lock; they read the project's earlier copies of the locked
 limits, which differ from the current lock (commit ccd61e6) in the die-area
-goals alone, and `signoff lock` in the working copy passes. The testbench
+goals alone, and `signoff lock` in the working copy passes. Later commits add
+the testbench run `pick_pair_drop`, outside the sign-off runs, and change
+documents and records only. The testbench
 figures are the same at both levels and in both revisions. The own checks of
 both revisions (`make -k own-checks` on the RTL and layouts of d8737ee, which
 2b3577e keeps) pass but for the routed slice's utilisation: scan shift through

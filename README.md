@@ -56,12 +56,13 @@ A review of this change from the documents alone found nine cases
 waiting mark is held back only by an event that withdraws it, commit d8737ee),
 the others the documents. Both levels were laid out again and the 880 MHz
 rounds taken again, and the four sign-off runs pass (details under Targets and
-results). Points left open are listed in `signoff/pending`: under a load in which every
-ack changes its context and every scan writes a retry count back, acks are
-taken at 250 per 1,000 cycles less at most one for each open and context
-read; a scan of connection 8i + 1 that comes four cycles after a scan of 8i
-that still waits in the pick's waiting register, while a long scan keeps the
-slice's queue full, still queues nothing; and the routed slice's utilisation
+results). Points left open are listed in `signoff/pending`: under a load in
+which every ack changes its context and every scan writes a retry count back,
+acks are taken at 250 per 1,000 cycles less at most one for each open and
+context read; a scan of connection 8i + 1 that comes four cycles after a scan
+of 8i that still waits in the pick's waiting register, while a long scan keeps
+the slice's queue full, still queues nothing (run `pick_pair_drop`, a known
+miss); and the routed slice's utilisation
 is above its floorplan target of 52% +- 3. The lock now allows a slice die of
 23,800 um2 and a top die of 166,000 um2, against the 19,150 and 140,300 um2
 that the dies were drawn to, so the slice can be drawn larger; that has not

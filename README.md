@@ -50,7 +50,9 @@ marks into a slice whose pick pushed a long scan while another scan waited
 queued nothing; now the pick's waiting register pushes and refreshes its own
 scan, so it is free again for the next one (commit 2a9b2f0,
 `runs/pick_wait_push.rst`). With both, `rescan_cycles` under the rated load is
-8,192 and the runs `reg_read_load`, `pick_scan_drop` and `rescan_strict` pass.
+8,192 (sign-off runs lde_top and lde_top_880 at 2b3577e), and the runs
+`reg_read_load`, `pick_scan_drop` and `rescan_strict` pass (testbench of
+1ac0093 on the RTL of d8737ee).
 A review of this change from the documents alone found nine cases
 (*Tanigawa-LDE design review*, U1 to U9); one of them changed the RTL (a
 waiting mark is held back only by an event that withdraws it, commit d8737ee),
@@ -235,25 +237,27 @@ skew, power and IR figure here) are estimates.
 - The pick's waiting register holds one scan. The scans of connections 8i
   and 8i + 1 reach their slice four cycles apart, so while a long scan keeps
   the queue full a waiting scan of 8i with two or more marks still holds
-  the register when 8i + 1 comes, and that scan queues nothing. A connection whose scan meets this in
-  every pass is passed over for as long as it lasts
-  (`runs/pick_wait_push.rst`). The run `pick_pair_drop` (outside the
-  sign-off runs) fails on it with two marks of 8i (859 requested in none of
-  four passes); with one mark, under four long scans that share the port, it
-  passes in the same run. The testbench's rescan windows do not contain the
+  the register when 8i + 1 comes, and that scan queues nothing. A
+  connection whose scan meets this in every pass is passed over for as long
+  as it lasts (`runs/pick_wait_push.rst`). The run `pick_pair_drop` (outside
+  the sign-off runs, testbench of 82b4f08 on the RTL of d8737ee) fails on it
+  with two marks of 8i (859 requested in none of four passes); with one mark,
+  under four long scans that share the port, it passes in the same run. The testbench's rescan windows do not contain the
   case.
 - The context port has four cycles a frame, and a load in which every ack
   changes its context and every scan writes a retry count back needs all
   four. A register context read or an open under that load takes the cycle
   of one ack, so acks are taken at 250 per 1,000 cycles less at most one for
-  each open and context read (239 in the rescan run's window with 142 context
-  reads and 41 opens in 16,384 cycles, `runs/context_port_load.rst`).
-- The routed slice's utilisation is 56.5% (56.3% before the waiting
-  register's own pushes, 55.3% before the pick's first mend), above the
+  each open and context read (239 in the rescan window with 142 context reads
+  and 41 opens in 16,384 cycles, sign-off run lde_top at 2b3577e,
+  `runs/context_port_load.rst`).
+- The routed slice's utilisation is 56.5% (sign-off runs lde_slice and
+  lde_slice_880 at 2b3577e; 56.3% at 8ed4fe6 and 55.3% at 0bb2d81), above the
   floorplan target of 52% +- 3, so `make own-checks` fails on the routed
   slice of both revisions. The die was drawn to the earlier limit of 19,150
   um2, set from the first synthesis, and the placed slice that `make check`
-  holds to the target reads 54.9%, 0.1 points inside it. The lock now
+  holds to the target reads 54.9% (`make slice-check-floorplan` at d8737ee),
+  0.1 points inside it. The lock now
   allows 23,800 um2, and the slice has not yet been drawn larger.
 - With `rtx_ready` low, a connection's retry count rises once in each pass in
   which the pick takes its base PSN, also while an earlier request of it waits

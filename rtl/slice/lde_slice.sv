@@ -183,6 +183,26 @@ module lde_slice
   logic [1:0][GROUPS-1:0] pick_groups;
   logic [1:0] bank_res_valid;
   slice_res_t [1:0] bank_res;
+  logic [1:0] rescan_valid;
+  logic rescan_live;
+  logic [1:0] rescan_issue;
+  logic [1:0][ADDR_W-1:0] merge_addr;
+  logic [1:0] merge_deferred;
+  logic defer_empty;
+  logic defer_room;
+  logic [1:0] defer_push;
+  logic [1:0] rescan_end;
+  logic [1:0] rescan_again;
+  logic [1:0] base_move;
+  logic [1:0] conn_close;
+  logic [1:0][ADDR_W-1:0] done_addr;
+  logic [1:0][PSN_W-1:0] done_base;
+  logic [1:0][TIME_W-1:0] done_deadline;
+  logic [1:0][RETRY_W-1:0] done_retry;
+  logic [ADDR_W-1:0] head_addr;
+  logic [PSN_W-1:0] head_base;
+  logic [TIME_W-1:0] head_deadline;
+  logic [RETRY_W-1:0] head_retry;
 
   // bank 0 first when both banks hold a scan
   assign bank_pick_free[0] = pick_free;
@@ -239,9 +259,140 @@ module lde_slice
       .pick_now(pick_now[b]),
       .pick_groups(pick_groups[b]),
       .hole_event(hole_event[b]),
+      .rescan_valid(rescan_valid[b]),
+      .rescan_addr(head_addr),
+      .rescan_base(head_base),
+      .rescan_deadline(head_deadline),
+      .rescan_retry(head_retry),
+      .rescan_live(rescan_live),
+      .rescan_issue(rescan_issue[b]),
+      .merge_addr(merge_addr[b]),
+      .merge_deferred(merge_deferred[b]),
+      .defer_empty(defer_empty),
+      .defer_room(defer_room),
+      .defer_push(defer_push[b]),
+      .rescan_end(rescan_end[b]),
+      .rescan_again(rescan_again[b]),
+      .base_move(base_move[b]),
+      .conn_close(conn_close[b]),
+      .done_addr(done_addr[b]),
+      .done_base(done_base[b]),
+      .done_deadline(done_deadline[b]),
+      .done_retry(done_retry[b]),
       .res_valid(bank_res_valid[b]),
       .res(bank_res[b])
     );
+  end
+
+  // Deferred scans. A scan with marks that finds the pick and its waiting register busy is kept here by its
+  // connection, base, deadline and retry count, and made again from its bank's words once the pick can take it.
+  // The base follows the connection's acks, and an open or a close of the connection drops the entry.
+  localparam int DEFER = 16;
+  localparam int DEFER_W = $clog2(DEFER);
+
+  logic [DEFER-1:0] defer_live;
+  logic [DEFER-1:0] defer_bank;
+  logic [DEFER-1:0][ADDR_W-1:0] defer_addr;
+  logic [DEFER-1:0][PSN_W-1:0] defer_base;
+  logic [DEFER-1:0][TIME_W-1:0] defer_deadline;
+  logic [DEFER-1:0][RETRY_W-1:0] defer_retry;
+  logic [DEFER_W-1:0] defer_head;
+  logic [DEFER_W-1:0] defer_tail;
+  logic [DEFER_W:0] defer_count;
+  logic defer_flight;
+  logic head_occupied;
+  logic head_live;
+  logic defer_pop;
+  logic [DEFER_W:0] defer_pending;
+  logic open_in;
+
+  assign head_occupied = defer_count != '0;
+  assign head_live = defer_live[defer_head];
+  assign head_addr = defer_addr[defer_head];
+  assign head_base = defer_base[defer_head];
+  assign head_deadline = defer_deadline[defer_head];
+  assign head_retry = defer_retry[defer_head];
+  assign rescan_live = head_live;
+  assign defer_pop = (rescan_end != 2'b00) || (head_occupied && !head_live && !defer_flight);
+  assign defer_pending = defer_count + (DEFER_W + 1)'(defer_push[0]) + (DEFER_W + 1)'(defer_push[1]);
+  assign defer_empty = defer_pending == '0;
+  assign defer_room = defer_pending <= (DEFER_W + 1)'(DEFER - 2);
+  assign open_in = in_op_valid && in_op_kind == OP_OPEN;
+
+  for (genvar b = 0; b < 2; b++) begin : g_rescan
+    assign rescan_valid[b] = head_occupied && head_live && !defer_flight && defer_bank[defer_head] == 1'(b) && pick_free;
+  end
+
+  always_comb begin
+    merge_deferred = 2'b00;
+    for (int i = 0; i < DEFER; i++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (defer_live[i] && defer_bank[i] == 1'(b) && defer_addr[i] == merge_addr[b]) begin
+          merge_deferred[b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // entries, bank 0 first when both banks defer a scan in one cycle
+  logic [DEFER_W-1:0] second_tail;
+
+  assign second_tail = defer_tail + DEFER_W'(defer_push[0]);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEFER; i++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (defer_push[b] && (b == 0 ? defer_tail : second_tail) == DEFER_W'(i)) begin
+          defer_bank[i] <= 1'(b);
+          defer_addr[i] <= done_addr[b];
+          defer_base[i] <= done_base[b];
+          defer_deadline[i] <= done_deadline[b];
+          defer_retry[i] <= done_retry[b];
+        end else if (base_move[b] && defer_bank[i] == 1'(b) && defer_addr[i] == done_addr[b]) begin
+          defer_base[i] <= done_base[b];
+          defer_retry[i] <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      defer_live <= '0;
+      defer_head <= '0;
+      defer_tail <= '0;
+      defer_count <= '0;
+      defer_flight <= 1'b0;
+    end else begin
+      for (int i = 0; i < DEFER; i++) begin
+        if (open_in && defer_bank[i] == in_op_bank && defer_addr[i] == in_op_addr) begin
+          defer_live[i] <= 1'b0;
+        end
+        for (int b = 0; b < 2; b++) begin
+          if (conn_close[b] && defer_bank[i] == 1'(b) && defer_addr[i] == done_addr[b]) begin
+            defer_live[i] <= 1'b0;
+          end
+        end
+        if (defer_pop && defer_head == DEFER_W'(i)) begin
+          defer_live[i] <= 1'b0;
+        end
+        for (int b = 0; b < 2; b++) begin
+          if (defer_push[b] && (b == 0 ? defer_tail : second_tail) == DEFER_W'(i)) begin
+            defer_live[i] <= !(open_in && in_op_bank == 1'(b) && in_op_addr == done_addr[b]);
+          end
+        end
+      end
+      defer_tail <= defer_tail + DEFER_W'(defer_push[0]) + DEFER_W'(defer_push[1]);
+      if (defer_pop) begin
+        defer_head <= defer_head + 1'b1;
+      end
+      defer_count <= defer_pending - (DEFER_W + 1)'(defer_pop);
+      if (rescan_issue != 2'b00) begin
+        defer_flight <= 1'b1;
+      end else if (rescan_end != 2'b00 || rescan_again != 2'b00) begin
+        defer_flight <= 1'b0;
+      end
+    end
   end
 
   // withdrawal events

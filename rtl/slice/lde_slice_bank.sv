@@ -56,6 +56,27 @@ module lde_slice_bank
 
   output withdraw_event_t hole_event,
 
+  input  logic rescan_valid,
+  input  logic [ADDR_W-1:0] rescan_addr,
+  input  logic [PSN_W-1:0] rescan_base,
+  input  logic [TIME_W-1:0] rescan_deadline,
+  input  logic [RETRY_W-1:0] rescan_retry,
+  input  logic rescan_live,
+  output logic rescan_issue,
+  output logic [ADDR_W-1:0] merge_addr,
+  input  logic merge_deferred,
+  input  logic defer_empty,
+  input  logic defer_room,
+  output logic defer_push,
+  output logic rescan_end,
+  output logic rescan_again,
+  output logic base_move,
+  output logic conn_close,
+  output logic [ADDR_W-1:0] done_addr,
+  output logic [PSN_W-1:0] done_base,
+  output logic [TIME_W-1:0] done_deadline,
+  output logic [RETRY_W-1:0] done_retry,
+
   output logic res_valid,
   output slice_res_t res
 );
@@ -109,6 +130,20 @@ module lde_slice_bank
     );
   end
 
+  // a deferred scan made again from this bank's words, with no context and no close
+  bank_op_t rescan_op;
+  logic rescan_take;
+
+  always_comb begin
+    rescan_op.kind = OP_SCAN;
+    rescan_op.addr = rescan_addr;
+    rescan_op.psn = {2'b00, rescan_deadline, rescan_retry, 1'b0, 1'b0};
+    rescan_op.base = rescan_base;
+    rescan_op.echo = '0;
+  end
+
+  assign rescan_take = rescan_valid && !op_valid;
+
   bank_op_t candidate;
   logic candidate_valid;
   logic candidate_open;
@@ -116,6 +151,8 @@ module lde_slice_bank
   always_comb begin
     if (fifo_count != 3'd0) begin
       candidate = fifo_data[fifo_rd];
+    end else if (rescan_take) begin
+      candidate = rescan_op;
     end else begin
       candidate = in_op;
     end
@@ -131,12 +168,15 @@ module lde_slice_bank
 
   // pipeline registers
   logic m_valid;
+  logic m_rescan;
   bank_op_t m_op;
   logic m_rebased;
   logic [PSN_W-5:0] m_group_off;
   logic [15:0] m_bit_sel;
 
   logic h_valid;
+  logic h_rescan;
+  logic h_deferred;
   bank_op_t h_op;
   logic h_rebased;
   logic [WINDOW-1:0] h_word;
@@ -151,6 +191,12 @@ module lde_slice_bank
   logic [TIME_W-1:0] h_now;
 
   logic w_valid;
+  logic w_rescan;
+  logic w_defer;
+  logic w_rescan_end;
+  logic w_rescan_again;
+  logic [TIME_W-1:0] w_deadline;
+  logic [RETRY_W-1:0] w_retry;
   logic [WINDOW-1:0] w_word;
   logic [PSN_W-1:0] w_psn;
   logic [3:0] w_shift;
@@ -163,14 +209,21 @@ module lde_slice_bank
   logic same_h;
   logic issue_read;
   logic issue_open;
+  logic issue_rescan;
 
+  // A scan made again writes nothing, so no op waits for it.
   assign w_write = w_valid && w_we;
-  assign same_m = m_valid && m_op.addr == candidate.addr;
-  assign same_h = h_valid && h_op.addr == candidate.addr;
+  assign same_m = m_valid && !m_rescan && m_op.addr == candidate.addr;
+  assign same_h = h_valid && !h_rescan && h_op.addr == candidate.addr;
 
   // A read waits for a write on either RAM and for an op of its own connection in the merge stage.
   assign issue_read = candidate_valid && !candidate_open && !init_busy && !w_write && !stamp_write_busy && !same_m;
   assign issue_open = candidate_valid && candidate_open && !init_busy && !w_write && !same_m && !same_h;
+
+  // A deferred scan takes only a cycle that no op and no send of the stamp pipeline wants.
+  assign issue_rescan = rescan_take && fifo_count == 3'd0 && !init_busy && !w_write && !stamp_write_busy && !same_m
+                        && !pipe_ce;
+  assign rescan_issue = issue_rescan;
 
   assign fifo_pop = (issue_read || issue_open) && fifo_count != 3'd0;
   assign fifo_push = op_valid && !(fifo_count == 3'd0 && (issue_read || issue_open));
@@ -241,7 +294,7 @@ module lde_slice_bank
         bitmap_addr = candidate.addr;
         bitmap_wdata = open_bitmap;
       end else begin
-        bitmap_ce = issue_read;
+        bitmap_ce = issue_read || issue_rescan;
         bitmap_we = 1'b0;
         bitmap_addr = candidate.addr;
       end
@@ -259,7 +312,7 @@ module lde_slice_bank
         stamp_addr = pipe_addr;
         stamp_wdata = pipe_wdata;
       end else begin
-        stamp_ce = issue_read;
+        stamp_ce = issue_read || issue_rescan;
         stamp_we = 1'b0;
         stamp_addr = candidate.addr;
       end
@@ -371,7 +424,7 @@ module lde_slice_bank
   logic [PSN_W-1:0] from_base_m;
   logic [OFF_W-1:0] front_off_m;
 
-  assign forward_w = w_valid && res.addr == m_op.addr;
+  assign forward_w = w_valid && !w_rescan && res.addr == m_op.addr;
 
   // offsets from both candidate bases, selected after the forwarding compare
   logic [PSN_W-1:0] offset_own;
@@ -505,7 +558,10 @@ module lde_slice_bank
   assign expired = h_expired & ~touched & ~h_pending;
 
   // The request that raised the retry count to the limit must leave the pick before the connection can close.
-  assign pick_holds_conn = (pick_busy_here && pick_owner == h_op.addr) || (pick_wait_here && pick_wait_owner == h_op.addr);
+  logic pick_owned;
+
+  assign pick_owned = (pick_busy_here && pick_owner == h_op.addr) || (pick_wait_here && pick_wait_owner == h_op.addr);
+  assign pick_holds_conn = pick_owned || (!h_rescan && h_deferred);
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -525,9 +581,17 @@ module lde_slice_bank
     scan_wants_pick = !overrun && !(h_at_limit && base_marked) && marks != '0;
   end
 
+  // A new scan goes behind the deferred ones while they have room, so they are made in order. A scan made again
+  // ends once loaded, once nothing of it is due or once an open or close has dropped it.
+  logic load_now;
+  logic scan_defer;
+  logic rescan_done;
+
   assign scan_in_hole_stage = h_valid && h_scan;
-  // a scan of a connection whose marks the pick still holds queues nothing, as while the pick is full
-  assign pick_load = h_valid && h_scan && scan_wants_pick && pick_free && !pick_holds_conn;
+  assign load_now = h_rescan ? rescan_live : (defer_empty || !defer_room);
+  assign pick_load = h_valid && h_scan && scan_wants_pick && pick_free && !pick_holds_conn && load_now;
+  assign scan_defer = h_valid && h_scan && !h_rescan && scan_wants_pick && !pick_holds_conn && !pick_load && defer_room;
+  assign rescan_done = h_valid && h_rescan && (pick_load || !rescan_live || !scan_wants_pick);
   assign pick_marks = marks;
   assign pick_start = h_start;
   assign pick_addr = h_op.addr;
@@ -548,6 +612,18 @@ module lde_slice_bank
     hole_event.base = res.base;
   end
 
+  // outcomes for the deferred scans, from the write-back stage
+  assign merge_addr = m_op.addr;
+  assign defer_push = w_defer;
+  assign rescan_end = w_rescan_end;
+  assign rescan_again = w_rescan_again;
+  assign base_move = w_valid && res.moved;
+  assign conn_close = w_valid && res.close;
+  assign done_addr = res.addr;
+  assign done_base = res.base;
+  assign done_deadline = w_deadline;
+  assign done_retry = w_retry;
+
   // result
   slice_res_t res_h;
 
@@ -560,7 +636,7 @@ module lde_slice_bank
     res_h.drop = h_ack && !accept;
     res_h.newly = newly;
     res_h.sample = now - h_op.echo;
-    res_h.queued_base = pick_load && base_marked;
+    res_h.queued_base = (pick_load || scan_defer) && base_marked;
     res_h.close = h_scan && scan_close;
   end
 
@@ -581,6 +657,12 @@ module lde_slice_bank
     m_group_off <= offset_d[PSN_W-1:4];
     m_bit_sel <= bit_sel_d;
     h_op <= h_next;
+    h_rescan <= m_rescan;
+    h_deferred <= merge_deferred;
+    m_rescan <= issue_rescan;
+    w_rescan <= h_rescan;
+    w_deadline <= h_op.psn[21:7];
+    w_retry <= h_retry;
     h_rebased <= m_rebased || (forward_w && res.base != m_op.base);
     h_word <= merged_m;
     h_pos <= offset_m[OFF_W-1:0];
@@ -607,18 +689,24 @@ module lde_slice_bank
       touch_q_valid <= 1'b0;
       w_valid <= 1'b0;
       w_we <= 1'b0;
+      w_defer <= 1'b0;
+      w_rescan_end <= 1'b0;
+      w_rescan_again <= 1'b0;
       res_valid <= 1'b0;
       fifo_wr <= 2'd0;
       fifo_rd <= 2'd0;
       fifo_count <= 3'd0;
       opens_queued <= 3'd0;
     end else begin
-      m_valid <= issue_read;
+      m_valid <= issue_read || issue_rescan;
       h_valid <= m_valid;
       touch_q_valid <= touch_valid;
       w_valid <= h_valid;
       w_we <= h_valid && newly;
-      res_valid <= h_valid;
+      w_defer <= scan_defer;
+      w_rescan_end <= rescan_done;
+      w_rescan_again <= h_valid && h_rescan && !rescan_done;
+      res_valid <= h_valid && !h_rescan;
       if (fifo_push) begin
         fifo_wr <= fifo_wr + 2'd1;
       end

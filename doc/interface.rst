@@ -513,39 +513,39 @@ close. At the port:
   robin).
 * Each slice queue holds eight requests. A scan that finds its slice's pick
   busy waits in the pick's waiting register, whose requests go into the queue
-  ahead of the pick's. A scan queues nothing and leaves its connection to the
-  next pass when the pick is busy and the waiting register still holds an
-  earlier scan, or when the pick or the waiting register still holds
-  requests of its connection.
+  ahead of the pick's. A scan that also finds the waiting register held is
+  deferred, and its slice makes it again once the pick or the waiting register
+  is free, in the order deferred, up to 16 scans a slice. A scan queues
+  nothing and leaves its connection to the next pass when 16 scans already
+  wait deferred in its slice while the pick and the waiting register are
+  busy, or when the pick, the waiting register or a deferred scan still holds
+  its connection.
 * The retry field is the count read by the scan, before any increment. It is
   0 when the slice had moved the base before the top's copy of the count was
   cleared.
 * While ``rtx_ready`` is low, a connection's retry count rises once in each
-  pass in which its slice's pick or the pick's waiting register takes marks
-  that include the base PSN, which it does whenever neither holds marks of
-  the connection, also while an earlier request of the base PSN still waits
-  in the slice queue. The same PSN can then be requested more than once. The
-  connection is not closed by the retry limit while those marks wait in
-  either.
+  pass in which its slice's pick, the pick's waiting register or the
+  deferred-scan store takes marks that include the base PSN, which it does
+  whenever none of them holds the connection, also while an earlier request
+  of the base PSN still waits in the slice queue. The same PSN can then be
+  requested more than once. The connection is not closed by the retry limit
+  while those marks or its deferred scan wait.
 * With the deadline at ``RTO_MIN`` and ``rtx_ready`` held high, a PSN that is
   never acknowledged or retransmitted is requested again at most 8,192 cycles
   after its previous request. This holds under the rated load (one send a cycle
   and one ack every four cycles), with opens and register accesses running and
   other connections' requests in the same slice, as long as the requests due in
   a pass fit what the ``rtx`` port takes in a pass. It does not hold across a
-  pass in which the connection's scan queues nothing because the pick is busy
-  and the waiting register still holds an earlier scan (for example connection
-  8i + 1 while a long scan holds the pick and keeps the queue full, and the
-  scan of 8i, four cycles earlier, is still in the waiting register), or in
-  which the scan is skipped for want of two free entries in the top's
-  newest-copy table
+  pass in which the connection's scan queues nothing because 16 scans already
+  wait deferred in its slice, or in which the scan is skipped for want of two
+  free entries in the top's newest-copy table
   (*Tanigawa-LDE specification*, section Context port and frame). The interval
   is counted between the scans that queue the PSN. Its presentation at the port
-  follows the scan by the time the request waits in the pick, the queue and the
-  merge. A request of the pick waits behind the marks of any scan that the
-  waiting register holds meanwhile, so the wait can differ from pass to pass
-  by up to the time that one scan's marks take to be pushed (the rescan run
-  saw waits of up to 203 cycles beside a scan of 90 marks).
+  follows the scan by the time the request waits in the deferred-scan store,
+  the pick, the queue and the merge. A request waits behind the marks held
+  before it in its slice, so the wait can differ from pass to pass by up to
+  the time that those marks take to be pushed (the rescan run saw waits of up
+  to 203 cycles beside a scan of 90 marks).
 
 A queued request is withdrawn by the events in the table below. A new send into
 its group does not withdraw it. A request is newly presented when ``rtx_valid``
@@ -929,9 +929,10 @@ resource at the ports. Where no order is given, it is free.
      - dropped as for a failed connection, counted in ``CNT_DROP_ACK``, no
        advance and no RTT sample
    * - scans into one slice while its pick is busy
-     - the first waits and its requests go ahead of the pick's, a further one
-       that arrives while the first still waits queues nothing and leaves its
-       connection to the next pass
+     - the first waits and its requests go ahead of the pick's, further ones
+       that arrive while the first still waits are deferred and made again in
+       order, up to 16, and one that finds 16 deferred queues nothing and
+       leaves its connection to the next pass
    * - register write and a scan in flight
      - the scan uses the values at its context read
    * - ``CTX_CMD`` and traffic on the selected connection

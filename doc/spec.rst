@@ -295,8 +295,14 @@ connection still waiting in the bank (send input register, send queue or miss
 read) will update also counts as fresh, since that send can land only after the
 scan has taken its marks. The pick takes the marks of one scan at a time, and
 its waiting register those of one more. If scans of both banks reach stage H in
-one cycle, the even bank's scan takes the pick and the odd bank's queues
-nothing, which the top's one scan per frame never causes.
+one cycle, the even bank's scan takes the pick and the odd bank's is deferred
+(section Scans).
+
+A deferred scan is made again through the same stages. It issues in a cycle in
+which its bank has no op to issue, no RAM write and no stamp-pipeline access,
+and no op of its connection in stage M, so it never delays an op or a send. It
+writes nothing, so an op of its connection may follow it at once and takes no
+forwarded word from it, and it returns no result.
 
 An op of the same connection directly behind another waits one cycle at
 issue, so that it never meets the earlier op in stage M. In stage M it takes
@@ -489,31 +495,45 @@ frontier F and decides in this order:
    the request that raised the count to the limit leaves the pick before the
    connection can close.
 4. Requests. If marks remain, they go to the slice's pick when it is idle, or
-   else to the pick's waiting register when that is empty. In each cycle in
-   which the retransmit queue has room, the lowest marked PSN of the waiting
-   register is pushed into the queue, or that of the pick while the waiting
-   register holds no marks. The pick pushes nothing in a cycle in which a scan
-   could be taken into the waiting register, so that such a scan finds the
-   queue's next free entry. The marks count as queued once the pick or its
-   waiting register has taken them. If the base PSN is marked, the retry count
-   in the context is incremented, saturating at 31. The scan queues nothing and
-   changes nothing, and its connection is left to the next pass, when the pick
-   or its waiting register still holds marks of the same connection, or when
-   the pick is busy and the waiting register still holds an earlier scan. A
-   pick that has just become idle counts as busy for one more cycle.
+   else to the pick's waiting register when that is empty. When both are busy,
+   the scan is deferred (below). While deferred scans wait, a new scan is
+   deferred behind them even if the pick is free, so they are served in order.
+   In each cycle in which the retransmit queue has room, the lowest marked PSN
+   of the waiting register is pushed into the queue, or that of the pick while
+   the waiting register holds no marks. The pick pushes nothing in a cycle in
+   which a scan could be taken into the waiting register, so that such a scan
+   finds the queue's next free entry. The marks count as queued once the pick,
+   its waiting register or the deferred-scan store has taken them. If the base
+   PSN is marked, the retry count in the context is incremented, saturating at
+   31. The scan queues nothing and changes nothing, and its connection is left
+   to the next pass, when the pick, its waiting register or a deferred scan
+   still holds the same connection, or when the pick and the waiting register
+   are busy and the store is full. A pick that has just become idle counts as
+   busy for one more cycle.
 
 The waiting register holds a scan until its marks have been pushed or
 withdrawn and its groups refreshed. A scan of one mark leaves it three cycles
 after it was taken when the queue has room for the mark and the stamp
 pipeline takes the refresh at once. Each further mark of the group adds a
-cycle, or more while a long scan in the pick keeps the queue full. A slice
-receives the scans of connections 8i and 8i + 1 four cycles apart, so while a
-long scan holds the pick, 8i + 1 is passed over whenever the scan of 8i is
-still in the waiting register four cycles after it was taken. That happens
-when 8i has more than two marks and with two marks while the queue is full.
-With a single mark it happens only while the slice's queue gains no free entry
-in those four cycles, as when ``rtx_ready`` is low. A connection whose scan meets such a case in every pass is passed
-over for as long as that lasts.
+cycle, or more while a long scan in the pick keeps the queue full.
+
+Each slice keeps up to 16 deferred scans, by bank, address, base, deadline and
+retry count, in the order deferred. An entry is taken when the pick and the
+waiting register are busy, or when earlier entries wait, as long as two
+entries are free after the scans already on their way into the store. The
+entry's base follows the acks of its connection, with the retry count cleared
+when the base moves, and an open or a close of the connection drops the entry.
+Once the pick or the waiting register is free, the head entry's bank makes the
+scan again from the newest bitmap and stamp words (section Bank pipeline). It
+judges the stamps against the deferred deadline and the current ``now``,
+ignores the at-limit flag, never closes and returns no result, and goes to
+the pick or the waiting register like any scan. The entry is released once
+the scan is loaded, once nothing of it is due, or once an open or close has
+dropped it. If the pick has been taken again by then, the entry stays at the
+head and is tried once the pick is free. A deferred scan whose marks all wait
+for the port therefore reaches the port after the marks held before it, in
+the same pass as long as the requests due in the pass fit the port and no
+more than 16 scans of the slice wait at once.
 
 Every request carries the retry count that the scan read, before any
 increment. A close withdraws every request of the connection, clears the
@@ -634,10 +654,10 @@ the requests that a scan queued, and it is cleared whenever the base advances.
 A connection whose retry count has reached ``RETRY_LIMIT`` is closed by the
 next scan that finds its base PSN due, but only when that scan holds an
 advance-queue entry for the fail advance. With ``rtx_ready`` held low, the
-count rises once in each pass in which the pick or its waiting register takes
-marks that include the base PSN, also while an earlier request of it waits in
-the slice queue, and the connection is not closed while those marks
-wait in either. With ``adv_ready`` held low, a connection is closed only
+count rises once in each pass in which the pick, its waiting register or the
+deferred-scan store takes marks that include the base PSN, also while an
+earlier request of it waits in the slice queue, and the connection is not
+closed while those marks or its deferred scan wait. With ``adv_ready`` held low, a connection is closed only
 while two entries of the advance queue are unreserved. In both cases the next
 pass tries again.
 
@@ -741,9 +761,11 @@ section Meetings on one connection.
      - ack results for a closed connection change nothing, give no advance and
        count in ``CNT_DROP_ACK``
    * - scans of one slice and its retransmit pick
-     - waiting register for the marks of one scan, pushed ahead of the pick's
+     - waiting register for the marks of one scan, pushed ahead of the pick's,
+       and a store of 16 deferred scans made again in order
      - a scan that finds the pick busy waits and its requests pass the
-       pick's, and one that also finds the register held queues nothing
+       pick's, one that also finds the register held is deferred, and one
+       that finds the store full queues nothing
    * - scan write-back and ack write-back
      - each writes the whole newest word
      - both updates are kept

@@ -122,6 +122,8 @@ module lde_bank_formal #(
   input logic fifo_pop,
   input logic m_valid,
   input logic h_valid,
+  input logic m_rescan,
+  input logic h_rescan,
   input logic same_m,
   input logic same_h,
   input logic h_ack,
@@ -154,11 +156,11 @@ module lde_bank_formal #(
 `endif
 `endif
 
-  // The proofs cut the address compares and the ack's outcome to free values. A compare against an empty stage is
-  // never true, and only an ack can set a bit.
+  // The proofs cut the address compares and the ack's outcome to free values. A compare against an empty stage or
+  // a deferred scan made again is never true, and only an ack can set a bit.
   always_comb begin
-    assume (!(same_m && !m_valid));
-    assume (!(same_h && !h_valid));
+    assume (!(same_m && !(m_valid && !m_rescan)));
+    assume (!(same_h && !(h_valid && !h_rescan)));
     assume (!(newly && !h_ack));
   end
 
@@ -218,6 +220,8 @@ bind lde_slice_bank lde_bank_formal #(.LIMIT(`FILL_LIMIT)) u_formal (
   .fifo_pop(fifo_pop),
   .m_valid(m_valid),
   .h_valid(h_valid),
+  .m_rescan(m_rescan),
+  .h_rescan(h_rescan),
   .same_m(same_m),
   .same_h(same_h),
   .h_ack(h_ack),

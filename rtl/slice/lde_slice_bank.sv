@@ -157,7 +157,7 @@ module lde_slice_bank
       candidate = in_op;
     end
     candidate_valid = fifo_count != 3'd0 || op_valid;
-    candidate_open = candidate.kind == OP_OPEN;
+    candidate_open = (fifo_count != 3'd0 ? fifo_data[fifo_rd][OP_W-1 -: 2] : in_op.kind) == OP_OPEN;
   end
 
   // Sends wait while an open waits in this bank, so the open's stamp word is installed first.
@@ -220,11 +220,6 @@ module lde_slice_bank
   assign issue_read = candidate_valid && !candidate_open && !init_busy && !w_write && !stamp_write_busy && !same_m;
   assign issue_open = candidate_valid && candidate_open && !init_busy && !w_write && !same_m && !same_h;
 
-  // A deferred scan takes only a cycle that no op and no send of the stamp pipeline wants.
-  assign issue_rescan = rescan_take && fifo_count == 3'd0 && !init_busy && !w_write && !stamp_write_busy && !same_m
-                        && !pipe_ce;
-  assign rescan_issue = issue_rescan;
-
   assign fifo_pop = (issue_read || issue_open) && fifo_count != 3'd0;
   assign fifo_push = op_valid && !(fifo_count == 3'd0 && (issue_read || issue_open));
 
@@ -280,6 +275,11 @@ module lde_slice_bank
   logic pipe_we;
   logic [ADDR_W-1:0] pipe_addr;
   logic [WORD_W-1:0] pipe_wdata;
+
+  // A deferred scan takes only a cycle that no op and no send of the stamp pipeline wants.
+  assign issue_rescan = rescan_take && fifo_count == 3'd0 && !init_busy && !w_write && !stamp_write_busy && !same_m
+                        && !pipe_ce;
+  assign rescan_issue = issue_rescan;
 
   always_comb begin
     bitmap_ce = 1'b1;

@@ -2,7 +2,7 @@
 Tanigawa-LDE integration notes
 ===============================
 
-Tanigawa-LDE is delivered as one hard macro, ``lde_top``, of 338.256 x 414.72
+Tanigawa-LDE is delivered as one hard macro, ``lde_top``, of 356.4 x 427.68
 um, which contains the four hardened slices, the two context macros and the
 top's own logic. It is built in ASAP7 and delivered in two revisions: the
 850 MHz database and the 880 MHz database made from it by timing ECO. Both

@@ -957,14 +957,26 @@ Slice
 -----
 
 The slice holds four ``fakeram_256x128`` macros of 16.72 x 84 um (1,404 um\
-:sup:`2` each, 5,618 um\ :sup:`2` together) and about 24,000 standard cells.
-At an average of about 0.16 um\ :sup:`2` a cell, the cells take about 3,870 um\
-:sup:`2`. At 52% utilisation, counting cells and macros over the core, the core
-needs (3,870 + 5,618) / 0.52 = about 18,240 um\ :sup:`2`, which at about 1.4:1
-gives about 160 x 114 um. Rounded up to the placement grid, the die is 164.16
-x 116.64 um (1.41:1), and the core lies 1.08 um inside it on every side
-(162.0 x 114.48 um, 18,546 um\ :sup:`2`). The cell count is an estimate from
-synthesis, so the utilisation is checked again on the placed design.
+:sup:`2` each, 5,618 um\ :sup:`2` together) and about 27,500 standard cells
+at synthesis. The die is sized from the routed design rather than from the
+first estimate. Cells, taps and macros of the routed slice took about 10,480
+um\ :sup:`2` on the earlier outline (56.5% of its 18,546 um\ :sup:`2` core,
+sign-off run lde_slice at commit 2b3577e), and the outline leaves room for about
+5% more, which brings them to about 11,000 um\ :sup:`2`. At 52% utilisation,
+counting cells and macros over the core, that needs a core of about 21,200
+um\ :sup:`2`. The placed design is about 300 um\ :sup:`2` smaller than the
+routed one (10,183 um\ :sup:`2` placed at commit 5dbd95b), and it must already lie within 3 points of
+the target, which caps the core at 10,183 / 0.49 = 20,780 um\ :sup:`2`. The
+core is set just below that cap.
+
+The die is 173.232 x 123.12 um (1.41:1, 21,328 um\ :sup:`2`, within the
+specification's limit of 23,800 um\ :sup:`2`), and the core lies 1.08 um
+inside it on every side (171.072 x 120.96 um, 20,693 um\ :sup:`2`). The
+width is a multiple of 0.432 um, so that both edges lie on the 0.054 um sites
+and the 0.048 um M5 tracks. The height is a multiple of 2.16 um, on the 0.27
+um rows and the 0.048 um M4 tracks. The placed slice reads 49.2% and the routed
+one 50.7% (``make slice-layout`` at commit 5dbd95b), and 5% more area would
+bring the routed slice to about 53%.
 
 In its own coordinates the slice has all pins on its south edge, on M5, with
 the clock pin at the middle. The four macros stand upright along the north
@@ -975,10 +987,10 @@ R0) edges so that no short row is left beside them. Each stamp macro stands
 middle of the slice. The macros' pins are on one long edge on M4, and every
 pin edge faces the middle. The 12 um escape channels hold no rows, since a
 row shorter than 14 um gets no tap cell, and carry only the bitmap macros'
-own nets. The two pairs take 2 x (2 x 16.72 + 12) = 90.9 um of the 162.0 um
-core width, which leaves 71.1 um between the stamp macros, about 67 um of rows
+own nets. The two pairs take 2 x (2 x 16.72 + 12) = 90.9 um of the 171.1 um
+core width, which leaves 80.1 um between the stamp macros, about 76 um of rows
 inside their 2 um halos, for both bank pipelines and the shared logic. Below
-the macros a strip of 114.48 - 84 = 30.5 um along the pin edge holds the hole
+the macros a strip of 120.96 - 84 = 37.0 um along the pin edge holds the hole
 scanners, stamp checks, retransmit pick and queue and the port registers.
 
 The arrangement follows from routing. With each bitmap macro facing its
@@ -991,7 +1003,7 @@ takes the longer way round.
 
 The slice has 266 signal pins (the top-to-slice channels, ``now``, the scan
 ports, clock and reset). At a pitch of eight M5 tracks (0.384 um) they take
-about 102 um of the 164 um edge. The west half holds the results, send
+about 102 um of the 173 um edge. The west half holds the results, send
 outcomes, ops and chains 0 to 3, and the east half reset, ``now``, sends,
 requests, test controls and chains 4 to 7.
 
@@ -1001,9 +1013,11 @@ Top
 The top's width is two slice widths plus one channel of at most 10 um, and
 its height two slice heights plus a spine of about 180 um. The spine's height
 is set by the two ``fakeram7_2048x39`` context macros (20.33 x 166.6 um), which
-stand upright in it. With the slice's die, the top's die is 338.256 x 414.72
-um: a channel of 338.256 - 2 x 164.16 = 9.94 um and a spine of 414.72 - 2 x
-116.64 = 181.44 um, which leaves 7.4 um above and below each context macro.
+stand upright in it. With the slice's die, the top's die is 356.4 x 427.68
+um (152,425 um\ :sup:`2`, within the specification's limit of 166,000 um\
+:sup:`2`): a channel of 356.4 - 2 x 173.232 = 9.94 um and a spine of 427.68 -
+2 x 123.12 = 181.44 um, which leaves 7.4 um above and below each context
+macro.
 The top's own logic, about 16,000 cells, takes well under a fifth of the
 spine.
 
@@ -1052,7 +1066,7 @@ the spine's height and each stage-to-stage wire runs straight across. The
 wires cross on M6 over the context macros, whose obstructions stop at M4. Over
 the 166.6 um of a context macro, M6 (pitch 64 nm) offers about 2,600
 horizontal tracks, so the bus takes about 22% of them and leaves M5 and M7 for
-the top's own wiring into the macro channel. The two MAC stages are about 310
+the top's own wiring into the macro channel. The two MAC stages are about 330
 um apart, which the full period of 1.176 ns covers with buffering.
 
 Power grid
@@ -1065,7 +1079,10 @@ above M5. The top has the same rails in the spine, straps on M5 to M7 for the
 spine's cells and a mesh on M8 and M9 at a pitch of 10.8 um over the whole
 die. Over the slices the top's M6 and M7 straps lie every 2.7 um a rail, four
 times as dense as in the spine, because a slice's M5 straps are only 0.12 um
-wide and its whole current enters them. The mesh joins the slices' M5 straps
+wide and its whole current enters them. These straps are centred on each
+slice, and the spine's M6 straps start 1.5 um above the south slices, so that
+no strap of the top lies across a slice's edge, where its vias break the cut
+spacing of the slice's own straps. The mesh joins the slices' M5 straps
 from M6 and the context macros' M4 supply pins through via stacks, and its M9
 straps are the block's supply pins.
 

@@ -366,6 +366,15 @@ Slice
      - n/a
      - 0 beyond the stock markers
      - SIGNOFF PASS, 27 and 28 checks; IR 0.16%; utilisation 56.5% routed (own floorplan check fails, placed 54.9%); mutants 28 of 30 and 20 of 20 (survivors 8 and 21)
+   * - larger outline, 173.232 x 123.12 um (slice_outline.rst)
+     - 5dbd95b / d8737ee
+     - routed, flow reports
+     - +58.2
+     - 0
+     - +7.5 (fast corner)
+     - 223 edges over the adjusted capacity, none short
+     - 0
+     - 49.2% placed, 10,494 um2 routed (50.7%)
 
 Top
 ---
@@ -852,6 +861,15 @@ Top
      - n/a
      - 0 beyond the stock markers
      - SIGNOFF PASS, 28 and 29 checks, rescan_cycles 8,192; IR 0.89% and 0.91%; mutants 29 of 30 and 18 of 20 (survivors 6, 94, 96); flat timing +40.3 and +20.3 setup, +11.1 hold (own checks)
+   * - larger outline, 356.4 x 427.68 um, top straps clear of the slice edges (slice_outline.rst)
+     - 5dbd95b / d8737ee
+     - routed, flow reports
+     - +27.6
+     - 0
+     - +9.5 (fast corner)
+     - 5 edges one track over, none short
+     - 0 (484 before the strap change)
+     - flat timing +27.6 setup, +10.3 hold (own check)
 
 The top's own cells exclude the slices, the context macros, taps and fill.
 A whole top run takes about 85 minutes at eight jobs, most of it in drc.

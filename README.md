@@ -64,11 +64,14 @@ acks are taken at 250 per 1,000 cycles less at most one for each open and
 context read; a scan of connection 8i + 1 that comes four cycles after a scan
 of 8i that still waits in the pick's waiting register, while a long scan keeps
 the slice's queue full, still queues nothing (run `pick_pair_drop`, a known
-miss); and the routed slice's utilisation
-is above its floorplan target of 52% +- 3. The lock now allows a slice die of
-23,800 um2 and a top die of 166,000 um2, against the 19,150 and 140,300 um2
-that the dies were drawn to, so the slice can be drawn larger; that has not
-been done yet.
+miss).
+The slice is now drawn at 173.232 x 123.12 um and the top at 356.4 x 427.68
+um (commit 5dbd95b, `runs/slice_outline.rst`), within the specification's
+die areas of 23,800 and 166,000 um2, so the routed slice reads 50.7% and has
+room for about 5% more logic. Only the layouts and the 850 MHz own checks
+were run on that outline (section The larger outline); the sign-off runs and
+the 880 MHz rounds were not, and the figures of the other sections are those
+of the earlier outline.
 
 Release 1.2 has the databases of release 1.1. Its RTL changes are
 assertions only: the slice checks its input contract at its ports (module
@@ -183,6 +186,22 @@ Every slack, power and IR figure rests on the SRAMs' typical-only views and is
 an estimate. The smallest hold slack of these runs is +10.7 ps (lde_slice and
 lde_slice_880, FF corner).
 
+### The larger outline
+
+Layouts of commit 5dbd95b on the RTL of d8737ee (`make slice-layout`, `make
+top-final`), with the flow's final reports (setup at the slow corner, hold at
+the fast one) and the 850 MHz own checks. No sign-off run was made on them.
+
+| Figure | `lde_slice` | `lde_top` |
+|---|---|---|
+| Die | 173.232 x 123.12 um (21,328 um2) | 356.4 x 427.68 um (152,425 um2) |
+| Utilisation, placed and routed | 49.2%, 50.7% | |
+| Setup WNS, TNS | +58.2 ps, 0 | +27.6 ps, 0 |
+| Hold | +7.5 ps | +9.5 ps |
+| Global route after repair | 223 gcell edges over the adjusted capacity, none short | 5 edges one track over, none short |
+| Detailed route | 0 violations | 0 violations |
+| Flat timing across the levels (own check) | | setup +27.6 ps, hold +10.3 ps |
+
 ### Release 1.2
 
 The rescan figure of release 1.2 was measured without load, and the RTL of
@@ -251,14 +270,12 @@ skew, power and IR figure here) are estimates.
   each open and context read (239 in the rescan window with 142 context reads
   and 41 opens in 16,384 cycles, sign-off run lde_top at 2b3577e,
   `runs/context_port_load.rst`).
-- The routed slice's utilisation is 56.5% (sign-off runs lde_slice and
-  lde_slice_880 at 2b3577e; 56.3% at 8ed4fe6 and 55.3% at 0bb2d81), above the
-  floorplan target of 52% +- 3, so `make own-checks` fails on the routed
-  slice of both revisions. The die was drawn to the earlier limit of 19,150
-  um2, set from the first synthesis, and the placed slice that `make check`
-  holds to the target reads 54.9% (`make slice-check-floorplan` at d8737ee),
-  0.1 points inside it. The lock now
-  allows 23,800 um2, and the slice has not yet been drawn larger.
+- The sign-off runs and the 880 MHz rounds have not been made on the larger
+  outline of commit 5dbd95b, so its DRC, LVS, antennas and static IR drop are
+  unchecked, and the top's bump grid has no VDD bump within 46 um of the new
+  east edge. On that outline the top's worst setup path in flat timing ends
+  at `u_ctx_ctrl.r_res[39]` with +27.6 ps at 1.176 ns, so the 880 MHz round
+  would start about 12 ps short there (`runs/slice_outline.rst`).
 - With `rtx_ready` low, a connection's retry count rises once in each pass in
   which the pick takes its base PSN, also while an earlier request of it waits
   in the slice queue, so a connection can reach its limit and close with no

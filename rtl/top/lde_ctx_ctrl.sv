@@ -231,6 +231,7 @@ module lde_ctx_ctrl
   logic any_wb;
 
   logic d_valid;
+  logic d_reg_scan;
   logic [1:0] d_kind;
   logic [IDX_W-1:0] d_idx;
   logic d_fill;
@@ -333,26 +334,35 @@ module lde_ctx_ctrl
 
   // Service cycles go to the ack write-back, the scan write-back, the register context read and the open, in that
   // order. Under an ack that changes its context in every frame and a write-back at every scan the port has no
-  // spare cycle, so a read or an open still waiting at the end of a frame takes the next frame's ack cycle and then
-  // goes ahead of the scan write-backs. The write-back that the missing ack would have needed repays the scan.
+  // spare cycle, so an open still waiting at the end of a frame takes the next frame's ack cycle and then goes ahead
+  // of the scan write-backs. The write-back that the missing ack would have needed repays the scan. A register read
+  // never takes an ack frame, because the scan read of its connection can complete it.
   assign slot_free = ready & (frame != 2'd0) & !ack_read;
   assign ack_wb = slot_free & (|ent_dirty_ack);
   assign service = slot_free & !ack_wb;
   assign scan_wb_want = |ent_dirty_scan;
-  assign request_first = yield_owed & (reg_read_req | open_ok);
+  assign request_first = yield_owed & open_ok;
   assign scan_wb = service & scan_wb_want & !request_first;
-  assign reg_grant = service & reg_read_req & (!scan_wb_want | yield_owed);
-  assign open_grant = service & open_ok & !reg_read_req & (!scan_wb_want | yield_owed);
-  assign reg_read_grant = reg_grant;
+  assign reg_grant = service & reg_read_req & !scan_wb_want & !request_first;
+  assign open_grant = service & open_ok & (request_first | (!scan_wb_want & !reg_read_req));
   assign any_wb = ack_wb | scan_wb;
   assign wb_idx = ack_wb ? ack_wb_idx : scan_wb_idx;
 
-  // An ack frame is given up only after a frame in which a scan write-back had a service cycle. The read or open
-  // keeps its place ahead of the scan write-backs until it is served, because an open can turn busy in the given
-  // frame, with the scan read of its own connection in cycle 0.
+  // register read with the scan read
+  // A register read that waits in the cycle in which its connection is read for a scan is granted with that read,
+  // and the scan's data stage returns the word. A read started in that cycle or later is not granted by it, and a
+  // restart in that cycle keeps the request up, so the register file drops the result.
+  logic reg_scan_grant;
+
+  assign reg_scan_grant = scan_go & reg_read_req & (reg_read_conn == scan_ptr);
+  assign reg_read_grant = reg_grant | reg_scan_grant;
+
+  // An ack frame is given up only after a frame in which a scan write-back had a service cycle. The open keeps its
+  // place ahead of the scan write-backs until it is served, because it can turn busy in the given frame, with the
+  // scan read of its own connection in cycle 0.
   logic scan_wb_frame;
 
-  assign yield_next = ((reg_read_req & !reg_grant) | (open_ok & !open_grant)) & (scan_wb_frame | scan_wb);
+  assign yield_next = open_ok & !open_grant & (scan_wb_frame | scan_wb);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -369,7 +379,7 @@ module lde_ctx_ctrl
       yield_owed <= 1'b0;
     end else if (ready & (frame == 2'd3) & yield_next) begin
       yield_owed <= 1'b1;
-    end else if (reg_grant | open_grant) begin
+    end else if (open_grant) begin
       yield_owed <= 1'b0;
     end
   end
@@ -392,7 +402,7 @@ module lde_ctx_ctrl
   ctx_t service_wdata;
 
   assign service_wb = (|ent_dirty_ack) | (scan_wb_want & !request_first);
-  assign service_reg = reg_read_req & (!scan_wb_want | yield_owed);
+  assign service_reg = reg_read_req & !scan_wb_want & !request_first;
   assign service_wb_idx = (|ent_dirty_ack) ? ack_wb_idx : scan_wb_idx;
 
   always_comb begin
@@ -442,8 +452,10 @@ module lde_ctx_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
+      d_reg_scan <= 1'b0;
     end else begin
       d_valid <= scan_go | ack_read | reg_grant;
+      d_reg_scan <= reg_scan_grant;
     end
   end
 
@@ -486,7 +498,7 @@ module lde_ctx_ctrl
   assign ack_issue = d_ack & d_word.active;
   assign ack_drop_inactive = d_ack & !d_word.active;
 
-  assign reg_read_done = d_valid & (d_kind == KIND_REG);
+  assign reg_read_done = (d_valid & (d_kind == KIND_REG)) | d_reg_scan;
   assign reg_read_word = d_word;
 
   // scan stage: RTT estimate in cycle 2, clamp and operation in cycle 3

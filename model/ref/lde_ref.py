@@ -389,33 +389,39 @@ class Detector:
         return psns
 
 
-def context_port_waits(frames, demand):
+def context_port_waits(frames, demand, connections=CONNS):
     """Service-cycle share of the context frame.
 
-    Cycle 0 is the scan read. Cycles 1 to 3 go to the ack read, then to the
-    ack write-backs, and the rest are service cycles. A service cycle goes to
-    the scan write-back, then to a register context read, then to an open, at
-    most one open in a frame. A read or an open that still waits at the end of
-    a frame in which a scan write-back had a cycle gives up the next frame's
-    ack, and from then on the reads and opens go ahead of the scan write-backs
-    until one of them is served. demand(frame) returns (ack, ack_write, scan_write,
-    open_, register_read): an ack offered in that frame, whether it changes
-    its context, and a scan write-back, an open and a register read that
-    arrive in that frame. The write-back of an ack taken in frame f is due
-    from frame f + 3, and an ack given up is offered again later, so its
-    write-back never comes in the run. Returns the longest wait of an open and
-    of a register read in frames, a request still waiting at the end counted
-    up to then, the most scan write-backs left waiting at the end of a frame,
-    those left at the end, and the acks given up.
+    Cycle 0 is the scan read of connection frame mod connections. Cycles 1 to
+    3 go to the ack read, then to the ack write-backs, and the rest are
+    service cycles. A service cycle goes to the scan write-back, then to a
+    register context read, then to an open, at most one open in a frame. An
+    open that still waits at the end of a frame in which a scan write-back had
+    a cycle gives up the next frame's ack, and from then on it goes ahead of
+    the scan write-backs until it is served. A register read never gives up
+    an ack. It completes in a service cycle that no scan write-back wants, or
+    with the scan read of its own connection. demand(frame) returns (ack,
+    ack_write, scan_write, open_, register_read): an ack offered in that
+    frame, whether it changes its context, a scan write-back and an open that
+    arrive in that frame, and the connection of a register read that starts
+    before the frame's scan read, or None. A read that starts while another
+    waits replaces it. The write-back of an ack taken in frame f is due from
+    frame f + 3, and an ack given up is offered again later, so its
+    write-back never comes in the run. Returns the longest wait of an open
+    and of a register read in frames, a request still waiting at the end
+    counted up to then, the most scan write-backs left waiting at the end of
+    a frame, those left at the end, the acks given up and the register reads
+    that the scan read completed.
     """
     ack_writes = 0
     ack_writes_due = {}
     scan_writes = 0
     opens = []
-    registers = []
+    register = None
     give_up = False
     owed = False
-    waits = {"open": 0, "register": 0, "scan_writes": 0, "scan_writes_left": 0, "acks_given_up": 0}
+    waits = {"open": 0, "register": 0, "scan_writes": 0, "scan_writes_left": 0, "acks_given_up": 0,
+             "register_by_scan": 0}
     for frame in range(frames):
         ack, ack_write, scan_write, open_, register_read = demand(frame)
         ack_read = ack and not give_up
@@ -427,34 +433,43 @@ def context_port_waits(frames, demand):
         scan_writes += int(scan_write)
         if open_:
             opens.append(frame)
-        if register_read:
-            registers.append(frame)
+        if register_read is not None:
+            register = (register_read, frame)
 
+        # scan read
+        if register is not None and register[0] == frame % connections:
+            waits["register"] = max(waits["register"], frame - register[1])
+            waits["register_by_scan"] += 1
+            register = None
+
+        # service cycles
         opened = False
         scan_written = False
         for _ in range(3 - int(ack_read)):
             open_ok = bool(opens) and not opened
-            request_first = owed and (bool(registers) or open_ok)
             if ack_writes:
                 ack_writes -= 1
-            elif scan_writes and not request_first:
-                scan_writes -= 1
-                scan_written = True
-            elif registers:
-                waits["register"] = max(waits["register"], frame - registers.pop(0))
-                owed = False
-            elif open_ok:
+            elif owed and open_ok:
                 waits["open"] = max(waits["open"], frame - opens.pop(0))
                 opened = True
                 owed = False
+            elif scan_writes:
+                scan_writes -= 1
+                scan_written = True
+            elif register is not None:
+                waits["register"] = max(waits["register"], frame - register[1])
+                register = None
+            elif open_ok:
+                waits["open"] = max(waits["open"], frame - opens.pop(0))
+                opened = True
         waits["scan_writes"] = max(waits["scan_writes"], scan_writes)
-        give_up = scan_written and (bool(registers) or (bool(opens) and not opened))
+        give_up = scan_written and bool(opens) and not opened
         owed = owed or give_up
 
     for since in opens:
         waits["open"] = max(waits["open"], frames - since)
-    for since in registers:
-        waits["register"] = max(waits["register"], frames - since)
+    if register is not None:
+        waits["register"] = max(waits["register"], frames - register[1])
     waits["scan_writes_left"] = scan_writes
     return waits
 

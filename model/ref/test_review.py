@@ -96,10 +96,11 @@ def test_r2_withdrawal(event):
         assert d.pending_requests(c) == [3, 5, 7]
 
 
-# R3: under the full load an open or a register read gives up one ack frame and waits at most one frame
+# R3: under the full load an open gives up one ack frame and waits at most one frame, and a register read
+# gives up none
 def test_r3_open_waits_at_most_one_frame():
     def full_load(frame):
-        return True, True, True, frame % 3 == 0, False
+        return True, True, True, frame % 3 == 0, None
     waits = ref.context_port_waits(64, full_load)
     assert waits["open"] <= 1
     assert 0 < waits["acks_given_up"] <= 22
@@ -108,39 +109,55 @@ def test_r3_open_waits_at_most_one_frame():
 def test_r3_scan_write_backs_keep_up_with_opens():
     def opens_then_quiet(frame):
         loaded = frame < 48
-        return loaded, loaded, loaded, loaded and frame % 3 == 0, False
+        return loaded, loaded, loaded, loaded and frame % 3 == 0, None
     waits = ref.context_port_waits(64, opens_then_quiet)
     assert waits["scan_writes"] <= 1
     assert waits["scan_writes_left"] == 0
 
 
-def test_r3_register_read_under_the_full_load():
+def test_r3_register_read_with_free_service_cycles():
     def acks_only(frame):
-        return True, True, False, False, frame == 10
+        return True, True, False, False, 5 if frame == 10 else None
     waits = ref.context_port_waits(64, acks_only)
     assert waits["register"] == 0
     assert waits["acks_given_up"] == 0
 
     def no_scan_write_backs(frame):
-        return True, True, False, frame % 2 == 0, frame % 4 == 1
+        return True, True, False, frame % 2 == 0, frame + 100 if frame % 4 == 1 else None
     waits = ref.context_port_waits(64, no_scan_write_backs)
     assert waits["register"] <= 1
     assert waits["open"] <= 1
     assert waits["acks_given_up"] == 0
+    assert waits["register_by_scan"] == 0
 
+
+def test_r3_register_read_completes_with_its_scan():
+    connections = 32
+    frames = 8 * connections
+
+    # every read starts just after its own connection's scan read
     def rated_load(frame):
-        return True, True, True, False, frame % 4 == 2
-    waits = ref.context_port_waits(64, rated_load)
-    assert waits["register"] <= 1
-    assert 0 < waits["acks_given_up"] <= 16
+        return True, True, True, False, (frame - 1) % connections if frame % connections == 3 else None
+    waits = ref.context_port_waits(frames, rated_load, connections)
+    assert waits["acks_given_up"] == 0
+    assert waits["register"] == connections - 1
+    assert waits["register_by_scan"] == frames // connections - 1
     assert waits["scan_writes"] <= 1
-    assert waits["scan_writes_left"] <= 1
 
     def reads_and_opens(frame):
-        return True, True, True, frame % 2 == 0, frame % 4 == 1
-    waits = ref.context_port_waits(64, reads_and_opens)
-    assert waits["register"] <= 1
+        return True, True, True, frame % 2 == 0, (7 * frame) % connections if frame % connections == 1 else None
+    waits = ref.context_port_waits(frames, reads_and_opens, connections)
+    assert waits["register"] <= connections - 1
     assert waits["open"] <= 2
+    assert waits["scan_writes"] <= 1
+    assert waits["acks_given_up"] <= frames // 2
+
+
+def test_r3_register_read_gives_up_no_ack():
+    def reads_only(frame):
+        return True, True, True, False, frame % 2048 if frame % 4 == 2 else None
+    waits = ref.context_port_waits(256, reads_only)
+    assert waits["acks_given_up"] == 0
     assert waits["scan_writes"] <= 1
 
 

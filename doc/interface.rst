@@ -394,14 +394,14 @@ Acknowledgments are accepted at one per four cycles, sustained. ``ack_ready``
 is high in at most one cycle of every four, and only while the input register
 is empty and the advance queue has an unreserved entry. An ack that waits
 behind an open or a send of its connection (below) keeps the input register
-full. A register context read, or an open that could be written (nothing of
-its connection in flight and no open to its stamp bank in the frame), that
-still waits for the context port at the end of a frame in which a scan's
-write-back (a retry count or a close) took a cycle takes the next frame's ack
-cycle, and ``ack_ready`` stays low in that frame. Such waits come mostly when
-every ack changes its connection's context and every scan writes back, which
-leaves the port no spare cycle. The ack rate under that load is 250 per 1,000
-cycles less at most one for each open and context read.
+full. An open that could be written (nothing of its connection in flight and
+no open to its stamp bank in the frame), that still waits for the context port
+at the end of a frame in which a scan's write-back (a retry count or a close)
+took a cycle, takes the next frame's ack cycle, and ``ack_ready`` stays low in
+that frame. Such waits come mostly when every ack changes its connection's
+context and every scan writes back, which leaves the port no spare cycle. The
+ack rate under that load is 250 per 1,000 cycles less at most one for each
+open. A register context read never takes an ack cycle (section Registers).
 
 The outcome of an ack of connection c and PSN p is decided in this order, with
 b the connection's newest base, start = b with its low four bits cleared, and F
@@ -709,12 +709,26 @@ ignore writes.
 
 Every register is in the core domain and is reset only by the core reset. A
 write to ``RTO_MIN``, ``RTO_MAX`` or ``RETRY_LIMIT`` applies to scans whose
-context read follows the write. A context read through ``CTX_CMD``
-completes within four frames (16 cycles) of the core taking the write, also
-under the rated ack load with a retry write-back at every scan, where it takes
-the cycle of one ack (section Acknowledgments). Once it completes, ``CTX_BASE[31]`` is set and the four ``CTX`` registers hold one
-consistent copy. ``CTX_SEL`` is sampled when the read starts. A second start
-before the first read completes discards the first result.
+context read follows the write. ``CTX_SEL`` is sampled when a context read
+starts through ``CTX_CMD``. The read completes in the first of these cycles:
+
+- a service cycle of the context port that no scan write-back wants
+- the scan's context read of the selected connection, after the read has
+  started, which returns the word that the scan reads
+
+While no scan write-back waits, the read completes within four frames (16
+cycles) of the core taking the write. Under a load that gives every service
+cycle to a scan write-back (an ack that changes its context in every frame and
+a retry write-back at every scan), it completes with the scan of its
+connection, and ``CTX_BASE[31]`` is set at most 8,193 cycles after the clock
+edge at which the core takes the write. That is up to one scan pass of 8,192
+cycles to the next scan read of the connection, and one cycle from that read
+to the registers. A scan that is skipped for want of newest-copy entries
+(*Tanigawa-LDE specification*, section Context port and frame) does not
+complete the read, which then waits for the next pass. Once the read
+completes, ``CTX_BASE[31]`` is set and the four ``CTX`` registers hold one
+consistent copy. A second start before the first read completes discards the
+first result.
 
 AHB-Lite responses
 ------------------
@@ -935,7 +949,8 @@ resource at the ports. Where no order is given, it is free.
    * - register write and a scan in flight
      - the scan uses the values at its context read
    * - ``CTX_CMD`` and traffic on the selected connection
-     - the read returns the newest copy at its service cycle, order free
+     - the read returns the newest copy at its service cycle or scan read,
+       order free
    * - two register accesses
      - served in AHB order, one at a time
 

@@ -270,7 +270,7 @@ What the models leave out
 
 Both models leave out the RTT samples and state, the deadline computation and
 its cap (the deadline is fixed), register accesses and their share of the
-service cycle and of the ack frames given up, initialisation and resets,
+service cycle and of the scan reads, initialisation and resets,
 counters, the fail flag and the 24-bit wrap. The pipeline model has one bank of
 one slice, so the other bank's share of the pick and the result merge, the
 other slices' share of the round robin at the port, the newest-copy table's
@@ -517,9 +517,9 @@ its yield frame only from an open that was ready and not granted in cycle 3,
 and outside a yield frame it gave the service cycle to the scan write-back, so
 the design had the same sequence.
 
-The RTL now keeps an open or a register read that has given up an ack frame
-ahead of the scan write-backs until one of them is served (commit 96d9267,
-``yield_owed``), and gives up an ack frame only after a frame in which a scan
+The RTL now keeps an open that has given up an ack frame ahead of the scan
+write-backs until it is served (commit 96d9267, ``yield_owed``, which then also
+covered register reads), and gives up an ack frame only after a frame in which a scan
 write-back had a service cycle (commit 7794830). The model follows both rules
 from commit 4d4101c, and ``pipeline_opens`` completes its search with no error
 (8,425,253 states, 88 s). A copy that puts the open first only in the yield

@@ -413,17 +413,26 @@ scan ops in cycle 0.
 When every frame carries an ack that changes its context and every scan a
 retry write-back, the four cycles of a frame go to the scan read, the ack read,
 the ack write-back and the scan write-back, and a register read or an open can
-only have a cycle that one of them gives up. A register context read, or an
-open that could be written (nothing of its connection in flight and no open
-to its stamp bank in the frame), that still waits in cycle 3 of a frame in
-which a scan write-back had a service cycle therefore holds ``ack_ready`` low
-in cycle 0 of the next frame. From
-then on the reads and opens go ahead of the scan write-backs until one of them
-is served, since an open can turn busy in that frame when cycle 0 reads its own
-connection for a scan. The ack not taken needs no write-back three frames
-later, and that cycle serves the scan write-back that waited. Under such a load
-each context read and each open costs at most one ack frame, and no scan is
-skipped for it.
+only have a cycle that one of them gives up. An open that could be written
+(nothing of its connection in flight and no open to its stamp bank in the
+frame), that still waits in cycle 3 of a frame in which a scan write-back had a
+service cycle, therefore holds ``ack_ready`` low in cycle 0 of the next frame.
+From then on the open goes ahead of the scan write-backs until it is served,
+since it can turn busy in that frame when cycle 0 reads its own connection for
+a scan. The ack not taken needs no write-back three frames later, and that
+cycle serves the scan write-back that waited. Under such a load each open costs
+at most one ack frame, and no scan is skipped for it.
+
+A register context read never holds ``ack_ready`` low. Besides a service cycle,
+the scan read of its connection completes it: when cycle 0 reads the
+connection of a read that is waiting in that cycle, the read is granted with
+the scan, and the data stage of the scan returns the newest word to the
+registers in the next cycle. A read started after that scan read waits for a
+later one, and a second start in the cycle of the grant discards the result as
+any second start does. Under the load above the read therefore completes
+with the scan of its connection, within the bound of *Tanigawa-LDE interface*,
+section Registers, unless that scan is skipped for want of table entries
+(below), in which case it waits for the next pass.
 
 The top keeps a newest-copy table of ten entries, each with the connection, the
 whole 78-bit word, a count of ops in flight, dirty flags and a scan reservation
@@ -924,8 +933,7 @@ and the sends behind them, for at most 40 cycles, also with acks at full rate
 into its stamp bank. It does not wait for the sends of its bank ahead of it
 (section Opens). It waits for the ack and scan ops of its connection in flight
 to return their results, then for a service cycle, which it gets within two
-frames of one whose cycle 3 it waited through (a register context read goes
-first), then up to four
+frames of one whose cycle 3 it waited through, then up to four
 cycles for its op slot, and the held sends
 follow two cycles later. A scan returns its result about 11 cycles after its
 context read (section Context port and frame), and a scan of the open's
@@ -937,8 +945,7 @@ to a fixed bound by themselves, so the bound of 40 cycles rests on the figure
 ``open_wait_cycles``.
 
 An ack uses one ack read per frame, which gives 250 per 1,000 cycles, less at
-most one for each open and context read while the context port has no spare
-cycle
+most one for each open while the context port has no spare cycle
 (section Context port and frame). The
 rescan interval is the scan pass of 8,192 cycles, because a request refresh
 takes the ``now`` of the compare, so the next scan of the same connection finds

@@ -2513,80 +2513,95 @@ module lde_tb;
       fail($sformatf("conn %0d closed at cycle %0d before its base PSN was requested", c, closed));
   endtask
 
-  // Sixteen other connections of c's slice, one lost PSN each, fill the request queue with rtx_ready low, so
-  // that one filler's mark stays in the pick and the next filler's scan waits in the second register. The limit
-  // is lowered to 1 only around c's own scans, so that the others never reach it. c's base request waits in the
-  // pick, and c must not close at its limit before the request has been presented.
+  // Two connections of c's slice with 41 lost PSNs each hold the pick and its second register with rtx_ready low,
+  // the second one's marks filling the queue. Twenty more, one lost PSN each, are scanned behind them, so that
+  // sixteen are deferred and the rest find the store full. The limit is lowered to 1 only around c's own scans,
+  // so that the others never reach it. c must not close at its limit while its deferred scan or its base
+  // request waits, and must close at the first scan after the request has been presented.
   task automatic retry_limit_base_in_pick(input int c);
     int fillers[$];
     int retries[$];
-    int taken;
-    int in_pick;
-    int waiting;
+    int pick_conn;
+    int wait_conn;
     int pred;
     int t_rise;
     int presented;
     int closed;
+    int n;
     logic [31:0] base;
     logic [31:0] srtt;
     logic [31:0] rttvar;
     logic [31:0] state;
-    for (int i = 0; i < 8; i++) begin
-      fillers.push_back(c - 136 + 8 * i);
-      fillers.push_back(c - 135 + 8 * i);
+    pick_conn = c - 248;
+    wait_conn = c - 247;
+    for (int i = 0; i < 10; i++) begin
+      fillers.push_back(c - 240 + 8 * i);
+      fillers.push_back(c - 239 + 8 * i);
     end
     reg_write(A_RETRY_LIMIT, 32'd7);
     pred = next_scan(c, cyc + 200);
     wait_until(pred + 40);
     rtx_ready_pct = 0;
+    open_conn(pick_conn, 24'd0);
+    open_conn(wait_conn, 24'd0);
+    send_new(pick_conn, 40);
+    send_new(wait_conn, 40);
     foreach (fillers[i])
       open_conn(fillers[i], 24'd0);
     open_conn(c, 24'd0);
     wait_sends();
 
-    // first pass: the fillers taken count a retry, the rest and c find both registers full
+    // first pass: sixteen fillers deferred and counted, the later ones and c refused by the full store
     wait_until(pred + PASS + 200);
-    taken = 0;
+    expect_ctx(pick_conn, 1, 1'b1, 1'b0);
+    expect_ctx(wait_conn, 1, 1'b1, 1'b0);
     foreach (fillers[i]) begin
       ctx_read(fillers[i], base, srtt, rttvar, state);
       retries.push_back(int'(state[4:0]));
-      if (state[4:0] != 0)
-        taken = i + 1;
     end
-    if (taken < 2 || taken == fillers.size()) begin
-      fail($sformatf("fillers of conn %0d's slice: %0d counted a retry, expected a full queue and a later one at 0",
-                     c, taken));
-      return;
-    end
-    for (int i = 0; i < taken; i++)
-      if (retries[i] != 1)
-        fail($sformatf("conn %0d retry count %0d while a later scan of its slice was taken, expected 1", fillers[i],
-                       retries[i]));
-    in_pick = fillers[taken - 2];
-    waiting = fillers[taken - 1];
+    n = 0;
+    foreach (retries[i])
+      if (retries[i] != 0)
+        n++;
+    note($sformatf("fillers of conn %0d's slice: %0d of %0d counted a retry in the first pass", c, n, fillers.size()));
+    foreach (fillers[i])
+      if (retries[i] != (i < 16 ? 1 : 0))
+        fail($sformatf("conn %0d, scan %0d behind the two registers, retry count %0d, expected %0d", fillers[i],
+                       i + 1, retries[i], i < 16 ? 1 : 0));
     expect_ctx(c, 0, 1'b1, 1'b0);
 
-    // second pass: the mark in the pick is withdrawn after the fillers' scans, and c's base request takes the
-    // idle pick while the next filler still waits in the second register
-    wait_until(pred + 2 * PASS - 200);
-    ack_psn(in_pick, 24'd0);
+    // Second pass: the first registers' marks are acknowledged after the fillers' scans, so the head of the
+    // store is made again into the pick, and c's scan goes behind the other fifteen and counts.
+    wait_until(pred + 2 * PASS - 600);
+    for (int p = 0; p <= 40; p++)
+      ack_psn(pick_conn, 24'(p));
     wait_acks();
+    if (cyc > pred + 2 * PASS - 50)
+      fail($sformatf("acknowledgments of conn %0d end at cycle %0d, too close to the scan of %0d at %0d", pick_conn,
+                     cyc, c, pred + 2 * PASS));
     wait_until(pred + 2 * PASS + 100);
     expect_ctx(c, 1, 1'b1, 1'b0);
+    foreach (fillers[i])
+      expect_ctx(fillers[i], i < 16 ? 1 : 0, 1'b1, 1'b0);
 
-    // third pass at the limit with c's base request in the pick
+    // third pass at the limit with c's scan deferred, and the store full again for the later fillers
     wait_until(pred + 3 * PASS - 150);
     reg_write(A_RETRY_LIMIT, 32'd1);
     wait_until(pred + 3 * PASS + 100);
     reg_write(A_RETRY_LIMIT, 32'd7);
     if (count_fails(c, pred) != 0)
-      fail($sformatf("conn %0d closed at its retry limit while its base request waited in the pick", c));
+      fail($sformatf("conn %0d closed at its retry limit while its deferred scan waited", c));
     expect_ctx(c, 1, 1'b1, 1'b0);
-    ack_psn(waiting, 24'd0);
+    foreach (fillers[i])
+      expect_ctx(fillers[i], i < 16 ? 1 : 0, 1'b1, 1'b0);
+
+    // the sixteen ahead of c are acknowledged, so c's scan is made again into the pick behind a full queue
+    for (int i = 0; i < 16; i++)
+      ack_psn(fillers[i], 24'd0);
     wait_acks();
 
-    // Fourth pass at the limit with c in the pick. The first filler's PSN is due again while its request is
-    // still queued, so its scan takes the second register and counts, and every later scan queues nothing.
+    // Fourth pass at the limit with c's base request in the pick. The later fillers find the store empty and
+    // both registers taken, so each is deferred and counts.
     wait_until(pred + 4 * PASS - 150);
     reg_write(A_RETRY_LIMIT, 32'd1);
     wait_until(pred + 4 * PASS + 100);
@@ -2594,14 +2609,21 @@ module lde_tb;
     if (count_fails(c, pred) != 0)
       fail($sformatf("conn %0d closed at its retry limit while its base request waited in the pick", c));
     expect_ctx(c, 1, 1'b1, 1'b0);
-    expect_ctx(fillers[0], 2, 1'b1, 1'b0);
-    expect_ctx(fillers[1], 1, 1'b1, 1'b0);
-    expect_ctx(fillers[taken], 0, 1'b1, 1'b0);
+    expect_ctx(wait_conn, 1, 1'b1, 1'b0);
+    for (int i = 16; i < fillers.size(); i++)
+      expect_ctx(fillers[i], 1, 1'b1, 1'b0);
 
-    // the base PSN leaves once rtx_ready rises, and the next scan at the limit closes c
+    // nothing of c or of the refused scans leaves while rtx_ready is low
     wait_until(pred + 4 * PASS + 200);
     if (count_requests(c, 24'd0, pred) != 0)
       fail($sformatf("conn %0d: base PSN presented while rtx_ready was low", c));
+    for (int i = 16; i < fillers.size(); i++)
+      if (count_requests(fillers[i], 24'd0, pred) != 0)
+        fail($sformatf("conn %0d: requested while rtx_ready was low, after its scans found the store full",
+                       fillers[i]));
+
+    // The base PSN leaves once rtx_ready rises, and the deferred fillers follow before their next scans. The
+    // next scan of c at the limit closes it.
     t_rise = cyc;
     rtx_ready_pct = 100;
     wait_until(pred + 5 * PASS - 150);
@@ -2612,6 +2634,17 @@ module lde_tb;
       if (int'(req_log[i].conn) == c && req_log[i].edge_seen >= t_rise && req_log[i].retry != 0)
         fail($sformatf("conn %0d: base request carries retry %0d, expected the count of 0 that its scan read", c,
                        req_log[i].retry));
+    for (int i = 16; i < fillers.size(); i++) begin
+      n = first_request_edge(fillers[i], 24'd0, t_rise);
+      if (n < 0 || n >= next_scan(fillers[i], t_rise) - 20)
+        fail($sformatf("conn %0d: deferred scan not presented before its next scan at about %0d", fillers[i],
+                       next_scan(fillers[i], t_rise)));
+      foreach (req_log[j])
+        if (int'(req_log[j].conn) == fillers[i] && req_log[j].edge_seen >= t_rise &&
+            req_log[j].edge_seen < next_scan(fillers[i], t_rise) - 20 && req_log[j].retry != 0)
+          fail($sformatf("conn %0d: deferred request carries retry %0d, expected the 0 that its scan read",
+                         fillers[i], req_log[j].retry));
+    end
     reg_write(A_RETRY_LIMIT, 32'd1);
     wait_until(pred + 5 * PASS + 100);
     reg_write(A_RETRY_LIMIT, 32'd7);
@@ -2620,7 +2653,9 @@ module lde_tb;
       fail($sformatf("conn %0d: %0d fail advances at the scan after its base request left", c, count_fails(c, pred)));
     else if (presented < 0 || closed < presented)
       fail($sformatf("conn %0d closed at cycle %0d before its base request was presented", c, closed));
-    foreach (fillers[i])
+    for (int p = 0; p <= 40; p++)
+      ack_psn(wait_conn, 24'(p));
+    for (int i = 16; i < fillers.size(); i++)
       ack_psn(fillers[i], 24'd0);
     wait_idle(40);
   endtask
@@ -2702,7 +2737,7 @@ module lde_tb;
 
     // Retry limit with both outputs held low. f, e and x share slice 1 and are opened just after their scans, so
     // that their first scans with due marks come in one pass. f's marks fill the queue and stay in the pick, e's
-    // scan waits in the second register, and x's scan finds both taken and queues nothing.
+    // scan waits in the second register, and x's scan finds both taken and is deferred.
     d_conn = 4;
     e_conn = 10;
     f_conn = 2;
@@ -2738,18 +2773,18 @@ module lde_tb;
     if (t0 > s + PASS - 400)
       fail($sformatf("retry limit set-up ends at cycle %0d, too close to the scans at %0d", t0, s + PASS));
 
-    // two passes with no room for a request or a fail advance
+    // two passes with no room for a request or a fail advance; x's deferral counts once, and its entry holds it
     for (int k = 1; k <= 2; k++) begin
       wait_until(s + k * PASS + 300);
       expect_ctx(d_conn, 1, 1'b1, 1'b0);
       expect_ctx(f_conn, 1, 1'b1, 1'b0);
       expect_ctx(e_conn, 1, 1'b1, 1'b0);
-      expect_ctx(x_conn, 0, 1'b1, 1'b0);
+      expect_ctx(x_conn, 1, 1'b1, 1'b0);
     end
-    if (count_fails(d_conn, t0) + count_fails(f_conn, t0) + count_fails(e_conn, t0) != 0)
+    if (count_fails(d_conn, t0) + count_fails(f_conn, t0) + count_fails(e_conn, t0) + count_fails(x_conn, t0) != 0)
       fail("fail advance without a reserved advance-queue entry");
 
-    // d closes once adv_ready rises, while the marks of f and e cannot leave
+    // d closes once adv_ready rises, while the marks of f and e and the deferred scan of x cannot leave
     t_raise = cyc;
     adv_ready_pct = 100;
     wait_until(s + 3 * PASS + 300);
@@ -2761,22 +2796,25 @@ module lde_tb;
     if (count_fails(e_conn, t_raise) != 0)
       fail($sformatf("conn %0d closed while its marks wait for the pick, %0d fail advances with rtx_ready low",
                      e_conn, count_fails(e_conn, t_raise)));
-    expect_ctx(x_conn, 0, 1'b1, 1'b0);
+    if (count_fails(x_conn, t_raise) != 0)
+      fail($sformatf("conn %0d closed while its deferred scan waits, %0d fail advances with rtx_ready low",
+                     x_conn, count_fails(x_conn, t_raise)));
+    expect_ctx(x_conn, 1, 1'b1, 1'b0);
     n = 0;
     for (int p = 1; p <= 3; p++)
       n += count_requests(x_conn, 24'(p), t0);
     if (n != 0)
-      fail($sformatf("conn %0d: %0d requests presented from scans that found the pick and its waiting scan taken",
-                     x_conn, n));
+      fail($sformatf("conn %0d: %0d requests presented from a deferred scan while rtx_ready was low", x_conn, n));
 
-    // Once rtx_ready rises, f's marks leave and e's waiting scan follows them. Each closes at its next scan,
-    // after its base request, which for f left the pick in the first pass and for e only now. x's marks were not
-    // kept, so it is requested only from its own next scan.
+    // Once rtx_ready rises, f's marks leave and e's waiting scan follows them. x's deferred scan is made again
+    // and presented before its next scan. Each of the three closes at its next scan, after its base request,
+    // which for f left the pick in the first pass and for e and x only now.
     t_rtx = cyc;
     rtx_ready_pct = 100;
     wait_until(s + 4 * PASS + 300);
     check_close_after_base(f_conn, 24'd1, t0, t_rtx);
     check_close_after_base(e_conn, 24'd2, t_rtx, t_rtx);
+    check_close_after_base(x_conn, 24'd1, t_rtx, t_rtx);
     foreach (req_log[i])
       if (int'(req_log[i].conn) == e_conn && req_log[i].edge_seen >= t_rtx && req_log[i].retry != 0)
         fail($sformatf("conn %0d: request from its waiting scan carries retry %0d, expected 0", e_conn,
@@ -2784,23 +2822,19 @@ module lde_tb;
     for (int p = 1; p <= 3; p++) begin
       n = first_request_edge(x_conn, 24'(p), t_rtx);
       if (n < 0)
-        fail($sformatf("conn %0d psn %0d not requested after the pick was free", x_conn, p));
-      else if (n < next_scan(x_conn, t_rtx) - 20)
-        fail($sformatf("conn %0d psn %0d requested at cycle %0d, before its scan at about %0d", x_conn, p, n,
+        fail($sformatf("conn %0d psn %0d not requested after rtx_ready rose", x_conn, p));
+      else if (n >= next_scan(x_conn, t_rtx) - 20)
+        fail($sformatf("conn %0d psn %0d requested at cycle %0d, not before its scan at about %0d", x_conn, p, n,
                        next_scan(x_conn, t_rtx)));
     end
     foreach (req_log[i])
       if (int'(req_log[i].conn) == x_conn && req_log[i].retry != 0)
-        fail($sformatf("conn %0d: request carries retry %0d, expected 0", x_conn, req_log[i].retry));
-    expect_ctx(x_conn, 1, 1'b1, 1'b0);
+        fail($sformatf("conn %0d: request from its deferred scan carries retry %0d, expected the 0 that its scan read",
+                       x_conn, req_log[i].retry));
     expect_ctx(d_conn, -1, 1'b0, 1'b1);
     expect_ctx(f_conn, -1, 1'b0, 1'b1);
     expect_ctx(e_conn, -1, 1'b0, 1'b1);
-    for (int p = 1; p <= 3; p++)
-      ack_psn(x_conn, 24'(p));
-    wait_acks();
-    wait_cycles(20);
-    expect_ctx(x_conn, 0, 1'b1, 1'b0);
+    expect_ctx(x_conn, -1, 1'b0, 1'b1);
     for (int k = 2; k <= 5; k++)
       ack_psn(g_conn, 24'(k));
     wait_acks();

@@ -17,6 +17,7 @@ DEADLINE_CAP = 30464
 RTX_QUEUE = 8
 ADV_QUEUE = 8
 RETRY_MAX = 31
+DEFERRED = 16
 
 REGISTER_RESET = {
     "RTO_MIN": 0x0010,
@@ -93,6 +94,16 @@ class Pick:
         self.groups = {p // GROUP for p in psns} if refresh else set()
 
 
+class Deferred:
+    """A scan kept until the pick or its waiting register can take its marks."""
+
+    def __init__(self, conn, base, deadline, retry):
+        self.conn = conn
+        self.base = base
+        self.deadline = deadline
+        self.retry = retry
+
+
 class Detector:
     def __init__(self):
         self.reset_core()
@@ -106,6 +117,7 @@ class Detector:
         self.queues = [[] for _ in range(4)]
         self.picks = [None] * 4
         self.waits = [None] * 4
+        self.deferred = [[] for _ in range(4)]
         self.advances = []
         self.reserved = 0
         self.pending = []
@@ -162,6 +174,7 @@ class Detector:
         s = slice_of(c)
         if self.waits[s] is not None and self.waits[s].conn == c:
             self.waits[s] = None
+        self.deferred[s] = [entry for entry in self.deferred[s] if entry.conn != c]
         self.withdraw(c, lambda p: True, lambda p: True)
 
     # sends
@@ -277,6 +290,10 @@ class Detector:
         ctx.retry = 0
         ctx.acked = {p for p in ctx.acked if not psn_below(p, window_start(base))}
         self.advances.append((c, base, False))
+        for entry in self.deferred[slice_of(c)]:
+            if entry.conn == c:
+                entry.base = base
+                entry.retry = 0
         self.withdraw_below(c, base)
 
     # scans
@@ -291,16 +308,7 @@ class Detector:
         frontier = ctx.frontier()
         if psn_sub(frontier, start) > WINDOW:
             return self.close(c) if close_ok else "blocked"
-        fresh = {(p >> 4) % SLOTS for pc, p, retx in self.pending
-                 if pc == c and self.send_accepted(c, p, retx)}
-        marks = []
-        psn = ctx.base
-        while psn != frontier:
-            slot = (psn >> 4) % SLOTS
-            expired = (self.now - ctx.stamps[slot]) % TIME_MOD > deadline and slot not in fresh
-            if psn not in ctx.acked and expired:
-                marks.append(psn)
-            psn = (psn + 1) % PSN_MOD
+        marks = self.marks(c, ctx.base, deadline)
         s = slice_of(c)
         held = self.holds(s, c)
         at_limit = ctx.retry >= self.registers["RETRY_LIMIT"]
@@ -312,21 +320,63 @@ class Detector:
             return "clean"
         if held:
             return "busy"
-        if self.picks[s] is None:
-            self.picks[s] = Pick(c, marks, ctx.retry, self.now, ctx.stamps)
+        store = self.deferred[s]
+        if store and len(store) < DEFERRED:
+            outcome = "deferred"
+        elif self.picks[s] is None:
             outcome = "queued"
         elif self.waits[s] is None:
-            self.waits[s] = Pick(c, marks, ctx.retry, self.now, ctx.stamps, refresh=False)
             outcome = "waiting"
+        elif len(store) < DEFERRED:
+            outcome = "deferred"
         else:
             return "busy"
+        if outcome == "deferred":
+            store.append(Deferred(c, ctx.base, deadline, ctx.retry))
+        else:
+            self.load(s, c, marks, ctx.retry)
         if ctx.base in marks:
             ctx.retry = min(ctx.retry + 1, RETRY_MAX)
         self.fill_queue(s)
         return outcome
 
+    def marks(self, c, base, deadline):
+        """Unacknowledged PSNs in [base, F) whose group is expired and has no send of c still on its way."""
+        ctx = self.conns[c]
+        frontier = ctx.frontier()
+        fresh = {(p >> 4) % SLOTS for pc, p, retx in self.pending
+                 if pc == c and self.send_accepted(c, p, retx)}
+        marks = []
+        psn = base
+        while psn != frontier:
+            slot = (psn >> 4) % SLOTS
+            expired = (self.now - ctx.stamps[slot]) % TIME_MOD > deadline and slot not in fresh
+            if psn not in ctx.acked and expired:
+                marks.append(psn)
+            psn = (psn + 1) % PSN_MOD
+        return marks
+
+    def load(self, s, c, marks, retry):
+        stamps = self.conns[c].stamps
+        if self.picks[s] is None:
+            self.picks[s] = Pick(c, marks, retry, self.now, stamps)
+        else:
+            self.waits[s] = Pick(c, marks, retry, self.now, stamps, refresh=False)
+
+    def remake(self, s):
+        """The head deferred scan is made again, with no close, no retry count and no result."""
+        entry = self.deferred[s].pop(0)
+        ctx = self.conns[entry.conn]
+        if not ctx.active or psn_sub(ctx.frontier(), window_start(ctx.base)) > WINDOW:
+            return
+        marks = self.marks(entry.conn, entry.base, entry.deadline)
+        if marks:
+            self.load(s, entry.conn, marks, entry.retry)
+
     def holds(self, s, c):
-        return any(r is not None and r.conn == c for r in (self.picks[s], self.waits[s]))
+        registers = (self.picks[s], self.waits[s])
+        return (any(r is not None and r.conn == c for r in registers)
+                or any(entry.conn == c for entry in self.deferred[s]))
 
     def close(self, c):
         ctx = self.conns[c]
@@ -337,15 +387,19 @@ class Detector:
         return "closed"
 
     def fill_queue(self, s):
-        """The pick pushes while the queue has room and takes up the waiting scan once free."""
-        while self.picks[s] is not None:
+        """The pick pushes while the queue has room, then takes up the waiting scan or the head deferred scan."""
+        while True:
             pick = self.picks[s]
-            while pick.psns and len(self.queues[s]) < RTX_QUEUE:
-                self.queues[s].append(Request(pick.conn, pick.psns.pop(0), pick.retry))
-            self.settle_pick(s)
-            if self.picks[s] is not None:
+            if pick is not None:
+                while pick.psns and len(self.queues[s]) < RTX_QUEUE:
+                    self.queues[s].append(Request(pick.conn, pick.psns.pop(0), pick.retry))
+                self.settle_pick(s)
+            if self.picks[s] is None and self.waits[s] is not None:
+                self.picks[s], self.waits[s] = self.waits[s], None
+            elif self.deferred[s] and (self.picks[s] is None or self.waits[s] is None):
+                self.remake(s)
+            else:
                 return
-            self.picks[s], self.waits[s] = self.waits[s], None
 
     def settle_pick(self, s):
         """Refresh the groups whose marks are all gone, if no send moved their stamp."""
@@ -386,6 +440,9 @@ class Detector:
         for held in (self.picks[s], self.waits[s]):
             if held is not None and held.conn == c:
                 psns += held.psns
+        for entry in self.deferred[s]:
+            if entry.conn == c:
+                psns += self.marks(c, entry.base, entry.deadline)
         return psns
 
 

@@ -176,10 +176,12 @@ def test_scan_that_finds_the_pick_busy_waits_for_it():
     assert d.scan(c) == "waiting"
     assert d.conns[c].retry == 1
     assert d.pending_requests(c) == list(range(20))
-    assert d.scan(y) == "busy"
-    assert d.conns[y].retry == 0
+    assert d.scan(y) == "deferred"
+    assert d.conns[y].retry == 1
+    assert d.pending_requests(y) == list(range(4))
     taken = drain(d, x)
-    assert [r.key() for r in taken] == [(x, p) for p in range(20)] + [(c, p) for p in range(20)]
+    assert [r.key() for r in taken] == ([(x, p) for p in range(20)] + [(c, p) for p in range(20)]
+                                        + [(y, p) for p in range(4)])
     assert {r.retry for r in taken} == {0}
     assert d.conns[x].stamps[:2] == [100, 100]
     assert d.conns[c].stamps[:2] == [0, 0]
@@ -250,7 +252,7 @@ def test_withdrawal_reaches_the_waiting_scan(event):
     else:
         d.close(c)
         assert d.pending_requests(c) == []
-    assert d.scan(y) == ("waiting" if event in ("open", "close") else "busy")
+    assert d.scan(y) == ("waiting" if event in ("open", "close") else "deferred")
 
 
 def test_waiting_register_emptied_by_withdrawals_takes_the_next_scan():
@@ -265,3 +267,116 @@ def test_waiting_register_emptied_by_withdrawals_takes_the_next_scan():
     d.ack(c, 2, 0)
     assert d.pending_requests(c) == []
     assert d.scan(y) == "waiting"
+
+
+# deferred scans
+def busy_slice(d):
+    """Slice 0 with a long scan in the pick and another in its waiting register."""
+    x, c = 16, 24
+    open_and_send(d, x, 0, 19)
+    open_and_send(d, c, 0, 19)
+    at_deadline(d)
+    assert d.scan(x) == "queued"
+    assert d.scan(c) == "waiting"
+    return x, c
+
+
+def test_deferred_scans_are_served_in_order():
+    d = detector()
+    late = [41, 32, 25, 33]
+    for y in late:
+        open_and_send(d, y, 0, 2)
+    x, c = busy_slice(d)
+    for y in late:
+        assert d.scan(y) == "deferred"
+        assert d.conns[y].retry == 1
+    ack_all(d, 25, range(3))
+    assert d.pending_requests(25) == []
+    taken = drain(d, x)
+    assert [r.conn for r in taken] == [x] * 20 + [c] * 20 + [41] * 3 + [32] * 3 + [33] * 3
+    assert d.deferred[0] == []
+
+
+def test_deferred_scan_follows_a_base_move():
+    d = detector()
+    y = 17
+    open_and_send(d, y, 0, 19)
+    x, _ = busy_slice(d)
+    assert d.scan(y) == "deferred"
+    assert d.conns[y].retry == 1
+    ack_all(d, y, range(17))
+    assert d.conns[y].base == 17
+    assert d.conns[y].retry == 0
+    assert d.pending_requests(y) == [17, 18, 19]
+    taken = [r for r in drain(d, x) if r.conn == y]
+    assert [(r.psn, r.retry) for r in taken] == [(17, 0), (18, 0), (19, 0)]
+    assert d.conns[y].retry == 0
+
+
+def test_deferred_scan_judges_the_stamps_when_made_again():
+    d = detector()
+    y = 17
+    open_and_send(d, y, 0, 19)
+    x, _ = busy_slice(d)
+    assert d.scan(y) == "deferred"
+    assert d.send(y, 3, retx=True) == "retx"
+    assert d.pending_requests(y) == [16, 17, 18, 19]
+    d.registers["RTO_MAX"] = 1000
+    taken = [r for r in drain(d, x) if r.conn == y]
+    assert [r.psn for r in taken] == [16, 17, 18, 19]
+
+
+@pytest.mark.parametrize("event", ["open", "close"])
+def test_open_or_close_drops_the_deferred_scan(event):
+    d = detector()
+    y, z = 17, 25
+    open_and_send(d, y, 0, 3)
+    open_and_send(d, z, 0, 3)
+    x, c = busy_slice(d)
+    assert d.scan(y) == "deferred"
+    assert d.scan(z) == "deferred"
+    if event == "open":
+        assert d.send(y, 500, open_=True) == "open"
+    else:
+        assert d.close(y) == "closed"
+    assert [entry.conn for entry in d.deferred[0]] == [z]
+    assert d.pending_requests(y) == []
+    taken = drain(d, x)
+    assert y not in {r.conn for r in taken}
+    assert [r.conn for r in taken][-4:] == [z] * 4
+
+
+def test_no_close_at_the_limit_while_deferred():
+    d = detector()
+    y = 17
+    d.registers["RETRY_LIMIT"] = 1
+    open_and_send(d, y, 0, 3)
+    x, _ = busy_slice(d)
+    assert d.scan(y) == "deferred"
+    assert d.conns[y].retry == 1
+    for _ in range(3):
+        assert d.scan(y) == "busy"
+    assert d.conns[y].active and d.advances == []
+    taken = [r for r in drain(d, x) if r.conn == y]
+    assert [(r.psn, r.retry) for r in taken] == [(p, 0) for p in range(4)]
+    d.now = 200
+    assert d.scan(y) == "closed"
+    assert d.advances == [(y, 0, True)]
+
+
+def test_scan_behind_a_full_store_queues_nothing():
+    d = detector()
+    late = [8 * k + 1 for k in range(2, 19)]
+    for y in late:
+        open_and_send(d, y, 0, 1)
+    x, c = busy_slice(d)
+    for y in late[:ref.DEFERRED]:
+        assert d.scan(y) == "deferred"
+    last = late[ref.DEFERRED]
+    assert d.scan(last) == "busy"
+    assert d.conns[last].retry == 0
+    assert d.pending_requests(last) == []
+    taken = drain(d, x)
+    assert [r.conn for r in taken][40:] == [y for y in late[:ref.DEFERRED] for _ in range(2)]
+    assert d.scan(last) == "queued"
+    assert d.conns[last].retry == 1

@@ -199,11 +199,12 @@ def test_r7_retry_counts_only_queued_requests():
     d.now = 100
     assert d.scan(busy) == "queued"
     assert d.scan(waiting) == "waiting"
+    assert d.scan(passed) == "deferred"
     for _ in range(3):
         assert d.scan(waiting) == "busy"
         assert d.scan(passed) == "busy"
     assert d.conns[waiting].retry == 1
-    assert d.conns[passed].retry == 0
+    assert d.conns[passed].retry == 1
 
 
 def test_r7_close_needs_an_advance_entry():

@@ -32,6 +32,7 @@ const
   rule_limit_waits_for_pick: true;
   rule_retx_withdraw_at_stamp: true;
   rule_pending_send_is_fresh: true;
+  rule_open_stops_remade_scan: true;
 
 type
   conn_t: 0..CONNS-1;
@@ -67,6 +68,7 @@ type
     retry: retry_t;
     at_limit: boolean;
     close_ok: boolean;
+    again: boolean;
   end;
 
   -- merge stage: RAM words as read at issue, base from the forwarding table or the op
@@ -226,6 +228,10 @@ var
     time: time_t;
     epoch: boolean;
   end;
+  -- one deferred scan, which stands for the waiting register and the store at two connections
+  deferred: record valid: boolean; conn: conn_t; base: psn_t; end;
+  remake_flight: boolean;
+  remake_epoch: boolean;
   queue: array[0..QUEUE-1] of request_t;
   queue_count: 0..QUEUE;
   push: record valid: boolean; request: request_t; end;
@@ -346,6 +352,27 @@ begin
     return offset(p, e.start) < offset(e.base, e.start);
   end;
   return false;
+end;
+
+procedure load_pick(c: conn_t; start: psn_t; marks: word_t; time: time_t; stamp: stamp_t; tag: boolean);
+begin
+  pick.busy := true;
+  pick.epoch := tag;
+  pick.conn := c;
+  pick.start := start;
+  pick.mark := marks;
+  for g: slot_t do
+    pick.pending[g] := false;
+    for j: 0..GROUP-1 do
+      if marks[g * GROUP + j] then
+        pick.pending[g] := true;
+      end;
+    end;
+  end;
+  for t: slot_t do
+    pick.expect[t] := stamp.time[t];
+  end;
+  pick.time := time;
 end;
 
 procedure pick_settle();
@@ -639,6 +666,10 @@ begin
   refresh.valid := false;
   undefine pick;
   pick.busy := false;
+  undefine deferred;
+  deferred.valid := false;
+  remake_flight := false;
+  undefine remake_epoch;
   undefine queue;
   queue_count := 0;
   undefine push;
@@ -782,6 +813,8 @@ var at_limit: boolean;
 var marks: word_t;
 var any_mark: boolean;
 var base_marked: boolean;
+var holds_conn: boolean;
+var tag: boolean;
 var close: boolean;
 var stamp: stamp_t;
 var touched: array[slot_t] of boolean;
@@ -1036,7 +1069,7 @@ begin
       bitmap_ram[c] := old_write.word;
       w_write := true;
     end;
-    if old_write.op.kind != OPEN then
+    if old_write.op.kind != OPEN & !old_write.op.again then
       result.valid := true;
       result.kind := old_write.op.kind;
       result.conn := c;
@@ -1117,6 +1150,9 @@ begin
           base_table[c].valid := true;
           base_table[c].base := new_base;
           move_pending[c] := true;
+          if deferred.valid & deferred.conn = c then
+            deferred.base := new_base;
+          end;
         end;
       end;
 
@@ -1126,7 +1162,9 @@ begin
       rebased := base != op.base;
       retry := rebased ? 0 : op.retry;
       at_limit := op.at_limit & !rebased;
-      assert retry = reference[c].retry "scan uses a stale retry count";
+      if !op.again then
+        assert retry = reference[c].retry "scan uses a stale retry count";
+      end;
       any_mark := false;
       for b: bit_t do
         marks[b] := b >= offset(base, start) & b < front & !word[b]
@@ -1136,35 +1174,42 @@ begin
         end;
       end;
       base_marked := marks[offset(base, start)];
+      holds_conn := pick.busy & pick.conn = c | deferred.valid & deferred.conn = c;
       close := false;
       write.close_ok := op.close_ok;
-      if front > WINDOW then
+      if op.again then
+        -- made again: no close, no retry count and no result
+        remake_flight := false;
+        tag := remake_epoch;
+        undefine remake_epoch;
+        if rule_open_stops_remade_scan & !(deferred.valid & deferred.conn = c) then
+          -- an open dropped the entry while the scan was made again
+        elsif any_mark & front <= WINDOW & !pick.busy then
+          load_pick(c, start, marks, old_hole.now, stamp, tag);
+          pick_loaded := true;
+          undefine deferred;
+          deferred.valid := false;
+        elsif !any_mark | front > WINDOW then
+          undefine deferred;
+          deferred.valid := false;
+        end;
+      elsif front > WINDOW then
         close := op.close_ok;
       elsif at_limit & base_marked then
-        if rule_limit_waits_for_pick & pick.busy & pick.conn = c then
-          -- the last counted request still waits in the pick
+        if rule_limit_waits_for_pick & holds_conn then
+          -- the last counted request still waits in the pick or the deferred scan
         else
           close := op.close_ok;
         end;
-      elsif any_mark & !pick.busy then
-        pick_loaded := true;
-        pick.busy := true;
-        pick.epoch := epoch[c];
-        pick.conn := c;
-        pick.start := start;
-        pick.mark := marks;
-        for g: slot_t do
-          pick.pending[g] := false;
-          for j: 0..GROUP-1 do
-            if marks[g * GROUP + j] then
-              pick.pending[g] := true;
-            end;
-          end;
+      elsif any_mark & !holds_conn & (!pick.busy | !deferred.valid) then
+        if !pick.busy then
+          load_pick(c, start, marks, old_hole.now, stamp, epoch[c]);
+          pick_loaded := true;
+        else
+          deferred.valid := true;
+          deferred.conn := c;
+          deferred.base := base;
         end;
-        for t: slot_t do
-          pick.expect[t] := stamp.time[t];
-        end;
-        pick.time := old_hole.now;
         if base_marked then
           write.queued_base := true;
           if reference[c].retry < RETRY_LIMIT then
@@ -1176,6 +1221,10 @@ begin
         write.close := true;
         reference[c].active := false;
         close_pending[c] := true;
+        if deferred.valid & deferred.conn = c then
+          undefine deferred;
+          deferred.valid := false;
+        end;
       end;
 
     case OPEN:
@@ -1278,6 +1327,29 @@ begin
       end;
     end;
   end;
+  -- the deferred scan is made again in a cycle with no op, no RAM write and no stamp-pipeline access
+  if !candidate_valid & deferred.valid & !remake_flight & !pick.busy & !w_write & !evict
+     & stamp_action = 0 & !(old_merge.valid & old_merge.op.conn = deferred.conn) then
+    c := deferred.conn;
+    remake_flight := true;
+    remake_epoch := epoch[c];
+    merge.valid := true;
+    merge.op.kind := SCAN;
+    merge.op.conn := c;
+    merge.op.psn := 0;
+    merge.op.base := deferred.base;
+    merge.op.retry := 0;
+    merge.op.at_limit := false;
+    merge.op.close_ok := false;
+    merge.op.again := true;
+    if old_table_base[c].valid then
+      merge.base := old_table_base[c].base;
+    else
+      merge.base := deferred.base;
+    end;
+    merge.word := bitmap_ram[c];
+    merge.stamp := stamp_ram[c];
+  end;
   if candidate_valid & !issue then
     if fifo_wait <= WAIT_BOUND then
       fifo_wait := fifo_wait + 1;
@@ -1304,6 +1376,10 @@ begin
       in_event.psn := op_in.op.psn;
       in_event.below := false;
       in_event.all := op_in.op.kind = OPEN;
+    end;
+    if op_in.op.kind = OPEN & deferred.valid & deferred.conn = op_in.op.conn then
+      undefine deferred;
+      deferred.valid := false;
     end;
     if !(issue & !from_fifo) then
       assert fifo_count < OPS "op FIFO overflow";
@@ -1534,6 +1610,7 @@ begin
       op_out.op.retry := scan_read.word.retry;
       op_out.op.at_limit := scan_read.word.retry >= RETRY_LIMIT;
       op_out.op.close_ok := advance_count + reserved + 2 <= ADVANCES;
+      op_out.op.again := false;
       if op_out.op.close_ok then
         reserved := reserved + 1;
       end;
@@ -1556,6 +1633,7 @@ begin
       op_out.op.retry := 0;
       op_out.op.at_limit := false;
       op_out.op.close_ok := false;
+      op_out.op.again := false;
       table[c].inflight := table[c].inflight + 1;
     else
       reserved := reserved - 1;
@@ -1574,6 +1652,7 @@ begin
     op_out.op.retry := 0;
     op_out.op.at_limit := false;
     op_out.op.close_ok := false;
+    op_out.op.again := false;
     open_recent.count := 2;
     open_recent.conn := c;
     recent_open[0].valid := true;

@@ -145,6 +145,20 @@ register, retransmit queue and slice output register, and every withdrawal
 event at the cycle that the specification gives, including the second
 withdrawal of a retransmission after its stamp update.
 
+A scan with marks that finds the pick busy with the other connection is
+deferred in a store of one entry, which stands for the pick's waiting
+register and the deferred-scan store, since with two connections no scan can
+find both held by others. The entry follows the base moves of its connection
+and is dropped by an open at the slice's input register or by a close. It
+holds its connection, so a later scan of it queues nothing and does not close
+it at the limit. The bank makes it again in a cycle with no op to issue, no
+RAM write, no stamp-pipeline access and no op of its connection in stage M,
+while the pick is free, and the scan made again loads the pick with no close
+and no result. While the entry is held, a new scan goes to a free pick, as a
+scan does that finds the store full. A scan made again carries the
+incarnation of its read, so a request that it loads after an open is
+reported as one of the earlier incarnation.
+
 A reference beside the design holds the newest context, bitmap and stamp word
 of each connection, the time of each PSN's latest send, the acks accepted at
 the port, and the base that the advances reported.
@@ -218,6 +232,9 @@ Model sizes
    * - newest-copy table, base-forwarding table
      - 10, 4
      - one entry per connection
+   * - pick's waiting register, deferred scans
+     - 1, 16
+     - none, 1
    * - ``RETRY_LIMIT``
      - register
      - 1
@@ -263,6 +280,9 @@ checked as follows.
        for a PSN whose own send is not past the deadline fails
    * - S4
      - not modelled, the deadline is fixed
+   * - V1
+     - pipeline model: a scan made again whose entry an open dropped loads
+       nothing (``open_stops_remade_scan``), but no run reaches the case
 
 
 What the models leave out
@@ -277,8 +297,11 @@ other slices' share of the round robin at the port, the newest-copy table's
 capacity and its rule that a scan needs two free entries, and the replacement
 of base-forwarding entries are not modelled. Its scans of one connection never
 overlap, which stands for the pass of 8,192 cycles, and the time base ticks
-only in cycle 0 of the frame. The message model opens a connection only at the
-transmit scheduler's next PSN.
+only in cycle 0 of the frame. The pipeline model has no waiting register and
+a store of one deferred scan, so the order of service among deferred scans,
+a full store and the retry field of the requests are not modelled, and the
+message model still has a scan that finds the pick busy queue nothing. The
+message model opens a connection only at the transmit scheduler's next PSN.
 
 With the budgets written in the source (two acks, two sends, an open, two
 stalls and two ticks, with the deadline at one tick), the pipeline model had
@@ -296,11 +319,15 @@ accepted behind an open recorded for the earlier incarnation, which commit
 Runs
 ====
 
-The figures below are from ``make -f model/Makefile -j2 model`` at commit
-4d4101c, two runs at a time on two threads each, on a machine of 15 cores. All
-six runs completed their search with no error, in 5 minutes 21 seconds for the
-whole command. ``make -f model/Makefile model-cases`` failed the
-broken-invariant case as it must.
+The figures of the message runs below are from ``make -f model/Makefile -j2
+model`` at commit 4d4101c, two runs at a time on two threads each, on a machine
+of 15 cores. All six runs completed their search with no error, in 5 minutes
+21 seconds for the whole command. ``make -f model/Makefile model-cases``
+failed the broken-invariant case as it must. The figures of the pipeline runs
+are from ``make -f model/Makefile model-pipeline_NAME`` at commit 41602a6,
+which added the deferred scan, at most two runs at a time on two threads each,
+on the same kind of machine. The message runs and ``model-cases`` were not run
+again at that commit, since the message model did not change.
 
 .. list-table::
    :header-rows: 1
@@ -329,18 +356,18 @@ broken-invariant case as it must.
      - pass
    * - ``pipeline_acks``
      - two acks, one send, one tick, one stall, deadline 0, no open
-     - 6,374,811
-     - 73
+     - 6,374,241
+     - 70
      - pass
    * - ``pipeline_sends``
      - one ack, two sends, one tick, deadline 0, no open, no stall
-     - 9,208,021
-     - 100
+     - 9,206,222
+     - 93
      - pass
    * - ``pipeline_opens``
      - one ack, one send, one open, two ticks, deadline 1, no stall
-     - 8,425,253
-     - 88
+     - 8,424,714
+     - 90
      - pass
 
 A send is a new send or a retransmission of any sent PSN in the window, an ack
@@ -353,7 +380,17 @@ advances that follow the last stimulus are all checked.
 The acks and sends runs offer no open, so they never meet a yield frame. They
 reach a few more states than at commit e8034ee (6,356,323 and 9,193,437),
 because the model now records whether a scan write-back had a service cycle in
-the current frame.
+the current frame. At commit 4d4101c, before the deferred scan, the three
+pipeline runs reached 6,374,811, 9,208,021 and 8,425,253 states, so the
+deferred scan removed a few hundred states, for a reason that was not traced.
+
+A copy of ``pipeline_opens`` with ``WITHOUT=open_stops_remade_scan``, stalls
+allowed and one ack and one send (12,445,122 states, 128 s at commit 41602a6)
+also completed with no error. The models therefore do not reach the case in
+which an open meets a scan made again (review case V1). In the model the
+pick drains within a few cycles of the deferral, while the open waits for the
+deferred scan's result and write-back and for a service cycle, which is
+likely why, but this was not checked.
 
 
 Findings

@@ -426,5 +426,95 @@ requirements and the documents only.
      - The interface states the cause and the waits that the rescan run saw.
      - ``+test=rescan``
 
+Cases V1 to V4 come from a review of the change that defers a scan which
+finds the retransmit pick and its waiting register busy, keeps up to 16 such
+scans in each slice and makes them again in order. The review worked from the
+documents only, and no run of the RTL was made for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Connection c has a deferred scan at the head of its slice's store
+       while ``rtx_ready`` is low. The top writes an open of c, which it may,
+       since the deferred scan's result is back. In the cycle in which the
+       open's op is on the slice port (cycle 0), the pick becomes free and
+       the bank has no op in its input register or queue, so c's bank makes
+       the deferred scan again and reads the old incarnation's bitmap and
+       stamp words. In cycle 1 the open, now in the input register, drops
+       the entry and applies its withdrawal, while the scan made again is in
+       stage M. The open writes the fresh words after that read, and a scan
+       made again takes no forwarded word. In cycle 2 the scan loads the idle
+       pick with the old incarnation's marks. No later event of the open
+       exists in the slice, and the top's merge compares open ops of only
+       the last four cycles, so the requests reach ``rtx_data`` about eight
+       cycles after the op left. This breaks the interface's bound for an
+       open (o + 3) and invariant 1.
+     - serious
+     - Open. A scan made again must load nothing when its entry was dropped
+       by an open or a close while it was in stages I to H, or the open's
+       event must also reach a scan made again that is in flight. The
+       specification does not say which.
+     - pipeline model rule ``open_stops_remade_scan``, whose runs did not
+       reach the case, so none yet
+   * - V2
+     - The base PSN 100 of connection c (group 96 to 111, frontier 105) is
+       lost, the deadline is ``RTO_MIN`` and ``rtx_ready`` is high. In one
+       pass c's scan finds the pick and the waiting register busy with
+       other connections' marks and is deferred, and the retry count rises.
+       The transmit scheduler then sends PSN 105, which stamps group 96 with
+       the current time. Forty cycles later the scan is made again, finds
+       group 96 within the deadline and marks nothing, so PSN 100 is not
+       requested in that pass. Had the pick taken the marks, the new send
+       would have withdrawn nothing. The next request comes a pass
+       later, about 16,384 cycles after the previous one, against the
+       interface's 8,192, and no exception of the interface covers it. With
+       ``RETRY_LIMIT`` at 1 the next pass finds the count at the limit and
+       the base due, and closes c although PSN 100 was never requested. A
+       retransmission of another PSN of the group while c waits hides the
+       base in the same way.
+     - serious
+     - Open. The entry has to keep the groups that were expired at the
+       deferral (eight bits) and the scan made again has to mark their
+       unacknowledged PSNs below the frontier of the deferral, so that only
+       the events that withdraw a mark remove it. The alternative is to raise
+       the retry count only when the scan made again loads the base, with
+       the rescan bound stated with the exception. Either needs a change in
+       the RTL and both documents.
+     - none yet
+   * - V3
+     - Fifteen scans wait deferred in slice 0, the pick and the waiting
+       register are busy, and a lone scan of connection c with marks reaches
+       stage H. The specification takes a scan into the store only while two
+       entries are free after the scans already on their way, so with one
+       free it queues nothing and leaves c to the next pass. The interface
+       says that a scan queues nothing only when 16 scans already wait, and
+       it excludes only that case from the rescan bound. The reference model
+       follows the interface.
+     - moderate
+     - Open. The documents must agree. Either the interface states that a
+       lone scan is deferred only while 15 or fewer wait, the sixteenth entry
+       being kept for the other bank's scan of the same cycle, or the store
+       takes a lone scan while one entry is free.
+     - reference-model test ``test_scan_behind_a_full_store_queues_nothing``
+       (interface reading), none yet for the RTL
+   * - V4
+     - Scans of both banks reach stage H in one cycle while the pick is idle
+       and the waiting register and the store are empty. The specification's
+       Bank pipeline section defers the odd bank's scan, while its Scans
+       section (step 4) and the interface put it into the waiting register.
+       The two readings differ in when its requests are presented and in
+       whether its stamps are judged at the first scan or when it is made
+       again.
+     - minor
+     - Open. One of the two sections has to be corrected to match the RTL.
+     - none yet
+
 The results of these runs are kept in the project's run table. A run that
 fails stays listed there as a miss.

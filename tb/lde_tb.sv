@@ -884,6 +884,8 @@ module lde_tb;
 
   // context read timing, in core cycles from the completion of the CTX_CMD write on the bus
   localparam int CTX_READ_BOUND = 16;
+  localparam int CTX_READ_FULL_BOUND = PASS + 16;
+  bit ctx_full_load = 1'b0;
   int ctx_seen_worst = 0;
   int ctx_late_reads = 0;
   int ctx_late_worst = 0;
@@ -1032,6 +1034,7 @@ module lde_tb;
     int command_done;
     int poll_edge;
     int late_edge;
+    int bound;
     bit late;
     logic [31:0] words [4];
     while (ctx_taken)
@@ -1039,32 +1042,35 @@ module lde_tb;
     ctx_taken = 1'b1;
     reg_write(A_CTX_SEL, 32'(c));
     ticket = bus_tickets;
+    bound = ctx_full_load ? CTX_READ_FULL_BOUND : CTX_READ_BOUND;
     reg_write(A_CTX_CMD, 32'h1);
     command_done = bus_end[ticket % BUS_SLOTS];
     start = cyc;
     polls = 0;
+    poll_edge = 0;
     late = 1'b0;
 
     // The core takes CTX_CMD before the write completes on the bus, so a poll whose address phase comes
-    // CTX_READ_BOUND cycles after that completion must find the read done.
+    // the bound's cycles after that completion must find the read done. The bound is the one in force when the
+    // command is written.
     do begin
       ticket = bus_tickets;
       reg_read(A_CTX_BASE, base);
       poll_edge = bus_address[ticket % BUS_SLOTS] - command_done;
-      if (base[31] !== 1'b1 && poll_edge >= CTX_READ_BOUND) begin
+      if (base[31] !== 1'b1 && poll_edge >= bound) begin
         late = 1'b1;
         late_edge = poll_edge;
         if (poll_edge > ctx_late_worst)
           ctx_late_worst = poll_edge;
       end
       polls++;
-    end while (base[31] !== 1'b1 && polls < 50);
+    end while (base[31] !== 1'b1 && (polls < 50 || poll_edge < bound));
     if (cyc - start > ctx_wait_worst)
       ctx_wait_worst = cyc - start;
     if (late) begin
       ctx_late_reads++;
       fail($sformatf("context read of connection %0d still open at a poll %0d cycles after CTX_CMD completed, bound %0d",
-                     c, late_edge, CTX_READ_BOUND));
+                     c, late_edge, bound));
     end
     if (base[31] === 1'b1 && poll_edge > ctx_seen_worst)
       ctx_seen_worst = poll_edge;
@@ -1758,14 +1764,31 @@ module lde_tb;
   // cycles after its send and the ack port takes one in every frame.
   task automatic rated_load();
     int c;
+    int queued;
+    int place;
+
+    // Every ack of this load changes its context, so a context read can wait up to a pass for its connection's scan
+    // once the scans write back.
+    ctx_full_load = 1'b1;
     while (load_on) begin
       @(posedge clk);
-      if (ack_pend.size() + send_q.size() >= 26)
+
+      // Sends of a connection taken out of the load, such as an open or a burst of lost PSNs, are not counted and
+      // queue behind the load's sends. Counted or ahead, they would leave a gap in the acks 100 cycles later.
+      queued = 0;
+      place = 0;
+      foreach (send_q[i])
+        if (!load_skip[int'(send_q[i][10:0])]) begin
+          queued++;
+          place = i + 1;
+        end
+      if (ack_pend.size() + queued >= 26)
         continue;
       for (int tries = 0; tries < 8; tries++) begin
         c = load_conns[$urandom_range(load_conns.size() - 1, 0)];
         if (conn_open[c] && !load_skip[c] && psn_diff(plan_psn[c], win_start(win_base[c])) < WINDOW) begin
-          send_new(c, 1);
+          send_q.insert(place, send_word(c, plan_psn[c], 1'b0, 1'b0));
+          plan_psn[c] = plan_psn[c] + 24'd1;
           break;
         end
       end
@@ -1898,20 +1921,30 @@ module lde_tb;
     window_opens = reopens;
   endtask
 
-  // An open or a context read may take one ack frame, so the acks taken and those frames together make the
-  // rated rate.
+  // An open may take one ack frame and a context read none, so the acks taken and one frame for each open must
+  // make the rated rate. The frames cut by the window's two edges can each lose their ack, which WINDOW_EDGE_ACKS
+  // allows for.
+  localparam int WINDOW_EDGE_ACKS = 2;
+  int window_rate_worst = 1000;
+
   task automatic window_end(input string name);
     int rate;
-    int given;
+    int opens;
+    int acks;
+    int cycles;
     int offered;
-    rate = figure_rate(acks_taken - window_acks, cyc - window_start);
-    given = reopens - window_opens + ctx_reads - window_ctx;
-    offered = figure_rate(acks_taken - window_acks + given, cyc - window_start);
-    note($sformatf("rescan window %s: cycles %0d to %0d, %0d acks per 1,000 cycles, %0d opens, %0d context reads",
-                   name, window_start, cyc, rate, reopens - window_opens, ctx_reads - window_ctx));
-    if (offered < 245)
-      fail($sformatf("acks taken at %0d per 1,000 cycles in rescan window %s, %0d with the frames of its opens and context reads, below the rated 250",
-                     rate, name, offered));
+    acks = acks_taken - window_acks;
+    opens = reopens - window_opens;
+    cycles = cyc - window_start;
+    rate = figure_rate(acks, cycles);
+    offered = figure_rate(acks + opens, cycles);
+    if (offered < window_rate_worst)
+      window_rate_worst = offered;
+    note($sformatf("rescan window %s: cycles %0d to %0d, %0d acks (%0d per 1,000 cycles), %0d opens, %0d context reads",
+                   name, window_start, cyc, acks, rate, opens, ctx_reads - window_ctx));
+    if ((acks + opens + WINDOW_EDGE_ACKS) * 1000 < 250 * cycles)
+      fail($sformatf("acks taken at %0d per 1,000 cycles in rescan window %s, %0d with one frame for each of its %0d opens, below the rated 250 (%0d acks and opens in %0d cycles, %0d needed)",
+                     rate, name, offered, opens, acks + opens, cycles, (250 * cycles + 999) / 1000 - WINDOW_EDGE_ACKS));
     window_name.push_back(name);
     window_from.push_back(window_start);
     window_to.push_back(cyc);
@@ -2034,6 +2067,7 @@ module lde_tb;
     reopen_on = 1'b0;
     ctx_loop_on = 1'b0;
     load_on = 1'b0;
+    ctx_full_load = 1'b0;
     wait_cycles(600);
     wait_acks();
     n = 0;
@@ -2332,8 +2366,12 @@ module lde_tb;
       rated_load();
     join_none
 
-    // one pass of context reads from the third pass
+    // the load alone, then one pass of context reads from the third pass
+    window_rate_worst = 1000;
+    wait_cycles(400);
+    window_begin();
     wait_until(opened + 2 * PASS);
+    window_end("rated load before the context reads");
     ctx_seen_worst = 0;
     ctx_late_reads = 0;
     ctx_late_worst = 0;
@@ -2359,11 +2397,12 @@ module lde_tb;
 
     $display("FIGURE ctx_read_count %0d", reads);
     $display("FIGURE ctx_read_cycles %0d", ctx_seen_worst);
+    $display("FIGURE load_acks_per_kcycle %0d", window_rate_worst);
     if (reads == 0)
       fail("no context read in the pass");
     if (ctx_late_reads > 0)
       fail($sformatf("%0d of %0d context reads still open at a poll %0d cycles after CTX_CMD completed, bound %0d",
-                     ctx_late_reads, reads, ctx_late_worst, CTX_READ_BOUND));
+                     ctx_late_reads, reads, ctx_late_worst, CTX_READ_FULL_BOUND));
     wait_idle(200);
     check_bases("reg_read_load");
     check_counters(1'b1);
@@ -4910,6 +4949,212 @@ module lde_tb;
     check_counters(1'b1);
   endtask
 
+  // Each listed (c, p) must be requested exactly once in each of the passes from first_scan[c], counted from the
+  // edge at which its request would come without load, as in expect_every_pass.
+  task automatic expect_once_per_pass(input int conns[$], input logic [23:0] psns[$], input int first_scan[int],
+                                      input int passes, input string what, output int missed, output int repeated);
+    int count [longint];
+    int c;
+    int k;
+    int offset;
+    int shown;
+    longint key;
+    missed = 0;
+    repeated = 0;
+    foreach (req_log[i]) begin
+      c = int'(req_log[i].conn);
+      if (!first_scan.exists(c))
+        continue;
+      k = (req_log[i].edge_seen - first_scan[c] + 16) / PASS;
+      offset = req_log[i].edge_seen - first_scan[c] - k * PASS;
+      if (req_log[i].edge_seen < first_scan[c] - 16 || k >= passes || offset > REQ_WAIT)
+        continue;
+      key = (longint'(c) << 40) | (longint'(req_log[i].psn) << 16) | longint'(k);
+      if (count.exists(key))
+        count[key]++;
+      else
+        count[key] = 1;
+    end
+    shown = 0;
+    foreach (conns[i])
+      for (k = 0; k < passes; k++) begin
+        key = (longint'(conns[i]) << 40) | (longint'(psns[i]) << 16) | longint'(k);
+        if (!count.exists(key)) begin
+          missed++;
+          if (shown < 4)
+            fail($sformatf("%s: conn %0d psn %0h not requested in the pass of its scan at %0d, pass %0d of %0d", what,
+                           conns[i], psns[i], first_scan[conns[i]] + k * PASS, k + 1, passes));
+          shown++;
+        end else if (count[key] > 1) begin
+          repeated++;
+          if (shown < 4)
+            fail($sformatf("%s: conn %0d psn %0h requested %0d times in the pass of its scan at %0d", what, conns[i],
+                           psns[i], count[key], first_scan[conns[i]] + k * PASS));
+          shown++;
+        end
+      end
+    note($sformatf("%s: %0d PSNs, %0d of %0d due passes without a request, %0d with more than one", what,
+                   conns.size(), missed, conns.size() * passes, repeated));
+  endtask
+
+  // Long scans in every slice s: L = 8j + 2s with 90 lost PSNs takes the pick and W = L + 8 with 60 the waiting
+  // register. Z = L + 16 of slice t, with one lost PSN, comes while both are taken.
+  task automatic pick_third_round(input int j, input int t, input logic [23:0] origin);
+    int longs[$];
+    int conns[$];
+    logic [23:0] psns[$];
+    int first_scan[int];
+    int z;
+    int first;
+    int missed;
+    int repeated;
+    logic [23:0] pz;
+    for (int s = 0; s < 4; s++) begin
+      longs.push_back(8 * j + 2 * s);
+      open_conn(8 * j + 2 * s, origin + 24'(s) * 24'h010000);
+      send_new(8 * j + 2 * s, 89);
+    end
+    for (int s = 0; s < 4; s++) begin
+      longs.push_back(8 * j + 2 * s + 8);
+      open_conn(8 * j + 2 * s + 8, origin + 24'(s) * 24'h010000 + 24'h008000);
+      send_new(8 * j + 2 * s + 8, 59);
+    end
+    z = 8 * j + 2 * t + 16;
+    pz = origin + 24'h04A3C5;
+    open_conn(z, pz);
+    wait_sends();
+    first = next_scan(longs[0], cyc + 200);
+    foreach (longs[i])
+      for (int k = 0; k < (i < 4 ? 90 : 60); k++) begin
+        conns.push_back(longs[i]);
+        psns.push_back(open_psn[longs[i]] + 24'(k));
+        first_scan[longs[i]] = first + 4 * (longs[i] - longs[0]);
+      end
+    note($sformatf("third scan: conn %0d scanned %0d cycles after conn %0d, %0d requests due a pass", z,
+                   4 * (z - longs[t]), longs[t], conns.size() + 1));
+    wait_until(first + 4 * (z - longs[0]) + 3 * PASS + REQ_WAIT);
+    expect_every_pass(z, pz, first + 4 * (z - longs[0]), 4, PASS + PASS_SPREAD,
+                      $sformatf("scan behind the pick and the waiting register of slice %0d", t));
+    conns.push_back(z);
+    psns.push_back(pz);
+    first_scan[z] = first + 4 * (z - longs[0]);
+    expect_once_per_pass(conns, psns, first_scan, 4, $sformatf("three scans in slice %0d", t), missed, repeated);
+
+    foreach (longs[i])
+      for (int k = 0; k < (i < 4 ? 90 : 60); k++)
+        ack_psn(longs[i], open_psn[longs[i]] + 24'(k));
+    ack_psn(z, pz);
+    wait_idle(40);
+  endtask
+
+  task automatic run_pick_third_drop();
+    watchdog_cycles = cyc + 12 * PASS + 40000;
+    learn_scan_timing();
+    if (scan_phase < 0)
+      return;
+    reg_write(A_RTO_MIN, 32'd8);
+    reg_write(A_RTO_MAX, 32'd8);
+    reg_write(A_RETRY_LIMIT, 32'd31);
+    pick_third_round(39, 0, 24'h200000);
+    pick_third_round(150, 3, 24'h6A0000);
+    check_bases("pick_third_drop");
+    check_counters(1'b1);
+  endtask
+
+  // request span of one connection's PSNs in the pass of the scan at the given edge
+  function automatic string request_span(input int c, input int scan);
+    int low = NEVER;
+    int high = NEVER;
+    foreach (req_log[i])
+      if (int'(req_log[i].conn) == c && req_log[i].edge_seen >= scan - 16 && req_log[i].edge_seen <= scan + REQ_WAIT) begin
+        if (low == NEVER)
+          low = req_log[i].edge_seen - scan;
+        high = req_log[i].edge_seen - scan;
+      end
+    if (low == NEVER)
+      return $sformatf("conn %0d none", c);
+    return $sformatf("conn %0d from %0d to %0d", c, low, high);
+  endfunction
+
+  // Slice 2's pick takes the 79 lost PSNs of 428 and its waiting register those of 453 a hundred cycles later,
+  // while 460, 508 and 509 follow within 224 cycles. The long scans of the other slices make the four slices
+  // share the port, so that both registers are still taken when 508 and 509 come.
+  task automatic run_pick_mixed_drop();
+    int traffic[$];
+    int lost_conns[$];
+    int lost_counts[$];
+    int conns[$];
+    logic [23:0] psns[$];
+    int first_scan[int];
+    int first;
+    int missed;
+    int repeated;
+    logic [23:0] p;
+    watchdog_cycles = cyc + 10 * PASS + 40000;
+    learn_scan_timing();
+    if (scan_phase < 0)
+      return;
+    reg_write(A_RTO_MIN, 32'd4);
+    reg_write(A_RTO_MAX, 32'd4);
+    reg_write(A_RETRY_LIMIT, 32'd31);
+
+    // traffic, scanned far from slice 2's scans
+    auto_ack = 1'b1;
+    auto_retx = 1'b0;
+    steady_traffic();
+    for (int c = 1536; c < 1600; c++) begin
+      traffic.push_back(c);
+      open_conn(c, 24'($urandom()));
+    end
+    wait_idle(20);
+
+    // lost PSNs
+    auto_ack = 1'b0;
+    lost_conns = '{424, 426, 430, 432, 434, 438, 428, 453, 460, 508, 509};
+    lost_counts = '{90, 90, 90, 90, 90, 90, 79, 79, 79, 1, 1};
+    foreach (lost_conns[i]) begin
+      p = 24'($urandom());
+      p[3:0] = lost_counts[i] == 1 ? 4'hF : 4'h0;
+      open_conn(lost_conns[i], p);
+      send_new(lost_conns[i], lost_counts[i] - 1);
+    end
+    wait_sends();
+    auto_ack = 1'b1;
+    load_conns = traffic;
+    load_on = 1'b1;
+    fork
+      rated_load();
+    join_none
+
+    first = next_scan(424, cyc + 400);
+    foreach (lost_conns[i])
+      for (int k = 0; k < lost_counts[i]; k++) begin
+        conns.push_back(lost_conns[i]);
+        psns.push_back(open_psn[lost_conns[i]] + 24'(k));
+        first_scan[lost_conns[i]] = first + 4 * (lost_conns[i] - 424);
+      end
+    wait_cycles(400);
+    window_begin();
+    wait_until(first + 4 * (509 - 424) + 3 * PASS + REQ_WAIT);
+    window_end("mixed traffic");
+    for (int k = 0; k < 4; k++)
+      note($sformatf("pass %0d, cycles after the scan of 428: %s, %s, %s, %s, %s", k + 1,
+                     request_span(428, first_scan[428] + k * PASS), request_span(453, first_scan[428] + k * PASS),
+                     request_span(460, first_scan[428] + k * PASS), request_span(508, first_scan[428] + k * PASS),
+                     request_span(509, first_scan[428] + k * PASS)));
+    expect_every_pass(508, open_psn[508], first_scan[508], 4, PASS + PASS_SPREAD, "scan behind two long scans in mixed traffic");
+    expect_every_pass(509, open_psn[509], first_scan[509], 4, PASS + PASS_SPREAD, "scan behind two long scans in mixed traffic");
+    expect_once_per_pass(conns, psns, first_scan, 4, "lost PSNs in mixed traffic", missed, repeated);
+    load_stop();
+
+    foreach (lost_conns[i])
+      for (int k = 0; k < lost_counts[i]; k++)
+        ack_psn(lost_conns[i], open_psn[lost_conns[i]] + 24'(k));
+    wait_idle(40);
+    check_bases("pick_mixed_drop");
+    check_counters(1'b1);
+  endtask
+
   // context port under full load: opens and register reads must not starve
   int reg_wait_worst = 0;
   bit reg_poll_on = 1'b0;
@@ -4973,6 +5218,9 @@ module lde_tb;
     gen_pct = 20;
     gen_on = 1'b1;
     reg_poll_on = 1'b1;
+
+    // every scan writes its retry count back and every ack changes its context
+    ctx_full_load = 1'b1;
     fork
       poll_registers();
     join_none
@@ -5015,6 +5263,7 @@ module lde_tb;
     gen_on = 1'b0;
     wait_idle(200);
     reg_poll_on = 1'b0;
+    ctx_full_load = 1'b0;
     wait_cycles(200);
     $display("FIGURE open_wait_cycles %0d", open_worst);
     $display("FIGURE reg_wait_cycles %0d", reg_wait_worst);
@@ -5960,6 +6209,8 @@ module lde_tb;
       "pick_wait": run_pick_wait();
       "pick_scan_drop": run_pick_scan_drop();
       "pick_pair_drop": run_pick_pair_drop();
+      "pick_third_drop": run_pick_third_drop();
+      "pick_mixed_drop": run_pick_mixed_drop();
       "mixed": run_mixed();
       "resets": run_resets();
       "registers": run_registers();

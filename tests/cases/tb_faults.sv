@@ -52,6 +52,7 @@ module lde_top (
   logic [35:0] inner_adv_data;
   logic [511:0] inner_mac_data;
   logic [63:0] inner_mac_side;
+  logic [31:0] inner_hrdata;
 
   lde_top_inner u_inner (
     .clk(clk),
@@ -82,7 +83,7 @@ module lde_top (
     .ahb_hwdata(ahb_hwdata),
     .ahb_hready(ahb_hready),
     .ahb_hreadyout(ahb_hreadyout),
-    .ahb_hrdata(ahb_hrdata),
+    .ahb_hrdata(inner_hrdata),
     .ahb_hresp(ahb_hresp),
     .time_gray(time_gray),
     .scan_en(scan_en),
@@ -139,5 +140,14 @@ module lde_top (
   always @(posedge clk)
     mac_late <= {inner_mac_data, inner_mac_side};
   assign {mac_out_data, mac_out_side} = fault == "mac_late" ? mac_late : {inner_mac_data, inner_mac_side};
+
+  // every read shows CTX_BASE[31] clear for 4,000 fabric cycles after a CTX_CMD write, longer than a scan pass
+  int ctx_hidden = 0;
+  always @(posedge hclk)
+    if (fault == "ctx_read_late" && ahb_hsel && ahb_hready && ahb_htrans[1] && ahb_hwrite && ahb_haddr == 12'h044)
+      ctx_hidden <= 4000;
+    else if (ctx_hidden > 0)
+      ctx_hidden <= ctx_hidden - 1;
+  assign ahb_hrdata = ctx_hidden > 0 ? inner_hrdata & 32'h7FFF_FFFF : inner_hrdata;
 
 endmodule

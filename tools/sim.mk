@@ -1,5 +1,5 @@
 # testbench runs in Verilator and in Poppy
-# make -f tools/sim.mk tb-verilator | tb-poppy | tb-faults | tb-contract-case | tb-links | tb-verilator-RUN | tb-poppy-RUN | xsim | xsim-cases | xsim-start
+# make -f tools/sim.mk tb-verilator | tb-verilator-more | tb-poppy | tb-faults | tb-contract-case | tb-links | tb-verilator-RUN | tb-poppy-RUN | xsim | xsim-cases | xsim-start
 
 ifndef TB_ROOT
 TB_ROOT := $(patsubst %/tools/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -8,6 +8,9 @@ TB_BUILD ?= $(TB_ROOT)/build/tb
 TB_TOP := lde_tb
 TB_FILES := $(TB_ROOT)/tb/lde_tb.sv
 TB_RUNS := workload pair latency rescan loss backpressure hazards mixed resets registers deadline reset_pulse
+# runs outside the sign-off runs
+TB_MORE_RUNS := rescan_strict retx_take_strict pick_wait pick_scan_drop pick_pair_drop pick_third_drop pick_mixed_drop \
+                reg_read_load
 TB_PERIOD_NS ?= 1.176
 TB_THREADS ?= 2
 
@@ -46,7 +49,7 @@ $(TB_VL_BIN): $(TB_RTL) $(TB_CELLS) $(TB_FILES)
 	  --top-module $(TB_TOP) -Mdir $(TB_VL_DIR) $(TB_RTL) $(TB_CELLS) $(TB_FILES) > $(TB_BUILD)/verilator_build.log 2>&1 \
 	  || (tail -30 $(TB_BUILD)/verilator_build.log; exit 1)
 
-.PHONY: tb-verilator-build tb-verilator tb-poppy tb-faults tb-clean
+.PHONY: tb-verilator-build tb-verilator tb-verilator-more tb-poppy tb-faults tb-clean
 
 tb-verilator-build: $(TB_VL_BIN)
 
@@ -58,6 +61,12 @@ tb-verilator-%: $(TB_VL_BIN)
 
 tb-verilator: $(TB_VL_BIN)
 	@fails=0; for run in $(TB_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(TB_ROOT)/tools/sim.mk tb-verilator-$$run > /dev/null 2>&1 \
+	    && echo "PASS $$run" || { echo "FAIL $$run"; fails=$$((fails+1)); }; \
+	done; test $$fails -eq 0
+
+tb-verilator-more: $(TB_VL_BIN)
+	@fails=0; for run in $(TB_MORE_RUNS); do \
 	  $(MAKE) --no-print-directory -f $(TB_ROOT)/tools/sim.mk tb-verilator-$$run > /dev/null 2>&1 \
 	    && echo "PASS $$run" || { echo "FAIL $$run"; fails=$$((fails+1)); }; \
 	done; test $$fails -eq 0
@@ -83,7 +92,7 @@ tb-poppy:
 TB_FAULT_DIR := $(TB_BUILD)/faults
 TB_FAULT_BIN := $(TB_FAULT_DIR)/V$(TB_TOP)
 TB_FAULTS := lost_ack:workload ready_in_reset:resets adv_unhold:loss adv_past_hole:latency \
-             early_request:latency mac_late:registers
+             early_request:latency mac_late:registers ctx_read_late:reg_read_load
 
 $(TB_FAULT_DIR)/lde_top_inner.sv: $(TB_ROOT)/rtl/top/lde_top.sv
 	mkdir -p $(TB_FAULT_DIR)

@@ -62,13 +62,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $insts end] getName]]} {
     utl::error FLW 904 "chain $chain ends on a synchroniser's first stage"
   }
-  # The chain ends on the least loaded of its last 16 flops. A tail whose output also drives many functional
+  # The chain ends on the least loaded of its last 64 flops. A tail whose output also drives many functional
   # loads gets rebuffered, and the scan output then follows the slowest branch of that tree, which the top's
-  # functional budget on scan_out cannot absorb.
+  # functional budget on scan_out cannot absorb. The chains end by the pins among the input registers, whose
+  # outputs fan out widely, so a window of 16 could hold no lightly loaded flop.
   set tail [expr {[llength $insts] - 1}]
   set best $tail
   set best_load [tail_load [lindex $insts $tail]]
-  for {set index [expr {$tail - 1}]} {$index >= max(0, $tail - 15)} {incr index -1} {
+  for {set index [expr {$tail - 1}]} {$index >= max(0, $tail - 63)} {incr index -1} {
     set inst [lindex $insts $index]
     if {[string match $::env(SCAN_SYNC_FIRST_STAGE) [$inst getName]]} continue
     set load [tail_load $inst]

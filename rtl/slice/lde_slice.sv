@@ -189,7 +189,7 @@ module lde_slice
   logic [1:0][ADDR_W-1:0] merge_addr;
   logic [1:0] merge_deferred;
   logic defer_empty;
-  logic defer_room;
+  logic [1:0] defer_room;
   logic [1:0] defer_push;
   logic [1:0] rescan_end;
   logic [1:0] rescan_again;
@@ -203,6 +203,8 @@ module lde_slice
   logic [PSN_W-1:0] head_base;
   logic [TIME_W-1:0] head_deadline;
   logic [RETRY_W-1:0] head_retry;
+  logic head_base_due;
+  logic [1:0] done_base_due;
 
   // bank 0 first when both banks hold a scan
   assign bank_pick_free[0] = pick_free;
@@ -264,12 +266,13 @@ module lde_slice
       .rescan_base(head_base),
       .rescan_deadline(head_deadline),
       .rescan_retry(head_retry),
+      .rescan_base_due(head_base_due),
       .rescan_live(rescan_live),
       .rescan_issue(rescan_issue[b]),
       .merge_addr(merge_addr[b]),
       .merge_deferred(merge_deferred[b]),
       .defer_empty(defer_empty),
-      .defer_room(defer_room),
+      .defer_room(defer_room[b]),
       .defer_push(defer_push[b]),
       .rescan_end(rescan_end[b]),
       .rescan_again(rescan_again[b]),
@@ -279,6 +282,7 @@ module lde_slice
       .done_base(done_base[b]),
       .done_deadline(done_deadline[b]),
       .done_retry(done_retry[b]),
+      .done_base_due(done_base_due[b]),
       .res_valid(bank_res_valid[b]),
       .res(bank_res[b])
     );
@@ -296,6 +300,7 @@ module lde_slice
   logic [DEFER-1:0][PSN_W-1:0] defer_base;
   logic [DEFER-1:0][TIME_W-1:0] defer_deadline;
   logic [DEFER-1:0][RETRY_W-1:0] defer_retry;
+  logic [DEFER-1:0] defer_base_due;
   logic [DEFER_W-1:0] defer_head;
   logic [DEFER_W-1:0] defer_tail;
   logic [DEFER_W:0] defer_count;
@@ -312,11 +317,15 @@ module lde_slice
   assign head_base = defer_base[defer_head];
   assign head_deadline = defer_deadline[defer_head];
   assign head_retry = defer_retry[defer_head];
+  assign head_base_due = defer_base_due[defer_head];
   assign rescan_live = head_live;
   assign defer_pop = (rescan_end != 2'b00) || (head_occupied && !head_live && !defer_flight);
   assign defer_pending = defer_count + (DEFER_W + 1)'(defer_push[0]) + (DEFER_W + 1)'(defer_push[1]);
   assign defer_empty = defer_pending == '0;
-  assign defer_room = defer_pending <= (DEFER_W + 1)'(DEFER - 2);
+  // room for one scan, or for two when both banks hold a scan in stage H
+  assign defer_room[0] = defer_pending <= (DEFER_W + 1)'(DEFER - 1);
+  assign defer_room[1] = defer_pending <= (DEFER_W + 1)'(DEFER - 2)
+                         || (defer_pending <= (DEFER_W + 1)'(DEFER - 1) && !scan_in_hole_stage[0]);
   assign open_in = in_op_valid && in_op_kind == OP_OPEN;
 
   for (genvar b = 0; b < 2; b++) begin : g_rescan
@@ -334,23 +343,91 @@ module lde_slice
     end
   end
 
+  // Retransmissions clear a deferred base's due flag. Those of the cycle before the push are kept, since the
+  // scan's marks were taken then.
+  logic [2:0] retx_now;
+  logic [2:0] retx_last;
+  withdraw_event_t [2:0] retx_last_event;
+  logic [1:0] push_retx;
+  logic [DEFER-1:0] entry_retx;
+
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      retx_now[e] = events[1 + e].valid && events[1 + e].exact;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      retx_last_event[e] <= events[1 + e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      retx_last <= '0;
+    end else begin
+      retx_last <= retx_now;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      push_retx[b] = 1'b0;
+      for (int e = 0; e < 3; e++) begin
+        if (retx_now[e] && events[1 + e].bank == 1'(b) && events[1 + e].addr == done_addr[b]
+            && events[1 + e].psn[7:0] == done_base[b][7:0]) begin
+          push_retx[b] = 1'b1;
+        end
+        if (retx_last[e] && retx_last_event[e].bank == 1'(b) && retx_last_event[e].addr == done_addr[b]
+            && retx_last_event[e].psn[7:0] == done_base[b][7:0]) begin
+          push_retx[b] = 1'b1;
+        end
+      end
+    end
+    for (int i = 0; i < DEFER; i++) begin
+      entry_retx[i] = 1'b0;
+      for (int e = 0; e < 3; e++) begin
+        if (retx_now[e] && events[1 + e].bank == defer_bank[i] && events[1 + e].addr == defer_addr[i]
+            && events[1 + e].psn[7:0] == defer_base[i][7:0]) begin
+          entry_retx[i] = 1'b1;
+        end
+      end
+    end
+  end
+
   // entries, bank 0 first when both banks defer a scan in one cycle
   logic [DEFER_W-1:0] second_tail;
 
   assign second_tail = defer_tail + DEFER_W'(defer_push[0]);
 
+  logic [DEFER-1:0][1:0] push_here;
+
+  always_comb begin
+    for (int i = 0; i < DEFER; i++) begin
+      push_here[i][0] = defer_push[0] && defer_tail == DEFER_W'(i);
+      push_here[i][1] = defer_push[1] && second_tail == DEFER_W'(i);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEFER; i++) begin
-      for (int b = 0; b < 2; b++) begin
-        if (defer_push[b] && (b == 0 ? defer_tail : second_tail) == DEFER_W'(i)) begin
-          defer_bank[i] <= 1'(b);
-          defer_addr[i] <= done_addr[b];
-          defer_base[i] <= done_base[b];
-          defer_deadline[i] <= done_deadline[b];
-          defer_retry[i] <= done_retry[b];
-        end else if (base_move[b] && defer_bank[i] == 1'(b) && defer_addr[i] == done_addr[b]) begin
-          defer_base[i] <= done_base[b];
-          defer_retry[i] <= '0;
+      if (push_here[i] != 2'b00) begin
+        defer_bank[i] <= push_here[i][1];
+        defer_addr[i] <= done_addr[push_here[i][1]];
+        defer_base[i] <= done_base[push_here[i][1]];
+        defer_deadline[i] <= done_deadline[push_here[i][1]];
+        defer_retry[i] <= done_retry[push_here[i][1]];
+        defer_base_due[i] <= done_base_due[push_here[i][1]] && !push_retx[push_here[i][1]];
+      end else begin
+        for (int b = 0; b < 2; b++) begin
+          if (base_move[b] && defer_bank[i] == 1'(b) && defer_addr[i] == done_addr[b]) begin
+            defer_base[i] <= done_base[b];
+            defer_retry[i] <= '0;
+          end
+        end
+        if (entry_retx[i] || (base_move[defer_bank[i]] && defer_addr[i] == done_addr[defer_bank[i]])) begin
+          defer_base_due[i] <= 1'b0;
         end
       end
     end
@@ -376,10 +453,8 @@ module lde_slice
         if (defer_pop && defer_head == DEFER_W'(i)) begin
           defer_live[i] <= 1'b0;
         end
-        for (int b = 0; b < 2; b++) begin
-          if (defer_push[b] && (b == 0 ? defer_tail : second_tail) == DEFER_W'(i)) begin
-            defer_live[i] <= !(open_in && in_op_bank == 1'(b) && in_op_addr == done_addr[b]);
-          end
+        if (push_here[i] != 2'b00) begin
+          defer_live[i] <= !(open_in && in_op_bank == push_here[i][1] && in_op_addr == done_addr[push_here[i][1]]);
         end
       end
       defer_tail <= defer_tail + DEFER_W'(defer_push[0]) + DEFER_W'(defer_push[1]);

@@ -61,6 +61,7 @@ module lde_slice_bank
   input  logic [PSN_W-1:0] rescan_base,
   input  logic [TIME_W-1:0] rescan_deadline,
   input  logic [RETRY_W-1:0] rescan_retry,
+  input  logic rescan_base_due,
   input  logic rescan_live,
   output logic rescan_issue,
   output logic [ADDR_W-1:0] merge_addr,
@@ -76,6 +77,7 @@ module lde_slice_bank
   output logic [PSN_W-1:0] done_base,
   output logic [TIME_W-1:0] done_deadline,
   output logic [RETRY_W-1:0] done_retry,
+  output logic done_base_due,
 
   output logic res_valid,
   output slice_res_t res
@@ -137,7 +139,7 @@ module lde_slice_bank
   always_comb begin
     rescan_op.kind = OP_SCAN;
     rescan_op.addr = rescan_addr;
-    rescan_op.psn = {2'b00, rescan_deadline, rescan_retry, 1'b0, 1'b0};
+    rescan_op.psn = {rescan_base_due, 1'b0, rescan_deadline, rescan_retry, 1'b0, 1'b0};
     rescan_op.base = rescan_base;
     rescan_op.echo = '0;
   end
@@ -195,6 +197,7 @@ module lde_slice_bank
   logic w_defer;
   logic w_rescan_end;
   logic w_rescan_again;
+  logic w_base_due;
   logic [TIME_W-1:0] w_deadline;
   logic [RETRY_W-1:0] w_retry;
   logic [WINDOW-1:0] w_word;
@@ -563,13 +566,26 @@ module lde_slice_bank
   assign pick_owned = (pick_busy_here && pick_owner == h_op.addr) || (pick_wait_here && pick_wait_owner == h_op.addr);
   assign pick_holds_conn = pick_owned || (!h_rescan && h_deferred);
 
+  // A base PSN that was due when its scan was deferred stays due in the scan made again, also if a later send has
+  // freshened its group, since the deferral already counted its request. A base move or a retransmission of the
+  // base clears the flag.
+  logic base_forced;
+  logic [15:0] forced_bit;
+
+  assign base_forced = h_rescan && h_op.psn[23] && !h_rebased;
+
+  always_comb begin
+    forced_bit = '0;
+    forced_bit[h_base[3:0]] = base_forced;
+  end
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       expired_group[g] = expired[3'(h_start[6:4] + 3'(g))];
     end
     for (int g = 0; g < GROUPS; g++) begin
       for (int i = 0; i < 16; i++) begin
-        marks[16*g+i] = holes[16*g+i] && expired_group[g];
+        marks[16*g+i] = holes[16*g+i] && (expired_group[g] || (g == 0 && forced_bit[i]));
       end
     end
     for (int g = 0; g < GROUPS; g++) begin
@@ -623,6 +639,7 @@ module lde_slice_bank
   assign done_base = res.base;
   assign done_deadline = w_deadline;
   assign done_retry = w_retry;
+  assign done_base_due = w_base_due;
 
   // result
   slice_res_t res_h;
@@ -663,6 +680,7 @@ module lde_slice_bank
     w_rescan <= h_rescan;
     w_deadline <= h_op.psn[21:7];
     w_retry <= h_retry;
+    w_base_due <= base_marked;
     h_rebased <= m_rebased || (forward_w && res.base != m_op.base);
     h_word <= merged_m;
     h_pos <= offset_m[OFF_W-1:0];

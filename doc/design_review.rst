@@ -457,12 +457,16 @@ documents only, and no run of the RTL was made for it.
        cycles after the op left. This breaks the interface's bound for an
        open (o + 3) and invariant 1.
      - serious
-     - Open. A scan made again must load nothing when its entry was dropped
-       by an open or a close while it was in stages I to H, or the open's
-       event must also reach a scan made again that is in flight. The
-       specification does not say which.
+     - No change. A scan made again loads only while its entry is still
+       live in stage H, and the open drops the entry at the end of the cycle
+       in which it is in the slice's input register (cycle 1), so the scan
+       in stage H in cycle 2 loads nothing. A scan made again that is in
+       stage H in cycle 1 itself meets the open's event in its load cycle,
+       which the pick's compare applies to the new marks. The specification
+       now says that an open or a close drops the entry and that a scan made
+       again loads only while its entry is held.
      - pipeline model rule ``open_stops_remade_scan``, whose runs did not
-       reach the case, so none yet
+       reach the case; no testbench step yet
    * - V2
      - The base PSN 100 of connection c (group 96 to 111, frontier 105) is
        lost, the deadline is ``RTO_MIN`` and ``rtx_ready`` is high. In one
@@ -480,13 +484,15 @@ documents only, and no run of the RTL was made for it.
        retransmission of another PSN of the group while c waits hides the
        base in the same way.
      - serious
-     - Open. The entry has to keep the groups that were expired at the
-       deferral (eight bits) and the scan made again has to mark their
-       unacknowledged PSNs below the frontier of the deferral, so that only
-       the events that withdraw a mark remove it. The alternative is to raise
-       the retry count only when the scan made again loads the base, with
-       the rescan bound stated with the exception. Either needs a change in
-       the RTL and both documents.
+     - Mended for the base PSN. The entry keeps a flag that the base was
+       due at the deferral, which a base move or a retransmission of the
+       base clears, and the scan made again marks the base while the flag
+       is set, so the request that the raised count stands for is made. The
+       group flags were not taken, because a retransmission of another PSN
+       of a flagged group would then be requested again. The other PSNs are
+       judged when the scan is made again, and the interface's rescan bound
+       now excludes a PSN whose group takes a later send, as it already
+       could without a deferral.
      - none yet
    * - V3
      - Fifteen scans wait deferred in slice 0, the pick and the waiting
@@ -498,12 +504,11 @@ documents only, and no run of the RTL was made for it.
        it excludes only that case from the rescan bound. The reference model
        follows the interface.
      - moderate
-     - Open. The documents must agree. Either the interface states that a
-       lone scan is deferred only while 15 or fewer wait, the sixteenth entry
-       being kept for the other bank's scan of the same cycle, or the store
-       takes a lone scan while one entry is free.
-     - reference-model test ``test_scan_behind_a_full_store_queues_nothing``
-       (interface reading), none yet for the RTL
+     - Mended. The store takes a lone scan while one entry is free, and
+       keeps two only when the other bank also holds a scan in stage H; both
+       documents say so.
+     - reference-model test ``test_scan_behind_a_full_store_queues_nothing``,
+       testbench run ``backpressure`` (the sixteenth deferred scan counts)
    * - V4
      - Scans of both banks reach stage H in one cycle while the pick is idle
        and the waiting register and the store are empty. The specification's
@@ -513,7 +518,8 @@ documents only, and no run of the RTL was made for it.
        whether its stamps are judged at the first scan or when it is made
        again.
      - minor
-     - Open. One of the two sections has to be corrected to match the RTL.
+     - Mended in the documents. The RTL defers the odd bank's scan, and step
+       4 of Scans now says so.
      - none yet
 
 The results of these runs are kept in the project's run table. A run that

@@ -518,8 +518,12 @@ close. At the port:
   is free, in the order deferred, up to 16 scans a slice. A scan queues
   nothing and leaves its connection to the next pass when 16 scans already
   wait deferred in its slice while the pick and the waiting register are
-  busy, or when the pick, the waiting register or a deferred scan still holds
-  its connection.
+  busy (or 15, when a scan of the slice's other bank is deferred in the same
+  cycle), or when the pick, the waiting register or a deferred scan still
+  holds its connection. A deferred scan judges the group stamps when it is
+  made again, so a send into a group while the scan waits leaves that group's
+  PSNs to a later pass, except the base PSN, which is requested when it was
+  due at the deferral and has not been acknowledged or retransmitted since.
 * The retry field is the count read by the scan, before any increment. It is
   0 when the slice had moved the base before the top's copy of the count was
   cleared.
@@ -531,8 +535,8 @@ close. At the port:
   requested more than once. The connection is not closed by the retry limit
   while those marks or its deferred scan wait.
 * With the deadline at ``RTO_MIN`` and ``rtx_ready`` held high, a PSN that is
-  never acknowledged or retransmitted is requested again at most 8,192 cycles
-  after its previous request. This holds under the rated load (one send a cycle
+  never acknowledged or retransmitted, and whose group takes no later send, is
+  requested again at most 8,192 cycles after its previous request. This holds under the rated load (one send a cycle
   and one ack every four cycles), with opens and register accesses running and
   other connections' requests in the same slice, as long as the requests due in
   a pass fit what the ``rtx`` port takes in a pass. It does not hold across a

@@ -517,8 +517,9 @@ frontier F and decides in this order:
    31. The scan queues nothing and changes nothing, and its connection is left
    to the next pass, when the pick, its waiting register or a deferred scan
    still holds the same connection, or when the pick and the waiting register
-   are busy and the store is full. A pick that has just become idle counts as
-   busy for one more cycle.
+   are busy and the store has no room (below). A pick that has just become
+   idle counts as busy for one more cycle, and of two scans in stage H in one
+   cycle the odd bank's is deferred while the even bank's is taken.
 
 The waiting register holds a scan until its marks have been pushed or
 withdrawn and its groups refreshed. A scan of one mark leaves it three cycles
@@ -526,23 +527,33 @@ after it was taken when the queue has room for the mark and the stamp
 pipeline takes the refresh at once. Each further mark of the group adds a
 cycle, or more while a long scan in the pick keeps the queue full.
 
-Each slice keeps up to 16 deferred scans, by bank, address, base, deadline and
-retry count, in the order deferred. An entry is taken when the pick and the
-waiting register are busy, or when earlier entries wait, as long as two
-entries are free after the scans already on their way into the store. The
-entry's base follows the acks of its connection, with the retry count cleared
-when the base moves, and an open or a close of the connection drops the entry.
-Once the pick or the waiting register is free, the head entry's bank makes the
-scan again from the newest bitmap and stamp words (section Bank pipeline). It
-judges the stamps against the deferred deadline and the current ``now``,
-ignores the at-limit flag, never closes and returns no result, and goes to
-the pick or the waiting register like any scan. The entry is released once
-the scan is loaded, once nothing of it is due, or once an open or close has
-dropped it. If the pick has been taken again by then, the entry stays at the
-head and is tried once the pick is free. A deferred scan whose marks all wait
-for the port therefore reaches the port after the marks held before it, in
-the same pass as long as the requests due in the pass fit the port and no
-more than 16 scans of the slice wait at once.
+Each slice keeps up to 16 deferred scans, by bank, address, base, deadline,
+retry count and a flag that the base PSN was due, in the order deferred. An
+entry is taken when the pick and the waiting register are busy, or when
+earlier entries wait, while one entry is free after the scans already on
+their way into the store, or two when the other bank also holds a scan in
+stage H. The entry's base follows the acks of its connection, with the retry
+count and the base flag cleared when the base moves. A retransmission of the
+base PSN clears the base flag, and an open or a close of the connection drops
+the entry. Once the pick or the waiting register is free, the head entry's
+bank makes the scan again from the newest bitmap and stamp words (section
+Bank pipeline). It judges the stamps against the deferred deadline and the
+current ``now``, marks the base PSN also when only the base flag makes it
+due, ignores the at-limit flag, never closes and returns no result, and goes
+to the pick or the waiting register like any scan. The base flag keeps the
+request whose retry count the deferral has already raised, when a send into
+the base's group during the wait has freshened the group. Other PSNs are due
+as the stamps are when the scan is made again, so a send into their group
+during the wait leaves them to a later pass, as a send just before the scan
+would. A scan made again loads nothing once an open or close has dropped its
+entry, which an open does at the end of its cycle in the slice's input
+register. The entry is released once the scan is loaded, once nothing of it
+is due, or once an open or close has dropped it. If the pick has been taken
+again by then, the entry stays at the head and is tried once the pick is
+free. A deferred scan whose marks all wait for the port therefore reaches the
+port after the marks held before it, in the same pass as long as the
+requests due in the pass fit the port and no more than 16 scans of the slice
+wait at once.
 
 Every request carries the retry count that the scan read, before any
 increment. A close withdraws every request of the connection, clears the

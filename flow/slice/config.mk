@@ -26,8 +26,8 @@ export POST_SYNTH_TCL = $(SLICE_ROOT)/flow/common/check_constraints.tcl
 
 # floorplan
 # the width is a multiple of 0.432 um, on the sites and M5 tracks, and the height of 2.16 um, on the rows and M4 tracks
-export DIE_AREA = 0 0 177.552 125.28
-export CORE_AREA = 1.08 1.08 176.472 124.2
+export DIE_AREA = 0 0 180.792 127.44
+export CORE_AREA = 1.08 1.08 179.712 126.36
 export FOOTPRINT_TCL = $(SLICE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_swap.tcl
 

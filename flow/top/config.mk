@@ -30,8 +30,8 @@ export POST_SYNTH_TCL = $(TOP_ROOT)/flow/common/check_constraints.tcl
 # floorplan
 # two slice widths and a channel of 9.936 um across, on the site and M5 grids; two slice heights and a spine of 181.44 um
 # up, which holds the context macros upright
-export DIE_AREA = 0 0 365.04 432
-export CORE_AREA = 0 0 365.04 432
+export DIE_AREA = 0 0 371.52 436.32
+export CORE_AREA = 0 0 371.52 436.32
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export TOP_SLICE_CHANNEL = 10
 export TOP_CONTEXT_CHANNEL = 30

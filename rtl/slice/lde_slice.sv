@@ -343,29 +343,28 @@ module lde_slice
     end
   end
 
-  // Retransmissions clear a deferred base's due flag. Those of the cycle before the push are kept, since the
-  // scan's marks were taken then.
-  logic [2:0] retx_now;
-  logic [2:0] retx_last;
-  withdraw_event_t [2:0] retx_last_event;
+  // A retransmission that arrives at the slice clears a deferred base's due flag. One that arrives in the
+  // cycle before the push is kept, since the scan's marks were taken then, and one that arrived earlier was
+  // pending or had landed when the scan read its stamps.
+  logic retx_now;
+  logic retx_last;
+  logic retx_last_bank;
+  logic [ADDR_W-1:0] retx_last_addr;
+  logic [7:0] retx_last_psn;
   logic [1:0] push_retx;
   logic [DEFER-1:0] entry_retx;
 
-  always_comb begin
-    for (int e = 0; e < 3; e++) begin
-      retx_now[e] = events[1 + e].valid && events[1 + e].exact;
-    end
-  end
+  assign retx_now = events[1].valid;
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 3; e++) begin
-      retx_last_event[e] <= events[1 + e];
-    end
+    retx_last_bank <= events[1].bank;
+    retx_last_addr <= events[1].addr;
+    retx_last_psn <= events[1].psn[7:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      retx_last <= '0;
+      retx_last <= 1'b0;
     end else begin
       retx_last <= retx_now;
     end
@@ -373,26 +372,14 @@ module lde_slice
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      push_retx[b] = 1'b0;
-      for (int e = 0; e < 3; e++) begin
-        if (retx_now[e] && events[1 + e].bank == 1'(b) && events[1 + e].addr == done_addr[b]
-            && events[1 + e].psn[7:0] == done_base[b][7:0]) begin
-          push_retx[b] = 1'b1;
-        end
-        if (retx_last[e] && retx_last_event[e].bank == 1'(b) && retx_last_event[e].addr == done_addr[b]
-            && retx_last_event[e].psn[7:0] == done_base[b][7:0]) begin
-          push_retx[b] = 1'b1;
-        end
-      end
+      push_retx[b] = (retx_now && events[1].bank == 1'(b) && events[1].addr == done_addr[b]
+                      && events[1].psn[7:0] == done_base[b][7:0])
+                     || (retx_last && retx_last_bank == 1'(b) && retx_last_addr == done_addr[b]
+                         && retx_last_psn == done_base[b][7:0]);
     end
     for (int i = 0; i < DEFER; i++) begin
-      entry_retx[i] = 1'b0;
-      for (int e = 0; e < 3; e++) begin
-        if (retx_now[e] && events[1 + e].bank == defer_bank[i] && events[1 + e].addr == defer_addr[i]
-            && events[1 + e].psn[7:0] == defer_base[i][7:0]) begin
-          entry_retx[i] = 1'b1;
-        end
-      end
+      entry_retx[i] = retx_now && events[1].bank == defer_bank[i] && events[1].addr == defer_addr[i]
+                      && events[1].psn[7:0] == defer_base[i][7:0];
     end
   end
 

@@ -95,13 +95,19 @@ class Pick:
 
 
 class Deferred:
-    """A scan kept until the pick or its waiting register can take its marks."""
+    """A scan kept until the pick or its waiting register can take its marks.
 
-    def __init__(self, conn, base, deadline, retry):
+    The base flag records that the base PSN was due at the deferral. It keeps
+    the base request that the raised retry count stands for, when a send into
+    the base's group freshens the group while the scan waits.
+    """
+
+    def __init__(self, conn, base, deadline, retry, base_due):
         self.conn = conn
         self.base = base
         self.deadline = deadline
         self.retry = retry
+        self.base_due = base_due
 
 
 class Detector:
@@ -191,6 +197,7 @@ class Detector:
             self.pending.append((c, psn, retx))
             if retx:
                 self.withdraw_psn(c, psn)
+                self.clear_base_flag(c, psn)
             return "waiting"
         if reserved or (open_ and retx):
             self.counters["DROP_SEND"] += 1
@@ -226,8 +233,15 @@ class Detector:
             return "drop"
         ctx.stamps[(psn >> 4) % SLOTS] = self.now
         self.withdraw_psn(c, psn)
+        self.clear_base_flag(c, psn)
         self.counters["SEND"] += 1
         return "retx"
+
+    def clear_base_flag(self, c, psn):
+        """A retransmission of the base PSN clears the base flag of the connection's deferred scan."""
+        for entry in self.deferred[slice_of(c)]:
+            if entry.conn == c and entry.base == psn:
+                entry.base_due = False
 
     def land_sends(self):
         """The waiting sends reach their stamp words, in order."""
@@ -294,11 +308,17 @@ class Detector:
             if entry.conn == c:
                 entry.base = base
                 entry.retry = 0
+                entry.base_due = False
         self.withdraw_below(c, base)
 
     # scans
-    def scan(self, c):
-        """One scan of connection c, as in the scan pass."""
+    def scan(self, c, pair=False):
+        """One scan of connection c, as in the scan pass.
+
+        With pair set, a scan of the slice's other bank reaches stage H in the
+        same cycle and is deferred, so this scan needs two free entries of the
+        store where a lone scan needs one.
+        """
         ctx = self.conns[c]
         if not self.ready or not self.registers["SCAN_CTRL"] or not ctx.active:
             return "idle"
@@ -321,18 +341,21 @@ class Detector:
         if held:
             return "busy"
         store = self.deferred[s]
-        if store and len(store) < DEFERRED:
+        room = DEFERRED - len(store) >= (2 if pair else 1)
+        if store and room:
             outcome = "deferred"
+        elif store:
+            return "busy"
         elif self.picks[s] is None:
             outcome = "queued"
         elif self.waits[s] is None:
             outcome = "waiting"
-        elif len(store) < DEFERRED:
+        elif room:
             outcome = "deferred"
         else:
             return "busy"
         if outcome == "deferred":
-            store.append(Deferred(c, ctx.base, deadline, ctx.retry))
+            store.append(Deferred(c, ctx.base, deadline, ctx.retry, ctx.base in marks))
         else:
             self.load(s, c, marks, ctx.retry)
         if ctx.base in marks:
@@ -370,6 +393,10 @@ class Detector:
         if not ctx.active or psn_sub(ctx.frontier(), window_start(ctx.base)) > WINDOW:
             return
         marks = self.marks(entry.conn, entry.base, entry.deadline)
+        flagged = (entry.base_due and entry.base not in marks and entry.base not in ctx.acked
+                   and psn_below(entry.base, ctx.frontier()))
+        if flagged:
+            marks.insert(0, entry.base)
         if marks:
             self.load(s, entry.conn, marks, entry.retry)
 
@@ -442,7 +469,10 @@ class Detector:
                 psns += held.psns
         for entry in self.deferred[s]:
             if entry.conn == c:
-                psns += self.marks(c, entry.base, entry.deadline)
+                marks = self.marks(c, entry.base, entry.deadline)
+                if entry.base_due and entry.base not in marks and entry.base not in self.conns[c].acked:
+                    marks.insert(0, entry.base)
+                psns += marks
         return psns
 
 

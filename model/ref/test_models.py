@@ -320,10 +320,10 @@ def test_deferred_scan_judges_the_stamps_when_made_again():
     x, _ = busy_slice(d)
     assert d.scan(y) == "deferred"
     assert d.send(y, 3, retx=True) == "retx"
-    assert d.pending_requests(y) == [16, 17, 18, 19]
+    assert d.pending_requests(y) == [0, 16, 17, 18, 19]
     d.registers["RTO_MAX"] = 1000
     taken = [r for r in drain(d, x) if r.conn == y]
-    assert [r.psn for r in taken] == [16, 17, 18, 19]
+    assert [r.psn for r in taken] == [0, 16, 17, 18, 19]
 
 
 @pytest.mark.parametrize("event", ["open", "close"])
@@ -380,3 +380,81 @@ def test_scan_behind_a_full_store_queues_nothing():
     assert [r.conn for r in taken][40:] == [y for y in late[:ref.DEFERRED] for _ in range(2)]
     assert d.scan(last) == "queued"
     assert d.conns[last].retry == 1
+
+
+# the base flag of a deferred scan
+def deferred_lost_base(d, y=17):
+    """y's base PSN 0 is lost and PSNs 1 to 5 of its group are acknowledged when its scan is deferred."""
+    open_and_send(d, y, 0, 5)
+    ack_all(d, y, range(1, 6))
+    x, _ = busy_slice(d)
+    assert d.scan(y) == "deferred"
+    assert d.deferred[0][0].base_due
+    assert d.conns[y].retry == 1
+    return x, y
+
+
+def test_base_flag_keeps_the_base_after_a_send_into_its_group():
+    d = detector()
+    x, y = deferred_lost_base(d)
+    assert d.send(y, 6) == "send"
+    taken = [r for r in drain(d, x) if r.conn == y]
+    assert [(r.psn, r.retry) for r in taken] == [(0, 0)]
+
+
+def test_retransmission_of_another_psn_keeps_the_base_flag():
+    d = detector()
+    x, y = deferred_lost_base(d)
+    assert d.send(y, 2, retx=True) == "retx"
+    taken = [r for r in drain(d, x) if r.conn == y]
+    assert [(r.psn, r.retry) for r in taken] == [(0, 0)]
+
+
+@pytest.mark.parametrize("waiting", [False, True])
+def test_retransmission_of_the_base_clears_the_flag(waiting):
+    d = detector()
+    x, y = deferred_lost_base(d)
+    assert d.send(y, 0, retx=True, waiting=waiting) == ("waiting" if waiting else "retx")
+    assert not d.deferred[0][0].base_due
+    d.land_sends()
+    assert [r for r in drain(d, x) if r.conn == y] == []
+
+
+def test_base_move_clears_the_flag():
+    d = detector()
+    x, y = deferred_lost_base(d)
+    assert d.send(y, 6) == "send"
+    ack_all(d, y, [0])
+    assert d.conns[y].base == 6
+    assert not d.deferred[0][0].base_due
+    assert [r for r in drain(d, x) if r.conn == y] == []
+
+
+def test_no_base_flag_when_the_base_was_not_due():
+    d = detector()
+    y = 17
+    open_and_send(d, y, 0, 19)
+    x, _ = busy_slice(d)
+    assert d.send(y, 3, retx=True) == "retx"
+    assert d.scan(y) == "deferred"
+    assert not d.deferred[0][0].base_due
+    taken = [r.psn for r in drain(d, x) if r.conn == y]
+    assert taken == [16, 17, 18, 19]
+
+
+# the store's room
+def test_store_takes_a_lone_scan_while_one_entry_is_free():
+    d = detector()
+    late = [8 * k + 1 for k in range(2, 19)]
+    for y in late:
+        open_and_send(d, y, 0, 1)
+    x, _ = busy_slice(d)
+    for y in late[:ref.DEFERRED - 1]:
+        assert d.scan(y) == "deferred"
+    assert d.scan(late[ref.DEFERRED - 1], pair=True) == "busy"
+    assert d.conns[late[ref.DEFERRED - 1]].retry == 0
+    assert d.scan(late[ref.DEFERRED - 1]) == "deferred"
+    assert d.conns[late[ref.DEFERRED - 1]].retry == 1
+    assert d.scan(late[ref.DEFERRED]) == "busy"
+    taken = drain(d, x)
+    assert [r.conn for r in taken][40:] == [y for y in late[:ref.DEFERRED] for _ in range(2)]

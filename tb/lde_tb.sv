@@ -222,6 +222,10 @@ module lde_tb;
   int base_retx [CONNS];
   int rtx_hold_edge = NEVER;
 
+  // The edge at which an open's op is seen on its slice's op port, one edge after the op leaves the top. The
+  // interface counts the open's withdrawal bound from that op, which the ports do not show.
+  int open_op_edge [CONNS];
+
   // expected counters
   int exp_send;
   int exp_drop_send;
@@ -379,6 +383,7 @@ module lde_tb;
       prior_first[c] = '0;
       prior_frontier[c] = '0;
       base_move_edge[c] = NEVER;
+      open_op_edge[c] = NEVER;
       base_requests[c] = 0;
       base_retx[c] = 0;
       for (int g = 0; g < 16; g++) begin
@@ -780,6 +785,11 @@ module lde_tb;
       $display("BENCH FAIL watchdog after %0d cycles in run %s", cyc, test_name);
       $finish;
     end
+
+    // open ops on the slices' op ports
+    if (dut.op_valid != 4'd0 && dut.op_kind == 2'(OP_OPEN))
+      open_op_edge[int'({dut.op_addr, dut.op_valid[3] | dut.op_valid[2], dut.op_valid[3] | dut.op_valid[1],
+                         dut.op_bank})] = cyc;
 
     // outputs while not checking
     if (checking) begin
@@ -5193,6 +5203,374 @@ module lde_tb;
   int reg_wait_worst = 0;
   bit reg_poll_on = 1'b0;
 
+  // the bank-0 connection of slice s whose scan comes first from edge t on, with the given number of addresses
+  // free behind it
+  function automatic int lead_after(input int s, input int t, input int behind);
+    int best;
+    int best_at;
+    int at;
+    best = -1;
+    best_at = 0;
+    for (int j = 0; 8 * (j + behind) + 2 * s + 1 < CONNS; j++) begin
+      at = next_scan(8 * j + 2 * s, t);
+      if (best < 0 || at < best_at) begin
+        best = 8 * j + 2 * s;
+        best_at = at;
+      end
+    end
+    return best;
+  endfunction
+
+  // L takes its slice's pick and W = L + 8 the waiting register, with every PSN lost
+  task automatic busy_pair_open(input int l, input int l_marks, input int w_marks, input logic [23:0] origin);
+    open_conn(l, origin);
+    send_new(l, l_marks - 1);
+    open_conn(l + 8, origin + 24'h000400);
+    send_new(l + 8, w_marks - 1);
+  endtask
+
+  task automatic ack_range(input int c, input logic [23:0] first, input int count);
+    for (int k = 0; k < count; k++)
+      ack_psn(c, first + 24'(k));
+  endtask
+
+  // Design review V1. L holds the pick and W the waiting register of slice s while rtx_ready is low, and the scan
+  // of c = L + 16 is deferred. rtx_ready rises at edge r, W's marks leave and c's deferred scan is made again. With
+  // calibrate set, c keeps its incarnation and the edge of its first request is returned. Otherwise c is opened
+  // again so that the open is taken at r + offset, and no request of the old incarnation may be newly presented
+  // from the third edge after the open's op reaches the slice, nor one of the new incarnation before its deadline.
+  task automatic defer_open_round(input int s, input int offset, input int shift, input bit calibrate,
+                                  input logic [23:0] origin, input int request_delay, output int delay,
+                                  output int op_from_request, output bit late_old);
+    int l;
+    int c;
+    int t_l;
+    int r;
+    int taken;
+    int op_edge;
+    logic [23:0] old_psn;
+    logic [23:0] new_psn;
+    delay = -1;
+    op_from_request = NEVER;
+    late_old = 1'b0;
+    l = lead_after(s, cyc + 400, 3);
+    c = l + 16;
+    t_l = next_scan(l, cyc + 400);
+    wait_until(t_l - 300);
+    busy_pair_open(l, 20, 6, origin);
+    old_psn = origin + 24'h000800;
+    new_psn = origin + 24'h000C00;
+    open_conn(c, old_psn);
+    send_new(c, 2);
+    wait_sends();
+    wait_until(t_l - 60);
+    rtx_ready_pct = 0;
+    r = t_l + 120 + shift;
+
+    if (calibrate) begin
+      wait_until(r);
+      rtx_ready_pct = 100;
+      wait_until(r + 300);
+      if (first_request_edge(c, old_psn, r) >= 0)
+        delay = first_request_edge(c, old_psn, r) - r;
+      for (int k = 0; k < 3; k++)
+        if (count_requests(c, old_psn + 24'(k), t_l) != 1)
+          fail($sformatf("defer_open_round: conn %0d psn %0h of its deferred scan requested %0d times", c,
+                         old_psn + 24'(k), count_requests(c, old_psn + 24'(k), t_l)));
+      ack_range(c, old_psn, 3);
+    end else begin
+      if (offset >= 2) begin
+        wait_until(r);
+        rtx_ready_pct = 100;
+        wait_until(r + offset - 2);
+        open_conn(c, new_psn);
+      end else begin
+        wait_until(r + offset - 2);
+        open_conn(c, new_psn);
+        wait_until(r);
+        rtx_ready_pct = 100;
+      end
+      wait_sends();
+      taken = open_edge[c];
+      wait_until(r + 300);
+      op_edge = open_op_edge[c];
+      if (op_edge < taken) begin
+        fail($sformatf("defer_open_round: no open op of conn %0d seen on its slice's op port after %0d", c, taken));
+      end else begin
+        op_from_request = op_edge - (r + request_delay);
+        foreach (req_log[i])
+          if (int'(req_log[i].conn) == c && req_log[i].edge_seen >= op_edge + 3 &&
+              psn_diff(req_log[i].psn, old_psn) < 3) begin
+            late_old = 1'b1;
+            fail($sformatf("defer_open_round: conn %0d psn %0h of the old incarnation presented at %0d, open taken at %0d, its op on the slice port at %0d",
+                           c, req_log[i].psn, req_log[i].edge_seen, taken, op_edge));
+          end
+      end
+      foreach (req_log[i])
+        if (int'(req_log[i].conn) == c && req_log[i].psn == new_psn && req_log[i].edge_seen < taken + 4 * reg_rto_max)
+          fail($sformatf("defer_open_round: conn %0d psn %0h of the new incarnation presented at %0d, open taken at %0d",
+                         c, new_psn, req_log[i].edge_seen, taken));
+      ack_psn(c, new_psn);
+    end
+    ack_range(l, origin, 20);
+    ack_range(l + 8, origin + 24'h000400, 6);
+    wait_idle(40);
+  endtask
+
+  // Design review V2, with RETRY_LIMIT at 1. c's base PSN is lost and the other five of its group are acknowledged.
+  // c's scan is deferred behind L and W with rtx_ready low, and before rtx_ready rises the base's group takes a new
+  // send (variant 0), a retransmission of the base (1) or a retransmission of another PSN of the group (2).
+  task automatic defer_base_round(input int s, input int variant, input logic [23:0] origin, output int c,
+                                  output logic [23:0] base, output int release_edge, output int event_edge);
+    int l;
+    int t_l;
+    l = lead_after(s, cyc + 400, 3);
+    c = l + 16;
+    t_l = next_scan(l, cyc + 400);
+    wait_until(t_l - 300);
+    busy_pair_open(l, 20, 4, origin);
+    base = origin + 24'h000800;
+    open_conn(c, base);
+    send_new(c, 5);
+    wait_sends();
+    wait_cycles(20);
+    ack_range(c, base + 24'd1, 5);
+    wait_acks();
+    wait_until(t_l - 60);
+    rtx_ready_pct = 0;
+    release_edge = t_l + 120;
+
+    wait_until(release_edge - 12);
+    case (variant)
+      0: send_new(c, 1);
+      1: send_retx(c, base);
+      default: send_retx(c, base + 24'd2);
+    endcase
+    wait_sends();
+    event_edge = variant == 0 ? first_send_edge[c][8'(base[7:0] + 8'd6)] : reset_edge[c][8'(base[7:0] + 8'(variant == 1 ? 0 : 2))];
+    wait_until(release_edge);
+    rtx_ready_pct = 100;
+    wait_until(release_edge + 300);
+    ack_range(l, origin, 20);
+    ack_range(l + 8, origin + 24'h000400, 4);
+    if (variant == 0)
+      ack_psn(c, base + 24'd6);
+    wait_idle(40);
+  endtask
+
+  // An ack moves the base of c while c's scan is deferred. The scan made again requests nothing below the new base,
+  // with retry 0.
+  task automatic defer_ack_round(input int s, input int sent, input int acked, input logic [23:0] origin);
+    int l;
+    int c;
+    int t_l;
+    int r;
+    int t_ack;
+    int n;
+    logic [23:0] base;
+    l = lead_after(s, cyc + 400, 3);
+    c = l + 16;
+    t_l = next_scan(l, cyc + 400);
+    wait_until(t_l - 300);
+    busy_pair_open(l, 20, 6, origin);
+    base = origin + 24'h000800;
+    open_conn(c, base);
+    send_new(c, sent - 1);
+    wait_sends();
+    wait_until(t_l - 60);
+    rtx_ready_pct = 0;
+    r = t_l + 200;
+    wait_until(t_l + 80);
+    ack_range(c, base, acked);
+    wait_acks();
+    t_ack = cyc;
+    if (t_ack > r - 4)
+      fail($sformatf("defer_ack_round: acknowledgments of conn %0d end at %0d, after the release at %0d", c, t_ack, r));
+    wait_until(r);
+    rtx_ready_pct = 100;
+    wait_until(r + 300);
+    foreach (req_log[i])
+      if (int'(req_log[i].conn) == c && req_log[i].edge_seen >= t_l) begin
+        if (psn_below(req_log[i].psn, base + 24'(acked)))
+          fail($sformatf("defer_ack_round: conn %0d psn %0h below its new base %0h requested at %0d", c,
+                         req_log[i].psn, base + 24'(acked), req_log[i].edge_seen));
+        if (req_log[i].retry != 0)
+          fail($sformatf("defer_ack_round: conn %0d psn %0h requested at %0d with retry %0d after its base moved", c,
+                         req_log[i].psn, req_log[i].edge_seen, req_log[i].retry));
+      end
+    n = 0;
+    for (int k = acked; k < sent; k++)
+      if (count_requests(c, base + 24'(k), t_l) == 1)
+        n++;
+    if (n != sent - acked)
+      fail($sformatf("defer_ack_round: conn %0d, %0d of the %0d PSNs above its new base requested once in the pass",
+                     c, n, sent - acked));
+    note($sformatf("defer_ack_round: conn %0d base moved by %0d while deferred, %0d of %0d PSNs above it requested",
+                   c, acked, n, sent - acked));
+    expect_ctx(c, 0, 1'b1, 1'b0);
+    ack_range(c, base + 24'(acked), sent - acked);
+    ack_range(l, origin, 20);
+    ack_range(l + 8, origin + 24'h000400, 6);
+    wait_idle(40);
+  endtask
+
+  // The store's room with rtx_ready high. L and W in every slice hold 90 lost PSNs each, so that the port keeps
+  // slice t's pick and waiting register busy while 17 scans of slice t with one lost PSN each follow, in both
+  // banks. The first sixteen are deferred, counted and requested in the pass, and the seventeenth is not.
+  task automatic defer_store_round(input int t, input logic [23:0] origin);
+    int l0;
+    int first;
+    int scan;
+    int n;
+    int late[$];
+    l0 = lead_after(0, cyc + 1400, 11);
+    first = next_scan(l0, cyc + 1400);
+    wait_until(first - 1200);
+    for (int s = 0; s < 4; s++)
+      busy_pair_open(l0 + 2 * s, 90, 90, origin + 24'(s) * 24'h010000);
+    for (int k = 0; k < 17; k++) begin
+      late.push_back(l0 + 8 * (2 + k / 2) + 2 * t + k % 2);
+      open_conn(late[k], origin + 24'h040000 + 24'(k) * 24'h000100);
+    end
+    wait_sends();
+    if (cyc > first - 60)
+      fail($sformatf("defer_store_round: set-up ends at %0d, too close to the scans at %0d", cyc, first));
+    // context reads take about 115 cycles each, so they start well before the next pass
+    wait_until(first + 2000);
+    foreach (late[k]) begin
+      scan = first + 4 * (late[k] - l0);
+      n = count_requests(late[k], open_psn[late[k]], first) - count_requests(late[k], open_psn[late[k]], first + 2000);
+      if (k < 16 && n != 1)
+        fail($sformatf("defer_store_round: conn %0d, scan %0d behind the two registers, requested %0d times in the pass",
+                       late[k], k + 1, n));
+      if (k == 16 && n != 0)
+        fail($sformatf("defer_store_round: conn %0d, the seventeenth scan, requested %0d times in the pass", late[k], n));
+      foreach (req_log[i])
+        if (int'(req_log[i].conn) == late[k] && req_log[i].edge_seen >= first && req_log[i].edge_seen < first + 2000 &&
+            req_log[i].retry != 0)
+          fail($sformatf("defer_store_round: conn %0d requested with retry %0d, expected the 0 that its scan read",
+                         late[k], req_log[i].retry));
+      if (k == 0 || k == 15 || k == 16)
+        note($sformatf("defer_store_round: conn %0d scanned at about %0d, first request at %0d", late[k], scan,
+                       first_request_edge(late[k], open_psn[late[k]], first)));
+    end
+    foreach (late[k])
+      expect_ctx(late[k], k < 16 ? 1 : 0, 1'b1, 1'b0);
+    if (cyc > first + PASS - 200)
+      fail($sformatf("defer_store_round: context reads end at %0d, past the next pass at %0d", cyc, first + PASS));
+    for (int s = 0; s < 4; s++) begin
+      ack_range(l0 + 2 * s, origin + 24'(s) * 24'h010000, 90);
+      ack_range(l0 + 2 * s + 8, origin + 24'(s) * 24'h010000 + 24'h000400, 90);
+    end
+    foreach (late[k])
+      ack_psn(late[k], open_psn[late[k]]);
+    wait_idle(40);
+  endtask
+
+  task automatic run_pick_defer_hazards();
+    int delay;
+    int unused;
+    int op_from_request;
+    int late_rounds;
+    int earliest;
+    int latest;
+    bit late_old;
+    int base_conn [3];
+    logic [23:0] base_psn [3];
+    int release_edge [3];
+    int event_edge [3];
+    int presented;
+    int closed;
+    int retx_edge;
+    watchdog_cycles = cyc + 16 * PASS + 40000;
+    learn_scan_timing();
+    if (scan_phase < 0)
+      return;
+    reg_write(A_RTO_MIN, 32'd8);
+    reg_write(A_RTO_MAX, 32'd8);
+    reg_write(A_RETRY_LIMIT, 32'd31);
+
+    // V1: an open of c meets c's deferred scan made again, its op swept over 36 cycles around that moment
+    defer_open_round(1, 0, 0, 1'b1, 24'h100000, 0, delay, unused, late_old);
+    if (delay < 0) begin
+      fail("pick_defer_hazards: the deferred scan of the calibration round was never requested");
+      return;
+    end
+    note($sformatf("pick_defer_hazards: deferred scan first requested %0d cycles after rtx_ready rose", delay));
+    late_rounds = 0;
+    earliest = 1000;
+    latest = -1000;
+    for (int k = 0; k < 36; k++) begin
+      defer_open_round(1, delay - 29 + k, k % 4, 1'b0, 24'h101000 + 24'(k) * 24'h001000, delay, unused,
+                       op_from_request, late_old);
+      if (late_old)
+        late_rounds++;
+      if (op_from_request != NEVER && op_from_request < earliest)
+        earliest = op_from_request;
+      if (op_from_request != NEVER && op_from_request > latest)
+        latest = op_from_request;
+      note($sformatf("pick_defer_hazards: open taken %0d cycles after rtx_ready rose, op on the slice port %0d cycles from the calibrated first request%s",
+                     delay - 29 + k, op_from_request, late_old ? ", old incarnation presented late" : ""));
+    end
+    note($sformatf("pick_defer_hazards: open ops from %0d to %0d cycles around the deferred scan's first request, %0d of 36 rounds with a late request of the old incarnation",
+                   earliest, latest, late_rounds));
+
+    // acks that move the base of a deferred scan, inside its group and across it
+    defer_ack_round(1, 6, 2, 24'h200000);
+    defer_ack_round(2, 20, 17, 24'h201000);
+
+    // the store's room with rtx_ready high
+    defer_store_round(2, 24'h300000);
+
+    // V2: the base flag, at the retry limit of 1
+    reg_write(A_RETRY_LIMIT, 32'd1);
+    for (int v = 0; v < 3; v++)
+      defer_base_round(1, v, 24'h400000 + 24'(v) * 24'h001000, base_conn[v], base_psn[v], release_edge[v],
+                       event_edge[v]);
+    for (int v = 0; v < 3; v++) begin
+      presented = first_request_edge(base_conn[v], base_psn[v], release_edge[v] - 20);
+      if (v != 1) begin
+        if (presented < 0 || presented > release_edge[v] + 300)
+          fail($sformatf("pick_defer_hazards: conn %0d base %0h not requested in the pass of its deferred scan, %s",
+                         base_conn[v], base_psn[v], v == 0 ? "new send into its group" : "retransmission of another PSN of its group"));
+        foreach (req_log[i])
+          if (int'(req_log[i].conn) == base_conn[v] && req_log[i].edge_seen >= release_edge[v] - 20 &&
+              req_log[i].edge_seen < release_edge[v] + 300 && req_log[i].retry != 0)
+            fail($sformatf("pick_defer_hazards: conn %0d psn %0h requested with retry %0d from its deferred scan",
+                           base_conn[v], req_log[i].psn, req_log[i].retry));
+      end else begin
+        retx_edge = event_edge[v];
+        foreach (req_log[i])
+          if (int'(req_log[i].conn) == base_conn[v] && req_log[i].psn == base_psn[v] &&
+              req_log[i].edge_seen >= retx_edge + 12 && req_log[i].edge_seen < retx_edge + 4 * 8)
+            fail($sformatf("pick_defer_hazards: conn %0d base %0h requested at %0d, within the deadline of its retransmission at %0d",
+                           base_conn[v], base_psn[v], req_log[i].edge_seen, retx_edge));
+      end
+      note($sformatf("pick_defer_hazards: conn %0d variant %0d, group event at %0d, rtx_ready rose at %0d, base first requested at %0d",
+                     base_conn[v], v, event_edge[v], release_edge[v], presented));
+    end
+    wait_until(release_edge[2] + PASS + 300);
+    for (int v = 0; v < 3; v++) begin
+      presented = first_request_edge(base_conn[v], base_psn[v], release_edge[v] - 300);
+      closed = first_fail_edge(base_conn[v], release_edge[v] - 300);
+      if (count_fails(base_conn[v], release_edge[v] - 300) != 1)
+        fail($sformatf("pick_defer_hazards: conn %0d at its retry limit, %0d fail advances by its next scan",
+                       base_conn[v], count_fails(base_conn[v], release_edge[v] - 300)));
+      else if (v != 1 && (presented < 0 || closed < presented))
+        fail($sformatf("pick_defer_hazards: conn %0d closed at %0d before its base request was presented",
+                       base_conn[v], closed));
+      else if (v == 1 && closed < event_edge[v])
+        fail($sformatf("pick_defer_hazards: conn %0d closed at %0d before the base's retransmission at %0d",
+                       base_conn[v], closed, event_edge[v]));
+      note($sformatf("pick_defer_hazards: conn %0d variant %0d closed at %0d, base first requested at %0d",
+                     base_conn[v], v, closed, presented));
+    end
+    reg_write(A_RETRY_LIMIT, 32'd31);
+    wait_idle(40);
+    check_bases("pick_defer_hazards");
+    check_counters(1'b1);
+  endtask
+
   task automatic poll_registers();
     logic [31:0] data;
     logic resp;
@@ -6245,6 +6623,7 @@ module lde_tb;
       "pick_pair_drop": run_pick_pair_drop();
       "pick_third_drop": run_pick_third_drop();
       "pick_mixed_drop": run_pick_mixed_drop();
+      "pick_defer_hazards": run_pick_defer_hazards();
       "mixed": run_mixed();
       "resets": run_resets();
       "registers": run_registers();

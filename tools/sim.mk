@@ -10,7 +10,7 @@ TB_FILES := $(TB_ROOT)/tb/lde_tb.sv
 TB_RUNS := workload pair latency rescan loss backpressure hazards mixed resets registers deadline reset_pulse
 # runs outside the sign-off runs
 TB_MORE_RUNS := rescan_strict retx_take_strict pick_wait pick_scan_drop pick_pair_drop pick_third_drop pick_mixed_drop \
-                reg_read_load
+                reg_read_load pick_defer_hazards
 TB_PERIOD_NS ?= 1.176
 TB_THREADS ?= 2
 

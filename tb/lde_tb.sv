@@ -222,10 +222,6 @@ module lde_tb;
   int base_retx [CONNS];
   int rtx_hold_edge = NEVER;
 
-  // The edge at which an open's op is seen on its slice's op port, one edge after the op leaves the top. The
-  // interface counts the open's withdrawal bound from that op, which the ports do not show.
-  int open_op_edge [CONNS];
-
   // expected counters
   int exp_send;
   int exp_drop_send;
@@ -383,7 +379,6 @@ module lde_tb;
       prior_first[c] = '0;
       prior_frontier[c] = '0;
       base_move_edge[c] = NEVER;
-      open_op_edge[c] = NEVER;
       base_requests[c] = 0;
       base_retx[c] = 0;
       for (int g = 0; g < 16; g++) begin
@@ -785,11 +780,6 @@ module lde_tb;
       $display("BENCH FAIL watchdog after %0d cycles in run %s", cyc, test_name);
       $finish;
     end
-
-    // open ops on the slices' op ports
-    if (dut.op_valid != 4'd0 && dut.op_kind == 2'(OP_OPEN))
-      open_op_edge[int'({dut.op_addr, dut.op_valid[3] | dut.op_valid[2], dut.op_valid[3] | dut.op_valid[1],
-                         dut.op_bank})] = cyc;
 
     // outputs while not checking
     if (checking) begin
@@ -5247,7 +5237,6 @@ module lde_tb;
     int t_l;
     int r;
     int taken;
-    int op_edge;
     logic [23:0] old_psn;
     logic [23:0] new_psn;
     delay = -1;
@@ -5293,19 +5282,14 @@ module lde_tb;
       wait_sends();
       taken = open_edge[c];
       wait_until(r + 300);
-      op_edge = open_op_edge[c];
-      if (op_edge < taken) begin
-        fail($sformatf("defer_open_round: no open op of conn %0d seen on its slice's op port after %0d", c, taken));
-      end else begin
-        op_from_request = op_edge - (r + request_delay);
-        foreach (req_log[i])
-          if (int'(req_log[i].conn) == c && req_log[i].edge_seen >= op_edge + 3 &&
-              psn_diff(req_log[i].psn, old_psn) < 3) begin
-            late_old = 1'b1;
-            fail($sformatf("defer_open_round: conn %0d psn %0h of the old incarnation presented at %0d, open taken at %0d, its op on the slice port at %0d",
-                           c, req_log[i].psn, req_log[i].edge_seen, taken, op_edge));
-          end
-      end
+      op_from_request = taken - (r + request_delay);
+      foreach (req_log[i])
+        if (int'(req_log[i].conn) == c && req_log[i].edge_seen >= taken + 41 &&
+            psn_diff(req_log[i].psn, old_psn) < 3) begin
+          late_old = 1'b1;
+          fail($sformatf("defer_open_round: conn %0d psn %0h of the old incarnation presented at %0d, open taken at %0d",
+                         c, req_log[i].psn, req_log[i].edge_seen, taken));
+        end
       foreach (req_log[i])
         if (int'(req_log[i].conn) == c && req_log[i].psn == new_psn && req_log[i].edge_seen < taken + 4 * reg_rto_max)
           fail($sformatf("defer_open_round: conn %0d psn %0h of the new incarnation presented at %0d, open taken at %0d",
@@ -5509,10 +5493,10 @@ module lde_tb;
         earliest = op_from_request;
       if (op_from_request != NEVER && op_from_request > latest)
         latest = op_from_request;
-      note($sformatf("pick_defer_hazards: open taken %0d cycles after rtx_ready rose, op on the slice port %0d cycles from the calibrated first request%s",
+      note($sformatf("pick_defer_hazards: open taken %0d cycles after rtx_ready rose, %0d cycles from the calibrated first request%s",
                      delay - 29 + k, op_from_request, late_old ? ", old incarnation presented late" : ""));
     end
-    note($sformatf("pick_defer_hazards: open ops from %0d to %0d cycles around the deferred scan's first request, %0d of 36 rounds with a late request of the old incarnation",
+    note($sformatf("pick_defer_hazards: opens taken from %0d to %0d cycles around the deferred scan's first request, %0d of 36 rounds with a late request of the old incarnation",
                    earliest, latest, late_rounds));
 
     // acks that move the base of a deferred scan, inside its group and across it

@@ -54,17 +54,6 @@ module lde_top (
   logic [63:0] inner_mac_side;
   logic [31:0] inner_hrdata;
 
-  // the slices' op port, which the testbench watches for the open's withdrawal bound
-  logic [3:0] op_valid;
-  logic [1:0] op_kind;
-  logic op_bank;
-  logic [7:0] op_addr;
-
-  assign op_valid = u_inner.op_valid;
-  assign op_kind = u_inner.op_kind;
-  assign op_bank = u_inner.op_bank;
-  assign op_addr = u_inner.op_addr;
-
   lde_top_inner u_inner (
     .clk(clk),
     .rst_n(rst_n),

@@ -6598,7 +6598,15 @@ module lde_tb;
         run_rescan();
       end
       "loss": run_loss();
-      "backpressure": run_backpressure();
+      // The deferred scans' hazards follow from a fresh core, so that the sign-off runs drive the store.
+      "backpressure": begin
+        run_backpressure();
+        core_reset(16);
+        scan_phase = -1;
+        rtx_ready_pct = 100;
+        adv_ready_pct = 100;
+        run_pick_defer_hazards();
+      end
       // five scan frames in the full op queue step, which overflowed a bank's op queue before the top spaced opens
       "hazards": run_hazards(5);
       "retx_take_strict": run_retx_take_strict();

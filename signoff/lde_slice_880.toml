@@ -21,7 +21,7 @@ sdc = ["constraints/lde_slice_shift.sdc"]
 [frozen]
 start = "build/slice/final/lde_slice.def"
 keep = ["ports", "logic", "clock_tree", "pins", "outline"]
-reason = "the 880 MHz round keeps the netlist's function, the clock tree, pins and outline of the 850 MHz slice; it resized forty cells (twenty-two of them only to the low threshold voltage) and added none, and every other cell stayed locked; placement is not held, because a resized cell that no longer fits its site is moved by legalisation, as seven cells were in this round (up to 0.87 um)"
+reason = "the 880 MHz round keeps the netlist's function, the clock tree, pins and outline of the 850 MHz slice; it resized four cells (one of them only to the low threshold voltage) and added none, and every other cell stayed locked; placement is not held, because a resized cell that no longer fits its site is moved by legalisation, as one cell was in this round (0.32 um)"
 
 # the testbench runs clk at the period that it is given, which is the design's 1.176 ns unless the workload names
 # another; power is signed off at the revision's period

@@ -22,8 +22,8 @@ sdc = ["constraints/lde_top_shift.sdc"]
 [frozen]
 start = "build/top/final/lde_top.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "outline"]
-except = []
-reason = "the 880 MHz round keeps the netlist, the clock tree, the placement, pins and outline of the 850 MHz top; at 1.136 ns the frozen layout meets setup with the round's 20 ps margin and hold with its 10 ps margin, so the repair changed no cell and no wire"
+except = ["_22900_", "_22912_", "_23027_", "_26995_", "_27417_", "rebuffer6608", "rebuffer6611", "remap8468", "remap8481", "load_slew17937", "load_slew17943", "hold19816"]
+reason = "the 880 MHz round keeps the netlist's function, the clock tree, pins and outline of the 850 MHz top and the placement of every cell but the twelve listed; at 1.136 ns the frozen layout missed setup by 0.28 ps at the slow corner, and the round resized thirty cells (eleven of them only to the low threshold voltage) and added none; legalisation moved the twelve listed resized cells that no longer fitted their sites, by up to 1.2 um, and every other cell stayed locked"
 
 # the testbench runs clk at the period that it is given, which is the design's 1.176 ns unless the workload names
 # another; power is signed off at the revision's period

@@ -5303,13 +5303,15 @@ module lde_tb;
 
   // Design review V2, with RETRY_LIMIT at 1. c's base PSN is lost and the other five of its group are acknowledged.
   // c's scan is deferred behind L and W with rtx_ready low, and before rtx_ready rises the base's group takes a new
-  // send (variant 0), a retransmission of the base (1) or a retransmission of another PSN of the group (2).
-  task automatic defer_base_round(input int s, input int variant, input logic [23:0] origin, output int c,
-                                  output logic [23:0] base, output int release_edge, output int event_edge);
+  // send (variant 0), a retransmission of the base (1) or a retransmission of another PSN of the group (2). c is
+  // L + 16 in bank 0 or, with odd set, L + 17 in bank 1.
+  task automatic defer_base_round(input int s, input int variant, input bit odd, input logic [23:0] origin,
+                                  output int c, output logic [23:0] base, output int release_edge,
+                                  output int event_edge);
     int l;
     int t_l;
     l = lead_after(s, cyc + 400, 3);
-    c = l + 16;
+    c = l + 16 + int'(odd);
     t_l = next_scan(l, cyc + 400);
     wait_until(t_l - 300);
     busy_pair_open(l, 20, 4, origin);
@@ -5451,6 +5453,214 @@ module lde_tb;
     wait_idle(40);
   endtask
 
+  // Two scans of one bank wait deferred at once, c1 = L + 16 and c2 = L + 24. c1's base moves by 17 PSNs while
+  // both wait, and five other connections of the bank then move their bases, so that the bank's forwarding table
+  // no longer holds c1's move when the scans are made again. c2's PSNs were requested once in the previous pass,
+  // so its scan reads a retry count of 1, which its requests must carry.
+  task automatic defer_pair_round(input int s, input logic [23:0] origin);
+    int l;
+    int c1;
+    int c2;
+    int others[$];
+    int t_l;
+    int r;
+    int n;
+    logic [23:0] base1;
+    logic [23:0] base2;
+    l = lead_after(s, cyc + PASS + 800, 45);
+    c1 = l + 16;
+    c2 = l + 24;
+    for (int k = 0; k < 5; k++)
+      others.push_back(l + 8 * (40 + k));
+    t_l = next_scan(l, cyc + PASS + 800);
+    base2 = origin + 24'h000C00;
+    open_conn(c2, base2);
+    send_new(c2, 5);
+    wait_sends();
+
+    // c2's first requests
+    wait_until(t_l - 300);
+    for (int k = 0; k < 6; k++)
+      if (count_requests(c2, base2 + 24'(k), t_l - PASS) != 1)
+        fail($sformatf("defer_pair_round: conn %0d psn %0h requested %0d times in the pass before its deferral", c2,
+                       base2 + 24'(k), count_requests(c2, base2 + 24'(k), t_l - PASS)));
+
+    // both scans deferred, then the base moves
+    busy_pair_open(l, 20, 6, origin);
+    base1 = origin + 24'h000800;
+    open_conn(c1, base1);
+    send_new(c1, 19);
+    foreach (others[k])
+      open_conn(others[k], origin + 24'h001000 + 24'(k) * 24'h000100);
+    wait_sends();
+    wait_until(t_l - 60);
+    rtx_ready_pct = 0;
+    r = t_l + 300;
+    wait_until(t_l + 110);
+    ack_range(c1, base1, 17);
+    wait_acks();
+    foreach (others[k])
+      ack_psn(others[k], open_psn[others[k]]);
+    wait_acks();
+    if (cyc > r - 20)
+      fail($sformatf("defer_pair_round: acknowledgments end at %0d, after the release at %0d", cyc, r));
+    wait_until(r);
+    rtx_ready_pct = 100;
+    wait_until(r + 300);
+
+    // c1 from its moved base with retry 0, c2 exactly its own PSNs with retry 1
+    foreach (req_log[i]) begin
+      if (int'(req_log[i].conn) == c1 && req_log[i].edge_seen >= t_l) begin
+        if (psn_below(req_log[i].psn, base1 + 24'd17))
+          fail($sformatf("defer_pair_round: conn %0d psn %0h below its new base %0h requested at %0d", c1,
+                         req_log[i].psn, base1 + 24'd17, req_log[i].edge_seen));
+        if (req_log[i].retry != 0)
+          fail($sformatf("defer_pair_round: conn %0d psn %0h requested at %0d with retry %0d after its base moved", c1,
+                         req_log[i].psn, req_log[i].edge_seen, req_log[i].retry));
+      end
+      if (int'(req_log[i].conn) == c2 && req_log[i].edge_seen >= t_l) begin
+        if (psn_below(req_log[i].psn, base2) || !psn_below(req_log[i].psn, base2 + 24'd6))
+          fail($sformatf("defer_pair_round: conn %0d psn %0h outside its window requested at %0d", c2,
+                         req_log[i].psn, req_log[i].edge_seen));
+        if (req_log[i].retry != 1)
+          fail($sformatf("defer_pair_round: conn %0d psn %0h requested at %0d with retry %0d, expected the 1 that its scan read",
+                         c2, req_log[i].psn, req_log[i].edge_seen, req_log[i].retry));
+      end
+    end
+    n = 0;
+    for (int k = 17; k < 20; k++)
+      if (count_requests(c1, base1 + 24'(k), t_l) == 1)
+        n++;
+    for (int k = 0; k < 6; k++)
+      if (count_requests(c2, base2 + 24'(k), t_l) == 1)
+        n++;
+    if (n != 9)
+      fail($sformatf("defer_pair_round: %0d of the 9 due PSNs of conns %0d and %0d requested once in the pass", n, c1,
+                     c2));
+    note($sformatf("defer_pair_round: conns %0d and %0d deferred, %0d of 9 due PSNs requested once", c1, c2, n));
+    ack_range(c1, base1 + 24'd17, 3);
+    ack_range(c2, base2, 6);
+    ack_range(l, origin, 20);
+    ack_range(l + 8, origin + 24'h000400, 6);
+    wait_idle(40);
+  endtask
+
+  // The deferred entry keeps its scan's deadline. Every entry of slice s was last written by a scan with a deadline
+  // of 8 ticks, and c = L + 16 is deferred with RTO_MIN and RTO_MAX at 400. c's base group is due, and its next
+  // group was sent about 70 ticks before the scan, so the scan made again requests the base PSN alone.
+  task automatic defer_deadline_round(input int s, input logic [23:0] origin);
+    int l;
+    int c;
+    int t_l;
+    int r;
+    logic [23:0] base;
+    l = lead_after(s, cyc + 2400, 3);
+    c = l + 16;
+    t_l = next_scan(l, cyc + 2400);
+    reg_write(A_RTO_MIN, 32'd400);
+    reg_write(A_RTO_MAX, 32'd400);
+    wait_until(t_l - 2200);
+    busy_pair_open(l, 20, 6, origin);
+    base = origin + 24'h000800;
+    open_conn(c, base);
+    send_new(c, 15);
+    wait_sends();
+    wait_cycles(20);
+    ack_range(c, base + 24'd1, 15);
+    wait_acks();
+
+    // the next group, fresh against 400 ticks
+    wait_until(t_l - 200);
+    send_new(c, 2);
+    wait_sends();
+    wait_until(t_l - 60);
+    rtx_ready_pct = 0;
+    r = t_l + 120;
+    wait_until(r);
+    rtx_ready_pct = 100;
+    wait_until(r + 300);
+    if (count_requests(c, base, t_l) != 1)
+      fail($sformatf("defer_deadline_round: conn %0d base %0h requested %0d times in the pass", c, base,
+                     count_requests(c, base, t_l)));
+    for (int k = 16; k < 18; k++)
+      if (count_requests(c, base + 24'(k), t_l) != 0)
+        fail($sformatf("defer_deadline_round: conn %0d psn %0h of a fresh group requested at %0d", c, base + 24'(k),
+                       first_request_edge(c, base + 24'(k), t_l)));
+    note($sformatf("defer_deadline_round: conn %0d base first requested at %0d, rtx_ready rose at %0d", c,
+                   first_request_edge(c, base, t_l), r));
+    reg_write(A_RTO_MIN, 32'd8);
+    reg_write(A_RTO_MAX, 32'd8);
+    ack_psn(c, base);
+    ack_range(c, base + 24'd16, 2);
+    ack_range(l, origin, 20);
+    ack_range(l + 8, origin + 24'h000400, 6);
+    wait_idle(40);
+  endtask
+
+  // An open drops the deferred entry of its own connection only. L and W of every slice hold 90 lost PSNs each with
+  // rtx_ready high, so that c = L + 16 of slice t and d = c + 1, at one address in the two banks, wait deferred for
+  // hundreds of cycles. c is opened again long before the pick frees, and d's scan is still made again.
+  task automatic defer_open_store_round(input int t, input logic [23:0] origin);
+    int l0;
+    int c;
+    int d;
+    int t_l;
+    int taken;
+    int first_d;
+    logic [23:0] old_psn;
+    logic [23:0] new_psn;
+    logic [23:0] d_psn;
+    l0 = lead_after(0, cyc + 1400, 3);
+    c = l0 + 2 * t + 16;
+    d = c + 1;
+    t_l = next_scan(l0 + 2 * t, cyc + 1400);
+    wait_until(t_l - 1200);
+    for (int s = 0; s < 4; s++)
+      busy_pair_open(l0 + 2 * s, 90, 90, origin + 24'(s) * 24'h010000);
+    old_psn = origin + 24'h040000;
+    new_psn = origin + 24'h040800;
+    d_psn = origin + 24'h041000;
+    open_conn(c, old_psn);
+    send_new(c, 2);
+    open_conn(d, d_psn);
+    send_new(d, 2);
+    wait_sends();
+    if (cyc > t_l - 60)
+      fail($sformatf("defer_open_store_round: set-up ends at %0d, too close to the scans at %0d", cyc, t_l));
+
+    // the open, behind both deferrals
+    wait_until(t_l + 100);
+    open_conn(c, new_psn);
+    wait_sends();
+    taken = open_edge[c];
+    wait_until(t_l + 2000);
+    foreach (req_log[i]) begin
+      if (int'(req_log[i].conn) == c && req_log[i].edge_seen >= taken + 41 && psn_diff(req_log[i].psn, old_psn) < 3)
+        fail($sformatf("defer_open_store_round: conn %0d psn %0h of the old incarnation presented at %0d, open taken at %0d",
+                       c, req_log[i].psn, req_log[i].edge_seen, taken));
+      if (int'(req_log[i].conn) == c && req_log[i].psn == new_psn && req_log[i].edge_seen < taken + 4 * reg_rto_max)
+        fail($sformatf("defer_open_store_round: conn %0d psn %0h of the new incarnation presented at %0d, open taken at %0d",
+                       c, new_psn, req_log[i].edge_seen, taken));
+    end
+    for (int k = 0; k < 3; k++)
+      if (count_requests(d, d_psn + 24'(k), t_l) != 1)
+        fail($sformatf("defer_open_store_round: conn %0d psn %0h requested %0d times in the pass of the open of conn %0d",
+                       d, d_psn + 24'(k), count_requests(d, d_psn + 24'(k), t_l), c));
+    first_d = first_request_edge(d, d_psn, t_l);
+    if (first_d >= 0 && first_d < taken + 60)
+      fail($sformatf("defer_open_store_round: conn %0d first requested at %0d, less than 60 cycles after the open at %0d",
+                     d, first_d, taken));
+    note($sformatf("defer_open_store_round: conn %0d opened again at %0d, conn %0d first requested at %0d", c, taken, d,
+                   first_d));
+    for (int s = 0; s < 4; s++) begin
+      ack_range(l0 + 2 * s, origin + 24'(s) * 24'h010000, 90);
+      ack_range(l0 + 2 * s + 8, origin + 24'(s) * 24'h010000 + 24'h000400, 90);
+    end
+    ack_psn(c, new_psn);
+    ack_range(d, d_psn, 3);
+    wait_idle(40);
+  endtask
+
   task automatic run_pick_defer_hazards();
     int delay;
     int unused;
@@ -5459,13 +5669,14 @@ module lde_tb;
     int earliest;
     int latest;
     bit late_old;
-    int base_conn [3];
-    logic [23:0] base_psn [3];
-    int release_edge [3];
-    int event_edge [3];
+    int base_variant [5] = '{0, 1, 2, 0, 1};
+    bit base_odd [5] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+    int base_conn [5];
+    logic [23:0] base_psn [5];
+    int release_edge [5];
+    int event_edge [5];
     int presented;
     int closed;
-    int retx_edge;
     watchdog_cycles = cyc + 16 * PASS + 40000;
     learn_scan_timing();
     if (scan_phase < 0)
@@ -5506,48 +5717,56 @@ module lde_tb;
     // the store's room with rtx_ready high
     defer_store_round(2, 24'h300000);
 
-    // V2: the base flag, at the retry limit of 1
+    // entries keep their deadline, base moves and retry count
+    defer_deadline_round(2, 24'h310000);
+    defer_pair_round(3, 24'h320000);
+
+    // an open drops its own connection's entry, not the other bank's
+    defer_open_store_round(1, 24'h340000);
+
+    // V2: the base flag, at the retry limit of 1, in both banks
     reg_write(A_RETRY_LIMIT, 32'd1);
-    for (int v = 0; v < 3; v++)
-      defer_base_round(1, v, 24'h400000 + 24'(v) * 24'h001000, base_conn[v], base_psn[v], release_edge[v],
-                       event_edge[v]);
-    for (int v = 0; v < 3; v++) begin
+    for (int v = 0; v < 5; v++)
+      defer_base_round(1, base_variant[v], base_odd[v], 24'h400000 + 24'(v) * 24'h001000, base_conn[v], base_psn[v],
+                       release_edge[v], event_edge[v]);
+    for (int v = 0; v < 5; v++) begin
       presented = first_request_edge(base_conn[v], base_psn[v], release_edge[v] - 20);
-      if (v != 1) begin
+      if (base_variant[v] != 1) begin
         if (presented < 0 || presented > release_edge[v] + 300)
           fail($sformatf("pick_defer_hazards: conn %0d base %0h not requested in the pass of its deferred scan, %s",
-                         base_conn[v], base_psn[v], v == 0 ? "new send into its group" : "retransmission of another PSN of its group"));
+                         base_conn[v], base_psn[v], base_variant[v] == 0 ? "new send into its group" : "retransmission of another PSN of its group"));
         foreach (req_log[i])
           if (int'(req_log[i].conn) == base_conn[v] && req_log[i].edge_seen >= release_edge[v] - 20 &&
               req_log[i].edge_seen < release_edge[v] + 300 && req_log[i].retry != 0)
             fail($sformatf("pick_defer_hazards: conn %0d psn %0h requested with retry %0d from its deferred scan",
                            base_conn[v], req_log[i].psn, req_log[i].retry));
-      end else begin
-        retx_edge = event_edge[v];
-        foreach (req_log[i])
-          if (int'(req_log[i].conn) == base_conn[v] && req_log[i].psn == base_psn[v] &&
-              req_log[i].edge_seen >= retx_edge + 12 && req_log[i].edge_seen < retx_edge + 4 * 8)
-            fail($sformatf("pick_defer_hazards: conn %0d base %0h requested at %0d, within the deadline of its retransmission at %0d",
-                           base_conn[v], base_psn[v], req_log[i].edge_seen, retx_edge));
       end
       note($sformatf("pick_defer_hazards: conn %0d variant %0d, group event at %0d, rtx_ready rose at %0d, base first requested at %0d",
-                     base_conn[v], v, event_edge[v], release_edge[v], presented));
+                     base_conn[v], base_variant[v], event_edge[v], release_edge[v], presented));
     end
-    wait_until(release_edge[2] + PASS + 300);
-    for (int v = 0; v < 3; v++) begin
+    wait_until(release_edge[4] + PASS + 300);
+    for (int v = 0; v < 5; v++) begin
       presented = first_request_edge(base_conn[v], base_psn[v], release_edge[v] - 300);
       closed = first_fail_edge(base_conn[v], release_edge[v] - 300);
       if (count_fails(base_conn[v], release_edge[v] - 300) != 1)
         fail($sformatf("pick_defer_hazards: conn %0d at its retry limit, %0d fail advances by its next scan",
                        base_conn[v], count_fails(base_conn[v], release_edge[v] - 300)));
-      else if (v != 1 && (presented < 0 || closed < presented))
+      else if (base_variant[v] != 1 && (presented < 0 || closed < presented))
         fail($sformatf("pick_defer_hazards: conn %0d closed at %0d before its base request was presented",
                        base_conn[v], closed));
-      else if (v == 1 && closed < event_edge[v])
-        fail($sformatf("pick_defer_hazards: conn %0d closed at %0d before the base's retransmission at %0d",
-                       base_conn[v], closed, event_edge[v]));
+      else if (base_variant[v] == 1 && closed < release_edge[v] + PASS - 100)
+        fail($sformatf("pick_defer_hazards: conn %0d closed at %0d, before its scan of the next pass", base_conn[v],
+                       closed));
+
+      // the retransmission cleared the base flag, so nothing requests the base until the close
+      if (base_variant[v] == 1)
+        foreach (req_log[i])
+          if (int'(req_log[i].conn) == base_conn[v] && req_log[i].psn == base_psn[v] &&
+              req_log[i].edge_seen >= event_edge[v] + 12 && (closed < 0 || req_log[i].edge_seen <= closed))
+            fail($sformatf("pick_defer_hazards: conn %0d base %0h requested at %0d, after its retransmission at %0d cleared the base flag",
+                           base_conn[v], base_psn[v], req_log[i].edge_seen, event_edge[v]));
       note($sformatf("pick_defer_hazards: conn %0d variant %0d closed at %0d, base first requested at %0d",
-                     base_conn[v], v, closed, presented));
+                     base_conn[v], base_variant[v], closed, presented));
     end
     reg_write(A_RETRY_LIMIT, 32'd31);
     wait_idle(40);

@@ -375,6 +375,51 @@ Slice
      - 223 edges over the adjusted capacity, none short
      - 0
      - 49.2% placed, 10,494 um2 routed (50.7%)
+   * - deferred-scan store on the larger outline (deferred_scans.rst)
+     - 5dbd95b / 78491bf
+     - routed, flow reports
+     - +56.6
+     - 0
+     - +10.5 (fast corner)
+     - 119 congested gcell edges after repair
+     - 0
+     - 55.2% routed, own floorplan check fails; chain 1 ends on in_op_addr[1], scan_out[1] at 591 ps in the slow view
+   * - 177.552 x 125.28 um, chains end on the least loaded of their last 64 flops
+     - 98fd8ef / ad0031c
+     - routed, flow reports
+     - +52.8
+     - 0
+     - +11.0 (fast corner)
+     - n/a
+     - 0
+     - 53.0% routed
+   * - base flag and room rule, three retransmission events a flag
+     - 98fd8ef / 57af13b
+     - routed, flow reports
+     - +41.8
+     - 0
+     - +10.6 (fast corner)
+     - n/a
+     - 0
+     - 55.2% routed, own floorplan check fails
+   * - 180.792 x 127.44 um, the flag watches arrivals only
+     - 6e966b3
+     - routed, flow reports
+     - +53.7
+     - 0
+     - +11.2 (fast corner)
+     - 136 congested gcell edges after repair
+     - 0
+     - 35,598 cells at synthesis, 50.8% placed, 52.5% routed; 880 MHz round resized 4 cells and moved 1
+   * - whole slice runs on that layout, --record (lde_slice, lde_slice_880)
+     - 6e966b3
+     - sign-off
+     - +63.0 and +33.1
+     - 0
+     - +10.8 and +10.8
+     - n/a
+     - 0 beyond the stock markers
+     - SIGNOFF PASS, 27 and 28 checks; IR 0.14% and 0.14%; utilisation 52.5%; mutants 27 of 30 and 16 of 20 (survivors 8, 22, 28; 90, 95, 96, 101)
 
 Top
 ---
@@ -870,6 +915,43 @@ Top
      - 5 edges one track over, none short
      - 0 (484 before the strap change)
      - flat timing +27.6 setup, +10.3 hold (own check)
+
+   * - deferred-scan store, register reads with their scan, larger slices (deferred_scans.rst)
+     - 5dbd95b / 64ae41c
+     - routed, flow reports
+     - -30.9
+     - -44.5
+     - n/a
+     - n/a
+     - 0
+     - scan_out[7] after the slice's chain 1 tail on in_op_addr[1]; 880 MHz round -41.4 before and after
+   * - 365.04 x 432 um, chains end on the least loaded of their last 64 flops
+     - 98fd8ef / ad0031c
+     - routed, flow reports
+     - met
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - 880 MHz round from +12.6 to +19.0
+   * - 371.52 x 436.32 um
+     - 6e966b3
+     - routed, flow reports
+     - +39.7
+     - 0
+     - +11.2 (flat, fast corner)
+     - n/a
+     - 0
+     - 20,037 cells at synthesis; 880 MHz round from -0.3 to +17.5, resized 30 cells and moved 12; flat timing +39.7 and +17.5 setup, +11.2 hold (own checks)
+   * - whole top runs on that layout after the slice runs, --record (lde_top, lde_top_880)
+     - 6e966b3
+     - sign-off
+     - +46.1 and +23.8
+     - 0
+     - +12.6 and +12.6
+     - n/a
+     - 0 beyond the stock markers
+     - lde_top SIGNOFF PASS, 28 checks; lde_top_880 SIGNOFF FAIL on frozen alone (its table described the earlier round), then SIGNOFF PASS, 29 checks, in a whole run with the table of 5083df2; rescan_cycles 8,192; IR 1.05% and 1.08%; mutants 28 of 30 and 14 of 20
 
 The top's own cells exclude the slices, the context macros, taps and fill.
 A whole top run takes about 85 minutes at eight jobs, most of it in drc.

@@ -11,67 +11,63 @@ timing ECO. Four hardened slices (`lde_slice`, 512 connections and four
 holds the two 2048x39 context SRAMs, the dispatch, RTT, scan and merge logic,
 the AHB-Lite register port and the two-stage MAC bus pipeline.
 
-<img src="runs/top_layout.png" width="280" alt="lde_top, routed, commit 2b3577e">
+<img src="runs/top_layout.png" width="280" alt="lde_top, routed, commit 6e966b3">
 
-*lde_top as routed in the sign-off build of the context port and waiting register mends (a clean clone of commit 2b3577e), drawn by `make top-picture`.*
+*lde_top as routed in the working build of commit 6e966b3, drawn by `make top-picture`.*
 
-**Status:** all four sign-off runs of the design at the head of this
-repository end SIGNOFF PASS (clean clone of 2b3577e, without `--release`), and
-the project's own checks pass but for the routed slice's utilisation, so it is
-not released.
-Eight defects that legal input showed at the ports of release 1.2 are mended
-in the RTL (`runs/port_defects.rst`): an ack waits for the send of its PSN
-until that send reaches its stamp bank, counts as dropped when it meets a
-close and keeps its incarnation between two opens; an open no longer waits for
-older sends of its bank and discards the queued sends of its connection; a
-register transfer at the first `hclk` edge after a fabric reset completes; the
-handshake outputs fall with the synchronised core reset; scans no longer lose
-their turn to register reads, and the slice's retransmit pick keeps one more
-scan in a waiting register. The top's first sign-off run then showed two
-faults of its RTL, which commits e2428bd and 3956120 mend (section Top
-sign-off of `runs/port_defects.rst`). Four defects of that mended design are
-mended by commits e0246b2 and 5720297 (`runs/pick_defects.rst`). The pick's
-waiting register withdraws exactly the PSNs that an ack or retransmission
-names, also in the cycle in which a scan is taken into it or loaded straight
-into the idle pick, and it keeps the stamps of a waiting scan, so that the
-scan's groups are refreshed. The register port's flags that keep a transfer
-through the release of the fabric reset are clear from the second edge after
-power-up. Each case has a testbench step that fails on the RTL before its mend
-and passes now. Both levels were laid out again and the 880 MHz rounds taken
-again from the new frozen layouts. At commit 8ed4fe6 both slice runs ended
-SIGNOFF PASS and the top runs SIGNOFF OPEN on the rescan goal alone.
-Two causes of missed rescans under load are mended since. The context port
-served a register context read under the full ack load only when the load
-eased, and each open under that load cost a scan; now a read or an open that
-waits behind a scan write-back takes the cycle of one ack instead, so every
-context read completes within 16 cycles again and no scan is skipped for an
-open (commits 283afdd to 96d9267, `runs/context_port_load.rst`). A scan with
-marks into a slice whose pick pushed a long scan while another scan waited
-queued nothing; now the pick's waiting register pushes and refreshes its own
-scan, so it is free again for the next one (commit 2a9b2f0,
-`runs/pick_wait_push.rst`). With both, `rescan_cycles` under the rated load is
-8,192 (sign-off runs lde_top and lde_top_880 at 2b3577e), and the runs
-`reg_read_load`, `pick_scan_drop` and `rescan_strict` pass (testbench of
-1ac0093 on the RTL of d8737ee).
-A review of this change from the documents alone found nine cases
-(*Tanigawa-LDE design review*, U1 to U9); one of them changed the RTL (a
-waiting mark is held back only by an event that withdraws it, commit d8737ee),
-the others the documents. Both levels were laid out again and the 880 MHz
-rounds taken again, and the four sign-off runs pass (details under Targets and
-results). Points left open are listed in `signoff/pending`: under a load in
-which every ack changes its context and every scan writes a retry count back,
-acks are taken at 250 per 1,000 cycles less at most one for each open and
-context read; a scan of connection 8i + 1 that comes four cycles after a scan
-of 8i that still waits in the pick's waiting register, while a long scan keeps
-the slice's queue full, still queues nothing (run `pick_pair_drop`, a known
-miss).
-The slice is now drawn at 173.232 x 123.12 um and the top at 356.4 x 427.68
-um (commit 5dbd95b, `runs/slice_outline.rst`), within the specification's
-die areas of 23,800 and 166,000 um2, so the routed slice reads 50.7% and has
-room for about 5% more logic. Only the layouts and the 850 MHz own checks
-were run on that outline (section The larger outline); the sign-off runs and
-the 880 MHz rounds were not, and the figures of the other sections are those
-of the earlier outline.
+**Status:** the design at the head of this repository mends two defects of
+the last signed-off design (2b3577e). A scan with due PSNs that found its
+slice's retransmit pick and the pick's waiting register both busy queued
+nothing, so its connection lost the pass while the port had room, and each
+register context read under the full context-port load took an ack frame.
+Sign-off runs on a clean clone of commit 6e966b3 with `--record` end SIGNOFF
+PASS for lde_slice, lde_slice_880 and lde_top. lde_top_880 failed only its
+frozen check, whose table described the round of the earlier layouts; with
+the table of commit 5083df2 a whole run of lde_top_880 on the same layout
+ends SIGNOFF PASS. The project's own checks pass (`make -k own-checks` on the
+layouts of 6e966b3 in the working build), as do the proofs of `make formal`
+and a local CI run (`.ci/run` on a clean clone with an empty HOME, 19 groups,
+at commits 4dbbd3b and 139cbdc). It is not released.
+
+A slice now keeps up to 16 scans that find the pick and the waiting register
+busy, and makes each again from its bank's words once the pick can take it,
+so their due PSNs are requested in the pass (commits 78491bf, 57af13b and
+6e966b3, `runs/deferred_scans.rst`). The runs `pick_pair_drop`,
+`pick_third_drop` and `pick_mixed_drop`, outside the sign-off runs, fail on
+the RTL of e9df1e5 and pass now, and `pick_defer_hazards` drives the
+deferred scan's hazards. A register context read no longer takes an ack
+frame. Under a load that gives every service cycle of the context port to
+scan write-backs it completes with its connection's scan, at most 8,193
+cycles after the core takes the command, and `reg_read_load` takes acks at
+250 per 1,000 cycles in its pass of reads, against 241 on the RTL of e9df1e5
+(commit 002e9f4). A review of the deferred scans from the documents
+(*Tanigawa-LDE design review*, V1 to V4) changed the RTL twice (a base that
+was due at the deferral stays due in the scan made again, and a lone scan is
+taken while one entry of the store is free) and the documents otherwise.
+The slice grew from 27,538 to 35,598 cells at synthesis, so it is drawn at
+180.792 x 127.44 um and the top at 371.52 x 436.32 um, within the
+specification's die areas of 23,800 and 166,000 um2. The routed slice reads
+52.5% against the floorplan target of 52% +- 3.
+
+Points left open are listed in `signoff/pending`. Under a load in which every
+ack changes its context and every scan writes a retry count back, an open
+still takes the cycle of one ack, so acks come to 250 per 1,000 cycles less
+at most one for each open (247 with 41 to 43 opens in 16,384 cycles, run
+`rescan` at 6e966b3). A scan still queues nothing while 16 scans already wait
+deferred in its slice.
+
+Earlier changes, each with its testbench steps, both levels laid out again
+and the 880 MHz rounds taken again from the new frozen layouts: eight defects
+that legal input showed at the ports of release 1.2 (`runs/port_defects.rst`),
+two faults of the top's RTL that its first sign-off run showed (section Top
+sign-off of that record), four defects of the retransmit pick's waiting
+register and the register port (commits e0246b2 and 5720297,
+`runs/pick_defects.rst`), a context port that let a waiting read or open take
+an ack's cycle rather than skip a scan (commits 283afdd to 96d9267,
+`runs/context_port_load.rst`, where only an open now does) and a waiting
+register that pushes and refreshes its own scan (commit 2a9b2f0,
+`runs/pick_wait_push.rst`). The design of 2b3577e, with all of these, signed
+off in all four runs.
 
 Release 1.2 has the databases of release 1.1. Its RTL changes are
 assertions only: the slice checks its input contract at its ports (module
@@ -130,7 +126,10 @@ pick and register port defects, and both levels were laid out again.
 Commits 283afdd, 7794830 and 96d9267 change the context port's service order
 and let a waiting context read or open take an ack's cycle, and commit 2a9b2f0
 lets the pick's waiting register push and refresh its own scan; both levels
-were laid out again. No ECO script or patch of an
+were laid out again. Commits 78491bf, 57af13b and 6e966b3 add the deferred
+scans and commit 002e9f4 completes a waiting context read with its
+connection's scan; both levels were laid out again on larger dies. No ECO
+script or patch of an
 earlier round is left unused by the new layouts: the rounds run the same
 `flow/eco` scripts on the new frozen databases.
 
@@ -148,7 +147,54 @@ and adds the slice's input contract and the proofs.
 
 ## Targets and results
 
-### The mended design
+### The deferred scans
+
+Sign-off runs on a clean clone of commit 6e966b3, the slice runs first and
+then the top runs, with `--record` (`runs/excerpts/deferred_signoff.txt`).
+lde_slice, lde_slice_880 and lde_top end SIGNOFF PASS. lde_top_880 failed
+its frozen check alone, because its [frozen] table still described the round
+of the earlier layouts; commit 5083df2 states this round (30 cells resized,
+12 of them moved by legalisation), and a whole run of lde_top_880 on the
+same clone and layout with that table ends SIGNOFF PASS (29 checks). The runs
+were made without
+`--release`. Later commits add the steps of `pick_defer_hazards` to the
+sign-off run `backpressure`, with checks of every field of a deferred entry,
+and the mutant checks of both levels were run again with them (testbench of
+139cbdc): 27 of 30 and 17 of 20 in the slice, 29 of 30 and 14 of 20 at the
+top (section Known weaknesses). The own checks of both revisions (`make -k own-checks` on the
+layouts of 6e966b3) pass: scan shift through every chain of both levels,
+flat timing across the levels (setup +39.7 ps at 1.176 ns and +17.5 ps at
+1.136 ns at the slow corner, hold +11.2 ps at the fast corner), the port
+registers' clock arrivals, the floorplans of both levels and the four-state
+checks.
+
+| Target | Specification | `lde_slice` 850 | `lde_slice` 880 | `lde_top` 850 | `lde_top` 880 |
+|---|---|---|---|---|---|
+| Setup slack, `clk`, SS / TT / FF | 0 or more | +63.0 / +279.9 / +346.8 ps | +33.1 / +259.9 / +326.4 ps | +46.1 / +205.2 / +287.3 ps | +23.8 / +185.6 / +267.3 ps |
+| Hold slack, `clk`, SS / TT / FF | 0 or more | +28.3 / +19.3 / +10.8 ps | same | +29.3 / +19.2 / +12.6 ps | same |
+| Sends | 1 a cycle | 1,000 per 1,000 cycles | same | same | same |
+| Acknowledgments | 1 every 4 cycles | 250 per 1,000 cycles | same | same | same |
+| Acknowledgments, every ack changing its context and every scan writing back | 1 every 4 cycles | 250 per 1,000 cycles less at most one for each open: 247 with 41 to 43 opens in 16,384 cycles (`rescan`), 250 with context reads alone (`reg_read_load`), missed while opens run (`signoff/pending`) | same | same | same |
+| Rescan of each connection, under the rated load | 8,192 cycles at most | 8,192 | same | same | same |
+| Ack to advance | 12 cycles at most | 10 | same | same | same |
+| Open's hold on the send stream | 40 cycles at most | 11 | same | same | same |
+| Register context read | 16 cycles while no scan write-back waits, 8,193 cycles under the full load (interface) | 18 cycles beside the neighbours of `rescan`, 2,453 under the full load of `reg_read_load` | same | same | same |
+| Cells at synthesis | slice 24,000, top 16,000 (1.5 times at most) | 35,598 | same | 20,037 | same |
+| Die area | slice 23,800 um2, top 166,000 um2 at most | 23,040 um2 | same | 162,102 um2 | same |
+| Utilisation | slice 52% +- 3 | 52.5% routed, 50.8% placed | same | | |
+| Static IR drop | 0.8% slice, 1.2% top | 0.14% | 0.14% | 1.05% | 1.08% |
+| Power, TT, workload | | 27.9 mW | 28.6 mW | 137.2 mW | 140.6 mW |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27, 16 | 27, 16 | 28, 14 | 28, 14 |
+| ECO cells changed | 3% at most | | 4 resized, 1 of them moved (0.01%) | | 30 resized, 12 of them moved (0.08%) |
+
+The testbench figures are those of the sign-off runs and the same at both
+levels and in both revisions; the last two rows about acknowledgments and
+context reads come from the runs `rescan` and `reg_read_load` of the working
+build at 6e966b3. Every slack, power and IR figure rests on the SRAMs'
+typical-only views and is an estimate. The smallest hold slack of these runs
+is +10.8 ps (lde_slice and lde_slice_880, FF corner).
+
+### The design of 2b3577e
 
 Sign-off runs on a clean clone of commit 2b3577e, the slice runs first and
 then the top runs, with `--record` (`runs/excerpts/mends_signoff.txt`). All
@@ -185,22 +231,6 @@ the four-state checks.
 Every slack, power and IR figure rests on the SRAMs' typical-only views and is
 an estimate. The smallest hold slack of these runs is +10.7 ps (lde_slice and
 lde_slice_880, FF corner).
-
-### The larger outline
-
-Layouts of commit 5dbd95b on the RTL of d8737ee (`make slice-layout`, `make
-top-final`), with the flow's final reports (setup at the slow corner, hold at
-the fast one) and the 850 MHz own checks. No sign-off run was made on them.
-
-| Figure | `lde_slice` | `lde_top` |
-|---|---|---|
-| Die | 173.232 x 123.12 um (21,328 um2) | 356.4 x 427.68 um (152,425 um2) |
-| Utilisation, placed and routed | 49.2%, 50.7% | |
-| Setup WNS, TNS | +58.2 ps, 0 | +27.6 ps, 0 |
-| Hold | +7.5 ps | +9.5 ps |
-| Global route after repair | 223 gcell edges over the adjusted capacity, none short | 5 edges one track over, none short |
-| Detailed route | 0 violations | 0 violations |
-| Flat timing across the levels (own check) | | setup +27.6 ps, hold +10.3 ps |
 
 ### Release 1.2
 
@@ -253,41 +283,44 @@ skew, power and IR figure here) are estimates.
 
 ## Known weaknesses
 
-- The pick's waiting register holds one scan. The scans of connections 8i
-  and 8i + 1 reach their slice four cycles apart, so while a long scan keeps
-  the queue full a waiting scan of 8i with two or more marks still holds
-  the register when 8i + 1 comes, and that scan queues nothing. A
-  connection whose scan meets this in every pass is passed over for as long
-  as it lasts (`runs/pick_wait_push.rst`). The run `pick_pair_drop` (outside
-  the sign-off runs, testbench of 82b4f08 on the RTL of d8737ee) fails on it
-  with two marks of 8i (859 requested in none of four passes); with one mark,
-  under four long scans that share the port, it passes in the same run. The testbench's rescan windows do not contain the
-  case.
+- A slice keeps up to 16 deferred scans. A scan with marks that finds the
+  pick, the waiting register and a full store busy (15 entries when the
+  other bank's scan is deferred in the same cycle) queues nothing, and its
+  connection misses the pass, so a load that stacks more scans with marks in
+  one slice behind busy picks misses the rescan bound with far fewer
+  requests than the port takes in a pass. With `rtx_ready` high only
+  `pick_defer_hazards` fills a store, where the seventeenth scan queues
+  nothing as stated (`runs/deferred_scans.rst`).
+- A deferred scan judges the group stamps when it is made again. A send
+  into a group while the scan waits leaves that group's PSNs, other than a
+  base that was due at the deferral, to a later pass, as a send just before
+  the scan would.
 - The context port has four cycles a frame, and a load in which every ack
   changes its context and every scan writes a retry count back needs all
-  four. A register context read or an open under that load takes the cycle
-  of one ack, so acks are taken at 250 per 1,000 cycles less at most one for
-  each open and context read (239 in the rescan window with 142 context reads
-  and 41 opens in 16,384 cycles, sign-off run lde_top at 2b3577e,
-  `runs/context_port_load.rst`).
-- The sign-off runs and the 880 MHz rounds have not been made on the larger
-  outline of commit 5dbd95b, so its DRC, LVS, antennas and static IR drop are
-  unchecked, and the top's bump grid has no VDD bump within 46 um of the new
-  east edge. On that outline the top's worst setup path in flat timing ends
-  at `u_ctx_ctrl.r_res[39]` with +27.6 ps at 1.176 ns, so the 880 MHz round
-  would start about 12 ps short there (`runs/slice_outline.rst`).
+  four. An open under that load takes the cycle of one ack, so acks are
+  taken at 250 per 1,000 cycles less at most one for each open (247 with 41
+  to 43 opens in 16,384 cycles, run `rescan` at 6e966b3). A register
+  context read under that load takes no ack frame but waits for the scan of
+  its connection, up to 8,193 cycles (2,453 cycles at most in
+  `reg_read_load`, 5 reads in its pass against 72 on the RTL of e9df1e5), so
+  software that polls `CTX_BASE[31]` must allow a pass.
+- The top's bumps in its sign-off configuration were kept from the earlier
+  die. On the larger die static IR drop reads 1.05% and 1.08% against the
+  specification's 1.2% (lde_top and lde_top_880 at 6e966b3).
 - With `rtx_ready` low, a connection's retry count rises once in each pass in
-  which the pick takes its base PSN, also while an earlier request of it waits
-  in the slice queue, so a connection can reach its limit and close with no
+  which the pick, its waiting register or the deferred-scan store takes its
+  base PSN, also while an earlier request of it waits in the slice queue, so a connection can reach its limit and close with no
   request taken; the same PSN is then queued more than once (review case T5).
-- The proofs of `make formal` pass on the RTL of d8737ee (local CI run on a
-  clean clone of 2b3577e, all 19 groups passing), as do
-  `make formal-top-proof_timing` (717 s, on the top's RTL of 96d9267, which
-  later commits keep) and `make formal-slice-spacing` (821 s, at d8737ee).
-  The undecided jobs below, `proof_flight` and `proof_fifo`, were last run
-  before the port mend.
-- Hold slack at the fast corner is 10.7 ps in the slice and 12.7 ps at the
-  top at 850 MHz (runs lde_slice and lde_top at 2b3577e).
+- The proofs of `make formal` pass on the RTL of 6e966b3 (working build) and
+  in the local CI run at 4dbbd3b. The slice's proofs cut the deferred-scan
+  store's request and live flags to free values, so a scan made again may
+  issue in any cycle that its bank allows, and they count only the top's ops
+  in the pipeline. `make formal-top-proof_timing` (717 s, on the top's RTL of
+  96d9267) and `make formal-slice-spacing` (821 s, at d8737ee) were not run
+  again on this RTL. The undecided jobs below, `proof_flight` and
+  `proof_fifo`, were last run before the port mend.
+- Hold slack at the fast corner is 10.8 ps in the slice and 12.6 ps at the
+  top at 850 MHz (runs lde_slice and lde_top at 6e966b3).
 - The testbench's deadline check does not follow a write of `RTO_MIN` or
   `RTO_MAX` that raises the deadline while a scan is in flight, and it accepts
   every request of a connection with RTT samples whose deadline is below about
@@ -345,21 +378,26 @@ skew, power and IR figure here) are estimates.
   while release 1.0's overflow took five scan frames, so that job stays
   outside `make formal`, and the bad input of the queue proof is the fill
   bound one below the proven one.
-- Slice mutants 8 and 21 and top mutant 96 survive but are proven
-  unreachable under the contract (fill at most two, no op while a bank clears
-  its RAMs, no bank-0 result while a slice's result merge holds one). Top
-  mutant 94 needs a base move whose result takes 8 cycles or more, which the
-  slice's latency bound of 10 cycles allows, and no testbench step reaches
-  it (the testbench's longest latency is 8). Top mutant 6 (runs at 8ed4fe6
-  and at 2b3577e) drops one bit of the retransmit pick's second compare for a
-  retransmission's second application, after its stamp update. By analysis
-  of the RTL that application never finds a mark that the first application
-  or the stamp checks' fresh slots had left, so the logic is redundant and
-  the mutant cannot be caught. This was not proven, and a monitor in the
-  twelve sign-off runs found no counterexample at 8ed4fe6
-  (`runs/mutant_survivors.rst`). Since d8737ee the same compare also holds
-  back a waiting mark's push in the cycle of its withdrawal, and the
-  analysis was not redone for that use.
+- Mutants that survive the testbench of 139cbdc (`make mutants-slice`,
+  `make mutants-top` on the layouts of 6e966b3): slice 8, 22 and 28 and
+  control 90, 95 and 96 (27 of 30, 17 of 20), top 7 and control 93, 95, 97,
+  103, 106 and 109 (29 of 30, 14 of 20). Slice 8 and 22 (8 and 21 of the
+  earlier runs) and top 97 are proven unreachable under the slice's input
+  contract (an op queue filled to two entries at most, no op while a bank
+  clears its RAMs, no bank-0 result while a slice's result merge holds one).
+  Slice 28, 90, 95 and 96 and top 93, 103, 106 and 109 change the
+  deferred-scan store's handling of a retransmission, a base move, the
+  deadline, the retry count or an open in single entries or banks. The steps
+  of `pick_defer_hazards`, which the sign-off run `backpressure` takes, catch
+  each of those changes made to every entry (commit a4d5bc7), but they drive
+  each hazard through one or two entries, so these mutants need steps that
+  take every hazard through all 16 entries and both banks. Top 7 holds a bit
+  of the retransmit pick's second compare at 0, as mutant 6 of the runs at
+  2b3577e did; that analysis (by reading the RTL, a retransmission's second
+  application never finds a mark left to withdraw, `runs/mutant_survivors.rst`)
+  was not proven and not redone for the waiting register's push. Top 95 holds
+  a bit of one bank's forwarding-table pointer at 1, so that bank uses two of
+  the table's four entries, and it was not analysed.
 
 ## Using the repository
 

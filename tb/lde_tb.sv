@@ -5224,6 +5224,11 @@ module lde_tb;
       ack_psn(c, first + 24'(k));
   endtask
 
+  task automatic busy_pair_ack(input int l, input int l_marks, input int w_marks, input logic [23:0] origin);
+    ack_range(l, origin, l_marks);
+    ack_range(l + 8, origin + 24'h000400, w_marks);
+  endtask
+
   // Design review V1. L holds the pick and W the waiting register of slice s while rtx_ready is low, and the scan
   // of c = L + 16 is deferred. rtx_ready rises at edge r, W's marks leave and c's deferred scan is made again. With
   // calibrate set, c keeps its incarnation and the edge of its first request is returned. Otherwise c is opened
@@ -5296,8 +5301,7 @@ module lde_tb;
                          c, new_psn, req_log[i].edge_seen, taken));
       ack_psn(c, new_psn);
     end
-    ack_range(l, origin, 20);
-    ack_range(l + 8, origin + 24'h000400, 6);
+    busy_pair_ack(l, 20, 6, origin);
     wait_idle(40);
   endtask
 
@@ -5337,8 +5341,7 @@ module lde_tb;
     wait_until(release_edge);
     rtx_ready_pct = 100;
     wait_until(release_edge + 300);
-    ack_range(l, origin, 20);
-    ack_range(l + 8, origin + 24'h000400, 4);
+    busy_pair_ack(l, 20, 4, origin);
     if (variant == 0)
       ack_psn(c, base + 24'd6);
     wait_idle(40);
@@ -5395,8 +5398,7 @@ module lde_tb;
                    c, acked, n, sent - acked));
     expect_ctx(c, 0, 1'b1, 1'b0);
     ack_range(c, base + 24'(acked), sent - acked);
-    ack_range(l, origin, 20);
-    ack_range(l + 8, origin + 24'h000400, 6);
+    busy_pair_ack(l, 20, 6, origin);
     wait_idle(40);
   endtask
 
@@ -5540,8 +5542,7 @@ module lde_tb;
     note($sformatf("defer_pair_round: conns %0d and %0d deferred, %0d of 9 due PSNs requested once", c1, c2, n));
     ack_range(c1, base1 + 24'd17, 3);
     ack_range(c2, base2, 6);
-    ack_range(l, origin, 20);
-    ack_range(l + 8, origin + 24'h000400, 6);
+    busy_pair_ack(l, 20, 6, origin);
     wait_idle(40);
   endtask
 
@@ -5592,8 +5593,7 @@ module lde_tb;
     reg_write(A_RTO_MAX, 32'd8);
     ack_psn(c, base);
     ack_range(c, base + 24'd16, 2);
-    ack_range(l, origin, 20);
-    ack_range(l + 8, origin + 24'h000400, 6);
+    busy_pair_ack(l, 20, 6, origin);
     wait_idle(40);
   endtask
 
